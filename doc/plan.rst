@@ -1,0 +1,221 @@
+Elderberry-AGG plan
+===================
+
+Elderberry-AGG is one cluster of the monitoring offload chip's downsampling
+aggregator. Samples (series, bucket, value) arrive on a 256-bit AXI4-Stream, four
+to a beat. Each is steered by ``series[1:0]`` to one of four bank partitions, where
+it is merged into a running aggregate (count, min, max, 64-bit sum, first, last)
+held in a 4-way hash table. When the chip's watermark passes a bucket, every bank
+walks that bucket's presence bitmap in ascending series order, reads the
+aggregates out and frees them, and the top merges the four sorted streams onto the
+egress AXI4-Stream, one record a beat. The cluster is built in ASAP7 at 1.0 GHz as
+four copies of one hardened bank (``agg_bank``) under a shared top
+(``agg_cluster``). The chip carries 16 clusters, and each owns 4,096 series.
+
+What is seen at the ports and registers is specified in the interface
+specification. This page gives the units, their pipeline, the memories, clocks,
+resets, floorplan and the budgets derived from the targets.
+
+Targets
+-------
+
+================================  =============================================
+item                              target
+================================  =============================================
+core clock ``clk_core``           1.0 GHz, setup uncertainty 30 ps, hold 10 ps
+register clock ``clk_reg``        100 MHz, asynchronous to ``clk_core``
+scan shift                        100 MHz on both clocks (mode ``scan``)
+corners                           SS 0.63 V 100 C with 5% OCV; hold also at FF
+input delay                       ingest 500 ps, watermark 400 ps
+output delay                      egress 450 ps
+register port                     4.0 ns in and out
+core clock insertion              595 ps at most, skew 100 ps at most
+SLVT share                        35% of cells at most
+partition utilization             54%
+channels between partitions       12 um at most
+routing layers                    bank M1 to M6, cluster M1 to M7
+static IR drop                    3% per rail, 1.0% in a bank and 2.0% in the top
+spare cells                       about 3% of cell area, a full set in every
+                                  30 um square of rows
+throughput                        one sample a cycle into the cluster, one
+                                  evicted record a cycle out
+sample-to-table latency           9 cycles at most without contention
+================================  =============================================
+
+Data path
+---------
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A sample's path, counted in cycles after ingest accepts its beat:
+
+=====  =====  ===========================================================================
+stage  cycle  work
+=====  =====  ===========================================================================
+T1     1      steer into the bank's command register (top)
+T2     2      repeater register in the top strip under the bank
+B0     3      bank command queue, registered input
+B1     4      set hash, slot decision, SRAM address and enable registered by every table SRAM
+B2     5      SRAM read data, tag compare on the four ways with the valid flip-flops and
+              scoreboard overrides; hit, way or allocation, or partial, decided and registered
+B3     6      way select, scoreboard forwarding, field merge
+B4     7      write of both 128-bit words of one way; presence bit set on allocation
+=====  =====  ===========================================================================
+
+A sample is in its table at the end of cycle 7, two cycles inside the 9-cycle
+promise. A beat whose records go to one bank takes up to four cycles in the steer
+stage, which is contention and outside the promise.
+
+Table
+~~~~~
+
+An entry is 256 bits in two 128-bit SRAM words at the same address, one in each
+SRAM of its way's pair. Way ``w`` uses table SRAMs ``2w`` (low word) and ``2w+1``
+(high word). ``WAYS`` is the bank's sizing parameter (planned 4, allowed 2 to 4).
+
+========  =======  ======================================================
+word      bits     field
+========  =======  ======================================================
+low       9:0      local series
+low       21:10    bucket
+low       31:22    zero
+low       63:32    count
+low       95:64    min
+low       127:96   max
+high      63:0     sum
+high      95:64    first
+high      127:96   last
+========  =======  ======================================================
+
+The set is ``series[7:0] ^ reverse(bucket[7:0])`` over the local series, so
+consecutive buckets of one series differ in set bit 7, and the 1,024 local series
+of one bucket fill 256 sets of four ways with none left over. Valid bits are
+``WAYS x 256`` flip-flops beside the pipeline. Freeing an entry costs no SRAM
+cycle, and a stale word can never match after the bucket index wraps.
+
+Slot scheduler
+~~~~~~~~~~~~~~
+
+The table SRAMs are single-ported, so each cycle is a read (all ways, both words)
+or a write (both words of one way). A sample takes the read slot in cycle ``t`` and
+the write slot in ``t+3``; an eviction takes a read slot only. A read is issued in
+cycle ``t`` only when no write falls in ``t``. Samples and evictions alternate in
+priority when both are ready, so neither waits more than two read slots. With
+series spread evenly a bank sees 0.25 samples a cycle (0.5 slots) and, during a
+drain, 0.25 eviction reads (0.25 slots), 0.75 slots in all.
+
+A read also needs room for what it may produce: a sample is issued only while the
+partial FIFO can take every partial that samples already in B1 to B3 may make, and
+an eviction only while the record FIFO can take every record in flight.
+
+Forwarding scoreboard
+~~~~~~~~~~~~~~~~~~~~~
+
+A read in cycle ``t`` sees every write that landed at the end of ``t-1`` or
+earlier. The writes of the samples read in ``t-1`` and ``t-2`` (landing at the end
+of ``t+2`` and ``t+1``) are not in its data. The scoreboard holds set, way, key
+and merged entry of each write until every read issued before the write landed
+has passed B3, which is two entries: the one in B4 and the one that landed in the
+previous cycle.
+
+In B2 a read compares its set against the sample in B3 (whose way and key are
+decided) and the two scoreboard entries. A matching entry overrides the SRAM's
+tag and the valid bit of its way, so two allocations in one set never take the
+same way. For the key's own match the newest source wins, and the choice (SRAM
+way, B3's result, scoreboard entry) is registered into B3, where the data is taken
+from that source.
+
+Merge
+~~~~~
+
+Allocation is a merge into an empty entry, in which every field is 0. With the old
+entry ``o`` and the sample's value ``v``:
+
+* ``count = o.count + 1``
+* ``sum = o.sum + sign_extend(v)``
+* ``min = (o.count == 0) ? v : smin(o.min, v)``, and ``max`` alike
+* ``first = (o.count == 0) ? v : o.first``
+* ``last = v``
+
+In revision B a stale marker (``v == 0x8000_0000``) gates the count increment and
+the sum addend (bit 31 and the sign extension), and holds the min, max and first
+selects at the old entry's values. Those are the only gates that change.
+
+Partials
+~~~~~~~~
+
+A sample leaves as a partial in B2 when its bucket is not live or when every way
+of its set is valid for another key. The bank puts the bare sample on ``par_*``,
+and the top widens it into an egress record. In revision B the top's widening also
+recognizes the stale marker.
+
+Eviction walker
+~~~~~~~~~~~~~~~
+
+A close carrying the new ``W'`` waits at the head of the command queue until no
+sample ahead of it is in B1 to B4 or in the scoreboard. The bank then walks each of
+its live buckets below ``W'``, oldest first. For bucket ``b`` it reads the bitmap
+of ``b``'s parity row by row (32 rows of 32 bits, row ``series[9:5]``, bit
+``series[4:0]``), issues one table read for each set bit in ascending order, and
+for a hit sends the record (after forwarding at B3) and clears the valid bit. A set
+bit whose read finds no valid entry sends nothing and pulses ``evt_miss``. After
+each row the walker clears that row with a full-mask write. At the end of the
+bucket it queues the end-of-bucket marker, once every partial that was in the
+partial FIFO when the walk started has been taken. The window then becomes ``W'``
+and ``W'+1``. Samples behind the close go on during the walk; the live buckets
+then are those of the new window whose bitmap parity has no walk pending. A second
+close waits at the queue head until the walk ends.
+
+After each core reset, both bitmaps are cleared by 32 full-mask writes before the
+bank returns its command credits.
+
+Top
+~~~
+
+================  ===================================================================
+unit              work
+================  ===================================================================
+ingest            two-entry skid queue at the port. Lateness is judged against W when
+                  a beat is accepted and travels with the beat, and a watermark move
+                  in the same cycle rides in the same entry, behind the beat
+watermark         input register on ``wm_bucket``; forward moves by the half-range rule
+                  update W and queue one close; backward steps are counted. At reset
+                  release W is loaded from the port and an initialize command goes to
+                  every bank before ``s_axis_tready`` rises
+steer             takes the queue head, sends each record to its bank's command
+                  register when that bank has a credit, one record a bank a cycle, in
+                  slot order; then sends the entry's close to all four banks at once
+repeaters         one register a bank in the strip under the bank (T2)
+merge             two-entry head buffer per bank at its record pins; banks 0 and 1
+                  share a 2:1 data pre-mux at their common corner, banks 2 and 3 at
+                  theirs. Only the four head series IDs go to the pick, which takes the
+                  lowest and advances that head in the same cycle. When all four
+                  heads are end markers, the partials counted in the lanes at that
+                  moment leave first, then the end-of-bucket beat
+partial lanes     four-entry FIFO per bank; a lane takes the egress beat only when no
+                  aggregate can be picked, round robin among the lanes
+egress            64-entry buffer in four 64x64 two-port SRAMs, then the output
+                  register at the east edge
+registers         request/acknowledge port on ``clk_reg``, a four-phase handshake
+                  with held data into ``clk_core``, counters and status in ``clk_core``
+================  ===================================================================
+
+Clocks and resets
+-----------------
+
+``clk_core`` enters at the southwest corner and reaches each bank's clock pin at
+the middle of its south edge through a balanced trunk in the south strip. The
+insertion budget at the slow corner is 300 ps for the trunk, 230 ps inside the bank
+and 65 ps of margin under the 595 ps cap. SRAM clock pins are clocked about 30 ps
+ahead of the bank's flip-flops, which covers most of their 50 ps hold.
+
+``clk_reg`` serves only the register block. Each level synchronizes its own resets
+with two ``DFFASRHQNx1`` flip-flops (asynchronous assertion, synchronous release),
+and the logic uses the synchronized reset synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. ``scan_mode`` holds the synchronized resets
+inactive. These twelve flip-flops are the only non-scan flip-flops.
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper:
+``agg_sram_sp`` (table), ``agg_sram_bitmap``, ``agg_sram_egress``,
+``agg_clock_gate`` and ``agg_sync``, ``agg_reset_sync``.

@@ -1,0 +1,23 @@
+# Elderberry-AGG bank partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
