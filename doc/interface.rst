@@ -173,6 +173,7 @@ address  name            type  content
 0x020    MISS_COUNT      RO    presence bits whose table lookup found no entry
 0x024    RECORD_COUNT    RO    aggregates sent on egress
 0x028    CLOSE_COUNT     RO    end-of-bucket beats sent on egress
+0x02C    FULL_COUNT      RO    samples that met a full set and left as partials
 =======  ==============  ====  ====================================================
 
 Counters are 32 bits wide and wrap. A read returns the value in the ``clk_core``
