@@ -1,0 +1,109 @@
+# Elderberry-AGG build: synthesis, equivalence and constraint checks; layout comes from flow/pnr.mk
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BUILD_DIR ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Liberty, slow corner
+# Run-time copies of the kit's files, unpacked; the macros come last because the
+# first file sets the units.
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR := $(BUILD_DIR)/lib
+KIT_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := fakeram_256x128.lib fakeregfile_32x46.lib fakeregfile_64x64.lib
+export SLOW_LIBERTY := $(addprefix $(LIB_DIR)/,$(notdir $(KIT_CELL_LIBS:.gz=)) $(MACRO_LIBS))
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Sources and constraints
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+BANK_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/bank/*.sv))
+CLUSTER_RTL ?= $(BANK_RTL) $(sort $(wildcard rtl/top/*.sv))
+export BANK_SDC := constraints/agg_bank.sdc
+export CLUSTER_SDC := constraints/agg_cluster.sdc
+
+# Netlists for the layout
+export BANK_NETLIST := $(BUILD_DIR)/agg_bank/synth.v
+export CLUSTER_NETLIST := $(BUILD_DIR)/agg_cluster/synth.v
+
+# Content stamps
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes, so
+# a stage reruns on new content and never on a new date alone.
+.PHONY: FORCE
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Bank synthesis
+# WAYS is left to the RTL's default for the layout. A trial value (2 to 4) builds
+# in a folder of its own, such as build/agg_bank/ways_3.
+define bank_synthesis
+$(1)/inputs.sha256: FORCE
+	$$(call content_stamp,$$(BANK_RTL) $$(BANK_SDC) $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS) $(2))
+
+$(1)/synth.v: $(1)/inputs.sha256 | $$(SLOW_LIBERTY)
+	$$(call synthesize,agg_bank,$(1),$$(BANK_RTL),$$(BANK_SDC),,$(2))
+endef
+
+TRIAL_WAYS := 2 3 4
+$(eval $(call bank_synthesis,$(BUILD_DIR)/agg_bank,))
+$(foreach ways,$(TRIAL_WAYS),$(eval $(call bank_synthesis,$(BUILD_DIR)/agg_bank/ways_$(ways),WAYS=$(ways))))
+
+ifneq ($(filter-out $(TRIAL_WAYS),$(WAYS)),)
+$(error WAYS=$(WAYS): the bank allows 2 to 4 ways)
+endif
+BANK_DIR := $(BUILD_DIR)/agg_bank$(if $(WAYS),/ways_$(WAYS))
+
+.PHONY: synth-bank
+synth-bank: $(BANK_DIR)/synth.v
+	@cat $(BANK_DIR)/summary.txt
+
+# Cluster synthesis, with the bank as a black box
+$(BUILD_DIR)/agg_cluster/inputs.sha256: FORCE
+	$(call content_stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/agg_cluster/synth.v: $(BUILD_DIR)/agg_cluster/inputs.sha256 | $(SLOW_LIBERTY)
+	$(call synthesize,agg_cluster,$(@D),$(CLUSTER_RTL),$(CLUSTER_SDC),agg_bank,)
+
+.PHONY: synth-cluster synth
+synth-cluster: $(CLUSTER_NETLIST)
+	@cat $(BUILD_DIR)/agg_cluster/summary.txt
+
+synth: synth-bank synth-cluster
+
+# Bank size against WAYS
+$(BUILD_DIR)/agg_bank/ways.txt: $(foreach ways,$(TRIAL_WAYS),$(BUILD_DIR)/agg_bank/ways_$(ways)/synth.v)
+	@for ways in $(TRIAL_WAYS); do \
+	  awk -v ways=$$ways '{ value[$$1] = $$2 } END { print ways, value["cells"], value["flops"], value["macros"], value["slvt_share"], value["estimate_slack_ps"] }' \
+	    $(BUILD_DIR)/agg_bank/ways_$$ways/summary.txt; \
+	done | column -t -N WAYS,cells,flops,macros,slvt_share,slack_ps > $@
+
+.PHONY: ways-trial
+ways-trial: $(BUILD_DIR)/agg_bank/ways.txt
+	@cat $<
+
+# Equivalence of a bank netlist with the RTL (EQUIV_NETLIST, by default the synthesized one)
+.PHONY: equiv-bank
+equiv-bank: $(EQUIV_NETLIST) $(BANK_NETLIST)
+	$(equivalence_bank)
+
+# Constraints of both levels against their limits, on the synthesized netlists
+.PHONY: sdc-check
+sdc-check: $(BANK_NETLIST) $(CLUSTER_NETLIST)
+	signoff run signoff/agg_bank.toml --early $(BANK_NETLIST)
+	signoff run signoff/agg_cluster.toml --early $(CLUSTER_NETLIST)
+
+-include flow/pnr.mk

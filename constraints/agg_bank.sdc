@@ -1,0 +1,75 @@
+# agg_bank constraints, in ps and fF
+
+# Sign-off sets SIGNOFF_MODE to func or scan. Without it this is the flow's file,
+# which leaves scan_en and scan_mode free so that shift paths are timed and repaired too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# clk_core
+if {$mode eq "scan"} {
+    create_clock -name clk_core -period 10000 [get_ports clk_core]
+} else {
+    create_clock -name clk_core -period 1000 [get_ports clk_core]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# Mode pins
+if {$mode eq "func"} {
+    # Functional mode: no shift, and the synchronized reset is live.
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} elseif {$mode eq "scan"} {
+    # Scan mode: shift through the chains with the synchronized reset held off.
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have only a typical view, so they get 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Command port
+set_input_delay {*}$outside -max 400 [get_ports cmd_* -filter "direction == input"]
+set_input_delay {*}$outside -min 0 [get_ports cmd_* -filter "direction == input"]
+set_output_delay {*}$outside -max 400 [get_ports cmd_credit]
+set_output_delay {*}$outside -min 0 [get_ports cmd_credit]
+
+# Record and partial ports
+set_input_delay {*}$outside -max 400 [get_ports {rec_ready par_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {rec_ready par_ready}]
+set_output_delay {*}$outside -max 400 [get_ports {rec_* par_*} -filter "direction == output"]
+set_output_delay {*}$outside -min 0 [get_ports {rec_* par_*} -filter "direction == output"]
+
+# Events
+set_output_delay {*}$outside -max 400 [get_ports evt_*]
+set_output_delay {*}$outside -min 0 [get_ports evt_*]
+
+# Scan
+if {$mode eq "scan"} {
+    set scan_budget 2000
+} else {
+    set scan_budget 400
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en scan_mode}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Reset
+# rst_core_n is asynchronous and reaches only the reset synchronizer. It keeps a
+# one-period bound on its wire, and has no hold check because it has no launching clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]

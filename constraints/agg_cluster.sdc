@@ -1,0 +1,106 @@
+# agg_cluster constraints, in ps and fF
+
+# Sign-off sets SIGNOFF_MODE to func or scan. Without it this is the flow's file,
+# which leaves scan_en and scan_mode free so that shift paths are timed and repaired too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# Clocks
+if {$mode eq "scan"} {
+    create_clock -name clk_core -period 10000 [get_ports clk_core]
+} else {
+    create_clock -name clk_core -period 1000 [get_ports clk_core]
+}
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_reg}]
+
+# Mode pins
+if {$mode eq "func"} {
+    # Functional mode: no shift, and the synchronized resets are live.
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+} elseif {$mode eq "scan"} {
+    # Scan mode: shift through the chains with the synchronized resets held off.
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The egress SRAM has only a typical view, so it gets 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set reg_outside [at_mean_arrival clk_reg]
+
+# Ingest
+set_input_delay {*}$core_outside -max 500 [get_ports s_axis_* -filter "direction == input"]
+set_input_delay {*}$core_outside -min 0 [get_ports s_axis_* -filter "direction == input"]
+set_output_delay {*}$core_outside -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# Watermark
+set_input_delay {*}$core_outside -max 400 [get_ports wm_bucket]
+set_input_delay {*}$core_outside -min 0 [get_ports wm_bucket]
+
+# Egress
+set_input_delay {*}$core_outside -max 450 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_outside -max 450 [get_ports m_axis_* -filter "direction == output"]
+set_output_delay {*}$core_outside -min 0 [get_ports m_axis_* -filter "direction == output"]
+
+# Register port
+set_input_delay {*}$reg_outside -max 4000 [get_ports reg_* -filter "direction == input"]
+set_input_delay {*}$reg_outside -min 0 [get_ports reg_* -filter "direction == input"]
+set_output_delay {*}$reg_outside -max 4000 [get_ports reg_* -filter "direction == output"]
+set_output_delay {*}$reg_outside -min 0 [get_ports reg_* -filter "direction == output"]
+
+# Scan
+# Chains 0 to 19 shift on clk_core and chain 20 on clk_reg.
+if {$mode eq "scan"} {
+    set core_scan_budget 2000
+    set reg_scan_budget 2000
+} else {
+    set core_scan_budget 400
+    set reg_scan_budget 4000
+}
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max $core_scan_budget [get_ports [concat $core_scan_in scan_en scan_mode]]
+set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en scan_mode]]
+set_output_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[20]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[20]}]
+set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[20]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[20]}]
+
+# Resets
+# rst_core_n and rst_reg_n are asynchronous and reach only the reset synchronizers, the
+# banks' among them. Each keeps a bound of the shorter period on its wire, and has no
+# hold check because it has no launching clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# Crossings between clk_core and clk_reg
+# Requests and acknowledges go through two-stage synchronizers, and the data beside them
+# is held until the handshake ends. Each direction keeps a bound of the shorter period,
+# without clock latency, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
