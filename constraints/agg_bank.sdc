@@ -58,10 +58,12 @@ set_output_delay {*}$outside -max 400 [get_ports evt_*]
 set_output_delay {*}$outside -min 0 [get_ports evt_*]
 
 # Scan
+# Outside scan mode these pins are static, so they are given only 200 ps outside the
+# block, which keeps shift and reset paths from crowding the functional ones.
 if {$mode eq "scan"} {
     set scan_budget 2000
 } else {
-    set scan_budget 400
+    set scan_budget 200
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en scan_mode}]

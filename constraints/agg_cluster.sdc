@@ -66,13 +66,13 @@ set_output_delay {*}$reg_outside -max 4000 [get_ports reg_* -filter "direction =
 set_output_delay {*}$reg_outside -min 0 [get_ports reg_* -filter "direction == output"]
 
 # Scan
-# Chains 0 to 19 shift on clk_core and chain 20 on clk_reg.
+# Chains 0 to 19 shift on clk_core and chain 20 on clk_reg. Outside scan mode these pins
+# are static, so they are given only 200 ps outside the cluster, which keeps shift and
+# reset paths from crowding the functional ones.
 if {$mode eq "scan"} {
-    set core_scan_budget 2000
-    set reg_scan_budget 2000
+    set scan_budget 2000
 } else {
-    set core_scan_budget 400
-    set reg_scan_budget 4000
+    set scan_budget 200
 }
 set core_scan_in {}
 set core_scan_out {}
@@ -80,13 +80,13 @@ for {set chain 0} {$chain < 20} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core_outside -max $core_scan_budget [get_ports [concat $core_scan_in scan_en scan_mode]]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports [concat $core_scan_in scan_en scan_mode]]
 set_input_delay {*}$core_outside -min 0 [get_ports [concat $core_scan_in scan_en scan_mode]]
-set_output_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_in[20]}]
+set_input_delay {*}$reg_outside -max $scan_budget [get_ports {scan_in[20]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$reg_outside -max $reg_scan_budget [get_ports {scan_out[20]}]
+set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[20]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[20]}]
 
 # Resets
