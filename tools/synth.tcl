@@ -85,4 +85,4 @@ puts $summary [format "estimate_slack_ps %.1f" $estimate_slack]
 puts $summary [format "ideal_slack_ps %.1f" [worst_slack -max]]
 close $summary
 
-write_netlist $out/synth.v
+write_netlist $out/synth.v.new

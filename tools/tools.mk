@@ -20,12 +20,14 @@ SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SLOW_LIBERTY))
 # synthesize(top, folder, sources, sdc, black boxes, parameters)
 define synthesize
 	@mkdir -p $(2)
-	rm -rf $(2)/stages
-	SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
+	@rm -rf $(2)/stages
+	@echo "synthesis of $(1) $(6) in $(2)"
+	@SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_RTL='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_BLACKBOXES='$(5)' SYNTH_PARAMETERS='$(6)' \
 	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 || { tail -n 40 $(2)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(2)/synth.log || true
+	@if cmp -s $(2)/synth.v.new $(2)/synth.v; then rm $(2)/synth.v.new; else mv $(2)/synth.v.new $(2)/synth.v; fi
 endef
 
 # Equivalence
