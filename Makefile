@@ -47,6 +47,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A netlist keeps its date when a new synthesis writes the same content, so the layout
+# stages behind it do not rerun. Its done stamp is what carries the new date.
+define netlist_present
+	@test -f $@ || { rm -f $<; echo "$@ was removed: run make again"; exit 1; }
+endef
+
 # Bank synthesis
 # WAYS is left to the RTL's default for the layout. A trial value (2 to 4) builds
 # in a folder of its own, such as build/agg_bank/ways_3.
@@ -54,8 +60,12 @@ define bank_synthesis
 $(1)/inputs.sha256: FORCE
 	$$(call content_stamp,$$(BANK_RTL) $$(BANK_SDC) $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS) $(2))
 
-$(1)/synth.v: $(1)/inputs.sha256 | $$(SLOW_LIBERTY)
+$(1)/synth.done: $(1)/inputs.sha256 | $$(SLOW_LIBERTY)
 	$$(call synthesize,agg_bank,$(1),$$(BANK_RTL),$$(BANK_SDC),,$(2))
+	touch $$@
+
+$(1)/synth.v: $(1)/synth.done
+	$$(netlist_present)
 endef
 
 TRIAL_WAYS := 2 3 4
@@ -75,8 +85,12 @@ synth-bank: $(BANK_DIR)/synth.v
 $(BUILD_DIR)/agg_cluster/inputs.sha256: FORCE
 	$(call content_stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
 
-$(BUILD_DIR)/agg_cluster/synth.v: $(BUILD_DIR)/agg_cluster/inputs.sha256 | $(SLOW_LIBERTY)
+$(BUILD_DIR)/agg_cluster/synth.done: $(BUILD_DIR)/agg_cluster/inputs.sha256 | $(SLOW_LIBERTY)
 	$(call synthesize,agg_cluster,$(@D),$(CLUSTER_RTL),$(CLUSTER_SDC),agg_bank,)
+	touch $@
+
+$(BUILD_DIR)/agg_cluster/synth.v: $(BUILD_DIR)/agg_cluster/synth.done
+	$(netlist_present)
 
 .PHONY: synth-cluster synth
 synth-cluster: $(CLUSTER_NETLIST)
