@@ -1,0 +1,1960 @@
+`timescale 1ns/1ps
+// Self-checking testbench of agg_cluster
+module agg_cluster_tb;
+
+  import agg_model_pkg::*;
+  import agg_random_pkg::*;
+
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h008;
+  localparam logic [11:0] ADDRESS_SAMPLE = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h4147_0001;
+
+  localparam int CORE_UNKNOWN = 0;
+  localparam int CORE_RESET = 1;
+  localparam int CORE_OPENING = 2;
+  localparam int CORE_RUNNING = 3;
+
+  localparam int READY_ON = 0;
+  localparam int READY_OFF = 1;
+  localparam int READY_RANDOM = 2;
+
+  // ports
+  logic         clk_core;
+  logic         rst_core_n;
+  logic         clk_reg;
+  logic         rst_reg_n;
+  logic         s_axis_tvalid;
+  wire          s_axis_tready;
+  logic [255:0] s_axis_tdata;
+  logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready;
+  wire  [255:0] m_axis_tdata;
+  wire          m_axis_tlast;
+  logic [11:0]  wm_bucket;
+  logic         reg_req;
+  logic         reg_we;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  wire          reg_ack;
+  wire  [31:0]  reg_rdata;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [20:0]  scan_in;
+  wire  [20:0]  scan_out;
+
+  agg_cluster dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_reg       (clk_reg),
+    .rst_reg_n     (rst_reg_n),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .wm_bucket     (wm_bucket),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  typedef struct {
+    logic [255:0] data;
+    logic [31:0]  keep;
+    logic         last;
+    int           idle;
+  } beat_t;
+
+  typedef struct {
+    longint cycle;
+    longint samples;
+    longint late;
+  } tally_t;
+
+  agg_model    model;
+  agg_random   stimulus;
+  agg_random   readiness;
+  agg_random   junk;
+  string       test_name;
+  bit          trace_ports;
+  int          seed;
+  int          error_limit;
+  real         period_ns;
+  real         reg_phase_ns;
+
+  // core side state
+  longint      cycle;
+  int          core_state;
+  int          reset_edges;
+  int          since_release;
+  bit          open_late_reported;
+
+  beat_t       ingest_queue[$];
+  bit          ingest_enabled;
+  int          idle_left;
+  longint      presented_id;
+  longint      next_beat_id;
+  longint      last_accepted_id;
+  longint      beats_accepted;
+  longint      samples_accepted;
+
+  bit          measure_ingest;
+  longint      measure_first_cycle;
+  longint      measure_last_cycle;
+  longint      measure_samples;
+  longint      measure_first_samples;
+
+  bit          history_on;
+  tally_t      history[$];
+
+  int          ready_mode;
+  int          ready_percent;
+  bit          egress_stalled;
+  logic [255:0] stalled_data;
+  logic        stalled_last;
+
+  longint      bucket_first_cycle;
+  longint      bucket_last_cycle;
+  longint      bucket_aggregates;
+  longint      drain_first[int];
+  longint      drain_last[int];
+  longint      drain_aggregates[int];
+
+  // watermark driver
+  logic [11:0] wm_seen;
+  bit          wm_request_pending;
+  logic [11:0] wm_request;
+  bit          wm_driven;
+  bit          wm_unsettled;
+  int          wm_settle_count;
+  int          wm_before_change;
+  longint      move_target_id;
+  int          move_delay;
+  logic [11:0] move_value;
+  bit          move_armed;
+  int          move_countdown;
+  bit          same_cycle_armed;
+  longint      same_cycle_target;
+  logic [11:0] same_cycle_value;
+
+  // register side state
+  longint      reg_cycle;
+  int          reg_reset_edges;
+  bit          reg_checking;
+  bit          reg_pending;
+  longint      reg_start;
+  bit          reg_start_write;
+  bit          reg_core_disturbed;
+  bit          reg_ack_previous;
+  longint      reg_acks;
+  logic [31:0] reg_last_data;
+  longint      reg_last_latency;
+  longint      reg_last_ack_cycle;
+
+  longint      counter_base[8];
+  string       counter_names[8];
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // clocks
+
+  function automatic int text_hash(string text);
+    int hash;
+    hash = 17;
+    for (int i = 0; i < text.len(); i++)
+      hash = (hash * 31 + int'(text[i])) & 32'h7FFF_FFFF;
+    return hash;
+  endfunction
+
+  task automatic run_core_clock();
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  endtask
+
+  task automatic run_reg_clock();
+    #(reg_phase_ns);
+    forever begin
+      #5.0;
+      clk_reg = ~clk_reg;
+    end
+  endtask
+
+  // core-side monitor and drivers
+
+  always @(posedge clk_core) begin
+    cycle++;
+    model.cycle = cycle;
+    if (trace_ports)
+      $display("TRACE %0d rst %b in %b/%b wm %0d out %b/%b %b %h reg %b/%b", cycle, rst_core_n,
+               s_axis_tvalid, s_axis_tready, wm_bucket, m_axis_tvalid, m_axis_tready, m_axis_tlast,
+               m_axis_tdata, reg_req, reg_ack);
+    if (rst_core_n === 1'b0) begin
+      core_reset_edge();
+    end else if (core_state == CORE_RESET) begin
+      core_state = CORE_OPENING;
+      since_release = 0;
+      open_late_reported = 0;
+      core_opening_edge();
+    end else if (core_state == CORE_OPENING) begin
+      core_opening_edge();
+    end
+    else if (core_state == CORE_RUNNING)
+      core_running_edge();
+    drive_ingest();
+    drive_ready();
+    drive_watermark();
+  end
+
+  function automatic void core_reset_edge();
+    if (core_state != CORE_RESET) begin
+      core_state = CORE_RESET;
+      reset_edges = 0;
+      model.reset(0);
+      egress_stalled = 0;
+      wm_unsettled = 0;
+      move_armed = 0;
+      bucket_aggregates = 0;
+      for (int i = 0; i < 8; i++)
+        counter_base[i] = 0;
+    end
+    reset_edges++;
+    reg_core_disturbed = 1;
+    wm_driven = 0;
+    wm_seen = wm_bucket;
+    // The first edge after an asynchronous assertion still shows the old cycle
+    if (reset_edges >= 2) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b during core reset", s_axis_tready));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is %b during core reset", m_axis_tvalid));
+    end
+  endfunction
+
+  function automatic void core_opening_edge();
+    since_release++;
+    reg_core_disturbed = 1;
+    wm_driven = 0;
+    wm_seen = wm_bucket;
+    if (m_axis_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid is %b before ingest opens", m_axis_tvalid));
+    if (s_axis_tready === 1'b1) begin
+      // since_release counts edges, so the ready cycle is since_release - 1
+      if (since_release - 1 < 32)
+        fail($sformatf("s_axis_tready rose %0d cycles after the core reset release, before the bitmaps can be clear",
+                       since_release - 1));
+      if (since_release - 1 > 64)
+        fail($sformatf("s_axis_tready rose %0d cycles after the core reset release", since_release - 1));
+      core_state = CORE_RUNNING;
+      model.reset(int'(wm_bucket));
+      egress_stalled = 0;
+      core_running_edge();
+    end else begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b after the core reset release", s_axis_tready));
+      if (since_release - 1 > 64 && !open_late_reported) begin
+        fail("ingest did not open within 64 cycles of the core reset release");
+        open_late_reported = 1;
+      end
+    end
+  endfunction
+
+  function automatic void core_running_edge();
+    bit ambiguous;
+
+    // egress
+    if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1)
+      fail($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
+    if (egress_stalled) begin
+      if (m_axis_tvalid !== 1'b1)
+        fail("m_axis_tvalid fell before the beat was taken");
+      else if (m_axis_tdata !== stalled_data || m_axis_tlast !== stalled_last)
+        fail("egress beat changed while m_axis_tvalid was high and m_axis_tready low");
+    end
+    if (m_axis_tvalid === 1'b1) begin
+      if ($isunknown(m_axis_tdata) || $isunknown(m_axis_tlast))
+        fail($sformatf("unknown egress beat: %h last %b", m_axis_tdata, m_axis_tlast));
+      else if (m_axis_tready === 1'b1)
+        take_egress();
+    end
+    egress_stalled = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    stalled_data = m_axis_tdata;
+    stalled_last = m_axis_tlast;
+
+    // ingest
+    if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1)
+      fail($sformatf("s_axis_tready is %b", s_axis_tready));
+    ambiguous = wm_unsettled;
+    if (wm_unsettled && s_axis_tready === 1'b1)
+      wm_settle_count++;
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1)
+      accept_beat(ambiguous);
+    if (wm_settle_count >= 4)
+      wm_unsettled = 0;
+
+    // watermark
+    if (wm_bucket !== wm_seen) begin
+      int previous;
+      previous = model.w;
+      model.watermark(int'(wm_bucket));
+      wm_before_change = previous;
+      wm_seen = wm_bucket;
+      wm_driven = 0;
+      wm_unsettled = 1;
+      wm_settle_count = 0;
+    end
+  endfunction
+
+  function automatic void take_egress();
+    egress_t record;
+    record = m_axis_tdata;
+    if (record.kind == KIND_AGGREGATE) begin
+      if (bucket_aggregates == 0)
+        bucket_first_cycle = cycle;
+      bucket_last_cycle = cycle;
+      bucket_aggregates++;
+    end else if (record.kind == KIND_END) begin
+      drain_first[int'(record.bucket)] = bucket_first_cycle;
+      drain_last[int'(record.bucket)] = bucket_last_cycle;
+      drain_aggregates[int'(record.bucket)] = bucket_aggregates;
+      bucket_aggregates = 0;
+    end
+    model.egress(record, m_axis_tlast);
+  endfunction
+
+  function automatic void accept_beat(bit ambiguous);
+    int used;
+    tally_t tally;
+    used = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (s_axis_tkeep[8*slot +: 8] === 8'hFF) begin
+        int bucket;
+        used++;
+        bucket = int'(s_axis_tdata[64*slot + 32 +: 12]);
+        // A beat taken just after a move may be judged against either W
+        if (ambiguous && late_against(bucket, wm_before_change) != late_against(bucket, model.w))
+          fail($sformatf("stimulus: bucket %0d accepted while the move from %0d to %0d was in flight",
+                         bucket, wm_before_change, model.w));
+      end
+    end
+    beats_accepted++;
+    samples_accepted += used;
+    last_accepted_id = presented_id;
+    if (measure_ingest) begin
+      if (measure_samples == 0) begin
+        measure_first_cycle = cycle;
+        measure_first_samples = used;
+      end
+      measure_last_cycle = cycle;
+      measure_samples += used;
+    end
+    model.beat(s_axis_tdata, s_axis_tkeep);
+    if (history_on) begin
+      tally.cycle = cycle;
+      tally.samples = model.samples_counted;
+      tally.late = model.late_counted;
+      history.push_back(tally);
+    end
+    if (move_armed && presented_id == move_target_id) begin
+      move_armed = 0;
+      move_countdown = move_delay - 1;
+    end
+  endfunction
+
+  function automatic void drive_ingest();
+    bit handshake;
+    handshake = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && rst_core_n === 1'b1;
+    if (!ingest_enabled) begin
+      if (handshake)
+        s_axis_tvalid <= 1'b0;
+      return;
+    end
+    if (s_axis_tvalid === 1'b1 && !handshake)
+      return;
+    if (idle_left > 0) begin
+      idle_left--;
+      offer_junk();
+      return;
+    end
+    if (ingest_queue.size() > 0) begin
+      beat_t beat;
+      beat = ingest_queue.pop_front();
+      if (beat.idle > 0) begin
+        idle_left = beat.idle - 1;
+        offer_junk();
+        return;
+      end
+      s_axis_tvalid <= 1'b1;
+      s_axis_tdata <= beat.data;
+      s_axis_tkeep <= beat.keep;
+      s_axis_tlast <= beat.last;
+      presented_id = next_beat_id;
+      next_beat_id++;
+    end else begin
+      offer_junk();
+    end
+  endfunction
+
+  // Idle cycles carry junk from their own generator, so that the stimulus
+  // stream does not depend on how long the design stalls
+  function automatic void offer_junk();
+    logic [255:0] data;
+    for (int i = 0; i < 8; i++)
+      data[32*i +: 32] = junk.next();
+    s_axis_tvalid <= 1'b0;
+    s_axis_tdata <= data;
+    s_axis_tkeep <= junk.next();
+    s_axis_tlast <= junk.next() & 1;
+  endfunction
+
+  function automatic void drive_ready();
+    case (ready_mode)
+      READY_ON:  m_axis_tready <= 1'b1;
+      READY_OFF: m_axis_tready <= 1'b0;
+      default:   m_axis_tready <= readiness.chance(ready_percent);
+    endcase
+  endfunction
+
+  function automatic void drive_watermark();
+    if (move_countdown == 0) begin
+      wm_bucket <= move_value;
+      wm_driven = 1;
+      move_countdown = -1;
+      return;
+    end
+    if (move_countdown > 0) begin
+      move_countdown--;
+      return;
+    end
+    if (wm_request_pending && (core_state != CORE_RUNNING || (!wm_unsettled && !wm_driven))) begin
+      wm_bucket <= wm_request;
+      wm_request_pending = 0;
+      wm_driven = core_state == CORE_RUNNING;
+    end
+  endfunction
+
+  // A move in the very cycle of the acceptance needs the ready level of that
+  // cycle, so it is driven a quarter period after the edge.
+  always @(posedge clk_core) begin
+    if (same_cycle_armed) begin
+      #(period_ns / 4.0);
+      if (same_cycle_armed && s_axis_tvalid === 1'b1 && presented_id == same_cycle_target &&
+          s_axis_tready === 1'b1) begin
+        wm_bucket = same_cycle_value;
+        wm_driven = 1;
+        same_cycle_armed = 0;
+      end
+    end
+  end
+
+  // register-side monitor
+
+  always @(posedge clk_reg) begin
+    reg_cycle++;
+    if (rst_reg_n === 1'b0) begin
+      reg_reset_edges++;
+      if (reg_reset_edges == 1 && reg_pending && reg_ack === 1'b1)
+        complete_transfer();
+      if (reg_reset_edges >= 2) begin
+        reg_checking = 1;
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack is %b during register reset", reg_ack));
+      end
+      reg_pending = 0;
+    end else begin
+      reg_reset_edges = 0;
+      if (reg_checking) begin
+        if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+          fail($sformatf("reg_ack is %b", reg_ack));
+        if (reg_ack === 1'b1) begin
+          if (reg_ack_previous)
+            fail("reg_ack high for two cycles");
+          else if (!reg_pending)
+            fail("reg_ack with no transfer pending");
+          else
+            complete_transfer();
+        end
+        if (reg_req === 1'b1 && !reg_pending) begin
+          reg_pending = 1;
+          reg_start = reg_cycle;
+          reg_start_write = reg_we === 1'b1;
+          reg_core_disturbed = core_state != CORE_RUNNING || rst_core_n !== 1'b1;
+        end
+      end
+    end
+    reg_ack_previous = reg_ack === 1'b1;
+  end
+
+  function automatic void complete_transfer();
+    reg_pending = 0;
+    reg_acks++;
+    reg_last_data = reg_rdata;
+    reg_last_latency = reg_cycle - reg_start;
+    reg_last_ack_cycle = cycle;
+    if ($isunknown(reg_rdata))
+      fail($sformatf("reg_rdata is %h with reg_ack", reg_rdata));
+    if (reg_start_write && reg_rdata !== 32'd0)
+      fail($sformatf("reg_rdata is %h on a write acknowledge", reg_rdata));
+    if (!reg_core_disturbed && (reg_last_latency < 4 || reg_last_latency > 12))
+      fail($sformatf("register acknowledge %0d clk_reg cycles after the request", reg_last_latency));
+  endfunction
+
+  // stimulus helpers
+
+  function automatic logic [63:0] record(int series, int bucket, logic [31:0] value);
+    return {8'(stimulus.next()), 12'(series), 12'(bucket), value};
+  endfunction
+
+  function automatic logic [31:0] random_value();
+    case (stimulus.below(16))
+      0:             return 32'h7FFF_FFFF;
+      1:             return 32'h8000_0000;
+      2:             return 32'hFFFF_FFFF;
+      3, 4, 5, 6:    return 32'(stimulus.below(2001) - 1000);
+      default:       return stimulus.next();
+    endcase
+  endfunction
+
+  function automatic logic [7:0] unused_keep();
+    return 8'(stimulus.below(255));
+  endfunction
+
+  function automatic int bucket_at(int offset);
+    return (model.w + offset) & 4095;
+  endfunction
+
+  task automatic push_beat(logic [255:0] data, logic [31:0] keep);
+    beat_t beat;
+    beat.data = data;
+    beat.keep = keep;
+    beat.last = stimulus.next() & 1;
+    beat.idle = 0;
+    ingest_queue.push_back(beat);
+  endtask
+
+  task automatic push_idle(int cycles);
+    beat_t beat;
+    beat.data = '0;
+    beat.keep = '0;
+    beat.last = 1'b0;
+    beat.idle = cycles;
+    ingest_queue.push_back(beat);
+  endtask
+
+  // Packs records four to a beat in order; a short last beat has junk slots
+  task automatic push_records(logic [63:0] records[$]);
+    while (records.size() > 0) begin
+      logic [255:0] data;
+      logic [31:0]  keep;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (records.size() > 0) begin
+          data[64*slot +: 64] = records.pop_front();
+          keep[8*slot +: 8] = 8'hFF;
+        end else begin
+          data[64*slot +: 64] = {stimulus.next(), stimulus.next()};
+          keep[8*slot +: 8] = unused_keep();
+        end
+      end
+      push_beat(data, keep);
+    end
+  endtask
+
+  // One beat per group of four consecutive series, in shuffled order
+  task automatic push_bucket(int bucket, int series_count, int rounds);
+    int groups[$];
+    for (int group = 0; group < series_count / 4; group++)
+      groups.push_back(group);
+    for (int round = 0; round < rounds; round++) begin
+      stimulus.shuffle(groups);
+      foreach (groups[i]) begin
+        logic [63:0] records[$];
+        for (int slot = 0; slot < 4; slot++)
+          records.push_back(record(4 * groups[i] + slot, bucket, random_value()));
+        push_records(records);
+      end
+    end
+  endtask
+
+  function automatic longint last_queued_id();
+    longint beats;
+    beats = 0;
+    foreach (ingest_queue[i])
+      if (ingest_queue[i].idle == 0)
+        beats++;
+    return next_beat_id + beats - 1;
+  endfunction
+
+  task automatic wait_settled();
+    int waited;
+    waited = 0;
+    while (wm_unsettled || wm_driven || wm_request_pending) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail("a watermark move never settled");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_queue_below(int beats);
+    int waited;
+    waited = 0;
+    while (ingest_queue.size() > beats) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100000) begin
+        fail("ingest stalled");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ingest_idle(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (ingest_queue.size() > 0 || idle_left > 0 || s_axis_tvalid === 1'b1) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("ingest did not take %0d queued beats within %0d cycles", ingest_queue.size(), limit));
+        ingest_queue.delete();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ends(longint count, int limit = 100000);
+    int waited;
+    waited = 0;
+    while (model.ends_seen < count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("end-of-bucket beat %0d not seen within %0d cycles", count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until everything owed has left and egress has been quiet for a while
+  task automatic drain(int limit = 30000);
+    int quiet;
+    int waited;
+    wait_ingest_idle();
+    ready_mode = READY_ON;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 80) begin
+      @(posedge clk_core);
+      waited++;
+      if (m_axis_tvalid === 1'b1 || model.outstanding() > 0)
+        quiet = 0;
+      else
+        quiet++;
+      if (waited > limit) begin
+        fail($sformatf("egress did not drain within %0d cycles, %0d beats owed", limit, model.outstanding()));
+        break;
+      end
+    end
+    model.quiesce();
+  endtask
+
+  function automatic bit beat_invariant(logic [255:0] data, logic [31:0] keep, int value);
+    for (int slot = 0; slot < 4; slot++) begin
+      int bucket;
+      bucket = int'(data[64*slot + 32 +: 12]);
+      if (keep[8*slot +: 8] === 8'hFF && late_against(bucket, model.w) != late_against(bucket, value))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // Beats that a move would turn late must be taken before it
+  function automatic bit queue_invariant(int value);
+    if (s_axis_tvalid === 1'b1 && !beat_invariant(s_axis_tdata, s_axis_tkeep, value))
+      return 0;
+    foreach (ingest_queue[i])
+      if (ingest_queue[i].idle == 0 && !beat_invariant(ingest_queue[i].data, ingest_queue[i].keep, value))
+        return 0;
+    return 1;
+  endfunction
+
+  // Returns once the move is seen, and by default once it has settled, so that
+  // beats pushed afterwards are judged against the new W only
+  task automatic move_watermark(int value, bit settle = 1);
+    int waited;
+    waited = 0;
+    while (core_state == CORE_RUNNING && !queue_invariant(value)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100000) begin
+        fail($sformatf("beats queued ahead of the move to %0d were never taken", value));
+        return;
+      end
+    end
+    wm_request = 12'(value);
+    wm_request_pending = 1;
+    waited = 0;
+    while (wm_request_pending || (core_state == CORE_RUNNING && wm_seen !== 12'(value))) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("watermark move to %0d never driven", value));
+        wm_request_pending = 0;
+        return;
+      end
+    end
+    if (settle)
+      wait_settled();
+  endtask
+
+  task automatic advance(int step, bit settle = 1);
+    move_watermark((model.w + step) & 4095, settle);
+  endtask
+
+  // Closes both live buckets and checks that everything left
+  task automatic flush_all();
+    wait_ingest_idle();
+    ready_mode = READY_ON;
+    advance(2);
+    drain();
+  endtask
+
+  // register port
+
+  task automatic reg_transfer(bit write, logic [11:0] address, logic [31:0] data,
+                              output logic [31:0] result, output bit acked);
+    longint acks_before;
+    int waited;
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    @(posedge clk_reg);
+    acks_before = reg_acks;
+    reg_req <= 1'b0;
+    reg_we <= junk.next() & 1;
+    reg_addr <= 12'(junk.next());
+    reg_wdata <= junk.next();
+    waited = 0;
+    acked = 0;
+    result = 'x;
+    while (reg_acks == acks_before) begin
+      @(posedge clk_reg);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no acknowledge for the register %s of 0x%03h", write ? "write" : "read", address));
+        return;
+      end
+    end
+    acked = 1;
+    result = reg_last_data;
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit acked;
+    reg_transfer(0, address, stimulus.next(), value, acked);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] value;
+    bit acked;
+    reg_transfer(1, address, data, value, acked);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] want, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== want)
+      fail($sformatf("%s: read 0x%03h gave %h, expected %h", what, address, value, want));
+  endtask
+
+  function automatic longint counter_image(int index);
+    case (index)
+      0:       return model.samples_counted;
+      1:       return model.late_counted;
+      2:       return model.backsteps;
+      3:       return model.partials;
+      4:       return 0;
+      5:       return model.records_expected;
+      6:       return model.ends_expected;
+      default: return model.full_least;
+    endcase
+  endfunction
+
+  // Reads every counter at quiescence and compares it with the model
+  task automatic check_counters(string where, output logic [31:0] values[8]);
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] value;
+      logic [31:0] want;
+      reg_read(ADDRESS_SAMPLE + 12'(4 * index), value);
+      values[index] = value;
+      if (index == 7) begin
+        longint least;
+        longint most;
+        least = model.full_least - counter_base[7];
+        most = model.full_most - counter_base[7];
+        if ($isunknown(value) || longint'(value) < least || longint'(value) > most)
+          fail($sformatf("%s: FULL_COUNT reads %0d, expected %0d to %0d", where, value, least, most));
+      end else begin
+        want = 32'(counter_image(index) - counter_base[index]);
+        if (value !== want)
+          fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_names[index], value, want));
+      end
+    end
+    if (model.partials_seen != model.partials)
+      fail($sformatf("%s: %0d partials seen on egress, model expected %0d", where, model.partials_seen, model.partials));
+    if (model.aggregates_seen != model.records_expected)
+      fail($sformatf("%s: %0d aggregates seen on egress, model expected %0d", where, model.aggregates_seen,
+                     model.records_expected));
+    if (model.ends_seen != model.ends_expected)
+      fail($sformatf("%s: %0d end-of-bucket beats seen, model expected %0d", where, model.ends_seen,
+                     model.ends_expected));
+  endtask
+
+  task automatic check_status(string where);
+    reg_expect(ADDRESS_STATUS, 32'h0001_0000 | 32'(model.w), where);
+  endtask
+
+  // Clears every counter at quiescence through CONTROL and checks they read 0
+  task automatic clear_counters(logic [11:0] address);
+    logic [31:0] values[8];
+    check_counters("before clear", values);
+    reg_write(address, 32'h0000_0001);
+    for (int index = 0; index < 7; index++)
+      counter_base[index] = counter_image(index);
+    counter_base[7] = counter_base[7] + longint'(values[7]);
+    for (int index = 0; index < 8; index++)
+      reg_expect(ADDRESS_SAMPLE + 12'(4 * index), 32'd0, $sformatf("%s after clear", counter_names[index]));
+  endtask
+
+  // resets
+
+  task automatic power_on(int watermark);
+    wm_bucket = 12'(watermark);
+    repeat (6) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    @(posedge clk_core);
+    rst_core_n <= 1'b1;
+    wait_open();
+  endtask
+
+  task automatic wait_open();
+    int waited;
+    waited = 0;
+    while (core_state != CORE_RUNNING) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        fail("ingest never opened after the core reset");
+        finish_run();
+      end
+    end
+    ingest_enabled = 1;
+  endtask
+
+  // Asserts the core reset a fraction of a period after an edge and holds it for
+  // the given number of edges; the watermark port is then set for the restart.
+  task automatic core_reset(int edges, real fraction, int watermark);
+    @(posedge clk_core);
+    if (fraction > 0.0) begin
+      #(period_ns * fraction);
+      rst_core_n = 1'b0;
+    end else begin
+      rst_core_n <= 1'b0;
+    end
+    ingest_enabled = 0;
+    ingest_queue.delete();
+    idle_left = 0;
+    s_axis_tvalid <= 1'b0;
+    ready_mode = READY_RANDOM;
+    wm_bucket <= 12'(watermark);
+    repeat (edges) @(posedge clk_core);
+    rst_core_n <= 1'b1;
+  endtask
+
+  task automatic reg_reset(int edges, real fraction);
+    @(posedge clk_reg);
+    if (fraction > 0.0) begin
+      #(10.0 * fraction);
+      rst_reg_n = 1'b0;
+    end else begin
+      rst_reg_n <= 1'b0;
+    end
+    repeat (edges) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int first;
+    longint ends;
+    longint samples_rate;
+    longint records_rate;
+    int bucket;
+
+    ready_mode = READY_ON;
+    first = model.w;
+
+    // sustained ingest into the first bucket, every series twice
+    measure_samples = 0;
+    measure_ingest = 1;
+    push_bucket(first, 2048, 2);
+    wait_ingest_idle();
+    measure_ingest = 0;
+    samples_rate = (measure_samples - measure_first_samples) * 1000 /
+                   (measure_last_cycle - measure_first_cycle);
+    $display("FIGURE ingest_samples_per_kcycle %0d", samples_rate);
+
+    // each next bucket streams while the previous one drains; a bucket is pushed
+    // only once the walk that kept it a partial has ended
+    ends = 0;
+    for (int step = 1; step <= 3; step++) begin
+      bucket = (first + step) & 4095;
+      push_bucket(bucket, 2048, 1);
+      wait_queue_below(400);
+      move_watermark(bucket);
+      ends++;
+      wait_ends(ends);
+    end
+    wait_ingest_idle();
+    flush_all();
+
+    if (drain_aggregates.exists(first) && drain_aggregates[first] > 1) begin
+      records_rate = (drain_aggregates[first] - 1) * 1000 / (drain_last[first] - drain_first[first]);
+      $display("FIGURE evict_records_per_kcycle %0d", records_rate);
+    end else begin
+      fail("no drain of the first bucket to measure");
+    end
+    check_all_counters("workload");
+  endtask
+
+  task automatic check_all_counters(string where);
+    logic [31:0] values[8];
+    drain();
+    check_counters(where, values);
+    check_status(where);
+  endtask
+
+  // Watermark moves 0 to 12 cycles after the last sample of a bucket
+  task automatic test_wait();
+    bit passed[13];
+    int figure;
+    int pool[12];
+    longint ends;
+
+    ready_mode = READY_ON;
+    ends = 0;
+    for (int i = 0; i < 12; i++)
+      pool[i] = stimulus.below(4096);
+    for (int wait_time = 0; wait_time <= 12; wait_time++) begin
+      int errors_before;
+      int bucket;
+      int bank;
+      logic [63:0] records[$];
+      errors_before = model.errors;
+      bucket = model.w;
+      bank = wait_time % 4;
+
+      for (int i = 0; i < 16; i++)
+        records.push_back(record(pool[stimulus.below(12)], bucket, random_value()));
+      for (int i = 0; i < 8; i++)
+        records.push_back(record(4 * stimulus.below(1024) + bank, bucket, random_value()));
+      for (int i = 0; i < 4; i++)
+        records.push_back(record(4 * (i % 2) + 64 * wait_time + bank, bucket, random_value()));
+      push_records(records);
+
+      // the move is tied to the acceptance of the last beat
+      if (wait_time == 0) begin
+        same_cycle_target = last_queued_id();
+        same_cycle_value = 12'((bucket + 1) & 4095);
+        same_cycle_armed = 1;
+      end else begin
+        move_target_id = last_queued_id();
+        move_delay = wait_time;
+        move_value = 12'((bucket + 1) & 4095);
+        move_armed = 1;
+      end
+      wait_ingest_idle();
+      ends++;
+      wait_ends(ends, 20000);
+      if (model.w != ((bucket + 1) & 4095))
+        fail($sformatf("wait %0d: the watermark move was not taken", wait_time));
+      wait_cycles(10);
+      passed[wait_time] = model.errors == errors_before;
+      if (!passed[wait_time])
+        $display("BENCH NOTE wait %0d: samples missing from bucket %0d", wait_time, bucket);
+    end
+
+    figure = 0;
+    for (int wait_time = 0; wait_time <= 12; wait_time++)
+      if (!passed[wait_time])
+        figure = wait_time + 1;
+    $display("FIGURE watermark_wait_cycles %0d", figure);
+    flush_all();
+    check_all_counters("wait");
+  endtask
+
+  // A close right behind samples for local series 0 to 31 of one bank
+  task automatic close_behind(int bank, bit hitting, bit backlog);
+    int bucket;
+    bucket = model.w;
+    if (hitting) begin
+      logic [63:0] records[$];
+      for (int local_series = 0; local_series < 32; local_series++)
+        records.push_back(record(4 * local_series + bank, bucket, random_value()));
+      push_records(records);
+      wait_ingest_idle();
+      wait_cycles(20);
+    end
+    for (int local_series = 0; local_series < 32; local_series++) begin
+      logic [63:0] records[$];
+      records.push_back(record(4 * local_series + bank, bucket, random_value()));
+      if (backlog) begin
+        // four records of the bank in a beat, so 16 wait after the fourth beat
+        for (int more = 1; more < 4; more++)
+          records.push_back(record(4 * (local_series + more) + bank, bucket, random_value()));
+        local_series += 3;
+        push_records(records);
+      end else begin
+        push_records(records);
+        push_idle(3);
+      end
+    end
+    move_target_id = last_queued_id();
+    move_delay = 1;
+    move_value = 12'((bucket + 1) & 4095);
+    move_armed = 1;
+    wait_ingest_idle();
+    wait_ends(model.ends_seen + 1, 20000);
+  endtask
+
+  task automatic test_review();
+    int bucket;
+    logic [63:0] records[$];
+    int pool[$];
+
+    ready_mode = READY_ON;
+
+    // close behind local series 0 to 31, allocating and hitting, with and without backlog
+    for (int variant = 0; variant < 8; variant++)
+      close_behind(variant % 4, variant[1], variant[2]);
+
+    // r0, r1, r2 to one bank, in one beat and in three beats
+    for (int variant = 0; variant < 4; variant++) begin
+      bucket = model.w;
+      records.delete();
+      if (variant >= 2) begin
+        records.push_back(record(0, bucket, 32'd5));
+        push_records(records);
+        wait_ingest_idle();
+        wait_cycles(20);
+        records.delete();
+      end
+      records.push_back(record(0, bucket, 32'd10));
+      records.push_back(record(4, bucket, 32'd20));
+      records.push_back(record(0, bucket, 32'd30));
+      if (variant % 2 == 0) begin
+        push_records(records);
+      end else begin
+        foreach (records[i]) begin
+          logic [63:0] single[$];
+          single.push_back(records[i]);
+          push_records(single);
+        end
+      end
+      wait_ingest_idle();
+      advance(1);
+      wait_ends(model.ends_seen + 1, 20000);
+    end
+
+    // random runs on one key and on one set across both live buckets
+    for (int run = 0; run < 6; run++) begin
+      int bank;
+      int base;
+      int other;
+      bucket = model.w;
+      bank = stimulus.below(4);
+      base = stimulus.below(256);
+      pool.delete();
+      for (int high = 0; high < 4; high++)
+        pool.push_back(4 * (base + 256 * high) + bank);
+      // local series whose set in bucket W+1 is the same as base's set in W
+      other = int'(8'(base) ^ reverse8(8'(bucket)) ^ reverse8(8'(bucket + 1)));
+      pool.push_back(4 * other + bank);
+      pool.push_back(4 * (other + 256) + bank);
+      for (int beat = 0; beat < 24; beat++) begin
+        records.delete();
+        for (int slot = 0; slot < 4; slot++) begin
+          int pick;
+          pick = stimulus.below(run % 2 == 0 ? 6 : 2);
+          records.push_back(record(pool[pick], pick >= 4 ? (bucket + 1) & 4095 : bucket,
+                                   random_value()));
+        end
+        push_records(records);
+      end
+      wait_ingest_idle();
+      advance(1 + run % 2);
+      wait_ends(model.ends_seen + 1 + run % 2, 20000);
+    end
+
+    // several records of one key in one beat
+    for (int variant = 0; variant < 4; variant++) begin
+      logic [255:0] data;
+      logic [31:0]  keep;
+      int series;
+      bucket = model.w;
+      series = stimulus.below(4096);
+      for (int slot = 0; slot < 4; slot++) begin
+        data[64*slot +: 64] = record(series, bucket, random_value());
+        keep[8*slot +: 8] = 8'hFF;
+      end
+      if (variant == 1) begin
+        data[64 +: 64] = record(series ^ 4, bucket, random_value());
+        keep[24 +: 8] = unused_keep();
+      end
+      if (variant == 2)
+        keep[0 +: 8] = unused_keep();
+      if (variant == 3) begin
+        data[128 +: 64] = record(series, (bucket + 1) & 4095, random_value());
+        keep[8 +: 8] = 8'h00;
+      end
+      push_beat(data, keep);
+      push_beat(data, keep);
+      wait_ingest_idle();
+      advance(1);
+      wait_ends(model.ends_seen + 1, 20000);
+    end
+
+    flush_all();
+    check_all_counters("review");
+  endtask
+
+  task automatic test_capacity();
+    int first;
+    logic [63:0] records[$];
+
+    ready_mode = READY_ON;
+    first = model.w;
+
+    // every series in one bucket fills every way of every set
+    push_bucket(first, 4096, 1);
+    // the next bucket meets full sets
+    push_bucket((first + 1) & 4095, 1024, 1);
+    wait_ingest_idle();
+
+    // the next bucket again while the full one is walked, and W+2 early in the walk
+    push_bucket((first + 1) & 4095, 4096, 1);
+    wait_cycles(100);
+    advance(1);
+    wait_cycles(8);
+    records.delete();
+    for (int i = 0; i < 32; i++)
+      records.push_back(record(stimulus.below(4096), (first + 2) & 4095, random_value()));
+    for (int i = records.size() - 1; i >= 0; i--) begin
+      beat_t beat;
+      beat.data = {192'(0), records[i]};
+      beat.keep = 32'h0000_00FF;
+      beat.last = 1'b0;
+      beat.idle = 0;
+      ingest_queue.push_front(beat);
+    end
+    wait_ends(1, 60000);
+
+    push_bucket((first + 2) & 4095, 2048, 1);
+    wait_ingest_idle();
+    advance(1);
+    wait_ends(2, 60000);
+    flush_all();
+    check_all_counters("capacity");
+  endtask
+
+  // Records for one bucket offset each, all in one go
+  task automatic push_offsets(int offsets[$], int copies);
+    logic [63:0] records[$];
+    for (int copy = 0; copy < copies; copy++)
+      foreach (offsets[i])
+        records.push_back(record(stimulus.below(4096), bucket_at(offsets[i]), random_value()));
+    push_records(records);
+  endtask
+
+  task automatic test_watermark();
+    int offsets[$];
+    int jumps[$];
+    int ends;
+
+    ready_mode = READY_ON;
+
+    // live, not live and late buckets around W with no walk
+    offsets = '{0, 1, 2, 3, 2047, 2048, 2049, -1, -2047, -2048, 4095};
+    push_offsets(offsets, 4);
+    wait_ingest_idle();
+    check_all_counters("offsets without walk");
+
+    // the same offsets early in a long walk, then after it
+    push_bucket(model.w, 2048, 1);
+    wait_ingest_idle();
+    wait_cycles(20);
+    ends = model.ends_seen;
+    advance(1);
+    wait_cycles(8);
+    offsets = '{1, 2, 3, 2047, 2048, 0, 2049, -1};
+    push_offsets(offsets, 2);
+    wait_ends(ends + 1, 20000);
+    wait_cycles(4);
+    push_offsets(offsets, 2);
+    wait_ingest_idle();
+    check_all_counters("offsets during walk");
+
+    // backward steps
+    move_watermark((model.w - 1) & 4095);
+    move_watermark((model.w + 2048) & 4095);
+    move_watermark((model.w - 2047) & 4095);
+    offsets = '{0, 1};
+    push_offsets(offsets, 8);
+    wait_ingest_idle();
+
+    // jumps, with both live buckets holding samples
+    jumps = '{1, 1, 1, 2, 5, 2047, 1, 3};
+    foreach (jumps[i]) begin
+      offsets = '{0, 1};
+      push_offsets(offsets, 8);
+      wait_ingest_idle();
+      ends = model.ends_seen;
+      advance(jumps[i]);
+      wait_ends(ends + (jumps[i] >= 2 ? 2 : 1), 20000);
+    end
+    check_all_counters("jumps");
+
+    // first watermark after a core reset
+    for (int variant = 0; variant < 3; variant++) begin
+      int start;
+      start = variant == 0 ? 3000 : variant == 1 ? 4095 : 0;
+      drain();
+      core_reset(8, 0.0, start);
+      wait_open();
+      ready_mode = READY_ON;
+      if (model.w != start)
+        fail($sformatf("W after reset is %0d, expected %0d", model.w, start));
+      check_status("after reset");
+      offsets = '{0, 1, -1, 2};
+      push_offsets(offsets, 4);
+      wait_ingest_idle();
+      ends = model.ends_seen;
+      advance(1);
+      wait_ends(ends + 1, 20000);
+      check_all_counters("first watermark after reset");
+    end
+    flush_all();
+  endtask
+
+  task automatic test_backpressure();
+    int bucket;
+    logic [63:0] records[$];
+    longint target;
+    int waited;
+    int ends;
+
+    // a beat of bucket W waits in the cluster behind partials while W moves
+    ready_mode = READY_OFF;
+    bucket = model.w;
+    for (int i = 0; i < 96; i++)
+      records.push_back(record(stimulus.below(4096), (bucket + 5) & 4095, random_value()));
+    push_records(records);
+    records.delete();
+    for (int slot = 0; slot < 4; slot++)
+      records.push_back(record(4 * stimulus.below(1024) + slot, bucket, random_value()));
+    push_records(records);
+    target = last_queued_id();
+    waited = 0;
+    while (last_accepted_id < target && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (last_accepted_id < target)
+      fail("the bucket-W beat was never accepted behind the stalled partials");
+    wait_cycles(40);
+    ends = model.ends_seen;
+    advance(1, 0);
+    wait_cycles(300);
+    ready_mode = READY_ON;
+    wait_ends(ends + 1, 20000);
+    drain();
+
+    // partials of a bucket sit in the lanes while its short walk ends
+    for (int round = 0; round < 4; round++) begin
+      ready_mode = READY_OFF;
+      bucket = model.w;
+      records.delete();
+      for (int i = 0; i < 12; i++)
+        records.push_back(record(stimulus.below(4096), bucket, random_value()));
+      for (int i = 0; i < 40; i++)
+        records.push_back(record(stimulus.below(4096), (bucket + 3 + round) & 4095, random_value()));
+      push_records(records);
+      wait_ingest_idle();
+      ends = model.ends_seen;
+      advance(1, 0);
+      wait_cycles(150);
+      ready_mode = READY_ON;
+      wait_ends(ends + 1, 20000);
+    end
+    drain();
+
+    // long backpressure while ingest and closes go on
+    for (int round = 0; round < 12; round++) begin
+      int offsets[$];
+      offsets = '{0, 0, 1, 1, 1, 4};
+      push_offsets(offsets, 20);
+      if (round % 3 == 0) begin
+        ready_mode = READY_OFF;
+        wait_cycles(300 + stimulus.below(200));
+      end
+      ready_mode = READY_RANDOM;
+      ready_percent = 10 + 20 * (round % 3);
+      wait_ingest_idle();
+      wait_cycles(100);
+      advance(1, 0);
+    end
+    check_all_counters("backpressure");
+  endtask
+
+  task automatic test_registers();
+    int unlisted[$];
+    logic [31:0] values[8];
+    logic [31:0] value;
+    int offsets[$];
+
+    ready_mode = READY_ON;
+
+    // identity and address decode
+    for (int low = 0; low < 4; low++)
+      reg_expect(ADDRESS_ID + 12'(low), ID_VALUE, "ID");
+    check_status("STATUS after reset");
+    reg_expect(12'h006, 32'h0001_0000 | 32'(model.w), "STATUS with address bits 1:0 set");
+    reg_expect(ADDRESS_CONTROL, 32'd0, "CONTROL read");
+    unlisted = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200,
+                 12'h400, 12'h800, 12'h410, 12'h81C, 12'hFFC, 12'hFFF, 12'h00D};
+    for (int i = 0; i < 6; i++)
+      unlisted.push_back(12'h030 + 12'(stimulus.below(4032)));
+    foreach (unlisted[i])
+      reg_expect(12'(unlisted[i]), 32'd0, "unlisted address");
+    check_counters("after reset", values);
+
+    // traffic that moves every counter
+    offsets = '{0, 1, 1, 2, -1, -5, 7};
+    push_offsets(offsets, 12);
+    push_full_set(6);
+    wait_ingest_idle();
+    move_watermark((model.w - 3) & 4095);
+    advance(1);
+    push_offsets(offsets, 6);
+    wait_ingest_idle();
+    advance(2);
+    check_all_counters("after traffic");
+
+    // writes to read-only and unlisted addresses change nothing
+    reg_write(ADDRESS_ID, 32'hFFFF_FFFF);
+    reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    for (int index = 0; index < 8; index++)
+      reg_write(ADDRESS_SAMPLE + 12'(4 * index), 32'hFFFF_FFFF);
+    reg_write(12'h00C, 32'hFFFF_FFFF);
+    reg_write(12'h408, 32'h0000_0001);
+    reg_write(12'h808, 32'h0000_0001);
+    reg_write(ADDRESS_CONTROL, 32'h0100_0000);
+    reg_write(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDRESS_ID, ID_VALUE, "ID after writes");
+    reg_expect(12'h00C, 32'd0, "unlisted address after write");
+    check_status("STATUS after writes");
+    check_counters("after ignored writes", values);
+
+    // clear at rest, through an address with bits 1:0 set
+    clear_counters(ADDRESS_CONTROL | 12'h003);
+    push_offsets(offsets, 8);
+    push_full_set(5);
+    wait_ingest_idle();
+    advance(1);
+    check_all_counters("after clear");
+
+    // clear while samples and late records stream in
+    clear_during_traffic();
+    check_status("STATUS at end");
+  endtask
+
+  // Keys of one bank that share a set across W and W+1, so that some meet a full set
+  task automatic push_full_set(int keys);
+    logic [63:0] records[$];
+    int base;
+    int other;
+    int bank;
+    base = stimulus.below(256);
+    bank = stimulus.below(4);
+    other = int'(8'(base) ^ reverse8(8'(model.w)) ^ reverse8(8'(model.w + 1)));
+    for (int round = 0; round < 2; round++)
+      for (int key = 0; key < keys; key++)
+        records.push_back(key < 4 ? record(4 * (base + 256 * key) + bank, model.w, random_value()) :
+                                    record(4 * (other + 256 * (key - 4)) + bank, bucket_at(1),
+                                           random_value()));
+    push_records(records);
+  endtask
+
+  task automatic clear_during_traffic();
+    logic [63:0] records[$];
+    longint start_cycle;
+    longint ack_cycle;
+    logic [31:0] samples_read;
+    logic [31:0] late_read;
+    bit samples_matched;
+    bit late_matched;
+    logic [31:0] values[8];
+
+    for (int i = 0; i < 600; i++) begin
+      records.delete();
+      records.push_back(record(stimulus.below(4096), i % 3 == 0 ? bucket_at(-1) : bucket_at(i % 2),
+                               random_value()));
+      push_records(records);
+    end
+    history.delete();
+    history.push_back('{cycle: cycle, samples: model.samples_counted, late: model.late_counted});
+    history_on = 1;
+    wait_cycles(150);
+    start_cycle = cycle;
+    reg_write(ADDRESS_CONTROL, 32'h0000_0001);
+    ack_cycle = reg_last_ack_cycle;
+    wait_ingest_idle();
+    drain();
+    history_on = 0;
+    reg_read(ADDRESS_SAMPLE, samples_read);
+    reg_read(ADDRESS_SAMPLE + 12'h004, late_read);
+
+    // The clear took effect in some core cycle of the transfer, so each counter
+    // holds the events after one acceptance inside that window.
+    samples_matched = 0;
+    late_matched = 0;
+    foreach (history[i]) begin
+      if (i + 1 < history.size() && history[i + 1].cycle < start_cycle - 16)
+        continue;
+      if (history[i].cycle > ack_cycle)
+        continue;
+      if (samples_read == 32'(model.samples_counted - history[i].samples))
+        samples_matched = 1;
+      if (late_read == 32'(model.late_counted - history[i].late))
+        late_matched = 1;
+    end
+    if (!samples_matched)
+      fail($sformatf("SAMPLE_COUNT after a clear during traffic reads %0d, which fits no cycle of the transfer",
+                     samples_read));
+    if (!late_matched)
+      fail($sformatf("LATE_COUNT after a clear during traffic reads %0d, which fits no cycle of the transfer",
+                     late_read));
+    counter_base[0] = model.samples_counted - longint'(samples_read);
+    counter_base[1] = model.late_counted - longint'(late_read);
+    for (int index = 2; index < 7; index++)
+      counter_base[index] = counter_image(index);
+    counter_base[7] = model.full_least;
+    check_counters("after clear during traffic", values);
+  endtask
+
+  task automatic start_traffic(int beats);
+    int offsets[$];
+    offsets = '{0, 0, 1, 1, 3, -2};
+    for (int i = 0; i < beats; i++)
+      push_offsets(offsets, 1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] values[8];
+    bit acked;
+    int ends;
+    int start;
+
+    ready_mode = READY_ON;
+
+    // core reset alone in mid-traffic, then a walk
+    for (int round = 0; round < 2; round++) begin
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      start_traffic(150);
+      wait_cycles(200 + stimulus.below(100));
+      advance(1);
+      wait_cycles(20 + stimulus.below(40));
+      start = stimulus.below(4096);
+      core_reset(8 + round, 0.3 + 0.4 * round, start);
+      wait_open();
+      ready_mode = READY_ON;
+      check_counters("after core reset", values);
+      start_traffic(30);
+      wait_ingest_idle();
+      ends = model.ends_seen;
+      advance(1);
+      wait_ends(ends + 1, 20000);
+      check_all_counters("walk after core reset");
+    end
+
+    // register reset alone in mid-traffic changes nothing else
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    start_traffic(120);
+    wait_cycles(100);
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= ADDRESS_SAMPLE;
+    @(posedge clk_reg);
+    reg_req <= 1'b0;
+    reg_reset(4, 0.37);
+    wait_cycles(60);
+    advance(1);
+    check_all_counters("after register reset in traffic");
+
+    // a request in the first cycle after each reset ends
+    first_cycle_register_request();
+    first_cycle_ingest_beat();
+
+    // both resets at their minimum, alone and together
+    start_traffic(40);
+    wait_cycles(50);
+    core_reset(8, 0.0, 1234);
+    wait_open();
+    check_counters("after shortest core reset", values);
+    reg_reset(4, 0.0);
+    reg_expect(ADDRESS_ID, ID_VALUE, "ID after shortest register reset");
+    start_traffic(40);
+    wait_cycles(50);
+    fork
+      core_reset(8, 0.0, 77);
+      reg_reset(4, 0.0);
+    join
+    wait_open();
+    ready_mode = READY_ON;
+    reg_expect(ADDRESS_ID, ID_VALUE, "ID after both resets");
+    check_status("STATUS after both resets");
+    check_counters("after both resets", values);
+
+    // no transfer is taken while the register port is in reset
+    request_during_register_reset();
+
+    // resets swept over a register transfer
+    register_reset_sweep();
+    core_reset_sweep();
+
+    start_traffic(30);
+    flush_all();
+    check_all_counters("resets");
+  endtask
+
+  task automatic first_cycle_register_request();
+    longint acks_before;
+    int waited;
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    repeat (4) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= ADDRESS_ID;
+    acks_before = reg_acks;
+    @(posedge clk_reg);
+    reg_req <= 1'b0;
+    waited = 0;
+    while (reg_acks == acks_before && waited < 40) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (reg_acks == acks_before)
+      fail("a register request in the first cycle after the register reset was never answered");
+    else if (reg_last_data !== ID_VALUE)
+      fail($sformatf("a register request in the first cycle after the register reset read %h", reg_last_data));
+  endtask
+
+  task automatic first_cycle_ingest_beat();
+    logic [63:0] records[$];
+    logic [255:0] data;
+    int start;
+    start = stimulus.below(4096);
+    wait_ingest_idle();
+    @(posedge clk_core);
+    rst_core_n <= 1'b0;
+    ingest_enabled = 0;
+    ingest_queue.delete();
+    idle_left = 0;
+    s_axis_tvalid <= 1'b0;
+    wm_bucket <= 12'(start);
+    repeat (8) @(posedge clk_core);
+    for (int slot = 0; slot < 4; slot++)
+      data[64*slot +: 64] = record(4 * stimulus.below(1024) + slot, slot < 2 ? start : start + 1,
+                                   random_value());
+    rst_core_n <= 1'b1;
+    s_axis_tvalid <= 1'b1;
+    s_axis_tdata <= data;
+    s_axis_tkeep <= 32'hFFFF_FFFF;
+    presented_id = next_beat_id;
+    next_beat_id++;
+    wait_open();
+    wait_ingest_idle();
+    advance(2);
+    drain();
+    if (model.aggregates_seen != 4)
+      fail($sformatf("the beat offered at the core reset release gave %0d aggregates, expected 4",
+                     model.aggregates_seen));
+  endtask
+
+  task automatic request_during_register_reset();
+    longint acks_before;
+    @(posedge clk_reg);
+    rst_reg_n <= 1'b0;
+    @(posedge clk_reg);
+    acks_before = reg_acks;
+    reg_req <= 1'b1;
+    reg_addr <= ADDRESS_ID;
+    reg_we <= 1'b0;
+    @(posedge clk_reg);
+    reg_req <= 1'b0;
+    repeat (3) @(posedge clk_reg);
+    rst_reg_n <= 1'b1;
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before)
+      fail("a register request made during the register reset was answered");
+  endtask
+
+  // The register reset lands in each cycle of a transfer. The next transfer
+  // starts in the second cycle after the release, so that this sweep does not
+  // depend on the first-cycle case tested on its own, and must not see the old one.
+  task automatic register_reset_sweep();
+    logic [31:0] values[8];
+    logic [31:0] earlier[8];
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset <= 13; offset++) begin
+        longint acks_before;
+        logic [31:0] value;
+        int waited;
+        bit cleared;
+        bit kept;
+        if (kind == 1) begin
+          start_traffic(10);
+          drain();
+          check_counters("before swept clear", earlier);
+        end
+        @(posedge clk_reg);
+        reg_req <= 1'b1;
+        reg_we <= kind == 1;
+        reg_addr <= kind == 1 ? ADDRESS_CONTROL : ADDRESS_ID;
+        reg_wdata <= 32'h0000_0001;
+        @(posedge clk_reg);
+        reg_req <= 1'b0;
+        repeat (offset) @(posedge clk_reg);
+        #(2.0);
+        rst_reg_n = 1'b0;
+        repeat (4) @(posedge clk_reg);
+        rst_reg_n <= 1'b1;
+        @(posedge clk_reg);
+        reg_req <= 1'b1;
+        reg_we <= 1'b0;
+        reg_addr <= ADDRESS_STATUS;
+        acks_before = reg_acks;
+        @(posedge clk_reg);
+        reg_req <= 1'b0;
+        waited = 0;
+        while (reg_acks == acks_before && waited < 40) begin
+          @(posedge clk_reg);
+          waited++;
+        end
+        if (reg_acks == acks_before)
+          fail($sformatf("register reset %0d cycles into a transfer: the next read was not answered", offset));
+        else if (reg_last_data !== (32'h0001_0000 | 32'(model.w)))
+          fail($sformatf("register reset %0d cycles into a transfer: STATUS read gave %h", offset, reg_last_data));
+        repeat (2) @(posedge clk_reg);
+
+        if (kind == 1) begin
+          // the dropped clear happened in full or not at all
+          for (int index = 0; index < 8; index++)
+            reg_read(ADDRESS_SAMPLE + 12'(4 * index), values[index]);
+          cleared = 1;
+          kept = 1;
+          for (int index = 0; index < 8; index++) begin
+            if (values[index] !== 32'd0)
+              cleared = 0;
+            if (values[index] !== earlier[index])
+              kept = 0;
+          end
+          if (!cleared && !kept)
+            fail($sformatf("register reset %0d cycles into a clear left the counters half cleared", offset));
+          if (cleared) begin
+            for (int index = 0; index < 7; index++)
+              counter_base[index] = counter_image(index);
+            counter_base[7] = model.full_least;
+          end
+        end
+      end
+    end
+  endtask
+
+  // The core reset lands at points spread over a register read of SAMPLE_COUNT,
+  // which must be answered once, with the old value or the cleared one.
+  task automatic core_reset_sweep();
+    logic [31:0] values[8];
+    for (int offset = -8; offset <= 140; offset += 8) begin
+      longint acks_before;
+      longint old_count;
+      int waited;
+      start_traffic(4);
+      drain();
+      old_count = model.samples_counted - counter_base[0];
+      acks_before = reg_acks;
+      fork
+        begin
+          @(posedge clk_reg);
+          reg_req <= 1'b1;
+          reg_we <= 1'b0;
+          reg_addr <= ADDRESS_SAMPLE;
+          @(posedge clk_reg);
+          reg_req <= 1'b0;
+        end
+        begin
+          if (offset < 0) begin
+            core_reset(8, 0.5, model.w);
+          end else begin
+            wait_cycles(12 + offset);
+            core_reset(8, 0.5, model.w);
+          end
+        end
+      join
+      wait_open();
+      waited = 0;
+      while (reg_acks == acks_before && waited < 400) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      repeat (20) @(posedge clk_reg);
+      if (reg_acks != acks_before + 1)
+        fail($sformatf("core reset at %0d cycles into a read: %0d acknowledges", offset, reg_acks - acks_before));
+      else if (offset < 0 && reg_last_data !== 32'd0)
+        fail($sformatf("read made during a core reset: SAMPLE_COUNT read %0d, expected the cleared 0",
+                       reg_last_data));
+      else if (reg_last_data !== 32'd0 && reg_last_data !== 32'(old_count))
+        fail($sformatf("core reset at %0d cycles into a read: SAMPLE_COUNT read %0d, expected %0d or 0",
+                       offset, reg_last_data, old_count));
+    end
+    ready_mode = READY_ON;
+    check_counters("after core reset sweep", values);
+  endtask
+
+  // random traffic, moves, backpressure and register reads
+  task automatic test_random();
+    logic [31:0] value;
+    int hot[$];
+    for (int i = 0; i < 16; i++)
+      hot.push_back(stimulus.below(4096));
+    for (int round = 0; round < 40; round++) begin
+      int beats;
+      case (stimulus.below(3))
+        0: ready_mode = READY_ON;
+        1: begin ready_mode = READY_RANDOM; ready_percent = 50; end
+        default: begin ready_mode = READY_RANDOM; ready_percent = 15; end
+      endcase
+      beats = 4 + stimulus.below(30);
+      for (int beat = 0; beat < beats; beat++) begin
+        logic [255:0] data;
+        logic [31:0]  keep;
+        for (int slot = 0; slot < 4; slot++) begin
+          int series;
+          int offset;
+          int pick;
+          series = stimulus.chance(40) ? hot[stimulus.below(16)] : stimulus.below(4096);
+          pick = stimulus.below(100);
+          offset = pick < 45 ? 0 : pick < 80 ? 1 : pick < 88 ? 2 + stimulus.below(2047) :
+                   pick < 95 ? -1 - stimulus.below(2047) : pick < 97 ? 2047 : 2048;
+          data[64*slot +: 64] = record(series, bucket_at(offset), random_value());
+          keep[8*slot +: 8] = stimulus.chance(90) ? 8'hFF : unused_keep();
+        end
+        push_beat(data, keep);
+        if (stimulus.chance(10))
+          push_idle(1 + stimulus.below(6));
+      end
+      if (stimulus.chance(30)) begin
+        reg_expect(ADDRESS_ID, ID_VALUE, "ID during traffic");
+      end
+      if (stimulus.chance(25)) begin
+        ready_mode = READY_OFF;
+        wait_cycles(50 + stimulus.below(300));
+        ready_mode = READY_RANDOM;
+      end
+      wait_ingest_idle();
+      if (stimulus.chance(10)) begin
+        move_watermark((model.w - 1 - stimulus.below(100)) & 4095);
+      end else if (stimulus.chance(60)) begin
+        int step;
+        step = stimulus.chance(80) ? 1 : 2 + stimulus.below(3);
+        advance(step);
+      end
+      ready_mode = READY_ON;
+      wait_settled();
+      wait_cycles(stimulus.below(60));
+    end
+    flush_all();
+    check_all_counters("random");
+    reg_read(ADDRESS_ID, value);
+  endtask
+
+  // run control
+
+  task automatic finish_run();
+    $display("BENCH NOTE %0d beats and %0d samples accepted, %0d aggregates, %0d partials and %0d end-of-bucket beats checked since the last core reset, %0d register transfers",
+             beats_accepted, samples_accepted, model.aggregates_seen, model.partials_seen, model.ends_seen, reg_acks);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    clk_core = 1'b0;
+    clk_reg = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tlast = 1'b0;
+    m_axis_tready = 1'b0;
+    wm_bucket = '0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    cycle = 0;
+    core_state = CORE_UNKNOWN;
+    reset_edges = 0;
+    since_release = 0;
+    open_late_reported = 0;
+    ingest_enabled = 0;
+    idle_left = 0;
+    presented_id = -1;
+    next_beat_id = 0;
+    last_accepted_id = -1;
+    beats_accepted = 0;
+    samples_accepted = 0;
+    measure_ingest = 0;
+    measure_samples = 0;
+    measure_first_cycle = 0;
+    measure_last_cycle = 0;
+    measure_first_samples = 0;
+    history_on = 0;
+    ready_mode = READY_ON;
+    ready_percent = 50;
+    egress_stalled = 0;
+    stalled_data = '0;
+    stalled_last = 1'b0;
+    bucket_first_cycle = 0;
+    bucket_last_cycle = 0;
+    bucket_aggregates = 0;
+    wm_seen = '0;
+    wm_request_pending = 0;
+    wm_request = '0;
+    wm_driven = 0;
+    wm_unsettled = 0;
+    wm_settle_count = 0;
+    wm_before_change = 0;
+    move_target_id = -1;
+    move_delay = 0;
+    move_value = '0;
+    move_armed = 0;
+    move_countdown = -1;
+    same_cycle_armed = 0;
+    same_cycle_target = -1;
+    same_cycle_value = '0;
+    reg_cycle = 0;
+    reg_reset_edges = 0;
+    reg_checking = 0;
+    reg_pending = 0;
+    reg_start = 0;
+    reg_start_write = 0;
+    reg_core_disturbed = 1;
+    reg_ack_previous = 0;
+    reg_acks = 0;
+    reg_last_data = '0;
+    reg_last_latency = 0;
+    reg_last_ack_cycle = 0;
+    for (int i = 0; i < 8; i++)
+      counter_base[i] = 0;
+    counter_names = '{"SAMPLE_COUNT", "LATE_COUNT", "BACKSTEP_COUNT", "PARTIAL_COUNT",
+                      "MISS_COUNT", "RECORD_COUNT", "CLOSE_COUNT", "FULL_COUNT"};
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace_ports = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    model = new;
+    if ($value$plusargs("errors=%d", error_limit))
+      model.error_limit = error_limit;
+    stimulus = new(longint'(seed) * 1000 + longint'(text_hash(test_name)));
+    readiness = new(longint'(seed) * 7919 + 3);
+    junk = new(longint'(seed) * 104729 + 5);
+    // clk_reg phase differs by test and seed
+    reg_phase_ns = 0.3 + real'((text_hash(test_name) + 7 * seed) % 937) / 100.0;
+
+    fork
+      run_core_clock();
+      run_reg_clock();
+    join_none
+
+    fork
+      begin
+        #(400_000.0 * period_ns);
+        fail("watchdog: the test did not finish in 400,000 core cycles");
+        finish_run();
+      end
+    join_none
+
+    power_on(test_name == "watermark" ? 4093 : stimulus.below(4096));
+    case (test_name)
+      "workload":     test_workload();
+      "wait":         test_wait();
+      "review":       test_review();
+      "capacity":     test_capacity();
+      "watermark":    test_watermark();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
