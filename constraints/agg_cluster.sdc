@@ -102,5 +102,6 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # without clock latency, and has no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The same from clk_reg to clk_core.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
