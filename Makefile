@@ -1,4 +1,4 @@
-# Elderberry-AGG build: synthesis, equivalence and constraint checks; layout comes from flow/pnr.mk
+# Elderberry-AGG build: synthesis and its checks, with the layout from flow/pnr.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -10,8 +10,8 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 # Liberty, slow corner
-# Run-time copies of the kit's files, unpacked; the macros come last because the
-# first file sets the units.
+# Run-time copies of the kit's files, unpacked. The macros come last because the first
+# file sets the units.
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_DIR := $(BUILD_DIR)/lib
 KIT_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
