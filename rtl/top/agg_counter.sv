@@ -13,7 +13,8 @@ module agg_counter #(
     if (reset) begin
       value <= '0;
     end else begin
-      value <= (clear ? 32'd0 : value) + 32'(step);
+      // The clear selects after the adder to keep it off the carry chain.
+      value <= clear ? 32'(step) : value + 32'(step);
     end
   end
 

@@ -74,10 +74,10 @@ module agg_reg_core (
   logic [2:0] late_step;
   logic       backstep_step;
   logic [2:0] partial_step;
-  logic [3:0] miss_seen;
+  logic [2:0] miss_step;
   logic       record_step;
   logic       close_step;
-  logic [3:0] full_seen;
+  logic [2:0] full_step;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -85,27 +85,21 @@ module agg_reg_core (
       late_step     <= '0;
       backstep_step <= 1'b0;
       partial_step  <= '0;
-      miss_seen     <= '0;
+      miss_step     <= '0;
       record_step   <= 1'b0;
       close_step    <= 1'b0;
-      full_seen     <= '0;
+      full_step     <= '0;
     end else begin
       sample_step   <= sample_events;
       late_step     <= late_events;
       backstep_step <= backstep;
       partial_step  <= partial_events;
-      miss_seen     <= miss_events;
+      miss_step     <= 3'(miss_events[0]) + 3'(miss_events[1]) + 3'(miss_events[2]) + 3'(miss_events[3]);
       record_step   <= record_event;
       close_step    <= close_event;
-      full_seen     <= full_events;
+      full_step     <= 3'(full_events[0]) + 3'(full_events[1]) + 3'(full_events[2]) + 3'(full_events[3]);
     end
   end
-
-  logic [2:0] miss_step;
-  logic [2:0] full_step;
-
-  assign miss_step = 3'(miss_seen[0]) + 3'(miss_seen[1]) + 3'(miss_seen[2]) + 3'(miss_seen[3]);
-  assign full_step = 3'(full_seen[0]) + 3'(full_seen[1]) + 3'(full_seen[2]) + 3'(full_seen[3]);
 
   // counters
   logic [31:0] sample_count;
