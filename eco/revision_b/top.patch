@@ -58,10 +58,10 @@
 +    end
 +  end
 +
-   logic [2:0] miss_step;
-   logic [2:0] full_step;
- 
-@@ -185,7 +198,7 @@
+   // counters
+   logic [31:0] sample_count;
+   logic [31:0] late_count;
+@@ -179,7 +192,7 @@
    logic [31:0] status;
    logic [31:0] register_value;
  
