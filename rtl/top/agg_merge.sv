@@ -94,7 +94,7 @@ module agg_merge (
     );
   end
 
-  // pick: ahead[j][k] when bank j's head goes before bank k's
+  // pick, with ahead[j][k] set when bank j's head goes first
   logic [3:0][10:0] key;
   logic [3:0][3:0]  ahead;
   logic [3:0]       winner;
@@ -143,7 +143,7 @@ module agg_merge (
   assign aggregate_beat = low_pair_wins ? {KIND_AGGREGATE, low_pair_series, low_pair_payload}
                                         : {KIND_AGGREGATE, high_pair_series, high_pair_payload};
 
-  // end of bucket: lanes still owed before the end beat
+  // partials owed before the end beat
   logic            closing;
   logic [3:0][2:0] owed;
   logic [3:0][2:0] owed_now;

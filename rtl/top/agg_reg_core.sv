@@ -1,6 +1,6 @@
-// Register port, clk_core side: serves a held transfer once per request, and holds
-// the counters and status. The address, data and write flag come from the clk_reg
-// side's holding registers, which do not move while our request is high.
+// Register port, clk_core side. It serves a held transfer once per request and
+// holds the counters and status. The address, data and write flag come from the
+// clk_reg side's holding registers, which do not move while our request is high.
 module agg_reg_core (
   input  logic        clk,
   input  logic        reset,

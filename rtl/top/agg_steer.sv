@@ -1,4 +1,4 @@
-// Steer: sends the records of the ingest queue head to the command registers of
+// The steer sends the records of the ingest queue head to the command registers of
 // their banks (T1), then the head's close or initialize to all four banks at once.
 // Each bank takes at most one record a cycle, the lowest slot still waiting for it,
 // and only while it holds a credit, so a beat takes one to four cycles. Lateness is
