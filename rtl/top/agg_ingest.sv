@@ -34,8 +34,8 @@ module agg_ingest (
   logic             push;
   logic [3:0][55:0] records_in;
   logic [3:0]       used_in;
-  logic [1:0]       count;
-  logic [1:0]       count_next;
+  logic [1:0]       full;
+  logic [1:0]       full_next;
   logic             write_select;
   logic             read_select;
 
@@ -86,7 +86,7 @@ module agg_ingest (
   end
 
   // head
-  assign head_valid       = (count != 2'd0);
+  assign head_valid       = full[read_select];
   assign head_records     = entry_records[read_select];
   assign head_used        = entry_used[read_select];
   assign head_close       = entry_close[read_select];
@@ -94,18 +94,22 @@ module agg_ingest (
   assign head_close_value = entry_close_value[read_select];
 
   // occupancy and ready
-  assign queue_room = (count != 2'd2);
-  assign count_next = count + {1'b0, push} - {1'b0, head_pop};
+  assign queue_room = ~&full;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_full
+    assign full_next[entry] = (full[entry] & ~(head_pop & (read_select == 1'(entry)))) |
+                              (push & (write_select == 1'(entry)));
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count         <= '0;
+      full          <= '0;
       write_select  <= 1'b0;
       read_select   <= 1'b0;
       ingest_open   <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
-      count <= count_next;
+      full <= full_next;
       if (push) begin
         write_select <= ~write_select;
       end
@@ -115,7 +119,7 @@ module agg_ingest (
       if (init_sent) begin
         ingest_open <= 1'b1;
       end
-      s_axis_tready <= (ingest_open | init_sent) & (count_next != 2'd2);
+      s_axis_tready <= (ingest_open | init_sent) & ~&full_next;
     end
   end
 
