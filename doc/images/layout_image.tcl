@@ -1,0 +1,7 @@
+# Picture of a placed level, drawn by OpenROAD from its DEF
+
+foreach lef $::env(IMAGE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -width 1400 $::env(IMAGE_PNG)

@@ -1,0 +1,86 @@
+# Bank partition settings
+
+# Core outline
+#
+# The height is set by the SRAM stack: two fakeram_256x128 (84 um each) over a
+# 36 um logic band, 756 rows of 0.27 um (204.12 um). The width is derived from
+# the netlist for the utilization target (cells, taps and macros over the core).
+# Placement added about 24% to the cell area of the scan netlist (taps, spares
+# and repair), so the width is
+#
+#   (1.24 x scan cell area + macro area) / (0.54 x 204.12 um)
+#
+# For the planned 4,900 um2 of placed cells and 11,440 um2 of macros that is
+# 148 um. The width never goes below four SRAM columns and two 20 um channels
+# (106.9 um), so that the channels keep rows wider than the tap reach. The die
+# is the core, because nothing but pins lies outside the rows.
+set flow(rows) 756
+set flow(core_space) 0
+set flow(utilization) 54.0
+set flow(utilization_tolerance) 4.0
+set flow(area_growth) 1.24
+set flow(min_core_width) [expr {4 * 16.72 + 2 * 20.0}]
+
+proc core_sites {} {
+  global flow
+  set height [expr {$flow(rows) * 0.27}]
+  set width [expr {([scan_cell_area] * $flow(area_growth) + [macro_area]) / ($flow(utilization) / 100.0 * $height)}]
+  set width [expr {max($width, $flow(min_core_width))}]
+  return [expr {int(ceil($width / 0.054))}]
+}
+
+# Macros
+set flow(table_master) fakeram_256x128
+set flow(bitmap_master) fakeregfile_32x46
+set flow(macro_halo) 2.0
+set flow(macro_orients) {R0 MY}
+set flow(min_row_width) 14.0
+
+# Pins, all on the south edge
+set flow(pin_layer_vertical) M5
+set flow(pin_layer_horizontal) M4
+set flow(pin_sides) {
+  cmd_*       bottom
+  rst_core_n  bottom
+  rec_*       bottom
+  par_*       bottom
+  evt_*       bottom
+  scan_*      bottom
+  clk_core    bottom
+}
+
+# Routing and grid
+set flow(signal_layers) M2-M6
+set flow(clock_layers) M4-M6
+set flow(top_layer) M6
+set flow(top_supply_layer) M6
+set flow(supply_pin_layer) M6
+
+# Placement
+set flow(place_density) 0.62
+
+# Scan: four chains on clk_core
+set flow(scan_chains) {
+  clk_core {0 1 2 3}
+}
+set flow(scan_enable) scan_en
+set flow(sync_first_stage) {*stage1*}
+set flow(reset_sync_flops) 2
+
+# Spares, one full set on every grid point, the pitch a divisor of 30 um
+set flow(spare_share) 0.03
+set flow(spare_tile) 30.0
+set flow(spare_set) {
+  SDFHx1_ASAP7_75t_R  1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R   1
+  BUFx2_ASAP7_75t_R   1
+}
+
+# Views
+set flow(macro_masters) {fakeram_256x128 fakeregfile_32x46}
+set flow(blocks) {}

@@ -1,0 +1,90 @@
+# Cluster settings
+
+# Core outline
+#
+# The four banks stand in a row along the north edge with 10 um channels and
+# 5 um margins, over a strip of rows for the top logic. The height is the bank
+# height plus a 41 um strip and the 2 um halo under the banks, 926 rows of
+# 0.27 um (250.02 um). The width follows the bank: 4 x 132.5 + 3 x 10 + 2 x 5
+# = 570 um for a bank of 132.5 um (640 um for the planned 150 um bank). The
+# channels and margins are narrower than the tap reach, so they get no rows.
+set flow(rows) 926
+set flow(core_space) 0
+set flow(bank_channel) 10.0
+set flow(bank_margin) 5.0
+
+# Utilization counts the banks as macros: four banks of 27,000 um2, the egress
+# SRAMs (940 um2) and about 2,700 um2 of placed top cells over 142,500 um2.
+set flow(utilization) 78.0
+set flow(utilization_tolerance) 4.0
+
+proc bank_width {} {
+  set master [[ord::get_db] findMaster agg_bank]
+  return [ord::dbu_to_microns [$master getWidth]]
+}
+
+proc core_sites {} {
+  global flow
+  set width [expr {4 * [bank_width] + 3 * $flow(bank_channel) + 2 * $flow(bank_margin)}]
+  return [expr {int(ceil($width / 0.054))}]
+}
+
+# Views
+set flow(macro_masters) {fakeregfile_64x64}
+set flow(blocks) {agg_bank}
+set flow(bank_master) agg_bank
+set flow(egress_master) fakeregfile_64x64
+
+# Macros
+set flow(macro_halo) 2.0
+set flow(macro_orients) {R0 MY}
+set flow(min_row_width) 14.0
+
+# Pins: ingest west, egress east, the rest south
+set flow(pin_layer_vertical) M5
+set flow(pin_layer_horizontal) M4
+set flow(pin_sides) {
+  s_axis_*   left
+  m_axis_*   right
+  *          bottom
+}
+
+# Routing and grid
+set flow(signal_layers) M2-M7
+set flow(clock_layers) M4-M7
+set flow(top_layer) M7
+set flow(top_supply_layer) M7
+set flow(supply_pin_layer) M7
+
+# Placement
+set flow(place_density) 0.62
+
+# Scan: four chains on clk_core and one on clk_reg in the top. Chains 0 to 15
+# pass through the banks, four a bank.
+set flow(scan_chains) {
+  clk_core {16 17 18 19}
+  clk_reg  {20}
+}
+set flow(block_chains) {
+  u_bank0 {0 1 2 3}
+  u_bank1 {4 5 6 7}
+  u_bank2 {8 9 10 11}
+  u_bank3 {12 13 14 15}
+}
+set flow(scan_enable) scan_en
+set flow(sync_first_stage) {*stage1*}
+set flow(reset_sync_flops) 4
+
+# Spares
+set flow(spare_share) 0.03
+set flow(spare_tile) 30.0
+set flow(spare_set) {
+  SDFHx1_ASAP7_75t_R  1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  INVx2_ASAP7_75t_R   1
+  BUFx2_ASAP7_75t_R   1
+}

@@ -1,0 +1,54 @@
+# Placement: global placement, spares, scan chains, repair and legalization
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/scan.tcl
+source $flow_root/flow/lib/spares.tcl
+source $flow_root/flow/lib/checks.tcl
+
+file delete -force $out_dir/place.failed.odb $out_dir/place.failed.def
+
+set corners {slow fast}
+load_stage $out_dir/grid.odb $corners
+read_constraints $::env(FLOW_SDC)
+read_parasitics_model
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+flow_hook place
+
+# Global placement. The scan enable is held out of its repairs, so that its
+# tree is built from the bare sinks.
+set_dont_touch [get_nets $flow(scan_enable)]
+global_placement -timing_driven -density $flow(place_density)
+unset_dont_touch [get_nets $flow(scan_enable)]
+
+# Spares and scan chains
+insert_spare_cells
+stitch_scan_chains
+build_fanout_tree $flow(scan_enable) 12.0 16 BUFx4f_ASAP7_75t_R
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair. The placer leaves high-fanout selects, such as the B3 source
+# select of the bank, as serial strings of buffers, which setup repair rebuilds
+# as trees. Registers are not copied, because sign-off pairs them by name.
+estimate_parasitics -placement
+repair_timing -setup -copy_registers off
+detailed_placement
+estimate_parasitics -placement
+
+# Reports
+report_timing_summary place $corners
+
+# Checks
+set faults [concat [check_constraints] [check_macros] [check_supplies] [check_legal]]
+save_stage place
+if {[llength $faults] > 0} {
+  foreach fault $faults {
+    puts "place: $fault"
+  }
+  file rename -force $out_dir/place.odb $out_dir/place.failed.odb
+  file rename -force $out_dir/place.def $out_dir/place.failed.def
+  exit 1
+}

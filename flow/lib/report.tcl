@@ -1,0 +1,13 @@
+# Timing of a saved stage in one sign-off mode
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/checks.tcl
+
+set source_stage $::env(FLOW_SOURCE)
+set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
+set corners {slow fast}
+load_stage $out_dir/$source_stage.odb $corners
+read_constraints $::env(FLOW_SDC)
+read_parasitics_model
+estimate_parasitics -placement
+report_timing_summary $source_stage.$::env(FLOW_MODE) $corners

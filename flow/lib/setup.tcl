@@ -1,0 +1,148 @@
+# Libraries, netlist and constraints for one level
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+set level $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir
+
+set_thread_count $::env(FLOW_THREADS)
+source $flow_root/flow/$level/config.tcl
+
+# Hooks hold settings that are particular to one place-and-route tool. A stage
+# runs without them where the tool has no file for that stage.
+proc flow_hook {stage} {
+  set hook [file join $::flow_root tools hooks $stage.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Physical views
+proc read_physical {} {
+  global platform flow
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $flow(macro_masters) {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach block $flow(blocks) {
+    read_lef [file join $::env(FLOW_BLOCKS) $block $block.lef]
+  }
+}
+
+# Liberty by corner. The SRAM views are typical only, so every corner reads
+# the same file and the SDC derates them.
+set corner_files {
+  slow    SS
+  typical TT
+  fast    FF
+}
+
+proc read_timing {corners} {
+  global platform flow corner_files
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [dict get $corner_files $corner]
+    foreach file [lsort [glob $::env(FLOW_LIBS)/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
+      read_liberty -corner $corner $file
+    }
+    foreach macro $flow(macro_masters) {
+      read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $flow(blocks) {
+      read_liberty -corner $corner [file join $::env(FLOW_BLOCKS) $block ${block}_$corner.lib]
+    }
+  }
+}
+
+# Constraints. Every object query of the SDC is counted, so that a constraint
+# that names nothing fails the stage rather than going by as a warning.
+set sdc_misses {}
+
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::flow_sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::flow_sdc_QUERY {*}$args]]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::sdc_misses "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $sdc} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::flow_sdc_$query ::$query
+  }
+  if {$status} {
+    error "constraints: $message"
+  }
+  foreach miss $::sdc_misses {
+    puts "constraints: matches nothing: $miss"
+  }
+}
+
+proc read_parasitics_model {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+proc load_netlist {corners} {
+  global flow level
+  read_physical
+  read_timing $corners
+  read_verilog $::env(FLOW_NETLIST)
+  link_design $level
+  set_dont_use $::dont_use
+  unset_dont_use {HB*xp67_ASAP7*}
+}
+
+proc load_stage {db corners} {
+  read_timing $corners
+  read_db $db
+  set_dont_use $::dont_use
+  unset_dont_use {HB*xp67_ASAP7*}
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb
+  write_def $out_dir/$name.def
+}
+
+# Netlist areas for sizing the core, with every flop counted as its scan twin
+proc master_size {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc scan_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+      set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+    set area [expr {$area + [master_size $master]}]
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set area [expr {$area + [master_size [$inst getMaster]]}]
+    }
+  }
+  return $area
+}

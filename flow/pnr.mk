@@ -1,0 +1,153 @@
+# Place and route of agg_bank and agg_cluster
+#
+# Each stage reads the database of the stage before it and writes its own
+# (NAME.odb, with NAME.def for other tools), its log and its reports under
+# build/LEVEL/, so make restarts from the first stage whose inputs changed.
+
+BANK_NETLIST ?= build/agg_bank/synth.v
+BANK_SDC ?= constraints/agg_bank.sdc
+CLUSTER_NETLIST ?= build/agg_cluster/synth.v
+CLUSTER_SDC ?= constraints/agg_cluster.sdc
+
+PNR_BUILD ?= build
+PNR_THREADS ?= 4
+PNR_LIBS := $(PNR_BUILD)/pnr_libs
+PNR_ARGS ?= -exit -no_splash -threads $(PNR_THREADS)
+FLOW_HOME ?= /opt/orfs/flow
+
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY_CORNERS := SS TT FF
+
+pnr_check_tool = $(if $(PNR),,$(error PNR is not set: the place-and-route tool comes from the tools include))
+
+# Stage runner: $(1) level, $(2) run name, $(3) script, $(4) netlist, $(5) SDC,
+# $(6) more settings. Times and peak memory of every run are kept in
+# build/LEVEL/runs.txt.
+define pnr_run
+	$(pnr_check_tool)
+	@mkdir -p $(PNR_BUILD)/$(1)
+	FLOW_LEVEL=$(1) FLOW_OUT=$(PNR_BUILD)/$(1) FLOW_NETLIST=$(4) FLOW_SDC=$(5) \
+	FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) FLOW_THREADS=$(PNR_THREADS) \
+	FLOW_HOME=$(FLOW_HOME) $(6) \
+	/usr/bin/time -a -o $(PNR_BUILD)/$(1)/runs.txt -f '$(2) %e s %M kB exit %x' \
+	$(PNR) $(PNR_ARGS) -log $(PNR_BUILD)/$(1)/$(2).log $(3) > /dev/null
+endef
+
+pnr_stage = $(call pnr_run,$(1),$(2),flow/lib/$(2).tcl,$(3),$(4),$(5))
+
+# Liberty, unpacked once for all levels
+$(PNR_LIBS)/.done:
+	@mkdir -p $(PNR_LIBS)
+	for corner in $(LIBERTY_CORNERS); do \
+	  for file in $(LIBERTY_DIR)/asap7sc7p5t_*VT_$${corner}_nldm_2*.lib*; do \
+	    case $$file in *250407*) continue ;; esac; \
+	    name=$$(basename $$file .gz); \
+	    case $$file in *.gz) gunzip -c $$file > $(PNR_LIBS)/$$name ;; *) cp $$file $(PNR_LIBS)/$$name ;; esac; \
+	  done; \
+	done
+	touch $@
+
+PNR_COMMON := flow/pnr.mk flow/lib/setup.tcl $(PNR_LIBS)/.done
+
+# Stages of one level: $(1) level, $(2) netlist, $(3) SDC, $(4) extra inputs
+define pnr_level
+$(PNR_BUILD)/$(1)/floorplan.odb: $(2) $(3) $(4) $(PNR_COMMON) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/$(1)/config.tcl flow/$(1)/floorplan.tcl
+	$$(call pnr_stage,$(1),floorplan,$(2),$(3))
+
+$(PNR_BUILD)/$(1)/grid.odb: $(PNR_BUILD)/$(1)/floorplan.odb $(PNR_COMMON) flow/lib/grid.tcl flow/$(1)/grid.tcl
+	$$(call pnr_stage,$(1),grid,$(2),$(3))
+
+$(PNR_BUILD)/$(1)/place.odb: $(PNR_BUILD)/$(1)/grid.odb $(PNR_COMMON) flow/lib/place.tcl flow/lib/scan.tcl \
+    flow/lib/spares.tcl flow/lib/checks.tcl
+	$$(call pnr_stage,$(1),place,$(2),$(3))
+
+$(PNR_BUILD)/$(1)/place.%.timing.rpt: $(PNR_BUILD)/$(1)/place.odb flow/lib/report.tcl flow/lib/checks.tcl
+	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=place FLOW_MODE=$$*)
+
+$(PNR_BUILD)/$(1)/place.check: $(PNR_BUILD)/$(1)/place.odb flow/check_floorplan.tcl flow/$(1)/config.tcl
+	$$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
+	touch $$@
+endef
+
+$(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),))
+
+# Bank views for the cluster, from the placed bank, one corner a session
+BANK_VIEW_SOURCE ?= place
+BANK_CORNERS := slow typical fast
+BANK_VIEWS := $(PNR_BUILD)/agg_bank/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib)
+
+$(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb flow/lib/abstract.tcl $(PNR_COMMON)
+	$(call pnr_run,agg_bank,abstract_$*,flow/lib/abstract.tcl,$(BANK_NETLIST),$(BANK_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(BANK_VIEW_SOURCE))
+
+$(PNR_BUILD)/agg_bank/agg_bank.lef: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
+$(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
+
+.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-views pnr-bank-timing
+pnr-bank-floorplan: $(PNR_BUILD)/agg_bank/floorplan.odb
+pnr-bank-grid: $(PNR_BUILD)/agg_bank/grid.odb
+pnr-bank-place: $(PNR_BUILD)/agg_bank/place.odb
+pnr-bank-check: $(PNR_BUILD)/agg_bank/place.check
+pnr-bank-views: $(BANK_VIEWS)
+pnr-bank-timing: $(PNR_BUILD)/agg_bank/place.func.timing.rpt
+
+.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-timing
+pnr-cluster-floorplan: $(PNR_BUILD)/agg_cluster/floorplan.odb
+pnr-cluster-grid: $(PNR_BUILD)/agg_cluster/grid.odb
+pnr-cluster-place: $(PNR_BUILD)/agg_cluster/place.odb
+pnr-cluster-check: $(PNR_BUILD)/agg_cluster/place.check
+pnr-cluster-timing: $(PNR_BUILD)/agg_cluster/place.func.timing.rpt
+
+# The floorplan check must fail on a placed bank with one fault of each kind
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+FLOORPLAN_BAD_LOG := $(PNR_BUILD)/agg_bank/floorplan_bad.check.log
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(PNR_BUILD)/agg_bank/place.odb
+	$(call pnr_run,agg_bank,floorplan_bad,$(FLOORPLAN_BAD)/mutate.tcl,$(BANK_NETLIST),$(BANK_SDC), \
+	  FLOW_DB=$< FLOW_BAD_DB=$(PNR_BUILD)/agg_bank/floorplan_bad.odb)
+	@if FLOW_LEVEL=agg_bank FLOW_DB=$(PNR_BUILD)/agg_bank/floorplan_bad.odb FLOW_SETTINGS=$(FLOORPLAN_BAD)/settings.tcl \
+	  $(PNR) $(PNR_ARGS) -log $(FLOORPLAN_BAD_LOG) flow/check_floorplan.tcl > /dev/null; then \
+	  echo "floorplan check passed a faulty floorplan"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -q -- "$$pattern" $(FLOORPLAN_BAD_LOG) || { echo "floorplan check missed: $$pattern"; exit 1; }; \
+	done < $(FLOORPLAN_BAD)/expected.txt
+	@echo "floorplan check failed on every planted fault"
+
+# The placement checks must fail on a placed bank with an unconstrained
+# endpoint, a constraint that matches nothing, overlapping macros and a loose
+# supply pin
+PLACE_BAD := tests/cases/place_bad
+PLACE_BAD_LOG := $(PNR_BUILD)/agg_bank/place_bad.log
+
+.PHONY: check-place-bad
+check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
+	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(PNR_BUILD)/agg_bank FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) \
+	  FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< FLOW_BAD_SDC=$(PLACE_BAD)/constraints.sdc \
+	  $(PNR) $(PNR_ARGS) -log $(PLACE_BAD_LOG) $(PLACE_BAD)/run.tcl > /dev/null; then \
+	  echo "placement checks passed a faulty placement"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -q -- "$$pattern" $(PLACE_BAD_LOG) || { echo "placement checks missed: $$pattern"; exit 1; }; \
+	done < $(PLACE_BAD)/expected.txt
+	@echo "placement checks failed on every planted fault"
+
+# Pictures of the placed levels, drawn by OpenROAD, which reads DEF
+OPENROAD ?= openroad
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BANK_IMAGE_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef
+CLUSTER_IMAGE_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PNR_BUILD)/agg_bank/agg_bank.lef
+
+define layout_image
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(PNR_BUILD)/$(1)/place.def IMAGE_PNG=$@ \
+	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/image.log 2>&1
+endef
+
+doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/place.odb doc/images/layout_image.tcl
+	$(call layout_image,agg_bank,$(BANK_IMAGE_LEFS))
+
+doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/place.odb doc/images/layout_image.tcl
+	$(call layout_image,agg_cluster,$(CLUSTER_IMAGE_LEFS))
+
+.PHONY: layout-images
+layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png
