@@ -102,6 +102,7 @@ module agg_cluster_tb;
   int          core_state;
   int          reset_edges;
   int          since_release;
+  longint      core_release_cycle;
   bit          open_late_reported;
 
   beat_t       ingest_queue[$];
@@ -141,6 +142,8 @@ module agg_cluster_tb;
   logic [11:0] wm_request;
   bit          wm_driven;
   bit          wm_unsettled;
+  longint      wm_change_cycle;
+  longint      target_accept_cycle;
   int          wm_settle_count;
   int          wm_before_change;
   longint      move_target_id;
@@ -207,10 +210,11 @@ module agg_cluster_tb;
       $display("TRACE %0d rst %b in %b/%b wm %0d out %b/%b %b %h reg %b/%b", cycle, rst_core_n,
                s_axis_tvalid, s_axis_tready, wm_bucket, m_axis_tvalid, m_axis_tready, m_axis_tlast,
                m_axis_tdata, reg_req, reg_ack);
-    if (rst_core_n === 1'b0) begin
+    if (rst_core_n === 1'b0 && scan_mode !== 1'b1) begin
       core_reset_edge();
     end else if (core_state == CORE_RESET) begin
       core_state = CORE_OPENING;
+      core_release_cycle = cycle;
       since_release = 0;
       open_late_reported = 0;
       core_opening_edge();
@@ -317,6 +321,7 @@ module agg_cluster_tb;
       model.watermark(int'(wm_bucket));
       wm_before_change = previous;
       wm_seen = wm_bucket;
+      wm_change_cycle = cycle;
       wm_driven = 0;
       wm_unsettled = 1;
       wm_settle_count = 0;
@@ -373,6 +378,8 @@ module agg_cluster_tb;
       tally.late = model.late_counted;
       history.push_back(tally);
     end
+    if (presented_id == move_target_id || presented_id == same_cycle_target)
+      target_accept_cycle = cycle;
     if (move_armed && presented_id == move_target_id) begin
       move_armed = 0;
       move_countdown = move_delay - 1;
@@ -469,7 +476,7 @@ module agg_cluster_tb;
 
   always @(posedge clk_reg) begin
     reg_cycle++;
-    if (rst_reg_n === 1'b0) begin
+    if (rst_reg_n === 1'b0 && scan_mode !== 1'b1) begin
       reg_reset_edges++;
       if (reg_reset_edges == 1 && reg_pending && reg_ack === 1'b1)
         complete_transfer();
@@ -491,8 +498,7 @@ module agg_cluster_tb;
             fail("reg_ack with no transfer pending");
           else
             complete_transfer();
-        end
-        if (reg_req === 1'b1 && !reg_pending) begin
+        end else if (reg_req === 1'b1 && !reg_pending) begin
           reg_pending = 1;
           reg_start = reg_cycle;
           reg_start_write = reg_we === 1'b1;
@@ -775,6 +781,31 @@ module agg_cluster_tb;
     result = reg_last_data;
   endtask
 
+  // A request held high until the acknowledge is one transfer
+  task automatic reg_read_held(logic [11:0] address, output logic [31:0] value);
+    longint acks_before;
+    int waited;
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= address;
+    @(posedge clk_reg);
+    acks_before = reg_acks;
+    waited = 0;
+    while (reg_acks == acks_before && waited < 400) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    reg_req <= 1'b0;
+    value = reg_last_data;
+    if (reg_acks == acks_before)
+      fail($sformatf("no acknowledge for a held read of 0x%03h", address));
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before + 1)
+      fail($sformatf("a read of 0x%03h held until its acknowledge gave %0d acknowledges", address,
+                     reg_acks - acks_before));
+  endtask
+
   task automatic reg_read(logic [11:0] address, output logic [31:0] value);
     bit acked;
     reg_transfer(0, address, stimulus.next(), value, acked);
@@ -1005,6 +1036,9 @@ module agg_cluster_tb;
       wait_ends(ends, 20000);
       if (model.w != ((bucket + 1) & 4095))
         fail($sformatf("wait %0d: the watermark move was not taken", wait_time));
+      else if (wm_change_cycle - target_accept_cycle != wait_time)
+        fail($sformatf("wait %0d: the bench moved the watermark %0d cycles after the last acceptance",
+                       wait_time, wm_change_cycle - target_accept_cycle));
       wait_cycles(10);
       passed[wait_time] = model.errors == errors_before;
       if (!passed[wait_time])
@@ -1122,6 +1156,31 @@ module agg_cluster_tb;
       advance(1 + run % 2);
       wait_ends(model.ends_seen + 1 + run % 2, 20000);
     end
+
+    // beats with no used slot are taken and dropped
+    for (int beat = 0; beat < 6; beat++) begin
+      logic [255:0] data;
+      logic [31:0]  keep;
+      for (int slot = 0; slot < 4; slot++) begin
+        data[64*slot +: 64] = record(stimulus.below(4096), model.w, random_value());
+        keep[8*slot +: 8] = beat == 0 ? 8'h00 : unused_keep();
+      end
+      push_beat(data, keep);
+    end
+
+    // a slot with any one keep bit clear is ignored
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      logic [255:0] data;
+      logic [31:0]  keep;
+      bucket = model.w;
+      for (int slot = 0; slot < 4; slot++)
+        data[64*slot +: 64] = record(stimulus.below(4096), bucket, random_value());
+      keep = ~(32'd1 << bit_index);
+      push_beat(data, keep);
+    end
+    wait_ingest_idle();
+    advance(1);
+    wait_ends(model.ends_seen + 1, 20000);
 
     // several records of one key in one beat
     for (int variant = 0; variant < 4; variant++) begin
@@ -1273,6 +1332,14 @@ module agg_cluster_tb;
     flush_all();
   endtask
 
+  // Drives the watermark at the next edge without waiting for the last move to settle
+  task automatic force_watermark(int value);
+    move_value = 12'(value);
+    move_countdown = 0;
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
   task automatic test_backpressure();
     int bucket;
     logic [63:0] records[$];
@@ -1304,6 +1371,32 @@ module agg_cluster_tb;
     wait_cycles(300);
     ready_mode = READY_ON;
     wait_ends(ends + 1, 20000);
+    drain();
+
+    // Two moves of one while ingest is stalled may be taken together, and close
+    // the same two buckets either way
+    ready_mode = READY_OFF;
+    bucket = model.w;
+    records.delete();
+    for (int i = 0; i < 96; i++)
+      records.push_back(record(stimulus.below(4096), (bucket + 6) & 4095, random_value()));
+    for (int i = 0; i < 8; i++)
+      records.push_back(record(stimulus.below(4096), i < 4 ? bucket : (bucket + 1) & 4095, random_value()));
+    push_records(records);
+    target = last_queued_id();
+    waited = 0;
+    while (last_accepted_id < target && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (last_accepted_id < target)
+      fail("the last beat before the double move was never accepted");
+    ends = model.ends_seen;
+    force_watermark((bucket + 1) & 4095);
+    force_watermark((bucket + 2) & 4095);
+    wait_cycles(200);
+    ready_mode = READY_ON;
+    wait_ends(ends + 2, 20000);
     drain();
 
     // partials of a bucket sit in the lanes while its short walk ends
@@ -1357,6 +1450,9 @@ module agg_cluster_tb;
     check_status("STATUS after reset");
     reg_expect(12'h006, 32'h0001_0000 | 32'(model.w), "STATUS with address bits 1:0 set");
     reg_expect(ADDRESS_CONTROL, 32'd0, "CONTROL read");
+    reg_read_held(ADDRESS_ID, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("held read of ID gave %h", value));
     unlisted = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200,
                  12'h400, 12'h800, 12'h410, 12'h81C, 12'hFFC, 12'hFFF, 12'h00D};
     for (int i = 0; i < 6; i++)
@@ -1555,6 +1651,23 @@ module agg_cluster_tb;
     reg_expect(ADDRESS_ID, ID_VALUE, "ID after both resets");
     check_status("STATUS after both resets");
     check_counters("after both resets", values);
+
+    // scan_mode holds both synchronized resets inactive
+    start_traffic(20);
+    drain();
+    check_counters("before resets under scan_mode", values);
+    scan_mode = 1'b1;
+    @(posedge clk_reg);
+    rst_core_n <= 1'b0;
+    rst_reg_n <= 1'b0;
+    repeat (4) @(posedge clk_reg);
+    rst_core_n <= 1'b1;
+    rst_reg_n <= 1'b1;
+    repeat (4) @(posedge clk_reg);
+    scan_mode = 1'b0;
+    wait_cycles(10);
+    check_counters("after resets under scan_mode", values);
+    check_status("STATUS after resets under scan_mode");
 
     // no transfer is taken while the register port is in reset
     request_during_register_reset();
@@ -1756,6 +1869,8 @@ module agg_cluster_tb;
       else if (offset < 0 && reg_last_data !== 32'd0)
         fail($sformatf("read made during a core reset: SAMPLE_COUNT read %0d, expected the cleared 0",
                        reg_last_data));
+      else if (offset < 0 && reg_last_ack_cycle <= core_release_cycle)
+        fail("a read made during a core reset was answered before the reset ended");
       else if (reg_last_data !== 32'd0 && reg_last_data !== 32'(old_count))
         fail($sformatf("core reset at %0d cycles into a read: SAMPLE_COUNT read %0d, expected %0d or 0",
                        offset, reg_last_data, old_count));
@@ -1829,10 +1944,11 @@ module agg_cluster_tb;
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL: %0d errors in test %s", model.errors, test_name);
+      $fatal(1, "BENCH FAIL");
     end
-    $finish;
   endtask
 
   initial begin
@@ -1858,6 +1974,7 @@ module agg_cluster_tb;
     core_state = CORE_UNKNOWN;
     reset_edges = 0;
     since_release = 0;
+    core_release_cycle = 0;
     open_late_reported = 0;
     ingest_enabled = 0;
     idle_left = 0;
@@ -1885,6 +2002,8 @@ module agg_cluster_tb;
     wm_request = '0;
     wm_driven = 0;
     wm_unsettled = 0;
+    wm_change_cycle = 0;
+    target_accept_cycle = 0;
     wm_settle_count = 0;
     wm_before_change = 0;
     move_target_id = -1;
