@@ -80,20 +80,24 @@ module agg_egress (
   logic         prefetch_clk;
   logic [249:0] prefetch_data;
   logic [249:0] output_data;
+  logic         output_valid;
 
-  assign output_free   = ~m_axis_tvalid | m_axis_tready;
+  // Valid falls with the asynchronous reset, ahead of the first edge of a reset.
+  assign m_axis_tvalid = output_valid & ~reset;
+
+  assign output_free   = ~output_valid | m_axis_tready;
   assign output_load   = output_free & (prefetch_valid | read_valid);
   assign prefetch_load = read_valid & (output_free == prefetch_valid);
   assign read_taken    = read_valid & (output_free | ~prefetch_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axis_tvalid  <= 1'b0;
+      output_valid   <= 1'b0;
       prefetch_valid <= 1'b0;
       read_valid     <= 1'b0;
     end else begin
       if (output_free) begin
-        m_axis_tvalid <= prefetch_valid | read_valid;
+        output_valid <= prefetch_valid | read_valid;
       end
       if (output_free & prefetch_valid) begin
         prefetch_valid <= read_valid;

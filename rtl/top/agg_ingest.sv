@@ -35,6 +35,7 @@ module agg_ingest (
   logic [3:0][55:0] records_in;
   logic [3:0]       used_in;
   logic [1:0]       full;
+  logic             ready;
   logic [1:0]       full_next;
   logic             write_select;
   logic             read_select;
@@ -94,6 +95,10 @@ module agg_ingest (
   assign head_close_value = entry_close_value[read_select];
 
   // occupancy and ready
+  // The port's ready falls with the asynchronous reset, so that no beat is taken at
+  // the first edge of a reset.
+  assign s_axis_tready = ready & ~reset;
+
   assign queue_room = ~&full;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_full
@@ -107,7 +112,7 @@ module agg_ingest (
       write_select  <= 1'b0;
       read_select   <= 1'b0;
       ingest_open   <= 1'b0;
-      s_axis_tready <= 1'b0;
+      ready         <= 1'b0;
     end else begin
       full <= full_next;
       if (push) begin
@@ -119,7 +124,7 @@ module agg_ingest (
       if (init_sent) begin
         ingest_open <= 1'b1;
       end
-      s_axis_tready <= (ingest_open | init_sent) & ~&full_next;
+      ready         <= (ingest_open | init_sent) & ~&full_next;
     end
   end
 

@@ -34,6 +34,7 @@ module agg_reg_host (
 
   state_t     state;
   logic       taken;
+  logic       ack;
   logic       acknowledge_sync;
   logic [1:0] settle;
 
@@ -63,14 +64,18 @@ module agg_reg_host (
   end
 
   // handshake
+  // The acknowledge falls with the asynchronous reset, so that a reset in the
+  // acknowledge cycle answers nothing.
+  assign reg_ack = ack & ~reset;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state   <= IDLE;
       request <= 1'b0;
-      reg_ack <= 1'b0;
+      ack     <= 1'b0;
       settle  <= '0;
     end else begin
-      reg_ack <= 1'b0;
+      ack     <= 1'b0;
       settle  <= {settle[0], 1'b1};
       case (state)
         IDLE: begin
@@ -87,7 +92,7 @@ module agg_reg_host (
         default: begin
           if (acknowledge_sync) begin
             request <= 1'b0;
-            reg_ack <= 1'b1;
+            ack     <= 1'b1;
             state   <= IDLE;
           end
         end
