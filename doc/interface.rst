@@ -146,13 +146,15 @@ asserted before it leaves.
 Register port
 -------------
 
-A transfer starts when ``reg_req`` is high in a ``clk_reg`` cycle where no earlier
-transfer is pending. ``reg_we``, ``reg_addr`` and ``reg_wdata`` are sampled in that
-cycle. The port answers with ``reg_ack`` high for exactly one cycle, between 4 and
-12 ``clk_reg`` cycles later when ``clk_core`` runs, with ``reg_rdata`` valid in that
-cycle (zero after a write). ``reg_req`` must then be low for at least one cycle
-before the next transfer. While ``clk_core``'s logic is in reset, a transfer waits
-and is answered after that reset ends.
+A transfer starts in the first ``clk_reg`` cycle where ``reg_req`` is high and no
+earlier transfer is pending. The requester holds ``reg_req`` high, with ``reg_we``,
+``reg_addr`` and ``reg_wdata`` stable, until the cycle where ``reg_ack`` is high, and
+drops it in the next cycle at the latest; a request that is still high in the ack
+cycle belongs to the transfer being answered. ``reg_ack`` is high for exactly one
+cycle, between 4 and 12 ``clk_reg`` cycles after the start when ``clk_core`` runs,
+with ``reg_rdata`` valid in that cycle (zero after a write). The next transfer may
+start in the cycle after ``reg_ack``. While ``clk_core``'s logic is in reset, a
+transfer waits and is answered after that reset ends.
 
 Addresses are byte addresses of 32-bit registers. Unlisted addresses read 0 and
 ignore writes. Bits 1:0 of the address are ignored.
@@ -200,8 +202,8 @@ and a read then returns the cleared values.
 ``rst_reg_n`` must be held low for at least 4 ``clk_reg`` cycles. It clears only
 the register port: ``reg_ack`` is low while it is asserted, and a transfer that was
 pending is dropped, with a pending write either done in full or not at all. Ingest,
-egress and the counters are not affected. The next transfer may start in the first
-cycle after the release.
+egress and the counters are not affected. A request that is high in the first
+cycle after the release, or that was held across the reset, starts a new transfer.
 
 Asserting both resets together has both effects.
 
