@@ -38,3 +38,56 @@ scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
 reason = "outside reset pin, synchronized by the bank's own two-stage reset synchronizer"
+
+# Port budgets of the bank: 400 ps outside, the rest inside, against the top's
+# registers in the strip under the bank
+[[timing.port]]
+name = "clk_core"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_core_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rec_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "par_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "evt_*"
+output_ns = [0.0, 0.4]
+load_ff = 10
+
+# Scan pins are static outside scan mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["scan"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
