@@ -219,3 +219,153 @@ inactive. These twelve flip-flops are the only non-scan flip-flops.
 Every SRAM, clock gate and synchronizer is instantiated through a wrapper:
 ``agg_sram_sp`` (table), ``agg_sram_bitmap``, ``agg_sram_egress``,
 ``agg_clock_gate`` and ``agg_sync``, ``agg_reset_sync``.
+
+Memories
+--------
+
+=========================  ================  ========  ===  =====  ===========================
+use                        macro             per bank  top  total  ports
+=========================  ================  ========  ===  =====  ===========================
+table, 4 ways x 256 sets   fakeram_256x128   8                32     single port
+presence bitmaps           fakeregfile_32x46 2                8      one read, one masked write
+egress buffer, 64 x 256    fakeregfile_64x64           4    4      one read, one write
+=========================  ================  ========  ===  =====  ===========================
+
+The SRAM views are typical only, so their timing carries a 10% derate and every
+figure that rests on them is an estimate. Their read data leave 218 ps after the
+clock, and every input needs 50 ps of hold. Read data are used only in the cycle
+after an enabled read, except in the egress buffer, which relies on the macro
+holding its read data until the next read (as its model does).
+
+Size
+----
+
+The bank's cell count was taken at the first synthesis (slow corner, 1.0 GHz)
+for each allowed value of ``WAYS``:
+
+====  ======  =========  ===========
+WAYS  cells   flip-flops  SLVT share
+====  ======  =========  ===========
+2     9,747   3,643      3.7%
+3     11,409  4,126      3.4%
+4     13,447  4,607      4.0%
+====  ======  =========  ===========
+
+The plan's estimate of 26,000 cells a bank is about twice what the bank needs,
+and no allowed value comes nearer to it than 4, so ``WAYS`` stays at 4 (the
+planned capacity, 1,024 entries a bank). The top's own logic is 11,444 cells with
+5,061 flip-flops. We add no logic to reach the estimates.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank's height is set by its SRAM stack, two 84 um table SRAMs over a logic
+band, 756 rows of 0.27 um (204.1 um). The width is derived from the netlist for
+the 54% utilization target (cells, taps and macros over the core). The first
+placement grew the scan netlist's cell area by about 24% (taps, spares, repair),
+so the width is ``(1.24 x scan cell area + 11,440 um2) / (0.54 x 204.1 um)``,
+which gave 132.2 um and a core of 26,994 um2.
+
+The eight table SRAMs stand in four columns of two. From west to east: column 1
+(low words of ways 2 and 3, mirrored so that its pins face east), the west
+channel, column 2 (low words of ways 0 and 1, pins facing west), column 3 (high
+words of ways 0 and 1, mirrored, pins facing east), the east channel, column 4
+(high words of ways 2 and 3). The tag compare and the count, min and max merge sit
+in the west channel, the sum, first and last merge in the east channel, and only
+the hit and way decision crosses the back-to-back middle pair. The band along the
+south edge holds the command queue, the walker with both bitmap SRAMs and the
+record and partial FIFOs. All signal pins are on the south edge: ``cmd_*`` on its
+west part, ``rec_*`` and ``par_*`` near the middle, and the clock pin at the
+middle.
+
+Cluster
+~~~~~~~
+
+The four banks stand in a row along the north edge with 10 um channels and 5 um
+margins, so the width is ``4 x 132.2 + 3 x 10 + 2 x 5 = 569`` um plus the pin
+margins. Below them a 41 um strip holds the top: ingest at the west end under
+the ingest pins, the head buffers of banks 0 and 1 at their common corner and
+those of banks 2 and 3 at theirs, the pick between them, the egress buffer and
+output register at the east end under the egress pins, and the register block by
+its pins on the south edge. Data in the strip flows west to east only.
+
+The strip's worst cut lies just east of the corner of banks 0 and 1. It carries
+the pre-muxed record of that pair (249 signals), the partial lanes of banks 0 and
+1 (2 x 55) and the commands of banks 2 and 3 (2 x 57), about 475 signals. The
+strip has 41 / 0.048 = 854 M4 tracks and 41 / 0.064 = 640 M6 tracks; with about
+70% of them usable beside the supply straps and local wiring that is about 1,050,
+so the cut uses under half.
+
+Clocks
+------
+
+The insertion budget of ``clk_core`` at the slow corner is 300 ps for the trunk
+from the southwest pin to the middle of each bank's south edge, 230 ps inside the
+bank, and 65 ps of margin under the 595 ps cap. The east bank's pin is about 500
+um from the clock pin. The skew budget of 100 ps covers all sinks of the four
+banks and the top, SRAM clock pins included.
+
+The SRAMs need 50 ps of hold on every input. Clocking their clock pins about 30 ps
+ahead of the bank's flip-flops gives the launching flip-flop's clock-to-output
+(about 20 ps at the fast corner) plus 30 ps, which covers most of the 50 ps plus
+the 10 ps hold uncertainty, so only the shortest paths need hold buffers. The
+write path gives up the 30 ps from a full cycle.
+
+Port budgets
+------------
+
+================  =======  ==========================================================
+port              budget   inside the cluster
+================  =======  ==========================================================
+``s_axis_*`` in   500 ps   470 ps, less setup, for the port buffer and at most three
+                           gates into the skid registers at the west end
+``wm_bucket`` in  400 ps   one input register beside the ingest logic
+``m_axis_*`` out  450 ps   520 ps from the output register at the east edge
+``reg_*``         4.0 ns   input and output registers on ``clk_reg``
+================  =======  ==========================================================
+
+Every bank port is a register on both sides. The bank keeps 600 ps of the cycle
+and the top 400 ps, which covers the top's repeater or head-buffer register and up
+to 100 um of strip wire.
+
+Power
+-----
+
+Banks have M1 rails, M5 straps that cross the SRAMs' M4 supply stripes, and M6
+straps as their supply pins. The cluster puts M7 straps over everything, joined
+to the banks' M6 pins, and the M7 straps are its supply pins. The 3% static drop
+is shared out as 1.0% (6.3 mV at 0.63 V) inside a bank and 2.0% (12.6 mV) in the
+top, because the two drops add. SRAM power for the analysis is 3.0 mW for each
+256x128, 0.5 mW for each 32x46 and 0.8 mW for each 64x64, so the SRAMs of one
+bank draw 25 mW and those of the cluster 103.2 mW.
+
+Spare cells
+-----------
+
+Revision B's changes were written as RTL patches and synthesized with the first
+netlists. The bank needs a 32-bit constant compare and five gates on the merge's
+count, sum, min, max and first controls (14 cells more in a fresh synthesis); the
+top needs the same compare on the partial widening, a sticky flip-flop in
+``clk_core`` and the read and clear paths of STATUS bit 24, whose ``clk_reg``
+read register is constant in revision A (about 70 to 100 cells more in a fresh
+synthesis, two of them flip-flops). A spare set holds one scan flip-flop, two
+NAND2, two NOR2, an AOI22, an OAI22, an XNOR2, an inverter and a buffer (about
+1.3 um2 with its tie cell). Two sets stand on every point of a 30 um grid, so
+every 30 um square of rows holds at least one full set. That is 30 points and
+3.1% of the bank's logic area, and 38 points and 3.8% in the top. Spare inputs
+are tied, and spare flip-flops take the clock of the nearest flip-flop and join
+its scan chain.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop except the twelve reset-synchronizer
+flip-flops. Synthesis maps flip-flops to ``DFFHQN*``, which are swapped for
+``SDFH*`` after the floorplan and stitched by location after the first global
+placement. The bank has four chains on ``clk_core``. The top has four chains on
+``clk_core`` (``scan_in[19:16]``) and one on ``clk_reg`` (``scan_in[20]``), and
+the bank chains pass through as chains 0 to 15. No chain mixes clock domains or
+ends on a synchronizer's first stage.
