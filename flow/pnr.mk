@@ -9,7 +9,7 @@ BANK_SDC ?= constraints/agg_bank.sdc
 CLUSTER_NETLIST ?= build/agg_cluster/synth.v
 CLUSTER_SDC ?= constraints/agg_cluster.sdc
 
-PNR_BUILD ?= build
+PNR_BUILD ?= $(or $(BUILD_DIR),build)
 PNR_THREADS ?= 4
 PNR_LIBS := $(PNR_BUILD)/pnr_libs
 PNR_ARGS ?= -exit -no_splash -threads $(PNR_THREADS)
@@ -47,7 +47,7 @@ $(PNR_LIBS)/.done:
 	done
 	touch $@
 
-PNR_COMMON := flow/pnr.mk flow/lib/setup.tcl $(PNR_LIBS)/.done
+PNR_COMMON := flow/pnr.mk flow/lib/setup.tcl $(wildcard tools/hooks/*.tcl) $(PNR_LIBS)/.done
 
 # Stages of one level: $(1) level, $(2) netlist, $(3) SDC, $(4) extra inputs
 define pnr_level
@@ -55,15 +55,24 @@ $(PNR_BUILD)/$(1)/floorplan.odb: $(2) $(3) $(4) $(PNR_COMMON) flow/lib/floorplan
     flow/$(1)/config.tcl flow/$(1)/floorplan.tcl
 	$$(call pnr_stage,$(1),floorplan,$(2),$(3))
 
-$(PNR_BUILD)/$(1)/grid.odb: $(PNR_BUILD)/$(1)/floorplan.odb $(PNR_COMMON) flow/lib/grid.tcl flow/$(1)/grid.tcl
+$(PNR_BUILD)/$(1)/grid.odb: $(PNR_BUILD)/$(1)/floorplan.odb $(PNR_COMMON) flow/lib/grid.tcl flow/$(1)/grid.tcl \
+    flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),grid,$(2),$(3))
 
 $(PNR_BUILD)/$(1)/place.odb: $(PNR_BUILD)/$(1)/grid.odb $(PNR_COMMON) flow/lib/place.tcl flow/lib/scan.tcl \
-    flow/lib/spares.tcl flow/lib/checks.tcl
+    flow/lib/spares.tcl flow/lib/checks.tcl flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),place,$(2),$(3))
 
-$(PNR_BUILD)/$(1)/place.%.timing.rpt: $(PNR_BUILD)/$(1)/place.odb flow/lib/report.tcl flow/lib/checks.tcl
-	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=place FLOW_MODE=$$*)
+$(PNR_BUILD)/$(1)/cts.odb: $(PNR_BUILD)/$(1)/place.odb $(PNR_COMMON) flow/lib/cts.tcl flow/lib/checks.tcl \
+    flow/$(1)/cts.tcl flow/$(1)/config.tcl
+	$$(call pnr_stage,$(1),cts,$(2),$(3))
+
+$(PNR_BUILD)/$(1)/route.odb: $(PNR_BUILD)/$(1)/cts.odb $(PNR_COMMON) flow/lib/route.tcl flow/lib/checks.tcl \
+    flow/$(1)/config.tcl
+	$$(call pnr_stage,$(1),route,$(2),$(3))
+
+$(PNR_BUILD)/$(1)/%.func.timing.rpt: $(PNR_BUILD)/$(1)/%.odb flow/lib/report.tcl flow/lib/checks.tcl
+	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=$$* FLOW_MODE=func)
 
 $(PNR_BUILD)/$(1)/place.check: $(PNR_BUILD)/$(1)/place.odb flow/check_floorplan.tcl flow/$(1)/config.tcl
 	$$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
@@ -72,7 +81,8 @@ endef
 
 $(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),))
 
-# Bank views for the cluster, from the placed bank, one corner a session
+# Bank views for the cluster, one corner a session, from the placed bank or,
+# with BANK_VIEW_SOURCE=cts, from the bank with its clock tree
 BANK_VIEW_SOURCE ?= place
 BANK_CORNERS := slow typical fast
 BANK_VIEWS := $(PNR_BUILD)/agg_bank/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib)
@@ -83,20 +93,25 @@ $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).
 $(PNR_BUILD)/agg_bank/agg_bank.lef: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
 $(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
 
-.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-views pnr-bank-timing
+.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-views pnr-bank-timing
 pnr-bank-floorplan: $(PNR_BUILD)/agg_bank/floorplan.odb
 pnr-bank-grid: $(PNR_BUILD)/agg_bank/grid.odb
 pnr-bank-place: $(PNR_BUILD)/agg_bank/place.odb
 pnr-bank-check: $(PNR_BUILD)/agg_bank/place.check
+pnr-bank-cts: $(PNR_BUILD)/agg_bank/cts.odb
+pnr-bank-route: $(PNR_BUILD)/agg_bank/route.odb
 pnr-bank-views: $(BANK_VIEWS)
-pnr-bank-timing: $(PNR_BUILD)/agg_bank/place.func.timing.rpt
+pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
 
-.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-timing
+.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-timing pnr-cluster-timing-all
 pnr-cluster-floorplan: $(PNR_BUILD)/agg_cluster/floorplan.odb
 pnr-cluster-grid: $(PNR_BUILD)/agg_cluster/grid.odb
 pnr-cluster-place: $(PNR_BUILD)/agg_cluster/place.odb
 pnr-cluster-check: $(PNR_BUILD)/agg_cluster/place.check
+pnr-cluster-cts: $(PNR_BUILD)/agg_cluster/cts.odb
+pnr-cluster-route: $(PNR_BUILD)/agg_cluster/route.odb
 pnr-cluster-timing: $(PNR_BUILD)/agg_cluster/place.func.timing.rpt
+pnr-cluster-timing-all: $(foreach stage,place cts route,$(PNR_BUILD)/agg_cluster/$(stage).func.timing.rpt)
 
 # The floorplan check must fail on a placed bank with one fault of each kind
 FLOORPLAN_BAD := tests/cases/floorplan_bad
@@ -130,6 +145,11 @@ check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
 	  grep -q -- "$$pattern" $(PLACE_BAD_LOG) || { echo "placement checks missed: $$pattern"; exit 1; }; \
 	done < $(PLACE_BAD)/expected.txt
 	@echo "placement checks failed on every planted fault"
+
+# What CI runs of the layout: the bank through placement with its stage
+# checks, the floorplan check, and both checks on their faulty cases
+.PHONY: pnr-ci
+pnr-ci: pnr-bank-check check-floorplan-bad check-place-bad
 
 # Pictures of the placed levels, drawn by OpenROAD, which reads DEF
 OPENROAD ?= openroad

@@ -12,10 +12,13 @@
 #
 # For the planned 4,900 um2 of placed cells and 11,440 um2 of macros that is
 # 148 um. The width never goes below four SRAM columns and two 20 um channels
-# (106.9 um), so that the channels keep rows wider than the tap reach. The die
-# is the core, because nothing but pins lies outside the rows.
+# (106.9 um), so that the channels keep rows wider than the tap reach.
+#
+# The die reaches four rows (1.08 um) below the core, where the pins stand.
+# With the pins on the core edge the router could not reach them past the
+# bottom rail (57 spacing faults, all at y = 0). The other sides are flush.
 set flow(rows) 756
-set flow(core_space) 0
+set flow(core_space) {1.08 0 0 0}
 set flow(utilization) 54.0
 set flow(utilization_tolerance) 4.0
 set flow(area_growth) 1.24
@@ -84,3 +87,11 @@ set flow(spare_set) {
 # Views
 set flow(macro_masters) {fakeram_256x128 fakeregfile_32x46}
 set flow(blocks) {}
+
+# Clock tree: 230 ps of insertion at the slow corner is the bank's share of the
+# cluster's 595 ps
+set flow(clock_skew) 40
+
+# Hold is repaired on estimated wires with 25 ps in hand. With 5 ps, the
+# extracted route missed hold by 14 ps at SRAM write data (50 ps hold).
+set flow(hold_margin) 25

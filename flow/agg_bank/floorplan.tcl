@@ -47,9 +47,13 @@ proc table_slot {name} {
 #
 # The stack is flush with the north edge. Origins are kept on the 0.048 um M4
 # grid, so the macro pins (0.288 um apart from 0.06 um) lie on M4 tracks. The
-# two slots are then y = 36.096 and 120.096, which leaves a 36.096 um band.
+# two SRAMs of a column stand 0.48 um apart: abutted, the wire to the lowest
+# pin of the upper SRAM broke M4 spacing to the obstruction of the lower one.
+# The slots are then 35.6 um and 120.1 um above the core edge, which leaves a
+# 35.6 um band.
 set table_width 16.72
 set table_height 84.0
+set stack_gap 0.48
 set channel [expr {($core_width - 4 * $table_width) / 2}]
 set column_x [list \
   $core_x0 \
@@ -58,7 +62,7 @@ set column_x [list \
   [expr {$core_x1 - $table_width}]]
 set column_orient {MY R0 MY R0}
 set top_y [snap [expr {$core_y1 - $table_height}] 0.048]
-set slot_y [list [expr {$top_y - $table_height}] $top_y]
+set slot_y [list [expr {$top_y - $table_height - $stack_gap}] $top_y]
 set band_top [lindex $slot_y 0]
 
 foreach inst [macros_of $flow(table_master)] {

@@ -8,8 +8,10 @@
 # 0.27 um (250.02 um). The width follows the bank: 4 x 132.5 + 3 x 10 + 2 x 5
 # = 570 um for a bank of 132.5 um (640 um for the planned 150 um bank). The
 # channels and margins are narrower than the tap reach, so they get no rows.
+# As at the bank, the pins stand in a 1.08 um margin outside the core on the
+# west, south and east.
 set flow(rows) 926
-set flow(core_space) 0
+set flow(core_space) {1.08 0 1.08 1.08}
 set flow(bank_channel) 10.0
 set flow(bank_margin) 5.0
 
@@ -88,3 +90,7 @@ set flow(spare_set) {
   INVx2_ASAP7_75t_R   1
   BUFx2_ASAP7_75t_R   1
 }
+
+# Clock trees: the trunk's share of the 595 ps insertion is 300 ps
+set flow(clock_skew) 60
+set flow(hold_margin) 25

@@ -43,7 +43,7 @@ set strip_top [expr {$bank_y - $flow(macro_halo)}]
 # Egress SRAMs
 #
 # Two back-to-back pairs (R0 with pins west, MY with pins east) on the south
-# edge at the east end. The first pair takes writes from the pick to its west,
+# edge at the east end, with their origins on the M4 grid like the bank SRAMs. The first pair takes writes from the pick to its west,
 # 20 um of rows separate the pairs, and the last 24 um hold the output
 # register under the egress pins.
 set egress_width 8.36
@@ -54,9 +54,10 @@ set egress_places [list \
   [list [expr {$pair_a + $egress_width}] MY] \
   [list $pair_b R0] \
   [list [expr {$pair_b + $egress_width}] MY]]
+set egress_y [expr {ceil($core_y0 / 0.048 - 1e-6) * 0.048}]
 foreach inst [macros_of $flow(egress_master)] place $egress_places {
   lassign $place x orient
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] \
+  place_macro -macro_name [$inst getName] -location [list $x $egress_y] \
     -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }

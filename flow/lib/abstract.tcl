@@ -2,7 +2,8 @@
 #
 # The timing model is written with one corner loaded, because with several the
 # fast view takes the slow clock-to-output. The constraints are read without
-# set_driving_cell, which the model would otherwise count into every arc.
+# set_driving_cell, which the model would otherwise count into every arc. Views
+# from a stage with a clock tree carry its insertion.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -21,8 +22,15 @@ foreach line [split $sdc_text "\n"] {
   }
 }
 close $sdc_out
+if {$source_stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_constraints $sdc_file
 read_parasitics_model
+if {$source_stage ne "place"} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 write_timing_model -corner $corner -library_name ${level}_$corner $out_dir/${level}_$corner.lib

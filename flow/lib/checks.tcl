@@ -1,9 +1,9 @@
 # Stage checks and timing summaries
 
 # Constraints: every SDC query matched, and every endpoint is timed. Pins held
-# constant (case analysis, tie cells), clock pins with only a period check and
-# unloaded cell outputs, such as the unused bits of an SRAM word, are not
-# endpoints.
+# constant (case analysis, tie cells), clock pins with only a period check,
+# unloaded inputs (reg_addr[1:0]) and unloaded cell outputs, such as the unused
+# bits of an SRAM word, are not endpoints.
 proc check_constraints {} {
   set faults {}
   foreach miss $::sdc_misses {
@@ -14,7 +14,9 @@ proc check_constraints {} {
     if {[sta::pin_sim_logic_value $pin] in {0 1}} {
       continue
     }
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+    set port [get_property $pin is_port]
+    set direction [get_property $pin direction]
+    if {($port && $direction eq "input") || (!$port && $direction eq "output")} {
       continue
     }
     if {[get_property $pin is_clock]} {
@@ -170,4 +172,40 @@ proc report_timing_summary {name corners} {
     -fields {slew cap fanout} -digits 1 >> $file
   report_checks -path_delay min -corner $hold_corner -group_path_count 3 -digits 1 >> $file
   report_design_area >> $file
+}
+
+# Clock arrival at register and macro clock pins, per clock, at the slow
+# corner: insertion (latest), earliest and the spread between them
+proc report_clock_tree {name corners} {
+  global out_dir
+  set corner [lindex $corners 0]
+  set channel [open $out_dir/$name.clock.rpt w]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach kind {registers macros} {
+      set times {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set macro [[[ord::get_db] findMaster [get_property [get_property [get_property $pin instance] liberty_cell] name]] isBlock]
+        if {($kind eq "macros") != $macro} {
+          continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "INF" && $arrival ne "-INF"} {
+          lappend times $arrival
+        }
+      }
+      if {[llength $times] == 0} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}$times]
+      set earliest [tcl::mathfunc::min {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set line [format "%s: %s %s, %d clock pins, insertion %.1f ps, earliest %.1f ps, mean %.1f ps, spread %.1f ps (%s)" \
+        $name $clock_name $kind [llength $times] $latest $earliest $mean [expr {$latest - $earliest}] $corner]
+      puts $line
+      puts $channel $line
+    }
+  }
+  close $channel
+  report_clock_skew -digits 1 >> $out_dir/$name.clock.rpt
 }

@@ -14,7 +14,6 @@ puts [format "floorplan: %.0f um2 of scan cells, %.0f um2 of macros, %d sites" \
 initialize_floorplan -rows $flow(rows) -sites $sites \
   -core_space $flow(core_space) -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
-flow_hook floorplan
 
 # Macros and pins
 source $flow_root/flow/$level/floorplan.tcl

@@ -10,7 +10,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $flow_root/flow/$level/grid.tcl
-flow_hook grid
 pdngen
 
 foreach net {VDD VSS} {

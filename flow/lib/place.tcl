@@ -12,7 +12,6 @@ load_stage $out_dir/grid.odb $corners
 read_constraints $::env(FLOW_SDC)
 read_parasitics_model
 set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-flow_hook place
 
 # Global placement. The scan enable is held out of its repairs, so that its
 # tree is built from the bare sinks.
@@ -32,9 +31,9 @@ detailed_placement
 
 # Setup repair. The placer leaves high-fanout selects, such as the B3 source
 # select of the bank, as serial strings of buffers, which setup repair rebuilds
-# as trees. Registers are not copied, because sign-off pairs them by name.
+# as trees.
 estimate_parasitics -placement
-repair_timing -setup -copy_registers off
+repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,42 @@
+# Routing: global route, repair on routed estimates, detailed route, fill
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/checks.tcl
+
+set corners {slow fast}
+load_stage $out_dir/cts.odb $corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+read_parasitics_model
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+
+# Global route and repair
+global_route -congestion_report_file $out_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin $flow(hold_margin)
+detailed_placement
+global_route -congestion_report_file $out_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+report_timing_summary global_route $corners
+
+# Detailed route
+lassign [split $flow(signal_layers) -] bottom top
+detailed_route -output_drc $out_dir/route.drc.rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Fill
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement
+
+save_stage route
+file copy -force $out_dir/route.def $out_dir/final.def
+
+# Timing on extracted wires, after the database is written, because
+# extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_timing_summary route $corners
