@@ -101,6 +101,7 @@ module agg_cluster_tb;
   longint      cycle;
   int          core_state;
   int          reset_edges;
+  bit          core_checking;
   int          since_release;
   longint      core_release_cycle;
   bit          open_late_reported;
@@ -244,8 +245,9 @@ module agg_cluster_tb;
     reg_core_disturbed = 1;
     wm_driven = 0;
     wm_seen = wm_bucket;
-    // The first edge after an asynchronous assertion still shows the old cycle
-    if (reset_edges >= 2) begin
+    // the power-on reset is judged from its second edge, once it has acted
+    if (core_checking || reset_edges >= 2) begin
+      core_checking = 1;
       if (s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready is %b during core reset", s_axis_tready));
       if (m_axis_tvalid !== 1'b0)
@@ -478,9 +480,8 @@ module agg_cluster_tb;
     reg_cycle++;
     if (rst_reg_n === 1'b0 && scan_mode !== 1'b1) begin
       reg_reset_edges++;
-      if (reg_reset_edges == 1 && reg_pending && reg_ack === 1'b1)
-        complete_transfer();
-      if (reg_reset_edges >= 2) begin
+      // the power-on reset is judged from its second edge, once it has acted
+      if (reg_checking || reg_reset_edges >= 2) begin
         reg_checking = 1;
         if (reg_ack !== 1'b0)
           fail($sformatf("reg_ack is %b during register reset", reg_ack));
@@ -638,7 +639,7 @@ module agg_cluster_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic wait_ingest_idle(int limit = 200000);
+  task automatic wait_ingest_idle(int limit = 50000);
     int waited;
     waited = 0;
     while (ingest_queue.size() > 0 || idle_left > 0 || s_axis_tvalid === 1'b1) begin
@@ -652,7 +653,7 @@ module agg_cluster_tb;
     end
   endtask
 
-  task automatic wait_ends(longint count, int limit = 100000);
+  task automatic wait_ends(longint count, int limit = 50000);
     int waited;
     waited = 0;
     while (model.ends_seen < count) begin
@@ -751,59 +752,58 @@ module agg_cluster_tb;
 
   // register port
 
+  // The request and its fields stay up until the acknowledge is seen and drop at
+  // that edge, so they are low in the cycle after reg_ack.
   task automatic reg_transfer(bit write, logic [11:0] address, logic [31:0] data,
                               output logic [31:0] result, output bit acked);
-    longint acks_before;
     int waited;
     @(posedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= write;
     reg_addr <= address;
     reg_wdata <= data;
-    @(posedge clk_reg);
-    acks_before = reg_acks;
+    waited = 0;
+    acked = 0;
+    result = 'x;
+    while (!acked && waited <= 400) begin
+      @(posedge clk_reg);
+      waited++;
+      if (reg_ack === 1'b1 && reg_req === 1'b1) begin
+        acked = 1;
+        result = reg_rdata;
+      end
+    end
+    if (!acked)
+      fail($sformatf("no acknowledge for the register %s of 0x%03h", write ? "write" : "read", address));
     reg_req <= 1'b0;
     reg_we <= junk.next() & 1;
     reg_addr <= 12'(junk.next());
     reg_wdata <= junk.next();
-    waited = 0;
-    acked = 0;
-    result = 'x;
-    while (reg_acks == acks_before) begin
-      @(posedge clk_reg);
-      waited++;
-      if (waited > 400) begin
-        fail($sformatf("no acknowledge for the register %s of 0x%03h", write ? "write" : "read", address));
-        return;
-      end
-    end
-    acked = 1;
-    result = reg_last_data;
   endtask
 
-  // A request held high until the acknowledge is one transfer
-  task automatic reg_read_held(logic [11:0] address, output logic [31:0] value);
-    longint acks_before;
+  // Two reads with the request kept high, the second starting in the cycle after
+  // the first acknowledge
+  task automatic reg_read_pair(logic [11:0] first, logic [11:0] second, output logic [31:0] values[2]);
     int waited;
+    int done;
     @(posedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= 1'b0;
-    reg_addr <= address;
-    @(posedge clk_reg);
-    acks_before = reg_acks;
+    reg_addr <= first;
+    done = 0;
     waited = 0;
-    while (reg_acks == acks_before && waited < 400) begin
+    while (done < 2 && waited <= 800) begin
       @(posedge clk_reg);
       waited++;
+      if (reg_ack === 1'b1 && reg_req === 1'b1) begin
+        values[done] = reg_rdata;
+        done++;
+        reg_addr <= second;
+      end
     end
+    if (done < 2)
+      fail("no acknowledge for back-to-back reads");
     reg_req <= 1'b0;
-    value = reg_last_data;
-    if (reg_acks == acks_before)
-      fail($sformatf("no acknowledge for a held read of 0x%03h", address));
-    repeat (20) @(posedge clk_reg);
-    if (reg_acks != acks_before + 1)
-      fail($sformatf("a read of 0x%03h held until its acknowledge gave %0d acknowledges", address,
-                     reg_acks - acks_before));
   endtask
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] value);
@@ -885,12 +885,37 @@ module agg_cluster_tb;
 
   // resets
 
+  // Reset pins move a little after a clock edge, never on it, so that every
+  // simulator sees the same order of reset and clock.
+  task automatic set_core_reset(logic level);
+    #(period_ns * 0.1);
+    rst_core_n = level;
+  endtask
+
+  task automatic set_reg_reset(logic level);
+    #(1.0);
+    rst_reg_n = level;
+  endtask
+
+  // Waits for the acknowledge of the request now up, and drops it at that edge
+  task automatic await_ack(int limit, output bit acked);
+    int waited;
+    waited = 0;
+    acked = 0;
+    while (!acked && waited < limit) begin
+      @(posedge clk_reg);
+      waited++;
+      acked = reg_ack === 1'b1 && reg_req === 1'b1;
+    end
+    reg_req <= 1'b0;
+  endtask
+
   task automatic power_on(int watermark);
     wm_bucket = 12'(watermark);
     repeat (6) @(posedge clk_reg);
-    rst_reg_n <= 1'b1;
+    set_reg_reset(1'b1);
     @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    set_core_reset(1'b1);
     wait_open();
   endtask
 
@@ -912,12 +937,8 @@ module agg_cluster_tb;
   // the given number of edges; the watermark port is then set for the restart.
   task automatic core_reset(int edges, real fraction, int watermark);
     @(posedge clk_core);
-    if (fraction > 0.0) begin
-      #(period_ns * fraction);
-      rst_core_n = 1'b0;
-    end else begin
-      rst_core_n <= 1'b0;
-    end
+    #(period_ns * (fraction > 0.0 ? fraction : 0.1));
+    rst_core_n = 1'b0;
     ingest_enabled = 0;
     ingest_queue.delete();
     idle_left = 0;
@@ -925,19 +946,15 @@ module agg_cluster_tb;
     ready_mode = READY_RANDOM;
     wm_bucket <= 12'(watermark);
     repeat (edges) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    set_core_reset(1'b1);
   endtask
 
   task automatic reg_reset(int edges, real fraction);
     @(posedge clk_reg);
-    if (fraction > 0.0) begin
-      #(10.0 * fraction);
-      rst_reg_n = 1'b0;
-    end else begin
-      rst_reg_n <= 1'b0;
-    end
+    #(10.0 * (fraction > 0.0 ? fraction : 0.1));
+    rst_reg_n = 1'b0;
     repeat (edges) @(posedge clk_reg);
-    rst_reg_n <= 1'b1;
+    set_reg_reset(1'b1);
   endtask
 
   // tests
@@ -1437,6 +1454,7 @@ module agg_cluster_tb;
   endtask
 
   task automatic test_registers();
+    logic [31:0] pair[2];
     int unlisted[$];
     logic [31:0] values[8];
     logic [31:0] value;
@@ -1450,9 +1468,9 @@ module agg_cluster_tb;
     check_status("STATUS after reset");
     reg_expect(12'h006, 32'h0001_0000 | 32'(model.w), "STATUS with address bits 1:0 set");
     reg_expect(ADDRESS_CONTROL, 32'd0, "CONTROL read");
-    reg_read_held(ADDRESS_ID, value);
-    if (value !== ID_VALUE)
-      fail($sformatf("held read of ID gave %h", value));
+    reg_read_pair(ADDRESS_STATUS, ADDRESS_ID, pair);
+    if (pair[0] !== (32'h0001_0000 | 32'(model.w)) || pair[1] !== ID_VALUE)
+      fail($sformatf("back-to-back reads of STATUS and ID gave %h and %h", pair[0], pair[1]));
     unlisted = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200,
                  12'h400, 12'h800, 12'h410, 12'h81C, 12'hFFC, 12'hFFF, 12'h00D};
     for (int i = 0; i < 6; i++)
@@ -1540,7 +1558,7 @@ module agg_cluster_tb;
     wait_cycles(150);
     start_cycle = cycle;
     reg_write(ADDRESS_CONTROL, 32'h0000_0001);
-    ack_cycle = reg_last_ack_cycle;
+    ack_cycle = cycle;
     wait_ingest_idle();
     drain();
     history_on = 0;
@@ -1617,13 +1635,15 @@ module agg_cluster_tb;
     ready_percent = 70;
     start_traffic(120);
     wait_cycles(100);
-    @(posedge clk_reg);
-    reg_req <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= ADDRESS_SAMPLE;
-    @(posedge clk_reg);
-    reg_req <= 1'b0;
-    reg_reset(4, 0.37);
+    fork
+      reg_transfer(0, ADDRESS_ID, 32'd0, value, acked);
+      begin
+        repeat (2) @(posedge clk_reg);
+        reg_reset(4, 0.37);
+      end
+    join
+    if (value !== ID_VALUE)
+      fail($sformatf("a read held across a register reset gave %h", value));
     wait_cycles(60);
     advance(1);
     check_all_counters("after register reset in traffic");
@@ -1658,11 +1678,11 @@ module agg_cluster_tb;
     check_counters("before resets under scan_mode", values);
     scan_mode = 1'b1;
     @(posedge clk_reg);
-    rst_core_n <= 1'b0;
-    rst_reg_n <= 1'b0;
+    set_reg_reset(1'b0);
+    rst_core_n = 1'b0;
     repeat (4) @(posedge clk_reg);
-    rst_core_n <= 1'b1;
-    rst_reg_n <= 1'b1;
+    set_reg_reset(1'b1);
+    rst_core_n = 1'b1;
     repeat (4) @(posedge clk_reg);
     scan_mode = 1'b0;
     wait_cycles(10);
@@ -1683,24 +1703,20 @@ module agg_cluster_tb;
 
   task automatic first_cycle_register_request();
     longint acks_before;
-    int waited;
+    bit acked;
     @(posedge clk_reg);
-    rst_reg_n <= 1'b0;
+    set_reg_reset(1'b0);
     repeat (4) @(posedge clk_reg);
-    rst_reg_n <= 1'b1;
-    reg_req <= 1'b1;
-    reg_we <= 1'b0;
-    reg_addr <= ADDRESS_ID;
+    set_reg_reset(1'b1);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = ADDRESS_ID;
     acks_before = reg_acks;
-    @(posedge clk_reg);
-    reg_req <= 1'b0;
-    waited = 0;
-    while (reg_acks == acks_before && waited < 40) begin
-      @(posedge clk_reg);
-      waited++;
-    end
-    if (reg_acks == acks_before)
-      fail("a register request in the first cycle after the register reset was never answered");
+    await_ack(40, acked);
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before + 1)
+      fail($sformatf("a register request in the first cycle after the register reset had %0d acknowledges",
+                     reg_acks - acks_before));
     else if (reg_last_data !== ID_VALUE)
       fail($sformatf("a register request in the first cycle after the register reset read %h", reg_last_data));
   endtask
@@ -1712,20 +1728,20 @@ module agg_cluster_tb;
     start = stimulus.below(4096);
     wait_ingest_idle();
     @(posedge clk_core);
-    rst_core_n <= 1'b0;
+    set_core_reset(1'b0);
     ingest_enabled = 0;
     ingest_queue.delete();
     idle_left = 0;
-    s_axis_tvalid <= 1'b0;
-    wm_bucket <= 12'(start);
+    s_axis_tvalid = 1'b0;
+    wm_bucket = 12'(start);
     repeat (8) @(posedge clk_core);
     for (int slot = 0; slot < 4; slot++)
       data[64*slot +: 64] = record(4 * stimulus.below(1024) + slot, slot < 2 ? start : start + 1,
                                    random_value());
-    rst_core_n <= 1'b1;
-    s_axis_tvalid <= 1'b1;
-    s_axis_tdata <= data;
-    s_axis_tkeep <= 32'hFFFF_FFFF;
+    set_core_reset(1'b1);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata = data;
+    s_axis_tkeep = 32'hFFFF_FFFF;
     presented_id = next_beat_id;
     next_beat_id++;
     wait_open();
@@ -1739,8 +1755,9 @@ module agg_cluster_tb;
 
   task automatic request_during_register_reset();
     longint acks_before;
+    bit acked;
     @(posedge clk_reg);
-    rst_reg_n <= 1'b0;
+    set_reg_reset(1'b0);
     @(posedge clk_reg);
     acks_before = reg_acks;
     reg_req <= 1'b1;
@@ -1749,105 +1766,114 @@ module agg_cluster_tb;
     @(posedge clk_reg);
     reg_req <= 1'b0;
     repeat (3) @(posedge clk_reg);
-    rst_reg_n <= 1'b1;
+    set_reg_reset(1'b1);
     repeat (20) @(posedge clk_reg);
     if (reg_acks != acks_before)
       fail("a register request made during the register reset was answered");
+
+    // one raised during the reset and held across the release is answered after it
+    @(posedge clk_reg);
+    set_reg_reset(1'b0);
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_addr <= ADDRESS_ID;
+    reg_we <= 1'b0;
+    repeat (4) @(posedge clk_reg);
+    set_reg_reset(1'b1);
+    acks_before = reg_acks;
+    await_ack(40, acked);
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before + 1)
+      fail($sformatf("a request held across the register reset gave %0d acknowledges", reg_acks - acks_before));
+    else if (reg_last_data !== ID_VALUE)
+      fail($sformatf("a request held across the register reset read %h", reg_last_data));
   endtask
 
-  // The register reset lands in each cycle of a transfer. The next transfer
-  // starts in the second cycle after the release, so that this sweep does not
-  // depend on the first-cycle case tested on its own, and must not see the old one.
+  // The register reset lands in each cycle of a transfer. A request held across
+  // it starts a new transfer after the release; a request dropped with the reset
+  // is never answered, and the next transfer must not see the old one.
   task automatic register_reset_sweep();
-    logic [31:0] values[8];
-    logic [31:0] earlier[8];
-    for (int kind = 0; kind < 2; kind++) begin
+    logic [31:0] value;
+    bit acked;
+    for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= 13; offset++) begin
-        longint acks_before;
-        logic [31:0] value;
-        int waited;
-        bit cleared;
-        bit kept;
         if (kind == 1) begin
-          start_traffic(10);
+          start_traffic(6);
           drain();
-          check_counters("before swept clear", earlier);
         end
-        @(posedge clk_reg);
-        reg_req <= 1'b1;
-        reg_we <= kind == 1;
-        reg_addr <= kind == 1 ? ADDRESS_CONTROL : ADDRESS_ID;
-        reg_wdata <= 32'h0000_0001;
-        @(posedge clk_reg);
-        reg_req <= 1'b0;
-        repeat (offset) @(posedge clk_reg);
-        #(2.0);
-        rst_reg_n = 1'b0;
-        repeat (4) @(posedge clk_reg);
-        rst_reg_n <= 1'b1;
-        @(posedge clk_reg);
-        reg_req <= 1'b1;
-        reg_we <= 1'b0;
-        reg_addr <= ADDRESS_STATUS;
-        acks_before = reg_acks;
-        @(posedge clk_reg);
-        reg_req <= 1'b0;
-        waited = 0;
-        while (reg_acks == acks_before && waited < 40) begin
-          @(posedge clk_reg);
-          waited++;
-        end
-        if (reg_acks == acks_before)
-          fail($sformatf("register reset %0d cycles into a transfer: the next read was not answered", offset));
-        else if (reg_last_data !== (32'h0001_0000 | 32'(model.w)))
-          fail($sformatf("register reset %0d cycles into a transfer: STATUS read gave %h", offset, reg_last_data));
-        repeat (2) @(posedge clk_reg);
-
-        if (kind == 1) begin
-          // the dropped clear happened in full or not at all
-          for (int index = 0; index < 8; index++)
-            reg_read(ADDRESS_SAMPLE + 12'(4 * index), values[index]);
-          cleared = 1;
-          kept = 1;
-          for (int index = 0; index < 8; index++) begin
-            if (values[index] !== 32'd0)
-              cleared = 0;
-            if (values[index] !== earlier[index])
-              kept = 0;
-          end
-          if (!cleared && !kept)
-            fail($sformatf("register reset %0d cycles into a clear left the counters half cleared", offset));
-          if (cleared) begin
+        if (kind < 2) begin
+          fork
+            reg_transfer(kind == 1, kind == 1 ? ADDRESS_CONTROL : ADDRESS_ID, 32'h0000_0001, value, acked);
+            begin
+              repeat (2 + offset) @(posedge clk_reg);
+              #(2.0);
+              rst_reg_n = 1'b0;
+              repeat (4) @(posedge clk_reg);
+              set_reg_reset(1'b1);
+            end
+          join
+          if (kind == 0 && acked && value !== ID_VALUE)
+            fail($sformatf("register reset %0d cycles into a read of ID: the held read gave %h", offset, value));
+          if (kind == 1) begin
             for (int index = 0; index < 7; index++)
               counter_base[index] = counter_image(index);
             counter_base[7] = model.full_least;
+            for (int index = 0; index < 8; index++)
+              reg_expect(ADDRESS_SAMPLE + 12'(4 * index), 32'd0,
+                         $sformatf("register reset %0d cycles into a clear, %s", offset, counter_names[index]));
           end
+        end else begin
+          dropped_request(offset);
         end
       end
     end
+  endtask
+
+  task automatic dropped_request(int offset);
+    longint acks_before;
+    bit acked;
+    @(posedge clk_reg);
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= ADDRESS_ID;
+    repeat (1 + offset) begin
+      @(posedge clk_reg);
+      if (reg_ack === 1'b1 && reg_req === 1'b1)
+        reg_req <= 1'b0;
+    end
+    #(2.0);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    acks_before = reg_acks;
+    repeat (4) @(posedge clk_reg);
+    set_reg_reset(1'b1);
+    reg_req = 1'b1;
+    reg_addr = ADDRESS_STATUS;
+    await_ack(40, acked);
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before + 1)
+      fail($sformatf("register reset %0d cycles into a dropped read: %0d acknowledges for the next read",
+                     offset, reg_acks - acks_before));
+    else if (reg_last_data !== (32'h0001_0000 | 32'(model.w)))
+      fail($sformatf("register reset %0d cycles into a dropped read: the next STATUS read gave %h", offset,
+                     reg_last_data));
   endtask
 
   // The core reset lands at points spread over a register read of SAMPLE_COUNT,
   // which must be answered once, with the old value or the cleared one.
   task automatic core_reset_sweep();
     logic [31:0] values[8];
+    logic [31:0] value;
+    bit acked;
     for (int offset = -8; offset <= 140; offset += 8) begin
       longint acks_before;
       longint old_count;
-      int waited;
       start_traffic(4);
       drain();
       old_count = model.samples_counted - counter_base[0];
       acks_before = reg_acks;
       fork
-        begin
-          @(posedge clk_reg);
-          reg_req <= 1'b1;
-          reg_we <= 1'b0;
-          reg_addr <= ADDRESS_SAMPLE;
-          @(posedge clk_reg);
-          reg_req <= 1'b0;
-        end
+        reg_transfer(0, ADDRESS_SAMPLE, 32'd0, value, acked);
         begin
           if (offset < 0) begin
             core_reset(8, 0.5, model.w);
@@ -1858,11 +1884,6 @@ module agg_cluster_tb;
         end
       join
       wait_open();
-      waited = 0;
-      while (reg_acks == acks_before && waited < 400) begin
-        @(posedge clk_reg);
-        waited++;
-      end
       repeat (20) @(posedge clk_reg);
       if (reg_acks != acks_before + 1)
         fail($sformatf("core reset at %0d cycles into a read: %0d acknowledges", offset, reg_acks - acks_before));
@@ -1973,6 +1994,7 @@ module agg_cluster_tb;
     cycle = 0;
     core_state = CORE_UNKNOWN;
     reset_edges = 0;
+    core_checking = 0;
     since_release = 0;
     core_release_cycle = 0;
     open_late_reported = 0;
@@ -2054,8 +2076,8 @@ module agg_cluster_tb;
 
     fork
       begin
-        #(400_000.0 * period_ns);
-        fail("watchdog: the test did not finish in 400,000 core cycles");
+        #(200_000.0 * period_ns);
+        fail("watchdog: the test did not finish in 200,000 core cycles");
         finish_run();
       end
     join_none
