@@ -92,6 +92,6 @@ set flow(blocks) {}
 # cluster's 595 ps
 set flow(clock_skew) 40
 
-# Hold is repaired on estimated wires with 25 ps in hand. With 5 ps, the
-# extracted route missed hold by 14 ps at SRAM write data (50 ps hold).
+# Hold is repaired on estimated wires with 25 ps in hand for what detailed
+# routing adds. The routed bank kept 16 ps of it at the fast corner.
 set flow(hold_margin) 25

@@ -6,9 +6,9 @@
 # the bank's own insertion. The trunk's upper levels take the tree builder's
 # double-width, double-spacing rule.
 set cts_options {
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-  -root_buf BUFx12f_ASAP7_75t_R
-  -sink_clustering_size 20
+  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+  -root_buf BUFx24_ASAP7_75t_R
+  -sink_clustering_size 30
   -apply_ndr half
 }
 flow_hook clock_tree

@@ -17,7 +17,7 @@ if {$source_stage ne "place"} {
   set_propagated_clock [all_clocks]
 }
 if {$source_stage eq "route"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_extraction $source_stage.$::env(FLOW_MODE) $corners
 } else {
   estimate_parasitics -placement
 }

@@ -38,5 +38,5 @@ file copy -force $out_dir/route.def $out_dir/final.def
 
 # Timing on extracted wires, after the database is written, because
 # extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extraction route $corners
 report_timing_summary route $corners

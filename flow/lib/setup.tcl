@@ -146,3 +146,14 @@ proc macro_area {} {
   }
   return $area
 }
+
+# Extracted parasitics reach the timer through a SPEF file, read once for each
+# corner so that the fast corner is annotated too
+proc read_extraction {name corners} {
+  global platform out_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/$name.spef
+  }
+}

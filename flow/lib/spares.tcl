@@ -61,8 +61,9 @@ proc nearest_flop {x y} {
 # the middle of the tile's middle row. A tile takes as many copies of the set as
 # bring the total to the target share of the logic area, and at least one.
 # Gate inputs and flop data are tied low by the tile's own tie cell. Flops take
-# the clock net of the nearest flop and the scan enable, and join a chain when
-# the chains are stitched.
+# the clock of the nearest flop, ahead of any clock gate, and the scan enable,
+# so the tree builder hangs them on leaves of the free-running clock. They join
+# a chain when the chains are stitched.
 proc insert_spare_cells {} {
   global flow
   set block [ord::get_db_block]
@@ -111,8 +112,8 @@ proc insert_spare_cells {} {
           incr count
           lappend cells $inst
           if {[string match SDFH* $cell]} {
-            set flop [nearest_flop $x $y]
-            [$inst findITerm CLK] connect [[$flop findITerm CLK] getNet]
+            set clock [clock_root [nearest_flop $x $y]]
+            [$inst findITerm CLK] connect [port_net $clock]
             [$inst findITerm D] connect $low
             [$inst findITerm SE] connect $enable
             continue
