@@ -46,9 +46,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, without fill and decap
 set area 0.0
 foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
   set area [expr {$area + [box_area [$inst getBBox]]}]
 }
 set utilization [expr {100.0 * $area / [box_area $core]}]

@@ -4,4 +4,4 @@ foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 1400 $::env(IMAGE_PNG)
+save_image -width 1000 $::env(IMAGE_PNG)

@@ -45,7 +45,7 @@ place_macro -macro_name [$west getName] -orientation R0 -exact \
 # stage
 proc next_flop {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 8} {incr depth} {
     set buffered {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
