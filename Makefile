@@ -121,3 +121,8 @@ sdc-check: $(BANK_NETLIST) $(CLUSTER_NETLIST)
 	signoff run signoff/agg_cluster.toml --early $(CLUSTER_NETLIST)
 
 -include flow/pnr.mk
+
+# Continuous integration
+.PHONY: ci
+ci:
+	bash tests/ci.sh
