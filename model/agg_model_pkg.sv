@@ -115,6 +115,10 @@ package agg_model_pkg;
     longint  partials_seen;
     longint  ends_seen;
     int      unsent_partials;
+    int      open_partials[4];
+    // run statistics, kept across core resets
+    longint  walk_partials;
+    longint  either_samples;
 
     sample_t       samples[$];
     int            key_samples[int][$];
@@ -133,6 +137,8 @@ package agg_model_pkg;
     bit [1:0]      pending_parity;
 
     function new();
+      walk_partials = 0;
+      either_samples = 0;
       reset(0);
     endfunction
 
@@ -158,6 +164,7 @@ package agg_model_pkg;
       partials_seen = 0;
       ends_seen = 0;
       unsent_partials = 0;
+      open_partials = '{0, 0, 0, 0};
       samples.delete();
       key_samples.delete();
       bucket_series.delete();
@@ -198,11 +205,17 @@ package agg_model_pkg;
     endfunction
 
     // A walk of E entries takes at least E read slots, so a sample accepted within
-    // a quarter of that after the close still meets the walk with a wide margin.
+    // a quarter of that after the close meets the walk with a wide margin. That
+    // holds only while no partial path can back up: a bank whose partial lane is
+    // full stalls its samples, and the steer stalls the others behind it, until
+    // the walk has ended. So every bank must have at most three partials open.
     function bit walk_surely_running();
       if (latest == null)
         return 0;
-      return latest.entries_least >= 64 && cycle - latest.cycle <= longint'(latest.entries_least / 4);
+      foreach (open_partials[bank])
+        if (open_partials[bank] > 3)
+          return 0;
+      return latest.entries_least >= 128 && cycle - latest.cycle <= longint'(latest.entries_least / 4);
     endfunction
 
     function void add_sample(int series, int bucket, logic [31:0] value);
@@ -225,6 +238,8 @@ package agg_model_pkg;
 
       offset = (bucket - w) & (BUCKETS - 1);
       pending = walk_pending && pending_parity[bucket & 1];
+      if (offset <= 1 && pending && walk_surely_running())
+        walk_partials++;
       if (offset <= 1 && !(pending && walk_surely_running())) begin
         table_fate = lookup(series, bucket, !pending);
         if (!pending) begin
@@ -244,6 +259,7 @@ package agg_model_pkg;
           partial_pool[pool_key(series, bucket, value)].push_back(id);
           definite_partials.push_back(id);
           unsent_partials++;
+          open_partials[series & 3]++;
           count_partial(sample.cause);
         end
         FATE_AGGREGATE: begin
@@ -253,6 +269,8 @@ package agg_model_pkg;
           note_key(series, bucket, id);
           either_pool[pool_key(series, bucket, value)].push_back(id);
           unsettled.push_back(id);
+          open_partials[series & 3]++;
+          either_samples++;
         end
       endcase
     endfunction
@@ -340,6 +358,7 @@ package agg_model_pkg;
       if (samples[id].settled)
         return;
       samples[id].settled = 1;
+      open_partials[samples[id].series & 3]--;
       samples[id].partial = as_partial;
       row = row_of(samples[id].series, samples[id].bucket);
       way = find_way(samples[id].series, samples[id].bucket);
@@ -573,6 +592,7 @@ package agg_model_pkg;
         id = partial_pool[pool].pop_front();
         samples[id].sent = 1;
         unsent_partials--;
+        open_partials[samples[id].series & 3]--;
         return;
       end
       if (either_pool.exists(pool)) begin
@@ -688,6 +708,7 @@ package agg_model_pkg;
                          samples[id].series, samples[id].bucket, $signed(samples[id].value)));
           samples[id].sent = 1;
           unsent_partials--;
+          open_partials[samples[id].series & 3]--;
         end
       end
     endfunction

@@ -964,6 +964,8 @@ module agg_cluster_tb;
     longint ends;
     longint samples_rate;
     longint records_rate;
+    longint overlap_start;
+    longint overlap_samples;
     int bucket;
 
     ready_mode = READY_ON;
@@ -984,11 +986,15 @@ module agg_cluster_tb;
     ends = 0;
     for (int step = 1; step <= 3; step++) begin
       bucket = (first + step) & 4095;
-      push_bucket(bucket, 2048, 1);
-      wait_queue_below(400);
+      push_bucket(bucket, 2048, step == 1 ? 2 : 1);
+      wait_queue_below(step == 1 ? 900 : 400);
       move_watermark(bucket);
+      if (step == 1)
+        overlap_start = samples_accepted;
       ends++;
       wait_ends(ends);
+      if (step == 1)
+        overlap_samples = samples_accepted - overlap_start;
     end
     wait_ingest_idle();
     flush_all();
@@ -996,6 +1002,8 @@ module agg_cluster_tb;
     if (drain_aggregates.exists(first) && drain_aggregates[first] > 1) begin
       records_rate = (drain_aggregates[first] - 1) * 1000 / (drain_last[first] - drain_first[first]);
       $display("FIGURE evict_records_per_kcycle %0d", records_rate);
+      $display("BENCH NOTE %0d samples accepted while the first bucket drained over %0d cycles", overlap_samples,
+               drain_last[first] - drain_first[first]);
     end else begin
       fail("no drain of the first bucket to measure");
     end
@@ -1279,6 +1287,16 @@ module agg_cluster_tb;
     push_records(records);
   endtask
 
+  // W+1 first, one record a bank, so that the lanes are empty when it is judged
+  task automatic push_walk_offsets();
+    int offsets[$];
+    logic [63:0] records[$];
+    offsets = '{1, 1, 1, 1, 2, 3, 2047, 2048, 0, 2049, -1, 1};
+    foreach (offsets[i])
+      records.push_back(record(4 * stimulus.below(1024) + i % 4, bucket_at(offsets[i]), random_value()));
+    push_records(records);
+  endtask
+
   task automatic test_watermark();
     int offsets[$];
     int jumps[$];
@@ -1299,11 +1317,10 @@ module agg_cluster_tb;
     ends = model.ends_seen;
     advance(1);
     wait_cycles(8);
-    offsets = '{1, 2, 3, 2047, 2048, 0, 2049, -1};
-    push_offsets(offsets, 2);
+    push_walk_offsets();
     wait_ends(ends + 1, 20000);
     wait_cycles(4);
-    push_offsets(offsets, 2);
+    push_walk_offsets();
     wait_ingest_idle();
     check_all_counters("offsets during walk");
 
@@ -1962,6 +1979,8 @@ module agg_cluster_tb;
   task automatic finish_run();
     $display("BENCH NOTE %0d beats and %0d samples accepted, %0d aggregates, %0d partials and %0d end-of-bucket beats checked since the last core reset, %0d register transfers",
              beats_accepted, samples_accepted, model.aggregates_seen, model.partials_seen, model.ends_seen, reg_acks);
+    $display("BENCH NOTE %0d samples could land either way, %0d had to leave as partials because a walk was pending",
+             model.either_samples, model.walk_partials);
     $display("FIGURE cycles %0d", cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
