@@ -18,6 +18,12 @@ FLOW_HOME ?= /opt/orfs/flow
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_CORNERS := SS TT FF
 
+# LEF views for the tools that read DEF
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BANK_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef
+CLUSTER_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PNR_BUILD)/agg_bank/agg_bank.lef
+
 pnr_check_tool = $(if $(PNR),,$(error PNR is not set: the place-and-route tool comes from the tools include))
 
 # Stage runner: $(1) level, $(2) run name, $(3) script, $(4) netlist, $(5) SDC,
@@ -146,6 +152,27 @@ check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
 	done < $(PLACE_BAD)/expected.txt
 	@echo "placement checks failed on every planted fault"
 
+# GDS of the routed levels, merged by KLayout from the DEF and the cell and
+# block streams. The fake SRAMs have no layout and stay empty cells.
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define merge_gds
+	$(KLAYOUT) -zz -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd layout_def=$(PNR_BUILD)/$(1)/final.def -rd lefs='$(2)' -rd gds='$(3)' \
+	  -rd top=$(1) -rd allow_empty='fake.*' -rd out=$@ \
+	  -r flow/lib/merge_gds.py > $(PNR_BUILD)/$(1)/gds.log 2>&1
+endef
+
+$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/route.odb flow/lib/merge_gds.py
+	$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS))
+
+$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
+	$(call merge_gds,agg_cluster,$(CLUSTER_LEFS),$(CELL_GDS) $(PNR_BUILD)/agg_bank/final.gds)
+
+.PHONY: pnr-gds
+pnr-gds: $(PNR_BUILD)/agg_bank/final.gds $(PNR_BUILD)/agg_cluster/final.gds
+
 # What CI runs of the layout: the bank through placement with its stage
 # checks, the floorplan check, and both checks on their faulty cases
 .PHONY: pnr-ci
@@ -153,10 +180,6 @@ pnr-ci: pnr-bank-check check-floorplan-bad check-place-bad
 
 # Pictures of the placed levels, drawn by OpenROAD, which reads DEF
 OPENROAD ?= openroad
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-CELL_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-BANK_IMAGE_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeregfile_32x46.lef
-CLUSTER_IMAGE_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PNR_BUILD)/agg_bank/agg_bank.lef
 
 define layout_image
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(PNR_BUILD)/$(1)/place.def IMAGE_PNG=$@ \
@@ -164,10 +187,10 @@ define layout_image
 endef
 
 doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/place.odb doc/images/layout_image.tcl
-	$(call layout_image,agg_bank,$(BANK_IMAGE_LEFS))
+	$(call layout_image,agg_bank,$(BANK_LEFS))
 
 doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/place.odb doc/images/layout_image.tcl
-	$(call layout_image,agg_cluster,$(CLUSTER_IMAGE_LEFS))
+	$(call layout_image,agg_cluster,$(CLUSTER_LEFS))
 
 .PHONY: layout-images
 layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png

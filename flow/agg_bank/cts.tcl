@@ -2,7 +2,7 @@
 #
 # The SRAM clock pins are plain sinks of a balanced tree. Moving each of them
 # one buffer up the tree, to clock the SRAMs about 30 ps ahead of their flops,
-# left the SRAMs of the upper slot 30 to 64 ps behind their launching flops,
+# left the SRAMs of the upper slot 13 to 64 ps behind their launching flops,
 # because their clock pins sit at the top of the columns, and took 1,680 hold
 # buffers against 947 for the balanced tree.
 #

@@ -25,9 +25,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree cts $corners
 
-# Repair
+# Repair. Hold buffers can drive long wires, so slew and load are repaired
+# after them.
 repair_timing -setup
 repair_timing -hold -hold_margin $flow(hold_margin)
+repair_design
 detailed_placement
 estimate_parasitics -placement
 

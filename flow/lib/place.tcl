@@ -24,7 +24,9 @@ insert_spare_cells
 stitch_scan_chains
 build_fanout_tree $flow(scan_enable) 12.0 16 BUFx4f_ASAP7_75t_R
 
-# Repair and legalization
+# Port buffers, so that no port meets logic directly, then repair and
+# legalization
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
