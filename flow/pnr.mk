@@ -1,8 +1,9 @@
 # Place and route of agg_bank and agg_cluster
 #
 # Each stage reads the database of the stage before it and writes its own
-# (NAME.odb, with NAME.def for other tools), its log and its reports under
-# build/LEVEL/, so make restarts from the first stage whose inputs changed.
+# (NAME.odb, with NAME.def and the netlist NAME.v for other tools), its log and
+# its reports under build/LEVEL/, so make restarts from the first stage whose
+# inputs changed.
 
 BANK_NETLIST ?= build/agg_bank/synth.v
 BANK_SDC ?= constraints/agg_bank.sdc

@@ -99,6 +99,22 @@ proc check_supplies {} {
   return $faults
 }
 
+# A stage that fails its checks keeps its outputs only under .failed names, so
+# that make does not take them as done
+proc finish_stage {name faults} {
+  global out_dir
+  if {[llength $faults] == 0} {
+    return
+  }
+  foreach fault $faults {
+    puts "$name: $fault"
+  }
+  foreach suffix {odb def v} {
+    file rename -force $out_dir/$name.$suffix $out_dir/$name.failed.$suffix
+  }
+  exit 1
+}
+
 proc check_legal {} {
   if {[catch {check_placement -verbose} message]} {
     return [list "placement: $message"]

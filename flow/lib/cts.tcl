@@ -36,11 +36,4 @@ estimate_parasitics -placement
 report_timing_summary cts $corners
 set faults [concat [check_constraints] [check_legal]]
 save_stage cts
-if {[llength $faults] > 0} {
-  foreach fault $faults {
-    puts "cts: $fault"
-  }
-  file rename -force $out_dir/cts.odb $out_dir/cts.failed.odb
-  file rename -force $out_dir/cts.def $out_dir/cts.failed.def
-  exit 1
-}
+finish_stage cts $faults

@@ -5,7 +5,7 @@ source $flow_root/flow/lib/scan.tcl
 source $flow_root/flow/lib/spares.tcl
 source $flow_root/flow/lib/checks.tcl
 
-file delete -force $out_dir/place.failed.odb $out_dir/place.failed.def
+file delete -force {*}[glob -nocomplain $out_dir/place.failed.*]
 
 set corners {slow fast}
 load_stage $out_dir/grid.odb $corners
@@ -45,11 +45,4 @@ report_timing_summary place $corners
 # Checks
 set faults [concat [check_constraints] [check_macros] [check_supplies] [check_legal]]
 save_stage place
-if {[llength $faults] > 0} {
-  foreach fault $faults {
-    puts "place: $fault"
-  }
-  file rename -force $out_dir/place.odb $out_dir/place.failed.odb
-  file rename -force $out_dir/place.def $out_dir/place.failed.def
-  exit 1
-}
+finish_stage place $faults

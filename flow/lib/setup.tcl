@@ -111,10 +111,12 @@ proc load_stage {db corners} {
   unset_dont_use {HB*xp67_ASAP7*}
 }
 
+# Database, DEF and a netlist without taps and fill, for equivalence checks
 proc save_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb
   write_def $out_dir/$name.def
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $out_dir/$name.v
 }
 
 # Netlist areas for sizing the core, with every flop counted as its scan twin
