@@ -3,13 +3,17 @@
 # clk_core enters at the southwest corner and reaches the top's flops, the
 # egress SRAMs and the clock pin at the middle of each bank's south edge. The
 # bank views carry the tree inside each bank, so the trunk is balanced against
-# the bank's own insertion. The trunk's upper levels take the tree builder's
-# double-width, double-spacing rule.
+# the bank's own insertion.
+#
+# The trunk takes no double-width rule. The tree builder balances its levels on
+# plain wire estimates, and with the rule on the upper half of the tree the
+# routed cluster showed 88 ps of skew and missed setup by 58.8 ps on the merge's
+# beat register. Without it the routed cluster met setup by 20.1 ps.
 set cts_options {
   -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
   -root_buf BUFx24_ASAP7_75t_R
   -sink_clustering_size 30
-  -apply_ndr half
+  -apply_ndr none
 }
 flow_hook clock_tree
 clock_tree_synthesis {*}$cts_options
