@@ -43,7 +43,8 @@ proc table_slot {name} {
 # (R0), high words (MY), east channel, high words (R0). The pins sit on the
 # west edge of an R0 macro, so every column faces a channel and the middle
 # pair stands back to back. Ways 0 and 1 take the middle columns and ways 2 and
-# 3 the outer ones. Each channel is (150.012 - 4 x 16.72) / 2 = 41.566 um wide.
+# 3 the outer ones. Each channel is (core width - 4 x 16.72) / 2 wide, 32.7 um
+# for a 132.2 um core.
 #
 # The stack is flush with the north edge. Origins are kept on the 0.048 um M4
 # grid, so the macro pins (0.288 um apart from 0.06 um) lie on M4 tracks. The

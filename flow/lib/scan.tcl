@@ -379,10 +379,9 @@ proc build_fanout_tree {port tile max_fanout buffer} {
         incr sum_x $x
         incr sum_y $y
       }
-      set name "${port}_tree_${level}_$count"
+      set inst [odb::dbInst_create $block $master "${port}_buffer_${level}_$count"]
+      set net [odb::dbNet_create $block "${port}_${level}_$count"]
       incr count
-      set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
       $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
       $inst setPlacementStatus PLACED
       foreach iterm $members {
