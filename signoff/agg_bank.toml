@@ -25,6 +25,12 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
 
+# The bank is tested where it stands, in the cluster's bench, which also
+# simulates the top's egress buffer
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
