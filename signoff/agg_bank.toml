@@ -3,10 +3,15 @@ include = "signoff/agg_bank.limits.toml"
 design = "designs/agg_bank.json"
 patience = 4
 
+# A frozen copy of a layout can be judged with -D layout=FOLDER while the flow
+# goes on in build/agg_bank
+[vars]
+layout = "build/agg_bank"
+
 [files]
-synth = "build/agg_bank/synth.v"
-def = "build/agg_bank/final.def"
-gds = "build/agg_bank/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,15 @@ include = "signoff/agg_cluster.limits.toml"
 design = "design.json"
 patience = 6
 
+# A frozen copy of a layout can be judged with -D layout=FOLDER while the flow
+# goes on in build/agg_cluster
+[vars]
+layout = "build/agg_cluster"
+
 [files]
-synth = "build/agg_cluster/synth.v"
-def = "build/agg_cluster/final.def"
-gds = "build/agg_cluster/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
