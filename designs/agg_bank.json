@@ -62,8 +62,10 @@
       "+test=backpressure",
       "+test=registers",
       "+test=resets",
+      "+test=resets +seed=2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
