@@ -36,6 +36,11 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
+# SRAM power for the drop analysis, from the specification's estimates
+[power]
+workload = "test=workload"
+macro_mw = { fakeram_256x128 = 3.0, fakeregfile_32x46 = 0.5 }
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

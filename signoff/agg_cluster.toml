@@ -40,6 +40,11 @@ lef = "build/agg_bank/agg_bank.lef"
 gds = "build/agg_bank/final.gds"
 lib = { slow = "build/agg_bank/agg_bank_slow.lib", typical = "build/agg_bank/agg_bank_typical.lib", fast = "build/agg_bank/agg_bank_fast.lib" }
 
+# SRAM power for the drop analysis, from the specification's estimates
+[power]
+workload = "test=workload"
+macro_mw = { fakeram_256x128 = 3.0, fakeregfile_32x46 = 0.5, fakeregfile_64x64 = 0.8 }
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
