@@ -121,6 +121,7 @@ sdc-check: $(BANK_NETLIST) $(CLUSTER_NETLIST)
 	signoff run signoff/agg_cluster.toml --early $(CLUSTER_NETLIST)
 
 -include flow/pnr.mk
+-include flow/checks.mk
 
 # Continuous integration
 .PHONY: ci

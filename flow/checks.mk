@@ -1,0 +1,194 @@
+# Own sign-off checks and the whole sign-off
+
+include tools/simulation.mk
+
+CHECKS_OUT := $(PNR_BUILD)/checks
+CHECK_LAYOUT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) CHECK_THREADS=$(PNR_THREADS)
+
+# The checks read the present layout and have no rule to build it, so a missing
+# input fails them. make signoff builds everything first.
+#
+# A check passes when it exits with 0 and prints "PREFIX: PASS".
+# $(1) command, $(2) log, $(3) prefix
+define run_check
+	@mkdir -p $(dir $(2))
+	@{ $(1); } > $(2) 2>&1; status=$$?; \
+	grep -h -- '$(3):' $(2) | sed 's/^ERROR: [^ ]* //'; \
+	if [ $$status -eq 0 ] && grep -q -- '$(3): PASS' $(2); then exit 0; fi; \
+	grep -q -- '$(3): FAIL' $(2) || echo "$(3): FAIL, ended without a verdict (exit $$status), see $(2)"; \
+	exit 1
+endef
+
+# A faulty case passes when the check fails and its log holds every line of
+# the case's expected.txt.
+# $(1) command, $(2) log, $(3) expected lines, $(4) name
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if { $(1); } > $(2) 2>&1; then echo "$(4): passed a faulty input, see $(2)"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -q -- "$$pattern" $(2) || { echo "$(4): missed '$$pattern', see $(2)"; exit 1; }; \
+	done < $(3)
+	@echo "$(4): failed on every planted fault"
+endef
+
+# Scan shift on the routed netlists
+# The cell models are written from the kit's Liberty, because its Verilog models
+# cover only the RVT cells.
+SCAN_OUT := $(CHECKS_OUT)/scan
+SCAN_CELLS := $(SCAN_OUT)/cells.v
+BANK_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_32x46.v
+CLUSTER_MODELS := $(BANK_MODELS) tb/macros/fakeregfile_64x64.v
+BANK_ROUTED := $(PNR_BUILD)/agg_bank/route.v
+CLUSTER_ROUTED := $(PNR_BUILD)/agg_cluster/route.v
+
+$(SCAN_CELLS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBERTY))
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $^; write_verilog -noattr $@"
+
+# $(1) level, $(2) run name, $(3) netlists, $(4) macro models
+scan_command = python3 tests/scan/chains.py --top $(1) --testbench $(SCAN_OUT)/$(2)_tb.sv $(3) && \
+  printf '%s\n' $(SCAN_CELLS) $(4) $(3) $(SCAN_OUT)/$(2)_tb.sv > $(SCAN_OUT)/$(2).f && \
+  $(call simulate,$(SCAN_OUT)/$(2).f,scan_shift_tb)
+
+.PHONY: check-scan check-scan-bank check-scan-cluster check-scan-bad
+check-scan-bank: $(SCAN_CELLS)
+	$(call run_check,$(call scan_command,agg_bank,agg_bank,$(BANK_ROUTED),$(BANK_MODELS)),$(SCAN_OUT)/agg_bank.log,scan agg_bank)
+
+check-scan-cluster: $(SCAN_CELLS)
+	$(call run_check,$(call scan_command,agg_cluster,agg_cluster,$(BANK_ROUTED) $(CLUSTER_ROUTED),$(CLUSTER_MODELS)),$(SCAN_OUT)/agg_cluster.log,scan agg_cluster)
+
+check-scan: check-scan-bank check-scan-cluster
+
+# A spare flop of the bank with its scan enable on its data net
+SCAN_BAD := tests/cases/scan_bad
+SCAN_BAD_NETLIST := $(SCAN_OUT)/bad/agg_bank.v
+
+check-scan-bad: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_OUT)/bad
+	sed -f $(SCAN_BAD)/mutate.sed $(BANK_ROUTED) > $(SCAN_BAD_NETLIST)
+	@! cmp -s $(BANK_ROUTED) $(SCAN_BAD_NETLIST) || { echo "scan bad case: the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call scan_command,agg_bank,bad/agg_bank,$(SCAN_BAD_NETLIST),$(BANK_MODELS)),$(SCAN_OUT)/bad/agg_bank.log,$(SCAN_BAD)/expected.txt,scan bad case)
+
+# Control outputs known after reset, in a four-state run of the cluster RTL
+XPROP_OUT := $(CHECKS_OUT)/xprop
+XPROP_BENCH := tests/xprop/agg_cluster_x_tb.sv
+XPROP_MODELS := $(sort $(wildcard tb/macros/*.v)) tb/cells/asap7_cells.v
+
+# $(1) run name, $(2) RTL
+xprop_command = printf '%s\n' $(2) $(XPROP_MODELS) $(XPROP_BENCH) > $(XPROP_OUT)/$(1).f && \
+  $(call simulate,$(XPROP_OUT)/$(1).f,agg_cluster_x_tb)
+
+.PHONY: check-xprop check-xprop-bad
+check-xprop:
+	@mkdir -p $(XPROP_OUT)
+	$(call run_check,$(call xprop_command,agg_cluster,$(CLUSTER_RTL)),$(XPROP_OUT)/agg_cluster.log,xprop agg_cluster)
+
+# The egress valid register without its reset
+XPROP_BAD := tests/cases/xprop_bad
+XPROP_BAD_FILE := $(XPROP_OUT)/bad/agg_egress.sv
+
+check-xprop-bad:
+	@mkdir -p $(XPROP_OUT)/bad
+	sed -f $(XPROP_BAD)/mutate.sed rtl/top/agg_egress.sv > $(XPROP_BAD_FILE)
+	@! cmp -s rtl/top/agg_egress.sv $(XPROP_BAD_FILE) || { echo "xprop bad case: the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call xprop_command,bad/agg_cluster,$(filter-out rtl/top/agg_egress.sv,$(CLUSTER_RTL)) $(XPROP_BAD_FILE)),$(XPROP_OUT)/bad/agg_cluster.log,$(XPROP_BAD)/expected.txt,xprop bad case)
+
+# Flat timing of the routed cluster with the banks' netlists and parasitics
+TIMING_OUT := $(CHECKS_OUT)/timing
+
+# $(1) mode, $(2) SDC, $(3) output folder
+flat_timing_command = SIGNOFF_MODE=$(1) CHECK_SDC=$(2) CHECK_OUT=$(3) $(CHECK_LAYOUT_ENV) \
+  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(PNR_BUILD)/agg_bank/route.spef \
+  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(PNR_BUILD)/agg_cluster/route.spef \
+  $(PNR) $(PNR_ARGS) flow/checks/flat_timing.tcl
+
+.PHONY: check-timing check-timing-func check-timing-scan check-timing-bad
+check-timing-func check-timing-scan: check-timing-%: $(PNR_LIBS)/.done
+	$(pnr_check_tool)
+	$(call run_check,$(call flat_timing_command,$*,$(CLUSTER_SDC),$(TIMING_OUT)),$(TIMING_OUT)/$*.log,flat timing $*)
+
+check-timing: check-timing-func check-timing-scan
+
+TIMING_BAD := tests/cases/timing_bad
+
+check-timing-bad: $(PNR_LIBS)/.done
+	$(pnr_check_tool)
+	$(call expect_failure,$(call flat_timing_command,func,$(TIMING_BAD)/constraints.sdc,$(TIMING_OUT)/bad),$(TIMING_OUT)/bad/func.log,$(TIMING_BAD)/expected.txt,flat timing bad case)
+
+# SLVT share and bank utilization of both levels, channels between the banks
+CELLS_OUT := $(CHECKS_OUT)/cells
+CELLS_BAD := tests/cases/cells_bad
+
+# $(1) level, $(2) more settings
+cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(PNR_BUILD)/$(1)/route.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
+
+.PHONY: check-cells check-cells-bank check-cells-cluster check-cells-bad
+check-cells-bank check-cells-cluster: check-cells-%:
+	$(pnr_check_tool)
+	$(call run_check,$(call cells_command,agg_$*),$(CELLS_OUT)/agg_$*.log,cells agg_$*)
+
+check-cells: check-cells-bank check-cells-cluster
+
+check-cells-bad:
+	$(pnr_check_tool)
+	$(call expect_failure,$(call cells_command,agg_bank,CHECK_MUTATE=$(CELLS_BAD)/agg_bank.tcl),$(CELLS_OUT)/bad/agg_bank.log,$(CELLS_BAD)/agg_bank.expected.txt,cells bad case of the bank)
+	$(call expect_failure,$(call cells_command,agg_cluster,CHECK_MUTATE=$(CELLS_BAD)/agg_cluster.tcl),$(CELLS_OUT)/bad/agg_cluster.log,$(CELLS_BAD)/agg_cluster.expected.txt,cells bad case of the cluster)
+
+# Spare cells of both levels
+SPARES_OUT := $(CHECKS_OUT)/spares
+
+# $(1) level, $(2) DEF, $(3) LEF files
+spares_command = python3 flow/checks/spares.py --level $(1) --def $(2) --settings flow/$(1)/config.tcl $(addprefix --lef ,$(3))
+
+.PHONY: check-spares check-spares-bank check-spares-cluster check-spares-bad
+check-spares-bank:
+	$(call run_check,$(call spares_command,agg_bank,$(PNR_BUILD)/agg_bank/final.def,$(BANK_LEFS)),$(SPARES_OUT)/agg_bank.log,spares agg_bank)
+
+check-spares-cluster:
+	$(call run_check,$(call spares_command,agg_cluster,$(PNR_BUILD)/agg_cluster/final.def,$(CLUSTER_LEFS)),$(SPARES_OUT)/agg_cluster.log,spares agg_cluster)
+
+check-spares: check-spares-bank check-spares-cluster
+
+# The bank without the spare sets of every even grid point
+SPARES_BAD := tests/cases/spares_bad
+SPARES_BAD_DEF := $(SPARES_OUT)/bad/agg_bank.def
+
+check-spares-bad:
+	@mkdir -p $(SPARES_OUT)/bad
+	sed -f $(SPARES_BAD)/mutate.sed $(PNR_BUILD)/agg_bank/final.def > $(SPARES_BAD_DEF)
+	@! cmp -s $(PNR_BUILD)/agg_bank/final.def $(SPARES_BAD_DEF) || { echo "spares bad case: the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call spares_command,agg_bank,$(SPARES_BAD_DEF),$(BANK_LEFS)),$(SPARES_OUT)/bad/agg_bank.log,$(SPARES_BAD)/expected.txt,spares bad case)
+
+# All own checks, and each on its faulty case
+OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-timing-func check-timing-scan \
+  check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
+BAD_CASES := check-scan-bad check-xprop-bad check-timing-bad check-cells-bad check-spares-bad
+
+.PHONY: checks checks-bad
+checks: $(OWN_CHECKS)
+checks-bad: $(BAD_CASES)
+
+# Whole sign-off
+# Every level is built to GDS with the bank views taken from the routed bank,
+# then both sign-off runs and the own checks go one after another. A missed
+# step does not stop the ones after it, and the target fails at the end.
+SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=route
+SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS)
+SIGNOFF_CORES ?= 4
+
+.PHONY: signoff signoff-bank signoff-cluster
+signoff-bank:
+	signoff run signoff/agg_bank.toml -j $(SIGNOFF_CORES)
+
+signoff-cluster:
+	signoff run signoff/agg_cluster.toml -j $(SIGNOFF_CORES)
+
+signoff:
+	$(SIGNOFF_BUILD) synth pnr-gds
+	@missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(SIGNOFF_BUILD) $$step || missed="$$missed $$step"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "signoff: missed in$$missed"; exit 1; fi; \
+	echo "signoff: every step passed"
