@@ -153,6 +153,42 @@ check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
 	done < $(PLACE_BAD)/expected.txt
 	@echo "placement checks failed on every planted fault"
 
+# clk_core insertion and skew over every sink of the routed cluster, the
+# banks read flat, one corner a session
+CLOCK_MAX_INSERTION ?= 595
+CLOCK_MAX_SKEW ?= 100
+CLOCK_CORNERS := slow fast
+
+define clock_check
+FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_CORNER=$(1) \
+  CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_BANK_DIR=$(PNR_BUILD)/agg_bank \
+  CLOCK_CLUSTER_DIR=$(PNR_BUILD)/agg_cluster CLOCK_REPORT=$(4) \
+  $(PNR) $(PNR_ARGS) -log $(basename $(4)).log flow/clock_check.tcl > /dev/null
+endef
+
+$(PNR_BUILD)/agg_cluster/clock_check.%.rpt: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/route.odb flow/clock_check.tcl
+	$(pnr_check_tool)
+	$(call clock_check,$*,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new)
+	mv $@.new $@
+
+.PHONY: pnr-clock-check
+pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(PNR_BUILD)/agg_cluster/clock_check.$(corner).rpt)
+
+# The clock check must fail on the routed cluster against a 400 ps insertion
+# limit
+CLOCK_BAD := tests/cases/clock_bad
+CLOCK_BAD_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad.rpt
+
+.PHONY: check-clock-bad
+check-clock-bad: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/route.odb
+	$(pnr_check_tool)
+	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT)); then \
+	  echo "clock check passed a tree over its insertion limit"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -q -- "$$pattern" $(CLOCK_BAD_REPORT) || { echo "clock check missed: $$pattern"; exit 1; }; \
+	done < $(CLOCK_BAD)/expected.txt
+	@echo "clock check failed on the tighter limit"
+
 # GDS of the routed levels, merged by KLayout from the DEF and the cell and
 # block streams. The fake SRAMs have no layout and stay empty cells.
 KLAYOUT ?= klayout
