@@ -35,16 +35,22 @@ def read_sizes(paths):
 def read_def(path):
     with open(path) as handle:
         text = handle.read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        raise ValueError(f"{path} has no units or no components")
+    units = float(units.group(1))
     rows = []
     for x, y, orient, count, step in re.findall(
             r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
         rows.append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     components = []
     for name, master, x, y, orient in re.findall(
-            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", section, re.M):
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", section.group(1), re.M):
         components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+    listed = len(re.findall(r"^\s*- ", section.group(1), re.M))
+    if listed != len(components):
+        raise ValueError(f"{path}: {listed - len(components)} components without a placement")
     return rows, components
 
 
@@ -131,8 +137,8 @@ def main():
     failed |= bool(empty)
     print(f"{verdict}: coverage {state}, {squares - len(empty)} of {squares} squares of {tile:.0f} um "
           f"(at least {100 * args.row_fill:.0f}% rows, {args.step} um steps) hold a full set")
-    for line in empty[:10]:
-        print(f"  {line}")
+    for line in empty[:5]:
+        print(f"{verdict}: {line}")
 
     print(f"{verdict}: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
