@@ -173,7 +173,7 @@ checks-bad: $(BAD_CASES)
 # then both sign-off runs and the own checks go one after another. A missed
 # step does not stop the ones after it, and the target fails at the end.
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=route
-SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS)
+SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
 SIGNOFF_CORES ?= 4
 
 .PHONY: signoff signoff-bank signoff-cluster
