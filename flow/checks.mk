@@ -46,8 +46,9 @@ $(SCAN_CELLS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBERTY))
 	yosys -q -p "read_liberty -ignore_miss_func $^; write_verilog -noattr $@"
 
 # $(1) level, $(2) run name, $(3) netlists, $(4) macro models
-scan_command = python3 tests/scan/chains.py --top $(1) --testbench $(SCAN_OUT)/$(2)_tb.sv $(3) && \
-  printf '%s\n' $(SCAN_CELLS) $(4) $(3) $(SCAN_OUT)/$(2)_tb.sv > $(SCAN_OUT)/$(2).f && \
+scan_command = python3 tests/scan/chains.py --top $(1) --testbench $(SCAN_OUT)/$(2)_tb.sv \
+    --clock-gates $(SCAN_OUT)/$(2)_gates.v $(3) && \
+  printf '%s\n' $(SCAN_CELLS) $(SCAN_OUT)/$(2)_gates.v $(4) $(3) $(SCAN_OUT)/$(2)_tb.sv > $(SCAN_OUT)/$(2).f && \
   $(call simulate,$(SCAN_OUT)/$(2).f,scan_shift_tb)
 
 .PHONY: check-scan check-scan-bank check-scan-cluster check-scan-bad
@@ -69,19 +70,26 @@ check-scan-bad: $(SCAN_CELLS)
 	@! cmp -s $(BANK_ROUTED) $(SCAN_BAD_NETLIST) || { echo "scan bad case: the mutation changed nothing"; exit 1; }
 	$(call expect_failure,$(call scan_command,agg_bank,bad/agg_bank,$(SCAN_BAD_NETLIST),$(BANK_MODELS)),$(SCAN_OUT)/bad/agg_bank.log,$(SCAN_BAD)/expected.txt,scan bad case)
 
-# Control outputs known after reset, in a four-state run of the cluster RTL
+# Control outputs known after reset, in four-state runs of the cluster RTL and
+# of the routed netlists
 XPROP_OUT := $(CHECKS_OUT)/xprop
 XPROP_BENCH := tests/xprop/agg_cluster_x_tb.sv
 XPROP_MODELS := $(sort $(wildcard tb/macros/*.v)) tb/cells/asap7_cells.v
 
-# $(1) run name, $(2) RTL
-xprop_command = printf '%s\n' $(2) $(XPROP_MODELS) $(XPROP_BENCH) > $(XPROP_OUT)/$(1).f && \
+# $(1) run name, $(2) design and models
+xprop_command = printf '%s\n' $(2) $(XPROP_BENCH) > $(XPROP_OUT)/$(1).f && \
   $(call simulate,$(XPROP_OUT)/$(1).f,agg_cluster_x_tb)
 
-.PHONY: check-xprop check-xprop-bad
+.PHONY: check-xprop check-xprop-netlist check-xprop-bad
 check-xprop:
 	@mkdir -p $(XPROP_OUT)
-	$(call run_check,$(call xprop_command,agg_cluster,$(CLUSTER_RTL)),$(XPROP_OUT)/agg_cluster.log,xprop agg_cluster)
+	$(call run_check,$(call xprop_command,agg_cluster,$(CLUSTER_RTL) $(XPROP_MODELS)),$(XPROP_OUT)/agg_cluster.log,xprop agg_cluster)
+
+check-xprop-netlist: $(SCAN_CELLS)
+	@mkdir -p $(XPROP_OUT)
+	$(call run_check,python3 tests/scan/chains.py --top agg_cluster --clock-gates $(XPROP_OUT)/gates.v \
+	  $(BANK_ROUTED) $(CLUSTER_ROUTED) && $(call xprop_command,netlist,$(SCAN_CELLS) $(XPROP_OUT)/gates.v \
+	  $(CLUSTER_MODELS) $(BANK_ROUTED) $(CLUSTER_ROUTED)),$(XPROP_OUT)/netlist.log,xprop agg_cluster)
 
 # The egress valid register without its reset
 XPROP_BAD := tests/cases/xprop_bad
@@ -91,7 +99,7 @@ check-xprop-bad:
 	@mkdir -p $(XPROP_OUT)/bad
 	sed -f $(XPROP_BAD)/mutate.sed rtl/top/agg_egress.sv > $(XPROP_BAD_FILE)
 	@! cmp -s rtl/top/agg_egress.sv $(XPROP_BAD_FILE) || { echo "xprop bad case: the mutation changed nothing"; exit 1; }
-	$(call expect_failure,$(call xprop_command,bad/agg_cluster,$(filter-out rtl/top/agg_egress.sv,$(CLUSTER_RTL)) $(XPROP_BAD_FILE)),$(XPROP_OUT)/bad/agg_cluster.log,$(XPROP_BAD)/expected.txt,xprop bad case)
+	$(call expect_failure,$(call xprop_command,bad/agg_cluster,$(filter-out rtl/top/agg_egress.sv,$(CLUSTER_RTL)) $(XPROP_BAD_FILE) $(XPROP_MODELS)),$(XPROP_OUT)/bad/agg_cluster.log,$(XPROP_BAD)/expected.txt,xprop bad case)
 
 # Flat timing of the routed cluster with the banks' netlists and parasitics
 TIMING_OUT := $(CHECKS_OUT)/timing
@@ -160,7 +168,7 @@ check-spares-bad:
 	$(call expect_failure,$(call spares_command,agg_bank,$(SPARES_BAD_DEF),$(BANK_LEFS)),$(SPARES_OUT)/bad/agg_bank.log,$(SPARES_BAD)/expected.txt,spares bad case)
 
 # All own checks, and each on its faulty case
-OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-timing-func check-timing-scan \
+OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-xprop-netlist check-timing-func check-timing-scan \
   check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
 BAD_CASES := check-scan-bad check-xprop-bad check-timing-bad check-cells-bad check-spares-bad
 

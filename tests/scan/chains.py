@@ -270,7 +270,8 @@ endmodule
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
-    parser.add_argument("--testbench", required=True)
+    parser.add_argument("--testbench", help="shift testbench to write")
+    parser.add_argument("--clock-gates", help="models of the netlists' clock gates to write")
     parser.add_argument("--cycles", type=int, default=64, help="pattern bits checked behind the longest chain")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
@@ -281,18 +282,22 @@ def main():
             parse_netlist(path, modules)
         if args.top not in modules:
             raise NetlistError(f"no module {args.top} in {' '.join(args.netlists)}")
-        results = Tracer(modules, args.top).trace_all()
+        if args.testbench:
+            results = Tracer(modules, args.top).trace_all()
     except (NetlistError, OSError, KeyError) as error:
         print(f"scan {args.top}: FAIL, {error}")
         return 1
 
-    with open(args.testbench, "w") as handle:
-        handle.write(testbench(modules[args.top], results, args.cycles))
-        handle.write("\n")
-        handle.write(clock_gate_models(modules))
-    total = sum(length for length, inverted in results)
-    summary = ", ".join(f"{chain}:{length}{'i' if inverted else ''}" for chain, (length, inverted) in enumerate(results))
-    print(f"scan {args.top}: {len(results)} chains, {total} flops, lengths {summary}")
+    if args.clock_gates:
+        with open(args.clock_gates, "w") as handle:
+            handle.write(clock_gate_models(modules))
+    if args.testbench:
+        with open(args.testbench, "w") as handle:
+            handle.write(testbench(modules[args.top], results, args.cycles))
+        total = sum(length for length, inverted in results)
+        summary = ", ".join(f"{chain}:{length}{'i' if inverted else ''}"
+                            for chain, (length, inverted) in enumerate(results))
+        print(f"scan {args.top}: {len(results)} chains, {total} flops, lengths {summary}")
     return 0
 
 
