@@ -85,8 +85,9 @@ Watermark
 ---------
 
 ``wm_bucket`` is sampled in every cycle. A new value ``V`` is a forward move when
-``1 <= (V - W) mod 4096 <= 2047``, and ``W`` then becomes ``V``. Any other change
-is a backward step: it is ignored and counted once in ``BACKSTEP_COUNT``. Every
+``1 <= (V - W) mod 4096 <= 2047``, and ``W`` then becomes ``V``. Any other change,
+including a change back to ``W`` itself, is a backward step: it is ignored and
+counted once in ``BACKSTEP_COUNT``. Every
 forward move closes all buckets below the new ``W``. Each bank walks those of its
 live buckets, oldest first, and the cluster sends their aggregates and one
 end-of-bucket beat for each closed bucket. A jump of several buckets closes
@@ -98,8 +99,12 @@ bucket starts, however long it has waited in the cluster's queues. So the time
 controller may move the watermark in the cycle after the last sample of a bucket
 has been accepted. The cluster itself guarantees that a sample is written to its
 table no later than 9 cycles after acceptance when there is no contention, which is
-the wait that the time controller applies. Moves that come while the cluster's
-ingest queue is full are taken later, together, with the newest value.
+the wait that the time controller applies. A move is taken, and
+judges beats, from the second cycle after ``wm_bucket`` changes at the earliest.
+Moves that come while the cluster's ingest queue is full are taken later,
+together, with the newest value, so a beat accepted meanwhile may be judged
+against either. Such a merged move is a jump, and it closes only the buckets that
+were live.
 
 When the core reset ends, ``W`` is loaded from ``wm_bucket`` without closing any
 bucket, the banks' windows are set to ``W`` and ``W+1``, and only then does
@@ -131,8 +136,8 @@ sign-extended as ``sum``. An end-of-bucket beat carries only ``bucket`` and
 ``m_axis_tlast`` high.
 
 The aggregates of a closed bucket leave in ascending series ID, followed by its
-end-of-bucket beat. Before the end-of-bucket beat, every partial that was produced
-by a sample accepted before the closing watermark move has left. Partials of a
+end-of-bucket beat. Before the first end-of-bucket beat of a watermark move, every
+partial that was produced by a sample accepted before that move has left. Partials of a
 bucket may leave before or after the aggregates of that bucket. A partial takes a
 beat only in a cycle where no aggregate can be sent, so above the table's capacity
 partials and aggregates share the one beat. Buckets close in the order of the
@@ -164,8 +169,9 @@ address  name            type  content
 =======  ==============  ====  ====================================================
 0x000    ID              RO    0x4147_0001
 0x004    STATUS          RO    [11:0] current W, [16] ingest open, [24] reserved
-                                (reads 0; late-sample flag in revision B)
-0x008    CONTROL         WO    write 1 to bit 0 to clear every counter;
+                                (reads 0; late-sample flag in revision B), other
+                                bits 0
+0x008    CONTROL         WO    reads 0; write 1 to bit 0 to clear every counter;
                                 bit 24 reserved (clears the late-sample flag in
                                 revision B)
 0x010    SAMPLE_COUNT    RO    used records that were not late
@@ -175,7 +181,8 @@ address  name            type  content
 0x020    MISS_COUNT      RO    presence bits whose table lookup found no entry
 0x024    RECORD_COUNT    RO    aggregates sent on egress
 0x028    CLOSE_COUNT     RO    end-of-bucket beats sent on egress
-0x02C    FULL_COUNT      RO    samples that met a full set and left as partials
+0x02C    FULL_COUNT      RO    samples for a live bucket that met a full set and
+                                left as partials
 =======  ==============  ====  ====================================================
 
 Counters are 32 bits wide and wrap. A read returns the value in the ``clk_core``
