@@ -105,7 +105,7 @@ check-xprop-bad:
 TIMING_OUT := $(CHECKS_OUT)/timing
 
 # $(1) mode, $(2) SDC, $(3) output folder
-flat_timing_command = SIGNOFF_MODE=$(1) CHECK_SDC=$(2) CHECK_OUT=$(3) $(CHECK_LAYOUT_ENV) \
+flat_timing_command = SIGNOFF_MODE=$(1) CHECK_SDC=$(2) CHECK_BANK_SDC=$(BANK_SDC) CHECK_OUT=$(3) $(CHECK_LAYOUT_ENV) \
   CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(PNR_BUILD)/agg_bank/route.spef \
   CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(PNR_BUILD)/agg_cluster/route.spef \
   $(PNR) $(PNR_ARGS) flow/checks/flat_timing.tcl

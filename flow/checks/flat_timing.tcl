@@ -8,12 +8,13 @@ set bank_spef $::env(CHECK_BANK_SPEF)
 set cluster_netlist $::env(CHECK_CLUSTER_NETLIST)
 set cluster_spef $::env(CHECK_CLUSTER_SPEF)
 set sdc $::env(CHECK_SDC)
+set bank_sdc $::env(CHECK_BANK_SDC)
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set macros {fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64}
 file mkdir $out_dir
 set_thread_count $::env(CHECK_THREADS)
 
-foreach file [list $bank_netlist $bank_spef $cluster_netlist $cluster_spef $sdc] {
+foreach file [list $bank_netlist $bank_spef $cluster_netlist $cluster_spef $sdc $bank_sdc] {
   if {![file exists $file]} {
     puts "flat timing $mode: FAIL, $file is missing"
     exit 1
@@ -77,6 +78,22 @@ if {[llength $bare] > 0} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The bank's SDC constrains its own ports, so only its derates of the SRAMs
+# inside it are carried over to the top.
+set channel [open $bank_sdc]
+set carried 0
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_timing_derate .*get_lib_cells} $line]} {
+    eval $line
+    incr carried
+  }
+}
+close $channel
+if {$carried == 0} {
+  puts "flat timing $mode: FAIL, no SRAM derate in $bank_sdc"
+  exit 1
+}
 
 # Results
 set file $out_dir/flat_timing.$mode.rpt
