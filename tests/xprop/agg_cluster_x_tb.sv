@@ -36,8 +36,7 @@ module agg_cluster_x_tb;
   always #0.5 clk_core = ~clk_core;
   always #5.3 clk_reg = ~clk_reg;
 
-  // Control outputs
-  wire [3:0] core_controls = {s_axis_tready, m_axis_tvalid, m_axis_tlast, 1'b0};
+  // Bank control outputs
   wire [3:0] bank_credit = {dut.u_bank3.cmd_credit, dut.u_bank2.cmd_credit, dut.u_bank1.cmd_credit, dut.u_bank0.cmd_credit};
   wire [3:0] bank_record = {dut.u_bank3.rec_valid, dut.u_bank2.rec_valid, dut.u_bank1.rec_valid, dut.u_bank0.rec_valid};
   wire [3:0] bank_partial = {dut.u_bank3.par_valid, dut.u_bank2.par_valid, dut.u_bank1.par_valid, dut.u_bank0.par_valid};
