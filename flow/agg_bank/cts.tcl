@@ -6,13 +6,12 @@
 # because their clock pins sit at the top of the columns, and took 1,680 hold
 # buffers against 947 for the balanced tree.
 #
-# The 18 clock gates need two levels of their own (the gate and the buffers of
-# its 200 or so flops), and the tree waits for them everywhere, which sets the
-# insertion. Large buffers and clusters of 30 sinks keep the levels short: 309
-# ps at the slow corner, against 332 ps with BUFx4 to BUFx12f and 20 sinks.
+# Tree cells are SLVT. Each level of RVT buffers took 45 to 65 ps at the slow
+# corner, and the tree reached 314 ps against the bank's 230 ps share. The
+# SLVT tree reaches about 225 ps with the same levels, for a few hundred cells.
 set cts_options {
-  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-  -root_buf BUFx24_ASAP7_75t_R
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  -root_buf BUFx24_ASAP7_75t_SL
   -sink_clustering_size 30
 }
 flow_hook clock_tree

@@ -10,8 +10,8 @@
 # routed cluster showed 88 ps of skew and missed setup by 58.8 ps on the merge's
 # beat register. Without it the routed cluster met setup by 20.1 ps.
 set cts_options {
-  -buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-  -root_buf BUFx24_ASAP7_75t_R
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  -root_buf BUFx24_ASAP7_75t_SL
   -sink_clustering_size 30
   -apply_ndr none
 }
