@@ -70,14 +70,17 @@ set flow(scan_enable) scan_en
 set flow(sync_first_stage) {*stage1*}
 set flow(reset_sync_flops) 2
 
-# Spares, one full set on every grid point, the pitch a divisor of 30 um
+# Spares
+# One set stands on every point of a 24 um grid. A set spreads over about 3 um
+# once legalized, so every 30 um square of rows, wherever it lies, holds a whole
+# set. A 30 um grid leaves squares that straddle two sets.
 set flow(spare_share) 0.03
-set flow(spare_tile) 30.0
+set flow(spare_tile) 24.0
 set flow(spare_set) {
-  SDFHx1_ASAP7_75t_R  1
+  SDFHx1_ASAP7_75t_R  2
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R  2
-  AOI22x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 2
   OAI22x1_ASAP7_75t_R 1
   XNOR2x1_ASAP7_75t_R 1
   INVx2_ASAP7_75t_R   1
