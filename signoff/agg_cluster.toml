@@ -7,6 +7,7 @@ patience = 6
 # goes on in build/agg_cluster
 [vars]
 layout = "build/agg_cluster"
+bank = "build/agg_bank"
 
 [files]
 synth = "$layout/synth.v"
@@ -36,9 +37,9 @@ model = ["tb/macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "agg_bank"
-lef = "build/agg_bank/agg_bank.lef"
-gds = "build/agg_bank/final.gds"
-lib = { slow = "build/agg_bank/agg_bank_slow.lib", typical = "build/agg_bank/agg_bank_typical.lib", fast = "build/agg_bank/agg_bank_fast.lib" }
+lef = "$bank/agg_bank.lef"
+gds = "$bank/final.gds"
+lib = { slow = "$bank/agg_bank_slow.lib", typical = "$bank/agg_bank_typical.lib", fast = "$bank/agg_bank_fast.lib" }
 
 # SRAM power for the drop analysis, from the specification's estimates
 [power]
