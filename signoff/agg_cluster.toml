@@ -54,6 +54,15 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # resets
+# The banks are hardened partitions that synchronize the core reset themselves,
+# and their own sign-off checks that synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_bank0.rst_core_n", "u_bank1.rst_core_n", "u_bank2.rst_core_n", "u_bank3.rst_core_n"]
+modes = ["func"]
+reason = "the core reset enters each bank raw and is synchronized inside it by the bank's own reset synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
@@ -155,3 +164,24 @@ names = [
   "s_axis_tdata[252]", "s_axis_tdata[253]", "s_axis_tdata[254]", "s_axis_tdata[255]"
 ]
 reason = "bits 63:56 of each ingest record are reserved and ignored"
+
+# Register port crossings
+# A four-phase handshake: the request level goes to clk_core and the acknowledge
+# level back, each through a two-stage synchronizer. Address, write flag and data
+# are held in clk_reg registers for the whole transfer, and the read data in a
+# clk_core register until the acknowledge has been seen.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.acknowledge", "u_reg_host.request"]
+reason = "request and acknowledge levels of the register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_host.held_address", "u_reg_host.held_data", "u_reg_host.held_write"]
+reason = "held in clk_reg from before the request rises until the acknowledge falls, and used in clk_core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data"]
+to = ["u_reg_host.reg_rdata"]
+reason = "held in clk_core from before the acknowledge rises until the request falls, and loaded in clk_reg only behind the synchronized acknowledge"
