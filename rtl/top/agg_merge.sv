@@ -1,7 +1,8 @@
 // Merge of the four banks' sorted record streams and their partials onto one beat
-// a cycle. The pick compares only the four head series IDs and sends the lowest, and
-// waits until every bank has a head, because a bank without one may still send a
-// lower ID. An end marker counts as above every ID, and once all four heads are
+// a cycle. The pick compares only the four head series IDs and sends the lowest. A
+// bank with an empty head buffer takes part with the ID after the last one it sent,
+// since its stream ascends, so we stall only while that bank may still send the
+// lowest ID. An end marker counts as above every ID, and once all four heads are
 // markers we send the partials then in the lanes, the end-of-bucket beat, and drop
 // the markers. Partials take any cycle where no aggregate can be picked, in turn
 // among the lanes.
@@ -95,12 +96,13 @@ module agg_merge (
   end
 
   // pick, with ahead[j][k] set when bank j's head goes first
+  logic [3:0][10:0] floor;
   logic [3:0][10:0] key;
   logic [3:0][3:0]  ahead;
   logic [3:0]       winner;
 
   for (genvar j = 0; j < 4; j++) begin : g_key
-    assign key[j] = {head_end[j], head_series[j]};
+    assign key[j] = head_valid[j] ? {head_end[j], head_series[j]} : floor[j];
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_row
@@ -123,7 +125,7 @@ module agg_merge (
 
   assign all_valid       = &head_valid;
   assign all_end         = &head_end;
-  assign aggregate_ready = all_valid & ~all_end;
+  assign aggregate_ready = |(winner & head_valid & ~head_end);
   assign aggregate_pick  = aggregate_ready & egress_room;
 
   // pair pre-muxes, then the final choice
@@ -159,6 +161,22 @@ module agg_merge (
   assign end_ready = all_valid & all_end & (eligible == 4'b0);
   assign end_pick  = end_ready & egress_room;
   assign head_pop  = ({4{aggregate_pick}} & winner) | {4{end_pick}};
+
+  // The floor of a bank is the key just above its last aggregate, so after series
+  // 1,023 it reaches the marker range. Every floor returns to zero with the end beat.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      floor <= '0;
+    end else if (end_pick) begin
+      floor <= '0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (head_pop[bank]) begin
+          floor[bank] <= {1'b0, head_series[bank]} + 11'd1;
+        end
+      end
+    end
+  end
 
   // partials in turn
   logic [1:0] turn;
@@ -239,6 +257,12 @@ module agg_merge (
   end
 
   assign partial_events = 3'(lane_push[0]) + 3'(lane_push[1]) + 3'(lane_push[2]) + 3'(lane_push[3]);
+
+  // every bank sends in ascending order
+  for (genvar bank = 0; bank < 4; bank++) begin : g_order
+    assert property (@(posedge clk) disable iff (reset)
+                     head_valid[bank] |-> ({head_end[bank], head_series[bank]} >= floor[bank]));
+  end
 
   // all banks close the same buckets
   assert property (@(posedge clk) disable iff (reset)
