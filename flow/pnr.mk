@@ -71,7 +71,7 @@ $(PNR_BUILD)/$(1)/place.odb: $(PNR_BUILD)/$(1)/grid.odb $(PNR_COMMON) flow/lib/p
 	$$(call pnr_stage,$(1),place,$(2),$(3))
 
 $(PNR_BUILD)/$(1)/cts.odb: $(PNR_BUILD)/$(1)/place.odb $(PNR_COMMON) flow/lib/cts.tcl flow/lib/checks.tcl \
-    flow/$(1)/cts.tcl flow/$(1)/config.tcl
+    flow/lib/clock_lead.tcl flow/$(1)/cts.tcl flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),cts,$(2),$(3))
 
 $(PNR_BUILD)/$(1)/route.odb: $(PNR_BUILD)/$(1)/cts.odb $(PNR_COMMON) flow/lib/route.tcl flow/lib/checks.tcl \

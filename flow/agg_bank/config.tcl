@@ -95,6 +95,11 @@ set flow(blocks) {}
 # cluster's 595 ps
 set flow(clock_skew) 40
 
+# SRAM clock pins run 30 ps ahead of the flops to cover part of their 50 ps
+# hold. Each is fed from a tree buffer at most 40 um away.
+set flow(sram_clock_lead) 30
+set flow(clock_lead_reach) 40.0
+
 # Hold is repaired on estimated wires with 25 ps in hand for what detailed
 # routing adds. The routed bank kept 16 ps of it at the fast corner.
 set flow(hold_margin) 25

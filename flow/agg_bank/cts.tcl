@@ -1,11 +1,5 @@
 # Bank clock tree
 #
-# The SRAM clock pins are plain sinks of a balanced tree. Moving each of them
-# one buffer up the tree, to clock the SRAMs about 30 ps ahead of their flops,
-# left the SRAMs of the upper slot 13 to 64 ps behind their launching flops,
-# because their clock pins sit at the top of the columns, and took 1,680 hold
-# buffers against 947 for the balanced tree.
-#
 # Tree cells are SLVT. Each level of RVT buffers took 45 to 65 ps at the slow
 # corner, and the tree reached 314 ps against the bank's 230 ps share. The
 # SLVT tree reaches about 225 ps with the same levels, for a few hundred cells.
@@ -16,3 +10,14 @@ set cts_options {
 }
 flow_hook clock_tree
 clock_tree_synthesis {*}$cts_options
+
+# SRAM lead
+#
+# The SRAM clock pins leave the balanced tree for taps of their own, so that
+# the SRAMs see the clock about 30 ps before the flops that write them. With
+# balanced SRAM clocks the routed bank met hold by only 5.4 ps, at the SRAM
+# write data.
+source $flow_root/flow/lib/clock_lead.tcl
+estimate_parasitics -placement
+lead_clock_pins clk_core [macro_clock_pins $flow(macro_masters)] $flow(sram_clock_lead) \
+  {BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}

@@ -1,0 +1,181 @@
+# Clock pins tapped ahead of the register tree
+
+# Clock arrival at a pin at the slow corner, late edge
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_register_arrival {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set master [[ord::get_db] findMaster [get_property [get_property [get_property $pin instance] liberty_cell] name]]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# A leaf buffer left with no load goes, with its net. Returns the buffer
+# that went, if any.
+proc drop_unloaded_driver {net} {
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  set dropped {}
+  if {$driver ne "NULL"} {
+    set dropped [$driver getInst]
+    odb::dbInst_destroy $dropped
+  }
+  odb::dbNet_destroy $net
+  return $dropped
+}
+
+# Clock pins of macros
+proc macro_clock_pins {masters} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match *clk [[$iterm getMTerm] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "clock lead: no clock pins on $masters"
+  }
+  return $pins
+}
+
+# Nets of a clock gate's own tree, and the clock pins at its end
+proc gate_tree {inst} {
+  set nets {}
+  set sinks {}
+  set queue [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[string match BUF* [[$load_inst getMaster] getName]]} {
+        lappend queue [[$load_inst findITerm Y] getNet]
+      } else {
+        lappend sinks "[$load_inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# Time from a clock gate's clock pin to the mean of the registers behind it
+proc gate_delay {inst} {
+  lassign [gate_tree $inst] nets sinks
+  set times [lmap pin $sinks {clock_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return [expr {$mean - [clock_arrival "[$inst getName]/CLK"]}]
+}
+
+set ::clock_lead_count 0
+
+# Each clock pin gets a buffer of its own, fed from the tree net whose
+# arrival lands nearest to the mean register arrival less the lead. A clock
+# gate is aimed so that the registers behind it land there. The nets
+# tried are those into tree buffers within reach of the pin, each with every
+# buffer size given, and the buffer stands beside that tree buffer. Taps on
+# far nets go wrong two ways: a long wire on an upper net slowed every
+# register by 50 to 150 ps, and a long wire behind the new buffer came out of
+# routing up to 80 ps faster than its estimate. Moving the pin straight onto
+# a higher net, with no buffer, left the upper SRAMs of the bank late.
+proc lead_clock_pins {clock pins lead buffers} {
+  set block [ord::get_db_block]
+  set target [expr {[mean_register_arrival $clock] - $lead}]
+  set tree_buffers {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL"
+        && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+      lappend tree_buffers $inst
+    }
+  }
+  foreach clock_iterm $pins {
+    set inst [$clock_iterm getInst]
+    set pin_name "[$inst getName]/[[$clock_iterm getMTerm] getName]"
+    set pin_target $target
+    set own_nets {}
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set pin_target [expr {$target - [gate_delay $inst]}]
+      set own_nets [lindex [gate_tree $inst] 0]
+    }
+    set leaf_net [$clock_iterm getNet]
+    lassign [$clock_iterm getAvgXY] found pin_x pin_y
+
+    # Candidate taps: the nets into tree buffers near the pin, outside a
+    # gate's own tree
+    set reach [ord::microns_to_dbu $::flow(clock_lead_reach)]
+    set taps {}
+    foreach buffer_inst $tree_buffers {
+      lassign [$buffer_inst getLocation] x y
+      set input_net [[$buffer_inst findITerm A] getNet]
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [lsearch -exact $own_nets $input_net] < 0} {
+        lappend taps [list $input_net $buffer_inst]
+      }
+    }
+    if {[llength $taps] == 0} {
+      puts "clock lead: $pin_name keeps its leaf, no tree buffer within reach"
+      continue
+    }
+
+    # Own buffer
+    set name "clock_lead_[incr ::clock_lead_count]"
+    set tap_inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffers 0]] $name]
+    set tap_net [odb::dbNet_create $block ${name}_net]
+    $tap_net setSigType CLOCK
+    $tap_inst setPlacementStatus PLACED
+    $clock_iterm disconnect
+    $clock_iterm connect $tap_net
+    foreach iterm [$tap_inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $tap_net
+      } elseif {[$iterm isInputSignal]} {
+        set tap_input $iterm
+      }
+    }
+
+    # Try each tap and keep the nearest to the target
+    set best {}
+    foreach tap $taps {
+      lassign $tap net driver_inst
+      lassign [$driver_inst getLocation] tree_x tree_y
+      $tap_input disconnect
+      $tap_input connect $net
+      $tap_inst setLocation $tree_x $tree_y
+      foreach buffer $buffers {
+        $tap_inst swapMaster [[ord::get_db] findMaster $buffer]
+        estimate_parasitics -placement
+        set arrival [clock_arrival $pin_name]
+        if {$best eq "" || abs($arrival - $pin_target) < abs([lindex $best 1] - $pin_target)} {
+          set best [list $net $arrival $tree_x $tree_y $buffer]
+        }
+      }
+    }
+    lassign $best net arrival x y buffer
+    $tap_input disconnect
+    $tap_input connect $net
+    $tap_inst setLocation $x $y
+    $tap_inst swapMaster [[ord::get_db] findMaster $buffer]
+    set dropped [drop_unloaded_driver $leaf_net]
+    set tree_buffers [lsearch -all -inline -exact -not $tree_buffers $dropped]
+    set_dont_touch [get_cells $name]
+    puts [format "clock lead: %s from %s by %s at %.1f ps, target %.1f ps" \
+      $pin_name [$net getName] $buffer $arrival $pin_target]
+  }
+  estimate_parasitics -placement
+}
