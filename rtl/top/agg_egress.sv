@@ -137,7 +137,10 @@ module agg_egress (
   assign record_event = m_axis_tvalid & m_axis_tready & (output_data[249:248] == 2'd0);
   assign close_event  = m_axis_tvalid & m_axis_tready & output_data[249];
 
-  assert property (@(posedge clk) disable iff (reset) read_enable & read_valid |-> read_taken);
-  assert property (@(posedge clk) disable iff (reset) stored <= 7'd64);
+  // Assertions sample on the falling edge. In simulation the reset synchronizer may
+  // take its asynchronous set only at the first rising edge, and a check at that
+  // edge would judge the random start state.
+  assert property (@(negedge clk) disable iff (reset) read_enable & read_valid |-> read_taken);
+  assert property (@(negedge clk) disable iff (reset) stored <= 7'd64);
 
 endmodule

@@ -128,8 +128,12 @@ module agg_ingest (
     end
   end
 
+  // Assertions sample on the falling edge. In simulation the reset synchronizer may
+  // take its asynchronous set only at the first rising edge, and a check at that
+  // edge would judge the random start state.
+
   // queue discipline
-  assert property (@(posedge clk) disable iff (reset) push |-> queue_room);
-  assert property (@(posedge clk) disable iff (reset) head_pop |-> head_valid);
+  assert property (@(negedge clk) disable iff (reset) push |-> queue_room);
+  assert property (@(negedge clk) disable iff (reset) head_pop |-> head_valid);
 
 endmodule

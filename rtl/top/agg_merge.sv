@@ -258,14 +258,18 @@ module agg_merge (
 
   assign partial_events = 3'(lane_push[0]) + 3'(lane_push[1]) + 3'(lane_push[2]) + 3'(lane_push[3]);
 
+  // Assertions sample on the falling edge. In simulation the reset synchronizer may
+  // take its asynchronous set only at the first rising edge, and a check at that
+  // edge would judge the random start state.
+
   // every bank sends in ascending order
   for (genvar bank = 0; bank < 4; bank++) begin : g_order
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(negedge clk) disable iff (reset)
                      head_valid[bank] |-> ({head_end[bank], head_series[bank]} >= floor[bank]));
   end
 
   // all banks close the same buckets
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(negedge clk) disable iff (reset)
                    end_pick |-> (head_payload[1][235:224] == head_payload[0][235:224]) &&
                                 (head_payload[2][235:224] == head_payload[0][235:224]) &&
                                 (head_payload[3][235:224] == head_payload[0][235:224]));

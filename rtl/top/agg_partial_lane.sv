@@ -78,6 +78,9 @@ module agg_partial_lane (
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset) pop |-> (count != 3'd0));
+  // Assertions sample on the falling edge. In simulation the reset synchronizer may
+  // take its asynchronous set only at the first rising edge, and a check at that
+  // edge would judge the random start state.
+  assert property (@(negedge clk) disable iff (reset) pop |-> (count != 3'd0));
 
 endmodule

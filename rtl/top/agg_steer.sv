@@ -113,7 +113,10 @@ module agg_steer (
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) credits[bank] <= 4'd8);
+    // Assertions sample on the falling edge. In simulation the reset synchronizer may
+    // take its asynchronous set only at the first rising edge, and a check at that
+    // edge would judge the random start state.
+    assert property (@(negedge clk) disable iff (reset) credits[bank] <= 4'd8);
   end
 
   // command registers (T1)
