@@ -19,6 +19,7 @@ define_pdn_grid -name banks -voltage_domains CORE -macro \
   -cells $flow(blocks) -halo [lrepeat 4 $flow(macro_halo)]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells $flow(macro_masters) -halo [lrepeat 4 $flow(macro_halo)]
-add_pdn_connect -grid sram -layers {M4 M5}
+# Egress SRAMs
+foreach master [placed_macro_masters] {
+  add_macro_grid $master 5.4
+}
