@@ -52,49 +52,19 @@ proc macro_clock_pins {masters} {
   return $pins
 }
 
-# Nets of a clock gate's own tree, and the clock pins at its end
-proc gate_tree {inst} {
-  set nets {}
-  set sinks {}
-  set queue [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      set load_inst [$load getInst]
-      if {[string match BUF* [[$load_inst getMaster] getName]]} {
-        lappend queue [[$load_inst findITerm Y] getNet]
-      } else {
-        lappend sinks "[$load_inst getName]/[[$load getMTerm] getName]"
-      }
-    }
-  }
-  return [list $nets $sinks]
-}
-
-# Time from a clock gate's clock pin to the mean of the registers behind it
-proc gate_delay {inst} {
-  lassign [gate_tree $inst] nets sinks
-  set times [lmap pin $sinks {clock_arrival $pin}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  return [expr {$mean - [clock_arrival "[$inst getName]/CLK"]}]
-}
-
 set ::clock_lead_count 0
 
 # Each clock pin gets a buffer of its own, fed from the tree net whose
-# arrival lands nearest to the mean register arrival less the lead. A clock
-# gate is aimed so that the registers behind it land there. The nets
+# arrival lands nearest to the mean register arrival less the lead. The nets
 # tried are those into tree buffers within reach of the pin, each with every
-# buffer size given, and the buffer stands beside that tree buffer. Taps on
-# far nets go wrong two ways: a long wire on an upper net slowed every
-# register by 50 to 150 ps, and a long wire behind the new buffer came out of
-# routing up to 80 ps faster than its estimate. Moving the pin straight onto
-# a higher net, with no buffer, left the upper SRAMs of the bank late.
-proc lead_clock_pins {clock pins lead buffers} {
+# buffer size given, and the buffer stands beside that tree buffer. A pin
+# keeps its leaf where no tap lands nearer to the target.
+#
+# Taps on far nets went wrong two ways: a long wire on an upper net slowed
+# every register by 50 to 150 ps, and a long wire behind the new buffer came
+# out of routing up to 80 ps faster than its estimate. Moving the pin straight
+# onto a higher net, with no buffer, left the upper SRAMs of the bank late.
+proc lead_clock_pins {clock pins lead reach buffers} {
   set block [ord::get_db_block]
   set target [expr {[mean_register_arrival $clock] - $lead}]
   set tree_buffers {}
@@ -108,23 +78,15 @@ proc lead_clock_pins {clock pins lead buffers} {
   foreach clock_iterm $pins {
     set inst [$clock_iterm getInst]
     set pin_name "[$inst getName]/[[$clock_iterm getMTerm] getName]"
-    set pin_target $target
-    set own_nets {}
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set pin_target [expr {$target - [gate_delay $inst]}]
-      set own_nets [lindex [gate_tree $inst] 0]
-    }
     set leaf_net [$clock_iterm getNet]
     lassign [$clock_iterm getAvgXY] found pin_x pin_y
 
-    # Candidate taps: the nets into tree buffers near the pin, outside a
-    # gate's own tree
-    set reach [ord::microns_to_dbu $::flow(clock_lead_reach)]
+    # Candidate taps: the nets into tree buffers near the pin
     set taps {}
     foreach buffer_inst $tree_buffers {
       lassign [$buffer_inst getLocation] x y
       set input_net [[$buffer_inst findITerm A] getNet]
-      if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [lsearch -exact $own_nets $input_net] < 0} {
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu $reach]} {
         lappend taps [list $input_net $buffer_inst]
       }
     }
@@ -134,6 +96,7 @@ proc lead_clock_pins {clock pins lead buffers} {
     }
 
     # Own buffer
+    set leaf_arrival [clock_arrival $pin_name]
     set name "clock_lead_[incr ::clock_lead_count]"
     set tap_inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffers 0]] $name]
     set tap_net [odb::dbNet_create $block ${name}_net]
@@ -161,12 +124,21 @@ proc lead_clock_pins {clock pins lead buffers} {
         $tap_inst swapMaster [[ord::get_db] findMaster $buffer]
         estimate_parasitics -placement
         set arrival [clock_arrival $pin_name]
-        if {$best eq "" || abs($arrival - $pin_target) < abs([lindex $best 1] - $pin_target)} {
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
           set best [list $net $arrival $tree_x $tree_y $buffer]
         }
       }
     }
     lassign $best net arrival x y buffer
+    if {abs($arrival - $target) >= abs($leaf_arrival - $target)} {
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+      odb::dbInst_destroy $tap_inst
+      odb::dbNet_destroy $tap_net
+      estimate_parasitics -placement
+      puts [format "clock lead: %s keeps its leaf at %.1f ps, target %.1f ps" $pin_name $leaf_arrival $target]
+      continue
+    }
     $tap_input disconnect
     $tap_input connect $net
     $tap_inst setLocation $x $y
@@ -175,7 +147,7 @@ proc lead_clock_pins {clock pins lead buffers} {
     set tree_buffers [lsearch -all -inline -exact -not $tree_buffers $dropped]
     set_dont_touch [get_cells $name]
     puts [format "clock lead: %s from %s by %s at %.1f ps, target %.1f ps" \
-      $pin_name [$net getName] $buffer $arrival $pin_target]
+      $pin_name [$net getName] $buffer $arrival $target]
   }
   estimate_parasitics -placement
 }
