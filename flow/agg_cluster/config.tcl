@@ -94,6 +94,9 @@ set flow(spare_set) {
   BUFx2_ASAP7_75t_R   1
 }
 
-# Clock trees: the trunk's share of the 595 ps insertion is 300 ps
-set flow(clock_skew) 60
+# Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's
+# own skew is bounded at 40 ps, because the 100 ps over all sinks of the flat
+# cluster also covers the spread inside the banks (about 40 ps at the slow
+# corner) and the SRAM lead.
+set flow(clock_skew) 40
 set flow(hold_margin) 25
