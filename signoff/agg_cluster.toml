@@ -44,7 +44,8 @@ lib = { slow = "$bank/agg_bank_slow.lib", typical = "$bank/agg_bank_typical.lib"
 # SRAM power for the drop analysis, from the specification's estimates
 [power]
 workload = "test=workload"
-macro_mw = { fakeram_256x128 = 3.0, fakeregfile_32x46 = 0.5, fakeregfile_64x64 = 0.8 }
+# The banks bring the power of their own sign-off run, their SRAMs included.
+macro_mw = { fakeregfile_64x64 = 0.8 }
 
 # scan is stitched after placement
 [[inserted]]
