@@ -77,11 +77,16 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
   dict lappend arrivals all $arrival
 }
 
+# Trunk: the clock pins of the banks, reported but not sinks
+foreach bank $banks {
+  dict lappend arrivals {bank pin} [get_property [get_pins $bank/clk_core] arrival_max_rise]
+}
+
 # Report and verdict
 set faults {}
 set channel [open $report_file w]
 puts $channel [format "%-10s %6s %10s %10s %10s %10s" group sinks earliest mean latest spread]
-foreach group {{bank flop} {bank sram} {top flop} {top sram} all} {
+foreach group {{bank pin} {bank flop} {bank sram} {top flop} {top sram} all} {
   if {![dict exists $arrivals $group]} {
     lappend faults "no $group sinks"
     continue
