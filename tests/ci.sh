@@ -26,9 +26,9 @@ step() {
 # Synthesis of both levels
 step synthesis make synth
 
-# Function: lock, design and bench at both levels, mutants on the cluster
-step signoff-bank-function signoff run signoff/agg_bank.toml --only lock,design,bench --out build/signoff/ci_bank_function -j 8
-step signoff-cluster-function signoff run signoff/agg_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci_cluster_function -j 8
+# Function: lock, design, bench, coverage and mutants at both levels
+step signoff-bank-function signoff run signoff/agg_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bank_function -j 8
+step signoff-cluster-function signoff run signoff/agg_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_cluster_function -j 8
 
 # Bank through global placement, with its stage checks and their faulty cases
 step bank-place make pnr-ci
