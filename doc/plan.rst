@@ -286,7 +286,10 @@ Cluster
 
 The four banks stand in a row along the north edge with 10 um channels and 5 um
 margins, so the width is ``4 x 132.2 + 3 x 10 + 2 x 5 = 569`` um plus the pin
-margins. Below them a 41 um strip holds the top: ingest at the west end under
+margins. With the 41 um strip the die is 571.2 x 251.1 um, 2.27:1. A 2.5:1
+outline at this width would leave a strip of about 20 um, lower than the egress
+SRAMs (28 um) and too narrow for the strip's cut below, so we keep the strip and
+the ratio. Below them a 41 um strip holds the top: ingest at the west end under
 the ingest pins, the head buffers of banks 0 and 1 at their common corner and
 those of banks 2 and 3 at theirs, the pick between them, the egress buffer and
 output register at the east end under the egress pins, and the register block by
@@ -308,11 +311,22 @@ bank, and 65 ps of margin under the 595 ps cap. The east bank's pin is about 500
 um from the clock pin. The skew budget of 100 ps covers all sinks of the four
 banks and the top, SRAM clock pins included.
 
-The SRAMs need 50 ps of hold on every input. Clocking their clock pins about 30 ps
-ahead of the bank's flip-flops gives the launching flip-flop's clock-to-output
-(about 20 ps at the fast corner) plus 30 ps, which covers most of the 50 ps plus
-the 10 ps hold uncertainty, so only the shortest paths need hold buffers. The
-write path gives up the 30 ps from a full cycle.
+The tree is built of SLVT buffers. In RVT each of the bank's five levels took 45
+to 65 ps at the slow corner, which alone used more than the bank's share; SLVT
+buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
+(the SLVT share stays at a few percent). The trunk reaches the bank pins at 186
+to 211 ps.
+
+The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
+its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
+mean flip-flop arrival, among tree buffers within 40 um of the pin. The launching
+flip-flop's clock-to-output (about 20 ps at the fast corner) plus that lead
+covers most of the 50 ps and the 10 ps hold uncertainty, so only the shortest
+paths need hold buffers. The write path gives the lead up from a full cycle.
+
+The plan's trunk carries a double-width, double-spacing rule on M6 and M7. Both
+trials of the rule failed setup on the register block's counter paths, which
+also fail narrowly without it, so the trunk has no rule for now.
 
 Port budgets
 ------------
