@@ -95,8 +95,10 @@ set flow(spare_set) {
 }
 
 # Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's
-# own skew is bounded at 40 ps, because the 100 ps over all sinks of the flat
-# cluster also covers the spread inside the banks (about 40 ps at the slow
-# corner) and the SRAM lead.
-set flow(clock_skew) 40
+# own skew is bounded at 25 ps. Its registers hang under up to 13 levels that
+# part early, and with the 5% derates on the parts that two registers do not
+# share, 40 ps of tree skew showed as 56 ps against setup from the merge's
+# closing flag to its beat register (routed, -18.4 ps). With 25 ps the routed
+# cluster met setup by 21.8 ps and took 5,935 hold buffers against 6,605.
+set flow(clock_skew) 25
 set flow(hold_margin) 25
