@@ -2,14 +2,14 @@ Clock trees of the bank and the cluster
 =======================================
 
 These runs took ``clk_core`` from 618 ps of insertion in the flat cluster to
-419 ps, inside the 595 ps cap, and looked for the cause of the cluster's hold
+449 ps, inside the 595 ps cap, and looked for the cause of the cluster's hold
 buffers. Every run went from the same synthesized netlists through
 ``make pnr-bank-route pnr-bank-views pnr-cluster-route`` with
 ``BANK_VIEW_SOURCE=route``, and timing is from ``pnr-bank-timing`` and
 ``pnr-cluster-timing-all`` (func mode, slow corner for setup, fast for hold).
 Spare cells changed between the first and the later runs (a set on a 24 um
 grid with two flip-flops), which adds 20 flip-flops a bank and moves the
-placement, so placed slack differs a little between them.
+placement, and the last runs also carry the new supply grids of both levels.
 
 Measuring the tree
 ------------------
@@ -129,9 +129,28 @@ none of it). We fed those two gates from taps of their own, aimed 30 ps ahead
 of the mean (they landed within 6 ps of it). The routed cluster then missed
 setup by 88.2 ps on the register block's counters and needed 5,924 hold
 buffers, no fewer than runs without the taps. The count moves by up to 1,000
-between runs with small changes to the tree (5,539 with the final settings,
-6,555 with three more SRAM taps in each bank), so a trial needs more than one
-run to show a gain. The gates stay in the tree.
+between runs with small changes to the tree (6,555 and 5,539 with a 40 ps
+bound before the new grids, with and without three more SRAM taps in each
+bank), so a trial needs more than one run to show a gain. The gates stay in the tree.
+
+Skew bound at the top
+---------------------
+
+The committed flow, with the supply grids of both levels that came in
+meanwhile, met the clock targets but missed setup in the routed cluster by
+18.4 ps on 26 endpoints, from ``u_merge.closing`` into ``u_merge.beat_data``::
+
+                      398.8  398.8   clock network delay (propagated)
+                      343.1 1343.1   clock network delay (propagated)
+                             -18.4   slack (VIOLATED)
+
+The top's registers hang under up to 13 levels that part early, so two
+registers that talk to each other share little of their clock paths, and the
+5% derates on the rest turn the tree builder's skew into about twice as much
+against setup. A bound of 60 ps built the same tree as 40 ps (the tree's own
+skew was 37 ps). With 25 ps the tree's own skew was 16 ps, and the routed
+cluster met setup by 21.8 ps with 5,935 hold buffers against 6,605. The top's
+registers came 28 ps later (mean 435 ps), which the cap allows.
 
 Results
 -------
@@ -140,48 +159,49 @@ The clock check reads the flat cluster at the final settings as follows
 (slow corner)::
 
     group       sinks   earliest       mean     latest     spread
-    bank_pin        4      186.0      203.0      210.6       24.7
-    bank_flop   18748      357.1      386.4      405.4       48.3
-    bank_sram      40      332.1      366.0      397.6       65.5
-    top_flop     5102      377.4      400.2      419.2       41.8
-    top_sram        4      385.4      386.9      387.6        2.2
-    all         23894      332.1      389.3      419.2       87.1
-    clk_core slow: insertion 419.2 ps (limit 595), skew 87.1 ps (limit 100)
+    bank_pin        4      215.7      227.2      235.8       20.1
+    bank_flop   18748      389.8      411.6      432.1       42.4
+    bank_sram      40      364.4      391.1      423.6       59.2
+    top_flop     5102      413.8      435.4      448.5       34.7
+    top_sram        4      431.3      433.0      434.1        2.7
+    all         23894      364.4      416.6      448.5       84.0
+    clk_core slow: insertion 448.5 ps (limit 595), skew 84.0 ps (limit 100)
 
 and ``check-clock-bad`` fails it as it should::
 
-    clk_core slow: insertion 419.2 ps (limit 400), skew 87.1 ps (limit 100)
-    clock check: insertion 419.2 ps over 400 ps
+    clk_core slow: insertion 448.5 ps (limit 400), skew 84.0 ps (limit 100)
+    clock check: insertion 448.5 ps over 400 ps
 
 =========================================  ===========  ===========
 figure                                     before       after
 =========================================  ===========  ===========
-flat cluster insertion, slow               617.8 ps     419.2 ps
-flat cluster skew, slow                    83.8 ps      87.1 ps
-flat cluster insertion, fast               359.8 ps     286.7 ps
-flat cluster skew, fast                    47.8 ps      59.4 ps
-bank clock pins (trunk), slow              278 to 298   186 to 211
-bank clock pins (trunk), fast              160 to 177   125 to 149
-bank flops, mean arrival in the cluster    561.1 ps     386.4 ps
-top flops, mean arrival                    594.1 ps     400.2 ps
-bank SRAMs ahead of bank flops (slow)      -10.1 ps     20.4 ps
-bank SRAMs ahead of bank flops (fast)      -10.5 ps     7.7 ps
+flat cluster insertion, slow               617.8 ps     448.5 ps
+flat cluster skew, slow                    83.8 ps      84.0 ps
+flat cluster insertion, fast               359.8 ps     305.3 ps
+flat cluster skew, fast                    47.8 ps      56.2 ps
+bank clock pins (trunk), slow              278 to 298   216 to 236
+bank clock pins (trunk), fast              160 to 177   143 to 162
+bank flops, mean arrival in the cluster    561.1 ps     411.6 ps
+top flops, mean arrival                    594.1 ps     435.4 ps
+bank SRAMs ahead of bank flops (slow)      -10.1 ps     20.5 ps
+bank SRAMs ahead of bank flops (fast)      -10.5 ps     7.6 ps
 bank's own tree, latest (tree stage)       314.1 ps     213.2 ps
 bank's own tree, mean (tree stage)         288.2 ps     200.9 ps
-bank routed setup WNS                      +39.9 ps     +60.8 ps
-bank routed hold WNS                       +19.1 ps     +14.7 ps
-cluster routed setup WNS                   +20.1 ps     +38.1 ps
-cluster routed hold WNS                    +18.1 ps     +16.6 ps
-bank hold buffers, routed                  4,487        4,023
-cluster hold buffers, routed               6,538        5,539
-bank cells, routed                         20,443       19,703
-cluster cells, routed                      23,566       22,319
+bank routed setup WNS                      +39.9 ps     +59.3 ps
+bank routed hold WNS                       +19.1 ps     +19.7 ps
+cluster routed setup WNS                   +20.1 ps     +21.8 ps
+cluster routed hold WNS                    +18.1 ps     +17.4 ps
+bank hold buffers, routed                  4,487        3,986
+cluster hold buffers, routed               6,538        5,935
+bank cells, routed                         20,443       19,666
+cluster cells, routed                      23,566       22,666
 =========================================  ===========  ===========
 
 Hold buffers are the instances named ``hold*`` in the routed DEF. The skew
-at the slow corner grew with the SRAM lead, which is skew on purpose. The
+at the slow corner holds the SRAM lead, which is skew on purpose. The
 "before" column is the tree of the bring-up runs, and the "after" column the
-final settings with the later spare cells.
+committed flow with the 25 ps bound, the later spare cells and the new supply
+grids.
 
 Open points
 -----------
@@ -198,4 +218,9 @@ Open points
   the routed loss path by path, neither of which was tried.
 * The ingest inputs still miss hold by 25 to 40 ps at the tree stage and take
   two or three buffers each.
+* The top's setup moves by tens of ps with small changes to the tree, because
+  related registers part early in it. The register block's step flops stand
+  at the east end of the strip, 300 um from their counters, and those paths
+  missed by 0.9 to 88.2 ps in some runs with a 40 or 60 ps bound. The 25 ps
+  bound was tried on one run only.
 * Sign-off and the flat hold check were not run on these layouts.
