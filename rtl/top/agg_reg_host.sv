@@ -45,21 +45,34 @@ module agg_reg_host (
     .sync_out (acknowledge_sync)
   );
 
-  // Sample the port in reset too. The synchronized reset is still high in the first
-  // cycle after rst_reg_n rises, and a transfer may already start in that cycle. A
-  // request in the cycle of reg_ack belongs to the transfer being answered.
+  // Sample the request in reset too. The synchronized reset is still high in the
+  // first cycle after rst_reg_n rises, and a transfer may already start in that
+  // cycle. A request in the cycle of reg_ack belongs to the transfer being answered.
   logic sample;
+  logic load;
 
   assign sample = reset | ((state == IDLE) & ~taken);
 
   always_ff @(posedge clk) begin
     if (sample) begin
-      taken        <= reg_req & ~reg_ack;
+      taken <= reg_req & ~reg_ack;
+    end else if (state != IDLE) begin
+      taken <= 1'b0;
+    end
+  end
+
+  // We take the fields one cycle after the request, when the requester already
+  // holds them stable. On the request's own edge, a requester that drives request
+  // and fields at that edge could be seen with the previous fields in a zero-delay
+  // simulation of the netlist. Our request rises from PENDING, a cycle after this
+  // load at the earliest, so the core side never sees the fields move.
+  assign load = taken & (state == IDLE);
+
+  always_ff @(posedge clk) begin
+    if (load) begin
       held_write   <= reg_we;
       held_address <= reg_addr[11:2];
       held_data    <= reg_wdata;
-    end else if (state != IDLE) begin
-      taken <= 1'b0;
     end
   end
 
