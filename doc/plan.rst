@@ -314,8 +314,10 @@ banks and the top, SRAM clock pins included.
 The tree is built of SLVT buffers. In RVT each of the bank's five levels took 45
 to 65 ps at the slow corner, which alone used more than the bank's share; SLVT
 buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
-(the SLVT share stays at a few percent). The trunk reaches the bank pins at 186
-to 211 ps.
+(the SLVT share stays at a few percent). The flat cluster's insertion is 448.5 ps
+at the slow corner with 84.0 ps of skew, and 305.3 ps with 56.2 ps at the fast
+corner (``make pnr-clock-check``). The trunk reaches the bank pins at 216
+to 236 ps at the slow corner.
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
