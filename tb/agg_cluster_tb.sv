@@ -965,7 +965,9 @@ module agg_cluster_tb;
     longint samples_rate;
     longint records_rate;
     longint overlap_start;
+    longint overlap_start_cycle;
     longint overlap_samples;
+    longint overlap_cycles;
     int bucket;
 
     ready_mode = READY_ON;
@@ -980,6 +982,9 @@ module agg_cluster_tb;
     samples_rate = (measure_samples - measure_first_samples) * 1000 /
                    (measure_last_cycle - measure_first_cycle);
     $display("FIGURE ingest_samples_per_kcycle %0d", samples_rate);
+    if (samples_rate < 1000)
+      fail($sformatf("ingest took %0d samples per 1,000 cycles with series spread evenly, below one a cycle",
+                     samples_rate));
 
     // each next bucket streams while the previous one drains; a bucket is pushed
     // only once the walk that kept it a partial has ended
@@ -989,12 +994,16 @@ module agg_cluster_tb;
       push_bucket(bucket, 2048, step == 1 ? 2 : 1);
       wait_queue_below(step == 1 ? 900 : 400);
       move_watermark(bucket);
-      if (step == 1)
+      if (step == 1) begin
         overlap_start = samples_accepted;
+        overlap_start_cycle = cycle;
+      end
       ends++;
       wait_ends(ends);
-      if (step == 1)
+      if (step == 1) begin
         overlap_samples = samples_accepted - overlap_start;
+        overlap_cycles = cycle - overlap_start_cycle;
+      end
     end
     wait_ingest_idle();
     flush_all();
@@ -1004,6 +1013,12 @@ module agg_cluster_tb;
       $display("FIGURE evict_records_per_kcycle %0d", records_rate);
       $display("BENCH NOTE %0d samples accepted while the first bucket drained over %0d cycles", overlap_samples,
                drain_last[first] - drain_first[first]);
+      if (records_rate < 1000)
+        fail($sformatf("the first bucket drained at %0d records per 1,000 cycles, below one a cycle", records_rate));
+      // the stream keeps going through the walk, so ingest must hold one sample a cycle
+      if (overlap_samples < overlap_cycles)
+        fail($sformatf("only %0d samples accepted in the %0d cycles from the move to the end of the first bucket",
+                       overlap_samples, overlap_cycles));
     end else begin
       fail("no drain of the first bucket to measure");
     end
