@@ -1290,7 +1290,49 @@ module agg_cluster_tb;
     advance(1);
     wait_ends(2, 60000);
     flush_all();
+
+    walk_against_stream();
+    flush_all();
     check_all_counters("capacity");
+  endtask
+
+  // Bank 0 walks 512 entries of W while a stream of its own samples for W+1 keeps
+  // its command queue full. Samples and evictions take turns at the table, so the
+  // walk must end while the stream still waits, and samples must go on meanwhile.
+  task automatic walk_against_stream();
+    int bucket;
+    int ends;
+    longint move_cycle;
+    longint accepted_before;
+    longint walk_cycles;
+    longint walk_samples;
+    logic [63:0] records[$];
+
+    ready_mode = READY_ON;
+    bucket = model.w;
+    for (int local_series = 0; local_series < 512; local_series++)
+      records.push_back(record(4 * local_series, bucket, random_value()));
+    push_records(records);
+    records.delete();
+    for (int i = 0; i < 2048; i++)
+      records.push_back(record(4 * (i % 256), (bucket + 1) & 4095, random_value()));
+    push_records(records);
+
+    ends = model.ends_seen;
+    advance(1, 0);
+    move_cycle = cycle;
+    accepted_before = samples_accepted;
+    wait_ends(ends + 1, 20000);
+    walk_cycles = cycle - move_cycle;
+    walk_samples = samples_accepted - accepted_before;
+    $display("BENCH NOTE bank 0 walked 512 entries in %0d cycles against its own stream and took %0d samples meanwhile",
+             walk_cycles, walk_samples);
+    if (ingest_queue.size() == 0)
+      fail($sformatf("the walk of bank 0 ended only after its sample stream ran dry, %0d cycles after the move",
+                     walk_cycles));
+    if (walk_samples * 8 < walk_cycles)
+      fail($sformatf("bank 0 took only %0d samples during its %0d-cycle walk", walk_samples, walk_cycles));
+    wait_ingest_idle();
   endtask
 
   // Records for one bucket offset each, all in one go
