@@ -1490,6 +1490,25 @@ module agg_cluster_tb;
     wait_ends(ends + 2, 20000);
     drain();
 
+    // Only bank 3 is backed up when the close reaches the steer, so the close must
+    // wait for a credit of bank 3 while the other three banks hold all of theirs.
+    // The 160 partials are more than the egress buffer, lane, FIFO and queue hold.
+    ready_mode = READY_OFF;
+    bucket = model.w;
+    records.delete();
+    for (int i = 0; i < 160; i++)
+      records.push_back(record(4 * stimulus.below(1024) + 3, (bucket + 5) & 4095, random_value()));
+    push_records(records);
+    wait_cycles(100);
+    ends = model.ends_seen;
+    advance(1, 0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
+    wait_cycles(400);
+    ready_mode = READY_ON;
+    wait_ends(ends + 1, 20000);
+    drain();
+
     // partials of a bucket sit in the lanes while its short walk ends
     for (int round = 0; round < 4; round++) begin
       ready_mode = READY_OFF;
