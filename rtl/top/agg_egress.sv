@@ -130,8 +130,10 @@ module agg_egress (
     prefetch_data <= read_data[249:0];
   end
 
+  // The output data register has no reset, so its kind bits are unknown until the
+  // first beat. We qualify tlast with the valid register to keep it defined.
   assign m_axis_tdata = {6'd0, output_data};
-  assign m_axis_tlast = output_data[249];
+  assign m_axis_tlast = output_valid & output_data[249];
 
   // counter events
   assign record_event = m_axis_tvalid & m_axis_tready & (output_data[249:248] == 2'd0);
