@@ -14,5 +14,5 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 foreach master [placed_macro_masters] {
-  add_macro_grid $master 2.7
+  add_macro_grid $master 2.7 1.0
 }

@@ -21,5 +21,5 @@ add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # Egress SRAMs
 foreach master [placed_macro_masters] {
-  add_macro_grid $master 5.4
+  add_macro_grid $master 5.4 2.0
 }
