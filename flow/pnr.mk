@@ -153,6 +153,20 @@ check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
 	done < $(PLACE_BAD)/expected.txt
 	@echo "placement checks failed on every planted fault"
 
+# Static drop of the routed levels by analyze_power_grid, with vectorless
+# activity at the typical corner. The cluster takes each bank's total power
+# from the bank's own run.
+$(PNR_BUILD)/agg_bank/route.ir.rpt: $(PNR_BUILD)/agg_bank/route.odb flow/lib/ir.tcl $(PNR_COMMON)
+	$(call pnr_run,agg_bank,ir,flow/lib/ir.tcl,$(BANK_NETLIST),$(BANK_SDC),)
+
+$(PNR_BUILD)/agg_cluster/route.ir.rpt: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/route.ir.rpt \
+    flow/lib/ir.tcl $(PNR_COMMON)
+	$(call pnr_run,agg_cluster,ir,flow/lib/ir.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC),)
+
+.PHONY: pnr-ir
+pnr-ir: $(PNR_BUILD)/agg_bank/route.ir.rpt $(PNR_BUILD)/agg_cluster/route.ir.rpt
+	@cat $^
+
 # clk_core insertion and skew over every sink of the routed cluster, the
 # banks read flat, one corner a session
 CLOCK_MAX_INSERTION ?= 595
