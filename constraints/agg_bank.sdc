@@ -1,7 +1,7 @@
 # agg_bank constraints, in ps and fF
 
 # Sign-off sets SIGNOFF_MODE to func or scan. Without it this is the flow's file,
-# which leaves scan_en and scan_mode free so that shift paths are timed and repaired too.
+# which leaves scan_en free so that shift paths are timed and repaired too.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -23,6 +23,10 @@ if {$mode eq "func"} {
 } elseif {$mode eq "scan"} {
     # Scan mode: shift through the chains with the synchronized reset held off.
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
+} else {
+    # The flow holds scan_mode at 0 as in func mode. It only holds the reset off,
+    # so shift paths keep their timing and hold repair through scan_en.
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # Drivers and loads

@@ -1,7 +1,7 @@
 # agg_cluster constraints, in ps and fF
 
 # Sign-off sets SIGNOFF_MODE to func or scan. Without it this is the flow's file,
-# which leaves scan_en and scan_mode free so that shift paths are timed and repaired too.
+# which leaves scan_en free so that shift paths are timed and repaired too.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -24,6 +24,11 @@ if {$mode eq "func"} {
 } elseif {$mode eq "scan"} {
     # Scan mode: shift through the chains with the synchronized resets held off.
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
+} else {
+    # The flow holds scan_mode at 0 as in func mode. It only holds the resets off,
+    # and left free it joins clk_core's input timing to clk_reg's reg_ack through
+    # the register port's reset gate, a path that neither mode has.
+    set_case_analysis 0 [get_ports scan_mode]
 }
 
 # Drivers and loads

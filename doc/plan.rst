@@ -385,3 +385,9 @@ placement. The bank has four chains on ``clk_core``. The top has four chains on
 ``clk_core`` (``scan_in[19:16]``) and one on ``clk_reg`` (``scan_in[20]``), and
 the bank chains pass through as chains 0 to 15. No chain mixes clock domains or
 ends on a synchronizer's first stage.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths are timed and
+get hold repair, and hold ``scan_mode`` at 0 as func mode does. ``scan_mode`` only
+holds the resets off, and left free it joined ``clk_core``'s input timing to
+``clk_reg``'s ``reg_ack`` through the register port's reset gate, a path that
+neither mode has. The sign-off modes fix both pins by case analysis.
