@@ -13,7 +13,22 @@ four copies of one hardened bank (``agg_bank``) under a shared top
 (``agg_cluster``). The chip carries 16 clusters, and each owns 4,096 series.
 
 What is seen at the ports and registers is specified in the interface
-specification. This page gives the units, their pipeline, the memories, clocks,
+specification.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fd62415, with the cluster's outline at 571.2 x 251.1
+um (2.27:1, long side east-west) and the bank's at 132.2 x 205.2 um from the 54%
+partition utilization (see Floorplan). The last changes before the freeze each
+answered a failing run or test: the port ready, valid and acknowledge fall with
+the asynchronous reset (a beat was taken at the first edge of a core reset), the
+merge lets a bank with an empty head take part with a floor key (three bubbles
+at the start of each drain held eviction at 998 records a kilocycle), the
+register port loads its held fields a cycle after the request (gate-level reads
+took a stale address), and ``m_axis_tlast`` is qualified by the valid register
+(it was unknown after reset in the four-state simulation). After the freeze an
+RTL change needs such a reason. This page gives the units, their pipeline, the memories, clocks,
 resets, floorplan and the budgets derived from the targets.
 
 Targets
