@@ -183,13 +183,15 @@ checks-bad: $(BAD_CASES)
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=route
 SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
 SIGNOFF_CORES ?= 4
+# SIGNOFF_ARGS=--record writes the figures of both runs to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-bank signoff-cluster
 signoff-bank:
-	signoff run signoff/agg_bank.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/agg_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-cluster:
-	signoff run signoff/agg_cluster.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/agg_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff:
 	$(SIGNOFF_BUILD) synth pnr-gds
