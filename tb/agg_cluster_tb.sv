@@ -1298,7 +1298,8 @@ module agg_cluster_tb;
 
   // Bank 0 walks 512 entries of W while a stream of its own samples for W+1 keeps
   // its command queue full. Samples and evictions take turns at the table, so the
-  // walk must end while the stream still waits, and samples must go on meanwhile.
+  // walk must end while the stream still waits, and the stream gets a read for
+  // about every eviction. The bound leaves one eviction a row to spare.
   task automatic walk_against_stream();
     int bucket;
     int ends;
@@ -1330,8 +1331,9 @@ module agg_cluster_tb;
     if (ingest_queue.size() == 0)
       fail($sformatf("the walk of bank 0 ended only after its sample stream ran dry, %0d cycles after the move",
                      walk_cycles));
-    if (walk_samples * 8 < walk_cycles)
-      fail($sformatf("bank 0 took only %0d samples during its %0d-cycle walk", walk_samples, walk_cycles));
+    if (walk_samples < 512 - 32)
+      fail($sformatf("bank 0 took only %0d samples during its %0d-cycle walk of 512 entries", walk_samples,
+                     walk_cycles));
     wait_ingest_idle();
   endtask
 
