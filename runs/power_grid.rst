@@ -127,6 +127,8 @@ Open points
 * Macro grid straps over the upper table SRAMs reach the die's north edge
   and became 24 M5 pins of each supply net in the bank, beside its M6 strap
   pins. Sign-off feeds the nets over the M6 pins only.
-* Only power and ir of the sign-off ran on the new grids. Its drc, routing
-  and lvs checks were not run on them, and the router's own check is the
-  only spacing check of the new straps and vias so far.
+* On the new bank grid the sign-off's routing and drc checks passed as well.
+  The drc deck ran on 59 of the die's 294 windows, and its markers in the
+  rules that stock blocks also break, which are not judged, rose from 24,266
+  to 35,011. The cluster's routing, drc and lvs checks and the bank's lvs were
+  not run on the new grids.
