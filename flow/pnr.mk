@@ -100,6 +100,12 @@ $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).
 $(PNR_BUILD)/agg_bank/agg_bank.lef: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
 $(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
 
+# ECO of the routed cluster, which repairs slew and timing on extracted wires
+# and writes the cluster's final DEF
+$(PNR_BUILD)/agg_cluster/eco.odb: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_COMMON) flow/lib/eco.tcl \
+    flow/lib/checks.tcl flow/agg_cluster/config.tcl
+	$(call pnr_stage,agg_cluster,eco,$(CLUSTER_NETLIST),$(CLUSTER_SDC))
+
 .PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-views pnr-bank-timing
 pnr-bank-floorplan: $(PNR_BUILD)/agg_bank/floorplan.odb
 pnr-bank-grid: $(PNR_BUILD)/agg_bank/grid.odb
@@ -110,13 +116,14 @@ pnr-bank-route: $(PNR_BUILD)/agg_bank/route.odb
 pnr-bank-views: $(BANK_VIEWS)
 pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
 
-.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-timing pnr-cluster-timing-all
+.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-eco pnr-cluster-timing pnr-cluster-timing-all
 pnr-cluster-floorplan: $(PNR_BUILD)/agg_cluster/floorplan.odb
 pnr-cluster-grid: $(PNR_BUILD)/agg_cluster/grid.odb
 pnr-cluster-place: $(PNR_BUILD)/agg_cluster/place.odb
 pnr-cluster-check: $(PNR_BUILD)/agg_cluster/place.check
 pnr-cluster-cts: $(PNR_BUILD)/agg_cluster/cts.odb
 pnr-cluster-route: $(PNR_BUILD)/agg_cluster/route.odb
+pnr-cluster-eco: $(PNR_BUILD)/agg_cluster/eco.odb
 pnr-cluster-timing: $(PNR_BUILD)/agg_cluster/place.func.timing.rpt
 pnr-cluster-timing-all: $(foreach stage,place cts route,$(PNR_BUILD)/agg_cluster/$(stage).func.timing.rpt)
 
@@ -218,7 +225,7 @@ endef
 $(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/route.odb flow/lib/merge_gds.py
 	$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS))
 
-$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
+$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
 	$(call merge_gds,agg_cluster,$(CLUSTER_LEFS),$(CELL_GDS) $(PNR_BUILD)/agg_bank/final.gds)
 
 .PHONY: pnr-gds
@@ -229,19 +236,24 @@ pnr-gds: $(PNR_BUILD)/agg_bank/final.gds $(PNR_BUILD)/agg_cluster/final.gds
 .PHONY: pnr-ci
 pnr-ci: pnr-bank-check check-floorplan-bad check-place-bad
 
-# Pictures of the placed levels, drawn by OpenROAD, which reads DEF
+# Pictures of the placed levels and of the final cluster, drawn by OpenROAD,
+# which reads DEF
 OPENROAD ?= openroad
 
+# $(1) level, $(2) LEF files, $(3) DEF
 define layout_image
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(PNR_BUILD)/$(1)/place.def IMAGE_PNG=$@ \
-	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS='$(2)' IMAGE_DEF=$(3) IMAGE_PNG=$@ \
+	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/$(notdir $(basename $@)).image.log 2>&1
 endef
 
 doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/place.odb doc/images/layout_image.tcl
-	$(call layout_image,agg_bank,$(BANK_LEFS))
+	$(call layout_image,agg_bank,$(BANK_LEFS),$(PNR_BUILD)/agg_bank/place.def)
 
 doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/place.odb doc/images/layout_image.tcl
-	$(call layout_image,agg_cluster,$(CLUSTER_LEFS))
+	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/place.def)
+
+$(PNR_BUILD)/agg_cluster/final.png: $(PNR_BUILD)/agg_cluster/eco.odb doc/images/layout_image.tcl
+	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/final.def)
 
 .PHONY: layout-images
-layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png
+layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png $(PNR_BUILD)/agg_cluster/final.png

@@ -1,0 +1,132 @@
+# ECO on the routed database: slew, capacitance and timing repair on extracted wires
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/checks.tcl
+
+set corners {slow fast}
+load_stage $out_dir/route.odb $corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+read_parasitics_model
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+
+# The flow holds scan_mode at 0, and the timer gives no slew to a net that
+# the case analysis makes constant. Sign-off checks the limits on those nets
+# too, so scan_mode is freed for slew and capacitance work.
+proc report_electrical {name} {
+  unset_case_analysis [get_ports scan_mode]
+  report_check_types -max_slew -max_capacitance -violators > $::out_dir/$name.electrical.rpt
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# Extracted parasitics of the routed stage
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/route.spef
+}
+report_timing_summary eco_before $corners
+report_electrical eco_before
+
+# Cells and net pins before the edits
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set signal_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signal_pins [$net getName] [net_pins $net]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup
+repair_timing -hold -hold_margin $flow(eco_hold_margin)
+
+# Legalize only the new and resized cells. Every other placed cell is locked
+# for the run and released after it, so the routed wires still reach it.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Touched nets: on a changed cell, or with other pins than before
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signal_pins $name] || [dict get $signal_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+puts "eco: [dict size $touched] touched nets"
+
+# Wires of the touched nets are removed, so the router lays them anew
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
+
+# Detailed route
+lassign [split $flow(signal_layers) -] bottom top
+detailed_route -output_drc $out_dir/eco.drc.rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Fill
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement
+
+save_stage eco
+file copy -force $out_dir/eco.def $out_dir/final.def
+file copy -force $out_dir/eco.v $out_dir/final.v
+
+# Timing on extracted wires
+read_extraction eco $corners
+report_timing_summary eco $corners
+report_electrical eco
