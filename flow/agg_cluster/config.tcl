@@ -61,6 +61,16 @@ set flow(supply_pin_layer) M7
 # Placement
 set flow(place_density) 0.62
 
+# The step registers of the register block are placed beside their counters.
+# The placer put them at the east end of the strip, 300 um from the counters,
+# where the wide increment behind each step missed setup at sign-off. The
+# logic in front of a step register is only a few gates deep, so the long
+# wire is better spent there.
+set flow(cell_pulls) {}
+foreach counter {sample late backstep partial miss record close full} {
+  lappend flow(cell_pulls) "u_reg_core.${counter}_step*" "u_reg_core.u_${counter}_count.*"
+}
+
 # Scan: four chains on clk_core and one on clk_reg in the top. Chains 0 to 15
 # pass through the banks, four a bank.
 set flow(scan_chains) {

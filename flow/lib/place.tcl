@@ -19,6 +19,42 @@ set_dont_touch [get_nets $flow(scan_enable)]
 global_placement -timing_driven -density $flow(place_density)
 unset_dont_touch [get_nets $flow(scan_enable)]
 
+# Pulled cells
+# Each cell that matches a pattern of flow(cell_pulls) is moved to the centre
+# of the cells that match its target pattern. The legalizer then finds it a
+# site nearby.
+proc pull_cells {pulls} {
+  set insts [[ord::get_db_block] getInsts]
+  foreach {pattern target} $pulls {
+    set moved {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst $insts {
+      set name [$inst getName]
+      if {[string match $pattern $name]} {
+        lappend moved $inst
+      } elseif {[string match $target $name]} {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0 || [llength $moved] == 0} {
+      error "cell pull $pattern to $target: no cells to move or no target"
+    }
+    foreach inst $moved {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    }
+    puts "pulled [llength $moved] cells ($pattern) to the centre of $count cells ($target)"
+  }
+}
+
+if {[info exists flow(cell_pulls)]} {
+  pull_cells $flow(cell_pulls)
+}
+
 # Spares and scan chains
 insert_spare_cells
 stitch_scan_chains
