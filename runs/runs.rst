@@ -129,3 +129,33 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 22,319
      - ``clock_tree.rst``
+   * - make signoff, clean checkout of 057eed6
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +87.9
+     - 0
+     - +16.3
+     -
+     - 0
+     - 19,916
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of 057eed6
+     - cluster
+     - sign-off, FAIL (slack, electrical)
+     - -24.3
+     - -28.5
+     - +9.5
+     -
+     - 0
+     - 24,179
+     - ``signoff/agg_cluster.txt``
+   * - ECO stage and step registers by their counters (partial sign-off)
+     - cluster
+     - sign-off slack, electrical, routing
+     - +37.2
+     - 0
+     - +19.3
+     -
+     - 0
+     - 22,776
+     - ``eco.rst``
