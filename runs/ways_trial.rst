@@ -21,6 +21,6 @@ plan counted the merge and forwarding logic at about twice what synthesis built;
 we add nothing to reach it. The top's own logic came to 11,444 cells (5,061
 flip-flops) against its estimate of 15,000.
 
-The locked limits state a planned size of 52,000 cells for the bank and 30,000
-for the top, twice the requirements' estimates. Both are listed in
-``signoff/pending`` as project rows.
+The locked limits hold 52,000 cells for the bank and 30,000 for the top. These
+are the size check's ceilings, set at twice each level's own estimate because
+synthesis settings alone move a count by about half, and not a planned size.

@@ -21,3 +21,8 @@ name = "clk_core"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze: 54% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27200

@@ -84,3 +84,8 @@ min = 1000
 [[goal]]
 figure = "bench_watermark_wait_cycles"
 max = 9
+
+# outline fixed at RTL freeze: four banks in a row over the top's strip
+[[goal]]
+figure = "die_area_um2"
+max = 143500
