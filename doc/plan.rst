@@ -301,21 +301,27 @@ Cluster
 
 The four banks stand in a row along the north edge with 10 um channels and 5 um
 margins, so the width is ``4 x 132.2 + 3 x 10 + 2 x 5 = 569`` um plus the pin
-margins. With the 41 um strip the die is 571.2 x 251.1 um, 2.27:1. A 2.5:1
-outline at this width would leave a strip of about 20 um, lower than the egress
-SRAMs (28 um) and too narrow for the strip's cut below, so we keep the strip and
-the ratio. Below them a 41 um strip holds the top: ingest at the west end under
-the ingest pins, the head buffers of banks 0 and 1 at their common corner and
-those of banks 2 and 3 at theirs, the pick between them, the egress buffer and
-output register at the east end under the egress pins, and the register block by
-its pins on the south edge. Data in the strip flows west to east only.
+margins. With the 41 um strip the die is 571.2 x 251.1 um, 2.27:1. A 2.5:1 outline
+at this width would leave a strip of about 20 um, lower than the egress SRAMs
+(28 um). We tried 2.5:1 once with the SRAMs in a column east of bank 3, which
+makes the die 596.1 x 238.7 um over a 30 um strip. Global route passed at the
+strip's worst cut, but placed setup fell from +78.1 to +73.1 ps, so we keep the
+strip and the ratio (Cluster outline trial, 2.5:1, Decision). Below them a 41 um
+strip holds the top: ingest at the west end under the ingest pins, the head
+buffers of banks 0 and 1 at their common corner and those of banks 2 and 3 at
+theirs, the pick between them, the egress buffer and output register at the east
+end under the egress pins, and the register block by its pins on the south edge.
+Data in the strip flows west to east only.
 
 The strip's worst cut lies just east of the corner of banks 0 and 1. It carries
 the pre-muxed record of that pair (249 signals), the partial lanes of banks 0 and
 1 (2 x 55) and the commands of banks 2 and 3 (2 x 57), about 475 signals. The
 strip has 41 / 0.048 = 854 M4 tracks and 41 / 0.064 = 640 M6 tracks; with about
 70% of them usable beside the supply straps and local wiring that is about 1,050,
-so the cut uses under half.
+so the cut uses under half. At global route that cut carries 527 wires. The
+busiest cut lies under the west part of bank 2 instead, where the merge's head
+buffers were placed. It carries 977 wires, 704 of them on M4 and M6 and 273 on
+M2, and no gcell there exceeds its track count.
 
 Clocks
 ------
