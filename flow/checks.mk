@@ -38,8 +38,8 @@ SCAN_OUT := $(CHECKS_OUT)/scan
 SCAN_CELLS := $(SCAN_OUT)/cells.v
 BANK_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_32x46.v
 CLUSTER_MODELS := $(BANK_MODELS) tb/macros/fakeregfile_64x64.v
-BANK_ROUTED := $(PNR_BUILD)/agg_bank/route.v
-CLUSTER_ROUTED := $(PNR_BUILD)/agg_cluster/route.v
+BANK_ROUTED := $(PNR_BUILD)/agg_bank/final.v
+CLUSTER_ROUTED := $(PNR_BUILD)/agg_cluster/final.v
 
 $(SCAN_CELLS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBERTY))
 	@mkdir -p $(@D)
@@ -106,8 +106,8 @@ TIMING_OUT := $(CHECKS_OUT)/timing
 
 # $(1) mode, $(2) SDC, $(3) output folder
 flat_timing_command = SIGNOFF_MODE=$(1) CHECK_SDC=$(2) CHECK_BANK_SDC=$(BANK_SDC) CHECK_OUT=$(3) $(CHECK_LAYOUT_ENV) \
-  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(PNR_BUILD)/agg_bank/route.spef \
-  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(PNR_BUILD)/agg_cluster/route.spef \
+  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(PNR_BUILD)/agg_bank/eco.spef \
+  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(PNR_BUILD)/agg_cluster/eco.spef \
   $(PNR) $(PNR_ARGS) flow/checks/flat_timing.tcl
 
 .PHONY: check-timing check-timing-func check-timing-scan check-timing-bad
@@ -128,7 +128,7 @@ CELLS_OUT := $(CHECKS_OUT)/cells
 CELLS_BAD := tests/cases/cells_bad
 
 # $(1) level, $(2) more settings
-cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(PNR_BUILD)/$(1)/route.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
+cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(PNR_BUILD)/$(1)/eco.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
 
 .PHONY: check-cells check-cells-bank check-cells-cluster check-cells-bad
 check-cells-bank check-cells-cluster: check-cells-%:

@@ -30,8 +30,8 @@ foreach file [lsort [glob $::env(FLOW_LIBS)/asap7sc7p5t_*_${tag}_nldm_*.lib]] {
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_verilog $bank_dir/route.v
-read_verilog $cluster_dir/route.v
+read_verilog $bank_dir/final.v
+read_verilog $cluster_dir/final.v
 link_design -hier agg_cluster
 
 # Constraints in func mode, with the tree propagated
@@ -41,9 +41,9 @@ read_sdc $flow_root/constraints/agg_cluster.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted wires of the top and of each bank
-read_spef $cluster_dir/route.spef
+read_spef $cluster_dir/eco.spef
 foreach bank $banks {
-  read_spef -path $bank $bank_dir/route.spef
+  read_spef -path $bank $bank_dir/eco.spef
 }
 
 # Sinks: register and macro clock pins. Clock gates pass the clock on and are

@@ -78,6 +78,12 @@ $(PNR_BUILD)/$(1)/route.odb: $(PNR_BUILD)/$(1)/cts.odb $(PNR_COMMON) flow/lib/ro
     flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),route,$(2),$(3))
 
+# ECO of the routed level: slew and timing repair on extracted wires. It
+# writes the level's final DEF, netlist and SPEF.
+$(PNR_BUILD)/$(1)/eco.odb: $(PNR_BUILD)/$(1)/route.odb $(PNR_COMMON) flow/lib/eco.tcl flow/lib/checks.tcl \
+    flow/$(1)/config.tcl
+	$$(call pnr_stage,$(1),eco,$(2),$(3))
+
 $(PNR_BUILD)/$(1)/%.func.timing.rpt: $(PNR_BUILD)/$(1)/%.odb flow/lib/report.tcl flow/lib/checks.tcl
 	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=$$* FLOW_MODE=func)
 
@@ -88,9 +94,10 @@ endef
 
 $(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),))
 
-# Bank views for the cluster, one corner a session, from the placed bank or,
-# with BANK_VIEW_SOURCE=cts, from the bank with its clock tree
-BANK_VIEW_SOURCE ?= place
+# Bank views for the cluster, one corner a session, from the final bank. A
+# cluster trial can start from the placed bank (BANK_VIEW_SOURCE=place), but
+# its clock pin then carries the whole unbuffered clock net.
+BANK_VIEW_SOURCE ?= eco
 BANK_CORNERS := slow typical fast
 BANK_VIEWS := $(PNR_BUILD)/agg_bank/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib)
 
@@ -100,19 +107,14 @@ $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).
 $(PNR_BUILD)/agg_bank/agg_bank.lef: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
 $(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
 
-# ECO of the routed cluster, which repairs slew and timing on extracted wires
-# and writes the cluster's final DEF
-$(PNR_BUILD)/agg_cluster/eco.odb: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_COMMON) flow/lib/eco.tcl \
-    flow/lib/checks.tcl flow/agg_cluster/config.tcl
-	$(call pnr_stage,agg_cluster,eco,$(CLUSTER_NETLIST),$(CLUSTER_SDC))
-
-.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-views pnr-bank-timing
+.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-eco pnr-bank-views pnr-bank-timing
 pnr-bank-floorplan: $(PNR_BUILD)/agg_bank/floorplan.odb
 pnr-bank-grid: $(PNR_BUILD)/agg_bank/grid.odb
 pnr-bank-place: $(PNR_BUILD)/agg_bank/place.odb
 pnr-bank-check: $(PNR_BUILD)/agg_bank/place.check
 pnr-bank-cts: $(PNR_BUILD)/agg_bank/cts.odb
 pnr-bank-route: $(PNR_BUILD)/agg_bank/route.odb
+pnr-bank-eco: $(PNR_BUILD)/agg_bank/eco.odb
 pnr-bank-views: $(BANK_VIEWS)
 pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
 
@@ -187,7 +189,7 @@ FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_C
   $(PNR) $(PNR_ARGS) -log $(basename $(4)).log flow/clock_check.tcl > /dev/null
 endef
 
-$(PNR_BUILD)/agg_cluster/clock_check.%.rpt: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/route.odb flow/clock_check.tcl
+$(PNR_BUILD)/agg_cluster/clock_check.%.rpt: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb flow/clock_check.tcl
 	$(pnr_check_tool)
 	$(call clock_check,$*,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new)
 	mv $@.new $@
@@ -201,7 +203,7 @@ CLOCK_BAD := tests/cases/clock_bad
 CLOCK_BAD_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad.rpt
 
 .PHONY: check-clock-bad
-check-clock-bad: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_BUILD)/agg_bank/route.odb
+check-clock-bad: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb
 	$(pnr_check_tool)
 	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT)); then \
 	  echo "clock check passed a tree over its insertion limit"; exit 1; fi
@@ -222,7 +224,7 @@ define merge_gds
 	  -r flow/lib/merge_gds.py > $(PNR_BUILD)/$(1)/gds.log 2>&1
 endef
 
-$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/route.odb flow/lib/merge_gds.py
+$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/eco.odb flow/lib/merge_gds.py
 	$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS))
 
 $(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py

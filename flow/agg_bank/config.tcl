@@ -20,7 +20,7 @@
 set flow(rows) 756
 set flow(core_space) {1.08 0 0 0}
 set flow(utilization) 54.0
-set flow(utilization_tolerance) 4.0
+set flow(utilization_tolerance) 1.0
 set flow(area_growth) 1.24
 set flow(min_core_width) [expr {4 * 16.72 + 2 * 20.0}]
 
@@ -100,6 +100,14 @@ set flow(clock_skew) 40
 set flow(sram_clock_lead) 30
 set flow(clock_lead_reach) 40.0
 
-# Hold is repaired on estimated wires with 25 ps in hand for what detailed
-# routing adds. The routed bank kept 16 ps of it at the fast corner.
-set flow(hold_margin) 25
+# Hold is repaired on estimated wires with 14 ps in hand: the routed bank lost
+# up to 10.6 ps of hold from global to detailed routing, and sign-off read it
+# 3.6 ps below the flow. A direct scan connection (QN to SI on one leaf) meets
+# hold by about 18 ps before routing, so it takes no buffer. With 25 ps in
+# hand every such connection took one, about 3,800 a bank.
+set flow(hold_margin) 14
+
+# The ECO on extracted wires leaves 10 ps: the 3.6 ps by which sign-off reads
+# hold below the flow, and about 5 ps by which a bank's paths read worse in
+# flat timing of the cluster than alone.
+set flow(eco_hold_margin) 10

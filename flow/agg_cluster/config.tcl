@@ -111,10 +111,16 @@ set flow(spare_set) {
 # closing flag to its beat register (routed, -18.4 ps). With 25 ps the routed
 # cluster met setup by 21.8 ps and took 5,935 hold buffers against 6,605.
 set flow(clock_skew) 25
-set flow(hold_margin) 25
+
+# Double width and spacing on the trunk to the bank clock pins
+set flow(trunk_rule) 0
+
+# Hold margins as at the bank: 14 ps on estimated wires for the routing loss
+# and the gap to sign-off.
+set flow(hold_margin) 14
 
 # ECO on the routed cluster. Its hold repair aims at 5 ps, the flow's lead
 # over sign-off at the fast corner (13.3 against 9.5 ps). The flow's own
-# 25 ps margin took 3,519 hold buffers there for 233 endpoints that sign-off
-# passes.
+# 25 ps margin once took 3,519 hold buffers there for 233 endpoints that
+# sign-off passes.
 set flow(eco_hold_margin) 5

@@ -20,3 +20,43 @@ set cts_options {
 }
 flow_hook clock_tree
 clock_tree_synthesis {*}$cts_options
+
+# Trunk wire rule
+#
+# With flow(trunk_rule) set, the nets from the clock port down to the bank
+# clock pins take double width and double spacing, which halves their
+# resistance and their coupling to the strip's signal wires.
+proc trunk_nets {port pins} {
+  set nets {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $nets
+}
+
+if {$flow(trunk_rule)} {
+  set bank_pins {}
+  foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    lappend bank_pins [[[ord::get_db_block] findInst $bank] findITerm clk_core]
+  }
+  create_ndr -name trunk -width *2 -spacing *2
+  foreach net [trunk_nets clk_core $bank_pins] {
+    assign_ndr -ndr trunk -net [$net getName]
+    puts "trunk rule: [$net getName]"
+  }
+}

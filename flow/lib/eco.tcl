@@ -59,7 +59,19 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(eco_hold_margin)
+
+# Hold margin
+#
+# The margin goes onto the hold uncertainty for the repair, which itself aims
+# just below zero. Given a margin of zero or more, the repair also pads every
+# endpoint that meets hold narrowly: 679 buffers in the bank on paths with 11.5
+# ps or more of hold slack, which sign-off passes.
+set sdc_in [open $::env(FLOW_SDC)]
+regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> hold_uncertainty
+close $sdc_in
+set_clock_uncertainty -hold [expr {$hold_uncertainty + $flow(eco_hold_margin)}] [all_clocks]
+repair_timing -hold -hold_margin -0.001
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # Legalize only the new and resized cells. Every other placed cell is locked
 # for the run and released after it, so the routed wires still reach it.
