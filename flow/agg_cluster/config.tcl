@@ -113,7 +113,7 @@ set flow(spare_set) {
 set flow(clock_skew) 25
 
 # Double width and spacing on the trunk to the bank clock pins
-set flow(trunk_rule) 0
+set flow(trunk_rule) 1
 
 # Hold margins as at the bank: 14 ps on estimated wires for the routing loss
 # and the gap to sign-off.
