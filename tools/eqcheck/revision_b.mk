@@ -1,0 +1,20 @@
+# Equivalence of the revision B bank netlist with the patched RTL, run as the
+# revision A check is (see equivalence_bank in tools.mk), from its own folder
+EQUIV_B_NETLIST ?= $(ECO_B)/agg_bank/final.v
+EQUIV_B_DIR = $(ECO_B)/agg_bank/equiv
+
+.PHONY: eco-b-equiv-bank
+eco-b-equiv-bank: $(EQUIV_B_NETLIST) $(REVISION_B)/patched | $(SLOW_LIBERTY)
+	rm -rf $(EQUIV_B_DIR)
+	mkdir -p $(EQUIV_B_DIR)/in
+	$(SYNTH) ref --top agg_bank $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	  --findings $(EQUIV_B_DIR)/in/ref.findings -o $(EQUIV_B_DIR)/in/ref.v $(ECO_B_BANK_RTL) > $(EQUIV_B_DIR)/ref.log 2>&1
+	@if grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_B_DIR)/in/ref.findings; then \
+	  echo "note: the reference holds x, z or undriven values, listed in $(EQUIV_B_DIR)/in/ref.findings"; fi
+	python3 tools/eqcheck/drop_output.py $(EQUIV_B_NETLIST) agg_bank scan_out $(EQUIV_B_DIR)/in/net.v
+	cp -r $(BUILD_DIR)/agg_bank/stages $(EQUIV_B_DIR)/in/stages
+	libs=$$(for lib in $(SLOW_LIBERTY); do printf "'%s', " "$$(realpath $$lib)"; done); \
+	  sed "s|@LIBERTY@|$${libs%, }|" tools/eqcheck/agg_bank_revision_b.yaml > $(EQUIV_B_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_B_DIR))" && start=$$SECONDS && \
+	  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	  grep -h 'Verdict' run.log; echo "exit $$status after $$((SECONDS - start)) s"; exit $$status
