@@ -142,7 +142,7 @@ check-cells-bad:
 	$(call expect_failure,$(call cells_command,agg_bank,CHECK_MUTATE=$(CELLS_BAD)/agg_bank.tcl),$(CELLS_OUT)/bad/agg_bank.log,$(CELLS_BAD)/agg_bank.expected.txt,cells bad case of the bank)
 	$(call expect_failure,$(call cells_command,agg_cluster,CHECK_MUTATE=$(CELLS_BAD)/agg_cluster.tcl),$(CELLS_OUT)/bad/agg_cluster.log,$(CELLS_BAD)/agg_cluster.expected.txt,cells bad case of the cluster)
 
-# Spare cells of both levels
+# Spare cells of both levels: area, coverage, clock leaves and scan chains
 SPARES_OUT := $(CHECKS_OUT)/spares
 
 # $(1) level, $(2) DEF, $(3) LEF files
@@ -157,20 +157,28 @@ check-spares-cluster:
 
 check-spares: check-spares-bank check-spares-cluster
 
-# The bank without the spare sets of every even grid point
+# The bank without every even-numbered set, which fails area and coverage, and
+# the cluster with one spare flop clocked from the port and another with its
+# scan input tied low, which fail the clock and chain rules
 SPARES_BAD := tests/cases/spares_bad
-SPARES_BAD_DEF := $(SPARES_OUT)/bad/agg_bank.def
+SPARES_WIRING_BAD := tests/cases/spares_wiring_bad
+
+# $(1) case, $(2) level, $(3) LEF files, $(4) name
+define spares_bad_case
+	@mkdir -p $(SPARES_OUT)/bad
+	sed -f $(1)/mutate.sed $(PNR_BUILD)/$(2)/final.def > $(SPARES_OUT)/bad/$(2).def
+	@! cmp -s $(PNR_BUILD)/$(2)/final.def $(SPARES_OUT)/bad/$(2).def || { echo "$(4): the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call spares_command,$(2),$(SPARES_OUT)/bad/$(2).def,$(3)),$(SPARES_OUT)/bad/$(2).log,$(1)/expected.txt,$(4))
+endef
 
 check-spares-bad:
-	@mkdir -p $(SPARES_OUT)/bad
-	sed -f $(SPARES_BAD)/mutate.sed $(PNR_BUILD)/agg_bank/final.def > $(SPARES_BAD_DEF)
-	@! cmp -s $(PNR_BUILD)/agg_bank/final.def $(SPARES_BAD_DEF) || { echo "spares bad case: the mutation changed nothing"; exit 1; }
-	$(call expect_failure,$(call spares_command,agg_bank,$(SPARES_BAD_DEF),$(BANK_LEFS)),$(SPARES_OUT)/bad/agg_bank.log,$(SPARES_BAD)/expected.txt,spares bad case)
+	$(call spares_bad_case,$(SPARES_BAD),agg_bank,$(BANK_LEFS),spares bad case of the bank)
+	$(call spares_bad_case,$(SPARES_WIRING_BAD),agg_cluster,$(CLUSTER_LEFS),spares wiring bad case of the cluster)
 
 # All own checks, and each on its faulty case
 OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-xprop-netlist check-timing-func check-timing-scan \
   check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
-BAD_CASES := check-scan-bad check-xprop-bad check-timing-bad check-cells-bad check-spares-bad
+BAD_CASES := check-scan-bad check-xprop-bad check-timing-bad check-cells-bad check-spares-bad check-xor-bad
 
 .PHONY: checks checks-bad
 checks: $(OWN_CHECKS)

@@ -94,17 +94,22 @@ endef
 
 $(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),))
 
-# Bank views for the cluster, one corner a session, from the final bank. A
-# cluster trial can start from the placed bank (BANK_VIEW_SOURCE=place), but
-# its clock pin then carries the whole unbuffered clock net.
+# Bank views for the cluster, one corner a session, from the final bank and
+# its extracted SPEF. A cluster trial can start from the placed bank
+# (BANK_VIEW_SOURCE=place), but its clock pin then carries the whole
+# unbuffered clock net.
 BANK_VIEW_SOURCE ?= eco
 BANK_CORNERS := slow typical fast
 BANK_VIEWS := $(PNR_BUILD)/agg_bank/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib)
+BANK_VIEW_SPEF := $(if $(filter route eco,$(BANK_VIEW_SOURCE)),$(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).spef)
 
-$(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb flow/lib/abstract.tcl $(PNR_COMMON)
+$(PNR_BUILD)/agg_bank/route.spef: $(PNR_BUILD)/agg_bank/route.odb
+$(PNR_BUILD)/agg_bank/eco.spef: $(PNR_BUILD)/agg_bank/eco.odb
+
+$(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb $(BANK_VIEW_SPEF) flow/lib/abstract.tcl $(PNR_COMMON)
 	$(call pnr_run,agg_bank,abstract_$*,flow/lib/abstract.tcl,$(BANK_NETLIST),$(BANK_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(BANK_VIEW_SOURCE))
 
-$(PNR_BUILD)/agg_bank/agg_bank.lef: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
+$(PNR_BUILD)/agg_bank/agg_bank.lef $(PNR_BUILD)/agg_bank/agg_bank.pins.txt: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
 $(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
 
 .PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-eco pnr-bank-views pnr-bank-timing

@@ -71,11 +71,26 @@ set flow(sync_first_stage) {*stage1*}
 set flow(reset_sync_flops) 2
 
 # Spares
-# One set stands on every point of a 24 um grid. A set spreads over about 3 um
-# once legalized, so every 30 um square of rows, wherever it lies, holds a whole
-# set. A 30 um grid leaves squares that straddle two sets.
-set flow(spare_share) 0.03
+# One set stands on every tile of a 24 um grid that holds rows, packed into
+# three rows about 2.3 um wide. Neighbouring sets are at most 24 um apart, so
+# every 30 um square of rows holds a whole set with 3.7 um to spare.
 set flow(spare_tile) 24.0
+
+# The share is aimed at the final layout. Repair, the clock tree and hold
+# buffers grew the bank's logic from 2,608 to 2,965 um2 after the spares went
+# in (last whole run before the packed sets).
+set flow(spare_share) 0.03
+set flow(spare_growth) 1.14
+
+# Revision B patches want more sets around these groups. The stale-marker
+# compare reads the B3 sample value, a 32-input AND of about 31 two-input
+# gates, and the merge takes five gates more.
+set flow(spare_groups) {
+  u_merge.*           4
+  u_lookup.b3_value*  5
+}
+
+# Set composition
 set flow(spare_set) {
   SDFHx1_ASAP7_75t_R  2
   NAND2x1_ASAP7_75t_R 2
@@ -100,12 +115,13 @@ set flow(clock_skew) 40
 set flow(sram_clock_lead) 30
 set flow(clock_lead_reach) 40.0
 
-# Hold is repaired on estimated wires with 14 ps in hand: the routed bank lost
-# up to 10.6 ps of hold from global to detailed routing, and sign-off read it
-# 3.6 ps below the flow. A direct scan connection (QN to SI on one leaf) meets
-# hold by about 18 ps before routing, so it takes no buffer. With 25 ps in
-# hand every such connection took one, about 3,800 a bank.
-set flow(hold_margin) 14
+# Hold is repaired on estimated wires with 5 ps in hand, the amount by which
+# sign-off reads hold below the flow. What detailed routing takes (up to 10.6
+# ps on one path) is repaired path by path in the ECO stage on extracted wires.
+# With 25 ps in hand before routing the bank took about 4,000 hold buffers,
+# mostly on direct scan connections (QN to SI) that meet hold by about 18 ps,
+# and with 14 ps it took 1,583.
+set flow(hold_margin) 5
 
 # The ECO on extracted wires leaves 10 ps: the 3.6 ps by which sign-off reads
 # hold below the flow, and about 5 ps by which a bank's paths read worse in

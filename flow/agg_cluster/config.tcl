@@ -88,11 +88,24 @@ set flow(sync_first_stage) {*stage1*}
 set flow(reset_sync_flops) 4
 
 # Spares
-# One set stands on every point of a 24 um grid. A set spreads over about 3 um
-# once legalized, so every 30 um square of rows, wherever it lies, holds a whole
-# set. A 30 um grid leaves squares that straddle two sets.
-set flow(spare_share) 0.03
+# One set stands on every tile of a 24 um grid that holds rows, packed into
+# three rows about 2.3 um wide. Neighbouring sets are at most 24 um apart, so
+# every 30 um square of rows holds a whole set with 3.7 um to spare.
 set flow(spare_tile) 24.0
+
+# The share is aimed at the final layout. Repair, the clock tree, hold
+# buffers and the ECO grew the top's logic from 2,683 to 3,320 um2 after the
+# spares went in (last whole run before the packed sets).
+set flow(spare_share) 0.03
+set flow(spare_growth) 1.24
+
+# Revision B patches want more sets around these groups
+set flow(spare_groups) {
+  u_merge.*    4
+  u_reg_core.* 4
+}
+
+# Set composition
 set flow(spare_set) {
   SDFHx1_ASAP7_75t_R  2
   NAND2x1_ASAP7_75t_R 2
@@ -115,12 +128,13 @@ set flow(clock_skew) 25
 # Double width and spacing on the trunk to the bank clock pins
 set flow(trunk_rule) 1
 
-# Hold margins as at the bank: 14 ps on estimated wires for the routing loss
-# and the gap to sign-off.
-set flow(hold_margin) 14
+# Hold margins as at the bank: 5 ps on estimated wires, and the rest on
+# extracted wires in the ECO stage.
+set flow(hold_margin) 5
 
-# ECO on the routed cluster. Its hold repair aims at 5 ps, the flow's lead
-# over sign-off at the fast corner (13.3 against 9.5 ps). The flow's own
-# 25 ps margin once took 3,519 hold buffers there for 233 endpoints that
-# sign-off passes.
-set flow(eco_hold_margin) 5
+# ECO on the routed cluster. Its hold repair aims at 10 ps: 5 ps for the
+# flow's lead over sign-off at the fast corner (13.3 against 9.5 ps), and 5 ps
+# for flat timing, which counts the port budgets from the mean arrival over
+# the banks' flops too, about 9 ps earlier than over the top's own. The
+# ingest registers met hold by 9.9 ps in the ECO and by 0.4 ps flat.
+set flow(eco_hold_margin) 10

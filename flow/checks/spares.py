@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell area and coverage of a routed level, from its DEF."""
+"""Spare cells of a placed or routed level, from its DEF."""
 
 import argparse
 import re
@@ -8,20 +8,32 @@ import sys
 import numpy
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FLOP = re.compile(r"^(SDF|DFF)")
+LEAF_DRIVER = re.compile(r"^(BUF|INV)")
+TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
+SCAN_BUFFER = re.compile(r"^(BUF|HB|INV)")
+ROW_HEIGHT = 0.27
+
+# Coverage square of the specification. It is fixed here rather than taken
+# from the flow, whose insertion grid must be finer than this by the spread of
+# a set once legalized.
+SQUARE = 30.0
+
+# Spare area in percent of the cell area: about 3%, held to 2.5 to 3.5%
+SHARE_LOW = 2.5
+SHARE_HIGH = 3.5
 
 
-def read_settings(path):
+def read_spare_set(path):
     with open(path) as handle:
         text = handle.read()
-    share = float(re.search(r"set flow\(spare_share\)\s+(\S+)", text).group(1))
-    tile = float(re.search(r"set flow\(spare_tile\)\s+(\S+)", text).group(1))
     body = re.search(r"set flow\(spare_set\)\s*\{([^}]*)\}", text).group(1).split()
-    spare_set = {body[index]: int(body[index + 1]) for index in range(0, len(body), 2)}
-    return share, tile, spare_set
+    return {body[index]: int(body[index + 1]) for index in range(0, len(body), 2)}
 
 
-def read_sizes(paths):
+def read_lef(paths):
     sizes = {}
+    outputs = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
@@ -29,7 +41,12 @@ def read_sizes(paths):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
-    return sizes
+            outputs[name] = set(re.findall(r"^\s*PIN\s+(\S+)\s*$[^;]*?DIRECTION\s+OUTPUT\s*;", body, re.M))
+    return sizes, outputs
+
+
+def unescape(name):
+    return name.replace("\\", "")
 
 
 def read_def(path):
@@ -47,11 +64,231 @@ def read_def(path):
     components = []
     for name, master, x, y, orient in re.findall(
             r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", section.group(1), re.M):
-        components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+        components.append((unescape(name), master, int(x) / units, int(y) / units, orient))
     listed = len(re.findall(r"^\s*- ", section.group(1), re.M))
     if listed != len(components):
         raise ValueError(f"{path}: {listed - len(components)} components without a placement")
-    return rows, components
+
+    ports = {}
+    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if pins:
+        for name, direction in re.findall(r"^\s*- (\S+) \+ NET \S+[^;]*?\+ DIRECTION (\w+)", pins.group(1), re.M):
+            ports[unescape(name)] = direction
+
+    # Connections of every net, taken from the part of each statement ahead of
+    # its first option, so that wiring coordinates are left out
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no nets")
+    for statement in re.split(r"^\s*- ", section.group(1), flags=re.M)[1:]:
+        head = re.split(r"\s\+ |;", statement, maxsplit=1)[0]
+        name, _, rest = head.partition(" ")
+        nets[unescape(name)] = [(unescape(owner), unescape(pin))
+                                for owner, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
+    return rows, components, ports, nets
+
+
+class Netlist:
+    """Drivers and loads of the DEF's nets, with ports as owner PIN."""
+
+    def __init__(self, components, ports, nets, outputs):
+        self.masters = {name: master for name, master, *place in components}
+        self.ports = ports
+        self.nets = nets
+        self.outputs = outputs
+        self.net_of = {}
+        for net, terms in nets.items():
+            for term in terms:
+                self.net_of[term] = net
+
+    def is_driver(self, term):
+        owner, pin = term
+        if owner == "PIN":
+            return self.ports.get(pin) == "INPUT"
+        return pin in self.outputs.get(self.masters.get(owner), ())
+
+    def driver(self, net):
+        found = [term for term in self.nets.get(net, []) if self.is_driver(term)]
+        return found[0] if len(found) == 1 else None
+
+    def loads(self, net):
+        return [term for term in self.nets.get(net, []) if not self.is_driver(term)]
+
+    def master(self, owner):
+        return self.masters.get(owner, "")
+
+    def source(self, net, through):
+        """Driver of a net behind any cells whose masters match through."""
+        for _ in range(64):
+            term = self.driver(net)
+            if term is None or term[0] == "PIN" or not through.match(self.master(term[0])):
+                return term
+            net = self.net_of.get((term[0], "A"))
+        return None
+
+    def sinks(self, net, through):
+        """Loads of a net ahead of any cells whose masters match through."""
+        found = []
+        pending = [net]
+        while pending and len(found) < 10000:
+            for term in self.loads(pending.pop()):
+                if term[0] != "PIN" and through.match(self.master(term[0])):
+                    output = self.net_of.get((term[0], "Y"))
+                    if output:
+                        pending.append(output)
+                else:
+                    found.append(term)
+        return found
+
+
+def describe(term):
+    if term is None:
+        return "nothing"
+    owner, pin = term
+    return f"port {pin}" if owner == "PIN" else f"{owner}/{pin}"
+
+
+def report(verdict, name, good, total, faults, summary):
+    """Verdict line of one criterion and the first faults of each kind."""
+    state = "pass" if not faults else "FAIL"
+    print(f"{verdict}: {name} {state}, {good} of {total} {summary}")
+    shown = {}
+    for kind, line in faults:
+        shown[kind] = shown.get(kind, 0) + 1
+        if shown[kind] <= 3:
+            print(f"{verdict}: {line}")
+    return not faults
+
+
+def check_clocks(netlist, spare_flops, verdict):
+    """Every spare flop hangs on a leaf of the tree that also clocks design flops."""
+    faults = []
+    leaves = set()
+    for flop in spare_flops:
+        net = netlist.net_of.get((flop, "CLK"))
+        driver = netlist.driver(net) if net else None
+        if driver is None or driver[0] == "PIN" or not LEAF_DRIVER.match(netlist.master(driver[0])):
+            faults.append(("driver", f"{flop} is clocked by {describe(driver)}, not by a tree buffer"))
+            continue
+        root = driver
+        for _ in range(64):
+            if root is None or root[0] == "PIN" or not TREE_CELL.match(netlist.master(root[0])):
+                break
+            pin = "CLK" if netlist.master(root[0]).startswith("ICG") else "A"
+            root = netlist.driver(netlist.net_of.get((root[0], pin)))
+        if root is None or root[0] != "PIN":
+            faults.append(("root", f"{flop} hangs on {net}, which leads back to {describe(root)}, not a clock port"))
+            continue
+        design = [owner for owner, pin in netlist.loads(net)
+                  if pin == "CLK" and owner != "PIN" and not owner.startswith("spare_")
+                  and FLOP.match(netlist.master(owner))]
+        if not design:
+            faults.append(("private", f"{flop} hangs on {net}, a branch of {root[1]} without design flops"))
+            continue
+        leaves.add(net)
+    return report(verdict, "clock", len(spare_flops) - len(faults), len(spare_flops), faults,
+                  f"spare flops on {len(leaves)} tree leaves shared with design flops")
+
+
+def walk_chains(netlist):
+    """Flops of every chain from its scan input to its scan output, and the breaks."""
+    members = {}
+    breaks = []
+    for port in sorted(netlist.ports):
+        if not port.startswith("scan_in[") or netlist.ports[port] != "INPUT":
+            continue
+        chain = port[len("scan_in"):]
+        net = netlist.net_of.get(("PIN", port))
+        flops = []
+        seen = set()
+        while True:
+            hops = [term for term in netlist.sinks(net, SCAN_BUFFER) if term[1] == "SI"
+                    or term[1].startswith("scan_in[") or (term[0] == "PIN" and term[1].startswith("scan_out["))]
+            if len(hops) != 1:
+                last = flops[-1] if flops else port
+                breaks.append(f"chain {chain} ends after {last} with {len(hops)} scan loads")
+                break
+            owner, pin = hops[0]
+            if owner == "PIN":
+                members.update((flop, chain) for flop in flops)
+                break
+            if owner not in netlist.masters:
+                breaks.append(f"chain {chain} reaches {owner}, which is not placed")
+                break
+            if owner in seen:
+                breaks.append(f"chain {chain} loops at {owner}")
+                break
+            seen.add(owner)
+            if pin == "SI":
+                flops.append(owner)
+                net = netlist.net_of.get((owner, "QN"))
+            else:
+                net = netlist.net_of.get((owner, pin.replace("scan_in", "scan_out")))
+    return members, breaks
+
+
+def check_chains(netlist, spare_flops, verdict):
+    """Every spare flop lies on a whole chain, found by following SI and QN."""
+    members, breaks = walk_chains(netlist)
+    faults = [("break", line) for line in breaks]
+    missing = 0
+    for flop in spare_flops:
+        if flop in members:
+            continue
+        missing += 1
+        before = netlist.source(netlist.net_of.get((flop, "SI")), SCAN_BUFFER)
+        after = [term for term in netlist.sinks(netlist.net_of.get((flop, "QN")), SCAN_BUFFER)
+                 if term[1] == "SI" or term[0] == "PIN"]
+        if before is None or not (before[1] == "QN" or (before[0] == "PIN" and before[1].startswith("scan_in["))):
+            faults.append(("input", f"{flop} takes SI from {describe(before)}, not from a flop or a scan input"))
+        elif len(after) != 1:
+            faults.append(("output", f"{flop} feeds {len(after)} scan inputs or outputs from QN"))
+        else:
+            faults.append(("broken", f"{flop} is on a chain that does not reach both scan ports"))
+    chains = sorted({members[flop] for flop in spare_flops if flop in members})
+    return report(verdict, "chain", len(spare_flops) - missing, len(spare_flops), faults,
+                  f"spare flops on {len(chains)} whole chains from scan input to scan output")
+
+
+def check_coverage(rows, spares, spare_set, step, row_fill, verdict):
+    """Every square of rows holds a full set, whichever sets its cells come from."""
+    masters = sorted(spare_set)
+    kind = numpy.array([masters.index(master) if master in spare_set else -1 for master, *box in spares])
+    boxes = numpy.array([box for master, *box in spares])
+    need = numpy.array([spare_set[master] for master in masters])
+    row_boxes = numpy.array([(x0, y, x1, y + ROW_HEIGHT) for x0, y, x1 in rows])
+    x_low, y_low = row_boxes[:, 0].min(), row_boxes[:, 1].min()
+    x_high, y_high = row_boxes[:, 2].max(), row_boxes[:, 3].max()
+    squares = 0
+    empty = []
+    for square_y in numpy.arange(y_low, y_high - SQUARE + 1e-6, step):
+        in_band = (row_boxes[:, 1] >= square_y - 1e-6) & (row_boxes[:, 3] <= square_y + SQUARE + 1e-6)
+        band = row_boxes[in_band]
+        if band.size == 0:
+            continue
+        cells_in_band = (boxes[:, 1] >= square_y - 1e-6) & (boxes[:, 3] <= square_y + SQUARE + 1e-6)
+        for square_x in numpy.arange(x_low, x_high - SQUARE + 1e-6, step):
+            covered = numpy.clip(numpy.minimum(band[:, 2], square_x + SQUARE) - numpy.maximum(band[:, 0], square_x),
+                                 0, None).sum() * ROW_HEIGHT
+            if covered < row_fill * SQUARE * SQUARE:
+                continue
+            squares += 1
+            inside = cells_in_band & (boxes[:, 0] >= square_x - 1e-6) & (boxes[:, 2] <= square_x + SQUARE + 1e-6)
+            counts = numpy.bincount(kind[inside & (kind >= 0)], minlength=len(masters))
+            if (counts < need).any():
+                short = ", ".join(f"{count} of {needed} {master}" for master, count, needed
+                                  in zip(masters, counts, need) if count < needed)
+                empty.append(f"square at ({square_x:.1f}, {square_y:.1f}) um has {short}")
+    if squares == 0:
+        print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square of rows found")
+        return False
+    state = "pass" if not empty else "FAIL"
+    print(f"{verdict}: coverage {state}, {squares - len(empty)} of {squares} squares of {SQUARE:.0f} um "
+          f"(at least {100 * row_fill:.0f}% rows, {step} um steps) hold a full set")
+    for line in empty[:5]:
+        print(f"{verdict}: {line}")
+    return not empty
 
 
 def main():
@@ -60,26 +297,24 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow settings with the spare set")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--share-tolerance", type=float, default=0.5, help="percentage points around the share")
     parser.add_argument("--row-fill", type=float, default=0.9, help="share of rows that makes a square count")
     parser.add_argument("--step", type=float, default=1.0, help="step of the squares in um")
     args = parser.parse_args()
     verdict = f"spares {args.level}"
 
     try:
-        share, tile, spare_set = read_settings(args.settings)
-        sizes = read_sizes(args.lef)
-        rows, components = read_def(args.def_file)
+        spare_set = read_spare_set(args.settings)
+        sizes, outputs = read_lef(args.lef)
+        rows, components, ports, nets = read_def(args.def_file)
     except (OSError, AttributeError, ValueError) as error:
         print(f"{verdict}: FAIL, cannot read the inputs: {error}")
         return 1
-    row_height = 0.27
-    failed = False
 
     # Area share
     logic_area = 0.0
     spare_area = 0.0
     spares = []
+    spare_flops = []
     for name, master, x, y, orient in components:
         if master not in sizes:
             print(f"{verdict}: FAIL, no LEF size of {master}")
@@ -91,57 +326,24 @@ def main():
         if name.startswith("spare_"):
             spare_area += width * height
             spares.append((master, x, y, x + width, y + height))
-    if not spares or not rows:
-        print(f"{verdict}: FAIL, {len(spares)} spare cells and {len(rows)} rows")
+            if FLOP.match(master):
+                spare_flops.append(name)
+    if not spares or not rows or not spare_flops:
+        print(f"{verdict}: FAIL, {len(spares)} spare cells, {len(spare_flops)} spare flops and {len(rows)} rows")
         return 1
     percent = 100.0 * spare_area / logic_area
-    low = 100.0 * share - args.share_tolerance
-    high = 100.0 * share + args.share_tolerance
-    state = "pass" if low <= percent <= high else "FAIL"
-    failed |= state == "FAIL"
-    print(f"{verdict}: area {state}, {spare_area:.1f} of {logic_area:.1f} um2 ({percent:.2f}%), "
-          f"{low:.1f} to {high:.1f}% allowed")
+    area_ok = SHARE_LOW <= percent <= SHARE_HIGH
+    print(f"{verdict}: area {'pass' if area_ok else 'FAIL'}, {spare_area:.1f} of {logic_area:.1f} um2 "
+          f"({percent:.2f}%), {SHARE_LOW} to {SHARE_HIGH}% allowed")
 
-    # Coverage: every square of the tile size that is mostly rows holds a full set
-    masters = sorted(spare_set)
-    kind = numpy.array([masters.index(master) if master in spare_set else -1 for master, *box in spares])
-    boxes = numpy.array([box for master, *box in spares])
-    need = numpy.array([spare_set[master] for master in masters])
-    row_boxes = numpy.array([(x0, y, x1, y + row_height) for x0, y, x1 in rows])
-    x_low, y_low = row_boxes[:, 0].min(), row_boxes[:, 1].min()
-    x_high, y_high = row_boxes[:, 2].max(), row_boxes[:, 3].max()
-    squares = 0
-    empty = []
-    for square_y in numpy.arange(y_low, y_high - tile + 1e-6, args.step):
-        in_band = (row_boxes[:, 1] >= square_y - 1e-6) & (row_boxes[:, 3] <= square_y + tile + 1e-6)
-        band = row_boxes[in_band]
-        if band.size == 0:
-            continue
-        cells_in_band = (boxes[:, 1] >= square_y - 1e-6) & (boxes[:, 3] <= square_y + tile + 1e-6)
-        for square_x in numpy.arange(x_low, x_high - tile + 1e-6, args.step):
-            covered = numpy.clip(numpy.minimum(band[:, 2], square_x + tile) - numpy.maximum(band[:, 0], square_x),
-                                 0, None).sum() * row_height
-            if covered < args.row_fill * tile * tile:
-                continue
-            squares += 1
-            inside = cells_in_band & (boxes[:, 0] >= square_x - 1e-6) & (boxes[:, 2] <= square_x + tile + 1e-6)
-            counts = numpy.bincount(kind[inside & (kind >= 0)], minlength=len(masters))
-            if (counts < need).any():
-                short = ", ".join(f"{count} of {needed} {master}" for master, count, needed
-                                  in zip(masters, counts, need) if count < needed)
-                empty.append(f"square at ({square_x:.1f}, {square_y:.1f}) um has {short}")
-    if squares == 0:
-        print(f"{verdict}: FAIL, no {tile:.0f} um square of rows found")
-        return 1
-    state = "pass" if not empty else "FAIL"
-    failed |= bool(empty)
-    print(f"{verdict}: coverage {state}, {squares - len(empty)} of {squares} squares of {tile:.0f} um "
-          f"(at least {100 * args.row_fill:.0f}% rows, {args.step} um steps) hold a full set")
-    for line in empty[:5]:
-        print(f"{verdict}: {line}")
+    coverage_ok = check_coverage(rows, spares, spare_set, args.step, args.row_fill, verdict)
+    netlist = Netlist(components, ports, nets, outputs)
+    clock_ok = check_clocks(netlist, spare_flops, verdict)
+    chain_ok = check_chains(netlist, spare_flops, verdict)
 
-    print(f"{verdict}: {'FAIL' if failed else 'PASS'}")
-    return 1 if failed else 0
+    passed = area_ok and coverage_ok and clock_ok and chain_ok
+    print(f"{verdict}: {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

@@ -15,6 +15,75 @@ set_wire_rc -clock -layer M5
 
 # Tree
 source $flow_root/flow/$level/cts.tcl
+
+# Spare flops on shared leaves
+#
+# The tree builder gives a spare flop that stands far from the design's flops
+# (in the channels between the bank's SRAMs) a leaf buffer of its own. Such a
+# flop moves onto the nearest leaf net that also clocks design flops, and the
+# buffers left without a load go.
+proc design_flop_loads {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [$inst getName]]
+        && ([string match SDF* $master] || [string match DFF* $master])} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc share_spare_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [design_flop_loads $net]} {
+      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
+  }
+  set spare_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+      lappend spare_flops $inst
+    }
+  }
+  set moved 0
+  foreach inst $spare_flops {
+    set clock [$inst findITerm CLK]
+    set old_net [$clock getNet]
+    if {$old_net eq "NULL" || [design_flop_loads $old_net]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance]
+      }
+    }
+    $clock disconnect
+    $clock connect [lindex $best 0]
+    incr moved
+    while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+      set driver [$old_net getFirstOutput]
+      odb::dbNet_destroy $old_net
+      set old_net NULL
+      if {$driver ne "NULL"} {
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        set old_net [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+        odb::dbInst_destroy $buffer
+      }
+    }
+  }
+  puts "cts: $moved spare flops moved onto shared leaves"
+}
+
+share_spare_leaves
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival once the tree stands, so the
