@@ -122,6 +122,9 @@ sdc-check: $(BANK_NETLIST) $(CLUSTER_NETLIST)
 
 -include flow/pnr.mk
 -include flow/checks.mk
+-include flow/handoff.mk
+-include eco/revision_b/rtl.mk
+-include eco/revision_b/layout.mk
 
 # Continuous integration
 .PHONY: ci

@@ -1,0 +1,270 @@
+Elderberry-AGG integration
+==========================
+
+The cluster (``agg_cluster``) is a hard block of 571.158 x 251.1 um in ASAP7,
+and the chip places it 16 times. Inside it, four copies of the bank partition
+(``agg_bank``, 132.246 x 205.2 um) stand in a row along the north edge, and the
+top's own logic fills a 41 um strip below them, with the four egress SRAMs at its
+east end. The cluster uses M1 to M7 and brings its supplies up as M7 straps, so
+the chip's grid and wiring over it start at M8. This page gives what the chip
+team needs to place, connect, time and test it. Ports and behaviour are in the
+interface specification, and the reasons for the floorplan and budgets are in
+the plan.
+
+Every figure names the run that made it. Figures marked *(closure)* will change
+while the closure of the cluster goes on. The whole sign-off at commit 057eed6
+failed the cluster's slack and electrical checks, the later ECO was judged only
+in a partial run, and the views below come from a layout that has had no
+sign-off run.
+
+Views
+-----
+
+``make handoff BANK_VIEW_SOURCE=route`` writes the views of revision A under
+``build/handoff/A/LEVEL/``, with a ``SHA256SUMS`` file for the revision, and
+``make handoff-revb`` those of revision B under ``build/handoff/B/LEVEL/``. The
+bank comes from its routed stage and the cluster from its ECO stage. Each
+level's folder holds:
+
+==============================  =============================================================
+file                            content
+==============================  =============================================================
+``LEVEL.gds``                   layout, with the cells and, in the cluster, the bank merged
+                                in. The SRAMs have no layout in the kit and stay empty cells.
+``LEVEL.lef``                   abstract, with every layer that the level uses blocked over
+                                the whole outline
+``LEVEL_slow.lib``,             timing model at SS, TT and FF, written one corner a session
+``LEVEL_typical.lib``,          from the routed layout and its extracted wires
+``LEVEL_fast.lib``
+``LEVEL.v``                     netlist without taps and fill
+``LEVEL.slow.spef`` and the     extracted parasitics
+other corners
+``LEVEL.func.sdc``,             the level's constraints with the mode fixed
+``LEVEL.scan.sdc``
+``LEVEL.pins.txt``              signal pins by edge, layer and position along the edge
+==============================  =============================================================
+
+Note that the kit's extraction rules hold one RC model, so the three SPEF files
+of a level are the same extraction. The constraint copies still source the
+sign-off tool's SDC helper, which measures port budgets from the mean clock
+arrival at the registers. A tool without it needs the budgets below as numbers.
+The cluster's timing model leaves out path exceptions with ``-through`` or
+``-to`` (the timer warned of this when it wrote the model), so the clock
+crossings inside the cluster may look tighter in the model than they are.
+
+Outline
+-------
+
+==========================  ==========================  ==========================
+item                        cluster                     bank
+==========================  ==========================  ==========================
+size                        571.158 x 251.1 um          132.246 x 205.2 um
+die area                    143,418 um2                 27,137 um2
+metal layers                M1 to M7                    M1 to M6
+signal pin layers           M4 (west, east), M5         M5 (south)
+                            (south)
+supply pins                 M7                          M6
+power, workload at TT       298.9 mW *(closure)*        66.6 mW
+==========================  ==========================  ==========================
+
+Areas and power are from ``runs/signoff.csv`` at commit 057eed6. The banks are
+placed unrotated (``N``) at y = 45.888 um and x = 5.952, 148.224, 290.496 and
+432.768 um (``u_bank0`` to ``u_bank3``), which leaves 10.03 um channels between
+them. Pins and bank places come from the floorplan, and did not move when the
+cluster was laid out again for these views.
+
+Pins
+----
+
+All signal pins stand in a 1.08 um margin between the die edge and the core.
+The north edge has none. Positions are the centres of the pin shapes, measured
+from the west end of the south edge and from the south end of the west and east
+edges, as in ``agg_cluster.pins.txt``.
+
+=====  =====  ==============================================  =====  ====================
+edge   layer  ports                                           pins   position (um)
+=====  =====  ==============================================  =====  ====================
+west   M4     ``s_axis_tdata``, ``s_axis_tlast``              257    1.020 to 42.876
+west   M4     ``s_axis_tvalid``, ``s_axis_tready``,           34     18.204 to 21.372
+              ``s_axis_tkeep``
+south  M5     ``clk_core``                                    1      3.084
+south  M5     ``rst_core_n``                                  1      7.932
+south  M5     ``wm_bucket``                                   12     36.348 to 37.404
+south  M5     ``scan_in``, ``scan_out``, ``scan_en``,         44     68.508 to 496.188
+              ``scan_mode``
+south  M5     ``reg_*``                                       79     245.628 to 253.116
+south  M5     ``clk_reg``                                     1      285.564
+south  M5     ``rst_reg_n``                                   1      289.884
+east   M4     ``m_axis_tdata``                                256    1.020 to 25.500
+east   M4     ``m_axis_tlast``, ``m_axis_tready``,            3      25.596 to 25.788
+              ``m_axis_tvalid``
+=====  =====  ==============================================  =====  ====================
+
+The control pins of the ingest port stand among the ``s_axis_tdata`` pins, so
+the two west rows overlap. The scan pins come in five groups: the pins of bank
+``k``'s chains ``4k`` to ``4k+3`` under that bank (at 68.5, 210.8, 353.1 and
+495.3 um), and the top's chains 16 to 20 with ``scan_en`` and ``scan_mode`` at
+327.6 to 328.7 um.
+
+The bank's 377 signal pins are all on its south edge on M5, between 36.7 and
+97.9 um: ``cmd_*`` and ``rst_core_n`` at the west end, then ``par_*``, the
+event and scan pins, ``clk_core`` at 66.108 um, and ``rec_*`` at the east end.
+
+Clocks
+------
+
+``clk_core`` enters at the southwest corner. A balanced trunk in the strip
+takes it to each bank's clock pin, and the bank's own tree of SLVT buffers
+takes it on to the registers and SRAMs. ``clk_reg`` serves only the register
+block and enters at 285.564 um on the south edge.
+
+The plan allows 595 ps of insertion and 100 ps of skew over every sink of
+``clk_core`` at the slow corner. The clock check reads both levels flat:
+
+=============================  ==============  ==========  ===========  ==========
+layout                         corner          insertion   skew         verdict
+=============================  ==============  ==========  ===========  ==========
+``make signoff`` at 057eed6    slow            515.5 ps    103.1 ps     fails skew
+views of this page             slow            440.8 ps    56.0 ps      passes
+views of this page             fast            305.5 ps    38.1 ps      passes
+=============================  ==============  ==========  ===========  ==========
+
+The second and third rows are from ``make pnr-clock-check`` on the layout that
+``make handoff`` read *(closure)*. In the cluster's timing model, the latency
+from the ``clk_core`` pin to the top's registers at 20 ps of input slew is 396.5
+ps late and 333.5 ps early at SS, and 282.6 and 239.6 ps at FF *(closure)*. The
+chip's tree should balance the ``clk_core`` pin of each cluster by these
+latencies, because every port budget is measured from the registers' mean clock
+arrival and not from the pin. ``clk_reg`` has 48.9 ps of latency at SS.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` each have 55 M7 straps, 0.544 um wide, running north to
+south. Fifty-three span the whole height, and two (at x = 427.1 and 567.9 um
+for ``VDD``) start at y = 39.2 um. The chip joins them from M8.
+
+The plan shares the static drop of 3% per rail between the levels:
+
+=========  ======  ===================  ==============================
+level      share   at 0.63 V            sign-off at 057eed6
+=========  ======  ===================  ==============================
+bank       1.0%    6.3 mV               0.52%
+top        2.0%    12.6 mV              1.02% *(closure)*
+=========  ======  ===================  ==============================
+
+Sign-off feeds each level over all its supply pins at once, so the drop of the
+chip's grid up to the M7 straps comes on top of these figures. The top's
+sign-off figure also leaves out the banks' current. The flow's own analysis,
+with 81.0 mW for each bank, put the top at 0.88% (*Power grids of the bank and
+the cluster*, Cluster).
+
+Port budgets
+------------
+
+Each budget is the delay allowed outside the cluster, measured from the mean
+clock arrival at the cluster's registers. Minimum delays are 0 everywhere, so
+an input must not change before that mean arrival, and an output is not
+expected to change before it either. Inputs are timed as driven by
+``BUFx2_ASAP7_75t_R`` and outputs into 10 fF.
+
+======================================  =====  ========  ==============  ===============================
+port                                    dir    clock     outside         inside
+======================================  =====  ========  ==============  ===============================
+``s_axis_tdata``, ``s_axis_tkeep``,     in     clk_core  500 ps          470 ps less setup
+``s_axis_tvalid``, ``s_axis_tlast``
+``s_axis_tready``                       out    clk_core  500 ps          the rest of the cycle
+``wm_bucket``                           in     clk_core  400 ps          one input register
+``m_axis_tready``                       in     clk_core  450 ps          the rest of the cycle
+``m_axis_*``                            out    clk_core  450 ps          520 ps from the output register
+``reg_*``                               both   clk_reg   4.0 ns          the rest of the 10 ns cycle
+``scan_in[19:0]``, ``scan_out[19:0]``,  both   clk_core  200 ps, and     the rest of the cycle
+``scan_en``, ``scan_mode``                               2.0 ns in scan
+                                                         mode
+``scan_in[20]``, ``scan_out[20]``       both   clk_reg   as above        the rest of the cycle
+``rst_core_n``, ``rst_reg_n``           in     none      1,000 ps to     no hold check
+                                                         the reset
+                                                         synchronizers
+======================================  =====  ========  ==============  ===============================
+
+Inside, every bank port is a register on both sides, and the bank keeps 600 ps
+of the cycle for itself. The budgets hold in both modes.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The cluster takes ``rst_core_n`` raw to each
+bank, which synchronizes it again for itself.
+
+================  ========  ======================  ========================================
+reset             domain    shortest assertion      after release
+================  ========  ======================  ========================================
+``rst_core_n``    clk_core  8 ``clk_core`` cycles   ``s_axis_tready`` rises within 64 cycles
+``rst_reg_n``     clk_reg   4 ``clk_reg`` cycles    the register port takes a new request
+================  ========  ======================  ========================================
+
+The logic behind each synchronizer is reset synchronously, so each clock must
+run while its reset is low. The two resets may be asserted together.
+
+Scan and test modes
+-------------------
+
+Every flip-flop is a scan flip-flop except the twelve of the reset
+synchronizers. A chain joins the ``QN`` of one flip-flop to the scan input of
+the next, and some chains invert for that reason. Chains are stitched by
+location, so their lengths follow the placement. The lengths below are from the
+scan shift check of ``make signoff`` at 057eed6 *(closure)*.
+
+===========  ===================================  ========  ===========  ====================
+chains       through                              clock     flip-flops   inverting
+===========  ===================================  ========  ===========  ====================
+0 to 15      bank ``k`` holds ``4k`` to ``4k+3``  clk_core  1,171 or     ``4k`` to ``4k+2``
+                                                            1,172
+16 to 19     the top                              clk_core  1,286        none
+20           the register block                   clk_reg   53           chain 20
+===========  ===================================  ========  ===========  ====================
+
+The cluster has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
+``scan`` both are 1, and the chains shift at 100 MHz on both clocks with the
+synchronized resets held inactive. Capture with ``scan_en`` at 0 and
+``scan_mode`` at 1 is not one of the timed modes.
+
+Revisions
+---------
+
+Revision B changes two behaviours, described in the interface specification
+(Revision B): a sample with the stale marker updates only ``last``, and STATUS
+bit 24 becomes a sticky late-sample flag cleared through CONTROL bit 24. The
+ports, outline, pins and supplies stay as they are. The change is planned as a
+metal-only ECO on the spare cells of revision A, so the front-end layers must
+not change. ``make check-xor`` compares every layer up to and including V0 of
+each level's revision A and B layouts, flattened, and fails on any difference
+or on a layer that only one of them has.
+
+Revision B has not been built yet, so ``make handoff-revb`` and ``make
+check-xor`` both stop on the missing files. Its GDS will differ above V0, and
+its timing views, SPEF and netlist will differ too. Its LEF, pin order and
+constraints should be those of revision A.
+
+Estimates and open points
+-------------------------
+
+* The SRAMs have typical Liberty only. Every corner reads the same view with a
+  10% derate, so paths through the SRAMs, power and drop are estimates.
+* The cluster is not signed off *(closure)*. At 057eed6 it missed setup by 24.3
+  ps and slew on six pins. The ECO stage and the step register placement
+  after it gave +37.2 ps of setup and +19.3 ps of hold in a partial sign-off
+  run (*ECO and step register placement of the cluster*, Results). The layout
+  of these views was placed and routed on the bank's views from its extracted
+  wires. After its ECO the flow reads +1.0 ps of setup and +19.3 ps of hold,
+  and it has had no sign-off run.
+* Flat timing of the cluster with the banks' netlists missed at 057eed6 (setup
+  -6.1 ps, hold -3.0 ps at FF). The bank's spare cells fall short of their
+  area, and those of both levels of their coverage. Both stand on the pending
+  list of sign-off *(closure)*.
+* The drc deck ran on a sample of windows (59 of 294 in the bank, 302 of 1,508
+  in the cluster), LVS traced the metal to the cells' pins without extracting
+  devices, and the kit has no antenna rules.
+* The XOR check has only been run on revision A against itself and on a bank
+  with one cell moved by a site, never on a real revision B.
