@@ -8,7 +8,8 @@ and every row names the test or run that covers it. Tests are runs of the cluste
 testbench (``+test=NAME``); runs are records under ``runs/``.
 
 A second reading of the plan and the requirements, also without running anything,
-gave rows 11 to 14.
+gave rows 11 to 15. The revision B rows are covered by the bench with the revision B
+patches applied (``make bench-revision-b``).
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +81,9 @@ gave rows 11 to 14.
      - Allocation is a merge into an empty entry, so revision B only gates the
        count increment, the sum addend, the min and max selects and the first
        load.
-     - The revision B patch of the bank, synthesized with the first netlist
-       (14 cells more). Revision B tests (a stale marker on a new entry, a hit,
-       a forwarded sample and a partial) are not written yet.
+     - ``review``: a marker on a hit, on a new entry, before and between
+       samples, and at each of four places in back-to-back runs on one entry,
+       so that it merges from the table, from B4 and from the landed copy
    * - 8
      - (3,900 + 11,440) / 28,400 um2 is already 54% with no taps, spares, scan
        swap or growth in routing.
@@ -113,8 +114,8 @@ gave rows 11 to 14.
      - medium
      - The top's partial widening recognizes the marker in revision B (count 0,
        sum 0, zero min, max and first), and the spare sets allow for its gates.
-     - The revision B patch of the top. Its test (a stale partial) is not
-       written yet.
+     - ``review``: a marker for a fifth key of a full set and one for a bucket
+       that is not live, each read field by field
    * - 12
      - W = 10, egress stalled and a lane full: a beat of bucket 10 waits 20
        cycles in the skid buffer while W moves to 11, and is then dropped as late
@@ -141,3 +142,16 @@ gave rows 11 to 14.
      - After each core reset the top sends every bank an initialize command
        carrying W before ``s_axis_tready`` rises.
      - ``watermark``: first watermark after reset at 3,000, 4,095 and 0
+   * - 15
+     - Revision B: a stale marker allocates a way that a walk has just freed.
+       The way's SRAM words still hold the count, min, max, sum and first of
+       the series that left, so a merge that read them would send that series'
+       figures beside the marker.
+     - medium
+     - An allocation picks no data source in B2, so the merge starts from an
+       all-zero entry whatever the way holds. The marker then writes count,
+       sum, min, max and first as 0, and a later sample loads them as the
+       first sample does.
+     - ``review``: one set filled by four other series and walked, then a
+       marker in each freed way (count 0, sum 0, min, max and first 0), a
+       sample after one of them, and markers while a walk frees the ways

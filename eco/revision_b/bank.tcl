@@ -1,0 +1,267 @@
+# Revision B mapping of the bank: the stale marker holds count, sum, min, max
+# and first of the B4 entry at their old values
+
+source [file join [file dirname [info script]] common.tcl]
+
+set corners {slow fast}
+load_stage $eco_rev_a/route.odb $corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+read_parasitics_model
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $eco_rev_a/route.spef
+}
+
+set block [ord::get_db_block]
+
+# Registers by RTL name
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [bare_name [$inst getName]]
+  if {[regexp {^(.*\])\$_} $name -> rtl]} {
+    dict set registers $rtl $inst
+  }
+}
+proc reg {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco: no register $name"
+  }
+  return [dict get $::registers $name]
+}
+
+set value_regs {}
+for {set bit 0} {[dict exists $registers u_lookup.b3_value\[$bit\]]} {incr bit} {
+  lappend value_regs [reg u_lookup.b3_value\[$bit\]]
+}
+set ways -2
+while {[dict exists $registers u_lookup.b3_source\[[expr {$ways + 2}]\]]} {
+  incr ways
+}
+puts "eco: $ways ways, [llength $value_regs] value bits"
+
+# Merge fields of the B4 entry: count, min, max, sum and first
+set fields {count 0 32 min 32 32 max 64 32 sum 96 64 first 160 32}
+set endpoint_groups {}
+foreach {field low width} $fields {
+  set pins {}
+  for {set bit $low} {$bit < $low + $width} {incr bit} {
+    lappend pins [[reg u_merge.b4_data\[$bit\]] getName]/D
+  }
+  lappend endpoint_groups $field $pins
+}
+set field_endpoints {}
+foreach {field pins} $endpoint_groups {
+  lappend field_endpoints {*}[lmap pin $pins {bare_name $pin}]
+}
+
+# Timing of the changed paths before the patch, on extracted wires
+set slack_before [group_slacks $endpoint_groups]
+
+# Stimulus
+#
+# A third of the patterns carry the stale marker, and the B3 source is often
+# empty, one-hot or a random mix.
+set patterns $sim_width
+set values {}
+set sources {}
+for {set p 0} {$p < $patterns} {incr p} {
+  lappend values [expr {rand() < 0.33 ? 0x80000000 : int(rand() * 4294967296.0)}]
+  set pick [expr {int(rand() * 4)}]
+  lappend sources [expr {$pick == 0 ? 0 : ($pick == 1 ? 1 << int(rand() * ($ways + 2)) : int(rand() * (1 << ($ways + 2))))}]
+}
+proc pack {words bit} {
+  set packed 0
+  set p 0
+  foreach word $words {
+    set packed [expr {$packed | ((($word >> $bit) & 1) << $p)}]
+    incr p
+  }
+  return $packed
+}
+foreach inst $value_regs bit [lsearch -all $value_regs *] {
+  set_state $inst [pack $values $bit]
+}
+for {set bit 0} {$bit < $ways + 2} {incr bit} {
+  set_state [reg u_lookup.b3_source\[$bit\]] [pack $sources $bit]
+}
+
+# Every source holds the same count in a pattern: zero, a small number, one
+# bit, a run of ones from bit 0 (long carries) or a random word. The partial
+# zero tests of the count then differ from first_load, while the other
+# fields stay random.
+set counts {}
+for {set p 0} {$p < $patterns} {incr p} {
+  switch [expr {int(rand() * 5)}] {
+    0 { lappend counts 0 }
+    1 { lappend counts [expr {int(rand() * 16)}] }
+    2 { lappend counts [expr {1 << int(rand() * 32)}] }
+    3 { lappend counts [expr {(1 << int(rand() * 33)) - 1}] }
+    default { lappend counts [expr {int(rand() * 4294967296.0)}] }
+  }
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set count_bit [pack $counts $bit]
+  set_state [reg u_merge.b4_data\[$bit\]] $count_bit
+  set_state [reg u_merge.landed_data\[$bit\]] $count_bit
+  for {set way 0} {$way < $ways} {incr way} {
+    set_state [reg u_table.way_data\[[expr {$way * 224 + $bit}]\]] $count_bit
+  }
+}
+
+# Expected values, from the register states as the RTL reads them
+set source_bits {}
+for {set bit 0} {$bit < $ways + 2} {incr bit} {
+  lappend source_bits [get_state [reg u_lookup.b3_source\[$bit\]]]
+}
+proc old_bit {bit} {
+  set source_bits $::source_bits
+  set value [expr {[lindex $source_bits $::ways] & [get_state [reg u_merge.b4_data\[$bit\]]]}]
+  set value [expr {$value | ([lindex $source_bits [expr {$::ways + 1}]] & [get_state [reg u_merge.landed_data\[$bit\]]])}]
+  for {set way 0} {$way < $::ways} {incr way} {
+    set value [expr {$value | ([lindex $source_bits $way] & [get_state [reg u_table.way_data\[[expr {$way * 224 + $bit}]\]]])}]
+  }
+  return $value
+}
+set old {}
+for {set bit 0} {$bit < 192} {incr bit} {
+  lappend old [old_bit $bit]
+}
+set stale $sim_mask
+foreach inst $value_regs bit [lsearch -all $value_regs *] {
+  set state [get_state $inst]
+  set stale [expr {$stale & ($bit == 31 ? $state : $sim_mask ^ $state)}]
+}
+set first_load $sim_mask
+for {set bit 0} {$bit < 32} {incr bit} {
+  set first_load [expr {$first_load & ($sim_mask ^ [lindex $old $bit])}]
+}
+proc signed_word {bits p} {
+  set word 0
+  foreach bit [lsearch -all $bits *] {
+    set word [expr {$word | ((([lindex $bits $bit] >> $p) & 1) << $bit)}]
+  }
+  return [expr {$word >= 0x80000000 ? $word - 0x100000000 : $word}]
+}
+set below 0
+set above 0
+for {set p 0} {$p < $patterns} {incr p} {
+  set value [lindex $values $p]
+  set value [expr {$value >= 0x80000000 ? $value - 0x100000000 : $value}]
+  if {$value < [signed_word [lrange $old 32 63] $p]} {
+    set below [expr {$below | (1 << $p)}]
+  }
+  if {$value > [signed_word [lrange $old 64 95] $p]} {
+    set above [expr {$above | (1 << $p)}]
+  }
+}
+
+# Revision A as simulated
+sim_prepare
+sim_run
+set before [sim_endpoints]
+set within [cells_within $field_endpoints]
+set within_sum [cells_within [lmap pin [dict get $endpoint_groups sum] {bare_name $pin}]]
+
+# Nets of the signals that the patch needs
+proc family {label pattern} {
+  set found [nets_carrying $pattern]
+  puts "eco: $label on [llength $found] nets: [lmap entry $found {lindex $entry 0}]"
+  return $found
+}
+set old_zero [family old_count\[0\] [lindex $old 0]]
+set first_load_nets [family first_load $first_load]
+set below_nets [family "value < old_min" $below]
+set above_nets [family "value > old_max" $above]
+set take_max_nets [family take_max [expr {$first_load | $above}]]
+set take_min_nets [family take_min [expr {$first_load | $below}]]
+foreach {label nets} [list old_count\[0\] $old_zero first_load $first_load_nets] {
+  if {[llength $nets] == 0} {
+    error "eco: no net carries $label"
+  }
+}
+
+# Stale marker: bits 30 to 0 zero (QN high) and bit 31 set (QN low)
+set spare_pool [spare_pool]
+puts "eco: [llength $spare_pool] free spares"
+set terms {}
+foreach inst $value_regs bit [lsearch -all $value_regs *] {
+  lappend terms [list [pin_net $inst QN] [expr {$bit == 31}]]
+}
+set disable_name eco_stale
+lassign [and_tree eco_stale $terms] stale_net stale_polarity
+set disable(0) ""
+set disable(1) ""
+set disable($stale_polarity) $stale_net
+
+# Count: carry-in gated, bit 0 is old XNOR stale
+set count_zero_pin [[reg u_merge.b4_data\[0\]] findITerm D]
+set old_roots [family_roots $old_zero]
+lassign [lindex $old_roots 0] old_plain old_polarity
+set count_zero [add_gate eco_count_zero XNOR2 [list $old_plain [disable_net $old_polarity]] \
+  [list [iterm_point $count_zero_pin]]]
+set count_moves [gate_family eco_old_count $old_roots $within]
+move_pin $count_zero_pin $count_zero
+
+# Sum: the sign of the addend. Only loads that end on the sum take the gated
+# sign, because the min and max logic reads bit 31 of the value together
+# with the compare (max[31] is take_max | old_max[31] while the value is
+# negative) and needs the plain bit even when the select is held.
+set sign_moves [gate_family eco_sign [list [list [pin_net [lindex $value_regs 31] QN] 1]] $within_sum]
+
+# Selects: first_load for first, and the compares or else the whole selects
+set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within]
+if {[llength $below_nets] > 0} {
+  incr select_moves [gate_family eco_below [family_roots $below_nets] $within]
+} else {
+  incr select_moves [gate_family eco_take_min [family_roots $take_min_nets] $within]
+}
+if {[llength $above_nets] > 0} {
+  incr select_moves [gate_family eco_above [family_roots $above_nets] $within]
+} else {
+  incr select_moves [gate_family eco_take_max [family_roots $take_max_nets] $within]
+}
+puts "eco: [llength $patch_gates] gates, $count_moves count, $sign_moves sign and $select_moves select pins moved"
+
+write_patch $out_dir/patch.tcl.new
+write_endpoint_groups $out_dir/endpoints.tcl $endpoint_groups
+
+# Proof by simulation: the fields keep their old value on a stale marker,
+# and every other endpoint is as before
+sim_prepare
+sim_run
+set after [sim_endpoints]
+set faults {}
+dict for {endpoint value} $before {
+  set expected $value
+  set index [lsearch -exact $field_endpoints $endpoint]
+  if {$index >= 0} {
+    set expected [expr {($stale & [lindex $old $index]) | (($sim_mask ^ $stale) & $value)}]
+  }
+  if {![dict exists $after $endpoint] || [dict get $after $endpoint] != $expected} {
+    lappend faults $endpoint
+  }
+}
+set stale_count 0
+for {set p 0} {$p < $patterns} {incr p} {
+  incr stale_count [expr {($stale >> $p) & 1}]
+}
+if {[llength $faults] > 0} {
+  error "eco: [llength $faults] endpoints differ from revision B, such as [join [lrange $faults 0 4] {, }]"
+}
+puts "eco: simulation of $patterns patterns ($stale_count with the stale marker) matches revision B at [dict size $after] endpoints"
+
+# Timing after the patch, with the new wires estimated from placement
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $eco_rev_a/route.spef
+}
+set slack_estimate [group_slacks $endpoint_groups]
+
+file rename -force $out_dir/patch.tcl.new $out_dir/patch.tcl
+source $eco_dir/report.tcl
+write_mapping_report $out_dir/mapping.rpt $slack_before $slack_estimate {
+  value {u_lookup.b3_value*}
+  merge {u_merge.*}
+}
