@@ -185,10 +185,10 @@ checks: $(OWN_CHECKS)
 checks-bad: $(BAD_CASES)
 
 # Whole sign-off
-# Every level is built to GDS with the bank views taken from the routed bank,
+# Every level is built to GDS with the bank views taken from the final bank,
 # then both sign-off runs and the own checks go one after another. A missed
 # step does not stop the ones after it, and the target fails at the end.
-SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=route
+SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
 SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the figures of both runs to runs/signoff.csv
