@@ -54,6 +54,29 @@ proc macro_clock_pins {masters} {
 
 set ::clock_lead_count 0
 
+# Net at the head of a chain of buffers and inverters above a clock net, and
+# the number of inverters on the way. A clock gate or any other cell ends the
+# chain.
+proc clock_source {net} {
+  set inversions 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+      break
+    }
+    if {[regexp {^(INV|CKINV)} [$master getName]]} {
+      incr inversions
+    }
+    set net [$input getNet]
+  }
+  return [list [$net getName] [expr {$inversions % 2}]]
+}
+
 # Each clock pin gets a buffer of its own, fed from the tree net whose
 # arrival lands nearest to the mean register arrival less the lead. The nets
 # tried are those into tree buffers within reach of the pin, each with every
@@ -81,12 +104,15 @@ proc lead_clock_pins {clock pins lead reach buffers} {
     set leaf_net [$clock_iterm getNet]
     lassign [$clock_iterm getAvgXY] found pin_x pin_y
 
-    # Candidate taps: the nets into tree buffers near the pin
+    # Candidate taps: the nets into tree buffers near the pin that carry the
+    # pin's own clock. A net behind a clock gate carries a gated clock.
     set taps {}
+    set source [clock_source $leaf_net]
     foreach buffer_inst $tree_buffers {
       lassign [$buffer_inst getLocation] x y
       set input_net [[$buffer_inst findITerm A] getNet]
-      if {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu $reach]} {
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= [ord::microns_to_dbu $reach]
+          && [clock_source $input_net] eq $source} {
         lappend taps [list $input_net $buffer_inst]
       }
     }

@@ -14,14 +14,15 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 set_wire_rc -clock -layer M5
 
 # Tree
+source $flow_root/flow/lib/clock_lead.tcl
 source $flow_root/flow/$level/cts.tcl
 
 # Spare flops on shared leaves
 #
 # The tree builder gives a spare flop that stands far from the design's flops
 # (in the channels between the bank's SRAMs) a leaf buffer of its own. Such a
-# flop moves onto the nearest leaf net that also clocks design flops, and the
-# buffers left without a load go.
+# flop moves onto the nearest leaf net of the free-running clock that also
+# clocks design flops, and the buffers left without a load go.
 proc design_flop_loads {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -57,13 +58,20 @@ proc share_spare_leaves {} {
       continue
     }
     lassign [$inst getLocation] x y
+    set source [clock_source $old_net]
     set best {}
     foreach leaf $leaves {
       lassign $leaf net leaf_x leaf_y
+      if {[clock_source $net] ne $source} {
+        continue
+      }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < [lindex $best 1]} {
         set best [list $net $distance]
       }
+    }
+    if {$best eq ""} {
+      error "cts: no leaf of [lindex $source 0] clocks design flops, for [$inst getName]"
     }
     $clock disconnect
     $clock connect [lindex $best 0]
