@@ -1293,7 +1293,51 @@ module agg_cluster_tb;
 
     walk_against_stream();
     flush_all();
+
+    drain_in_runs();
+    flush_all();
     check_all_counters("capacity");
+  endtask
+
+  // The bucket holds every local series once, in runs of eight per bank: in each
+  // bitmap row bank 3 has the first eight, bank 2 the next eight, and so on. Each
+  // bank's records then leave in runs of eight, and each run starts from a bank
+  // whose record path has been full while the other three sent theirs. Egress
+  // must still send one aggregate a cycle. Every bank has entries in every row,
+  // because a bank that walks an empty row can hold up the pick for a cycle. Bank
+  // 3 goes first, so the first aggregate waits until every bank's walk has begun.
+  task automatic drain_in_runs();
+    int bucket;
+    int ends;
+    int series[$];
+    longint rate;
+    logic [63:0] records[$];
+
+    ready_mode = READY_ON;
+    bucket = model.w;
+    for (int local_series = 0; local_series < 1024; local_series++)
+      series.push_back(4 * local_series + 3 - (local_series % 32) / 8);
+    stimulus.shuffle(series);
+    foreach (series[i])
+      records.push_back(record(series[i], bucket, random_value()));
+    push_records(records);
+    wait_ingest_idle();
+    wait_cycles(20);
+
+    ends = model.ends_seen;
+    advance(1);
+    wait_ends(ends + 1, 20000);
+    if (!drain_aggregates.exists(bucket) || drain_aggregates[bucket] != series.size()) begin
+      fail($sformatf("the bucket held in runs of eight drained %0d aggregates, expected %0d",
+                     drain_aggregates.exists(bucket) ? drain_aggregates[bucket] : 0, series.size()));
+      return;
+    end
+    rate = (drain_aggregates[bucket] - 1) * 1000 / (drain_last[bucket] - drain_first[bucket]);
+    $display("BENCH NOTE the bucket held in runs of eight drained %0d aggregates in %0d cycles",
+             drain_aggregates[bucket], drain_last[bucket] - drain_first[bucket] + 1);
+    if (rate < 1000)
+      fail($sformatf("the bucket held in runs of eight drained at %0d records per 1,000 cycles, below one a cycle",
+                     rate));
   endtask
 
   // Bank 0 walks 512 entries of W while a stream of its own samples for W+1 keeps
