@@ -273,8 +273,14 @@ The command port is credit based. The bank's command queue has 8 entries, and
 after each core reset the bank returns 8 credits, one a cycle, once its bitmaps are
 cleared. The sender holds one credit for each command in flight, so a bank never
 receives a command that it cannot store, and never receives one before its reset
-has ended and its bitmaps are clear. A close carries the new W; an initialize sets
-the window to W and W+1 with no walk and no marker.
+has ended and its bitmaps are clear. A close carries the new W, which the top only
+sends as a forward move of 1 to 2,047 buckets from the bank's window; an
+initialize sets the window to W and W+1 with no walk and no marker.
+
+A walk frees each entry of its bucket when it reads it out. A sample for a live
+bucket that reaches its set in the same cycle may see the way as still taken, and
+then leaves as a one-sample partial if the other ways are full too. Either outcome
+is allowed, and both keep the sample's value in exactly one record.
 
 On ``rec_*`` a bank sends the aggregates of each walked bucket in ascending local
 series, then a marker with ``rec_end`` high and the bucket in ``rec_bucket``. The

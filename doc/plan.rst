@@ -185,6 +185,15 @@ close waits at the queue head until the walk ends.
 After each core reset, both bitmaps are cleared by 32 full-mask writes before the
 bank returns its command credits.
 
+The walk spends a cycle on each bitmap row, empty or not, so the cluster keeps one
+record a cycle only while every bank has records in most rows. A bucket whose
+series are spread over all banks and rows (the workload and capacity runs) drains
+at 1,000 records per 1,000 cycles. A bucket in which each bank holds one run of 64
+neighbouring series drained 256 aggregates in 337 cycles in a trial of the bench
+outside its twelve runs, because the merge waits for the marker of a bank that
+still walks its empty rows. The specification's throughput is met for evenly
+spread series only.
+
 Top
 ~~~
 
@@ -284,6 +293,12 @@ placement grew the scan netlist's cell area by about 24% (taps, spares, repair),
 so the width is ``(1.24 x scan cell area + 11,440 um2) / (0.54 x 204.1 um)``,
 which gave 132.2 um and a core of 26,994 um2.
 
+Once hold was repaired on extracted wires (Clocks), the routed bank came out with
+fewer hold buffers, and its cells and taps grew the 2,528 um2 of scan cells by 18%
+rather than 24%, to 2,994 um2. That is 53.5% of the core, inside the 53 to 55%
+band that we hold the bank to, so the outline stays. A width derived from the
+18% growth would be 131.0 um.
+
 The eight table SRAMs stand in four columns of two. From west to east: column 1
 (low words of ways 2 and 3, mirrored so that its pins face east), the west
 channel, column 2 (low words of ways 0 and 1, pins facing west), column 3 (high
@@ -335,21 +350,37 @@ banks and the top, SRAM clock pins included.
 The tree is built of SLVT buffers. In RVT each of the bank's five levels took 45
 to 65 ps at the slow corner, which alone used more than the bank's share; SLVT
 buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
-(the SLVT share stays at a few percent). The flat cluster's insertion is 448.5 ps
-at the slow corner with 84.0 ps of skew, and 305.3 ps with 56.2 ps at the fast
-corner (``make pnr-clock-check``). The trunk reaches the bank pins at 216
-to 236 ps at the slow corner.
+(the SLVT share stays at a few percent). On the final layout the flat cluster's
+insertion is 439.2 ps at the slow corner with 86.7 ps of skew over every sink,
+SRAM clock pins included, and 301.4 ps with 53.5 ps at the fast corner (``make
+pnr-clock-check``). The trunk reaches the bank pins at 209.7 to 220.7 ps at the
+slow corner. The skew is held near 90 ps, so that the ECO stages cannot use up
+the rest of the 100 ps.
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
-mean flip-flop arrival, among tree buffers within 40 um of the pin. The launching
-flip-flop's clock-to-output (about 20 ps at the fast corner) plus that lead
-covers most of the 50 ps and the 10 ps hold uncertainty, so only the shortest
-paths need hold buffers. The write path gives the lead up from a full cycle.
+mean flip-flop arrival, among tree buffers within 40 um of the pin that carry the
+same free-running clock. The launching flip-flop's clock-to-output (about 20 ps
+at the fast corner) plus that lead covers most of the 50 ps and the 10 ps hold
+uncertainty, so only the shortest paths need hold buffers. The write path gives
+the lead up from a full cycle. Not every pin finds such a tap, and on the routed
+bank the SRAM pins run 0 to 35 ps ahead of the flip-flops (Clock tree and hold
+closure, in the run records). The lead is counted in the skew over every sink.
 
-The plan's trunk carries a double-width, double-spacing rule on M6 and M7. Both
-trials of the rule failed setup on the register block's counter paths, which
-also fail narrowly without it, so the trunk has no rule for now.
+The trunk from the clock pin to the four bank clock pins carries double width and
+double spacing, which halves its resistance and its coupling to the strip's
+wires. Two earlier trials of the rule failed setup on the register block's
+counters while their step registers stood 300 um away; with the step registers
+beside their counters the rule gained routed setup and skew.
+
+Hold is repaired twice. Before routing the margin is 5 ps, the amount by which
+sign-off reads hold below the flow. After detailed routing, an ECO stage on the
+extracted wires of each level repairs every endpoint under 10 ps: 3.6 ps for the
+gap to sign-off, and about 5 ps by which a path reads worse in flat timing of the
+cluster than at its own level (the bank's paths inside the cluster, and the
+cluster's ports, whose budgets flat timing counts from the mean arrival over the
+banks' flip-flops too). A direct scan connection (``QN`` to ``SI``) on one leaf
+meets hold by about 18 ps before routing, so it takes no buffer.
 
 Port budgets
 ------------
@@ -384,18 +415,27 @@ Spare cells
 
 Revision B's changes were written as RTL patches and synthesized with the first
 netlists. The bank needs a 32-bit constant compare and five gates on the merge's
-count, sum, min, max and first controls (14 cells more in a fresh synthesis); the
-top needs the same compare on the partial widening, a sticky flip-flop in
-``clk_core`` and the read and clear paths of STATUS bit 24, whose ``clk_reg``
-read register is constant in revision A (about 70 to 100 cells more in a fresh
-synthesis, two of them flip-flops). A spare set holds one scan flip-flop, two
-NAND2, two NOR2, an AOI22, an OAI22, an XNOR2, an inverter and a buffer (about
-1.3 um2 with its tie cell). Two sets stand on every point of a 30 um grid, so
-every 30 um square of rows holds at least one full set. That is 30 points and
-3.1% of the bank's logic area, and 38 points and 3.8% in the top. Spare inputs
-are tied, and spare flip-flops take the clock of the nearest flip-flop and join
-its scan chain.
+count, sum, min, max and first controls; the top needs the same compare on the
+partial widening, a sticky flip-flop in ``clk_core``, a ``clk_reg`` flip-flop for
+bit 24 of the register port's held write data, and the read and clear paths of
+STATUS bit 24.
 
+A spare set holds two scan flip-flops, two NAND2, two NOR2, two AOI22, an OAI22,
+an XNOR2, an inverter and a buffer, with a tie cell for their inputs. One set
+stands on every 24 um tile that holds rows, packed into three abutting rows
+(about 2.3 by 0.8 um) and fixed, so two neighbouring sets are at most 24 um apart
+and every 30 um square of rows holds a whole set. Extra sets stand where the
+revision B patches need gates: five beside the B3 sample value registers for the
+stale compare and four at the merge in the bank, four at the merge and four at
+the register block in the top. Where that leaves the share under 3% of the logic
+expected at the end, the busiest tiles take one more set each. The routed bank
+holds 49 sets (3.3% of its cell area) and the top 56 (3.4%).
+
+Spare gate inputs are tied low. Spare flip-flops take the free-running clock
+ahead of any clock gate and the scan enable, and join the scan chains when the
+chains are stitched. The tree builder gives a spare flip-flop that stands far
+from the design's flip-flops a leaf of its own, so after the tree is built each
+such flip-flop moves onto the nearest leaf that also clocks design flip-flops.
 Scan
 ----
 
