@@ -243,8 +243,7 @@ pnr-gds: $(PNR_BUILD)/agg_bank/final.gds $(PNR_BUILD)/agg_cluster/final.gds
 .PHONY: pnr-ci
 pnr-ci: pnr-bank-check check-floorplan-bad check-place-bad
 
-# Pictures of the placed levels and of the final cluster, drawn by OpenROAD,
-# which reads DEF
+# Pictures of the final levels, drawn by OpenROAD, which reads DEF
 OPENROAD ?= openroad
 
 # $(1) level, $(2) LEF files, $(3) DEF
@@ -253,14 +252,11 @@ define layout_image
 	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/$(notdir $(basename $@)).image.log 2>&1
 endef
 
-doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/place.odb doc/images/layout_image.tcl
-	$(call layout_image,agg_bank,$(BANK_LEFS),$(PNR_BUILD)/agg_bank/place.def)
+doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/eco.odb doc/images/layout_image.tcl
+	$(call layout_image,agg_bank,$(BANK_LEFS),$(PNR_BUILD)/agg_bank/final.def)
 
-doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/place.odb doc/images/layout_image.tcl
-	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/place.def)
-
-$(PNR_BUILD)/agg_cluster/final.png: $(PNR_BUILD)/agg_cluster/eco.odb doc/images/layout_image.tcl
+doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/eco.odb doc/images/layout_image.tcl
 	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/final.def)
 
 .PHONY: layout-images
-layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png $(PNR_BUILD)/agg_cluster/final.png
+layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png

@@ -3,33 +3,33 @@ agg_bank,bench_cycles,12184
 agg_bank,bench_evict_records_per_kcycle,1000
 agg_bank,bench_ingest_samples_per_kcycle,2014
 agg_bank,bench_watermark_wait_cycles,0
-agg_bank,cell_area_um2,3039.41
+agg_bank,cell_area_um2,2882.29
 agg_bank,core_area_um2,26994.1
 agg_bank,die_area_um2,27136.9
 agg_bank,excepted_endpoints,8
 agg_bank,exceptions,4
-agg_bank,hold_slack_ns,0.016307
+agg_bank,hold_slack_ns,0.010457
 agg_bank,max_delays_ns,1
 agg_bank,period_ns,1
-agg_bank,power_mw,66.6475
-agg_bank,setup_slack_ns,0.087914
+agg_bank,power_mw,66.5551
+agg_bank,setup_slack_ns,0.089073
 agg_bank,synth_cells,13453
-agg_bank,timed_endpoints,21674
-agg_bank,wire_length_um,202559
+agg_bank,timed_endpoints,21710
+agg_bank,wire_length_um,201612
 agg_cluster,bench_cycles,12184
 agg_cluster,bench_evict_records_per_kcycle,1000
 agg_cluster,bench_ingest_samples_per_kcycle,2014
 agg_cluster,bench_watermark_wait_cycles,0
-agg_cluster,cell_area_um2,3491.39
+agg_cluster,cell_area_um2,3261.52
 agg_cluster,core_area_um2,24273.5
 agg_cluster,die_area_um2,143418
 agg_cluster,excepted_endpoints,1320
 agg_cluster,exceptions,8
-agg_cluster,hold_slack_ns,0.00946
+agg_cluster,hold_slack_ns,0.007123
 agg_cluster,max_delays_ns,1
 agg_cluster,period_ns,1
-agg_cluster,power_mw,298.862
-agg_cluster,setup_slack_ns,-0.024345
+agg_cluster,power_mw,298.285
+agg_cluster,setup_slack_ns,0.055828
 agg_cluster,synth_cells,11486
-agg_cluster,timed_endpoints,22408
-agg_cluster,wire_length_um,404587
+agg_cluster,timed_endpoints,22440
+agg_cluster,wire_length_um,402609

@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn by OpenROAD from its DEF
+# Picture of a level, drawn by OpenROAD from its DEF
 
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
