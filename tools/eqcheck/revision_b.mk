@@ -4,7 +4,7 @@ EQUIV_B_NETLIST ?= $(ECO_B)/agg_bank/final.v
 EQUIV_B_DIR = $(ECO_B)/agg_bank/equiv
 
 .PHONY: eco-b-equiv-bank
-eco-b-equiv-bank: $(EQUIV_B_NETLIST) $(REVISION_B)/patched | $(SLOW_LIBERTY)
+eco-b-equiv-bank: $(EQUIV_B_NETLIST) $(REVISION_B)/patched $(REVISION_B)/agg_bank/synth.done | $(SLOW_LIBERTY)
 	rm -rf $(EQUIV_B_DIR)
 	mkdir -p $(EQUIV_B_DIR)/in
 	$(SYNTH) ref --top agg_bank $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
@@ -13,6 +13,7 @@ eco-b-equiv-bank: $(EQUIV_B_NETLIST) $(REVISION_B)/patched | $(SLOW_LIBERTY)
 	  echo "note: the reference holds x, z or undriven values, listed in $(EQUIV_B_DIR)/in/ref.findings"; fi
 	python3 tools/eqcheck/drop_output.py $(EQUIV_B_NETLIST) agg_bank scan_out $(EQUIV_B_DIR)/in/net.v
 	cp -r $(BUILD_DIR)/agg_bank/stages $(EQUIV_B_DIR)/in/stages
+	cp -r $(REVISION_B)/agg_bank/stages $(EQUIV_B_DIR)/in/stages_b
 	libs=$$(for lib in $(SLOW_LIBERTY); do printf "'%s', " "$$(realpath $$lib)"; done); \
 	  sed "s|@LIBERTY@|$${libs%, }|" tools/eqcheck/agg_bank_revision_b.yaml > $(EQUIV_B_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_B_DIR))" && start=$$SECONDS && \
