@@ -1,17 +1,18 @@
-# Revision B mapping of the bank: the stale marker holds count, sum, min, max
-# and first of the B4 entry at their old values
+# Revision B mapping of the bank: the stale marker, registered in a spare
+# flop from the B2 sample value, holds count, sum, min, max and first of the
+# B4 entry at their old values
 
 source [file join [file dirname [info script]] common.tcl]
 
 set corners {slow fast}
-load_stage $eco_rev_a/route.odb $corners
+load_stage $eco_rev_a/eco.odb $corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 read_parasitics_model
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $eco_rev_a/route.spef
+  read_spef -corner $corner $eco_rev_a/eco.spef
 }
 
 set block [ord::get_db_block]
@@ -182,18 +183,32 @@ foreach {label nets} [list old_count\[0\] $old_zero first_load $first_load_nets]
   }
 }
 
-# Stale marker: bits 30 to 0 zero (QN high) and bit 31 set (QN low)
+# Stale marker, compared on the D side of the B3 value registers (the B2
+# value) and held in a spare flop, whose QN is the complement of its D
 set spare_pool [spare_pool]
 puts "eco: [llength $spare_pool] free spares"
 set terms {}
 foreach inst $value_regs bit [lsearch -all $value_regs *] {
-  lappend terms [list [pin_net $inst QN] [expr {$bit == 31}]]
+  lappend terms [list [pin_net $inst D] [expr {$bit != 31}]]
 }
+lassign [and_tree eco_stale_next $terms] next_net next_polarity
+
+# The flop stands by the merge logic, where the marker is needed late in the
+# cycle, and the compare by the value registers. The long wire between them
+# falls in the B2 to B3 cycle, which has time to spare.
+set field_points {}
+for {set bit 0} {$bit < 192} {incr bit} {
+  lappend field_points [iterm_point [[reg u_merge.b4_data\[$bit\]] findITerm D]]
+}
+set marker_net [add_flop $next_net $field_points]
+set marker_flop [lindex $patch_gates end 2]
+set_state [$block findInst $marker_flop] [expr {$next_polarity ? $sim_mask ^ $stale : $stale}]
 set disable_name eco_stale
-lassign [and_tree eco_stale $terms] stale_net stale_polarity
+set disable_source [list $marker_net [expr {1 - $next_polarity}]]
 set disable(0) ""
 set disable(1) ""
-set disable($stale_polarity) $stale_net
+lappend endpoint_groups marker [list $marker_flop/D]
+lappend slack_before marker INF INF
 
 # Count: carry-in gated, bit 0 is old XNOR stale
 set count_zero_pin [[reg u_merge.b4_data\[0\]] findITerm D]
@@ -217,10 +232,24 @@ if {[llength $below_nets] > 0} {
 } else {
   incr select_moves [gate_family eco_take_min [family_roots $take_min_nets] $within]
 }
+
+# A stale value is the most negative word and never above old_max, so
+# take_max is often held already by the gated first_load. It is gated only
+# where simulation shows that it is not.
+sim_prepare
+sim_run
+set take_max_held [expr {($first_load | $above) & ($sim_mask ^ $stale)}]
+set take_max_open {}
+foreach root [family_roots $take_max_nets] {
+  lassign $root net polarity
+  if {$sim_value([$net getName]) != ($polarity ? $sim_mask ^ $take_max_held : $take_max_held)} {
+    lappend take_max_open $root
+  }
+}
 if {[llength $above_nets] > 0} {
   incr select_moves [gate_family eco_above [family_roots $above_nets] $within]
-} else {
-  incr select_moves [gate_family eco_take_max [family_roots $take_max_nets] $within]
+} elseif {[llength $take_max_open] > 0} {
+  incr select_moves [gate_family eco_take_max $take_max_open $within]
 }
 puts "eco: [llength $patch_gates] gates, $count_moves count, $sign_moves sign and $select_moves select pins moved"
 
@@ -228,12 +257,22 @@ write_patch $out_dir/patch.tcl.new
 write_endpoint_groups $out_dir/endpoints.tcl $endpoint_groups
 
 # Proof by simulation: the fields keep their old value on a stale marker,
-# and every other endpoint is as before
+# and every other endpoint is as before. The marker flop holds the marker of
+# the B3 value, and its compare is checked against the B2 value.
 sim_prepare
 sim_run
 set after [sim_endpoints]
 set faults {}
+set skipped [list [bare_name $marker_flop]/D]
+foreach iterm [net_loads $marker_net] {
+  if {[llength [master_model [[$iterm getInst] getMaster]]] == 0} {
+    lappend skipped [iterm_name $iterm]
+  }
+}
 dict for {endpoint value} $before {
+  if {$endpoint in $skipped} {
+    continue
+  }
   set expected $value
   set index [lsearch -exact $field_endpoints $endpoint]
   if {$index >= 0} {
@@ -242,6 +281,14 @@ dict for {endpoint value} $before {
   if {![dict exists $after $endpoint] || [dict get $after $endpoint] != $expected} {
     lappend faults $endpoint
   }
+}
+set next_expected $sim_mask
+foreach inst $value_regs bit [lsearch -all $value_regs *] {
+  set d $::sim_value([[pin_net $inst D] getName])
+  set next_expected [expr {$next_expected & ($bit == 31 ? $d : $sim_mask ^ $d)}]
+}
+if {$::sim_value([$next_net getName]) != ($next_polarity ? $sim_mask ^ $next_expected : $next_expected)} {
+  error "eco: the marker's compare does not match the B2 value"
 }
 set stale_count 0
 for {set p 0} {$p < $patterns} {incr p} {
@@ -255,7 +302,7 @@ puts "eco: simulation of $patterns patterns ($stale_count with the stale marker)
 # Timing after the patch, with the new wires estimated from placement
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $eco_rev_a/route.spef
+  read_spef -corner $corner $eco_rev_a/eco.spef
 }
 set slack_estimate [group_slacks $endpoint_groups]
 

@@ -455,6 +455,9 @@ set gate_forms {
     NAND2x1_ASAP7_75t_R 12 {A 0 B 0}
     NOR2x1_ASAP7_75t_R 12 {A 0 B 0}
   }
+  BUF {
+    BUFx2_ASAP7_75t_R 0 {A 0}
+  }
   XNOR2 {
     XNOR2x1_ASAP7_75t_R 0 {A 0 B 1}
   }
@@ -515,10 +518,8 @@ proc net_point {net} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
-# A new gate. Its spare is the nearest to the middle of its input nets'
-# drivers and of the points given, the pins that it will drive.
-proc add_gate {name function inputs {points {}}} {
-  set block [ord::get_db_block]
+# Middle of the input nets' drivers and of the points given
+proc wanted_point {inputs points} {
   set xs {}
   set ys {}
   foreach input $inputs {
@@ -531,8 +532,14 @@ proc add_gate {name function inputs {points {}}} {
     lappend xs [lindex $point 0]
     lappend ys [lindex $point 1]
   }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A new gate. Its spare is the nearest to the middle of its input nets'
+# drivers and of the points given, the pins that it will drive.
+proc add_gate {name function inputs {points {}}} {
+  set block [ord::get_db_block]
+  lassign [wanted_point $inputs $points] x y
   lassign [take_spare $function $x $y] inst pins
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -573,6 +580,30 @@ proc apply_gate {inst_name net_name connections} {
       $iterm connect $net
     }
   }
+  $inst setDoNotTouch $touch
+}
+
+# A spare flop takes its D input only. Its QN net is kept, because QN also
+# drives the scan input of the next spare flop. Returns the QN net.
+proc add_flop {input {points {}}} {
+  lassign [wanted_point [list $input] $points] x y
+  set inst [lindex [take_spare DFF $x $y] 0]
+  apply_flop [$inst getName] [$input getName]
+  lappend ::patch_steps [list flop [$inst getName] [$input getName]]
+  set output [pin_net $inst QN]
+  lappend ::patch_gates [list [$output getName] DFF [$inst getName] [[$inst getMaster] getName] \
+    [list [$input getName]] $x $y]
+  return $output
+}
+
+proc apply_flop {inst_name net_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch false
+  set iterm [$inst findITerm D]
+  $iterm disconnect
+  $iterm connect [$block findNet $net_name]
   $inst setDoNotTouch $touch
 }
 
@@ -788,41 +819,63 @@ proc gate_family {name roots within} {
         set plain($plain_polarity) $plain_net
       }
     }
-    set points(0) {}
-    set points(1) {}
-    foreach move $moves {
-      lassign $move iterm move_polarity
-      lappend points($move_polarity) [iterm_point $iterm]
-    }
     foreach side {0 1} {
-      if {[llength $points($side)] == 0} {
+      set side_moves [lsearch -all -inline -index 1 $moves $side]
+      if {[llength $side_moves] == 0} {
         continue
       }
       set other [expr {1 - $side}]
       if {$plain($other) eq ""} {
-        set plain($other) [add_gate ${tag}_plain_$other INV [list $plain($side)]]
+        set plain($other) [add_gate ${tag}_plain_$other INV [list $plain($side)] \
+          [lmap move $side_moves {iterm_point [lindex $move 0]}]]
       }
-      if {$side == 0} {
-        set gated(0) [add_gate ${tag}_gated NOR2 [list $plain(1) [disable_net 0]] $points(0)]
-      } else {
-        set gated(1) [add_gate ${tag}_gated_n NAND2 [list $plain(0) [disable_net 1]] $points(1)]
+      set groups [load_groups [lmap move $side_moves {lindex $move 0}] $::gate_fanout]
+      foreach group $groups count [lsearch -all $groups *] {
+        set suffix [expr {[llength $groups] > 1 ? "_$count" : ""}]
+        set points [lmap iterm $group {iterm_point $iterm}]
+        if {$side == 0} {
+          set gated [add_gate ${tag}_gated$suffix NOR2 [list $plain(1) [disable_net 0]] $points]
+        } else {
+          set gated [add_gate ${tag}_gated_n$suffix NAND2 [list $plain(0) [disable_net 1]] $points]
+        }
+        foreach iterm $group {
+          move_pin $iterm $gated
+        }
       }
-    }
-    foreach move $moves {
-      lassign $move iterm move_polarity
-      move_pin $iterm $gated($move_polarity)
     }
     incr moved [llength $moves]
   }
   return $moved
 }
 
+# Loads of one gated copy: the pins are halved across their wider spread
+# until no group has more than the limit
+set gate_fanout 8
+
+proc load_groups {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {iterm_point $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 1 [lmap iterm $iterms point $points {list $iterm [lindex $point $axis]}]]
+  set half [expr {[llength $keyed] / 2}]
+  set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set high [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
+  return [concat [load_groups $low $limit] [load_groups $high $limit]]
+}
+
 # The disable signal (for revision B the stale marker) in either polarity,
-# with an inverter made when that polarity is first asked for
+# driven by a buffer or an inverter from its source net, made when that
+# polarity is first asked for. The source then drives at most two gates.
 proc disable_net {polarity} {
   if {$::disable($polarity) eq ""} {
-    set other [expr {1 - $polarity}]
-    set ::disable($polarity) [add_gate $::disable_name[expr {$polarity ? "_n" : ""}] INV [list $::disable($other)]]
+    lassign $::disable_source net source_polarity
+    set function [expr {$polarity == $source_polarity ? "BUF" : "INV"}]
+    set ::disable($polarity) [add_gate $::disable_name[expr {$polarity ? "_n" : ""}] $function [list $net]]
   }
   return $::disable($polarity)
 }

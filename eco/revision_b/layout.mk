@@ -23,7 +23,7 @@ define eco_b_run
 endef
 
 # Bank
-$(ECO_B)/agg_bank/patch.tcl: $(PNR_BUILD)/agg_bank/route.odb eco/revision_b/bank.tcl $(ECO_B_SCRIPTS)
+$(ECO_B)/agg_bank/patch.tcl: $(PNR_BUILD)/agg_bank/eco.odb eco/revision_b/bank.tcl $(ECO_B_SCRIPTS)
 	$(call eco_b_run,agg_bank,map,eco/revision_b/bank.tcl,$(BANK_NETLIST),$(BANK_SDC))
 
 $(ECO_B)/agg_bank/eco.odb: $(ECO_B)/agg_bank/patch.tcl eco/revision_b/rewire.tcl $(ECO_B_SCRIPTS)

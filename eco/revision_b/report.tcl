@@ -35,6 +35,7 @@ set preferred_master {
   NAND2 NAND2x1_ASAP7_75t_R
   NOR2 NOR2x1_ASAP7_75t_R
   INV INVx2_ASAP7_75t_R
+  BUF BUFx2_ASAP7_75t_R
   XNOR2 XNOR2x1_ASAP7_75t_R
   DFF SDFHx1_ASAP7_75t_R
 }

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/lib/checks.tcl
 
 set corners {slow fast}
-load_stage $eco_rev_a/route.odb $corners
+load_stage $eco_rev_a/eco.odb $corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 read_parasitics_model
@@ -106,6 +106,13 @@ file copy -force $out_dir/eco.v $out_dir/final.v
 # Timing on extracted wires
 read_extraction eco $corners
 report_timing_summary eco $corners
+
+# Slew and capacitance limits, with scan_mode freed as sign-off checks them
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance -violators > $out_dir/eco.electrical.rpt
+set_case_analysis 0 [get_ports scan_mode]
+
+# Changed paths
 source $out_dir/endpoints.tcl
 set out [open $out_dir/eco.changed.rpt w]
 puts $out [format "%-8s %10s %10s" endpoints "setup ps" "hold ps"]
