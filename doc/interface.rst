@@ -172,8 +172,10 @@ address  name            type  content
                                 (reads 0; late-sample flag in revision B), other
                                 bits 0
 0x008    CONTROL         WO    reads 0; write 1 to bit 0 to clear every counter;
-                                bit 24 reserved (clears the late-sample flag in
-                                revision B)
+                                other bits, bit 24 among them, are ignored
+0x00C    LATE_CLEAR      WO    reads 0; reserved in revision A, where writes are
+                                ignored; in revision B a write of any value clears
+                                the late-sample flag
 0x010    SAMPLE_COUNT    RO    used records that were not late
 0x014    LATE_COUNT      RO    late records dropped
 0x018    BACKSTEP_COUNT  RO    backward watermark steps
@@ -224,9 +226,16 @@ Revision B makes two changes that are visible here.
   and ``first`` at 0. A stale partial carries ``count = 0``, ``sum = 0`` and zero
   ``min``, ``max`` and ``first``, with the marker as ``last``. A host ignores
   ``min``, ``max`` and ``first`` of a record whose count is 0.
-* STATUS bit 24 is a sticky late-sample flag. It is set by every late record and
-  cleared by writing 1 to CONTROL bit 24. A late record in the cycle of the clear
-  leaves it set.
+* STATUS bit 24 is a sticky late-sample flag. Every late record sets it, and the
+  core reset clears it (the register reset does not). A write of any value to
+  LATE_CLEAR (0x00C) also clears it, in the ``clk_core`` cycle that serves the
+  write, which is the cycle in which a read samples its register. A late record
+  counted in that same cycle leaves the flag set, as it would count 1 after a
+  counter clear. Writes to CONTROL never change the flag.
+
+The clear has its own address because revision B is a metal-only change of
+revision A, whose register port keeps the write address and the write flag but
+only bit 0 of the write data.
 
 Bank partition ports
 --------------------

@@ -1,141 +1,277 @@
-Revision B metal-only ECO of the bank
-=====================================
+Revision B metal-only ECO
+=========================
 
 Revision B changes the bank's merge so that a sample carrying the stale marker
-(0x8000_0000) updates only ``last`` (Interface Specification, section Revision
-B). We applied it to the routed revision A bank with spare cells and new
-wiring only. Every figure below comes from one set of runs in a build folder of
-its own, on the present revision A layout (``make pnr-gds BANK_VIEW_SOURCE=route``
-found it up to date)::
+(0x8000_0000) updates only ``last``, and adds a sticky late-sample flag to the
+top (Interface Specification, section Revision B). We apply it to the routed
+revision A databases with spare cells and new wiring only. The ECO of a level
+starts from revision A's final database (``eco.odb`` and ``eco.spef``, after hold
+repair). The bank's figures below come from the final revision A layout, the one
+that the whole sign-off run judged, built in one folder with these runs::
 
-    make PNR_THREADS=4 BANK_VIEW_SOURCE=route eco-b-bank-map eco-b-bank eco-b-bank-views \
-      build/revision_b/agg_bank/final.gds build/revision_b/agg_bank/xor.rpt
+    make revision-b bench-revision-b bench-revision-a synth-revision-b
+    make PNR_THREADS=4 eco-b-bank-map eco-b-bank eco-b-bank-views eco-b-gds check-xor-bank
     make PNR_THREADS=4 eco-b-equiv-bank
 
-The bank is functionally done and routes clean, but it misses setup by 639 ps
-at the slow corner, so it cannot be taped out as it stands. The cluster's part
-of revision B (partial widening and the sticky late flag) has not been started.
+Revision A's own stages were held with ``make -o`` so that nothing of it was
+rebuilt. The bank meets setup and hold at both corners on extracted wires,
+routes clean and XORs clean through V0. Its equivalence with the patched RTL is
+not proved, and the cluster's part is not mapped (see Open).
+
+Marker one stage earlier
+------------------------
+
+The first mapping compared the B3 value in the merge cycle itself, six levels
+of x1 spares 10 to 50 um apart, and missed setup by 639 ps. We therefore moved
+the compare one stage back in the RTL patch. The merge takes ``b2_value``, the
+D side of the B3 value registers, and registers the marker::
+
+    always_ff @(posedge clk) begin
+      b3_stale <= (b2_value == 32'h8000_0000);
+    end
+
+``b3_stale`` then gates count, sum sign, ``take_min``, ``take_max`` and
+``take_first`` exactly as before. The value registers have no reset and no
+enable, so the new register follows ``b3_value`` in every cycle and the
+bank's ports behave as with the first patch. All 12 runs of the revision B
+bench passed with the new patch (``build/revision_b/bench: 12 runs, 0
+failed``).
+
+In the layout the compare reads the D pins of the B3 value registers and is
+built from the extra spares beside them (all 32 gates within 10 um of their
+wanted points). It ends on a spare SDFHx1 that stands by the merge logic. That flop
+already sits on a ``clk_core`` leaf and in a scan chain, and has only QN, so it
+holds the complement of the compare's last gate. The long wire from the
+compare to the flop falls in the B2 to B3 cycle, which has 467 ps to spare.
 
 Patch
 -----
 
-The stale test is a 32-input AND over the QN outputs of the B3 value registers,
-with bit 31 taken inverted. We then force five signals to 0 while
-the marker is present. Each new gate is given the nearest free spare by query,
-and the signals are found by simulating the routed netlist, not by name.
-
 =========================  =====  ==========================================  =====
 signal                     gates  what is done                                pins
 =========================  =====  ==========================================  =====
-stale marker               33     AND tree, NAND2 and NOR2 levels, and an     --
-                                  inverter for each polarity
+marker compare             32     AND tree of NOR2, NAND2 and one INVx2 over  --
+                                  the B2 value
+marker register            1      spare SDFHx1, D from the compare            --
+marker drivers             2      BUFx2 and INVx2 beside the flop, each       --
+                                  driving at most 10 gate inputs
 count carry-in             2      ``old_count[0]`` gated into the carry        3
                                   logic, bit 0 of the new count from an
-                                  XNOR2 of ``old_count[0]`` and the marker
-sum sign                   2      the value's bit 31 gated for loads that      38
-                                  end on the sum only
+                                  XNOR2
+sum sign                   12     the value's bit 31 gated for the loads      59
+                                  that end on the sum, in groups of at most
+                                  8 pins
 first_load                 2      gated at its root                            3
-min select                 2      the compare ``value < old_min`` gated        1
-max select                 2      ``take_max`` gated at its root               1
+min select                 2      the compare ``value < old_min`` gated        4
+max select                 0      see below                                   0
 =========================  =====  ==========================================  =====
 
-The sum sign needs care. The min and max logic reads bit 31 of the value
-together with the compare (``max[31]`` is ``take_max | old_max[31]`` while the
-value is negative), so gating every load of that bit broke ``max[31]``. Only
-the loads whose fanout ends on the sum take the gated bit.
+``take_max`` needs no gate of its own. A stale value is the most negative
+word, so ``value > old_max`` is always false for it, and ``take_max`` reduces
+to ``first_load``, whose gated copy already feeds the max select. The mapping
+stage checks this by simulation and gates ``take_max`` only where it does not
+hold.
 
-Before anything is written, the mapping stage simulates 512 patterns (164 with
-the marker) on revision A and on the patched netlist. It requires the five
-fields to keep their old value on a marker and every other endpoint to be
-unchanged, which held at all 20,436 endpoints.
+Every gated copy of the sum sign drives at most 8 pins. The groups are formed
+by halving the loads across their wider spread, and each gate takes the
+nearest spare to the middle of its own loads.
+
+The mapping stage simulates 512 patterns (164 with the marker) on revision A
+and on the patched netlist. It requires the five fields to keep their old
+value on a marker, the compare to match the B2 value, and every other endpoint
+to be unchanged::
+
+    eco: simulation of 512 patterns (164 with the stale marker) matches revision B at 20508 endpoints
+
+Revision A's clock fault
+------------------------
+
+The first equivalence runs of this work found revision A's bank unequal to its
+RTL (``final.v`` and ``cts.v`` failed, ``place.v`` passed). One clock lead buffer
+took its input from a gated clock, so the write clock of a bitmap SRAM ran only
+while a record FIFO entry's clock gate was open. The flow now taps only nets of
+the pin's own clock, revision A was rebuilt and signed off with the fix (Closure
+of revision A, Clock tree), and the ECO starts from that layout.
 
 Spares
 ------
 
-The patch takes 43 of the bank's 480 free spares: 16 NAND2x1, 6 OAI22x1 as
-NAND2, 12 NOR2x1, 3 AOI22x1 as NOR2, 4 INVx2 and 2 XNOR2x1, one of them as an
-inverter. The median distance from the point a gate was wanted at to its spare
-is 12.3 um and the largest is 48.8 um. The compare sits under the B3 value
-registers along the south edge, where the 24 um grid gives far too few cells.
+The patch takes 53 of the bank's 588 free spares: 20 NOR2x1, 19 NAND2x1, 8
+AOI22x1 as NOR2, 4 INVx2, 1 BUFx2, 1 XNOR2x1 and 1 SDFHx1. Every gate of the
+compare lies within 8.1 um of the point it was wanted at; the gates at the merge
+lie up to 29.6 um away.
 
 ======  ===========  ====  ======  =====
 region  master       free  wanted  short
 ======  ===========  ====  ======  =====
-value   NAND2x1      6     19      17
-value   NOR2x1       6     7       5
-value   INVx2        3     1       0
-merge   NAND2x1      18    3       2
-merge   NOR2x1       18    6       4
-merge   INVx2        9     4       2
-merge   XNOR2x1      9     1       0
+value   NAND2x1      16    10      0
+value   NOR2x1       16    21      0
+value   INVx2        8     1       0
+merge   NAND2x1      26    9       4
+merge   NOR2x1       26    6       2
+merge   INVx2        13    3       2
+merge   BUFx2        13    1       0
+merge   XNOR2x1      17    1       1
+merge   SDFHx1       34    1       1
 ======  ===========  ====  ======  =====
 
 "Short" counts the gates whose spare lies more than 10 um from where it was
-wanted. To keep such a patch within 10 um, revision A's spare placement would
-need about 17 more NAND2x1 and 5 more NOR2x1 beside the B3 value registers,
-and 2 NAND2x1, 4 NOR2x1 and 2 INVx2 more in the merge.
+wanted. The compare used 8 AOI22x1 as NOR2 beside the value registers, where
+16 NOR2x1 were free for 21 wanted.
 
 Routing and checks
 ------------------
 
-The rewire stage reconnects the spares with odb, removes the wires of the 97
+The rewire stage reconnects the spares with odb, removes the wires of the 109
 touched nets and routes them again after an incremental global route. The
-router's passes went from 5 to 4 to 0 violations, and its DRC report is empty.
-The stop on a pin without access point, which other routed ECOs met, did not
-occur. Before writing anything, the stage compares name,
-master, location, orientation and status of every instance with revision A
-and stops on any difference::
+router ended with 0 violations and an empty DRC report, and there are no slew or
+capacitance violators (``eco.electrical.rpt``), as in revision A. The instance
+check found nothing but connections changed::
 
-    eco: 75079 instances, names, masters, locations and orientations as in revision A
+    eco: 70998 instances, names, masters, locations and orientations as in revision A
 
-An XOR of the two GDS files (``strmxor``) found differences only on GDS layers
-20 to 60 (M2 to M7 and their vias). Every layer up to V0, and M1 as well, is
-the same as in revision A. The new LEF is byte for byte the old one.
+The XOR of the two GDS files passed on every front-end layer::
 
-The equivalence check of the routed revision B netlist against the patched RTL
-passed (exit 0, 184 s), with ``scan_en`` held at 0 and registers compared
-freely, as for revision A. Unlike revision A's check, this one needs the reset
-(``rst_core_n`` low for 4 cycles of ``clk_core``). Without it the run gave no
-answer (exit 2), since no relation between the registers was found, both with
-and without the hints of revision A's synthesis. The claim therefore holds
-from that reset on.
+    xor agg_bank: PASS, 13 front-end layers equal
 
 Timing
 ------
 
-Slack of the changed paths in ps, on extracted wires. Revision A's figures are
-from its route SPEF, and revision B's from the rewire stage's extraction.
+Worst slack of the changed paths in ps, setup at the slow corner and hold at
+the fast one, on extracted wires. Revision A's figures are from its final SPEF
+and revision B's from the rewire stage's extraction. The column "B, B3 compare"
+is the first mapping, with the compare in the merge cycle, made on an earlier
+revision A layout with fewer spares.
 
-=========  ==========  ==========  =========  =========
-endpoints  setup A     setup B     hold A     hold B
-=========  ==========  ==========  =========  =========
-count      76.8        -468.0      41.9       41.9
-min        117.6       -335.0      46.0       45.8
-max        100.2       -480.3      49.7       49.7
-sum        90.0        -639.0      50.0       50.0
-first      170.2       -397.7      51.8       51.9
-=========  ==========  ==========  =========  =========
+=========  =======  ============  =======  ========  ========
+endpoints  setup A  B, B3         setup B  hold A    hold B
+                    compare
+=========  =======  ============  =======  ========  ========
+count      80.2     -468.0        71.6     43.8      56.5
+min        92.0     -335.0        41.4     50.9      51.1
+max        76.5     -480.3        75.5     46.3      46.5
+sum        81.1     -639.0        75.0     50.2      50.3
+first      237.0    -397.7        61.7     55.4      55.5
+marker     --       --            459.7    --        77.4
+=========  =======  ============  =======  ========  ========
 
-The whole bank reads ``setup WNS -639.0 ps TNS -58048.6 ps (slow), hold WNS
-17.2 ps (fast), 161 failing endpoints`` against +76.8 ps before. The marker
-test alone takes about 640 ps at SS. Its six levels of x1 spares sit 10 to 50
-um apart, and each stage costs 110 to 140 ps. The gated sign then drives 24
-adder pins from one NOR2x1 (300 ps) ahead of the adder.
+The whole bank reads::
 
-Two changes would be needed, and both touch revision A:
+    revision A  eco: setup WNS 76.5 ps TNS 0.0 ps (slow), hold WNS 11.4 ps (fast), 0 failing endpoints
+    revision B  eco: setup WNS 41.4 ps TNS 0.0 ps (slow), hold WNS 11.3 ps (fast), 0 failing endpoints
 
-* Compute the marker a cycle earlier, from the D side of the B3 value
-  registers, and hold it in a spare flop. The gates would then run in the B2
-  to B3 cycle, and only one gate level would stay in front of the merge. The
-  equivalence job would need a mode that accepts the extra register, such as
-  ``settled``.
-* Densify the spares as in the table above, and add x2 NAND2 and NOR2 to the
-  set, so that the gated sign can drive its loads.
+The min select is now the bank's worst path. Its gate (``eco_below_gated_n``)
+stands 29.6 um from where it was wanted.
+
+Equivalence and simulation
+--------------------------
+
+The equivalence check of the routed revision B netlist against the patched RTL
+gave no answer on the earlier layout. The job (``scan_en`` at 0, reset held for
+4 cycles, with revision B's synthesis stages as hints, since they hold the
+marker register) ended on its 1,200 s budget without a verdict (exit 2), a run
+with a 3,600 s budget was stopped by hand after 1,800 s, and two other settings
+of the tool also ended without a verdict (the tools notes, section Revision B
+equivalence, hold the log lines). So the claim that revision B equals its RTL is
+not made yet.
+
+On that earlier layout the revision B bench was also run on the routed bank
+netlist in place of the bank RTL (four instances, the kit's cell models, no
+delays), with the simulator called by hand on the bench's file list. All 12 runs passed, among them
+``+test=review``, which holds the stale-marker cases (6412 cycles).
+
+Cluster
+-------
+
+The top's part of revision B has two changes: the partial widening in
+``u_merge`` zeroes count, sum, min, max and first of a stale partial, and
+``u_reg_core`` gains the sticky late-sample flag in STATUS bit 24.
+
+Clear of the late flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first top patch cleared the flag by a write of 1 to CONTROL bit 24. That
+needs two flops that the revision A cluster lacks: ``u_reg_core.late_flag`` on
+``clk_core`` and ``u_reg_host.held_data[24]`` on ``clk_reg``. The cluster has no
+spare flop on a ``clk_reg`` leaf, and revision A does not keep bit 24 of the
+register port's held write data (``held_data[24]`` was removed as unread). So
+the clear by a data bit cannot be built from spares.
+
+We changed the Interface Specification (section Revision B and the register
+map) to the smallest clear that spares can build and that still meets the
+requirement of a sticky late-sample bit cleared by a register write. A write of
+any value to the reserved address 0x00C, now named LATE_CLEAR, clears the
+flag. ``u_reg_core`` decodes it in ``clk_core`` from ``held_address`` and
+``held_write``, which it already reads through the handshake, as the counter
+clear is decoded::
+
+    assign flag_clear = serve & held_write & (held_address == ADDR_LATE_CLEAR);
+
+A late record in the serving cycle still leaves the flag set. CONTROL bit 24 is
+now ignored in both revisions, and revision A ignores writes to 0x00C and reads
+it as 0, as before.
+
+The bench's late-flag cases check the reset value, the flag kept across a
+register reset, writes that must not clear it (CONTROL with bit 24 set, CONTROL
+at 0x00B, STATUS, 0x40C, 0x80C and 0x01C), a read of LATE_CLEAR, and clears by
+writes of 0 and of other data, at 0x00C and 0x00F. The sweep sends one late
+record a core cycle later on each round, from 15 to 50 cycles after the
+``clk_reg`` edge that starts the transfer. Each delay is run twice, once against
+a read of LATE_COUNT and once against a write to LATE_CLEAR. The read shows
+whether the record was counted before the serving cycle, and the flag must stay
+set exactly when it was not. Both outcomes must occur in the sweep. With the
+flag's clear given priority over a late record in a copy of the patched RTL,
+the registers run failed at the cycle of the clear::
+
+    BENCH ERROR cycle 19319: late record 30 cycles into a LATE_CLEAR write: STATUS bit 24 0, but a read missed it
+
+Bench and synthesis
+~~~~~~~~~~~~~~~~~~~
+
+===========================  ===========================================
+run                          result
+===========================  ===========================================
+``make revision-b``          patches apply with no fuzz and no offset
+``make bench-revision-b``    12 runs, 0 failed
+``make bench-revision-a``    12 runs, 0 failed (bench unchanged)
+===========================  ===========================================
+
+``make synth-revision-b`` gives:
+
+===========  ========  ======  =====
+level        revision  cells   flops
+===========  ========  ======  =====
+agg_bank     A         13453   4607
+agg_bank     B         13388   4608
+agg_cluster  A         11486   5105
+agg_cluster  B         11507   5106
+===========  ========  ======  =====
+
+The revision B top needs one flop more than revision A, ``late_flag`` in
+``clk_core``.
+
+Mapping plan
+~~~~~~~~~~~~
+
+The cluster's layout ECO is not done. We read the routed revision A netlist to
+plan it. Bit ``i`` of the chosen partial value leaves the lane multiplexer on
+one net with five loads, one for each 32-bit place of the value in the partial
+beat (bit 0 is ``_10580_``, driven by ``_16934_``). Four of those loads and the
+32 sign loads of bit 31 must take a copy gated by the stale compare, while
+``last`` keeps the plain net. The merge then needs the 32-bit compare of the
+partial value, about 64 gating gates and a gated count bit. The compare lies in
+the multiplexer's own cycle, as the bank's first mapping did, so its timing is
+the main risk. The late flag needs the decode of ``held_address`` and
+``held_write`` with ``serve``, an OR of the three ``late_step`` bits, a spare
+SDFHx1 on a ``clk_core`` leaf near ``u_reg_core`` (it has only QN, so it holds
+the complement of the next flag) and a new D for ``u_reg_core.read_data[24]``,
+which revision A keeps, as it keeps ``u_reg_host.reg_rdata[24]``.
 
 Open
 ----
 
-* Setup of the revision B bank fails by 639 ps.
 * The cluster's patch (partial widening, late flag register, status bit 24) is
   not mapped, so the cluster has no revision B layout, GDS or XOR yet.
+* The equivalence of the revision B bank with its RTL is unproven (exit 2), and
+  the cluster's was not tried.
 * No sign-off run was made on revision B.

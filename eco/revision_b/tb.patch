@@ -112,15 +112,16 @@
      function void take_end(egress_t record);
 --- a/tb/agg_cluster_tb.sv
 +++ b/tb/agg_cluster_tb.sv
-@@ -9,6 +9,7 @@
+@@ -9,6 +9,8 @@
    localparam logic [11:0] ADDRESS_STATUS = 12'h004;
    localparam logic [11:0] ADDRESS_CONTROL = 12'h008;
    localparam logic [11:0] ADDRESS_SAMPLE = 12'h010;
 +  localparam logic [11:0] ADDRESS_LATE = 12'h014;
++  localparam logic [11:0] ADDRESS_LATE_CLEAR = 12'h00C;
    localparam logic [31:0] ID_VALUE = 32'h4147_0001;
  
    localparam int CORE_UNKNOWN = 0;
-@@ -136,6 +137,8 @@
+@@ -136,6 +138,8 @@
    longint      drain_first[int];
    longint      drain_last[int];
    longint      drain_aggregates[int];
@@ -129,7 +130,7 @@
  
    // watermark driver
    logic [11:0] wm_seen;
-@@ -344,9 +347,15 @@
+@@ -344,9 +348,15 @@
        drain_aggregates[int'(record.bucket)] = bucket_aggregates;
        bucket_aggregates = 0;
      end
@@ -145,16 +146,16 @@
    function automatic void accept_beat(bit ambiguous);
      int used;
      tally_t tally;
-@@ -815,6 +824,8 @@
+@@ -815,6 +825,8 @@
      logic [31:0] value;
      bit acked;
      reg_transfer(1, address, data, value, acked);
-+    if (acked && address[11:2] == ADDRESS_CONTROL[11:2] && data[24])
++    if (acked && address[11:2] == ADDRESS_LATE_CLEAR[11:2])
 +      model.late_flag = 0;
    endtask
  
    task automatic reg_expect(logic [11:0] address, logic [31:0] want, string what);
-@@ -867,8 +878,12 @@
+@@ -867,8 +879,12 @@
                       model.ends_expected));
    endtask
  
@@ -168,7 +169,7 @@
    endtask
  
    // Clears every counter at quiescence through CONTROL and checks they read 0
-@@ -1250,6 +1265,7 @@
+@@ -1250,6 +1266,7 @@
        wait_ends(model.ends_seen + 1, 20000);
      end
  
@@ -176,7 +177,7 @@
      flush_all();
      check_all_counters("review");
    endtask
-@@ -1561,10 +1577,10 @@
+@@ -1605,10 +1622,10 @@
      for (int low = 0; low < 4; low++)
        reg_expect(ADDRESS_ID + 12'(low), ID_VALUE, "ID");
      check_status("STATUS after reset");
@@ -189,7 +190,7 @@
        fail($sformatf("back-to-back reads of STATUS and ID gave %h and %h", pair[0], pair[1]));
      unlisted = '{12'h00C, 12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200,
                   12'h400, 12'h800, 12'h410, 12'h81C, 12'hFFC, 12'hFFF, 12'h00D};
-@@ -1612,6 +1628,7 @@
+@@ -1656,6 +1673,7 @@
      // clear while samples and late records stream in
      clear_during_traffic();
      check_status("STATUS at end");
@@ -197,7 +198,7 @@
    endtask
  
    // Keys of one bank that share a set across W and W+1, so that some meet a full set
-@@ -1949,7 +1966,7 @@
+@@ -1993,7 +2011,7 @@
      if (reg_acks != acks_before + 1)
        fail($sformatf("register reset %0d cycles into a dropped read: %0d acknowledges for the next read",
                       offset, reg_acks - acks_before));
@@ -206,7 +207,7 @@
        fail($sformatf("register reset %0d cycles into a dropped read: the next STATUS read gave %h", offset,
                       reg_last_data));
    endtask
-@@ -2052,6 +2069,270 @@
+@@ -2096,6 +2114,290 @@
      reg_read(ADDRESS_ID, value);
    endtask
  
@@ -378,6 +379,14 @@
 +  endtask
 +
 +  // late-sample flag: reset value, set, kept, cleared, and a late record around the clear
++  task automatic push_late_after(int delay);
++    logic [63:0] records[$];
++    @(posedge clk_reg);
++    wait_cycles(delay);
++    records.push_back(record(stimulus.below(4096), bucket_at(-1), random_value()));
++    push_records(records);
++  endtask
++
 +  task automatic expect_late_flag(bit want, string where);
 +    logic [31:0] value;
 +    reg_read(ADDRESS_STATUS, value);
@@ -391,13 +400,13 @@
 +    int offsets[$];
 +    logic [31:0] values[8];
 +    logic [31:0] value;
++    logic [31:0] late_before;
 +    logic [31:0] late_read;
 +    logic [31:0] status_read;
-+    logic [63:0] records[$];
 +    bit acked;
++    bit counted;
 +    int cleared_rounds;
 +    int kept_rounds;
-+    int previous;
 +
 +    ready_mode = READY_ON;
 +    drain();
@@ -420,56 +429,68 @@
 +    drain();
 +    expect_late_flag(1, "record 2,047 buckets late");
 +
++    // only LATE_CLEAR clears the flag, whatever the data
 +    reg_reset(4, 0.0);
 +    expect_late_flag(1, "after a register reset");
 +    clear_counters(ADDRESS_CONTROL);
++    reg_write(ADDRESS_CONTROL, 32'h0100_0000);
++    reg_write(ADDRESS_CONTROL | 12'h003, 32'hFFFF_FFFF);
 +    reg_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
-+    reg_write(12'h408, 32'h0100_0000);
++    reg_write(12'h40C, 32'hFFFF_FFFF);
++    reg_write(12'h80C, 32'hFFFF_FFFF);
++    reg_write(12'h01C, 32'hFFFF_FFFF);
++    reg_expect(ADDRESS_LATE_CLEAR, 32'd0, "LATE_CLEAR read");
 +    expect_late_flag(1, "after writes that do not clear it");
-+    reg_write(ADDRESS_CONTROL | 12'h001, 32'h0100_0000);
-+    expect_late_flag(0, "after the clear");
++    reg_write(ADDRESS_LATE_CLEAR, 32'd0);
++    expect_late_flag(0, "after a write of 0 to LATE_CLEAR");
++    push_offsets('{-3}, 1);
++    wait_ingest_idle();
++    expect_late_flag(1, "late record after the clear");
++    reg_write(ADDRESS_LATE_CLEAR | 12'h003, 32'h5A5A_A5A5);
++    expect_late_flag(0, "after a write to LATE_CLEAR with address bits 1:0 set");
++    check_counters("after writes to LATE_CLEAR", values);
 +
-+    // One late record a core cycle later on each round, against a write that
-+    // clears the counters and the flag in one cycle. A record counted after the
-+    // clear, including one in the clear cycle itself, must leave the flag set.
-+    // The rounds span 1.5 to 5 clk_reg periods, around the cycle that serves the write.
++    // One late record a core cycle later on each round, first against a read of
++    // LATE_COUNT and then against a write to LATE_CLEAR, both started on the same
++    // clk_reg edge. The read shows whether the record was counted before the
++    // serving cycle. The flag must stay set exactly when it was not, so a record
++    // in the clear cycle itself leaves it set. The pairs match only while the
++    // clk_reg period is a whole number of core periods, as in every listed run.
++    // The rounds span 1.5 to 5 clk_reg periods, around the serving cycle.
 +    cleared_rounds = 0;
 +    kept_rounds = 0;
-+    previous = 0;
 +    for (int delay = int'(15.0 / period_ns); delay <= int'(50.0 / period_ns); delay++) begin
++      reg_read(ADDRESS_LATE, late_before);
 +      fork
-+        reg_transfer(1, ADDRESS_CONTROL, 32'h0100_0001, value, acked);
-+        begin
-+          @(posedge clk_reg);
-+          wait_cycles(delay);
-+          records.delete();
-+          records.push_back(record(stimulus.below(4096), bucket_at(-1), random_value()));
-+          push_records(records);
-+        end
++        reg_transfer(0, ADDRESS_LATE, 32'd0, late_read, acked);
++        push_late_after(delay);
 +      join
 +      wait_ingest_idle();
 +      wait_cycles(20);
-+      reg_read(ADDRESS_LATE, late_read);
++      if (late_read !== late_before && late_read !== late_before + 32'd1)
++        fail($sformatf("late record %0d cycles into a read: LATE_COUNT %0d, %0d before", delay, late_read,
++                       late_before));
++      counted = (late_read == late_before + 32'd1);
++
++      fork
++        reg_transfer(1, ADDRESS_LATE_CLEAR, random_value(), value, acked);
++        push_late_after(delay);
++      join
++      wait_ingest_idle();
++      wait_cycles(20);
 +      reg_read(ADDRESS_STATUS, status_read);
-+      if (late_read > 1 || status_read[24] !== (late_read == 1))
-+        fail($sformatf("late record %0d cycles into a clear: LATE_COUNT %0d, STATUS bit 24 %b", delay,
-+                       late_read, status_read[24]));
-+      if (late_read < previous)
-+        fail($sformatf("late record %0d cycles into a clear was counted before it, a cycle earlier after it",
-+                       delay));
-+      if (late_read == 0)
++      if (status_read[24] !== !counted)
++        fail($sformatf("late record %0d cycles into a LATE_CLEAR write: STATUS bit 24 %b, but a read %s it",
++                       delay, status_read[24], counted ? "counted" : "missed"));
++      model.late_flag = !counted;
++      if (counted)
 +        cleared_rounds++;
 +      else
 +        kept_rounds++;
-+      previous = int'(late_read);
-+      model.late_flag = status_read[24];
-+      for (int index = 0; index < 7; index++)
-+        counter_base[index] = counter_image(index);
-+      counter_base[1] = model.late_counted - longint'(late_read);
-+      counter_base[7] = model.full_least;
 +    end
 +    if (cleared_rounds == 0 || kept_rounds == 0)
-+      fail($sformatf("the late records never crossed the clear: %0d before it, %0d after", cleared_rounds, kept_rounds));
++      fail($sformatf("the late records never crossed the clear: %0d before it, %0d after", cleared_rounds,
++                     kept_rounds));
 +    check_counters("after late records around a clear", values);
 +    check_status("STATUS after late records around a clear");
 +  endtask
@@ -477,7 +498,7 @@
    // run control
  
    task automatic finish_run();
-@@ -2108,6 +2389,7 @@
+@@ -2152,6 +2454,7 @@
      measure_last_cycle = 0;
      measure_first_samples = 0;
      history_on = 0;

@@ -1,6 +1,6 @@
 --- a/rtl/top/agg_merge.sv
 +++ b/rtl/top/agg_merge.sv
-@@ -200,20 +200,24 @@
+@@ -218,20 +218,24 @@
      end
    end
  
@@ -31,7 +31,15 @@
    logic [249:0] end_beat;
 --- a/rtl/top/agg_reg_core.sv
 +++ b/rtl/top/agg_reg_core.sv
-@@ -66,8 +66,10 @@
+@@ -32,6 +32,7 @@
+   localparam logic [9:0] ADDR_ID       = 10'h000;
+   localparam logic [9:0] ADDR_STATUS   = 10'h001;
+   localparam logic [9:0] ADDR_CONTROL  = 10'h002;
++  localparam logic [9:0] ADDR_LATE_CLEAR = 10'h003;
+   localparam logic [9:0] ADDR_SAMPLE   = 10'h004;
+   localparam logic [9:0] ADDR_LATE     = 10'h005;
+   localparam logic [9:0] ADDR_BACKSTEP = 10'h006;
+@@ -66,8 +67,10 @@
  
    // control
    logic clear;
@@ -39,11 +47,11 @@
  
 -  assign clear = serve & held_write & (held_address == ADDR_CONTROL) & held_data[0];
 +  assign clear      = serve & held_write & (held_address == ADDR_CONTROL) & held_data[0];
-+  assign flag_clear = serve & held_write & (held_address == ADDR_CONTROL) & held_data[24];
++  assign flag_clear = serve & held_write & (held_address == ADDR_LATE_CLEAR);
  
    // event registers
    logic [2:0] sample_step;
-@@ -101,6 +103,17 @@
+@@ -101,6 +104,17 @@
      end
    end
  
@@ -61,7 +69,7 @@
    // counters
    logic [31:0] sample_count;
    logic [31:0] late_count;
-@@ -179,7 +192,7 @@
+@@ -179,7 +193,7 @@
    logic [31:0] status;
    logic [31:0] register_value;
  
