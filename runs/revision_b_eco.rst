@@ -16,7 +16,8 @@ that the whole sign-off run judged, built in one folder with these runs::
 Revision A's own stages were held with ``make -o`` so that nothing of it was
 rebuilt. The bank meets setup and hold at both corners on extracted wires,
 routes clean and XORs clean through V0. Its equivalence with the patched RTL is
-not proved, and the cluster's part is not mapped (see Open).
+not proved. The cluster's part is mapped and routed but misses setup (see
+Cluster and Open).
 
 Marker one stage earlier
 ------------------------
@@ -250,28 +251,118 @@ agg_cluster  B         11507   5106
 The revision B top needs one flop more than revision A, ``late_flag`` in
 ``clk_core``.
 
-Mapping plan
-~~~~~~~~~~~~
+Layout ECO
+~~~~~~~~~~
 
-The cluster's layout ECO is not done. We read the routed revision A netlist to
-plan it. Bit ``i`` of the chosen partial value leaves the lane multiplexer on
-one net with five loads, one for each 32-bit place of the value in the partial
-beat (bit 0 is ``_10580_``, driven by ``_16934_``). Four of those loads and the
-32 sign loads of bit 31 must take a copy gated by the stale compare, while
-``last`` keeps the plain net. The merge then needs the 32-bit compare of the
-partial value, about 64 gating gates and a gated count bit. The compare lies in
-the multiplexer's own cycle, as the bank's first mapping did, so its timing is
-the main risk. The late flag needs the decode of ``held_address`` and
-``held_write`` with ``serve``, an OR of the three ``late_step`` bits, a spare
-SDFHx1 on a ``clk_core`` leaf near ``u_reg_core`` (it has only QN, so it holds
-the complement of the next flag) and a new D for ``u_reg_core.read_data[24]``,
-which revision A keeps, as it keeps ``u_reg_host.reg_rdata[24]``.
+The cluster was mapped and rewired on revision A's final layout, with the
+revision B bank views, in the same folder as the bank::
+
+    make PNR_THREADS=4 eco-b-cluster-map eco-b-cluster eco-b-cluster-gds check-xor-cluster
+    make eco-b-equiv-cluster
+
+The mapping stage finds the chosen partial value without naming a net. It
+fills every lane entry with the stale marker in a third of the patterns and
+takes, for each bit, the nets that carry the beat's ``last`` bit wherever the
+beat kind is a partial and that reach all five places of the bit in the beat.
+Bit 0 is ``_10580_``, as planned, and bit 31 leaves the multiplexer on two
+complementary nets, ``_10984_`` and ``_10985_``. The late flag, its clear and
+the status read are built from the register states directly.
+
+=================  =====  ============================================  =====
+signal             gates  what is done                                  pins
+=================  =====  ============================================  =====
+stale compare      33     AND tree of NAND2 and NOR2 over the chosen    --
+                          value, and its inverted drive
+sign of the value  9      bit 31 gated for first, max, min and the      36
+                          sum, in 8 groups of 4 or 5 pins
+count bit 0        3      cleared where a stale partial is picked        1
+address decode     10     serve and ``held_address`` at word 1 or 3     --
+late flag          11     spare SDFHx1 on ``clk_core`` (QN is the flag)  --
+                          and its next state with the clear and reset
+STATUS bit 24      4      the flag ORed into ``read_data[24]`` on a       1
+                          read of STATUS
+=================  =====  ============================================  =====
+
+The flag's reset is the core reset net nearest to the status register
+(``net1984``, 24.1 um away). The patch takes 70 of the cluster's 672 free
+spares: 31 NAND2x1, 18 NOR2x1, 11 OAI22x1 as NAND2, 2 AOI22x1 as NOR2, 7
+INVx2 and 1 SDFHx1. Every new gate drives at most 10 pins. The spares lie a
+median 9.7 um and at most 23.2 um from the points they were wanted at.
+
+========  ===========  ====  ======  =====
+region    master       free  wanted  short
+========  ===========  ====  ======  =====
+merge     NAND2x1      40    30      23
+merge     NOR2x1       38    11      1
+merge     INVx2        20    4       0
+register  NAND2x1      14    12      5
+register  NOR2x1       14    9       3
+register  INVx2        7     3       1
+register  SDFHx1       14    1       0
+========  ===========  ====  ======  =====
+
+The simulation of the mapping stage compares every endpoint with revision B::
+
+    eco: simulation of 512 patterns (53 stale partials, 23 clears, 9 status reads) matches revision B at 22121 endpoints
+
+The rewire stage touched 141 nets. The router ended with 0 violations and an
+empty DRC report, the slew and capacitance report is empty, and the instance
+check passed::
+
+    eco: 103160 instances, names, masters, locations and orientations as in revision A
+
+``make check-xor-cluster`` compared the merged GDS files::
+
+    xor agg_cluster: PASS, 13 front-end layers equal
+
+The equivalence check proved the routed cluster netlist equal to the patched
+top RTL in 57 s (exit 0). The banks and the egress SRAMs are boxes compared
+at their pins, ``scan_en`` and ``scan_mode`` are held at 0, both resets are
+held at the start, and with both clocks listed the control rule is off, so
+glitches and crossings are not covered by it.
+
+Timing
+~~~~~~
+
+Worst slack in ps of the changed paths, setup at the slow corner and hold at
+the fast one, on extracted wires. Revision A's figures are from its final
+SPEF and revision B's from the rewire stage's extraction.
+
+=========  =======  =======  ======  ======
+endpoints  setup A  setup B  hold A  hold B
+=========  =======  =======  ======  ======
+sign       69.5     -664.8   36.9    36.9
+count      195.5    -360.3   41.1    64.0
+status     539.4    451.1    43.0    68.9
+flag       --       485.5    --      65.1
+=========  =======  =======  ======  ======
+
+The whole cluster reads::
+
+    revision A  eco: setup WNS 47.4 ps TNS 0.0 ps (slow), hold WNS 10.9 ps (fast), 0 failing endpoints
+    revision B  eco: setup WNS -664.8 ps TNS -22665.7 ps (slow), hold WNS 10.9 ps (fast), 37 failing endpoints
+
+The late flag and the status bit meet timing with room. The stale compare in
+the merge's own cycle fails, as the bank's first mapping did. It adds six
+levels of x1 spares after the lane multiplexer, whose select from the lane
+counts already spends most of the cycle, and the 36 sign endpoints and the
+count bit miss setup. The placement estimate of the mapping stage gave -657.5
+ps for the sign, close to the extracted figure.
+
+This layout is therefore not a revision B candidate. Compacting the compare
+cannot recover 665 ps, because each gate already takes the nearest free spare
+and the sign path had only 69.5 ps to begin with. The compare has to leave
+the merge cycle. On revision A the beat register's paths to the egress SRAM
+write data have 424 to 598 ps of setup slack (``beat_data[248]`` and
+``beat_data[31]``), which is the budget for any logic placed after the beat
+register.
 
 Open
 ----
 
-* The cluster's patch (partial widening, late flag register, status bit 24) is
-  not mapped, so the cluster has no revision B layout, GDS or XOR yet.
-* The equivalence of the revision B bank with its RTL is unproven (exit 2), and
-  the cluster's was not tried.
+* The cluster's revision B layout misses setup by 664.8 ps on the stale
+  compare (37 endpoints). The compare must move out of the merge cycle in the
+  top patch, after which the bench, the mapping, the rewire and the cluster's
+  equivalence check have to run again.
+* The equivalence of the revision B bank with its RTL is unproven (exit 2).
 * No sign-off run was made on revision B.
