@@ -184,8 +184,8 @@ delays), with the simulator called by hand on the bench's file list. All 12 runs
 Cluster
 -------
 
-The top's part of revision B has two changes: the partial widening in
-``u_merge`` zeroes count, sum, min, max and first of a stale partial, and
+The top's part of revision B has two changes: ``u_egress`` zeroes count, sum,
+min, max and first of a stale partial on its way into the egress SRAMs, and
 ``u_reg_core`` gains the sticky late-sample flag in STATUS bit 24.
 
 Clear of the late flag
@@ -251,31 +251,53 @@ agg_cluster  B         11507   5106
 The revision B top needs one flop more than revision A, ``late_flag`` in
 ``clk_core``.
 
+Compare after the beat register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first top patch zeroed the stale partial in ``u_merge``, on the chosen
+lane value after the lane multiplexer. Mapped on revision A's final layout, the
+compare added six levels of x1 spares behind a select that already spends most
+of the cycle, and the 36 sign endpoints and count bit 0 at the beat register
+missed setup by up to 664.8 ps (sign 69.5 ps before the patch, count 195.5 ps),
+at 37 failing endpoints and a TNS of -22665.7 ps. Compacting the compare could
+not recover that.
+
+The merge now builds the partial beat as in revision A, and ``u_egress``
+applies the stale rule between ``beat_data`` and the SRAM write data. A beat
+of kind 1 whose last field holds 0x8000_0000 is written with bit 0 of the
+count and bit 31 of min, max, first and the sum's upper word cleared, with
+bits 95 to 127 of the sum. The merge fills every value field of a partial
+with the value and bits 30:0 of the marker are 0, so these are the only bits
+that change. Aggregates and end-of-bucket beats are written as before, and the
+egress output equals the specification for every beat. The paths from the beat
+register to the egress SRAMs had 424 to 598 ps of setup slack on revision A.
+
 Layout ECO
 ~~~~~~~~~~
 
 The cluster was mapped and rewired on revision A's final layout, with the
 revision B bank views, in the same folder as the bank::
 
+    make revision-b bench-revision-b bench-revision-a
     make PNR_THREADS=4 eco-b-cluster-map eco-b-cluster eco-b-cluster-gds check-xor-cluster
     make eco-b-equiv-cluster
 
-The mapping stage finds the chosen partial value without naming a net. It
-fills every lane entry with the stale marker in a third of the patterns and
-takes, for each bit, the nets that carry the beat's ``last`` bit wherever the
-beat kind is a partial and that reach all five places of the bit in the beat.
-Bit 0 is ``_10580_``, as planned, and bit 31 leaves the multiplexer on two
-complementary nets, ``_10984_`` and ``_10985_``. The late flag, its clear and
-the status read are built from the register states directly.
+The beat register's flops are found by name (``u_merge.beat_data[N]``) and
+the SRAM pins as ``wdata_in`` of ``u_egress.g_sram[N].u_sram.u_ram``. Every
+register has only QN, and the mapping stage checks by simulation that each
+cleared SRAM pin carries its register's bit, so each pin takes NOR2 of the
+register's QN and the stale signal. The late flag, its clear and the status
+read are mapped as before.
 
 =================  =====  ============================================  =====
 signal             gates  what is done                                  pins
 =================  =====  ============================================  =====
-stale compare      33     AND tree of NAND2 and NOR2 over the chosen    --
-                          value, and its inverted drive
-sign of the value  9      bit 31 gated for first, max, min and the      36
-                          sum, in 8 groups of 4 or 5 pins
-count bit 0        3      cleared where a stale partial is picked        1
+stale compare      34     AND tree of NAND2, NOR2 and one INVx2 over    --
+                          kind and last, terms ordered by place
+stale drive        10     two BUFx2 trunks, then one BUFx2 beside       --
+                          each group of at most 5 SRAM pins
+write data         37     NOR2 of QN and the stale signal, beside the   37
+                          SRAM pin
 address decode     10     serve and ``held_address`` at word 1 or 3     --
 late flag          11     spare SDFHx1 on ``clk_core`` (QN is the flag)  --
                           and its next state with the clear and reset
@@ -283,31 +305,21 @@ STATUS bit 24      4      the flag ORed into ``read_data[24]`` on a       1
                           read of STATUS
 =================  =====  ============================================  =====
 
-The flag's reset is the core reset net nearest to the status register
-(``net1984``, 24.1 um away). The patch takes 70 of the cluster's 672 free
-spares: 31 NAND2x1, 18 NOR2x1, 11 OAI22x1 as NAND2, 2 AOI22x1 as NOR2, 7
-INVx2 and 1 SDFHx1. Every new gate drives at most 10 pins. The spares lie a
-median 9.7 um and at most 23.2 um from the points they were wanted at.
+The patch takes 106 of the cluster's 672 free spares: 40 NOR2x1, 18 AOI22x1
+as NOR2, 25 NAND2x1, 8 OAI22x1 as NAND2, 10 BUFx2, 4 INVx2 and 1 SDFHx1. The
+gates of the stale rule lie a median 26.4 um and at most 62.5 um from the
+points they were wanted at. The spares stand in clusters about 24 um apart,
+and of the 40 gates wanted beside the beat register 33 found no spare within
+10 um.
 
-========  ===========  ====  ======  =====
-region    master       free  wanted  short
-========  ===========  ====  ======  =====
-merge     NAND2x1      40    30      23
-merge     NOR2x1       38    11      1
-merge     INVx2        20    4       0
-register  NAND2x1      14    12      5
-register  NOR2x1       14    9       3
-register  INVx2        7     3       1
-register  SDFHx1       14    1       0
-========  ===========  ====  ======  =====
+The simulation of the mapping stage sets the beat register to random beats of
+every kind, half of them with the marker in last and a third with one bit of
+last flipped, and compares every endpoint with revision B::
 
-The simulation of the mapping stage compares every endpoint with revision B::
+    eco: simulation of 512 patterns (116 stale partials, 22 clears, 9 status reads) matches revision B at 22121 endpoints
 
-    eco: simulation of 512 patterns (53 stale partials, 23 clears, 9 status reads) matches revision B at 22121 endpoints
-
-The rewire stage touched 141 nets. The router ended with 0 violations and an
-empty DRC report, the slew and capacitance report is empty, and the instance
-check passed::
+The rewire stage touched 257 nets. The router ended with 0 violations and an
+empty DRC report, and the instance check passed::
 
     eco: 103160 instances, names, masters, locations and orientations as in revision A
 
@@ -315,54 +327,64 @@ check passed::
 
     xor agg_cluster: PASS, 13 front-end layers equal
 
+The slew report is not empty. It lists 36 pins over the 320 ps limit (up to
+642 ps), on the long wires that the new gates drive, such as the QN of
+``beat_data[192]`` (594 ps), which now reaches a NOR2 beside the SRAM. There
+are no capacitance violators.
+
 The equivalence check proved the routed cluster netlist equal to the patched
-top RTL in 57 s (exit 0). The banks and the egress SRAMs are boxes compared
-at their pins, ``scan_en`` and ``scan_mode`` are held at 0, both resets are
-held at the start, and with both clocks listed the control rule is off, so
-glitches and crossings are not covered by it.
+top RTL in 58 s (exit 0), with the same settings as before: the banks and the
+egress SRAMs are boxes compared at their pins, ``scan_en`` and ``scan_mode``
+are held at 0, both resets are held at the start, and with both clocks listed
+the control rule is off, so glitches and crossings are not covered by it.
+
+The revision B bench passed with the new patch (``build/revision_b/bench: 12
+runs, 0 failed``), as did the revision A bench. With bit 0 of the count left
+set on a stale partial in a copy of the patched RTL, the review run failed::
+
+    BENCH ERROR cycle 3270: malformed stale partial: series 3207 bucket 1472 count 1 min 0 max 0 sum 0 first 0 last -2147483648
 
 Timing
 ~~~~~~
 
 Worst slack in ps of the changed paths, setup at the slow corner and hold at
 the fast one, on extracted wires. Revision A's figures are from its final
-SPEF and revision B's from the rewire stage's extraction.
+SPEF and revision B's from the rewire stage's extraction. The sign and count
+endpoints are now the SRAM write data pins, and "compared" holds the SRAM pins
+of the register bits that feed the compare.
 
 =========  =======  =======  ======  ======
 endpoints  setup A  setup B  hold A  hold B
 =========  =======  =======  ======  ======
-sign       69.5     -664.8   36.9    36.9
-count      195.5    -360.3   41.1    64.0
-status     539.4    451.1    43.0    68.9
-flag       --       485.5    --      65.1
+sign       494.6    -327.6   39.0    31.6
+count      515.1    -212.2   92.5    124.5
+compared   423.0    402.7    21.8    48.3
+status     539.4    457.3    43.0    68.5
+flag       --       488.9    --      63.9
 =========  =======  =======  ======  ======
 
 The whole cluster reads::
 
     revision A  eco: setup WNS 47.4 ps TNS 0.0 ps (slow), hold WNS 10.9 ps (fast), 0 failing endpoints
-    revision B  eco: setup WNS -664.8 ps TNS -22665.7 ps (slow), hold WNS 10.9 ps (fast), 37 failing endpoints
+    revision B  eco: setup WNS -327.6 ps TNS -8903.8 ps (slow), hold WNS 10.9 ps (fast), 37 failing endpoints
 
-The late flag and the status bit meet timing with room. The stale compare in
-the merge's own cycle fails, as the bank's first mapping did. It adds six
-levels of x1 spares after the lane multiplexer, whose select from the lane
-counts already spends most of the cycle, and the 36 sign endpoints and the
-count bit miss setup. The placement estimate of the mapping stage gave -657.5
-ps for the sign, close to the extracted figure.
-
-This layout is therefore not a revision B candidate. Compacting the compare
-cannot recover 665 ps, because each gate already takes the nearest free spare
-and the sign path had only 69.5 ps to begin with. The compare has to leave
-the merge cycle. On revision A the beat register's paths to the egress SRAM
-write data have 424 to 598 ps of setup slack (``beat_data[248]`` and
-``beat_data[31]``), which is the budget for any logic placed after the beat
-register.
+Moving the compare gained 337 ps on the sign, but the layout still misses
+setup on all 37 cleared bits. The compare needs six levels of x1 spares and
+the stale signal two more levels of BUFx2 and the NOR2, and the registers of
+the compare lie from 330 um (``beat_data[248]``) to 474 um (``beat_data[249]``)
+while the SRAM pins lie from 497 to 542 um. In the placement estimate the
+worst path starts at ``beat_data[249]`` and spends 205 ps in the register, 480
+ps in the compare and 605 ps from the compare to the SRAM pin, whose clock
+arrives 63 ps before the register's. The mapping stage estimated -379.3 ps for
+the sign.
 
 Open
 ----
 
-* The cluster's revision B layout misses setup by 664.8 ps on the stale
-  compare (37 endpoints). The compare must move out of the merge cycle in the
-  top patch, after which the bench, the mapping, the rewire and the cluster's
-  equivalence check have to run again.
+* The cluster's revision B layout misses setup by 327.6 ps (37 endpoints, the
+  cleared write data bits) and has 36 slew violators, although the stale
+  compare now sits after the beat register. Spares placed closer to the
+  egress SRAMs, or a compare of fewer levels, are needed before this layout is
+  a revision B candidate.
 * The equivalence of the revision B bank with its RTL is unproven (exit 2).
 * No sign-off run was made on revision B.

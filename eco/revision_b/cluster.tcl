@@ -1,5 +1,6 @@
-# Revision B mapping of the cluster: the stale partial in u_merge and the
-# sticky late flag in u_reg_core, from spares on the routed revision A layout
+# Revision B mapping of the cluster: the stale partial on the egress write data
+# and the sticky late flag in u_reg_core, from spares on the routed revision A
+# layout
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -82,27 +83,6 @@ proc flop_clock {inst} {
   return ""
 }
 
-# Sequential input pins reached from a net through combinational cells
-proc reached_endpoints {net {depth 8}} {
-  set found {}
-  foreach load [net_loads $net] {
-    set inst [$load getInst]
-    if {[llength [master_model [$inst getMaster]]] == 0} {
-      lappend found [iterm_name $load]
-      continue
-    }
-    if {$depth == 0} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend found {*}[reached_endpoints [$iterm getNet] [expr {$depth - 1}]]
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
 proc pack {words bit} {
   set packed 0
   set p 0
@@ -117,26 +97,36 @@ proc beat_reg {bit} {
   return [reg u_merge.beat_data\[$bit\]]
 }
 
-proc beat_pin {bit} {
-  return [bare_name [[beat_reg $bit] getName]]/D
+# Egress SRAM write data pin of a beat bit
+proc write_pin {bit} {
+  set name [format {u_egress.g_sram[%d].u_sram.u_ram} [expr {$bit / 64}]]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no egress SRAM $name"
+  }
+  return [$inst findITerm [format {wdata_in[%d]} [expr {$bit % 64}]]]
 }
 
-# Beat fields of a partial, from bit 0: first, max, sum (64), min, last and
-# count. Only bit 31 of the value differs between partial_kept and the value,
-# so the loads of bit 31 on first, max, min and the sum take a gated copy.
-set sign_bits {31 63 95 159}
-for {set bit 96} {$bit < 128} {incr bit} {
-  lappend sign_bits $bit
+# Beat fields from bit 0: min, max, sum (64), first, last, count. A stale
+# partial clears bit 31 of min, max and first, bits 95 to 127 of the sum and
+# bit 0 of the count on the way into the egress SRAMs.
+set cleared_bits {31 63}
+for {set bit 95} {$bit < 128} {incr bit} {
+  lappend cleared_bits $bit
 }
-set sign_pins [lmap bit $sign_bits {beat_pin $bit}]
-set count_pin [beat_pin 192]
-set kind_pin [beat_pin 248]
+lappend cleared_bits 159 192
+set compared_bits {248 249}
+for {set bit 160} {$bit < 192} {incr bit} {
+  lappend compared_bits $bit
+}
 
 set flag_points [list [pin_point [reg u_reg_core.read_data\[24\]] D]]
 set read_pin [bare_name [[reg u_reg_core.read_data\[24\]] getName]]/D
 
-set endpoint_groups [list sign [lmap bit $sign_bits {string cat [[beat_reg $bit] getName] /D}] \
-  count [list [[beat_reg 192] getName]/D] \
+set pin_names [lmap bit $cleared_bits {iterm_name [write_pin $bit]}]
+set endpoint_groups [list sign [lrange $pin_names 0 end-1] \
+  count [lrange $pin_names end end] \
+  compared [lmap bit $compared_bits {iterm_name [write_pin $bit]}] \
   status [list [[reg u_reg_core.read_data\[24\]] getName]/D]]
 
 # Timing of the changed paths before the patch, on extracted wires
@@ -144,20 +134,28 @@ set slack_before [group_slacks $endpoint_groups]
 
 # Stimulus
 #
-# Every lane entry holds the stale marker in a third of the patterns. The
-# register port sees the addresses around STATUS and LATE_CLEAR, with the
-# serve, the write flag and the late steps each often on and off.
+# The beat register holds random beats of every kind, mostly partials. Half of
+# them carry the stale marker in last, and a third of all have one bit of last
+# flipped, so that the compare also sees near misses. The register port sees
+# the addresses around STATUS and LATE_CLEAR, with the serve, the write flag
+# and the late steps each often on and off.
 set patterns $sim_width
-for {set bank 0} {$bank < 4} {incr bank} {
-  for {set entry 0} {$entry < 4} {incr entry} {
-    set values {}
-    for {set p 0} {$p < $patterns} {incr p} {
-      lappend values [expr {rand() < 0.33 ? 0x80000000 : int(rand() * 4294967296.0)}]
-    }
-    for {set bit 0} {$bit < 32} {incr bit} {
-      set_state [reg u_merge.g_bank\[$bank\].u_lane.g_entry\[$entry\].value\[$bit\]] [pack $values $bit]
-    }
+set beats {}
+set mask [expr {~((0xffffffff << 160) | (3 << 248)) & ((1 << 250) - 1)}]
+for {set p 0} {$p < $patterns} {incr p} {
+  set beat 0
+  for {set word 0} {$word < 8} {incr word} {
+    set beat [expr {$beat | (int(rand() * 4294967296.0) << (32 * $word))}]
   }
+  set last [expr {rand() < 0.5 ? 0x80000000 : int(rand() * 4294967296.0)}]
+  if {rand() < 0.33} {
+    set last [expr {$last ^ (1 << int(rand() * 32))}]
+  }
+  set kind [expr {rand() < 0.6 ? 1 : int(rand() * 4)}]
+  lappend beats [expr {($beat & $mask) | ($last << 160) | ($kind << 248)}]
+}
+for {set bit 0} {$bit < 250} {incr bit} {
+  set_state [beat_reg $bit] [pack $beats $bit]
 }
 
 set address_choices {0x001 0x003 0x003 0x002 0x000 0x007 0x005 0x103 0x203 0x083 0x101 0x00b}
@@ -190,16 +188,11 @@ sim_prepare
 sim_run
 set before [sim_endpoints]
 
-# Partial select and value, from the beat kind and the last field of revision
-# A, which revision B keeps
-set partial [dict get $before $kind_pin]
-set value_bits {}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend value_bits [dict get $before [beat_pin [expr {160 + $bit}]]]
-}
-set stale $partial
-foreach pattern $value_bits bit [lsearch -all $value_bits *] {
-  set stale [expr {$stale & ($bit == 31 ? $pattern : $sim_mask ^ $pattern)}]
+# Stale partials of the stimulus, from the register states
+set stale $sim_mask
+foreach bit $compared_bits {
+  set state [get_state [beat_reg $bit]]
+  set stale [expr {$stale & ($bit == 191 || $bit == 248 ? $state : $sim_mask ^ $state)}]
 }
 proc ones {value} {
   set count 0
@@ -208,51 +201,24 @@ proc ones {value} {
   }
   return $count
 }
-puts "eco: [ones $partial] patterns pick a partial, [ones $stale] of them stale"
+set partial [expr {[get_state [beat_reg 248]] & ($sim_mask ^ [get_state [beat_reg 249]])}]
+puts "eco: [ones $partial] patterns hold a partial, [ones $stale] of them stale"
 if {[ones $stale] == 0 || [ones [expr {$partial & ($sim_mask ^ $stale)}]] == 0} {
   error "eco: the stimulus does not exercise the stale partial"
 }
 
-# Nets of the chosen partial value: nets that carry the value bit wherever a
-# partial is picked and that reach all five places of the bit in the beat
-set by_value [dict create]
-foreach name [array names ::sim_value] {
-  if {$name eq ""} {
-    continue
+# Every cleared bit reaches its SRAM pin from the register, with no other
+# logic on the way, so the pin can take the gated copy of the register's QN
+foreach bit $cleared_bits {
+  lassign [reg_output [beat_reg $bit]] net polarity
+  set pin [iterm_name [write_pin $bit]]
+  set state [get_state [beat_reg $bit]]
+  if {$polarity != 1 || [dict get $before $pin] != $state} {
+    error "eco: $pin does not follow beat bit $bit"
   }
-  set value $::sim_value($name)
-  dict lappend by_value [expr {$value & $partial}] [list $name 0]
-  dict lappend by_value [expr {($sim_mask ^ $value) & $partial}] [list $name 1]
 }
-set value_roots {}
-for {set bit 0} {$bit < 32} {incr bit} {
-  set key [expr {[lindex $value_bits $bit] & $partial}]
-  set places [lmap offset {0 32 64 128 160} {beat_pin [expr {$offset + $bit}]}]
-  set family {}
-  if {[dict exists $by_value $key]} {
-    foreach candidate [dict get $by_value $key] {
-      set reached [reached_endpoints [$block findNet [lindex $candidate 0]]]
-      set complete 1
-      foreach place $places {
-        if {$place ni $reached} {
-          set complete 0
-        }
-      }
-      if {$complete} {
-        lappend family $candidate
-      }
-    }
-  }
-  if {[llength $family] == 0} {
-    error "eco: no net carries bit $bit of the partial value"
-  }
-  lappend value_roots [family_roots $family]
-}
-puts "eco: partial value bit 0 on [lmap root [lindex $value_roots 0] {[lindex $root 0] getName}], bit 31 on [lmap root [lindex $value_roots 31] {[lindex $root 0] getName}]"
-set within_sign [cells_within $sign_pins]
 
 # Other nets the patch reads
-set partial_signal [list [pin_net [beat_reg 248] D] 0]
 set reset_pattern [expr {($sim_mask ^ [get_state [reg u_core_reset_sync.u_stage2]]) & \
   ($sim_mask ^ [sim_random port:scan_mode])}]
 set reset_nets [nets_carrying $reset_pattern]
@@ -279,29 +245,54 @@ puts "eco: core reset from [[lindex $reset_signal 0] getName], [format %.1f [exp
 set spare_pool [spare_pool]
 puts "eco: [llength $spare_pool] free spares"
 
-# Stale compare of the chosen value
+# Stale compare of the registered beat: kind 1 and the marker in last. The
+# terms are ordered by place, so that the first levels pair neighbours.
 set terms {}
-foreach roots $value_roots bit [lsearch -all $value_roots *] {
-  lassign [lindex $roots 0] net polarity
-  lappend terms [list $net [expr {$bit == 31 ? $polarity : 1 - $polarity}]]
+foreach bit $compared_bits {
+  lassign [pin_point [beat_reg $bit] QN] x y
+  lappend terms [list $x $y [reg_term [beat_reg $bit] [expr {$bit == 191 || $bit == 248}]]]
 }
-set stale_signal [and_tree eco_stale $terms]
-lassign $stale_signal stale_net stale_polarity
-set disable_name eco_stale_drive
-set disable_source $stale_signal
-set disable(0) ""
-set disable(1) ""
-set disable($stale_polarity) $stale_net
+set terms [lmap term [lsort -integer -index 0 $terms] {lindex $term 2}]
+lassign [and_tree eco_stale $terms] stale_net stale_polarity
 
-# Sign of the value: the loads on first, max, min and the sum
-set sign_moves [gate_family eco_sign [lindex $value_roots 31] $within_sign]
+# Gated write data
+#
+# The SRAM pins are grouped by place. The compare feeds two trunk buffers, each
+# trunk the drivers of up to four groups, and every pin takes NOR2(QN, stale)
+# of its bit from its group's driver.
+set write_iterms [lmap bit $cleared_bits {write_pin $bit}]
+set bit_of [dict create]
+foreach bit $cleared_bits iterm $write_iterms {
+  dict set bit_of [iterm_name $iterm] $bit
+}
+set groups [load_groups $write_iterms $gate_fanout]
+set centres [lmap group $groups {lindex [wanted_point {} [lmap iterm $group {iterm_point $iterm}]] 0}]
+set order [lsort -integer -indices $centres]
+set half [expr {([llength $groups] + 1) / 2}]
+set trunks [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
+foreach members $trunks side {0 1} {
+  set points {}
+  foreach index $members {
+    lappend points {*}[lmap iterm [lindex $groups $index] {iterm_point $iterm}]
+  }
+  set trunk [add_gate eco_stale_trunk_$side BUF [list $stale_net] $points]
+  foreach index $members {
+    set group [lindex $groups $index]
+    set points [lmap iterm $group {iterm_point $iterm}]
+    set function [expr {$stale_polarity ? "INV" : "BUF"}]
+    set drive [add_gate eco_stale_drive_$index $function [list $trunk] $points]
 
-# Count bit 0 is cleared where a stale partial is picked
-set stale_partial [and_tree eco_stale_partial [list $stale_signal $partial_signal]]
-set count_signal [and_tree eco_count [list [list [pin_net [beat_reg 192] D] 0] \
-  [list [lindex $stale_partial 0] [expr {1 - [lindex $stale_partial 1]}]]]]
-set count_net [signal_net eco_count_bit $count_signal 0 [list [pin_point [beat_reg 192] D]]]
-move_pin [[beat_reg 192] findITerm D] $count_net
+    # The pin counts four times in the gate's wanted point, so the gate stands
+    # by the SRAM. The register's long wire then falls on the bit's own path,
+    # which has the slack, and not on the compare's.
+    foreach iterm $group {
+      set bit [dict get $bit_of [iterm_name $iterm]]
+      set source [lindex [reg_output [beat_reg $bit]] 0]
+      set gated [add_gate eco_write_$bit NOR2 [list $source $drive] [lrepeat 4 [iterm_point $iterm]]]
+      move_pin $iterm $gated
+    }
+  }
+}
 
 # Late flag
 #
@@ -358,7 +349,7 @@ set read_signal [and_tree eco_read [list [list [pin_net [reg u_reg_core.read_dat
   [list [lindex $status_signal 0] [expr {1 - [lindex $status_signal 1]}]]]]
 set read_net [signal_net eco_read_data $read_signal 1 $flag_points]
 move_pin [[reg u_reg_core.read_data\[24\]] findITerm D] $read_net
-puts "eco: [llength $patch_gates] gates, $sign_moves sign pins moved"
+puts "eco: [llength $patch_gates] gates, [llength $groups] groups of SRAM pins on two trunks"
 
 # Loads of the new gates
 set heaviest 0
@@ -377,9 +368,9 @@ if {$heaviest > 10} {
 write_patch $out_dir/patch.tcl.new
 write_endpoint_groups $out_dir/endpoints.tcl $endpoint_groups
 
-# Proof by simulation: the gated beat bits clear on a stale partial, the
-# status bit and the flag follow the patched RTL, and every other endpoint is
-# as before
+# Proof by simulation: the gated write data bits clear on a stale partial,
+# the status bit and the flag follow the patched RTL, and every other endpoint
+# is as before
 sim_prepare
 sim_run
 set after [sim_endpoints]
@@ -403,7 +394,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 set next [expr {($sim_mask ^ $reset_pattern) & (($flag & ($sim_mask ^ $clear)) | $late)}]
 
 set expected $before
-foreach pin [concat $sign_pins [list $count_pin]] {
+foreach pin $pin_names {
   dict set expected $pin [expr {[dict get $before $pin] & ($sim_mask ^ $stale)}]
 }
 dict set expected $read_pin [expr {[dict get $before $read_pin] | ($serve & ($sim_mask ^ $write) & [address_is 1] & $flag)}]
@@ -429,6 +420,6 @@ set slack_estimate [group_slacks $endpoint_groups]
 file rename -force $out_dir/patch.tcl.new $out_dir/patch.tcl
 source $eco_dir/report.tcl
 write_mapping_report $out_dir/mapping.rpt $slack_before $slack_estimate {
-  merge {u_merge.beat_data*}
+  beat {u_merge.beat_data*}
   register {u_reg_core.*}
 }

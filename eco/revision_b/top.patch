@@ -1,34 +1,47 @@
---- a/rtl/top/agg_merge.sv
-+++ b/rtl/top/agg_merge.sv
-@@ -218,20 +218,24 @@
-     end
-   end
+--- a/rtl/top/agg_egress.sv
++++ b/rtl/top/agg_egress.sv
+@@ -21,6 +21,8 @@
+   output logic         close_event
+ );
  
--  // partial widening
-+  // partial widening, where a stale marker keeps only last
-   logic [9:0]   partial_local;
-   logic [11:0]  partial_bucket;
-   logic [31:0]  partial_value;
-+  logic         partial_stale;
-+  logic [31:0]  partial_kept;
-   logic [249:0] partial_beat;
++  localparam logic [1:0] KIND_PARTIAL = 2'd1;
++
+   logic [5:0]   write_address;
+   logic [5:0]   read_address;
+   logic [6:0]   stored;
+@@ -34,8 +36,31 @@
+   logic         read_valid;
+   logic         prefetch_valid;
  
-   assign partial_local  = lane_series[chosen];
-   assign partial_bucket = lane_bucket[chosen];
-   assign partial_value  = lane_value[chosen];
-+  assign partial_stale  = (partial_value == 32'h8000_0000);
-+  assign partial_kept   = partial_stale ? 32'd0 : partial_value;
++  // stale partial
++  //
++  // A partial whose last field holds the stale marker is written with count, sum,
++  // min, max and first at 0. The merge builds it with the marker in every value
++  // field and a count of 1, so only bit 0 of the count and bit 31 of the value
++  // fields and of the sum's sign extension are cleared here, after the merge's
++  // beat register, where the cycle has room for the compare.
++  logic         stale_partial;
++  logic [249:0] written_beat;
++
++  assign stale_partial = (beat_data[249:248] == KIND_PARTIAL) && (beat_data[191:160] == 32'h8000_0000);
++
++  always_comb begin
++    written_beat = beat_data;
++    if (stale_partial) begin
++      written_beat[192]    = 1'b0;
++      written_beat[159]    = 1'b0;
++      written_beat[127:95] = '0;
++      written_beat[63]     = 1'b0;
++      written_beat[31]     = 1'b0;
++    end
++  end
++
+   // SRAMs
+-  assign write_data = {6'd0, beat_data};
++  assign write_data = {6'd0, written_beat};
  
-   assign partial_beat = {KIND_PARTIAL, partial_local, chosen, partial_bucket,
--                         32'd1, partial_value, partial_value,
--                         {{32{partial_value[31]}}, partial_value},
--                         partial_value, partial_value};
-+                         {31'd0, ~partial_stale}, partial_value, partial_kept,
-+                         {{32{partial_kept[31]}}, partial_kept},
-+                         partial_kept, partial_kept};
- 
-   // merge output register
-   logic [249:0] end_beat;
+   for (genvar part = 0; part < 4; part++) begin : g_sram
+     agg_sram_egress u_sram (
 --- a/rtl/top/agg_reg_core.sv
 +++ b/rtl/top/agg_reg_core.sv
 @@ -32,6 +32,7 @@
