@@ -64,7 +64,7 @@
 -  assign take_min = first_load | (signed'(b3_value) < signed'(old_min));
 -  assign take_max = first_load | (signed'(b3_value) > signed'(old_max));
 +  assign take_min = ~b3_stale & (first_load | (signed'(b3_value) < signed'(old_min)));
-+  assign take_max = ~b3_stale & (first_load | (signed'(b3_value) > signed'(old_max)));
++  assign take_max = (first_load & ~b3_stale) | (signed'(b3_value) > signed'(old_max));
    assign new_min  = take_min ? b3_value : old_min;
    assign new_max  = take_max ? b3_value : old_max;
  
