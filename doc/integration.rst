@@ -11,20 +11,18 @@ team needs to place, connect, time and test it. Ports and behaviour are in the
 interface specification, and the reasons for the floorplan and budgets are in
 the plan.
 
-Every figure names the run that made it. Figures marked *(closure)* will change
-while the closure of the cluster goes on. The whole sign-off at commit 057eed6
-failed the cluster's slack and electrical checks, the later ECO was judged only
-in a partial run, and the views below come from a layout that has had no
-sign-off run.
+Every figure names the run that made it. Unless a line says otherwise, figures
+are from the whole ``make signoff`` run of commit 96a875b, in which both levels
+of revision A gave SIGNOFF PASS and every own check passed, and from ``make
+handoff`` on the same layout.
 
 Views
 -----
 
-``make handoff BANK_VIEW_SOURCE=route`` writes the views of revision A under
-``build/handoff/A/LEVEL/``, with a ``SHA256SUMS`` file for the revision, and
-``make handoff-revb`` those of revision B under ``build/handoff/B/LEVEL/``. The
-bank comes from its routed stage and the cluster from its ECO stage. Each
-level's folder holds:
+``make handoff`` writes the views of revision A under ``build/handoff/A/LEVEL/``,
+with a ``SHA256SUMS`` file for the revision, and ``make handoff-revb`` those of
+revision B under ``build/handoff/B/LEVEL/``. Both levels come from their ECO
+stages, the final databases. Each level's folder holds:
 
 ==============================  =============================================================
 file                            content
@@ -64,10 +62,10 @@ metal layers                M1 to M7                    M1 to M6
 signal pin layers           M4 (west, east), M5         M5 (south)
                             (south)
 supply pins                 M7                          M6
-power, workload at TT       298.9 mW *(closure)*        66.6 mW
+power, workload at TT       298.3 mW                    66.6 mW
 ==========================  ==========================  ==========================
 
-Areas and power are from ``runs/signoff.csv`` at commit 057eed6. The banks are
+Areas and power are from ``runs/signoff.csv``. The banks are
 placed unrotated (``N``) at y = 45.888 um and x = 5.952, 148.224, 290.496 and
 432.768 um (``u_bank0`` to ``u_bank3``), which leaves 10.03 um channels between
 them. Pins and bank places come from the floorplan, and did not move when the
@@ -125,17 +123,17 @@ The plan allows 595 ps of insertion and 100 ps of skew over every sink of
 layout                         corner          insertion   skew         verdict
 =============================  ==============  ==========  ===========  ==========
 ``make signoff`` at 057eed6    slow            515.5 ps    103.1 ps     fails skew
-views of this page             slow            440.8 ps    56.0 ps      passes
-views of this page             fast            305.5 ps    38.1 ps      passes
+``make signoff`` at 96a875b    slow            439.2 ps    86.7 ps      passes
+``make signoff`` at 96a875b    fast            301.4 ps    53.5 ps      passes
 =============================  ==============  ==========  ===========  ==========
 
-The second and third rows are from ``make pnr-clock-check`` on the layout that
-``make handoff`` read *(closure)*. In the cluster's timing model, the latency
-from the ``clk_core`` pin to the top's registers at 20 ps of input slew is 396.5
-ps late and 333.5 ps early at SS, and 282.6 and 239.6 ps at FF *(closure)*. The
+The first row is the layout before closure. In the cluster's timing model, the
+latency of a rising ``clk_core`` edge from the pin to the top's registers at 20
+ps of input slew is 408.4 ps late and 316.8 ps early at SS, and 283.8 and 226.1
+ps at FF. The
 chip's tree should balance the ``clk_core`` pin of each cluster by these
 latencies, because every port budget is measured from the registers' mean clock
-arrival and not from the pin. ``clk_reg`` has 48.9 ps of latency at SS.
+arrival and not from the pin. ``clk_reg`` has 53.6 ps of latency at SS.
 
 Supplies
 --------
@@ -147,10 +145,10 @@ for ``VDD``) start at y = 39.2 um. The chip joins them from M8.
 The plan shares the static drop of 3% per rail between the levels:
 
 =========  ======  ===================  ==============================
-level      share   at 0.63 V            sign-off at 057eed6
+level      share   at 0.63 V            sign-off
 =========  ======  ===================  ==============================
-bank       1.0%    6.3 mV               0.52%
-top        2.0%    12.6 mV              1.02% *(closure)*
+bank       1.0%    6.3 mV               0.43% (3.0 mV)
+top        2.0%    12.6 mV              1.02% (7.1 mV)
 =========  ======  ===================  ==============================
 
 Sign-off feeds each level over all its supply pins at once, so the drop of the
@@ -214,14 +212,15 @@ Every flip-flop is a scan flip-flop except the twelve of the reset
 synchronizers. A chain joins the ``QN`` of one flip-flop to the scan input of
 the next, and some chains invert for that reason. Chains are stitched by
 location, so their lengths follow the placement. The lengths below are from the
-scan shift check of ``make signoff`` at 057eed6 *(closure)*.
+scan shift check of ``make signoff``. Each bank chain holds about 25 spare
+flip-flops (98 a bank), and the top's chains 28 each.
 
 ===========  ===================================  ========  ===========  ====================
 chains       through                              clock     flip-flops   inverting
 ===========  ===================================  ========  ===========  ====================
-0 to 15      bank ``k`` holds ``4k`` to ``4k+3``  clk_core  1,171 or     ``4k`` to ``4k+2``
-                                                            1,172
-16 to 19     the top                              clk_core  1,286        none
+0 to 15      bank ``k`` holds ``4k`` to ``4k+3``  clk_core  1,175 or     ``4k``
+                                                            1,176
+16 to 19     the top                              clk_core  1,290        none
 20           the register block                   clk_reg   53           chain 20
 ===========  ===================================  ========  ===========  ====================
 
@@ -235,34 +234,28 @@ Revisions
 
 Revision B changes two behaviours, described in the interface specification
 (Revision B): a sample with the stale marker updates only ``last``, and STATUS
-bit 24 becomes a sticky late-sample flag cleared through CONTROL bit 24. The
-ports, outline, pins and supplies stay as they are. The change is planned as a
+bit 24 becomes a sticky late-sample flag, cleared by a write to LATE_CLEAR
+(0x00C). The ports, outline, pins and supplies stay as they are. The change is a
 metal-only ECO on the spare cells of revision A, so the front-end layers must
 not change. ``make check-xor`` compares every layer up to and including V0 of
 each level's revision A and B layouts, flattened, and fails on any difference
 or on a layer that only one of them has.
 
-Revision B has not been built yet, so ``make handoff-revb`` and ``make
-check-xor`` both stop on the missing files. Its GDS will differ above V0, and
-its timing views, SPEF and netlist will differ too. Its LEF, pin order and
-constraints should be those of revision A.
+The revision B bank is built (``make eco-b-bank eco-b-gds``) and its XOR against
+revision A is clean through V0. The revision B cluster is not built yet, so
+``make handoff-revb`` and ``make check-xor`` stop on its missing files. Revision
+B's GDS differs above V0 only, and its timing views, SPEF and netlist differ
+too. Its LEF, pin order and constraints are those of revision A.
 
 Estimates and open points
 -------------------------
 
 * The SRAMs have typical Liberty only. Every corner reads the same view with a
   10% derate, so paths through the SRAMs, power and drop are estimates.
-* The cluster is not signed off *(closure)*. At 057eed6 it missed setup by 24.3
-  ps and slew on six pins. The ECO stage and the step register placement
-  after it gave +37.2 ps of setup and +19.3 ps of hold in a partial sign-off
-  run (*ECO and step register placement of the cluster*, Results). The layout
-  of these views was placed and routed on the bank's views from its extracted
-  wires. After its ECO the flow reads +1.0 ps of setup and +19.3 ps of hold,
-  and it has had no sign-off run.
-* Flat timing of the cluster with the banks' netlists missed at 057eed6 (setup
-  -6.1 ps, hold -3.0 ps at FF). The bank's spare cells fall short of their
-  area, and those of both levels of their coverage. Both stand on the pending
-  list of sign-off *(closure)*.
+* Revision B is not signed off (run record *Revision B metal-only ECO*).
+* The record throughput of one a cycle holds for series spread over the banks
+  and their bitmap rows. A bucket with long empty stretches in a bank's bitmap
+  drains slower (plan, Eviction walker).
 * The drc deck ran on a sample of windows (59 of 294 in the bank, 302 of 1,508
   in the cluster), LVS traced the metal to the cells' pins without extracting
   devices, and the kit has no antenna rules.

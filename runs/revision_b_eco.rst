@@ -31,8 +31,13 @@ D side of the B3 value registers, and registers the marker::
       b3_stale <= (b2_value == 32'h8000_0000);
     end
 
-``b3_stale`` then gates count, sum sign, ``take_min``, ``take_max`` and
-``take_first`` exactly as before. The value registers have no reset and no
+``b3_stale`` then gates count, sum sign, ``take_min`` and ``take_first`` as
+before, and only the ``first_load`` term of ``take_max``::
+
+    assign take_max = (first_load & ~b3_stale) | (signed'(b3_value) > signed'(old_max));
+
+A stale value is the most negative word and never above ``old_max``, so this
+is the same behaviour. The value registers have no reset and no
 enable, so the new register follows ``b3_value`` in every cycle and the
 bank's ports behave as with the first patch. All 12 runs of the revision B
 bench passed with the new patch (``build/revision_b/bench: 12 runs, 0
@@ -67,11 +72,15 @@ min select                 2      the compare ``value < old_min`` gated        4
 max select                 0      see below                                   0
 =========================  =====  ==========================================  =====
 
-``take_max`` needs no gate of its own. A stale value is the most negative
-word, so ``value > old_max`` is always false for it, and ``take_max`` reduces
-to ``first_load``, whose gated copy already feeds the max select. The mapping
-stage checks this by simulation and gates ``take_max`` only where it does not
-hold.
+``take_max`` needs no gate of its own, because the gated ``first_load`` already
+feeds the max select. The mapping stage checks this by simulation and gates
+``take_max`` only where it does not hold. The first patch gated the whole
+``take_max``, and sign-off's equivalence check then failed the 32 registers of
+the max field: it compares next states from any pair of matching states, in
+which the marker flop and the value registers need not agree, although in
+operation the flop always holds the marker of the value beside it. Gating the
+whole select in the layout instead cost 89.5 ps (max path at -14.0 ps), so the
+RTL patch was written as the layout builds it.
 
 Every gated copy of the sum sign drives at most 8 pins. The groups are formed
 by halving the loads across their wider spread, and each gate takes the

@@ -159,3 +159,163 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 22,776
      - ``eco.rst``
+   * - hold repair at 14 ps, bank ECO stage at 10 ps
+     - bank
+     - ECO stage
+     - +71.8
+     - 0
+     - +11.5
+     -
+     - 0
+     - 17,342
+     - ``closure.rst``
+   * - hold repair at 14 ps, cluster ECO stage at 5 ps
+     - cluster
+     - ECO stage
+     - +30.9
+     - 0
+     - +9.9
+     -
+     - 0
+     - 20,440
+     - ``closure.rst``
+   * - trunk with double width and spacing
+     - cluster
+     - ECO stage
+     - +45.0
+     - 0
+     - +8.9
+     -
+     - 0
+     - 20,673
+     - ``closure.rst``
+   * - outline 2.5:1, egress SRAMs east of bank 3
+     - cluster
+     - placement
+     - +73.1
+     - 0
+     - -2.7 (ideal clock)
+     - 19 edges
+     -
+     - 16,633
+     - ``outline_trial.rst``
+   * - hold repair at 5 ps before routing, bank
+     - bank
+     - ECO stage
+     - +72.3
+     - 0
+     - +11.3
+     -
+     - 0
+     - 16,463
+     - ``closure.rst``
+   * - spare sets packed, 5 ps / 10 ps hold margins
+     - bank
+     - ECO stage
+     - +54.1
+     - 0
+     - +10.9
+     -
+     - 0
+     - 17,205
+     - ``spare_cells.rst``
+   * - spare sets packed, 5 ps / 10 ps hold margins
+     - cluster
+     - ECO stage
+     - +37.7
+     - 0
+     - +7.2
+     -
+     - 0
+     - 18,401
+     - ``spare_cells.rst``
+   * - clock taps on the pin's own clock
+     - bank
+     - ECO stage
+     - +76.5
+     - 0
+     - +11.4
+     -
+     - 0
+     - 17,073
+     - ``closure.rst``
+   * - clock taps on the pin's own clock
+     - cluster
+     - ECO stage
+     - +47.4
+     - 0
+     - +10.9
+     -
+     - 0
+     - 20,164
+     - ``closure.rst``
+   * - make signoff, clean checkout of 76c6439
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.5
+     -
+     - 0
+     - 17,319
+     - ``closure.rst``
+   * - make signoff, clean checkout of 76c6439
+     - cluster
+     - sign-off, FAIL (record: a stale pending row)
+     - +55.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 20,600
+     - ``closure.rst``
+   * - revision B ECO on the signed-off layout
+     - bank
+     - rewire stage
+     - +41.4
+     - 0
+     - +11.3
+     -
+     - 0
+     - 17,073
+     - ``revision_b_eco.rst``
+   * - make signoff, clean checkout of 96a875b
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.5
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of 96a875b
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +55.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 20,600
+     - ``signoff/agg_cluster.txt``
+   * - revision B ECO, compare after the lane multiplexer
+     - cluster
+     - rewire stage
+     - -664.8
+     -
+     - +10.9
+     -
+     - 0
+     -
+     - ``revision_b_eco.rst``
+   * - revision B ECO, compare after the beat register
+     - cluster
+     - rewire stage
+     - -327.6
+     - -8,903.8
+     - +10.9
+     -
+     - 0
+     -
+     - ``revision_b_eco.rst``
