@@ -2,7 +2,10 @@
 
 include tools/simulation.mk
 
-CHECKS_OUT := $(PNR_BUILD)/checks
+# CHECK_LAYOUT names the folder of the layout under check: revision A's by
+# default, build/revision_b for revision B
+CHECK_LAYOUT ?= $(PNR_BUILD)
+CHECKS_OUT ?= $(PNR_BUILD)/checks
 CHECK_LAYOUT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) CHECK_THREADS=$(PNR_THREADS)
 
 # The checks read the present layout and have no rule to build it, so a missing
@@ -38,8 +41,8 @@ SCAN_OUT := $(CHECKS_OUT)/scan
 SCAN_CELLS := $(SCAN_OUT)/cells.v
 BANK_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_32x46.v
 CLUSTER_MODELS := $(BANK_MODELS) tb/macros/fakeregfile_64x64.v
-BANK_ROUTED := $(PNR_BUILD)/agg_bank/final.v
-CLUSTER_ROUTED := $(PNR_BUILD)/agg_cluster/final.v
+BANK_ROUTED := $(CHECK_LAYOUT)/agg_bank/final.v
+CLUSTER_ROUTED := $(CHECK_LAYOUT)/agg_cluster/final.v
 
 $(SCAN_CELLS): $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBERTY))
 	@mkdir -p $(@D)
@@ -106,8 +109,8 @@ TIMING_OUT := $(CHECKS_OUT)/timing
 
 # $(1) mode, $(2) SDC, $(3) output folder
 flat_timing_command = SIGNOFF_MODE=$(1) CHECK_SDC=$(2) CHECK_BANK_SDC=$(BANK_SDC) CHECK_OUT=$(3) $(CHECK_LAYOUT_ENV) \
-  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(PNR_BUILD)/agg_bank/eco.spef \
-  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(PNR_BUILD)/agg_cluster/eco.spef \
+  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(CHECK_LAYOUT)/agg_bank/eco.spef \
+  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(CHECK_LAYOUT)/agg_cluster/eco.spef \
   $(PNR) $(PNR_ARGS) flow/checks/flat_timing.tcl
 
 .PHONY: check-timing check-timing-func check-timing-scan check-timing-bad
@@ -185,21 +188,46 @@ checks: $(OWN_CHECKS)
 checks-bad: $(BAD_CASES)
 
 # Whole sign-off
-# Every level is built to GDS with the bank views taken from the final bank,
-# then both sign-off runs and the own checks go one after another. A missed
-# step does not stop the ones after it, and the target fails at the end.
+# Every level of both revisions is built to GDS, revision A's cluster on the
+# views of the final bank and revision B's on the revision B bank's, then the
+# sign-off runs and the own checks go one after another. A missed step does
+# not stop the ones after it, and the target fails at the end.
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
 SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
+REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan
+SIGNOFF_REVISION_B_STEPS := signoff-bank-revb signoff-cluster-revb check-xor revision-b-checks
 SIGNOFF_CORES ?= 4
-# SIGNOFF_ARGS=--record writes the figures of both runs to runs/signoff.csv
+# SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-bank signoff-cluster
+.PHONY: signoff signoff-bank signoff-cluster signoff-bank-revb signoff-cluster-revb revision-b-checks signoff-revision-b
 signoff-bank:
 	signoff run signoff/agg_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-cluster:
 	signoff run signoff/agg_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-bank-revb:
+	signoff run signoff/agg_bank_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-cluster-revb:
+	signoff run signoff/agg_cluster_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+# The own checks that the ECO can change, on revision B's netlists
+revision-b-checks:
+	$(MAKE) --no-print-directory -k CHECK_LAYOUT=$(PNR_BUILD)/revision_b CHECKS_OUT=$(PNR_BUILD)/checks/revision_b \
+	  $(REVISION_B_OWN_CHECKS)
+
+# Revision B alone, on a built revision A
+signoff-revision-b:
+	$(SIGNOFF_BUILD) revision-b synth-revision-b eco-b-gds eco-b-bank-views eco-b-cluster-gds
+	@missed=""; \
+	for step in $(SIGNOFF_REVISION_B_STEPS); do \
+	  echo "=== $$step"; \
+	  $(SIGNOFF_BUILD) $$step || missed="$$missed $$step"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "signoff revision B: missed in$$missed"; exit 1; fi; \
+	echo "signoff revision B: every step passed"
 
 signoff:
 	$(SIGNOFF_BUILD) synth pnr-gds
@@ -208,5 +236,7 @@ signoff:
 	  echo "=== $$step"; \
 	  $(SIGNOFF_BUILD) $$step || missed="$$missed $$step"; \
 	done; \
+	echo "=== revision B"; \
+	$(SIGNOFF_BUILD) signoff-revision-b || missed="$$missed signoff-revision-b"; \
 	if [ -n "$$missed" ]; then echo "signoff: missed in$$missed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -60,6 +60,8 @@ name = "agg_bank"
 lef = "$bank/agg_bank.lef"
 gds = "$bank/final.gds"
 lib = { slow = "$bank/agg_bank_slow.lib", typical = "$bank/agg_bank_typical.lib", fast = "$bank/agg_bank_fast.lib" }
+# the revision B bank's own sign-off run
+report = "build/signoff/agg_bank_revb/report.json"
 
 # SRAM power for the drop analysis, from the specification's estimates
 [power]
