@@ -387,13 +387,35 @@ ps in the compare and 605 ps from the compare to the SRAM pin, whose clock
 arrives 63 ps before the register's. The mapping stage estimated -379.3 ps for
 the sign.
 
+Sign-off
+--------
+
+``make signoff`` of a clean checkout of commit 435c2c7 built revision B on the
+signed-off revision A and ran both revision B configurations (``runs/signoff/``
+holds the excerpts). The bank gave SIGNOFF PASS: its [frozen] table held
+placement, base layers, pins, pin order and outline, the goals read no cell
+added, removed, moved or resized, sign-off's equivalence with the resynthesized
+patched RTL passed, and setup was +58.1 ps and hold +10.4 ps at FF. The cluster
+passed frozen, equivalence, bench, gate simulation, routing, LVS and drop, and
+failed three checks::
+
+    FAIL  structure    6 of 7 items passed, 64 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[24]
+    FAIL  electrical   7 of 13 items passed, 135 s
+            fail slew/func/SS: 34 pins over; worst spare_22_7/A1 0.6108 ns (at most 0.32), spare_22_7/A2 0.6108 ns (at most 0.32)
+    FAIL  slack        41 of 42 items passed, 142 s
+            fail setup/func/SS: -0.28332 ns (at least 0), u_merge.beat_data[164]$_DFF_P_/QN to u_egress.g_sram[1].u_sram.u_ram/wdata_in[52]; 37 of 10911 endpoints miss, by 6.821 ns in all
+
+The structure fault was in the configuration: it still listed ``reg_wdata[24]``
+as read, as the first top patch did, and the configuration now lists it as
+unread again. Slack and electrical stand in ``signoff/pending``.
+
 Open
 ----
 
-* The cluster's revision B layout misses setup by 327.6 ps (37 endpoints, the
-  cleared write data bits) and has 36 slew violators, although the stale
-  compare now sits after the beat register. Spares placed closer to the
-  egress SRAMs, or a compare of fewer levels, are needed before this layout is
-  a revision B candidate.
-* The equivalence of the revision B bank with its RTL is unproven (exit 2).
-* No sign-off run was made on revision B.
+* The cluster's revision B misses setup by 283.3 ps at sign-off (37 endpoints,
+  the cleared write data bits) and slew on 34 pins. Spare sets beside the egress
+  SRAMs, in a new revision A layout, are the next step; a compare of fewer levels
+  was not found.
+* The equivalence of the revision B bank with its RTL is proved by sign-off's
+  check; the separate equivalence tool gave no verdict on it.

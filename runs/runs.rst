@@ -319,3 +319,43 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      -
      - ``revision_b_eco.rst``
+   * - make signoff, clean checkout of 435c2c7
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.5
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of 435c2c7
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +55.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 20,600
+     - ``signoff/agg_cluster.txt``
+   * - make signoff, clean checkout of 435c2c7, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +58.1
+     - 0
+     - +10.4
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank_revb.txt``
+   * - make signoff, clean checkout of 435c2c7, revision B
+     - cluster
+     - sign-off, FAIL (slack, electrical, structure)
+     - -283.3
+     - -6,821
+     - +10.9 (flow)
+     -
+     - 0
+     - 20,600
+     - ``signoff/agg_cluster_revb.txt``

@@ -16,6 +16,23 @@ agg_bank,setup_slack_ns,0.089073
 agg_bank,synth_cells,13453
 agg_bank,timed_endpoints,21710
 agg_bank,wire_length_um,201612
+agg_bank_revb,bench_cycles,12184
+agg_bank_revb,bench_evict_records_per_kcycle,1000
+agg_bank_revb,bench_ingest_samples_per_kcycle,2014
+agg_bank_revb,bench_watermark_wait_cycles,0
+agg_bank_revb,cell_area_um2,2882.29
+agg_bank_revb,core_area_um2,26994.1
+agg_bank_revb,die_area_um2,27136.9
+agg_bank_revb,excepted_endpoints,8
+agg_bank_revb,exceptions,4
+agg_bank_revb,hold_slack_ns,0.010362
+agg_bank_revb,max_delays_ns,1
+agg_bank_revb,period_ns,1
+agg_bank_revb,power_mw,66.5478
+agg_bank_revb,setup_slack_ns,0.058079
+agg_bank_revb,synth_cells,13469
+agg_bank_revb,timed_endpoints,21712
+agg_bank_revb,wire_length_um,202340
 agg_cluster,bench_cycles,12184
 agg_cluster,bench_evict_records_per_kcycle,1000
 agg_cluster,bench_ingest_samples_per_kcycle,2014
@@ -33,3 +50,20 @@ agg_cluster,setup_slack_ns,0.055828
 agg_cluster,synth_cells,11486
 agg_cluster,timed_endpoints,22440
 agg_cluster,wire_length_um,402609
+agg_cluster_revb,bench_cycles,12184
+agg_cluster_revb,bench_evict_records_per_kcycle,1000
+agg_cluster_revb,bench_ingest_samples_per_kcycle,2014
+agg_cluster_revb,bench_watermark_wait_cycles,0
+agg_cluster_revb,cell_area_um2,3261.52
+agg_cluster_revb,core_area_um2,24273.5
+agg_cluster_revb,die_area_um2,143418
+agg_cluster_revb,excepted_endpoints,1324
+agg_cluster_revb,exceptions,8
+agg_cluster_revb,hold_slack_ns,0.00711
+agg_cluster_revb,max_delays_ns,1
+agg_cluster_revb,period_ns,1
+agg_cluster_revb,power_mw,298.329
+agg_cluster_revb,setup_slack_ns,-0.283323
+agg_cluster_revb,synth_cells,11513
+agg_cluster_revb,timed_endpoints,22442
+agg_cluster_revb,wire_length_um,408433
