@@ -12,7 +12,7 @@ interface specification, and the reasons for the floorplan and budgets are in
 the plan.
 
 Every figure names the run that made it. Unless a line says otherwise, figures
-are from the whole ``make signoff`` run of commit 96a875b, in which both levels
+are from the whole ``make signoff`` run of commit 435c2c7, in which both levels
 of revision A gave SIGNOFF PASS and every own check passed, and from ``make
 handoff`` on the same layout.
 
@@ -123,8 +123,8 @@ The plan allows 595 ps of insertion and 100 ps of skew over every sink of
 layout                         corner          insertion   skew         verdict
 =============================  ==============  ==========  ===========  ==========
 ``make signoff`` at 057eed6    slow            515.5 ps    103.1 ps     fails skew
-``make signoff`` at 96a875b    slow            439.2 ps    86.7 ps      passes
-``make signoff`` at 96a875b    fast            301.4 ps    53.5 ps      passes
+``make signoff`` at 435c2c7    slow            439.2 ps    86.7 ps      passes
+``make signoff`` at 435c2c7    fast            301.4 ps    53.5 ps      passes
 =============================  ==============  ==========  ===========  ==========
 
 The first row is the layout before closure. In the cluster's timing model, the
@@ -241,11 +241,13 @@ not change. ``make check-xor`` compares every layer up to and including V0 of
 each level's revision A and B layouts, flattened, and fails on any difference
 or on a layer that only one of them has.
 
-The revision B bank is built (``make eco-b-bank eco-b-gds``) and its XOR against
-revision A is clean through V0. The revision B cluster is not built yet, so
-``make handoff-revb`` and ``make check-xor`` stop on its missing files. Revision
-B's GDS differs above V0 only, and its timing views, SPEF and netlist differ
-too. Its LEF, pin order and constraints are those of revision A.
+Both levels of revision B are built by ``make signoff`` (or ``make
+signoff-revision-b`` on a built revision A), and both XOR clean against revision
+A through V0. The revision B bank is signed off. The revision B cluster misses
+setup by 283.3 ps and slew on 34 pins on the write path into the egress buffer,
+so its views from ``make handoff-revb`` are not for tape-out. Revision B's GDS
+differs above V0 only, and its timing views, SPEF and netlist differ too. Its
+LEF, pin order and constraints are those of revision A.
 
 Estimates and open points
 -------------------------
