@@ -52,3 +52,7 @@ define equivalence_bank
 	  { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; } ; \
 	  grep -h 'Verdict' run.log; echo "exit $$status after $$((SECONDS - start)) s"; exit $$status
 endef
+
+# Equivalence of revision B, included by the revision B layout rules once their
+# folders are set
+REVISION_B_EQUIVALENCE := tools/eqcheck/revision_b.mk
