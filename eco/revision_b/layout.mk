@@ -54,7 +54,7 @@ $(ECO_B)/agg_cluster/final.gds: $(ECO_B)/agg_cluster/eco.odb $(ECO_B)/agg_bank/f
 
 ECO_B_BANK_RTL = $(REVISION_B_BANK_RTL)
 
--include tools/eqcheck/revision_b.mk
+-include $(REVISION_B_EQUIVALENCE)
 
 .PHONY: eco-b-bank-map eco-b-bank eco-b-bank-views eco-b-gds eco-b-cluster-map eco-b-cluster eco-b-cluster-gds
 eco-b-bank-map: $(ECO_B)/agg_bank/patch.tcl
