@@ -1,6 +1,6 @@
-# Revision B mapping of the cluster: the stale partial on the egress write data
-# and the sticky late flag in u_reg_core, from spares on the routed revision A
-# layout
+# Revision B mapping of the cluster: the stale partial, marked in bit 250 of
+# the egress buffer word and cleared after the output register, and the sticky
+# late flag in u_reg_core, from spares on the routed revision A layout
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -107,9 +107,36 @@ proc write_pin {bit} {
   return [$inst findITerm [format {wdata_in[%d]} [expr {$bit % 64}]]]
 }
 
+proc output_reg {bit} {
+  return [reg u_egress.output_data\[$bit\]]
+}
+
+# The buffer that drives an output port
+proc port_driver {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "eco: no port $name"
+  }
+  set driver [net_driver [$bterm getNet]]
+  if {$driver eq "NULL" || [buffer_kind [$driver getInst]] != 0} {
+    error "eco: port $name is not driven by a buffer"
+  }
+  return [$driver getInst]
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$inst getName] has no input"
+}
+
 # Beat fields from bit 0: min, max, sum (64), first, last, count. A stale
 # partial clears bit 31 of min, max and first, bits 95 to 127 of the sum and
-# bit 0 of the count on the way into the egress SRAMs.
+# bit 0 of the count. The compare over kind and last is stored in bit 250 of
+# the buffer word (SRAM 3, bit 58), and the bits are cleared on m_axis_tdata.
 set cleared_bits {31 63}
 for {set bit 95} {$bit < 128} {incr bit} {
   lappend cleared_bits $bit
@@ -119,13 +146,94 @@ set compared_bits {248 249}
 for {set bit 160} {$bit < 192} {incr bit} {
   lappend compared_bits $bit
 }
+set stale_bit 250
+set stale_write [write_pin $stale_bit]
+set stale_read [[$stale_write getInst] findITerm [format {rdata_out[%d]} [expr {$stale_bit % 64}]]]
+if {[$stale_write getNet] eq "NULL" || ![tie_net [$stale_write getNet]]} {
+  error "eco: [iterm_name $stale_write] is not tied in revision A"
+}
+if {[$stale_read getNet] eq "NULL" || [llength [net_loads [$stale_read getNet]]] > 0} {
+  error "eco: [iterm_name $stale_read] is read in revision A"
+}
+set prefetch_gate [[ord::get_db_block] findInst u_egress.u_prefetch_gate.u_icg]
+set output_gate [[ord::get_db_block] findInst u_egress.u_output_gate.u_icg]
+if {$prefetch_gate eq "NULL" || $output_gate eq "NULL"} {
+  error "eco: the egress clock gates are missing"
+}
+
+# Leaf nets of a clock gate's tree, the nets that reach flops' clock pins, as
+# {net x y} with the middle of their flops
+proc gated_leaves {gate} {
+  set leaves {}
+  set todo [list [pin_net $gate GCLK]]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set points {}
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[buffer_kind $inst] == 0} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+        continue
+      }
+      if {[buffer_kind $inst] == 1} {
+        error "eco: an inverter in the tree of [$gate getName]"
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend points [iterm_point $iterm]
+      }
+    }
+    if {[llength $points] > 0} {
+      lappend leaves [list $net {*}[wanted_point {} $points]]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "eco: no flops behind [$gate getName]"
+  }
+  return $leaves
+}
+
+# A spare flop's clock pin moves to the nearest leaf of a gated tree. The
+# gated leaves come about 30 ps ahead of the clk_core leaves at the fast
+# corner, or later where the leaf lies far, and the two flops of a spare set
+# are chained next to each other: a shift between them missed hold by 2.1 to
+# 7.7 ps in trials. So the other flop of the set moves to the same leaf too
+# when it is free.
+# Returns the flops moved.
+set moved_flops {}
+proc clock_to_leaf {inst leaves} {
+  lassign [pin_point $inst CLK] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance]
+    }
+  }
+  set leaf [lindex $best 0]
+  move_pin [$inst findITerm CLK] $leaf
+  lappend ::moved_flops [list $inst $leaf]
+  # the other flop of the set, if it is free
+  regexp {^spare_(\d+)_(\d+)$} [$inst getName] -> set_index flop_index
+  set partner [[ord::get_db_block] findInst spare_${set_index}_[expr {1 - $flop_index}]]
+  if {$partner ne "NULL" && [lsearch -exact $::spare_pool $partner] >= 0} {
+    set ::spare_pool [lsearch -all -inline -not -exact $::spare_pool $partner]
+    move_pin [$partner findITerm CLK] $leaf
+    lappend ::moved_flops [list $partner $leaf]
+  }
+}
 
 set flag_points [list [pin_point [reg u_reg_core.read_data\[24\]] D]]
 set read_pin [bare_name [[reg u_reg_core.read_data\[24\]] getName]]/D
 
-set pin_names [lmap bit $cleared_bits {iterm_name [write_pin $bit]}]
-set endpoint_groups [list sign [lrange $pin_names 0 end-1] \
-  count [lrange $pin_names end end] \
+set port_names [lmap bit $cleared_bits {format {port:m_axis_tdata[%d]} $bit}]
+set endpoint_groups [list cleared $port_names \
+  stale_bit [list [iterm_name $stale_write]] \
   compared [lmap bit $compared_bits {iterm_name [write_pin $bit]}] \
   status [list [[reg u_reg_core.read_data\[24\]] getName]/D]]
 
@@ -207,16 +315,19 @@ if {[ones $stale] == 0 || [ones [expr {$partial & ($sim_mask ^ $stale)}]] == 0} 
   error "eco: the stimulus does not exercise the stale partial"
 }
 
-# Every cleared bit reaches its SRAM pin from the register, with no other
-# logic on the way, so the pin can take the gated copy of the register's QN
+# Every cleared bit leaves through a buffer whose input carries the output
+# register's bit, so that the buffer can take the gated copy of the
+# register's QN instead
 foreach bit $cleared_bits {
-  lassign [reg_output [beat_reg $bit]] net polarity
-  set pin [iterm_name [write_pin $bit]]
-  set state [get_state [beat_reg $bit]]
-  if {$polarity != 1 || [dict get $before $pin] != $state} {
-    error "eco: $pin does not follow beat bit $bit"
+  lassign [reg_output [output_reg $bit]] net polarity
+  set buffer [port_driver m_axis_tdata\[$bit\]]
+  set input [[buffer_input $buffer] getNet]
+  if {$polarity != 1 || $::sim_value([$input getName]) != [get_state [output_reg $bit]]} {
+    error "eco: the buffer of m_axis_tdata\[$bit\] does not carry output_data\[$bit\]"
   }
 }
+
+set stale_read_net [$stale_read getNet]
 
 # Other nets the patch reads
 set reset_pattern [expr {($sim_mask ^ [get_state [reg u_core_reset_sync.u_stage2]]) & \
@@ -245,8 +356,287 @@ puts "eco: core reset from [[lindex $reset_signal 0] getName], [format %.1f [exp
 set spare_pool [spare_pool]
 puts "eco: [llength $spare_pool] free spares"
 
+# Spare flops on clk_core leaves only
+set core_flops {}
+foreach inst $spare_pool {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [flop_clock $inst] ne "clk_core"} {
+    continue
+  }
+  lappend core_flops $inst
+}
+set spare_pool $core_flops
+
+# A spare flop taken from the pool gets its D net. It has only QN, which holds
+# the complement of D.
+proc set_flop_input {inst d_net x y} {
+  apply_flop [$inst getName] [$d_net getName]
+  lappend ::patch_steps [list flop [$inst getName] [$d_net getName]]
+  lappend ::patch_gates [list [[pin_net $inst QN] getName] DFF [$inst getName] [[$inst getMaster] getName] \
+    [list [$d_net getName]] $x $y]
+}
+
+# Cleared bits
+#
+# Each cleared bit leaves through a buffer beside its port. That buffer takes
+# the bit while the output flag is low: NOR2(QN, flag) of the bit's output
+# register, or NAND2 of the buffer's old input and the flag's complement with
+# an inverter after it. The 37 registers and buffers stand within 25 um, and
+# the nearest spare sets are 10 to 80 um away, so these gates are taken first,
+# each nearest to the middle of its register and buffer. NOR2x1, AOI22x1 and
+# OAI22x1 with their inputs paired serve as NOR2. The stale flags' logic is
+# built after them.
+dict lappend gate_forms NOR2 OAI22x1_ASAP7_75t_R 8 {A1 0 B1 0 A2 1 B2 1}
+
+# A gate on a spare that was taken already, with the records of add_gate
+proc place_gate {spare name function inputs x y} {
+  lassign $spare inst pins
+  set block [ord::get_db_block]
+  if {[$block findNet $name] eq "NULL"} {
+    odb::dbNet_create $block $name
+  }
+  set connections {}
+  foreach {pin index} $pins {
+    lappend connections $pin [[lindex $inputs $index] getName]
+  }
+  apply_gate [$inst getName] $name $connections
+  lappend ::patch_steps [list gate [$inst getName] $name $connections]
+  lappend ::patch_gates [list $name $function [$inst getName] [[$inst getMaster] getName] \
+    [lmap input $inputs {$input getName}] $x $y]
+  return [$block findNet $name]
+}
+
+# Nearest free spare for a function, left in the pool: {inst pins cost}
+proc nearest_spare {function x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach {master penalty pins} [dict get $::gate_forms $function] {
+    foreach inst $::spare_pool {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      lassign [$inst getLocation] sx sy
+      set cost [expr {(abs($sx - $x) + abs($sy - $y)) / double($dbu) + $penalty}]
+      if {$best eq "" || $cost < [lindex $best 2]} {
+        set best [list $inst $pins $cost]
+      }
+    }
+  }
+  return $best
+}
+
+proc claim_spare {spare} {
+  set ::spare_pool [lsearch -all -inline -not -exact $::spare_pool [lindex $spare 0]]
+  return [lrange $spare 0 1]
+}
+
+# Where a bit's gate is wanted: midway between its register and its buffer
+set wanted [dict create]
+foreach bit $cleared_bits {
+  set buffer_in [buffer_input [port_driver m_axis_tdata\[$bit\]]]
+  lassign [pin_point [output_reg $bit] QN] rx ry
+  lassign [iterm_point $buffer_in] bx by
+  dict set wanted $bit [list $buffer_in [expr {($rx + $bx) / 2}] [expr {($ry + $by) / 2}]]
+}
+
+# A gate beside its bit is taken in three passes, each bit and spare pair
+# in order of distance: a NOR2 within near_limit um; else the bit's buffer
+# input, which carries the bit, into NAND2 with the flag's complement and an
+# inverter, both within pair_limit um; else the nearest NOR2 at any distance.
+set near_limit 25.0
+set pair_limit 45.0
+proc closest_pairs {bits functions limit} {
+  set taken {}
+  set left $bits
+  while {[llength $left] > 0} {
+    set best ""
+    foreach bit $left {
+      lassign [dict get $::wanted $bit] buffer_in x y
+      # each function from the spares that the ones before it left
+      set spares {}
+      set cost 0
+      set pool $::spare_pool
+      foreach function $functions {
+        set spare [nearest_spare $function $x $y]
+        if {$spare eq ""} {
+          set spares ""
+          break
+        }
+        lappend spares $spare
+        set cost [expr {max($cost, [lindex $spare 2])}]
+        set ::spare_pool [lsearch -all -inline -not -exact $::spare_pool [lindex $spare 0]]
+      }
+      set ::spare_pool $pool
+      if {$spares eq "" || $cost > $limit} {
+        continue
+      }
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $bit $cost $spares]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best bit cost spares
+    lassign [dict get $::wanted $bit] buffer_in x y
+    lappend taken [list $bit $buffer_in [lmap spare $spares {claim_spare $spare}] $x $y]
+    set left [lsearch -all -inline -not -exact $left $bit]
+  }
+  return [list $taken $left]
+}
+lassign [closest_pairs $cleared_bits NOR2 $near_limit] nor_gating left
+lassign [closest_pairs $left {NAND2 INV} $pair_limit] nand_gating left
+lassign [closest_pairs $left NOR2 1e9] far_gating left
+if {[llength $left] > 0} {
+  error "eco: no gate for cleared bits $left"
+}
+set nor_gating [concat $nor_gating $far_gating]
+puts "eco: cleared bits: [llength $nor_gating] NOR2 gates ([llength $far_gating] beyond $near_limit um), [llength $nand_gating] NAND2 and inverter pairs within $pair_limit um"
+
+# Groups are halved across their wider spread until each drives at most the
+# limit of pins; a gate with paired inputs counts twice.
+proc pin_groups {items limit} {
+  set pins [tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]]
+  if {$pins <= $limit} {
+    return [list [lmap item $items {lindex $item 0}]]
+  }
+  set points [lmap item $items {iterm_point [lindex $item 0]}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -integer -index 2 [lmap item $items point $points {list {*}$item [lindex $point $axis]}]]
+  set low {}
+  set count 0
+  while {$count < $pins / 2} {
+    set item [lindex $keyed [llength $low]]
+    lappend low [lrange $item 0 1]
+    incr count [lindex $item 1]
+  }
+  set high [lmap item [lrange $keyed [llength $low] end] {lrange $item 0 1}]
+  return [concat [pin_groups $low $limit] [pin_groups $high $limit]]
+}
+
+# The output flag is cloned: one spare flop beside each group of gates of one
+# spare set whose flag inputs come to at most 8 pins, so that each QN drives its own group
+# directly. The NOR2 gates take the flag, from clones whose D holds the
+# complement of the next flag; the NAND2 gates take its complement, from
+# clones whose D holds the next flag. The prefetch flag is one flop, whose D
+# holds the complement of bit 250. Each flag flop moves from its clk_core
+# leaf to the nearest leaf of its register's clock gate, so that it loads
+# with the register's data, as the RTL has it:
+#   prefetch flag <= bit 250                                   (prefetch_clk)
+#   output flag   <= prefetch_valid ? prefetch flag : bit 250  (output_clk)
+proc gate_groups {gating limit} {
+  set items {}
+  set entry_of [dict create]
+  foreach entry $gating {
+    lassign [lindex $entry 2 0] inst pins
+    lappend items [list [lindex [$inst getITerms] 0] [expr {[llength $pins] / 4}]]
+    dict set entry_of [$inst getName] $entry
+  }
+  # gates of one spare set stand together; a set's gates are halved when
+  # they come to more than the limit
+  set by_set [dict create]
+  foreach item $items {
+    regexp {^spare_(\d+)_} [[[lindex $item 0] getInst] getName] -> set_index
+    dict lappend by_set $set_index $item
+  }
+  set groups {}
+  dict for {set_index members} $by_set {
+    lappend groups {*}[pin_groups $members $limit]
+  }
+  return [lmap group $groups {
+    lmap iterm $group {dict get $entry_of [[$iterm getInst] getName]}
+  }]
+}
+set output_leaves [gated_leaves $output_gate]
+set prefetch_leaves [gated_leaves $prefetch_gate]
+set clones {}
+foreach kind {nor nand} {
+  foreach group [gate_groups [set ${kind}_gating] 8] {
+    lassign [wanted_point {} [lmap entry $group {list [lindex $entry 3] [lindex $entry 4]}]] x y
+    lappend clones [list [lindex [take_spare DFF $x $y] 0] $kind $group $x $y]
+  }
+}
+set clone_of [dict create]
+foreach clone $clones {
+  lassign $clone inst kind group
+  set flag_net [pin_net $inst QN]
+  foreach entry $group {
+    lassign $entry bit buffer_in spares x y
+    if {$kind eq "nor"} {
+      set source [lindex [reg_output [output_reg $bit]] 0]
+      set gated [place_gate [lindex $spares 0] eco_sent_$bit NOR2 [list $source $flag_net] $x $y]
+    } else {
+      set kept [place_gate [lindex $spares 0] eco_kept_$bit NAND2 [list [$buffer_in getNet] $flag_net] $x $y]
+      set gated [place_gate [lindex $spares 1] eco_sent_$bit INV [list $kept] $x $y]
+    }
+    move_pin $buffer_in $gated
+    dict set clone_of $bit [list $inst $kind]
+  }
+}
+
+# The prefetch flag is the free spare flop nearest to a leaf of the prefetch
+# registers, and the select of the output flag stands between it and the
+# clones
+set clone_middle [wanted_point {} [lmap clone $clones {lrange $clone 3 4}]]
+# the free spare flop nearest to any prefetch leaf
+set best ""
+foreach inst $spare_pool {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [pin_point $inst CLK] x y
+  foreach leaf $prefetch_leaves {
+    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $inst $distance]
+    }
+  }
+}
+set prefetch_flag [lindex $best 0]
+set spare_pool [lsearch -all -inline -not -exact $spare_pool $prefetch_flag]
+lassign [pin_point $prefetch_flag CLK] flop_x flop_y
+set prefetch_flag_net [pin_net $prefetch_flag QN]
+set prefetch_point [list [pin_point $prefetch_flag D]]
+set prefetch_d [add_gate eco_prefetch_stale_d INV [list $stale_read_net] $prefetch_point]
+set_flop_input $prefetch_flag $prefetch_d $flop_x $flop_y
+clock_to_leaf $prefetch_flag $prefetch_leaves
+
+# A select is NAND2(NAND2(a, s), NAND2(b, ~s)).
+proc select {name sel sel_n a b points} {
+  set picked_a [add_gate ${name}_a NAND2 [list $a $sel] $points]
+  set picked_b [add_gate ${name}_b NAND2 [list $b $sel_n] $points]
+  return [add_gate $name NAND2 [list $picked_a $picked_b] $points]
+}
+set pick_point [list [wanted_point {} [list [lindex $prefetch_point 0] $clone_middle]]]
+set valid_true [signal_net eco_prefetch_valid [reg_term [reg u_egress.prefetch_valid] 1] 0 $pick_point]
+set valid_complement [signal_net eco_prefetch_valid_n [reg_term [reg u_egress.prefetch_valid] 1] 1 $pick_point]
+set pick [select eco_output_pick $valid_true $valid_complement $prefetch_flag_net $stale_read_net $pick_point]
+set flag_clones [lsearch -all -inline -index 1 $clones nor]
+set order [lsort -integer -indices [lmap clone $flag_clones {lindex $clone 3}]]
+set half [expr {([llength $flag_clones] + 1) / 2}]
+foreach members [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] side {0 1} {
+  if {[llength $members] == 0} {
+    continue
+  }
+  set d_net [add_gate eco_output_stale_d_$side INV [list $pick] \
+    [lmap index $members {lrange [lindex $flag_clones $index] 3 4}]]
+  foreach index $members {
+    set_flop_input [lindex $flag_clones $index 0] $d_net {*}[lrange [lindex $flag_clones $index] 3 4]
+  }
+}
+foreach clone [lsearch -all -inline -index 1 $clones nand] {
+  set_flop_input [lindex $clone 0] $pick {*}[lrange $clone 3 4]
+}
+foreach clone $clones {
+  clock_to_leaf [lindex $clone 0] $output_leaves
+}
+set output_flag [lindex $clones 0 0]
+
 # Stale compare of the registered beat: kind 1 and the marker in last. The
-# terms are ordered by place, so that the first levels pair neighbours.
+# terms are ordered by place, so that the first levels pair neighbours. Its
+# last gate drives a buffer beside the SRAM, which writes bit 250.
 set terms {}
 foreach bit $compared_bits {
   lassign [pin_point [beat_reg $bit] QN] x y
@@ -254,45 +644,13 @@ foreach bit $compared_bits {
 }
 set terms [lmap term [lsort -integer -index 0 $terms] {lindex $term 2}]
 lassign [and_tree eco_stale $terms] stale_net stale_polarity
+set write_point [iterm_point $stale_write]
+set stale_write_net [add_gate eco_stale_write [expr {$stale_polarity ? "INV" : "BUF"}] [list $stale_net] \
+  [list $write_point $write_point]]
+move_pin $stale_write $stale_write_net
 
-# Gated write data
-#
-# The SRAM pins are grouped by place. The compare feeds two trunk buffers, each
-# trunk the drivers of up to four groups, and every pin takes NOR2(QN, stale)
-# of its bit from its group's driver.
-set write_iterms [lmap bit $cleared_bits {write_pin $bit}]
-set bit_of [dict create]
-foreach bit $cleared_bits iterm $write_iterms {
-  dict set bit_of [iterm_name $iterm] $bit
-}
-set groups [load_groups $write_iterms $gate_fanout]
-set centres [lmap group $groups {lindex [wanted_point {} [lmap iterm $group {iterm_point $iterm}]] 0}]
-set order [lsort -integer -indices $centres]
-set half [expr {([llength $groups] + 1) / 2}]
-set trunks [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]]
-foreach members $trunks side {0 1} {
-  set points {}
-  foreach index $members {
-    lappend points {*}[lmap iterm [lindex $groups $index] {iterm_point $iterm}]
-  }
-  set trunk [add_gate eco_stale_trunk_$side BUF [list $stale_net] $points]
-  foreach index $members {
-    set group [lindex $groups $index]
-    set points [lmap iterm $group {iterm_point $iterm}]
-    set function [expr {$stale_polarity ? "INV" : "BUF"}]
-    set drive [add_gate eco_stale_drive_$index $function [list $trunk] $points]
-
-    # The pin counts four times in the gate's wanted point, so the gate stands
-    # by the SRAM. The register's long wire then falls on the bit's own path,
-    # which has the slack, and not on the compare's.
-    foreach iterm $group {
-      set bit [dict get $bit_of [iterm_name $iterm]]
-      set source [lindex [reg_output [beat_reg $bit]] 0]
-      set gated [add_gate eco_write_$bit NOR2 [list $source $drive] [lrepeat 4 [iterm_point $iterm]]]
-      move_pin $iterm $gated
-    }
-  }
-}
+lappend endpoint_groups flags [concat [list [$prefetch_flag getName]/D] [lmap clone $clones {format %s/D [[lindex $clone 0] getName]}]]
+lappend slack_before flags INF INF
 
 # Late flag
 #
@@ -309,14 +667,6 @@ set clear_signal [and_tree eco_flag_clear [list $port_signal \
 
 # The flop is a spare on a clk_core leaf. It has only QN, so it stores the
 # complement of the next flag and its QN is the flag itself.
-set core_flops {}
-foreach inst $spare_pool {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [flop_clock $inst] ne "clk_core"} {
-    continue
-  }
-  lappend core_flops $inst
-}
-set spare_pool $core_flops
 lassign [wanted_point {} $flag_points] flag_x flag_y
 lassign [take_spare DFF $flag_x $flag_y] flag_inst
 set flag_name [$flag_inst getName]
@@ -349,7 +699,7 @@ set read_signal [and_tree eco_read [list [list [pin_net [reg u_reg_core.read_dat
   [list [lindex $status_signal 0] [expr {1 - [lindex $status_signal 1]}]]]]
 set read_net [signal_net eco_read_data $read_signal 1 $flag_points]
 move_pin [[reg u_reg_core.read_data\[24\]] findITerm D] $read_net
-puts "eco: [llength $patch_gates] gates, [llength $groups] groups of SRAM pins on two trunks"
+puts "eco: [llength $patch_gates] gates, [llength $clones] clones of the output flag"
 
 # Loads of the new gates
 set heaviest 0
@@ -393,9 +743,33 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 set next [expr {($sim_mask ^ $reset_pattern) & (($flag & ($sim_mask ^ $clear)) | $late)}]
 
+# Stale flags and cleared bits
+set prefetch_valid [get_state [reg u_egress.prefetch_valid]]
+set prefetch_flag_value [expr {$sim_mask ^ [get_state $prefetch_flag]}]
+set stale_read_value $::sim_value([$stale_read_net getName])
+set pick_value [expr {($prefetch_valid & $prefetch_flag_value) | (($sim_mask ^ $prefetch_valid) & $stale_read_value)}]
+
 set expected $before
-foreach pin $pin_names {
-  dict set expected $pin [expr {[dict get $before $pin] & ($sim_mask ^ $stale)}]
+dict set expected [iterm_name $stale_write] $stale
+dict set expected [bare_name [$prefetch_flag getName]]/D [expr {$sim_mask ^ $stale_read_value}]
+# The flag flops' clock pins carry their clock gate's output: the simulation
+# gives each gate output its own random value, and the tree passes it on.
+foreach moved $moved_flops {
+  lassign $moved inst leaf
+  set gate [expr {[lsearch -exact -index 0 $prefetch_leaves $leaf] >= 0 ? $prefetch_gate : $output_gate}]
+  dict set expected [bare_name [$inst getName]]/CLK $::sim_value([[pin_net $gate GCLK] getName])
+}
+puts "eco: [llength $moved_flops] spare flops moved to gated leaves, [expr {[llength $moved_flops] - [llength $clones] - 1}] of them free spares beside a moved flag"
+# A flag clone holds the complement of the flag and its QN is the flag; a
+# complement clone holds the flag.
+foreach clone $clones {
+  lassign $clone inst kind
+  dict set expected [bare_name [$inst getName]]/D [expr {$kind eq "nor" ? $sim_mask ^ $pick_value : $pick_value}]
+}
+foreach bit $cleared_bits port $port_names {
+  lassign [dict get $clone_of $bit] inst kind
+  set flag_value [expr {$kind eq "nor" ? $sim_mask ^ [get_state $inst] : [get_state $inst]}]
+  dict set expected $port [expr {[dict get $before $port] & ($sim_mask ^ $flag_value)}]
 }
 dict set expected $read_pin [expr {[dict get $before $read_pin] | ($serve & ($sim_mask ^ $write) & [address_is 1] & $flag)}]
 dict set expected [bare_name $flag_name]/D [expr {$sim_mask ^ $next}]
@@ -408,7 +782,7 @@ dict for {endpoint value} $expected {
 if {[llength $faults] > 0} {
   error "eco: [llength $faults] endpoints differ from revision B, such as [join [lrange $faults 0 4] {, }]"
 }
-puts "eco: simulation of $patterns patterns ([ones $stale] stale partials, [ones $clear] clears, [ones [expr {$serve & ($sim_mask ^ $write) & [address_is 1]}]] status reads) matches revision B at [dict size $after] endpoints"
+puts "eco: simulation of $patterns patterns ([ones $stale] stale partials, [ones $pick_value] stale words picked for the output register, [ones $clear] clears, [ones [expr {$serve & ($sim_mask ^ $write) & [address_is 1]}]] status reads) matches revision B at [dict size $after] endpoints"
 
 # Timing after the patch, with the new wires estimated from placement
 estimate_parasitics -placement
@@ -421,5 +795,6 @@ file rename -force $out_dir/patch.tcl.new $out_dir/patch.tcl
 source $eco_dir/report.tcl
 write_mapping_report $out_dir/mapping.rpt $slack_before $slack_estimate {
   beat {u_merge.beat_data*}
+  egress {u_egress.output_data*}
   register {u_reg_core.*}
 }

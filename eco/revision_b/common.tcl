@@ -440,6 +440,8 @@ proc spare_pool {} {
 # Gate functions and the spare masters that serve them, as
 # {master cost {function pin -> input index}}. A paired AOI22 is a NOR2, a
 # paired OAI22 a NAND2, and an XNOR2 with one input left tied is an inverter.
+# AOI22 with four inputs is ~(A1 & A2 | B1 & B2), a two-way select when B2 is
+# the complement of A2.
 set gate_forms {
   NAND2 {
     NAND2x1_ASAP7_75t_R 0 {A 0 B 1}
@@ -448,6 +450,9 @@ set gate_forms {
   NOR2 {
     NOR2x1_ASAP7_75t_R 0 {A 0 B 1}
     AOI22x1_ASAP7_75t_R 6 {A1 0 A2 0 B1 1 B2 1}
+  }
+  AOI22 {
+    AOI22x1_ASAP7_75t_R 0 {A1 0 A2 1 B1 2 B2 3}
   }
   INV {
     INVx2_ASAP7_75t_R 0 {A 0}
@@ -673,10 +678,18 @@ proc and_tree {name terms} {
 # Timing of endpoint groups, given as {group {pin ...} ...}: the worst setup
 # slack at the slow corner and hold slack at the fast one, in ps
 
+# An endpoint by name: an instance pin, or an output port as port:NAME
+proc endpoint_object {name} {
+  if {[string match port:* $name]} {
+    return [get_ports [string range $name 5 end]]
+  }
+  return [get_pins $name]
+}
+
 proc group_slacks {groups} {
   set result {}
   foreach {group names} $groups {
-    set pins [lmap name $names {get_pins $name}]
+    set pins [lmap name $names {endpoint_object $name}]
     lappend result $group [endpoint_slack $pins slow max] [endpoint_slack $pins fast min]
   }
   return $result

@@ -34,6 +34,7 @@ proc inside {box inst} {
 set preferred_master {
   NAND2 NAND2x1_ASAP7_75t_R
   NOR2 NOR2x1_ASAP7_75t_R
+  AOI22 AOI22x1_ASAP7_75t_R
   INV INVx2_ASAP7_75t_R
   BUF BUFx2_ASAP7_75t_R
   XNOR2 XNOR2x1_ASAP7_75t_R

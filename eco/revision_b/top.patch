@@ -9,39 +9,77 @@
    logic [5:0]   write_address;
    logic [5:0]   read_address;
    logic [6:0]   stored;
-@@ -34,8 +36,31 @@
+@@ -34,8 +36,22 @@
    logic         read_valid;
    logic         prefetch_valid;
  
 +  // stale partial
 +  //
-+  // A partial whose last field holds the stale marker is written with count, sum,
++  // A partial whose last field holds the stale marker leaves with count, sum,
 +  // min, max and first at 0. The merge builds it with the marker in every value
-+  // field and a count of 1, so only bit 0 of the count and bit 31 of the value
-+  // fields and of the sum's sign extension are cleared here, after the merge's
-+  // beat register, where the cycle has room for the compare.
-+  logic         stale_partial;
-+  logic [249:0] written_beat;
++  // field and a count of 1, so only bit 0 of the count, bit 31 of min, max and
++  // first, and bits 95 to 127 of the sum change. The compare is made on the beat
++  // register and kept with the word in bit 250 of the buffer, which revision A
++  // writes as 0. The prefetch and output registers carry it with their data,
++  // and the bits are cleared after the output register, on their way to
++  // m_axis_tdata, where the cycle has room.
++  logic stale_partial;
 +
 +  assign stale_partial = (beat_data[249:248] == KIND_PARTIAL) && (beat_data[191:160] == 32'h8000_0000);
 +
-+  always_comb begin
-+    written_beat = beat_data;
-+    if (stale_partial) begin
-+      written_beat[192]    = 1'b0;
-+      written_beat[159]    = 1'b0;
-+      written_beat[127:95] = '0;
-+      written_beat[63]     = 1'b0;
-+      written_beat[31]     = 1'b0;
-+    end
-+  end
-+
    // SRAMs
 -  assign write_data = {6'd0, beat_data};
-+  assign write_data = {6'd0, written_beat};
++  assign write_data = {5'd0, stale_partial, beat_data};
  
    for (genvar part = 0; part < 4; part++) begin : g_sram
      agg_sram_egress u_sram (
+@@ -80,6 +96,9 @@
+   logic         prefetch_clk;
+   logic [249:0] prefetch_data;
+   logic [249:0] output_data;
++  logic         prefetch_stale;
++  logic         output_stale;
++  logic [249:0] sent_data;
+   logic         output_valid;
+ 
+   // Valid falls with the asynchronous reset, ahead of the first edge of a reset.
+@@ -116,7 +135,8 @@
+   );
+ 
+   always_ff @(posedge output_clk) begin
+-    output_data <= prefetch_valid ? prefetch_data : read_data[249:0];
++    output_data  <= prefetch_valid ? prefetch_data : read_data[249:0];
++    output_stale <= prefetch_valid ? prefetch_stale : read_data[250];
+   end
+ 
+   agg_clock_gate u_prefetch_gate (
+@@ -127,12 +147,24 @@
+   );
+ 
+   always_ff @(posedge prefetch_clk) begin
+-    prefetch_data <= read_data[249:0];
++    prefetch_data  <= read_data[249:0];
++    prefetch_stale <= read_data[250];
++  end
++
++  always_comb begin
++    sent_data = output_data;
++    if (output_stale) begin
++      sent_data[192]    = 1'b0;
++      sent_data[159]    = 1'b0;
++      sent_data[127:95] = '0;
++      sent_data[63]     = 1'b0;
++      sent_data[31]     = 1'b0;
++    end
+   end
+ 
+   // The output data register has no reset, so its kind bits are unknown until the
+   // first beat. We qualify tlast with the valid register to keep it defined.
+-  assign m_axis_tdata = {6'd0, output_data};
++  assign m_axis_tdata = {6'd0, sent_data};
+   assign m_axis_tlast = output_valid & output_data[249];
+ 
+   // counter events
 --- a/rtl/top/agg_reg_core.sv
 +++ b/rtl/top/agg_reg_core.sv
 @@ -32,6 +32,7 @@
