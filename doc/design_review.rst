@@ -112,8 +112,9 @@ patches applied (``make bench-revision-b``).
        partial, and the top widens it to count 1 and sum -2^31, so the host's
        totals are wrong.
      - medium
-     - The top's partial widening recognizes the marker in revision B (count 0,
-       sum 0, zero min, max and first), and the spare sets allow for its gates.
+     - In revision B the egress buffer recognizes the marker in a partial
+       (count 0, sum 0, zero min, max and first): it keeps a stale flag with
+       the word and clears the fields on their way out, from spare gates.
      - ``review``: a marker for a fifth key of a full set and one for a bucket
        that is not live, each read field by field
    * - 12

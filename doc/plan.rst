@@ -162,8 +162,10 @@ Partials
 
 A sample leaves as a partial in B2 when its bucket is not live or when every way
 of its set is valid for another key. The bank puts the bare sample on ``par_*``,
-and the top widens it into an egress record. In revision B the top's widening also
-recognizes the stale marker.
+and the top widens it into an egress record. In revision B the egress buffer
+recognizes a widened partial that carries the stale marker: it keeps a flag with
+the word, in a bit of the buffer that revision A leaves at 0, and clears count,
+sum, min, max and first after its output register.
 
 Eviction walker
 ~~~~~~~~~~~~~~~

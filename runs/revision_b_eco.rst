@@ -193,9 +193,12 @@ delays), with the simulator called by hand on the bench's file list. All 12 runs
 Cluster
 -------
 
-The top's part of revision B has two changes: ``u_egress`` zeroes count, sum,
-min, max and first of a stale partial on its way into the egress SRAMs, and
-``u_reg_core`` gains the sticky late-sample flag in STATUS bit 24.
+The top's part of revision B has two changes: ``u_egress`` sends a stale
+partial with count, sum, min, max and first at 0, and ``u_reg_core`` gains the
+sticky late-sample flag in STATUS bit 24. The stale rule took three mappings;
+the third, a flag kept with the word in the egress buffer and applied after
+the output register, is the one built and signed off (Stale flag in the buffer
+word).
 
 Clear of the late flag
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -252,140 +255,192 @@ run                          result
 level        revision  cells   flops
 ===========  ========  ======  =====
 agg_bank     A         13453   4607
-agg_bank     B         13388   4608
+agg_bank     B         13469   4608
 agg_cluster  A         11486   5105
-agg_cluster  B         11507   5106
+agg_cluster  B         11479   5108
 ===========  ========  ======  =====
 
-The revision B top needs one flop more than revision A, ``late_flag`` in
-``clk_core``.
+The revision B top needs three flops more than revision A: ``late_flag`` and
+the egress buffer's two stale flags, ``prefetch_stale`` and ``output_stale``.
 
-Compare after the beat register
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Earlier mappings of the stale rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first top patch zeroed the stale partial in ``u_merge``, on the chosen
 lane value after the lane multiplexer. Mapped on revision A's final layout, the
 compare added six levels of x1 spares behind a select that already spends most
 of the cycle, and the 36 sign endpoints and count bit 0 at the beat register
 missed setup by up to 664.8 ps (sign 69.5 ps before the patch, count 195.5 ps),
-at 37 failing endpoints and a TNS of -22665.7 ps. Compacting the compare could
-not recover that.
+at 37 failing endpoints and a TNS of -22665.7 ps.
 
-The merge now builds the partial beat as in revision A, and ``u_egress``
-applies the stale rule between ``beat_data`` and the SRAM write data. A beat
-of kind 1 whose last field holds 0x8000_0000 is written with bit 0 of the
-count and bit 31 of min, max, first and the sum's upper word cleared, with
-bits 95 to 127 of the sum. The merge fills every value field of a partial
-with the value and bits 30:0 of the marker are 0, so these are the only bits
-that change. Aggregates and end-of-bucket beats are written as before, and the
-egress output equals the specification for every beat. The paths from the beat
-register to the egress SRAMs had 424 to 598 ps of setup slack on revision A.
+The second applied the rule in ``u_egress`` between ``beat_data`` and the SRAM
+write data: a NOR2 of each cleared bit's QN and the compare beside its SRAM pin.
+It missed setup by 327.6 ps in the flow (sign-off of 435c2c7: -283.3 ps on 37
+endpoints, and 34 pins over the slew limit). The compare needs six levels of
+x1 spares, the registers of the compare lie from 330 um (``beat_data[248]``) to
+474 um (``beat_data[249]``) and the SRAM pins from 497 to 542 um, and the
+compare's result had to reach 37 pins in the same cycle. In the placement
+estimate the worst path spent 205 ps in the register, 480 ps in the compare and
+605 ps from the compare to the SRAM pin.
+
+Stale flag in the buffer word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third mapping splits the rule over the two cycles that have room. The
+compare still reads the beat register, but its result goes to one pin only:
+bit 250 of the egress buffer word, which revision A writes as 0 (SRAM 3, bit
+58). The prefetch and output registers take that bit with their data, and the
+37 bits are cleared after the output register, on their way to
+``m_axis_tdata``, where revision A had 266 ps to spare. The RTL patch says the
+same (``agg_egress``)::
+
+    assign write_data = {5'd0, stale_partial, beat_data};
+    ...
+    always_ff @(posedge output_clk) begin
+      output_data  <= prefetch_valid ? prefetch_data : read_data[249:0];
+      output_stale <= prefetch_valid ? prefetch_stale : read_data[250];
+    end
+    ...
+    always_ff @(posedge prefetch_clk) begin
+      prefetch_data  <= read_data[249:0];
+      prefetch_stale <= read_data[250];
+    end
+
+and ``m_axis_tdata`` carries ``output_data`` with bits 31, 63, 95 to 127, 159
+and 192 cleared while ``output_stale`` is set. The egress output is the same as
+with the second patch for every beat. The bench runs all pass (12 of 12, as
+above), and three faults planted one at a time in a copy of the patched RTL each
+fail runs that pass without them:
+
+=====================================  ====================================================
+fault                                  runs that fail, and the first message
+=====================================  ====================================================
+bit 250 written as 0                   10 of 12 (all but ``workload`` and ``wait``):
+                                       ``malformed stale partial ... count 1 min
+                                       -2147483648``
+the output flag always from bit 250,   6 of 12 (``backpressure``, both ``resets``, the three
+not from the prefetch flag             ``random``): ``malformed partial ... count 0 min
+                                       1115155690``
+the prefetch flag loaded with 0        6 of 12 (the same runs): ``malformed stale
+                                       partial ... count 1``
+=====================================  ====================================================
+
+The ``review`` run alone does not catch the two prefetch faults: its stale
+partials never pass through the prefetch register. The runs with back-pressure
+do.
 
 Layout ECO
 ~~~~~~~~~~
 
 The cluster was mapped and rewired on revision A's final layout, with the
-revision B bank views, in the same folder as the bank::
+revision B bank views::
 
-    make revision-b bench-revision-b bench-revision-a
-    make PNR_THREADS=4 eco-b-cluster-map eco-b-cluster eco-b-cluster-gds check-xor-cluster
-    make eco-b-equiv-cluster
+    make PNR_THREADS=4 synth-revision-b eco-b-cluster-gds check-xor
 
-The beat register's flops are found by name (``u_merge.beat_data[N]``) and
-the SRAM pins as ``wdata_in`` of ``u_egress.g_sram[N].u_sram.u_ram``. Every
-register has only QN, and the mapping stage checks by simulation that each
-cleared SRAM pin carries its register's bit, so each pin takes NOR2 of the
-register's QN and the stale signal. The late flag, its clear and the status
-read are mapped as before.
+(revision A's databases held with ``make -o``). The mapping stage
+(``eco/revision_b/cluster.tcl``) builds, in this order:
 
-=================  =====  ============================================  =====
-signal             gates  what is done                                  pins
-=================  =====  ============================================  =====
-stale compare      34     AND tree of NAND2, NOR2 and one INVx2 over    --
-                          kind and last, terms ordered by place
-stale drive        10     two BUFx2 trunks, then one BUFx2 beside       --
-                          each group of at most 5 SRAM pins
-write data         37     NOR2 of QN and the stale signal, beside the   37
-                          SRAM pin
-address decode     10     serve and ``held_address`` at word 1 or 3     --
-late flag          11     spare SDFHx1 on ``clk_core`` (QN is the flag)  --
-                          and its next state with the clear and reset
-STATUS bit 24      4      the flag ORed into ``read_data[24]`` on a       1
-                          read of STATUS
-=================  =====  ============================================  =====
+* The 37 clearing gates. The output registers of the cleared bits and the
+  buffers that drive their ports stand within 25 um of each other in the
+  cluster's south-east corner, but the nearest spare sets are 10 to 80 um away.
+  The gates are therefore taken first, each nearest to the middle of its
+  register and port buffer, in three passes in order of distance: 15 gates
+  that serve as NOR2 (NOR2x1, or AOI22x1 and OAI22x1 with paired inputs) within
+  25 um, taking the register's QN and the flag; 8 pairs of a NAND2 and an
+  inverter within 45 um, taking the buffer's old input (the bit) and the flag's
+  complement; and 14 more NOR2 at any distance (up to 80.1 um). Each port
+  buffer's input moves to its gate.
+* The prefetch flag: the free spare flop nearest to a leaf of the prefetch
+  registers, with an inverter of bit 250 at its D.
+* The output flag, cloned: one spare flop beside each group of gates of one
+  spare set whose flag inputs come to at most 8 pins, so that each QN drives
+  its group directly; 10 clones. Every clone holds the complement of the next
+  flag, so that its QN is the flag, and the group of NAND2 gates takes the
+  complement from an inverter beside it. Sign-off's equivalence check handles
+  cloned registers; a first build with clones of both polarities failed it
+  (Sign-off).
+* The select ``prefetch_valid ? prefetch flag : bit 250`` from three NAND2,
+  with an inverter to each half of the clones.
+* Clocks and scan: each flag flop's clock pin moves from its ``clk_core`` leaf
+  to the nearest leaf of its register's clock gate (``u_egress.u_output_gate``
+  or ``u_prefetch_gate``), so that it loads when its register loads and the
+  select needs no enable. The gated leaves clock about 30 ps before the
+  ``clk_core`` leaves at the fast corner, and a flop far from its leaf clocks
+  later. Left in its scan chain, a moved flop shifted into or from a neighbour
+  on another leaf, and in trials that missed hold by up to 7.7 ps. So each
+  moved flop leaves its chain, whose two sides join, and enters the chain after
+  the nearest design flop of its new leaf. 11 clock pins and 27 scan inputs
+  move; the chains keep their lengths, and the scan shift check passes on the
+  routed netlist (below).
+* The compare over kind and last, as before (34 gates), whose last gate drives
+  a buffer that writes bit 250 in place of its tie cell.
+* The late flag, its clear and the status read, as before.
 
-The patch takes 106 of the cluster's 672 free spares: 40 NOR2x1, 18 AOI22x1
-as NOR2, 25 NAND2x1, 8 OAI22x1 as NAND2, 10 BUFx2, 4 INVx2 and 1 SDFHx1. The
-gates of the stale rule lie a median 26.4 um and at most 62.5 um from the
-points they were wanted at. The spares stand in clusters about 24 um apart,
-and of the 40 gates wanted beside the beat register 33 found no spare within
-10 um.
+The patch takes 127 of the cluster's 672 free spares: 38 NAND2x1, 32 NOR2x1,
+14 OAI22x1, 13 AOI22x1, 11 INVx2, 6 XNOR2x1 as inverters, 1 BUFx2 and 12
+SDFHx1 (10 clones, the prefetch flag and the late flag). It moves 83 pins. The
+mapping stage's simulation of 512 patterns checks bit 250 against the compare,
+each flag's D against the select, each moved clock pin against its clock
+gate's output, each cleared port against its register and clone, and every
+other endpoint against revision A, except the 22 scan inputs on the changed
+scan links, which the scan shift check covers::
 
-The simulation of the mapping stage sets the beat register to random beats of
-every kind, half of them with the marker in last and a third with one bit of
-last flipped, and compares every endpoint with revision B::
+    eco: cleared bits: 29 NOR2 gates (14 beyond 25.0 um), 8 NAND2 and inverter pairs within 45.0 um
+    eco: 127 gates, 10 clones of the output flag
+    eco: 11 spare flops moved to gated leaves and restitched, 22 scan inputs on changed links
+    eco: simulation of 512 patterns (116 stale partials, 259 stale words picked for the output register, 22 clears, 9 status reads) matches revision B at 22099 endpoints
 
-    eco: simulation of 512 patterns (116 stale partials, 22 clears, 9 status reads) matches revision B at 22121 endpoints
-
-The rewire stage touched 257 nets. The router ended with 0 violations and an
-empty DRC report, and the instance check passed::
+The rewire stage touched 297 nets, the router ended with 0 violations, the
+slew and capacitance report is empty, and the instance check passed::
 
     eco: 103160 instances, names, masters, locations and orientations as in revision A
 
-``make check-xor-cluster`` compared the merged GDS files::
+``make check-xor`` compared the merged GDS files of both levels::
 
+    xor agg_bank: PASS, 13 front-end layers equal
     xor agg_cluster: PASS, 13 front-end layers equal
-
-The slew report is not empty. It lists 36 pins over the 320 ps limit (up to
-642 ps), on the long wires that the new gates drive, such as the QN of
-``beat_data[192]`` (594 ps), which now reaches a NOR2 beside the SRAM. There
-are no capacitance violators.
-
-The equivalence check proved the routed cluster netlist equal to the patched
-top RTL in 58 s (exit 0), with the same settings as before: the banks and the
-egress SRAMs are boxes compared at their pins, ``scan_en`` and ``scan_mode``
-are held at 0, both resets are held at the start, and with both clocks listed
-the control rule is off, so glitches and crossings are not covered by it.
-
-The revision B bench passed with the new patch (``build/revision_b/bench: 12
-runs, 0 failed``), as did the revision A bench. With bit 0 of the count left
-set on a stale partial in a copy of the patched RTL, the review run failed::
-
-    BENCH ERROR cycle 3270: malformed stale partial: series 3207 bucket 1472 count 1 min 0 max 0 sum 0 first 0 last -2147483648
 
 Timing
 ~~~~~~
 
 Worst slack in ps of the changed paths, setup at the slow corner and hold at
-the fast one, on extracted wires. Revision A's figures are from its final
-SPEF and revision B's from the rewire stage's extraction. The sign and count
-endpoints are now the SRAM write data pins, and "compared" holds the SRAM pins
-of the register bits that feed the compare.
+the fast one, on extracted wires: revision A from its final SPEF, revision B
+from the rewire stage's extraction. "cleared" are the 37 ports, "stale_bit" the
+SRAM pin of bit 250, "compared" the SRAM pins of the bits that feed the
+compare, "flags" the D pins of the prefetch flag and the clones.
 
 =========  =======  =======  ======  ======
 endpoints  setup A  setup B  hold A  hold B
 =========  =======  =======  ======  ======
-sign       494.6    -327.6   39.0    31.6
-count      515.1    -212.2   92.5    124.5
-compared   423.0    402.7    21.8    48.3
-status     539.4    457.3    43.0    68.5
-flag       --       488.9    --      63.9
+cleared    266.2    21.2     49.1    61.4
+stale_bit  --       76.3     --      116.6
+compared   423.0    400.5    21.8    47.8
+status     539.4    449.3    43.0    70.0
+flags      --       340.7    --      116.5
+flag       --       488.8    --      64.0
 =========  =======  =======  ======  ======
 
 The whole cluster reads::
 
     revision A  eco: setup WNS 47.4 ps TNS 0.0 ps (slow), hold WNS 10.9 ps (fast), 0 failing endpoints
-    revision B  eco: setup WNS -327.6 ps TNS -8903.8 ps (slow), hold WNS 10.9 ps (fast), 37 failing endpoints
+    revision B  eco: setup WNS 21.2 ps TNS 0.0 ps (slow), hold WNS 7.6 ps (fast), 0 failing endpoints
 
-Moving the compare gained 337 ps on the sign, but the layout still misses
-setup on all 37 cleared bits. The compare needs six levels of x1 spares and
-the stale signal two more levels of BUFx2 and the NOR2, and the registers of
-the compare lie from 330 um (``beat_data[248]``) to 474 um (``beat_data[249]``)
-while the SRAM pins lie from 497 to 542 um. In the placement estimate the
-worst path starts at ``beat_data[249]`` and spends 205 ps in the register, 480
-ps in the compare and 605 ps from the compare to the SRAM pin, whose clock
-arrives 63 ps before the register's. The mapping stage estimated -379.3 ps for
-the sign.
+The worst hold path of revision B (7.6 ps) is a design path into
+``output_data[9]``, whose leaf now also clocks three flag flops. The cleared
+ports' worst path (``m_axis_tdata[101]``, +21.2 ps) runs from the clone
+``spare_47_1`` to an OAI22 serving as NOR2 in another set (``spare_21_8``),
+44.0 um from the point it was wanted at.
+
+Own checks on the revision B netlists (``make revision-b-checks``): scan shift
+through all 21 chains of the cluster and 4 of the bank, the four-state run of
+the routed netlists, and flat timing in both modes pass. Flat timing func reads
+setup +2.7 ps at the slow corner, on ``m_axis_tdata``, and hold +7.6 ps at the
+fast one::
+
+    scan agg_cluster: PASS, 21 chains shifted 1354 cycles
+    xprop agg_cluster: PASS, 786 core cycles checked, 38 egress beats, 2 register reads
+    flat timing func: slow setup WNS 2.7 ps, TNS 0.0 ps, hold WNS 30.4 ps, 0 failing endpoints
+    flat timing func: fast setup WNS 270.5 ps, TNS 0.0 ps, hold WNS 7.6 ps, 0 failing endpoints
 
 Sign-off
 --------

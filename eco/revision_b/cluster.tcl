@@ -197,14 +197,42 @@ proc gated_leaves {gate} {
   return $leaves
 }
 
-# A spare flop's clock pin moves to the nearest leaf of a gated tree. The
-# gated leaves come about 30 ps ahead of the clk_core leaves at the fast
-# corner, or later where the leaf lies far, and the two flops of a spare set
-# are chained next to each other: a shift between them missed hold by 2.1 to
-# 7.7 ps in trials. So the other flop of the set moves to the same leaf too
-# when it is free.
-# Returns the flops moved.
+# A spare flop's clock pin moves to the nearest leaf of a gated tree, and the
+# flop moves in the scan chain to stand after a design flop of that leaf.
+#
+# The gated leaves clock about 30 ps before the clk_core leaves at the fast
+# corner, and a flop far from its leaf clocks later. Left in its chain, a
+# moved flop shifted into, or from, a neighbour on another leaf: in trials
+# that missed hold by up to 7.7 ps. So the flop leaves its chain, whose two
+# sides join, and enters the chain after the nearest design flop of its new
+# leaf, so that it shifts from a flop of the same leaf. The scan shift check
+# proves the new chains.
 set moved_flops {}
+set scan_touched {}
+
+# The scan inputs that a net reaches through buffers only
+proc scan_inputs {net} {
+  set found {}
+  set todo [list $net]
+  while {[llength $todo] > 0} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [net_loads $current] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[buffer_kind $inst] == 0} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend todo [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc clock_to_leaf {inst leaves} {
   lassign [pin_point $inst CLK] x y
   set best ""
@@ -218,14 +246,46 @@ proc clock_to_leaf {inst leaves} {
   set leaf [lindex $best 0]
   move_pin [$inst findITerm CLK] $leaf
   lappend ::moved_flops [list $inst $leaf]
-  # the other flop of the set, if it is free
-  regexp {^spare_(\d+)_(\d+)$} [$inst getName] -> set_index flop_index
-  set partner [[ord::get_db_block] findInst spare_${set_index}_[expr {1 - $flop_index}]]
-  if {$partner ne "NULL" && [lsearch -exact $::spare_pool $partner] >= 0} {
-    set ::spare_pool [lsearch -all -inline -not -exact $::spare_pool $partner]
-    move_pin [$partner findITerm CLK] $leaf
-    lappend ::moved_flops [list $partner $leaf]
+
+  # out of its chain: whatever its QN fed on the scan path takes its scan input
+  set qn [pin_net $inst QN]
+  set old_in [pin_net $inst SI]
+  foreach iterm [scan_inputs $qn] {
+    lappend ::scan_touched [iterm_name $iterm]
   }
+  foreach iterm [net_loads $qn] {
+    move_pin $iterm $old_in
+  }
+
+  # into the chain after the nearest design flop of the leaf
+  set anchor ""
+  foreach iterm [net_loads $leaf] {
+    set flop [$iterm getInst]
+    if {$flop eq $inst || [string match spare_* [$flop getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set next [scan_inputs [pin_net $flop QN]]
+    if {[llength $next] != 1} {
+      continue
+    }
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$anchor eq "" || $distance < [lindex $anchor 1]} {
+      set anchor [list $flop $distance [lindex $next 0]]
+    }
+  }
+  if {$anchor eq ""} {
+    error "eco: no design flop with one scan successor on [$leaf getName]"
+  }
+  set after [lindex $anchor 2]
+  move_pin [$inst findITerm SI] [$after getNet]
+  move_pin $after $qn
+  lappend ::scan_touched [iterm_name [$inst findITerm SI]] [iterm_name $after]
+}
+
+# A free spare flop nearest to a point
+proc take_flop {x y} {
+  return [lindex [take_spare DFF $x $y] 0]
 }
 
 set flag_points [list [pin_point [reg u_reg_core.read_data\[24\]] D]]
@@ -517,11 +577,18 @@ proc pin_groups {items limit} {
 }
 
 # The output flag is cloned: one spare flop beside each group of gates of one
-# spare set whose flag inputs come to at most 8 pins, so that each QN drives its own group
-# directly. The NOR2 gates take the flag, from clones whose D holds the
-# complement of the next flag; the NAND2 gates take its complement, from
-# clones whose D holds the next flag. The prefetch flag is one flop, whose D
-# holds the complement of bit 250. Each flag flop moves from its clk_core
+# spare set whose flag inputs come to at most 8 pins, so that each QN drives
+# its group directly, or through one inverter. Each clone holds the
+# complement of the output flag, so that its QN is the flag: a group of NOR2
+# gates takes the QN, and a group of NAND2 gates the complement from an
+# inverter beside it. The prefetch flag is one flop with bit 250 at its D, so
+# it holds the flag as the RTL's register does. Sign-off's equivalence check
+# found no partner for a flag flop that held the complement of its RTL
+# register behind a clock gate, while it paired one of the same polarity. An
+# inverter before each group of NOR2 gates, for clones that hold the flag,
+# cost about 75 ps at the ports (-54.2 ps in a trial), so the clones hold the
+# complement and the patched RTL has the output register keep it too
+# (output_kept). Each flag flop moves from its clk_core
 # leaf to the nearest leaf of its register's clock gate, so that it loads
 # with the register's data, as the RTL has it:
 #   prefetch flag <= bit 250                                   (prefetch_clk)
@@ -551,24 +618,40 @@ proc gate_groups {gating limit} {
 }
 set output_leaves [gated_leaves $output_gate]
 set prefetch_leaves [gated_leaves $prefetch_gate]
+# The prefetch flag first: the free spare flop nearest to any prefetch leaf
+set best ""
+foreach leaf $prefetch_leaves {
+  lassign [nearest_spare DFF [lindex $leaf 1] [lindex $leaf 2]] inst pins cost
+  if {$best eq "" || $cost < [lindex $best 2]} {
+    set best [list [lindex $leaf 1] [lindex $leaf 2] $cost]
+  }
+}
+set prefetch_flag [take_flop [lindex $best 0] [lindex $best 1]]
+clock_to_leaf $prefetch_flag $prefetch_leaves
 set clones {}
 foreach kind {nor nand} {
   foreach group [gate_groups [set ${kind}_gating] 8] {
     lassign [wanted_point {} [lmap entry $group {list [lindex $entry 3] [lindex $entry 4]}]] x y
-    lappend clones [list [lindex [take_spare DFF $x $y] 0] $kind $group $x $y]
+    set flop [take_flop $x $y]
+    clock_to_leaf $flop $output_leaves
+    lappend clones [list $flop $kind $group $x $y]
   }
 }
 set clone_of [dict create]
 foreach clone $clones {
   lassign $clone inst kind group
   set flag_net [pin_net $inst QN]
+  if {$kind eq "nand"} {
+    set flag_n [add_gate eco_stale_n_[llength [dict keys $clone_of]] INV [list $flag_net] \
+      [lmap entry $group {list [lindex $entry 3] [lindex $entry 4]}]]
+  }
   foreach entry $group {
     lassign $entry bit buffer_in spares x y
     if {$kind eq "nor"} {
       set source [lindex [reg_output [output_reg $bit]] 0]
       set gated [place_gate [lindex $spares 0] eco_sent_$bit NOR2 [list $source $flag_net] $x $y]
     } else {
-      set kept [place_gate [lindex $spares 0] eco_kept_$bit NAND2 [list [$buffer_in getNet] $flag_net] $x $y]
+      set kept [place_gate [lindex $spares 0] eco_kept_$bit NAND2 [list [$buffer_in getNet] $flag_n] $x $y]
       set gated [place_gate [lindex $spares 1] eco_sent_$bit INV [list $kept] $x $y]
     }
     move_pin $buffer_in $gated
@@ -576,34 +659,17 @@ foreach clone $clones {
   }
 }
 
-# The prefetch flag is the free spare flop nearest to a leaf of the prefetch
-# registers, and the select of the output flag stands between it and the
+# The prefetch flag's D, and the select of the output flag between it and the
 # clones
 set clone_middle [wanted_point {} [lmap clone $clones {lrange $clone 3 4}]]
-# the free spare flop nearest to any prefetch leaf
-set best ""
-foreach inst $spare_pool {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  lassign [pin_point $inst CLK] x y
-  foreach leaf $prefetch_leaves {
-    set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $inst $distance]
-    }
-  }
-}
-set prefetch_flag [lindex $best 0]
-set spare_pool [lsearch -all -inline -not -exact $spare_pool $prefetch_flag]
 lassign [pin_point $prefetch_flag CLK] flop_x flop_y
 set prefetch_flag_net [pin_net $prefetch_flag QN]
 set prefetch_point [list [pin_point $prefetch_flag D]]
-set prefetch_d [add_gate eco_prefetch_stale_d INV [list $stale_read_net] $prefetch_point]
-set_flop_input $prefetch_flag $prefetch_d $flop_x $flop_y
-clock_to_leaf $prefetch_flag $prefetch_leaves
+set_flop_input $prefetch_flag $stale_read_net $flop_x $flop_y
 
-# A select is NAND2(NAND2(a, s), NAND2(b, ~s)).
+# A select is NAND2(NAND2(a, s), NAND2(b, ~s)). The output flag's select
+# takes the complements of the prefetch flag (its QN) and of bit 250, so it
+# gives the complement of the next flag, which the clones take at D.
 proc select {name sel sel_n a b points} {
   set picked_a [add_gate ${name}_a NAND2 [list $a $sel] $points]
   set picked_b [add_gate ${name}_b NAND2 [list $b $sel_n] $points]
@@ -612,25 +678,10 @@ proc select {name sel sel_n a b points} {
 set pick_point [list [wanted_point {} [list [lindex $prefetch_point 0] $clone_middle]]]
 set valid_true [signal_net eco_prefetch_valid [reg_term [reg u_egress.prefetch_valid] 1] 0 $pick_point]
 set valid_complement [signal_net eco_prefetch_valid_n [reg_term [reg u_egress.prefetch_valid] 1] 1 $pick_point]
-set pick [select eco_output_pick $valid_true $valid_complement $prefetch_flag_net $stale_read_net $pick_point]
-set flag_clones [lsearch -all -inline -index 1 $clones nor]
-set order [lsort -integer -indices [lmap clone $flag_clones {lindex $clone 3}]]
-set half [expr {([llength $flag_clones] + 1) / 2}]
-foreach members [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] side {0 1} {
-  if {[llength $members] == 0} {
-    continue
-  }
-  set d_net [add_gate eco_output_stale_d_$side INV [list $pick] \
-    [lmap index $members {lrange [lindex $flag_clones $index] 3 4}]]
-  foreach index $members {
-    set_flop_input [lindex $flag_clones $index 0] $d_net {*}[lrange [lindex $flag_clones $index] 3 4]
-  }
-}
-foreach clone [lsearch -all -inline -index 1 $clones nand] {
-  set_flop_input [lindex $clone 0] $pick {*}[lrange $clone 3 4]
-}
+set stale_read_n [add_gate eco_stale_read_n INV [list $stale_read_net] $pick_point]
+set pick_n [select eco_output_pick_n $valid_true $valid_complement $prefetch_flag_net $stale_read_n $pick_point]
 foreach clone $clones {
-  clock_to_leaf [lindex $clone 0] $output_leaves
+  set_flop_input [lindex $clone 0] $pick_n {*}[lrange $clone 3 4]
 }
 set output_flag [lindex $clones 0 0]
 
@@ -745,13 +796,13 @@ set next [expr {($sim_mask ^ $reset_pattern) & (($flag & ($sim_mask ^ $clear)) |
 
 # Stale flags and cleared bits
 set prefetch_valid [get_state [reg u_egress.prefetch_valid]]
-set prefetch_flag_value [expr {$sim_mask ^ [get_state $prefetch_flag]}]
+set prefetch_flag_value [get_state $prefetch_flag]
 set stale_read_value $::sim_value([$stale_read_net getName])
 set pick_value [expr {($prefetch_valid & $prefetch_flag_value) | (($sim_mask ^ $prefetch_valid) & $stale_read_value)}]
 
 set expected $before
 dict set expected [iterm_name $stale_write] $stale
-dict set expected [bare_name [$prefetch_flag getName]]/D [expr {$sim_mask ^ $stale_read_value}]
+dict set expected [bare_name [$prefetch_flag getName]]/D $stale_read_value
 # The flag flops' clock pins carry their clock gate's output: the simulation
 # gives each gate output its own random value, and the tree passes it on.
 foreach moved $moved_flops {
@@ -759,20 +810,25 @@ foreach moved $moved_flops {
   set gate [expr {[lsearch -exact -index 0 $prefetch_leaves $leaf] >= 0 ? $prefetch_gate : $output_gate}]
   dict set expected [bare_name [$inst getName]]/CLK $::sim_value([[pin_net $gate GCLK] getName])
 }
-puts "eco: [llength $moved_flops] spare flops moved to gated leaves, [expr {[llength $moved_flops] - [llength $clones] - 1}] of them free spares beside a moved flag"
-# A flag clone holds the complement of the flag and its QN is the flag; a
-# complement clone holds the flag.
+puts "eco: [llength $moved_flops] spare flops moved to gated leaves and restitched, [llength [lsort -unique $scan_touched]] scan inputs on changed links"
+# The prefetch flag holds its flag; each clone holds the complement of the
+# output flag, and its QN is the flag.
 foreach clone $clones {
   lassign $clone inst kind
-  dict set expected [bare_name [$inst getName]]/D [expr {$kind eq "nor" ? $sim_mask ^ $pick_value : $pick_value}]
+  dict set expected [bare_name [$inst getName]]/D [expr {$sim_mask ^ $pick_value}]
 }
 foreach bit $cleared_bits port $port_names {
   lassign [dict get $clone_of $bit] inst kind
-  set flag_value [expr {$kind eq "nor" ? $sim_mask ^ [get_state $inst] : [get_state $inst]}]
+  set flag_value [expr {$sim_mask ^ [get_state $inst]}]
   dict set expected $port [expr {[dict get $before $port] & ($sim_mask ^ $flag_value)}]
 }
 dict set expected $read_pin [expr {[dict get $before $read_pin] | ($serve & ($sim_mask ^ $write) & [address_is 1] & $flag)}]
 dict set expected [bare_name $flag_name]/D [expr {$sim_mask ^ $next}]
+# The scan inputs on the changed scan links are left to the scan shift check.
+foreach pin $scan_touched {
+  dict unset expected $pin
+  dict unset after $pin
+}
 set faults {}
 dict for {endpoint value} $expected {
   if {![dict exists $after $endpoint] || [dict get $after $endpoint] != $value} {

@@ -9,7 +9,7 @@
    logic [5:0]   write_address;
    logic [5:0]   read_address;
    logic [6:0]   stored;
-@@ -34,8 +36,22 @@
+@@ -34,8 +36,23 @@
    logic         read_valid;
    logic         prefetch_valid;
  
@@ -20,8 +20,9 @@
 +  // field and a count of 1, so only bit 0 of the count, bit 31 of min, max and
 +  // first, and bits 95 to 127 of the sum change. The compare is made on the beat
 +  // register and kept with the word in bit 250 of the buffer, which revision A
-+  // writes as 0. The prefetch and output registers carry it with their data,
-+  // and the bits are cleared after the output register, on their way to
++  // writes as 0. The prefetch register carries it with its data, and the output
++  // register its complement (output_kept, as the metal-only change of revision B
++  // builds it). The bits are cleared after the output register, on their way to
 +  // m_axis_tdata, where the cycle has room.
 +  logic stale_partial;
 +
@@ -33,27 +34,27 @@
  
    for (genvar part = 0; part < 4; part++) begin : g_sram
      agg_sram_egress u_sram (
-@@ -80,6 +96,9 @@
+@@ -80,6 +97,9 @@
    logic         prefetch_clk;
    logic [249:0] prefetch_data;
    logic [249:0] output_data;
 +  logic         prefetch_stale;
-+  logic         output_stale;
++  logic         output_kept;
 +  logic [249:0] sent_data;
    logic         output_valid;
  
    // Valid falls with the asynchronous reset, ahead of the first edge of a reset.
-@@ -116,7 +135,8 @@
+@@ -116,7 +136,8 @@
    );
  
    always_ff @(posedge output_clk) begin
 -    output_data <= prefetch_valid ? prefetch_data : read_data[249:0];
 +    output_data  <= prefetch_valid ? prefetch_data : read_data[249:0];
-+    output_stale <= prefetch_valid ? prefetch_stale : read_data[250];
++    output_kept  <= ~(prefetch_valid ? prefetch_stale : read_data[250]);
    end
  
    agg_clock_gate u_prefetch_gate (
-@@ -127,12 +147,24 @@
+@@ -127,12 +148,24 @@
    );
  
    always_ff @(posedge prefetch_clk) begin
@@ -64,7 +65,7 @@
 +
 +  always_comb begin
 +    sent_data = output_data;
-+    if (output_stale) begin
++    if (!output_kept) begin
 +      sent_data[192]    = 1'b0;
 +      sent_data[159]    = 1'b0;
 +      sent_data[127:95] = '0;
