@@ -37,16 +37,21 @@ file                            content
 ``LEVEL.v``                     netlist without taps and fill
 ``LEVEL.slow.spef`` and the     extracted parasitics
 other corners
-``LEVEL.func.sdc``,             the level's constraints with the mode fixed
-``LEVEL.scan.sdc``
+``LEVEL.func.sdc``,             the level's constraints in one mode, read on the final layout
+``LEVEL.scan.sdc``              and written out again, self-contained
 ``LEVEL.pins.txt``              signal pins by edge, layer and position along the edge
 ==============================  =============================================================
 
 Note that the kit's extraction rules hold one RC model, so the three SPEF files
-of a level are the same extraction. The constraint copies still source the
-sign-off tool's SDC helper, which measures port budgets from the mean clock
-arrival at the registers. A tool without it needs the budgets below as numbers.
-The cluster's timing model leaves out path exceptions with ``-through`` or
+of a level are the same extraction. The level's own SDC measures its port
+budgets from the register nearest the mean clock arrival, through a helper of
+the sign-off tool. The hand-off SDC is that file read on the final layout, with
+its extracted wires at the slow corner, in the given mode, and written out by
+the timer (``flow/lib/handoff_sdc.tcl``): every budget stands as a delay
+against a named reference pin, and nothing is sourced. The rule fails when the
+written file has no ``clk_core`` clock or still needs the helper. Read back on
+revision A's routed cluster in func mode, it gives the same worst setup slack
+at the slow corner as the flow's final report (+47.4 ps). The cluster's timing model leaves out path exceptions with ``-through`` or
 ``-to`` (the timer warned of this when it wrote the model), so the clock
 crossings inside the cluster may look tighter in the model than they are.
 

@@ -43,8 +43,9 @@ $(eval $(call revision_b_views,agg_cluster,$(CLUSTER_SDC),$(REVISION_B_BANK_VIEW
 
 # Hand-off folder of one level
 # The kit's extraction rules hold one RC model, so the SPEF of every corner is
-# the same extraction. The SDC is the level's own with the mode fixed where it
-# reads SIGNOFF_MODE.
+# the same extraction. The SDC of a mode is the level's own, read on the final
+# layout in that mode and written out again (flow/lib/handoff_sdc.tcl), so
+# that it sources nothing.
 # $(1) revision, $(2) level, $(3) layout folder, $(4) corner, $(5) SPEF
 define handoff_corner
 HANDOFF_COPIES += $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(4).lib $(HANDOFF_DIR)/$(1)/$(2)/$(2).$(4).spef
@@ -52,7 +53,8 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(4).lib: $(3)/$(2)_$(4).lib
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).$(4).spef: $(3)/$(5)
 endef
 
-# $(1) revision, $(2) level, $(3) layout folder, $(4) netlist, $(5) SPEF, $(6) SDC
+# $(1) revision, $(2) level, $(3) layout folder, $(4) netlist, $(5) SPEF, $(6) SDC,
+# $(7) folder of the views of the levels below, $(8) those views
 define handoff_level
 HANDOFF_COPIES += $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .lef .pins.txt .v)
 HANDOFF_$(1) += $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .lef .pins.txt .v \
@@ -63,16 +65,20 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).pins.txt: $(3)/$(2).pins.txt
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(3)/$(4)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(3),$(corner),$(5))))
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(6)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(3)/eco.odb $(3)/eco.spef $(6) flow/lib/handoff_sdc.tcl $(8) $(PNR_COMMON)
+	$$(pnr_check_tool)
 	@mkdir -p $$(@D)
-	sed '/SIGNOFF_MODE/,/^}/c\set mode $$*' $$< > $$@
-	@! grep -q SIGNOFF_MODE $$@ && grep -qx 'set mode $$*' $$@ || { echo "handoff: $$@ still reads SIGNOFF_MODE"; rm $$@; exit 1; }
+	FLOW_LEVEL=$(2) FLOW_OUT=$(3) FLOW_SDC=$(6) FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(7) \
+	FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) HANDOFF_MODE=$$* HANDOFF_OUT=$$@ \
+	$(PNR) $(PNR_ARGS) -log $(3)/handoff_sdc_$$*.log flow/lib/handoff_sdc.tcl > /dev/null
+	@grep -q 'create_clock -name clk_core' $$@ && ! grep -q '^[[:space:]]*source[[:space:]]\|at_mean_arrival\|SIGNOFF_MODE' $$@ || \
+	  { echo "handoff: $$@ has no clock or still needs the project's SDC helper"; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call handoff_level,A,agg_bank,$(PNR_BUILD)/agg_bank,final.v,eco.spef,$(BANK_SDC)))
-$(eval $(call handoff_level,A,agg_cluster,$(PNR_BUILD)/agg_cluster,final.v,eco.spef,$(CLUSTER_SDC)))
-$(eval $(call handoff_level,B,agg_bank,$(REVISION_B_DIR)/agg_bank,final.v,eco.spef,$(BANK_SDC)))
-$(eval $(call handoff_level,B,agg_cluster,$(REVISION_B_DIR)/agg_cluster,final.v,eco.spef,$(CLUSTER_SDC)))
+$(eval $(call handoff_level,A,agg_bank,$(PNR_BUILD)/agg_bank,final.v,eco.spef,$(BANK_SDC),$(PNR_BUILD),))
+$(eval $(call handoff_level,A,agg_cluster,$(PNR_BUILD)/agg_cluster,final.v,eco.spef,$(CLUSTER_SDC),$(PNR_BUILD),$(BANK_VIEWS)))
+$(eval $(call handoff_level,B,agg_bank,$(REVISION_B_DIR)/agg_bank,final.v,eco.spef,$(BANK_SDC),$(REVISION_B_DIR),))
+$(eval $(call handoff_level,B,agg_cluster,$(REVISION_B_DIR)/agg_cluster,final.v,eco.spef,$(CLUSTER_SDC),$(REVISION_B_DIR),$(REVISION_B_BANK_VIEWS)))
 
 $(HANDOFF_COPIES):
 	@mkdir -p $(@D)
