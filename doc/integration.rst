@@ -49,7 +49,8 @@ the sign-off tool. The hand-off SDC is that file read on the final layout, with
 its extracted wires at the slow corner, in the given mode, and written out by
 the timer (``flow/lib/handoff_sdc.tcl``): every budget stands as a delay
 against a named reference pin, and nothing is sourced. The rule fails when the
-written file has no ``clk_core`` clock or still needs the helper. Read back on
+written file has no ``clk_core`` clock or still needs the helper; the same
+test fails on the level's own SDC. Read back on
 revision A's routed cluster in func mode, it gives the same worst setup slack
 at the slow corner as the flow's final report (+47.4 ps). The cluster's timing model leaves out path exceptions with ``-through`` or
 ``-to`` (the timer warned of this when it wrote the model), so the clock

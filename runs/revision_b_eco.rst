@@ -257,11 +257,11 @@ level        revision  cells   flops
 agg_bank     A         13453   4607
 agg_bank     B         13469   4608
 agg_cluster  A         11486   5105
-agg_cluster  B         11479   5108
+agg_cluster  B         11522   5108
 ===========  ========  ======  =====
 
 The revision B top needs three flops more than revision A: ``late_flag`` and
-the egress buffer's two stale flags, ``prefetch_stale`` and ``output_stale``.
+the egress buffer's two stale flags, ``prefetch_stale`` and ``output_kept``.
 
 Earlier mappings of the stale rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +298,7 @@ same (``agg_egress``)::
     ...
     always_ff @(posedge output_clk) begin
       output_data  <= prefetch_valid ? prefetch_data : read_data[249:0];
-      output_stale <= prefetch_valid ? prefetch_stale : read_data[250];
+      output_kept  <= ~(prefetch_valid ? prefetch_stale : read_data[250]);
     end
     ...
     always_ff @(posedge prefetch_clk) begin
@@ -307,10 +307,14 @@ same (``agg_egress``)::
     end
 
 and ``m_axis_tdata`` carries ``output_data`` with bits 31, 63, 95 to 127, 159
-and 192 cleared while ``output_stale`` is set. The egress output is the same as
+and 192 cleared while ``output_kept`` is low. The output register keeps the
+complement of the flag because the layout does (below), and sign-off's
+equivalence pairs a flop behind a clock gate only with a register of the same
+polarity. The egress output is the same as
 with the second patch for every beat. The bench runs all pass (12 of 12, as
 above), and three faults planted one at a time in a copy of the patched RTL each
-fail runs that pass without them:
+fail runs that pass without them (run by hand with the bench's file list, on
+the final patch):
 
 =====================================  ====================================================
 fault                                  runs that fail, and the first message
@@ -351,16 +355,21 @@ revision B bank views::
   complement; and 14 more NOR2 at any distance (up to 80.1 um). Each port
   buffer's input moves to its gate.
 * The prefetch flag: the free spare flop nearest to a leaf of the prefetch
-  registers, with an inverter of bit 250 at its D.
+  registers, with bit 250 at its D; it holds the flag.
 * The output flag, cloned: one spare flop beside each group of gates of one
   spare set whose flag inputs come to at most 8 pins, so that each QN drives
-  its group directly; 10 clones. Every clone holds the complement of the next
-  flag, so that its QN is the flag, and the group of NAND2 gates takes the
-  complement from an inverter beside it. Sign-off's equivalence check handles
-  cloned registers; a first build with clones of both polarities failed it
-  (Sign-off).
-* The select ``prefetch_valid ? prefetch flag : bit 250`` from three NAND2,
-  with an inverter to each half of the clones.
+  its group directly; 10 clones. Each clone holds the complement of the flag
+  (the RTL's ``output_kept``), so that its QN is the flag for the NOR2 gates,
+  and the group of NAND2 gates takes the complement from an inverter beside
+  it. Clones that held the flag, with an inverter before each group of NOR2
+  gates, cost about 75 ps at the ports (-54.2 ps in a trial). Sign-off's
+  equivalence check handles cloned registers; it found no partner for flag
+  flops whose polarity differed from their RTL register's (a first build with
+  ``output_stale`` in the RTL and a second with the prefetch flag inverted),
+  and pairs these.
+* The select ``prefetch_valid ? prefetch flag : bit 250`` from three NAND2 on
+  the complements of the prefetch flag (its QN) and of bit 250, which gives the
+  complement of the next flag at every clone's D.
 * Clocks and scan: each flag flop's clock pin moves from its ``clk_core`` leaf
   to the nearest leaf of its register's clock gate (``u_egress.u_output_gate``
   or ``u_prefetch_gate``), so that it loads when its register loads and the
@@ -376,9 +385,11 @@ revision B bank views::
   a buffer that writes bit 250 in place of its tie cell.
 * The late flag, its clear and the status read, as before.
 
-The patch takes 127 of the cluster's 672 free spares: 38 NAND2x1, 32 NOR2x1,
-14 OAI22x1, 13 AOI22x1, 11 INVx2, 6 XNOR2x1 as inverters, 1 BUFx2 and 12
-SDFHx1 (10 clones, the prefetch flag and the late flag). It moves 83 pins. The
+The patch takes 125 of the cluster's 672 free spares: 38 NAND2x1, 32 NOR2x1,
+14 OAI22x1, 13 AOI22x1, 10 INVx2, 5 XNOR2x1 as inverters, 1 BUFx2 and 12
+SDFHx1 (10 clones, the prefetch flag and the late flag). It moves 83 pins: 37
+port buffer inputs, 6 inputs on the scan path that the moved flops left, 27
+scan inputs, 11 clock pins, the SRAM pin and ``read_data[24]``'s D. The
 mapping stage's simulation of 512 patterns checks bit 250 against the compare,
 each flag's D against the select, each moved clock pin against its clock
 gate's output, each cleared port against its register and clone, and every
@@ -386,11 +397,11 @@ other endpoint against revision A, except the 22 scan inputs on the changed
 scan links, which the scan shift check covers::
 
     eco: cleared bits: 29 NOR2 gates (14 beyond 25.0 um), 8 NAND2 and inverter pairs within 45.0 um
-    eco: 127 gates, 10 clones of the output flag
+    eco: 125 gates, 10 clones of the output flag
     eco: 11 spare flops moved to gated leaves and restitched, 22 scan inputs on changed links
-    eco: simulation of 512 patterns (116 stale partials, 259 stale words picked for the output register, 22 clears, 9 status reads) matches revision B at 22099 endpoints
+    eco: simulation of 512 patterns (116 stale partials, 251 stale words picked for the output register, 22 clears, 9 status reads) matches revision B at 22099 endpoints
 
-The rewire stage touched 297 nets, the router ended with 0 violations, the
+The rewire stage touched 295 nets, the router ended with 0 violations, the
 slew and capacitance report is empty, and the instance check passed::
 
     eco: 103160 instances, names, masters, locations and orientations as in revision A
@@ -412,22 +423,22 @@ compare, "flags" the D pins of the prefetch flag and the clones.
 =========  =======  =======  ======  ======
 endpoints  setup A  setup B  hold A  hold B
 =========  =======  =======  ======  ======
-cleared    266.2    21.2     49.1    61.4
-stale_bit  --       76.3     --      116.6
-compared   423.0    400.5    21.8    47.8
-status     539.4    449.3    43.0    70.0
-flags      --       340.7    --      116.5
-flag       --       488.8    --      64.0
+cleared    266.2    19.9     49.1    60.8
+stale_bit  --       73.5     --      117.0
+compared   423.0    396.7    21.8    47.3
+status     539.4    457.8    43.0    67.8
+flags      --       387.0    --      112.7
+flag       --       488.7    --      64.0
 =========  =======  =======  ======  ======
 
 The whole cluster reads::
 
     revision A  eco: setup WNS 47.4 ps TNS 0.0 ps (slow), hold WNS 10.9 ps (fast), 0 failing endpoints
-    revision B  eco: setup WNS 21.2 ps TNS 0.0 ps (slow), hold WNS 7.6 ps (fast), 0 failing endpoints
+    revision B  eco: setup WNS 19.9 ps TNS 0.0 ps (slow), hold WNS 7.4 ps (fast), 0 failing endpoints
 
-The worst hold path of revision B (7.6 ps) is a design path into
+The worst hold path of revision B (7.4 ps) is a design path into
 ``output_data[9]``, whose leaf now also clocks three flag flops. The cleared
-ports' worst path (``m_axis_tdata[101]``, +21.2 ps) runs from the clone
+ports' worst path (``m_axis_tdata[101]``, +19.9 ps) runs from the clone
 ``spare_47_1`` to an OAI22 serving as NOR2 in another set (``spare_21_8``),
 44.0 um from the point it was wanted at.
 
