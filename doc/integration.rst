@@ -248,19 +248,25 @@ each level's revision A and B layouts, flattened, and fails on any difference
 or on a layer that only one of them has.
 
 Both levels of revision B are built by ``make signoff`` (or ``make
-signoff-revision-b`` on a built revision A), and both XOR clean against revision
-A through V0. The revision B bank is signed off. The revision B cluster misses
-setup by 283.3 ps and slew on 34 pins on the write path into the egress buffer,
-so its views from ``make handoff-revb`` are not for tape-out. Revision B's GDS
-differs above V0 only, and its timing views, SPEF and netlist differ too. Its
-LEF, pin order and constraints are those of revision A.
+signoff-revision-b`` on a built revision A), both XOR clean against revision A
+through V0, and both are signed off. Revision B's GDS differs above V0 only,
+and its timing views, SPEF and netlist differ too. Its LEF, pin order and
+constraints are those of revision A.
+
+In the revision B cluster the ports that a stale partial clears
+(``m_axis_tdata`` bits 31, 63, 95 to 127, 159 and 192) leave through a gate
+after the output register, so their clock-to-output is longer than revision
+A's. They meet the output budget of 450 ps with the least margin of the ECO
+(+19.9 ps in the flow's extracted timing, +1.4 ps in the flat own check);
+revision B's timing views carry the new arcs. Eleven spare flops of the
+cluster now hang on the egress clock gates' leaves and sit at new places in
+their scan chains; the chains keep their lengths.
 
 Estimates and open points
 -------------------------
 
 * The SRAMs have typical Liberty only. Every corner reads the same view with a
   10% derate, so paths through the SRAMs, power and drop are estimates.
-* Revision B is not signed off (run record *Revision B metal-only ECO*).
 * The record throughput of one a cycle holds for series spread over the banks
   and their bitmap rows. A bucket with long empty stretches in a bank's bitmap
   drains slower (plan, Eviction walker).

@@ -444,44 +444,57 @@ ports' worst path (``m_axis_tdata[101]``, +19.9 ps) runs from the clone
 
 Own checks on the revision B netlists (``make revision-b-checks``): scan shift
 through all 21 chains of the cluster and 4 of the bank, the four-state run of
-the routed netlists, and flat timing in both modes pass. Flat timing func reads
-setup +2.7 ps at the slow corner, on ``m_axis_tdata``, and hold +7.6 ps at the
-fast one::
-
-    scan agg_cluster: PASS, 21 chains shifted 1354 cycles
-    xprop agg_cluster: PASS, 786 core cycles checked, 38 egress beats, 2 register reads
-    flat timing func: slow setup WNS 2.7 ps, TNS 0.0 ps, hold WNS 30.4 ps, 0 failing endpoints
-    flat timing func: fast setup WNS 270.5 ps, TNS 0.0 ps, hold WNS 7.6 ps, 0 failing endpoints
+the routed netlists, and flat timing in both modes pass (figures under
+Sign-off).
 
 Sign-off
 --------
 
-``make signoff`` of a clean checkout of commit 435c2c7 built revision B on the
-signed-off revision A and ran both revision B configurations (``runs/signoff/``
-holds the excerpts). The bank gave SIGNOFF PASS: its [frozen] table held
-placement, base layers, pins, pin order and outline, the goals read no cell
-added, removed, moved or resized, sign-off's equivalence with the resynthesized
-patched RTL passed, and setup was +58.1 ps and hold +10.4 ps at FF. The cluster
-passed frozen, equivalence, bench, gate simulation, routing, LVS and drop, and
-failed three checks::
+``make signoff`` of a clean checkout of commit d16495a (``PNR_THREADS=4``,
+``SIGNOFF_CORES=10``, ``--record``) rebuilt revision A, built revision B on it
+and ran all four sign-off configurations, the XOR of both levels and the own
+checks on revision B's netlists. Every step passed (``runs/signoff/`` holds
+the excerpts)::
 
-    FAIL  structure    6 of 7 items passed, 64 s
-            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[24]
-    FAIL  electrical   7 of 13 items passed, 135 s
-            fail slew/func/SS: 34 pins over; worst spare_22_7/A1 0.6108 ns (at most 0.32), spare_22_7/A2 0.6108 ns (at most 0.32)
-    FAIL  slack        41 of 42 items passed, 142 s
-            fail setup/func/SS: -0.28332 ns (at least 0), u_merge.beat_data[164]$_DFF_P_/QN to u_egress.g_sram[1].u_sram.u_ram/wdata_in[52]; 37 of 10911 endpoints miss, by 6.821 ns in all
+    SIGNOFF PASS agg_bank_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS agg_cluster_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    xor agg_bank: PASS, 13 front-end layers equal
+    xor agg_cluster: PASS, 13 front-end layers equal
+    signoff revision B: every step passed
 
-The structure fault was in the configuration: it still listed ``reg_wdata[24]``
-as read, as the first top patch did, and the configuration now lists it as
-unread again. Slack and electrical stand in ``signoff/pending``.
+The revision B cluster's run held revision A's placement, base layers, pins,
+pin order and outline (``frozen``, 5 of 5), read no cell added, removed, moved
+or resized and 381 nets rerouted (``goals``), proved the netlist equal to the
+resynthesised patched RTL and to the RTL (``equiv`` and ``rtl``, 6 of 6 each,
+with no point left to random runs), and gave setup +55.9 ps at SS and hold
++7.1 ps at FF in both modes, with no slew or capacitance miss. The flow's
+rewire stage read the same layout at +19.9 ps setup on the cleared ports; the
+sign-off figure is the worst over the whole cluster. Its bench, gate-level
+simulation, LVS, DRC, drop and mutant checks passed too. Revision A's runs in
+the same make call repeated their figures (bank +89.1 ps and +10.5 ps, cluster
++55.8 ps and +7.1 ps), and the revision B bank's repeated its own (+58.1 ps,
++10.4 ps).
+
+The own checks on revision B: scan shift through all chains of both levels,
+the four-state run of the routed netlists, and flat timing in both modes
+passed; flat timing func read setup +1.4 ps at the slow corner, on the cleared
+ports, and hold +7.4 ps at the fast one.
+
+The run before this one, at commit 435c2c7 with the second mapping, failed the
+cluster on slack (-283.3 ps, 37 endpoints), electrical (34 slew misses, worst
+611 ps) and structure (a configuration fault, ``reg_wdata[24]`` listed as read,
+corrected since).
 
 Open
 ----
 
-* The cluster's revision B misses setup by 283.3 ps at sign-off (37 endpoints,
-  the cleared write data bits) and slew on 34 pins. Spare sets beside the egress
-  SRAMs, in a new revision A layout, are the next step; a compare of fewer levels
-  was not found.
-* The equivalence of the revision B bank with its RTL is proved by sign-off's
-  check; the separate equivalence tool gave no verdict on it.
+* The revision B cluster's ports that a stale partial clears have the least
+  setup margin of the ECO: +19.9 ps in the flow and +1.4 ps in the flat own
+  check. Sign-off passes them.
+* eqcheck gives no verdict on the final revision B cluster, nor on the bank
+  (tools notes, Revision B equivalence); sign-off's two equivalence checks
+  prove both.
+* The spare cell and clock checks of revision A are not rerun on revision B:
+  its placement and tree are revision A's, but 11 spare flops of the cluster
+  now hang on the egress clock gates' leaves and stand in other places of
+  their scan chains, which the spare check's chain rule does not describe.

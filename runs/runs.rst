@@ -328,7 +328,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 17,319
-     - ``signoff/agg_bank.txt``
+     - excerpt replaced by the run at d16495a
    * - make signoff, clean checkout of 435c2c7
      - cluster
      - sign-off, SIGNOFF PASS
@@ -338,7 +338,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 20,600
-     - ``signoff/agg_cluster.txt``
+     - excerpt replaced by the run at d16495a
    * - make signoff, clean checkout of 435c2c7, revision B
      - bank
      - sign-off, SIGNOFF PASS
@@ -348,13 +348,103 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 17,319
-     - ``signoff/agg_bank_revb.txt``
+     - excerpt replaced by the run at d16495a
    * - make signoff, clean checkout of 435c2c7, revision B
      - cluster
      - sign-off, FAIL (slack, electrical, structure)
      - -283.3
      - -6,821
      - +10.9 (flow)
+     -
+     - 0
+     - 20,600
+     - excerpt replaced by the run at d16495a
+   * - revision B ECO, flag in the buffer word, one flag flop a group, clocks left on clk_core
+     - cluster
+     - rewire stage
+     - -98.8
+     - -708.8
+     - +10.9
+     -
+     - 0
+     -
+     - ``revision_b_eco.rst``
+   * - revision B ECO, flag flops on the clock gates' leaves, clones holding both polarities
+     - cluster
+     - rewire stage
+     - +23.1
+     - 0
+     - +7.3
+     -
+     - 0
+     -
+     - ``revision_b_eco.rst``
+   * - the same, sign-off run
+     - cluster
+     - sign-off, FAIL: equiv and rtl (no partner for the flag flops); slack and electrical met, failed only on their stale pending rows
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``revision_b_eco.rst``
+   * - revision B ECO, clones holding the flag with an inverter before each NOR2 group
+     - cluster
+     - rewire stage
+     - -54.2
+     - -597.9
+     - +7.6
+     -
+     - 0
+     -
+     - ``revision_b_eco.rst``
+   * - revision B ECO, final: clones holding the complement (output_kept), restitched
+     - cluster
+     - rewire stage
+     - +19.9
+     - 0
+     - +7.4
+     -
+     - 0
+     -
+     - ``revision_b_eco.rst``
+   * - make signoff, clean checkout of d16495a
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.5
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of d16495a
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +55.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 20,600
+     - ``signoff/agg_cluster.txt``
+   * - make signoff, clean checkout of d16495a, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +58.1
+     - 0
+     - +10.4
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank_revb.txt``
+   * - make signoff, clean checkout of d16495a, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.1
      -
      - 0
      - 20,600

@@ -59,11 +59,11 @@ agg_cluster_revb,core_area_um2,24273.5
 agg_cluster_revb,die_area_um2,143418
 agg_cluster_revb,excepted_endpoints,1324
 agg_cluster_revb,exceptions,8
-agg_cluster_revb,hold_slack_ns,0.006631
+agg_cluster_revb,hold_slack_ns,0.00711
 agg_cluster_revb,max_delays_ns,1
 agg_cluster_revb,period_ns,1
-agg_cluster_revb,power_mw,32.1092
+agg_cluster_revb,power_mw,298.305
 agg_cluster_revb,setup_slack_ns,0.055863
-agg_cluster_revb,synth_cells,11479
+agg_cluster_revb,synth_cells,11522
 agg_cluster_revb,timed_endpoints,22466
-agg_cluster_revb,wire_length_um,406891
+agg_cluster_revb,wire_length_um,407039
