@@ -447,24 +447,6 @@ proc set_flop_input {inst d_net x y} {
 # built after them.
 dict lappend gate_forms NOR2 OAI22x1_ASAP7_75t_R 8 {A1 0 B1 0 A2 1 B2 1}
 
-# A gate on a spare that was taken already, with the records of add_gate
-proc place_gate {spare name function inputs x y} {
-  lassign $spare inst pins
-  set block [ord::get_db_block]
-  if {[$block findNet $name] eq "NULL"} {
-    odb::dbNet_create $block $name
-  }
-  set connections {}
-  foreach {pin index} $pins {
-    lappend connections $pin [[lindex $inputs $index] getName]
-  }
-  apply_gate [$inst getName] $name $connections
-  lappend ::patch_steps [list gate [$inst getName] $name $connections]
-  lappend ::patch_gates [list $name $function [$inst getName] [[$inst getMaster] getName] \
-    [lmap input $inputs {$input getName}] $x $y]
-  return [$block findNet $name]
-}
-
 # Nearest free spare for a function, left in the pool: {inst pins cost}
 proc nearest_spare {function x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]

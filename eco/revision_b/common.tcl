@@ -543,9 +543,15 @@ proc wanted_point {inputs points} {
 # A new gate. Its spare is the nearest to the middle of its input nets'
 # drivers and of the points given, the pins that it will drive.
 proc add_gate {name function inputs {points {}}} {
-  set block [ord::get_db_block]
   lassign [wanted_point $inputs $points] x y
-  lassign [take_spare $function $x $y] inst pins
+  return [place_gate [take_spare $function $x $y] $name $function $inputs $x $y]
+}
+
+# A gate on a spare that was taken already ({inst pins}, as take_spare gives
+# it), wanted at a point
+proc place_gate {spare name function inputs x y} {
+  lassign $spare inst pins
+  set block [ord::get_db_block]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
