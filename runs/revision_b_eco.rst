@@ -491,7 +491,7 @@ Open
 * The revision B cluster's ports that a stale partial clears have the least
   setup margin of the ECO: +19.9 ps in the flow and +1.4 ps in the flat own
   check. Sign-off passes them.
-* eqcheck gives no verdict on the final revision B cluster, nor on the bank
+* The separate equivalence tool gives no verdict on the final revision B cluster, nor on the bank
   (tools notes, Revision B equivalence); sign-off's two equivalence checks
   prove both.
 * The spare cell and clock checks of revision A are not rerun on revision B:
