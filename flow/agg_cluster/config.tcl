@@ -3,17 +3,19 @@
 # Core outline
 #
 # The four banks stand in a row along the north edge with 10 um channels and
-# 5 um margins, over a strip of rows for the top logic. The height is the bank
-# height plus a 41 um strip and the 2 um halo under the banks, 926 rows of
-# 0.27 um (250.02 um). The width follows the bank: 4 x 132.5 + 3 x 10 + 2 x 5
-# = 570 um for a bank of 132.5 um (640 um for the planned 150 um bank). The
-# channels and margins are narrower than the tap reach, so they get no rows.
-# As at the bank, the pins stand in a 1.08 um margin outside the core on the
-# west, south and east.
-set flow(rows) 926
+# 5 um margins, over a strip of rows for the top logic. The egress SRAMs stand
+# in a column east of bank 3, 5 um from it, with their pins facing a channel
+# of rows along the east edge. The height is the bank height plus a 30.3 um
+# strip and the 2 um halo under the banks, 880 rows of 0.27 um (237.6 um). The
+# width is 4 x 132.2 + 3 x 10 + 2 x 5 = 569.0 um of banks, channels and
+# margins, the SRAM's 8.36 um and a 16.5 um channel, whose 14.5 um of rows
+# beyond the SRAM halo just clear the tap reach. As at the bank, the pins stand
+# in a 1.08 um margin outside the core on the west, south and east.
+set flow(rows) 880
 set flow(core_space) {1.08 0 1.08 1.08}
 set flow(bank_channel) 10.0
 set flow(bank_margin) 5.0
+set flow(egress_channel) 16.5
 
 # Utilization counts the banks as macros: four banks of 27,000 um2, the egress
 # SRAMs (940 um2) and about 2,700 um2 of placed top cells over 142,500 um2.
@@ -21,13 +23,17 @@ set flow(utilization) 78.0
 set flow(utilization_tolerance) 4.0
 
 proc bank_width {} {
-  set master [[ord::get_db] findMaster agg_bank]
-  return [ord::dbu_to_microns [$master getWidth]]
+  return [master_width agg_bank]
+}
+
+proc master_width {name} {
+  return [ord::dbu_to_microns [[[ord::get_db] findMaster $name] getWidth]]
 }
 
 proc core_sites {} {
   global flow
-  set width [expr {4 * [bank_width] + 3 * $flow(bank_channel) + 2 * $flow(bank_margin)}]
+  set width [expr {4 * [bank_width] + 3 * $flow(bank_channel) + 2 * $flow(bank_margin)
+    + [master_width $flow(egress_master)] + $flow(egress_channel)}]
   return [expr {int(ceil($width / 0.054))}]
 }
 
@@ -44,7 +50,7 @@ set flow(min_row_width) 14.0
 
 # Pins: ingest west, egress east, the rest south
 set flow(pin_layer_vertical) M5
-set flow(pin_layer_horizontal) M4
+set flow(pin_layers_horizontal) {M4 M6}
 set flow(pin_sides) {
   s_axis_*   left
   m_axis_*   right
@@ -69,6 +75,14 @@ set flow(place_density) 0.62
 set flow(cell_pulls) {}
 foreach counter {sample late backstep partial miss record close full} {
   lappend flow(cell_pulls) "u_reg_core.${counter}_step*" "u_reg_core.u_${counter}_count.*"
+}
+
+# Each bank's command repeater stands under that bank's command pins. Left to
+# the placer, all four sat by the steer at the west end, and bank 3's commands
+# crossed 360 um of strip after the repeater, where the bank's own input
+# budget leaves no room for the wire.
+foreach bank {0 1 2 3} {
+  lappend flow(cell_pulls) "g_repeater??${bank}??.u_repeater.*" "u_bank$bank/cmd_*"
 }
 
 # Scan: four chains on clk_core and one on clk_reg in the top. Chains 0 to 15
@@ -99,10 +113,11 @@ set flow(spare_tile) 24.0
 set flow(spare_share) 0.03
 set flow(spare_growth) 1.24
 
-# Revision B patches want more sets around these groups
-set flow(spare_groups) {
-  u_merge.*    4
-  u_reg_core.* 4
+# The register block's own flops run on clk_reg, and a later change there
+# needs spare flops on its leaves and on its chain. The grid's sets near it
+# take clk_core from the counters.
+set flow(spare_clock_groups) {
+  u_reg_host.* 2 clk_reg
 }
 
 # Set composition

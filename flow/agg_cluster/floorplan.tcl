@@ -42,33 +42,64 @@ set strip_top [expr {$bank_y - $flow(macro_halo)}]
 
 # Egress SRAMs
 #
-# Two back-to-back pairs (R0 with pins west, MY with pins east) on the south
-# edge at the east end, with their origins on the M4 grid like the bank SRAMs. The first pair takes writes from the pick to its west,
-# 20 um of rows separate the pairs, and the last 24 um hold the output
-# register under the egress pins.
-set egress_width 8.36
-set pair_b [snap [expr {$core_x1 - 24.0 - 2 * $egress_width}] 0.048]
-set pair_a [snap [expr {$pair_b - 20.0 - 2 * $egress_width}] 0.048]
-set egress_places [list \
-  [list $pair_a R0] \
-  [list [expr {$pair_a + $egress_width}] MY] \
-  [list $pair_b R0] \
-  [list [expr {$pair_b + $egress_width}] MY]]
-set egress_y [expr {ceil($core_y0 / 0.048 - 1e-6) * 0.048}]
-foreach inst [macros_of $flow(egress_master)] place $egress_places {
-  lassign $place x orient
-  place_macro -macro_name [$inst getName] -location [list $x $egress_y] \
-    -orientation $orient -exact
-  $inst setPlacementStatus FIRM
+# A column east of bank 3, foot level with the banks' south edge, mirrored so
+# that the pins face the channel along the east edge. The column is stacked by
+# the SRAM's index from the top down, so that SRAM 3, which holds the last
+# bits of the buffer word, stands at the foot next to the strip. Origins stay
+# on the banks' 0.192 um grid, which keeps the pins on the M4 tracks.
+proc sram_index {inst} {
+  if {![regexp {g_sram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    error "floorplan: no index in [$inst getName]"
+  }
+  return $index
 }
+
+set egress_height [ord::dbu_to_microns [[[ord::get_db] findMaster $flow(egress_master)] getHeight]]
+set column_x [expr {ceil(([lindex $bank_x 3] + $bank_width + $flow(bank_margin)) / 0.048 - 1e-6) * 0.048}]
+set column_y $bank_y
+set srams [lsort -decreasing -command {apply {{a b} {expr {[sram_index $a] - [sram_index $b]}}}} \
+  [macros_of $flow(egress_master)]]
+foreach inst $srams {
+  place_macro -macro_name [$inst getName] -location [list $column_x $column_y] -orientation MY -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at (%.3f, %.3f) um" [$inst getName] $column_x $column_y]
+  set column_y [expr {ceil(($column_y + $egress_height) / 0.192 - 1e-6) * 0.192}]
+}
+set column_top $column_y
+
+# No rows above the column. Under the banks, in their channels and in the
+# margins the rows are cut anyway, so every row above the column goes.
+set removed 0
+foreach row [$block getRows] {
+  if {[ord::dbu_to_microns [[$row getBBox] yMin]] >= $column_top - 1e-6} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed rows above the egress column removed"
 
 # Pins
 #
-# Ingest pins on the west edge and egress pins on the east edge, both within
-# the strip. On the south edge: the core clock and reset at the southwest
-# corner, the watermark next to ingest, each bank's four pass-through chains
-# under that bank's own scan pins, the register port with clk_reg at the
-# middle, and the top's chains and scan controls east of it.
+# The south pins keep the places that release 1.0 gave them, counted from the
+# southwest corner, because the chip's clusters connect to them there. Ingest
+# pins stand on the west edge within the strip, on M4 and M6, which leaves the
+# window half full. Egress pins stand on the east edge beside the column.
+set channel [open $flow_root/flow/agg_cluster/south_pins.txt]
+set south_pins 0
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line edge layer position name
+  if {$edge ne "S" || [$block findBTerm $name] eq "NULL"} {
+    error "floorplan: south pin line '$line' names no south port"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $position 0] -force_to_die_boundary
+  incr south_pins
+}
+close $channel
+puts "floorplan: $south_pins south pins at their release 1.0 places"
+
 proc port_names {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -82,37 +113,12 @@ proc port_names {patterns} {
   return $names
 }
 
-proc bank_chain_pins {index} {
-  set names {}
-  for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  return $names
-}
-
-set edge_low 1.0
-set edge_high [expr {$strip_top - 1.0}]
-place_pin -pin_name clk_core -layer $flow(pin_layer_vertical) \
-  -location [list [expr {$core_x0 + 2.0}] $core_y0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region [format "left:%.2f-%.2f" $edge_low $edge_high]
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region [format "right:%.2f-%.2f" $edge_low $edge_high]
-set_io_pin_constraint -pin_names {rst_core_n} -region [format "bottom:%.2f-%.2f" 4.0 8.0]
-set_io_pin_constraint -pin_names [port_names {wm_*}] -region [format "bottom:%.2f-%.2f" 10.0 40.0]
-foreach index {0 1 2 3} {
-  set middle [expr {[lindex $bank_x $index] + 0.45 * $bank_width}]
-  set_io_pin_constraint -pin_names [bank_chain_pins $index] \
-    -region [format "bottom:%.2f-%.2f" [expr {$middle - 4.0}] [expr {$middle + 4.0}]]
-}
-set middle [expr {$core_x0 + $core_width / 2}]
-place_pin -pin_name clk_reg -layer $flow(pin_layer_vertical) \
-  -location [list $middle $core_y0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names {reg_* rst_reg_n}] \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle - 40.0}] [expr {$middle + 40.0}]]
-set top_chains {}
-foreach chain {16 17 18 19 20} {
-  lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names [concat {scan_en scan_mode} $top_chains] \
-  -region [format "bottom:%.2f-%.2f" [expr {$middle + 42.0}] [expr {$middle + 52.0}]]
-place_pins -hor_layers $flow(pin_layer_horizontal) -ver_layers $flow(pin_layer_vertical) \
+set column [[lindex $srams 0] getBBox]
+set column_low [ord::dbu_to_microns [$column yMin]]
+set ingest_window [format "left:%.2f-%.2f" 1.0 [expr {$strip_top - 1.0}]]
+set egress_window [format "right:%.2f-%.2f" $column_low $column_top]
+puts "floorplan: ingest pins $ingest_window, egress pins $egress_window"
+set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region $ingest_window
+set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region $egress_window
+place_pins -hor_layers $flow(pin_layers_horizontal) -ver_layers $flow(pin_layer_vertical) \
   -min_distance 2 -min_distance_in_tracks

@@ -21,20 +21,49 @@ unset_dont_touch [get_nets $flow(scan_enable)]
 
 # Pulled cells
 # Each cell that matches a pattern of flow(cell_pulls) is moved to the centre
-# of the cells that match its target pattern. The legalizer then finds it a
-# site nearby.
+# of the cells that match its target pattern, or of the pins of a macro for a
+# target of the form INSTANCE/PINS. The buffers and inverters that drive
+# those pins, such as the inverter after a flop's QN, go with them. The legalizer then finds
+# each a site nearby.
 proc pull_cells {pulls} {
-  set insts [[ord::get_db_block] getInsts]
+  set block [ord::get_db_block]
+  set insts [$block getInsts]
   foreach {pattern target} $pulls {
     set moved {}
     set sum_x 0
     set sum_y 0
     set count 0
+    set target_pins {}
+    if {[regexp {^([^/]+)/(.+)$} $target -> target_inst target_pins]} {
+      set macro [$block findInst $target_inst]
+      if {$macro eq "NULL"} {
+        error "cell pull $pattern: no instance $target_inst"
+      }
+      foreach iterm [$macro getITerms] {
+        if {[string match $target_pins [[$iterm getMTerm] getName]]} {
+          set box [$iterm getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+          set net [$iterm getNet]
+          for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]
+                || [string match $pattern [[$driver getInst] getName]]
+                || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+              break
+            }
+            lappend moved [$driver getInst]
+            set net [[[$driver getInst] findITerm A] getNet]
+          }
+        }
+      }
+    }
     foreach inst $insts {
       set name [$inst getName]
       if {[string match $pattern $name]} {
         lappend moved $inst
-      } elseif {[string match $target $name]} {
+      } elseif {$target_pins eq "" && [string match $target $name]} {
         lassign [$inst getLocation] x y
         incr sum_x $x
         incr sum_y $y
@@ -61,8 +90,11 @@ stitch_scan_chains
 build_fanout_tree $flow(scan_enable) 12.0 16 BUFx4f_ASAP7_75t_R
 
 # Port buffers, so that no port meets logic directly, then repair and
-# legalization
+# legalization. Spare flops are kept out of repair, which sized one up where
+# its scan link was long and so broke its set.
 buffer_ports
+set spare_flops [get_cells -quiet -filter "ref_name =~ SDFH*" spare_*]
+set_dont_touch $spare_flops
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -72,6 +104,7 @@ detailed_placement
 # as trees.
 estimate_parasitics -placement
 repair_timing -setup
+unset_dont_touch $spare_flops
 detailed_placement
 estimate_parasitics -placement
 

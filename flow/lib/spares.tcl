@@ -250,10 +250,10 @@ proc pack_set {cells x y} {
 }
 
 # One set with its tie cell. Gate inputs and flop data are tied low by the
-# set's own tie cell. Flops take the clock of the nearest flop, ahead of any
-# clock gate, and the scan enable. They join a chain when the chains are
-# stitched.
-proc create_set {index x y} {
+# set's own tie cell. Flops take the given clock, or else the clock of the
+# nearest flop, ahead of any clock gate, and the scan enable. They join a
+# chain of their clock when the chains are stitched.
+proc create_set {index x y {clock ""}} {
   global flow
   set block [ord::get_db_block]
   set prefix "spare_$index"
@@ -270,7 +270,9 @@ proc create_set {index x y} {
       incr count
       lappend cells $inst
       if {[string match SDFH* $cell]} {
-        set clock [clock_root [nearest_flop $x $y]]
+        if {$clock eq ""} {
+          set clock [clock_root [nearest_flop $x $y]]
+        }
         [$inst findITerm CLK] connect [port_net $clock]
         [$inst findITerm D] connect $low
         [$inst findITerm SE] connect $enable
@@ -319,6 +321,17 @@ proc insert_spare_cells {} {
       }
       puts [format "spares: %d sets near (%.1f, %.1f) um, the centre of %d cells of %s" \
         $count [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $members $pattern]
+    }
+  }
+  if {[info exists flow(spare_clock_groups)]} {
+    foreach {pattern count clock} $flow(spare_clock_groups) {
+      lassign [group_centre $pattern] x y members
+      for {set n 0} {$n < $count} {incr n} {
+        create_set $index $x $y $clock
+        incr index
+      }
+      puts [format "spares: %d sets with flops on %s near (%.1f, %.1f) um, the centre of %d cells of %s" \
+        $count $clock [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $members $pattern]
     }
   }
   set group_sets [expr {$index - $grid_sets}]
