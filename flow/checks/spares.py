@@ -13,6 +13,7 @@ LEAF_DRIVER = re.compile(r"^(BUF|INV)")
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
 SCAN_BUFFER = re.compile(r"^(BUF|HB|INV)")
 ROW_HEIGHT = 0.27
+TIE_CELL = "TIELOx1_ASAP7_75t_R"
 
 # Coverage square of the specification. It is fixed here rather than taken
 # from the flow, whose insertion grid must be finer than this by the spread of
@@ -251,44 +252,132 @@ def check_chains(netlist, spare_flops, verdict):
                   f"spare flops on {len(chains)} whole chains from scan input to scan output")
 
 
-def check_coverage(rows, spares, spare_set, step, row_fill, verdict):
-    """Every square of rows holds a full set, whichever sets its cells come from."""
+def packed_width(spare_set, sizes):
+    """Width of a set with its tie cell packed into three rows as the flow
+    packs it: widest cells first, each into the line that is shortest so far."""
+    widths = [sizes[TIE_CELL][0]]
+    for master, count in spare_set.items():
+        widths += [sizes[master][0]] * count
+    lines = [0.0, 0.0, 0.0]
+    for width in sorted(widths, reverse=True):
+        lines[lines.index(min(lines))] += width
+    return max(lines)
+
+
+def row_levels(rows):
+    """Row spans of every row level, merged, as {y: [(x0, x1), ...]}."""
+    levels = {}
+    for x0, y, x1 in rows:
+        levels.setdefault(round(y, 3), []).append((x0, x1))
+    for y, spans in levels.items():
+        merged = []
+        for x0, x1 in sorted(spans):
+            if merged and x0 <= merged[-1][1] + 1e-6:
+                merged[-1] = (merged[-1][0], max(merged[-1][1], x1))
+            else:
+                merged.append((x0, x1))
+        levels[y] = merged
+    return levels
+
+
+def set_bands(levels):
+    """Spans shared by three abutting row levels, where a packed set can stand,
+    as rows of (y0, y1, x0, x1)."""
+    ys = sorted(levels)
+    bands = []
+    for low, middle, high in zip(ys, ys[1:], ys[2:]):
+        if abs(middle - low - ROW_HEIGHT) > 1e-3 or abs(high - middle - ROW_HEIGHT) > 1e-3:
+            continue
+        spans = levels[low]
+        for level in (middle, high):
+            spans = [(max(a0, b0), min(a1, b1)) for a0, a1 in spans for b0, b1 in levels[level]
+                     if min(a1, b1) > max(a0, b0)]
+        bands += [(low, high + ROW_HEIGHT, x0, x1) for x0, x1 in spans]
+    return numpy.array(bands).reshape(-1, 4)
+
+
+def check_coverage(rows, spares, spare_set, set_width, step, verdict):
+    """Every square whose rows can hold a packed set holds a full set, however
+    small a share of the square its rows are, whichever sets its cells come from."""
     masters = sorted(spare_set)
     kind = numpy.array([masters.index(master) if master in spare_set else -1 for master, *box in spares])
     boxes = numpy.array([box for master, *box in spares])
     need = numpy.array([spare_set[master] for master in masters])
     row_boxes = numpy.array([(x0, y, x1, y + ROW_HEIGHT) for x0, y, x1 in rows])
+    bands = set_bands(row_levels(rows))
+    set_area = 3 * ROW_HEIGHT * set_width
     x_low, y_low = row_boxes[:, 0].min(), row_boxes[:, 1].min()
     x_high, y_high = row_boxes[:, 2].max(), row_boxes[:, 3].max()
-    squares = 0
+    square_xs = numpy.arange(x_low, x_high - SQUARE + 1e-6, step)
+    judged = 0
+    thin = 0
+    narrow = 0
+    partial = 0
     empty = []
     for square_y in numpy.arange(y_low, y_high - SQUARE + 1e-6, step):
         in_band = (row_boxes[:, 1] >= square_y - 1e-6) & (row_boxes[:, 3] <= square_y + SQUARE + 1e-6)
         band = row_boxes[in_band]
-        if band.size == 0:
-            continue
+        covered = numpy.clip(numpy.minimum(band[:, 2, None], square_xs + SQUARE)
+                             - numpy.maximum(band[:, 0, None], square_xs), 0, None).sum(axis=0) * ROW_HEIGHT
+        fits = numpy.zeros(len(square_xs), dtype=bool)
+        inside_bands = bands[(bands[:, 0] >= square_y - 1e-6) & (bands[:, 1] <= square_y + SQUARE + 1e-6)]
+        if len(inside_bands):
+            room = (numpy.minimum(inside_bands[:, 3, None], square_xs + SQUARE)
+                    - numpy.maximum(inside_bands[:, 2, None], square_xs))
+            fits = (room >= set_width - 1e-6).any(axis=0)
+        thin += int((covered < set_area - 1e-6).sum())
+        narrow += int(((covered >= set_area - 1e-6) & ~fits).sum())
         cells_in_band = (boxes[:, 1] >= square_y - 1e-6) & (boxes[:, 3] <= square_y + SQUARE + 1e-6)
-        for square_x in numpy.arange(x_low, x_high - SQUARE + 1e-6, step):
-            covered = numpy.clip(numpy.minimum(band[:, 2], square_x + SQUARE) - numpy.maximum(band[:, 0], square_x),
-                                 0, None).sum() * ROW_HEIGHT
-            if covered < row_fill * SQUARE * SQUARE:
-                continue
-            squares += 1
+        for square_x, share in zip(square_xs[fits], covered[fits] / (SQUARE * SQUARE)):
+            judged += 1
+            if share < 0.9:
+                partial += 1
             inside = cells_in_band & (boxes[:, 0] >= square_x - 1e-6) & (boxes[:, 2] <= square_x + SQUARE + 1e-6)
             counts = numpy.bincount(kind[inside & (kind >= 0)], minlength=len(masters))
             if (counts < need).any():
-                short = ", ".join(f"{count} of {needed} {master}" for master, count, needed
-                                  in zip(masters, counts, need) if count < needed)
-                empty.append(f"square at ({square_x:.1f}, {square_y:.1f}) um has {short}")
-    if squares == 0:
-        print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square of rows found")
+                short = {master for master, count, needed in zip(masters, counts, need) if count < needed}
+                empty.append((square_x, square_y, share, short))
+    if judged == 0:
+        print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square has rows for a packed set")
         return False
     state = "pass" if not empty else "FAIL"
-    print(f"{verdict}: coverage {state}, {squares - len(empty)} of {squares} squares of {SQUARE:.0f} um "
-          f"(at least {100 * row_fill:.0f}% rows, {step} um steps) hold a full set")
-    for line in empty[:5]:
+    print(f"{verdict}: coverage {state}, {judged - len(empty)} of {judged} judged squares of {SQUARE:.0f} um "
+          f"({step} um steps) hold a full set; judged are the squares with three abutting rows of "
+          f"{set_width:.2f} um for a packed set, {partial} of them under 90% rows")
+    print(f"{verdict}: coverage skipped {thin + narrow} squares: {thin} with less than the {set_area:.2f} um2 "
+          f"of rows that a packed set needs, {narrow} with more but no three abutting rows of {set_width:.2f} um")
+    for line in describe_regions(empty, step):
         print(f"{verdict}: {line}")
     return not empty
+
+
+def describe_regions(empty, step):
+    """Squares without a full set, joined into regions of neighbouring squares."""
+    index = {(round(x / step), round(y / step)): number for number, (x, y, *rest) in enumerate(empty)}
+    region = list(range(len(empty)))
+
+    def root(number):
+        while region[number] != number:
+            region[number] = region[region[number]]
+            number = region[number]
+        return number
+
+    for (column, row), number in index.items():
+        for neighbour in ((column + 1, row), (column, row + 1)):
+            if neighbour in index:
+                region[root(index[neighbour])] = root(number)
+    groups = {}
+    for number, square in enumerate(empty):
+        groups.setdefault(root(number), []).append(square)
+    lines = []
+    for squares in groups.values():
+        xs = [x for x, *rest in squares]
+        ys = [y for x, y, *rest in squares]
+        shares = [100 * share for x, y, share, short in squares]
+        short = sorted(set().union(*(short for *rest, short in squares)))
+        lines.append(f"{len(squares)} squares at x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f} um "
+                     f"({min(shares):.0f} to {max(shares):.0f}% rows) lack {', '.join(short)}")
+    return lines
 
 
 def main():
@@ -297,7 +386,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow settings with the spare set")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--row-fill", type=float, default=0.9, help="share of rows that makes a square count")
     parser.add_argument("--step", type=float, default=1.0, help="step of the squares in um")
     args = parser.parse_args()
     verdict = f"spares {args.level}"
@@ -336,7 +424,11 @@ def main():
     print(f"{verdict}: area {'pass' if area_ok else 'FAIL'}, {spare_area:.1f} of {logic_area:.1f} um2 "
           f"({percent:.2f}%), {SHARE_LOW} to {SHARE_HIGH}% allowed")
 
-    coverage_ok = check_coverage(rows, spares, spare_set, args.step, args.row_fill, verdict)
+    unsized = [master for master in [TIE_CELL, *spare_set] if master not in sizes]
+    if unsized:
+        print(f"{verdict}: FAIL, no LEF size of the set's {', '.join(unsized)}")
+        return 1
+    coverage_ok = check_coverage(rows, spares, spare_set, packed_width(spare_set, sizes), args.step, verdict)
     netlist = Netlist(components, ports, nets, outputs)
     clock_ok = check_clocks(netlist, spare_flops, verdict)
     chain_ok = check_chains(netlist, spare_flops, verdict)
