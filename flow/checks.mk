@@ -174,9 +174,36 @@ define spares_bad_case
 	$(call expect_failure,$(call spares_command,$(2),$(SPARES_OUT)/bad/$(2).def,$(3)),$(SPARES_OUT)/bad/$(2).log,$(1)/expected.txt,$(4))
 endef
 
-check-spares-bad:
+.PHONY: check-spares-bad-bank check-spares-bad-wiring check-spares-bad-channel
+check-spares-bad-bank:
 	$(call spares_bad_case,$(SPARES_BAD),agg_bank,$(BANK_LEFS),spares bad case of the bank)
+
+check-spares-bad-wiring:
 	$(call spares_bad_case,$(SPARES_WIRING_BAD),agg_cluster,$(CLUSTER_LEFS),spares wiring bad case of the cluster)
+
+# The cluster without the sets of one square of its east row channel, east of
+# the egress SRAM column. The mutation picks the sets by position and stops
+# where the layout has no such column or set. Squares that fail on the layout
+# as it is prove nothing, so the case also wants a failing region that the
+# unchanged layout does not have.
+SPARES_CHANNEL_BAD := tests/cases/spares_channel_bad
+SPARES_CHANNEL_OUT := $(SPARES_OUT)/bad/channel
+SPARES_CHANNEL_NAME := spares channel bad case of the cluster
+
+check-spares-bad-channel:
+	@mkdir -p $(SPARES_CHANNEL_OUT)
+	python3 $(SPARES_CHANNEL_BAD)/mutate.py $(PNR_BUILD)/agg_cluster/final.def --settings flow/agg_cluster/config.tcl \
+	  $(addprefix --lef ,$(CLUSTER_LEFS)) > $(SPARES_CHANNEL_OUT)/agg_cluster.def
+	@! cmp -s $(PNR_BUILD)/agg_cluster/final.def $(SPARES_CHANNEL_OUT)/agg_cluster.def || \
+	  { echo "$(SPARES_CHANNEL_NAME): the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call spares_command,agg_cluster,$(SPARES_CHANNEL_OUT)/agg_cluster.def,$(CLUSTER_LEFS)),$(SPARES_CHANNEL_OUT)/agg_cluster.log,$(SPARES_CHANNEL_BAD)/expected.txt,$(SPARES_CHANNEL_NAME))
+	@$(call spares_command,agg_cluster,$(PNR_BUILD)/agg_cluster/final.def,$(CLUSTER_LEFS)) > $(SPARES_CHANNEL_OUT)/unchanged.log 2>&1 || true
+	@added=$$(grep -h 'squares at x' $(SPARES_CHANNEL_OUT)/agg_cluster.log | \
+	  grep -vxFf <(grep -h 'squares at x' $(SPARES_CHANNEL_OUT)/unchanged.log)); \
+	if [ -z "$$added" ]; then echo "$(SPARES_CHANNEL_NAME): no square fails that the unchanged layout passes"; exit 1; fi; \
+	echo "$$added"
+
+check-spares-bad: check-spares-bad-bank check-spares-bad-wiring check-spares-bad-channel
 
 # All own checks, and each on its faulty case
 OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-xprop-netlist check-timing-func check-timing-scan \
