@@ -1,10 +1,21 @@
-# clk_core insertion and skew over every sink of the flat cluster, one corner
+# Clock trees of the flat cluster, one corner: clk_core insertion and skew
+# over every sink, clk_reg's for the record, the egress SRAMs' lead and the
+# slew at every pin of both trees
+#
+# Slew is judged against 60 ps, sign-off's clock pin limit, at the typical
+# corner alone. The release 1.0 trees exceed it at every corner: on tree
+# buffer inputs in the banks and the top (65.7 ps typical, 66.5 ps fast) and,
+# at the slow corner, on spare flop clock pins in the banks too (69.5 ps). The
+# slow corner, which the trees should meet, lists its pins over the limit
+# without failing until they are mended; so does the fast corner.
 
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(CLOCK_CORNER)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
 set max_skew $::env(CLOCK_MAX_SKEW)
+set max_slew $::env(CLOCK_MAX_SLEW)
+set judge_slew $::env(CLOCK_JUDGE_SLEW)
 set bank_dir $::env(CLOCK_BANK_DIR)
 set cluster_dir $::env(CLOCK_CLUSTER_DIR)
 set report_file $::env(CLOCK_REPORT)
@@ -12,6 +23,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 set corner_tags {slow SS typical TT fast FF}
 set macros {fakeram_256x128 fakeregfile_32x46 fakeregfile_64x64}
+source $flow_root/flow/agg_cluster/config.tcl
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 
 # Cells, macros and both routed netlists. The bank is read as a module, not
@@ -50,41 +62,54 @@ foreach bank $banks {
 # not sinks.
 proc sink_group {pin} {
   set name [get_full_name $pin]
-  set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
   set part top
   if {[regexp {^(u_bank\d)/} $name -> bank]} {
     set part bank
   }
-  if {[string match fake* $cell]} {
+  if {[string match fake* [pin_cell $pin]]} {
     return "$part sram"
   }
   return "$part flop"
 }
 
-set arrivals {}
-set missing {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
-  if {[string match ICG* $cell]} {
-    continue
-  }
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "INF" || $arrival eq "-INF"} {
-    lappend missing [get_full_name $pin]
-    continue
-  }
-  dict lappend arrivals [sink_group $pin] $arrival
-  dict lappend arrivals all $arrival
+proc pin_cell {pin} {
+  return [get_property [get_property [get_property $pin instance] liberty_cell] name]
 }
+
+# Arrivals of a clock's sinks by group, and the sinks that have none
+proc sink_arrivals {clock} {
+  set arrivals {}
+  set missing {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match ICG* [pin_cell $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "INF" || $arrival eq "-INF"} {
+      lappend missing [get_full_name $pin]
+      continue
+    }
+    dict lappend arrivals [sink_group $pin] $arrival
+    dict lappend arrivals all $arrival
+  }
+  return [list $arrivals $missing]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set faults {}
+set channel [open $report_file w]
+
+# clk_core, judged
+lassign [sink_arrivals clk_core] arrivals missing
 
 # Trunk: the clock pins of the banks, reported but not sinks
 foreach bank $banks {
   dict lappend arrivals {bank pin} [get_property [get_pins $bank/clk_core] arrival_max_rise]
 }
 
-# Report and verdict
-set faults {}
-set channel [open $report_file w]
 puts $channel [format "%-10s %6s %10s %10s %10s %10s" group sinks earliest mean latest spread]
 foreach group {{bank pin} {bank flop} {bank sram} {top flop} {top sram} all} {
   if {![dict exists $arrivals $group]} {
@@ -94,9 +119,8 @@ foreach group {{bank pin} {bank flop} {bank sram} {top flop} {top sram} all} {
   set times [dict get $arrivals $group]
   set latest [tcl::mathfunc::max {*}$times]
   set earliest [tcl::mathfunc::min {*}$times]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts $channel [format "%-10s %6d %10.1f %10.1f %10.1f %10.1f" \
-    [string map {{ } _} $group] [llength $times] $earliest $mean $latest [expr {$latest - $earliest}]]
+    [string map {{ } _} $group] [llength $times] $earliest [mean $times] $latest [expr {$latest - $earliest}]]
 }
 if {[dict exists $arrivals all]} {
   set times [dict get $arrivals all]
@@ -112,11 +136,88 @@ if {[dict exists $arrivals all]} {
   }
 }
 if {[llength $missing] > 0} {
-  lappend faults "[llength $missing] sinks without a clock, such as [join [lrange $missing 0 4] {, }]"
+  lappend faults "[llength $missing] clk_core sinks without a clock, such as [join [lrange $missing 0 4] {, }]"
 }
+
+# clk_reg, reported
+lassign [sink_arrivals clk_reg] register_arrivals register_missing
+if {![dict exists $register_arrivals all]} {
+  lappend faults "no clk_reg sinks"
+} else {
+  set times [dict get $register_arrivals all]
+  set latest [tcl::mathfunc::max {*}$times]
+  puts $channel [format "clk_reg %s: insertion %.1f ps, skew %.1f ps over %d sinks (reported)" \
+    $corner $latest [expr {$latest - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+}
+if {[llength $register_missing] > 0} {
+  lappend faults "[llength $register_missing] clk_reg sinks without a clock, such as [join [lrange $register_missing 0 4] {, }]"
+}
+
+# Lead of the egress SRAMs over the top's flops, reported
+set egress [get_cells -hierarchical -quiet -filter "ref_name == $flow(egress_master)"]
+if {[llength $egress] == 0 || ![dict exists $arrivals {top flop}]} {
+  lappend faults "no $flow(egress_master) or no top flops for the SRAM lead"
+} else {
+  set top_mean [mean [dict get $arrivals {top flop}]]
+  foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $egress] {
+    set leads {}
+    foreach pin [get_pins -of_objects $sram -filter "is_clock == 1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend leads [format "%s %.1f ps (arrival %.1f ps)" [get_property $pin lib_pin_name] \
+        [expr {$top_mean - $arrival}] $arrival]
+    }
+    if {[llength $leads] == 0} {
+      lappend faults "[get_full_name $sram] has no clock pin"
+      continue
+    }
+    puts $channel [format "sram lead %s %s: %s, top flops' mean %.1f ps" \
+      $corner [get_full_name $sram] [join $leads {, }] $top_mean]
+  }
+}
+
+# Slew at every pin that carries a clock: tree buffers and clock gates, in
+# and out, and the register and macro clock pins, banks included
+set slews {}
+foreach pin [get_pins -hierarchical *] {
+  set clocks [get_property $pin clocks]
+  if {$clocks eq "" || [get_property $pin is_hierarchical]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  foreach clock $clocks {
+    dict lappend slews [get_property $clock name] [list [get_full_name $pin] $slew]
+  }
+}
+set judged [expr {$judge_slew ? "judged" : "reported"}]
+foreach clock {clk_core clk_reg} {
+  if {![dict exists $slews $clock]} {
+    lappend faults "no $clock tree pins"
+    continue
+  }
+  set pins [lsort -real -decreasing -index 1 [dict get $slews $clock]]
+  set over {}
+  foreach item $pins {
+    if {[lindex $item 1] > $max_slew} {
+      lappend over $item
+    }
+  }
+  lassign [lindex $pins 0] worst_pin worst_slew
+  puts $channel [format "%s %s: slew worst %.1f ps at %s, %d of %d tree pins over %s ps (%s)" \
+    $clock $corner $worst_slew $worst_pin [llength $over] [llength $pins] $max_slew $judged]
+  foreach item [lrange $over 0 99] {
+    puts $channel [format "  %s %.1f ps" {*}$item]
+  }
+  if {$judge_slew && [llength $over] > 0} {
+    lappend faults [format "%s slew %.1f ps at %s, %d pins over %s ps" \
+      $clock $worst_slew $worst_pin [llength $over] $max_slew]
+  }
+}
+
+# Verdict
 foreach fault $faults {
   puts $channel "clock check: $fault"
 }
+puts $channel "clock check $corner: [expr {[llength $faults] > 0 ? {FAIL} : {PASS}}]"
 close $channel
 
 set channel [open $report_file]

@@ -181,41 +181,61 @@ $(PNR_BUILD)/agg_cluster/route.ir.rpt: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_
 pnr-ir: $(PNR_BUILD)/agg_bank/route.ir.rpt $(PNR_BUILD)/agg_cluster/route.ir.rpt
 	@cat $^
 
-# clk_core insertion and skew over every sink of the routed cluster, the
-# banks read flat, one corner a session
+# Clock trees of the routed cluster, the banks read flat, one corner a
+# session: clk_core insertion and skew, clk_reg's, the egress SRAMs' lead and
+# the slew at every tree pin, judged at CLOCK_SLEW_CORNERS. CHECK_LAYOUT names
+# the layout's folder, as for the own checks.
+CHECK_LAYOUT ?= $(PNR_BUILD)
 CLOCK_MAX_INSERTION ?= 595
 CLOCK_MAX_SKEW ?= 100
-CLOCK_CORNERS := slow fast
+CLOCK_MAX_SLEW ?= 60
+CLOCK_CORNERS := slow typical fast
+CLOCK_SLEW_CORNERS := typical
 
+# $(1) corner, $(2) insertion limit, $(3) skew limit, $(4) report, $(5) slew limit
 define clock_check
 FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_CORNER=$(1) \
-  CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_BANK_DIR=$(PNR_BUILD)/agg_bank \
-  CLOCK_CLUSTER_DIR=$(PNR_BUILD)/agg_cluster CLOCK_REPORT=$(4) \
+  CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_MAX_SLEW=$(5) \
+  CLOCK_JUDGE_SLEW=$(if $(filter $(1),$(CLOCK_SLEW_CORNERS)),1,0) CLOCK_BANK_DIR=$(CHECK_LAYOUT)/agg_bank \
+  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_REPORT=$(4) \
   $(PNR) $(PNR_ARGS) -log $(basename $(4)).log flow/clock_check.tcl > /dev/null
 endef
 
-$(PNR_BUILD)/agg_cluster/clock_check.%.rpt: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb flow/clock_check.tcl
+# The report keeps its name only when the check passes. Its lines are shown
+# either way, and a run that ends without one fails.
+$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/eco.odb $(CHECK_LAYOUT)/agg_bank/eco.odb flow/clock_check.tcl
 	$(pnr_check_tool)
-	$(call clock_check,$*,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new)
-	mv $@.new $@
+	@rm -f $@.new
+	@$(call clock_check,$*,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new,$(CLOCK_MAX_SLEW)); status=$$?; \
+	if [ -f $@.new ]; then grep -v '^  ' $@.new; fi; \
+	grep -q 'clock check $*: ' $@.new 2>/dev/null || echo "clock check $*: FAIL, ended without a verdict (exit $$status), see $(basename $@).log"; \
+	if [ $$status -ne 0 ]; then exit 1; fi
+	@mv $@.new $@
 
 .PHONY: pnr-clock-check
-pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(PNR_BUILD)/agg_cluster/clock_check.$(corner).rpt)
+pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_LAYOUT)/agg_cluster/clock_check.$(corner).rpt)
 
 # The clock check must fail on the routed cluster against a 400 ps insertion
-# limit
+# limit at the slow corner, and against a 40 ps slew limit at the typical
 CLOCK_BAD := tests/cases/clock_bad
 CLOCK_BAD_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad.rpt
+CLOCK_BAD_SLEW_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad_slew.rpt
 
 .PHONY: check-clock-bad
 check-clock-bad: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb
 	$(pnr_check_tool)
-	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT)); then \
+	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT),$(CLOCK_MAX_SLEW)); then \
 	  echo "clock check passed a tree over its insertion limit"; exit 1; fi
 	@while read -r pattern; do \
 	  grep -q -- "$$pattern" $(CLOCK_BAD_REPORT) || { echo "clock check missed: $$pattern"; exit 1; }; \
 	done < $(CLOCK_BAD)/expected.txt
-	@echo "clock check failed on the tighter limit"
+	@echo "clock check failed on the tighter insertion limit"
+	@if $(call clock_check,typical,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_SLEW_REPORT),$$(cat $(CLOCK_BAD)/max_slew.txt)); then \
+	  echo "clock check passed a tree over its slew limit"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -q -- "$$pattern" $(CLOCK_BAD_SLEW_REPORT) || { echo "clock check missed: $$pattern"; exit 1; }; \
+	done < $(CLOCK_BAD)/slew_expected.txt
+	@echo "clock check failed on the tighter slew limit"
 
 # GDS of the routed levels, merged by KLayout from the DEF and the cell and
 # block streams. The fake SRAMs have no layout and stay empty cells.
