@@ -131,7 +131,7 @@ CELLS_OUT := $(CHECKS_OUT)/cells
 CELLS_BAD := tests/cases/cells_bad
 
 # $(1) level, $(2) more settings
-cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(PNR_BUILD)/$(1)/eco.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
+cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_LAYOUT)/$(1)/eco.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
 
 .PHONY: check-cells check-cells-bank check-cells-cluster check-cells-bad
 check-cells-bank check-cells-cluster: check-cells-%:
@@ -148,15 +148,18 @@ check-cells-bad:
 # Spare cells of both levels: area, coverage, clock leaves and scan chains
 SPARES_OUT := $(CHECKS_OUT)/spares
 
+# The cluster reads the bank's LEF of the layout under check.
+SPARES_CLUSTER_LEFS := $(filter-out $(PNR_BUILD)/agg_bank/agg_bank.lef,$(CLUSTER_LEFS)) $(CHECK_LAYOUT)/agg_bank/agg_bank.lef
+
 # $(1) level, $(2) DEF, $(3) LEF files
 spares_command = python3 flow/checks/spares.py --level $(1) --def $(2) --settings flow/$(1)/config.tcl $(addprefix --lef ,$(3))
 
 .PHONY: check-spares check-spares-bank check-spares-cluster check-spares-bad
 check-spares-bank:
-	$(call run_check,$(call spares_command,agg_bank,$(PNR_BUILD)/agg_bank/final.def,$(BANK_LEFS)),$(SPARES_OUT)/agg_bank.log,spares agg_bank)
+	$(call run_check,$(call spares_command,agg_bank,$(CHECK_LAYOUT)/agg_bank/final.def,$(BANK_LEFS)),$(SPARES_OUT)/agg_bank.log,spares agg_bank)
 
 check-spares-cluster:
-	$(call run_check,$(call spares_command,agg_cluster,$(PNR_BUILD)/agg_cluster/final.def,$(CLUSTER_LEFS)),$(SPARES_OUT)/agg_cluster.log,spares agg_cluster)
+	$(call run_check,$(call spares_command,agg_cluster,$(CHECK_LAYOUT)/agg_cluster/final.def,$(SPARES_CLUSTER_LEFS)),$(SPARES_OUT)/agg_cluster.log,spares agg_cluster)
 
 check-spares: check-spares-bank check-spares-cluster
 
@@ -221,7 +224,8 @@ checks-bad: $(BAD_CASES)
 # not stop the ones after it, and the target fails at the end.
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
 SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
-REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan
+REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan \
+  pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
 SIGNOFF_REVISION_B_STEPS := signoff-bank-revb signoff-cluster-revb check-xor revision-b-checks
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
@@ -240,7 +244,9 @@ signoff-bank-revb:
 signoff-cluster-revb:
 	signoff run signoff/agg_cluster_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# The own checks that the ECO can change, on revision B's netlists
+# The own checks on revision B's final layout. Spares that the ECO used count
+# in the spare area and coverage as before it, and are reported apart (see
+# flow/checks/spares.py).
 revision-b-checks:
 	$(MAKE) --no-print-directory -k CHECK_LAYOUT=$(PNR_BUILD)/revision_b CHECKS_OUT=$(PNR_BUILD)/checks/revision_b \
 	  $(REVISION_B_OWN_CHECKS)

@@ -99,9 +99,11 @@ class Netlist:
         self.nets = nets
         self.outputs = outputs
         self.net_of = {}
+        self.pins = {}
         for net, terms in nets.items():
             for term in terms:
                 self.net_of[term] = net
+                self.pins.setdefault(term[0], []).append((term[1], net))
 
     def is_driver(self, term):
         owner, pin = term
@@ -118,6 +120,23 @@ class Netlist:
 
     def master(self, owner):
         return self.masters.get(owner, "")
+
+    def ties_off(self, net):
+        term = self.driver(net) if net else None
+        return term is not None and term[0] != "PIN" and self.master(term[0]).startswith("TIE")
+
+    def used(self, cell):
+        """A spare flop is used once its D leaves the tie net, a gate once an
+        input leaves it or its output drives a load."""
+        if FLOP.match(self.master(cell)):
+            return not self.ties_off(self.net_of.get((cell, "D")))
+        for pin, net in self.pins.get(cell, []):
+            if self.is_driver((cell, pin)):
+                if self.loads(net):
+                    return True
+            elif not self.ties_off(net):
+                return True
+        return False
 
     def source(self, net, through):
         """Driver of a net behind any cells whose masters match through."""
@@ -296,12 +315,12 @@ def set_bands(levels):
     return numpy.array(bands).reshape(-1, 4)
 
 
-def check_coverage(rows, spares, spare_set, set_width, step, verdict):
-    """Every square whose rows can hold a packed set holds a full set, however
-    small a share of the square its rows are, whichever sets its cells come from."""
+def survey_squares(rows, spares, spare_set, set_width, step):
+    """Squares whose rows can hold a packed set, and those of them without a
+    full set, whichever sets its cells come from."""
     masters = sorted(spare_set)
-    kind = numpy.array([masters.index(master) if master in spare_set else -1 for master, *box in spares])
-    boxes = numpy.array([box for master, *box in spares])
+    kind = numpy.array([masters.index(master) if master in spare_set else -1 for master, *rest in spares])
+    boxes = numpy.array([box for master, *box, name in spares])
     need = numpy.array([spare_set[master] for master in masters])
     row_boxes = numpy.array([(x0, y, x1, y + ROW_HEIGHT) for x0, y, x1 in rows])
     bands = set_bands(row_levels(rows))
@@ -337,6 +356,14 @@ def check_coverage(rows, spares, spare_set, set_width, step, verdict):
             if (counts < need).any():
                 short = {master for master, count, needed in zip(masters, counts, need) if count < needed}
                 empty.append((square_x, square_y, share, short))
+    return judged, thin, narrow, partial, empty
+
+
+def check_coverage(rows, spares, spare_set, set_width, step, verdict):
+    """Every square whose rows can hold a packed set holds a full set, however
+    small a share of the square its rows are."""
+    judged, thin, narrow, partial, empty = survey_squares(rows, spares, spare_set, set_width, step)
+    set_area = 3 * ROW_HEIGHT * set_width
     if judged == 0:
         print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square has rows for a packed set")
         return False
@@ -413,7 +440,7 @@ def main():
         logic_area += width * height
         if name.startswith("spare_"):
             spare_area += width * height
-            spares.append((master, x, y, x + width, y + height))
+            spares.append((master, x, y, x + width, y + height, name))
             if FLOP.match(master):
                 spare_flops.append(name)
     if not spares or not rows or not spare_flops:
@@ -428,8 +455,25 @@ def main():
     if unsized:
         print(f"{verdict}: FAIL, no LEF size of the set's {', '.join(unsized)}")
         return 1
-    coverage_ok = check_coverage(rows, spares, spare_set, packed_width(spare_set, sizes), args.step, verdict)
+    set_width = packed_width(spare_set, sizes)
+    coverage_ok = check_coverage(rows, spares, spare_set, set_width, args.step, verdict)
     netlist = Netlist(components, ports, nets, outputs)
+
+    # Spares used by an ECO, reported
+    # Area and coverage count every spare cell, used or free. A metal-only ECO,
+    # as revision B is, adds, removes and moves no cell, so on its layout they
+    # still judge that every set of revision A stands where it stood, and a set
+    # that went missing fails them as it would before the ECO. Which spares the
+    # ECO took and how much of the level its free spares still cover is
+    # reported, not judged, since spending spares is what they are for. The
+    # clock and chain rules hold for used spare flops too.
+    members = [spare for spare in spares if spare[0] in spare_set]
+    used = [spare for spare in members if netlist.used(spare[-1])]
+    free = [spare for spare in members if not netlist.used(spare[-1])]
+    judged, thin, narrow, partial, empty = survey_squares(rows, free, spare_set, set_width, args.step)
+    print(f"{verdict}: use reported, {len(used)} of {len(members)} spare cells used "
+          f"({sum(1 for spare in used if FLOP.match(spare[0]))} flops); free spares make a full set in "
+          f"{judged - len(empty)} of {judged} judged squares")
     clock_ok = check_clocks(netlist, spare_flops, verdict)
     chain_ok = check_chains(netlist, spare_flops, verdict)
 
