@@ -131,7 +131,7 @@ CELLS_OUT := $(CHECKS_OUT)/cells
 CELLS_BAD := tests/cases/cells_bad
 
 # $(1) level, $(2) more settings
-cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(PNR_BUILD)/$(1)/eco.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
+cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_LAYOUT)/$(1)/eco.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
 
 .PHONY: check-cells check-cells-bank check-cells-cluster check-cells-bad
 check-cells-bank check-cells-cluster: check-cells-%:
@@ -148,15 +148,18 @@ check-cells-bad:
 # Spare cells of both levels: area, coverage, clock leaves and scan chains
 SPARES_OUT := $(CHECKS_OUT)/spares
 
+# The cluster reads the bank's LEF of the layout under check.
+SPARES_CLUSTER_LEFS := $(filter-out $(PNR_BUILD)/agg_bank/agg_bank.lef,$(CLUSTER_LEFS)) $(CHECK_LAYOUT)/agg_bank/agg_bank.lef
+
 # $(1) level, $(2) DEF, $(3) LEF files
 spares_command = python3 flow/checks/spares.py --level $(1) --def $(2) --settings flow/$(1)/config.tcl $(addprefix --lef ,$(3))
 
 .PHONY: check-spares check-spares-bank check-spares-cluster check-spares-bad
 check-spares-bank:
-	$(call run_check,$(call spares_command,agg_bank,$(PNR_BUILD)/agg_bank/final.def,$(BANK_LEFS)),$(SPARES_OUT)/agg_bank.log,spares agg_bank)
+	$(call run_check,$(call spares_command,agg_bank,$(CHECK_LAYOUT)/agg_bank/final.def,$(BANK_LEFS)),$(SPARES_OUT)/agg_bank.log,spares agg_bank)
 
 check-spares-cluster:
-	$(call run_check,$(call spares_command,agg_cluster,$(PNR_BUILD)/agg_cluster/final.def,$(CLUSTER_LEFS)),$(SPARES_OUT)/agg_cluster.log,spares agg_cluster)
+	$(call run_check,$(call spares_command,agg_cluster,$(CHECK_LAYOUT)/agg_cluster/final.def,$(SPARES_CLUSTER_LEFS)),$(SPARES_OUT)/agg_cluster.log,spares agg_cluster)
 
 check-spares: check-spares-bank check-spares-cluster
 
@@ -174,9 +177,36 @@ define spares_bad_case
 	$(call expect_failure,$(call spares_command,$(2),$(SPARES_OUT)/bad/$(2).def,$(3)),$(SPARES_OUT)/bad/$(2).log,$(1)/expected.txt,$(4))
 endef
 
-check-spares-bad:
+.PHONY: check-spares-bad-bank check-spares-bad-wiring check-spares-bad-channel
+check-spares-bad-bank:
 	$(call spares_bad_case,$(SPARES_BAD),agg_bank,$(BANK_LEFS),spares bad case of the bank)
+
+check-spares-bad-wiring:
 	$(call spares_bad_case,$(SPARES_WIRING_BAD),agg_cluster,$(CLUSTER_LEFS),spares wiring bad case of the cluster)
+
+# The cluster without the sets of one square of its east row channel, east of
+# the egress SRAM column. The mutation picks the sets by position and stops
+# where the layout has no such column or set. Squares that fail on the layout
+# as it is prove nothing, so the case also wants a failing region that the
+# unchanged layout does not have.
+SPARES_CHANNEL_BAD := tests/cases/spares_channel_bad
+SPARES_CHANNEL_OUT := $(SPARES_OUT)/bad/channel
+SPARES_CHANNEL_NAME := spares channel bad case of the cluster
+
+check-spares-bad-channel:
+	@mkdir -p $(SPARES_CHANNEL_OUT)
+	python3 $(SPARES_CHANNEL_BAD)/mutate.py $(PNR_BUILD)/agg_cluster/final.def --settings flow/agg_cluster/config.tcl \
+	  $(addprefix --lef ,$(CLUSTER_LEFS)) > $(SPARES_CHANNEL_OUT)/agg_cluster.def
+	@! cmp -s $(PNR_BUILD)/agg_cluster/final.def $(SPARES_CHANNEL_OUT)/agg_cluster.def || \
+	  { echo "$(SPARES_CHANNEL_NAME): the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call spares_command,agg_cluster,$(SPARES_CHANNEL_OUT)/agg_cluster.def,$(CLUSTER_LEFS)),$(SPARES_CHANNEL_OUT)/agg_cluster.log,$(SPARES_CHANNEL_BAD)/expected.txt,$(SPARES_CHANNEL_NAME))
+	@$(call spares_command,agg_cluster,$(PNR_BUILD)/agg_cluster/final.def,$(CLUSTER_LEFS)) > $(SPARES_CHANNEL_OUT)/unchanged.log 2>&1 || true
+	@added=$$(grep -h 'squares at x' $(SPARES_CHANNEL_OUT)/agg_cluster.log | \
+	  grep -vxFf <(grep -h 'squares at x' $(SPARES_CHANNEL_OUT)/unchanged.log)); \
+	if [ -z "$$added" ]; then echo "$(SPARES_CHANNEL_NAME): no square fails that the unchanged layout passes"; exit 1; fi; \
+	echo "$$added"
+
+check-spares-bad: check-spares-bad-bank check-spares-bad-wiring check-spares-bad-channel
 
 # All own checks, and each on its faulty case
 OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-xprop-netlist check-timing-func check-timing-scan \
@@ -194,7 +224,8 @@ checks-bad: $(BAD_CASES)
 # not stop the ones after it, and the target fails at the end.
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
 SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
-REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan
+REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan \
+  pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
 SIGNOFF_REVISION_B_STEPS := signoff-bank-revb signoff-cluster-revb check-xor revision-b-checks
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv
@@ -213,7 +244,9 @@ signoff-bank-revb:
 signoff-cluster-revb:
 	signoff run signoff/agg_cluster_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# The own checks that the ECO can change, on revision B's netlists
+# The own checks on revision B's final layout. Spares that the ECO used count
+# in the spare area and coverage as before it, and are reported apart (see
+# flow/checks/spares.py).
 revision-b-checks:
 	$(MAKE) --no-print-directory -k CHECK_LAYOUT=$(PNR_BUILD)/revision_b CHECKS_OUT=$(PNR_BUILD)/checks/revision_b \
 	  $(REVISION_B_OWN_CHECKS)
