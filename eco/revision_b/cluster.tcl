@@ -662,8 +662,23 @@ set valid_true [signal_net eco_prefetch_valid [reg_term [reg u_egress.prefetch_v
 set valid_complement [signal_net eco_prefetch_valid_n [reg_term [reg u_egress.prefetch_valid] 1] 1 $pick_point]
 set stale_read_n [add_gate eco_stale_read_n INV [list $stale_read_net] $pick_point]
 set pick_n [select eco_output_pick_n $valid_true $valid_complement $prefetch_flag_net $stale_read_n $pick_point]
-foreach clone $clones {
-  set_flop_input [lindex $clone 0] $pick_n {*}[lrange $clone 3 4]
+
+# A new gate drives at most 10 pins, so with more clones than that the
+# select's last NAND2 is doubled, each copy beside its half of the clones
+# ordered by place
+set clone_sets [list $clones]
+if {[llength $clones] > 10} {
+  set ordered [lsort -real -index 4 $clones]
+  set half [expr {[llength $ordered] / 2}]
+  set clone_sets [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+  set picked [lmap suffix {a b} {[ord::get_db_block] findNet eco_output_pick_n_$suffix}]
+  set pick_second [add_gate eco_output_pick_n_2 NAND2 $picked \
+    [list [wanted_point {} [lmap clone [lindex $clone_sets 1] {lrange $clone 3 4}]]]]
+}
+foreach clone_set $clone_sets pick [list $pick_n [expr {[llength $clone_sets] > 1 ? $pick_second : ""}]] {
+  foreach clone $clone_set {
+    set_flop_input [lindex $clone 0] $pick {*}[lrange $clone 3 4]
+  }
 }
 set output_flag [lindex $clones 0 0]
 

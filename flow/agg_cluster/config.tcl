@@ -85,6 +85,11 @@ foreach bank {0 1 2 3} {
   lappend flow(cell_pulls) "g_repeater??${bank}??.u_repeater.*" "u_bank$bank/cmd_*"
 }
 
+# Revision B's stale compare reads the beat register's kind (bits 248 and
+# 249) and last (bits 160 to 191). The placer left the two kind bits 235 um
+# apart, at either end of the register, so they join the last bits.
+lappend flow(cell_pulls) {u_merge.beat_data??24[89]??*} {u_merge.beat_data??1[6-8][0-9]??*}
+
 # Scan: four chains on clk_core and one on clk_reg in the top. Chains 0 to 15
 # pass through the banks, four a bank.
 set flow(scan_chains) {
@@ -102,16 +107,25 @@ set flow(sync_first_stage) {*stage1*}
 set flow(reset_sync_flops) 4
 
 # Spares
-# One set stands on every tile of a 24 um grid that holds rows, packed into
-# three rows about 2.3 um wide. Neighbouring sets are at most 24 um apart, so
-# every 30 um square of rows holds a whole set with 3.7 um to spare.
-set flow(spare_tile) 24.0
+# One set stands on every tile of a 26 um grid that holds rows, packed into
+# three rows about 2.4 um wide. Neighbouring sets are at most 26 um apart, so
+# every 30 um square of rows holds a whole set with 1.6 um to spare. The
+# 30.3 um strip takes two rows of tiles, and the channel one column.
+set flow(spare_tile) 26.0
 
 # The share is aimed at the final layout. Repair, the clock tree, hold
 # buffers and the ECO grew the top's logic from 2,683 to 3,320 um2 after the
 # spares went in (last whole run before the packed sets).
 set flow(spare_share) 0.03
 set flow(spare_growth) 1.24
+
+# Revision B clears 37 bits of m_axis_tdata after the output register, 33 of
+# them the sum's bits 95 to 127, which stand together in the channel. Its
+# stale compare of 34 beat register bits needs about 33 gates beside them.
+set flow(spare_groups) {
+  {u_egress.output_data??1[0-2][0-9]??*} 4
+  {u_merge.beat_data??1[6-8][0-9]??*}    2
+}
 
 # The register block's own flops run on clk_reg, and a later change there
 # needs spare flops on its leaves and on its chain. The grid's sets near it
@@ -131,6 +145,12 @@ set flow(spare_set) {
   INVx2_ASAP7_75t_R   1
   BUFx2_ASAP7_75t_R   1
 }
+
+# Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within
+# 100 um of the column
+set flow(sram_clock_lead) 10
+set flow(sram_clock_reach) 100.0
+set flow(sram_clock_buffers) {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's
 # own skew is bounded at 25 ps. Its registers hang under up to 13 levels that

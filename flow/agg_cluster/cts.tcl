@@ -17,6 +17,24 @@ set cts_options {
   -sink_clustering_size 30
   -apply_ndr none
 }
+# Egress SRAM clocks
+#
+# The tree builder puts the SRAMs on the banks' macro tree, which clocked the
+# column about 60 ps ahead of the flops that write it, and that much came off
+# the setup of the buffer's write data. Their clock pins are left out of the
+# tree, and then take a leaf buffer of their own at the column, fed from the
+# tree net that brings them nearest to a small lead over the flops.
+set sram_clock_pins [macro_clock_pins $flow(egress_master)]
+set sram_clock_net [[lindex $sram_clock_pins 0] getNet]
+set column_x 0
+set column_y 0
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set column_x [expr {$column_x + $x / [llength $sram_clock_pins]}]
+  set column_y [expr {$column_y + $y / [llength $sram_clock_pins]}]
+  $iterm disconnect
+}
+
 flow_hook clock_tree
 clock_tree_synthesis {*}$cts_options
 
@@ -59,3 +77,63 @@ if {$flow(trunk_rule)} {
     puts "trunk rule: [$net getName]"
   }
 }
+
+# SRAM leaf, once the trunk has its rule
+set block [ord::get_db_block]
+set sram_leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] sram_clock_leaf]
+set sram_leaf_net [odb::dbNet_create $block sram_clock_leaf_net]
+$sram_leaf_net setSigType CLOCK
+[$sram_leaf findITerm Y] connect $sram_leaf_net
+foreach iterm $sram_clock_pins {
+  $iterm connect $sram_leaf_net
+}
+$sram_leaf setLocation [expr {int($column_x)}] [expr {int($column_y)}]
+$sram_leaf setPlacementStatus PLACED
+
+# Taps: nets of the free-running clock into tree buffers within reach of the
+# column. The one that brings the SRAMs nearest to the flops' mean arrival
+# less the lead is kept.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target [expr {[mean_register_arrival clk_core] - $flow(sram_clock_lead)}]
+set reach [ord::microns_to_dbu $flow(sram_clock_reach)]
+set taps {}
+foreach inst [$block getInsts] {
+  set input [$inst findITerm A]
+  if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || $inst eq $sram_leaf
+      || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
+      || [lindex [clock_source [$input getNet]] 0] ne [$sram_clock_net getName]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - $column_x) + abs($y - $column_y) <= $reach && [$input getNet] ni $taps} {
+    lappend taps [$input getNet]
+  }
+}
+set best {}
+foreach net $taps {
+  [$sram_leaf findITerm A] disconnect
+  [$sram_leaf findITerm A] connect $net
+  foreach buffer $flow(sram_clock_buffers) {
+    $sram_leaf swapMaster [[ord::get_db] findMaster $buffer]
+    estimate_parasitics -placement
+    set arrival 0.0
+    foreach iterm $sram_clock_pins {
+      set arrival [expr {$arrival + [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] / [llength $sram_clock_pins]}]
+    }
+    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $arrival $buffer]
+    }
+  }
+}
+if {$best eq ""} {
+  error "cts: no net of [$sram_clock_net getName] within reach of the egress SRAMs"
+}
+lassign $best net arrival buffer
+[$sram_leaf findITerm A] disconnect
+[$sram_leaf findITerm A] connect $net
+$sram_leaf swapMaster [[ord::get_db] findMaster $buffer]
+set_dont_touch [get_cells sram_clock_leaf]
+estimate_parasitics -placement
+puts [format "cts: egress SRAM clocks from %s by %s at %.1f ps, target %.1f ps, %d taps tried" \
+  [$net getName] $buffer $arrival $target [llength $taps]]

@@ -46,7 +46,8 @@ set strip_top [expr {$bank_y - $flow(macro_halo)}]
 # that the pins face the channel along the east edge. The column is stacked by
 # the SRAM's index from the top down, so that SRAM 3, which holds the last
 # bits of the buffer word, stands at the foot next to the strip. Origins stay
-# on the banks' 0.192 um grid, which keeps the pins on the M4 tracks.
+# on the banks' 0.192 um grid, which keeps the pins on the M4 tracks, and
+# neighbours keep the 72 nm that their wide M4 shapes need between them.
 proc sram_index {inst} {
   if {![regexp {g_sram\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "floorplan: no index in [$inst getName]"
@@ -63,7 +64,7 @@ foreach inst $srams {
   place_macro -macro_name [$inst getName] -location [list $column_x $column_y] -orientation MY -exact
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at (%.3f, %.3f) um" [$inst getName] $column_x $column_y]
-  set column_y [expr {ceil(($column_y + $egress_height) / 0.192 - 1e-6) * 0.192}]
+  set column_y [expr {ceil(($column_y + $egress_height + 0.072) / 0.192 - 1e-6) * 0.192}]
 }
 set column_top $column_y
 
