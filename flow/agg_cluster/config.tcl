@@ -173,3 +173,10 @@ set flow(hold_margin) 5
 # the banks' flops too, about 9 ps earlier than over the top's own. The
 # ingest registers met hold by 9.9 ps in the ECO and by 0.4 ps flat.
 set flow(eco_hold_margin) 10
+
+# Its setup repair aims at 30 ps. Port budgets count from the mean clock
+# arrival, which sign-off's extraction puts about 30 ps later than the flow's
+# (508 against 478 ps at the reference pin), so m_axis_tready to the register
+# block's step registers met setup by 7.8 ps in the flow and missed it by
+# 11.2 ps at sign-off.
+set flow(eco_setup_margin) 30

@@ -58,7 +58,11 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup
+if {[info exists flow(eco_setup_margin)]} {
+  repair_timing -setup -setup_margin $flow(eco_setup_margin)
+} else {
+  repair_timing -setup
+}
 
 # Hold margin
 #
