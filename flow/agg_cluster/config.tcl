@@ -169,10 +169,17 @@ set flow(hold_margin) 5
 
 # ECO on the routed cluster. Its hold repair aims at 10 ps: 5 ps for the
 # flow's lead over sign-off at the fast corner (13.3 against 9.5 ps), and 5 ps
-# for flat timing, which counts the port budgets from the mean arrival over
-# the banks' flops too, about 9 ps earlier than over the top's own. The
-# ingest registers met hold by 9.9 ps in the ECO and by 0.4 ps flat.
+# for flat timing. Paths from input ports take 10 ps more, because flat timing
+# counts their budgets from the mean arrival over the banks' flops too. On the
+# 2.5:1 outline the ingest registers met hold by 10.9 ps in the ECO and missed
+# it by 3.8 ps flat without it, and a 20 ps margin on every path took 2,249
+# more hold buffers.
 set flow(eco_hold_margin) 10
+set flow(eco_port_hold_margin) 10
+set flow(eco_port_hold_ports) {
+  clk_core {s_axis_* wm_bucket* m_axis_tready}
+  clk_reg  {reg_*}
+}
 
 # Its setup repair aims at 30 ps. Port budgets count from the mean clock
 # arrival, which sign-off's extraction puts about 30 ps later than the flow's

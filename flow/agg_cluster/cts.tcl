@@ -22,16 +22,13 @@ set cts_options {
 # The tree builder puts the SRAMs on the banks' macro tree, which clocked the
 # column about 60 ps ahead of the flops that write it, and that much came off
 # the setup of the buffer's write data. Their clock pins are left out of the
-# tree, and then take a leaf buffer of their own at the column, fed from the
-# tree net that brings them nearest to a small lead over the flops.
+# tree, and each SRAM then takes a leaf buffer of its own beside its clock
+# pins, fed from the tree net that brings it nearest to a small lead over the
+# flops. One buffer for all eight pins (200 fF) drew 0.1 mA through the rails
+# at the channel's edge and dropped 21 mV there.
 set sram_clock_pins [macro_clock_pins $flow(egress_master)]
 set sram_clock_net [[lindex $sram_clock_pins 0] getNet]
-set column_x 0
-set column_y 0
 foreach iterm $sram_clock_pins {
-  lassign [$iterm getAvgXY] found x y
-  set column_x [expr {$column_x + $x / [llength $sram_clock_pins]}]
-  set column_y [expr {$column_y + $y / [llength $sram_clock_pins]}]
   $iterm disconnect
 }
 
@@ -78,62 +75,66 @@ if {$flow(trunk_rule)} {
   }
 }
 
-# SRAM leaf, once the trunk has its rule
+# SRAM leaves, once the trunk has its rule
 set block [ord::get_db_block]
-set sram_leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] sram_clock_leaf]
-set sram_leaf_net [odb::dbNet_create $block sram_clock_leaf_net]
-$sram_leaf_net setSigType CLOCK
-[$sram_leaf findITerm Y] connect $sram_leaf_net
-foreach iterm $sram_clock_pins {
-  $iterm connect $sram_leaf_net
-}
-$sram_leaf setLocation [expr {int($column_x)}] [expr {int($column_y)}]
-$sram_leaf setPlacementStatus PLACED
-
-# Taps: nets of the free-running clock into tree buffers within reach of the
-# column. The one that brings the SRAMs nearest to the flops' mean arrival
-# less the lead is kept.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target [expr {[mean_register_arrival clk_core] - $flow(sram_clock_lead)}]
 set reach [ord::microns_to_dbu $flow(sram_clock_reach)]
-set taps {}
-foreach inst [$block getInsts] {
-  set input [$inst findITerm A]
-  if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || $inst eq $sram_leaf
-      || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
-      || [lindex [clock_source [$input getNet]] 0] ne [$sram_clock_net getName]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {abs($x - $column_x) + abs($y - $column_y) <= $reach && [$input getNet] ni $taps} {
-    lappend taps [$input getNet]
-  }
+set sram_groups [dict create]
+foreach iterm $sram_clock_pins {
+  dict lappend sram_groups [$iterm getInst] $iterm
 }
-set best {}
-foreach net $taps {
-  [$sram_leaf findITerm A] disconnect
-  [$sram_leaf findITerm A] connect $net
-  foreach buffer $flow(sram_clock_buffers) {
-    $sram_leaf swapMaster [[ord::get_db] findMaster $buffer]
-    estimate_parasitics -placement
-    set arrival 0.0
-    foreach iterm $sram_clock_pins {
-      set arrival [expr {$arrival + [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] / [llength $sram_clock_pins]}]
+set leaf_index 0
+dict for {sram pins} $sram_groups {
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set name sram_clock_leaf_[incr leaf_index]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $flow(sram_clock_buffers) 0]] $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  foreach iterm $pins {
+    $iterm connect $leaf_net
+  }
+  $leaf setLocation [expr {$pin_x + [ord::microns_to_dbu $flow(macro_halo)]}] $pin_y
+  $leaf setPlacementStatus PLACED
+
+  # Taps: nets of the free-running clock into tree buffers within reach
+  set taps {}
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [string match sram_clock_leaf* [$inst getName]]
+        || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
+        || [lindex [clock_source [$input getNet]] 0] ne [$sram_clock_net getName]} {
+      continue
     }
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-      set best [list $net $arrival $buffer]
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [$input getNet] ni $taps} {
+      lappend taps [$input getNet]
     }
   }
+  set best {}
+  foreach net $taps {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $net
+    foreach buffer $flow(sram_clock_buffers) {
+      $leaf swapMaster [[ord::get_db] findMaster $buffer]
+      estimate_parasitics -placement
+      set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $arrival $buffer]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no net of [$sram_clock_net getName] within reach of [$sram getName]"
+  }
+  lassign $best net arrival buffer
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $net
+  $leaf swapMaster [[ord::get_db] findMaster $buffer]
+  set_dont_touch [get_cells $name]
+  estimate_parasitics -placement
+  puts [format "cts: %s clocked from %s by %s at %.1f ps, target %.1f ps, %d taps tried" \
+    [$sram getName] [$net getName] $buffer $arrival $target [llength $taps]]
 }
-if {$best eq ""} {
-  error "cts: no net of [$sram_clock_net getName] within reach of the egress SRAMs"
-}
-lassign $best net arrival buffer
-[$sram_leaf findITerm A] disconnect
-[$sram_leaf findITerm A] connect $net
-$sram_leaf swapMaster [[ord::get_db] findMaster $buffer]
-set_dont_touch [get_cells sram_clock_leaf]
-estimate_parasitics -placement
-puts [format "cts: egress SRAM clocks from %s by %s at %.1f ps, target %.1f ps, %d taps tried" \
-  [$net getName] $buffer $arrival $target [llength $taps]]

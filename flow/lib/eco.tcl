@@ -74,8 +74,19 @@ set sdc_in [open $::env(FLOW_SDC)]
 regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> hold_uncertainty
 close $sdc_in
 set_clock_uncertainty -hold [expr {$hold_uncertainty + $flow(eco_hold_margin)}] [all_clocks]
+if {[info exists flow(eco_port_hold_margin)]} {
+  foreach {clock patterns} $flow(eco_port_hold_ports) {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$flow(eco_port_hold_margin)}] \
+      [get_ports $patterns -filter "direction == input"]
+  }
+}
 repair_timing -hold -hold_margin -0.001
 set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+if {[info exists flow(eco_port_hold_margin)]} {
+  foreach {clock patterns} $flow(eco_port_hold_ports) {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $patterns -filter "direction == input"]
+  }
+}
 
 # Legalize only the new and resized cells. Every other placed cell is locked
 # for the run and released after it, so the routed wires still reach it.
