@@ -13,7 +13,7 @@ LEAF_DRIVER = re.compile(r"^(BUF|INV)")
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
 SCAN_BUFFER = re.compile(r"^(BUF|HB|INV)")
 ROW_HEIGHT = 0.27
-TIE_CELL = "TIELOx1_ASAP7_75t_R"
+SET_NAME = re.compile(r"^spare_([^_]+)_")
 
 # Coverage square of the specification. It is fixed here rather than taken
 # from the flow, whose insertion grid must be finer than this by the spread of
@@ -25,11 +25,14 @@ SHARE_LOW = 2.5
 SHARE_HIGH = 3.5
 
 
-def read_spare_set(path):
+def read_settings(path):
+    """Spare set and narrowest row piece of the level's flow settings."""
     with open(path) as handle:
         text = handle.read()
     body = re.search(r"set flow\(spare_set\)\s*\{([^}]*)\}", text).group(1).split()
-    return {body[index]: int(body[index + 1]) for index in range(0, len(body), 2)}
+    spare_set = {body[index]: int(body[index + 1]) for index in range(0, len(body), 2)}
+    min_row_width = float(re.search(r"set flow\(min_row_width\)\s+([\d.]+)", text).group(1))
+    return spare_set, min_row_width
 
 
 def read_lef(paths):
@@ -61,7 +64,7 @@ def read_def(path):
     rows = []
     for x, y, orient, count, step in re.findall(
             r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
-        rows.append((int(x) / units, int(y) / units, (int(x) + int(count) * int(step)) / units))
+        rows.append((int(x), int(y), int(count), int(step)))
     components = []
     for name, master, x, y, orient in re.findall(
             r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", section.group(1), re.M):
@@ -69,6 +72,7 @@ def read_def(path):
     listed = len(re.findall(r"^\s*- ", section.group(1), re.M))
     if listed != len(components):
         raise ValueError(f"{path}: {listed - len(components)} components without a placement")
+    rows = RowGrid(rows, units)
 
     ports = {}
     pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
@@ -271,115 +275,172 @@ def check_chains(netlist, spare_flops, verdict):
                   f"spare flops on {len(chains)} whole chains from scan input to scan output")
 
 
-def packed_width(spare_set, sizes):
-    """Width of a set with its tie cell packed into three rows as the flow
-    packs it: widest cells first, each into the line that is shortest so far."""
-    widths = [sizes[TIE_CELL][0]]
-    for master, count in spare_set.items():
-        widths += [sizes[master][0]] * count
-    lines = [0.0, 0.0, 0.0]
-    for width in sorted(widths, reverse=True):
-        lines[lines.index(min(lines))] += width
-    return max(lines)
+class RowGrid:
+    """Rows as a grid of sites by row levels, True where a row stands."""
+
+    def __init__(self, rows, units):
+        if not rows:
+            raise ValueError("no rows")
+        steps = {step for x, y, count, step in rows}
+        if len(steps) != 1:
+            raise ValueError(f"rows of {len(steps)} site steps")
+        step = steps.pop()
+        height = round(ROW_HEIGHT * units)
+        x_low = min(x for x, y, count, step in rows)
+        y_low = min(y for x, y, count, step in rows)
+        if any((x - x_low) % step or (y - y_low) % height for x, y, count, step in rows):
+            raise ValueError(f"rows off the grid of {step / units} um sites and {ROW_HEIGHT} um rows")
+        levels = max((y - y_low) // height for x, y, count, step in rows) + 1
+        sites = max((x - x_low) // step + count for x, y, count, step in rows)
+        self.filled = numpy.zeros((levels, sites), dtype=bool)
+        for x, y, count, step in rows:
+            first = (x - x_low) // step
+            self.filled[(y - y_low) // height, first:first + count] = True
+        self.pitch = step / units
+        self.x_low = x_low / units
+        self.y_low = y_low / units
+        self.x_high = self.x_low + sites * self.pitch
+        self.y_high = self.y_low + levels * ROW_HEIGHT
 
 
-def row_levels(rows):
-    """Row spans of every row level, merged, as {y: [(x0, x1), ...]}."""
-    levels = {}
-    for x0, y, x1 in rows:
-        levels.setdefault(round(y, 3), []).append((x0, x1))
-    for y, spans in levels.items():
-        merged = []
-        for x0, x1 in sorted(spans):
-            if merged and x0 <= merged[-1][1] + 1e-6:
-                merged[-1] = (merged[-1][0], max(merged[-1][1], x1))
-            else:
-                merged.append((x0, x1))
-        levels[y] = merged
-    return levels
+def prefix_sums(grid):
+    sums = numpy.zeros((grid.shape[0] + 1, grid.shape[1] + 1), dtype=numpy.int64)
+    sums[1:, 1:] = grid.cumsum(axis=0).cumsum(axis=1)
+    return sums
 
 
-def set_bands(levels):
-    """Spans shared by three abutting row levels, where a packed set can stand,
-    as rows of (y0, y1, x0, x1)."""
-    ys = sorted(levels)
-    bands = []
-    for low, middle, high in zip(ys, ys[1:], ys[2:]):
-        if abs(middle - low - ROW_HEIGHT) > 1e-3 or abs(high - middle - ROW_HEIGHT) > 1e-3:
-            continue
-        spans = levels[low]
-        for level in (middle, high):
-            spans = [(max(a0, b0), min(a1, b1)) for a0, a1 in spans for b0, b1 in levels[level]
-                     if min(a1, b1) > max(a0, b0)]
-        bands += [(low, high + ROW_HEIGHT, x0, x1) for x0, x1 in spans]
-    return numpy.array(bands).reshape(-1, 4)
+def window_sums(sums, low_rows, high_rows, low_columns, high_columns):
+    """Sums over [low, high) of rows by columns for every pair of a row range
+    and a column range, as an array of rows by columns."""
+    return (sums[high_rows[:, None], high_columns[None, :]] - sums[low_rows[:, None], high_columns[None, :]]
+            - sums[high_rows[:, None], low_columns[None, :]] + sums[low_rows[:, None], low_columns[None, :]])
 
 
-def survey_squares(rows, spares, spare_set, set_width, step):
-    """Squares whose rows can hold a packed set, and those of them without a
-    full set, whichever sets its cells come from."""
-    masters = sorted(spare_set)
-    kind = numpy.array([masters.index(master) if master in spare_set else -1 for master, *rest in spares])
-    boxes = numpy.array([box for master, *box, name in spares])
-    need = numpy.array([spare_set[master] for master in masters])
-    row_boxes = numpy.array([(x0, y, x1, y + ROW_HEIGHT) for x0, y, x1 in rows])
-    bands = set_bands(row_levels(rows))
-    set_area = 3 * ROW_HEIGHT * set_width
-    x_low, y_low = row_boxes[:, 0].min(), row_boxes[:, 1].min()
-    x_high, y_high = row_boxes[:, 2].max(), row_boxes[:, 3].max()
-    square_xs = numpy.arange(x_low, x_high - SQUARE + 1e-6, step)
-    judged = 0
-    thin = 0
-    narrow = 0
-    partial = 0
-    empty = []
-    for square_y in numpy.arange(y_low, y_high - SQUARE + 1e-6, step):
-        in_band = (row_boxes[:, 1] >= square_y - 1e-6) & (row_boxes[:, 3] <= square_y + SQUARE + 1e-6)
-        band = row_boxes[in_band]
-        covered = numpy.clip(numpy.minimum(band[:, 2, None], square_xs + SQUARE)
-                             - numpy.maximum(band[:, 0, None], square_xs), 0, None).sum(axis=0) * ROW_HEIGHT
-        fits = numpy.zeros(len(square_xs), dtype=bool)
-        inside_bands = bands[(bands[:, 0] >= square_y - 1e-6) & (bands[:, 1] <= square_y + SQUARE + 1e-6)]
-        if len(inside_bands):
-            room = (numpy.minimum(inside_bands[:, 3, None], square_xs + SQUARE)
-                    - numpy.maximum(inside_bands[:, 2, None], square_xs))
-            fits = (room >= set_width - 1e-6).any(axis=0)
-        thin += int((covered < set_area - 1e-6).sum())
-        narrow += int(((covered >= set_area - 1e-6) & ~fits).sum())
-        cells_in_band = (boxes[:, 1] >= square_y - 1e-6) & (boxes[:, 3] <= square_y + SQUARE + 1e-6)
-        for square_x, share in zip(square_xs[fits], covered[fits] / (SQUARE * SQUARE)):
-            judged += 1
-            if share < 0.9:
-                partial += 1
-            inside = cells_in_band & (boxes[:, 0] >= square_x - 1e-6) & (boxes[:, 2] <= square_x + SQUARE + 1e-6)
-            counts = numpy.bincount(kind[inside & (kind >= 0)], minlength=len(masters))
-            if (counts < need).any():
-                short = {master for master, count, needed in zip(masters, counts, need) if count < needed}
-                empty.append((square_x, square_y, share, short))
-    return judged, thin, narrow, partial, empty
+def square_origins(low, high, step):
+    """Square edges from the low end in steps, and one flush with the high
+    end, so that rows along the far edge are not left out."""
+    origins = numpy.arange(low, high - SQUARE + 1e-6, step)
+    if len(origins) and origins[-1] < high - SQUARE - 1e-6:
+        origins = numpy.append(origins, high - SQUARE)
+    return origins
 
 
-def check_coverage(rows, spares, spare_set, set_width, step, verdict):
-    """Every square whose rows can hold a packed set holds a full set, however
-    small a share of the square its rows are."""
-    judged, thin, narrow, partial, empty = survey_squares(rows, spares, spare_set, set_width, step)
-    set_area = 3 * ROW_HEIGHT * set_width
+def square_spans(edges, pitch, limit):
+    """First and last grid index of what lies wholly within each square."""
+    first = numpy.clip(numpy.ceil(edges / pitch - 1e-6).astype(int), 0, limit)
+    last = numpy.clip(numpy.floor((edges + SQUARE) / pitch + 1e-6).astype(int), 0, limit)
+    return first, numpy.maximum(first, last)
+
+
+def within(origins, low, high):
+    """Range of the squares by their origins that hold [low, high] whole."""
+    first = numpy.searchsorted(origins, high - SQUARE - 1e-6, side="left")
+    last = numpy.searchsorted(origins, low + 1e-6, side="right")
+    return first, max(first, last)
+
+
+class SquareSurvey:
+    """The squares of the rows' extent, which of them are judged and the
+    share of each that is rows.
+
+    A square is judged when rows fill a solid block of at least the
+    floorplan's narrowest row piece across, both ways, within it. Every row
+    then lies in some judged square, while a square that takes only a sliver
+    of a channel or strip is left to the squares that cover it."""
+
+    def __init__(self, grid, block, step):
+        self.grid = grid
+        self.step = step
+        self.xs = square_origins(grid.x_low, grid.x_high, step)
+        self.ys = square_origins(grid.y_low, grid.y_high, step)
+        self.columns = len(self.xs)
+        self.lines = len(self.ys)
+        if self.columns < 1 or self.lines < 1:
+            raise ValueError(f"rows span less than a {SQUARE:.0f} um square")
+        levels, sites = grid.filled.shape
+
+        # Rows wholly within each square
+        first_site, last_site = square_spans(self.xs - grid.x_low, grid.pitch, sites)
+        first_level, last_level = square_spans(self.ys - grid.y_low, ROW_HEIGHT, levels)
+        filled_sums = prefix_sums(grid.filled)
+        filled = window_sums(filled_sums, first_level, last_level, first_site, last_site)
+        self.share = filled * grid.pitch * ROW_HEIGHT / (SQUARE * SQUARE)
+
+        # Solid blocks by their lower left site, then squares with one inside
+        block_sites = int(numpy.ceil(block / grid.pitch - 1e-6))
+        block_levels = int(numpy.ceil(block / ROW_HEIGHT - 1e-6))
+        self.judged = numpy.zeros((self.lines, self.columns), dtype=bool)
+        if block_sites <= sites and block_levels <= levels:
+            origins_levels = numpy.arange(levels - block_levels + 1)
+            origins_sites = numpy.arange(sites - block_sites + 1)
+            solid = window_sums(filled_sums, origins_levels, origins_levels + block_levels,
+                                origins_sites, origins_sites + block_sites) == block_sites * block_levels
+            solid_sums = prefix_sums(solid)
+            top_level = numpy.clip(last_level - block_levels + 1, 0, solid.shape[0])
+            top_site = numpy.clip(last_site - block_sites + 1, 0, solid.shape[1])
+            low_level = numpy.minimum(first_level, top_level)
+            low_site = numpy.minimum(first_site, top_site)
+            self.judged = window_sums(solid_sums, low_level, top_level, low_site, top_site) > 0
+        self.block = (block_sites * grid.pitch, block_levels * ROW_HEIGHT)
+
+    def counts(self, spares, masters):
+        """Cells of each master wholly within each square, as masters by
+        lines by columns."""
+        counts = numpy.zeros((len(masters), self.lines, self.columns), dtype=int)
+        for master, x0, y0, x1, y1, name in spares:
+            if master not in masters:
+                continue
+            first_column, last_column = within(self.xs, x0, x1)
+            first_line, last_line = within(self.ys, y0, y1)
+            counts[masters.index(master), first_line:last_line, first_column:last_column] += 1
+        return counts
+
+    def empty(self, spares, spare_set):
+        """Judged squares without a full set, whichever sets its cells come
+        from, as (x, y, share, masters short)."""
+        masters = sorted(spare_set)
+        need = numpy.array([spare_set[master] for master in masters])[:, None, None]
+        short = (self.counts(spares, masters) < need) & self.judged
+        lines, columns = numpy.nonzero(short.any(axis=0))
+        return [(self.xs[column], self.ys[line], self.share[line, column],
+                 {master for master, lack in zip(masters, short[:, line, column]) if lack})
+                for line, column in zip(lines, columns)]
+
+
+def check_coverage(survey, spares, spare_set, verdict):
+    """Every judged square holds a full set."""
+    judged = int(survey.judged.sum())
     if judged == 0:
-        print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square has rows for a packed set")
+        print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square holds a solid block of rows "
+              f"{survey.block[0]:.2f} by {survey.block[1]:.2f} um")
         return False
+    empty = survey.empty(spares, spare_set)
+    partial = int((survey.judged & (survey.share < 0.9)).sum())
+    bare = int((survey.share == 0).sum())
+    skipped = survey.judged.size - judged
     state = "pass" if not empty else "FAIL"
     print(f"{verdict}: coverage {state}, {judged - len(empty)} of {judged} judged squares of {SQUARE:.0f} um "
-          f"({step} um steps) hold a full set; judged are the squares with three abutting rows of "
-          f"{set_width:.2f} um for a packed set, {partial} of them under 90% rows")
-    print(f"{verdict}: coverage skipped {thin + narrow} squares: {thin} with less than the {set_area:.2f} um2 "
-          f"of rows that a packed set needs, {narrow} with more but no three abutting rows of {set_width:.2f} um")
-    for line in describe_regions(empty, step):
+          f"({survey.step} um steps) hold a full set; judged are the squares whose rows hold a solid block "
+          f"{survey.block[0]:.2f} by {survey.block[1]:.2f} um, {partial} of them under 90% rows")
+    print(f"{verdict}: coverage skipped {skipped} squares: {bare} without rows, {skipped - bare} whose rows "
+          f"hold no such block")
+    for line in describe_regions(empty, survey.step, spares):
         print(f"{verdict}: {line}")
     return not empty
 
 
-def describe_regions(empty, step):
-    """Squares without a full set, joined into regions of neighbouring squares."""
+def set_centres(spares):
+    cells = {}
+    for master, x0, y0, x1, y1, name in spares:
+        match = SET_NAME.match(name)
+        if match:
+            cells.setdefault(match.group(1), []).append(((x0 + x1) / 2, (y0 + y1) / 2))
+    return {name: tuple(numpy.mean(points, axis=0)) for name, points in cells.items()}
+
+
+def describe_regions(empty, step, spares):
+    """Squares without a full set, joined into regions of neighbouring
+    squares, with the sets nearest each region's middle."""
     index = {(round(x / step), round(y / step)): number for number, (x, y, *rest) in enumerate(empty)}
     region = list(range(len(empty)))
 
@@ -396,14 +457,21 @@ def describe_regions(empty, step):
     groups = {}
     for number, square in enumerate(empty):
         groups.setdefault(root(number), []).append(square)
+    centres = set_centres(spares)
     lines = []
     for squares in groups.values():
         xs = [x for x, *rest in squares]
         ys = [y for x, y, *rest in squares]
         shares = [100 * share for x, y, share, short in squares]
         short = sorted(set().union(*(short for *rest, short in squares)))
+        middle_x = (min(xs) + max(xs)) / 2 + SQUARE / 2
+        middle_y = (min(ys) + max(ys)) / 2 + SQUARE / 2
+        nearest = sorted(centres, key=lambda name: numpy.hypot(centres[name][0] - middle_x,
+                                                                centres[name][1] - middle_y))[:3]
+        sets = ", ".join(f"{name} at ({centres[name][0]:.1f}, {centres[name][1]:.1f})" for name in nearest)
         lines.append(f"{len(squares)} squares at x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f} um "
                      f"({min(shares):.0f} to {max(shares):.0f}% rows) lack {', '.join(short)}")
+        lines.append(f"  nearest sets to its middle ({middle_x:.1f}, {middle_y:.1f}): {sets}")
     return lines
 
 
@@ -418,7 +486,7 @@ def main():
     verdict = f"spares {args.level}"
 
     try:
-        spare_set = read_spare_set(args.settings)
+        spare_set, min_row_width = read_settings(args.settings)
         sizes, outputs = read_lef(args.lef)
         rows, components, ports, nets = read_def(args.def_file)
     except (OSError, AttributeError, ValueError) as error:
@@ -443,20 +511,20 @@ def main():
             spares.append((master, x, y, x + width, y + height, name))
             if FLOP.match(master):
                 spare_flops.append(name)
-    if not spares or not rows or not spare_flops:
-        print(f"{verdict}: FAIL, {len(spares)} spare cells, {len(spare_flops)} spare flops and {len(rows)} rows")
+    if not spares or not spare_flops:
+        print(f"{verdict}: FAIL, {len(spares)} spare cells and {len(spare_flops)} spare flops")
         return 1
     percent = 100.0 * spare_area / logic_area
     area_ok = SHARE_LOW <= percent <= SHARE_HIGH
     print(f"{verdict}: area {'pass' if area_ok else 'FAIL'}, {spare_area:.1f} of {logic_area:.1f} um2 "
           f"({percent:.2f}%), {SHARE_LOW} to {SHARE_HIGH}% allowed")
 
-    unsized = [master for master in [TIE_CELL, *spare_set] if master not in sizes]
-    if unsized:
-        print(f"{verdict}: FAIL, no LEF size of the set's {', '.join(unsized)}")
+    try:
+        survey = SquareSurvey(rows, min_row_width, args.step)
+    except ValueError as error:
+        print(f"{verdict}: coverage FAIL, {error}")
         return 1
-    set_width = packed_width(spare_set, sizes)
-    coverage_ok = check_coverage(rows, spares, spare_set, set_width, args.step, verdict)
+    coverage_ok = check_coverage(survey, spares, spare_set, verdict)
     netlist = Netlist(components, ports, nets, outputs)
 
     # Spares used by an ECO, reported
@@ -470,10 +538,10 @@ def main():
     members = [spare for spare in spares if spare[0] in spare_set]
     used = [spare for spare in members if netlist.used(spare[-1])]
     free = [spare for spare in members if not netlist.used(spare[-1])]
-    judged, thin, narrow, partial, empty = survey_squares(rows, free, spare_set, set_width, args.step)
+    judged = int(survey.judged.sum())
     print(f"{verdict}: use reported, {len(used)} of {len(members)} spare cells used "
           f"({sum(1 for spare in used if FLOP.match(spare[0]))} flops); free spares make a full set in "
-          f"{judged - len(empty)} of {judged} judged squares")
+          f"{judged - len(survey.empty(free, spare_set))} of {judged} judged squares")
     clock_ok = check_clocks(netlist, spare_flops, verdict)
     chain_ok = check_chains(netlist, spare_flops, verdict)
 
