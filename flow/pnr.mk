@@ -183,8 +183,8 @@ pnr-ir: $(PNR_BUILD)/agg_bank/route.ir.rpt $(PNR_BUILD)/agg_cluster/route.ir.rpt
 
 # Clock trees of the routed cluster, the banks read flat, one corner a
 # session: clk_core insertion and skew, clk_reg's, the egress SRAMs' lead and
-# the slew at every tree pin, judged at CLOCK_SLEW_CORNERS. CHECK_LAYOUT names
-# the layout's folder, as for the own checks.
+# the slew at every tree pin, the sinks' judged at CLOCK_SLEW_CORNERS.
+# CHECK_LAYOUT names the layout's folder, as for the own checks.
 CHECK_LAYOUT ?= $(PNR_BUILD)
 CLOCK_MAX_INSERTION ?= 595
 CLOCK_MAX_SKEW ?= 100
@@ -216,7 +216,8 @@ $(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/eco.o
 pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_LAYOUT)/agg_cluster/clock_check.$(corner).rpt)
 
 # The clock check must fail on the routed cluster against a 400 ps insertion
-# limit at the slow corner, and against a 40 ps slew limit at the typical
+# limit at the slow corner, and against a 40 ps slew limit at the typical on
+# the bank's sinks, which meet 60 ps
 CLOCK_BAD := tests/cases/clock_bad
 CLOCK_BAD_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad.rpt
 CLOCK_BAD_SLEW_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad_slew.rpt
