@@ -134,6 +134,9 @@ set flow(spare_clock_groups) {
   u_reg_host.* 2 clk_reg
 }
 
+# Spare flops stay out of placement repair
+set flow(spare_flops_fixed) 1
+
 # Set composition
 set flow(spare_set) {
   SDFHx1_ASAP7_75t_R  2

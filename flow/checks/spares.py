@@ -339,14 +339,35 @@ def within(origins, low, high):
     return first, max(first, last)
 
 
+def runs_within(marks, length, first, last):
+    """For marks of positions by squares, and each square's range of
+    positions [first, last), whether the square holds a run of at least
+    length marks in a row; as lines of squares by columns when the marks are
+    positions by columns and the ranges belong to the lines."""
+    positions, squares = marks.shape
+    if length > positions:
+        return numpy.zeros((len(first), squares), dtype=bool)
+    sums = numpy.zeros((positions + 1, squares), dtype=numpy.int64)
+    sums[1:, :] = marks.cumsum(axis=0)
+    starts = (sums[length:, :] - sums[:-length, :]) == length
+    start_sums = numpy.zeros((starts.shape[0] + 1, squares), dtype=numpy.int64)
+    start_sums[1:, :] = starts.cumsum(axis=0)
+    top = numpy.clip(last - length + 1, 0, starts.shape[0])
+    low = numpy.minimum(first, top)
+    return (start_sums[top, :] - start_sums[low, :]) > 0
+
+
 class SquareSurvey:
     """The squares of the rows' extent, which of them are judged and the
     share of each that is rows.
 
-    A square is judged when rows fill a solid block of at least the
-    floorplan's narrowest row piece across, both ways, within it. Every row
-    then lies in some judged square, while a square that takes only a sliver
-    of a channel or strip is left to the squares that cover it."""
+    A square is judged when a band of rows runs right through it: rows
+    that fill its whole width at least the floorplan's narrowest row piece
+    deep (a strip crossing it), or its whole height at least that wide (a
+    channel running through it). Every row then lies in some judged square,
+    a partly filled square still needs its set wherever a channel or strip
+    passes through it, and the corner of a row region that a square only
+    clips is left to the squares that the region crosses."""
 
     def __init__(self, grid, block, step):
         self.grid = grid
@@ -366,22 +387,24 @@ class SquareSurvey:
         filled = window_sums(filled_sums, first_level, last_level, first_site, last_site)
         self.share = filled * grid.pitch * ROW_HEIGHT / (SQUARE * SQUARE)
 
-        # Solid blocks by their lower left site, then squares with one inside
         block_sites = int(numpy.ceil(block / grid.pitch - 1e-6))
         block_levels = int(numpy.ceil(block / ROW_HEIGHT - 1e-6))
-        self.judged = numpy.zeros((self.lines, self.columns), dtype=bool)
-        if block_sites <= sites and block_levels <= levels:
-            origins_levels = numpy.arange(levels - block_levels + 1)
-            origins_sites = numpy.arange(sites - block_sites + 1)
-            solid = window_sums(filled_sums, origins_levels, origins_levels + block_levels,
-                                origins_sites, origins_sites + block_sites) == block_sites * block_levels
-            solid_sums = prefix_sums(solid)
-            top_level = numpy.clip(last_level - block_levels + 1, 0, solid.shape[0])
-            top_site = numpy.clip(last_site - block_sites + 1, 0, solid.shape[1])
-            low_level = numpy.minimum(first_level, top_level)
-            low_site = numpy.minimum(first_site, top_site)
-            self.judged = window_sums(solid_sums, low_level, top_level, low_site, top_site) > 0
         self.block = (block_sites * grid.pitch, block_levels * ROW_HEIGHT)
+
+        # Strips: levels filled across each square's width, then squares
+        # with block_levels of them in a row
+        along = numpy.zeros((levels, sites + 1), dtype=numpy.int64)
+        along[:, 1:] = grid.filled.cumsum(axis=1)
+        across = (along[:, last_site] - along[:, first_site]) == (last_site - first_site)[None, :]
+        strips = runs_within(across, block_levels, first_level, last_level)
+
+        # Channels: sites filled up each square's height, then squares with
+        # block_sites of them side by side
+        up = numpy.zeros((levels + 1, sites), dtype=numpy.int64)
+        up[1:, :] = grid.filled.cumsum(axis=0)
+        through = (up[last_level, :] - up[first_level, :]) == (last_level - first_level)[:, None]
+        channels = runs_within(through.T, block_sites, first_site, last_site).T
+        self.judged = strips | channels
 
     def counts(self, spares, masters):
         """Cells of each master wholly within each square, as masters by
@@ -411,8 +434,7 @@ def check_coverage(survey, spares, spare_set, verdict):
     """Every judged square holds a full set."""
     judged = int(survey.judged.sum())
     if judged == 0:
-        print(f"{verdict}: coverage FAIL, no {SQUARE:.0f} um square holds a solid block of rows "
-              f"{survey.block[0]:.2f} by {survey.block[1]:.2f} um")
+        print(f"{verdict}: coverage FAIL, no strip or channel of rows runs through a {SQUARE:.0f} um square")
         return False
     empty = survey.empty(spares, spare_set)
     partial = int((survey.judged & (survey.share < 0.9)).sum())
@@ -420,10 +442,10 @@ def check_coverage(survey, spares, spare_set, verdict):
     skipped = survey.judged.size - judged
     state = "pass" if not empty else "FAIL"
     print(f"{verdict}: coverage {state}, {judged - len(empty)} of {judged} judged squares of {SQUARE:.0f} um "
-          f"({survey.step} um steps) hold a full set; judged are the squares whose rows hold a solid block "
-          f"{survey.block[0]:.2f} by {survey.block[1]:.2f} um, {partial} of them under 90% rows")
+          f"({survey.step} um steps) hold a full set; judged are the squares that a strip at least "
+          f"{survey.block[1]:.2f} um deep or a channel at least {survey.block[0]:.2f} um wide runs through, {partial} of them under 90% rows")
     print(f"{verdict}: coverage skipped {skipped} squares: {bare} without rows, {skipped - bare} whose rows "
-          f"hold no such block")
+          f"no strip or channel crosses")
     for line in describe_regions(empty, survey.step, spares):
         print(f"{verdict}: {line}")
     return not empty

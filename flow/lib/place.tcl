@@ -23,8 +23,8 @@ unset_dont_touch [get_nets $flow(scan_enable)]
 # Each cell that matches a pattern of flow(cell_pulls) is moved to the centre
 # of the cells that match its target pattern, or of the pins of a macro for a
 # target of the form INSTANCE/PINS. The buffers and inverters that drive
-# those pins, such as the inverter after a flop's QN, go with them. The legalizer then finds
-# each a site nearby.
+# those pins, such as the inverter after a flop's QN, go with them. The
+# legalizer then finds each a site nearby.
 proc pull_cells {pulls} {
   set block [ord::get_db_block]
   set insts [$block getInsts]
@@ -90,11 +90,15 @@ stitch_scan_chains
 build_fanout_tree $flow(scan_enable) 12.0 16 BUFx4f_ASAP7_75t_R
 
 # Port buffers, so that no port meets logic directly, then repair and
-# legalization. Spare flops are kept out of repair, which sized one up where
-# its scan link was long and so broke its set.
+# legalization. A level with flow(spare_flops_fixed) keeps its spare flops
+# out of repair, which sized one up where its scan link was long and so broke
+# its set. The bank's frozen layout was built without it.
 buffer_ports
-set spare_flops [get_cells -quiet -filter "ref_name =~ SDFH*" spare_*]
-set_dont_touch $spare_flops
+set spare_flops {}
+if {[info exists flow(spare_flops_fixed)] && $flow(spare_flops_fixed)} {
+  set spare_flops [get_cells -quiet -filter "ref_name =~ SDFH*" spare_*]
+  set_dont_touch $spare_flops
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -104,7 +108,9 @@ detailed_placement
 # as trees.
 estimate_parasitics -placement
 repair_timing -setup
-unset_dont_touch $spare_flops
+if {[llength $spare_flops] > 0} {
+  unset_dont_touch $spare_flops
+}
 detailed_placement
 estimate_parasitics -placement
 
