@@ -3,6 +3,9 @@
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(FLOW_LEVEL)
 source $flow_root/flow/$level/config.tcl
+if {[file exists $flow_root/flow/$level/outline.tcl]} {
+  source $flow_root/flow/$level/outline.tcl
+}
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }
@@ -192,6 +195,347 @@ foreach macro $macros {
   }
 }
 result macro_orientation $faults
+
+# Outline rules
+#
+# Each rule runs only where the level sets what it needs, and says so when it
+# is skipped.
+proc needs {rule names} {
+  global flow level
+  set missing {}
+  foreach name $names {
+    if {![info exists flow($name)]} {
+      lappend missing flow($name)
+    }
+  }
+  if {[llength $missing] > 0} {
+    puts "floorplan check: $rule skipped, $level sets no [join $missing {, }]"
+    return 0
+  }
+  return 1
+}
+
+proc wanted_side {name} {
+  global flow
+  foreach {pattern side} $flow(pin_sides) {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return ""
+}
+
+proc lmin {values} {
+  return [tcl::mathfunc::min {*}$values]
+}
+
+proc lmax {values} {
+  return [tcl::mathfunc::max {*}$values]
+}
+
+proc insts_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Ratio band and area
+if {[needs outline_ratio {outline_ratio outline_max_area}]} {
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set ratio [expr {$width / $height}]
+  set die_area [expr {$width * $height}]
+  lassign $flow(outline_ratio) ratio_low ratio_high
+  set faults {}
+  if {$width <= $height} {
+    lappend faults [format "die %.2f x %.2f um has its long side north-south" $width $height]
+  }
+  if {$ratio < $ratio_low || $ratio > $ratio_high} {
+    lappend faults [format "ratio %.2f:1, band %.2f to %.2f" $ratio $ratio_low $ratio_high]
+  }
+  if {$die_area > $flow(outline_max_area)} {
+    lappend faults [format "die area %.0f um2, limit %.0f um2" $die_area $flow(outline_max_area)]
+  }
+  result outline_ratio $faults [format "(%.2f x %.2f um, %.2f:1, %.0f um2)" $width $height $ratio $die_area]
+}
+
+# Strip, banks and egress column as placed
+set banks {}
+if {[info exists flow(bank_master)]} {
+  set banks [insts_of $flow(bank_master)]
+}
+set srams {}
+if {[info exists flow(egress_master)]} {
+  set srams [insts_of $flow(egress_master)]
+}
+if {[llength $banks] > 0} {
+  set bank_south [lmin [lmap bank $banks {[$bank getBBox] yMin}]]
+  set bank_east [lmax [lmap bank $banks {[$bank getBBox] xMax}]]
+}
+if {[llength $srams] > 0} {
+  set column_x0 [lmin [lmap sram $srams {[$sram getBBox] xMin}]]
+  set column_x1 [lmax [lmap sram $srams {[$sram getBBox] xMax}]]
+  set column_y0 [lmin [lmap sram $srams {[$sram getBBox] yMin}]]
+  set column_y1 [lmax [lmap sram $srams {[$sram getBBox] yMax}]]
+}
+
+# South pins at their listed places, within 1 nm on the same layer
+if {[needs south_pins {south_pins pin_sides}]} {
+  set faults {}
+  set listed {}
+  set dbu [$tech getDbUnitsPerMicron]
+  if {[catch {open $flow(south_pins)} channel]} {
+    lappend faults "cannot read $flow(south_pins)"
+  } else {
+    set number 0
+    while {[gets $channel line] >= 0} {
+      incr number
+      if {[regexp {^\s*(#.*)?$} $line]} {
+        continue
+      }
+      if {![regexp {^S\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s+(\S+)\s*$} $line -> layer position name]} {
+        lappend faults "line $number of [file tail $flow(south_pins)] is not a south pin: $line"
+        continue
+      }
+      dict set listed $name 1
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        lappend faults "$name is listed but has no pin"
+        continue
+      }
+      set box [$bterm getBBox]
+      set side [edge_of $box]
+      set pin_layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+      if {$side ne "bottom"} {
+        lappend faults "$name is on the $side edge"
+      } elseif {[$pin_layer getName] ne $layer} {
+        lappend faults "$name is on [$pin_layer getName], listed on $layer"
+      } elseif {abs($centre - $position * $dbu) > $dbu / 1000.0} {
+        lappend faults [format "%s at %.3f um, listed at %.3f um" $name [expr {$centre / $dbu}] $position]
+      }
+    }
+    close $channel
+    if {[dict size $listed] == 0} {
+      lappend faults "[file tail $flow(south_pins)] lists no pin"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ni {POWER GROUND} && [wanted_side $name] eq "bottom" && ![dict exists $listed $name]} {
+      lappend faults "$name is a south pin missing from [file tail $flow(south_pins)]"
+    }
+  }
+  result south_pins $faults "([dict size $listed] pins)"
+}
+
+# Ingest pins on the west edge within the strip, and the window not full.
+# A pin takes flow(pin_min_tracks) tracks of its layer.
+if {[needs ingest_window {ingest_pins ingest_max_occupancy pin_min_tracks bank_master macro_halo}]} {
+  set faults {}
+  set note ""
+  if {[llength $banks] == 0} {
+    lappend faults "no placed $flow(bank_master) marks the strip"
+  } else {
+    set strip_top [expr {$bank_south - [ord::microns_to_dbu $flow(macro_halo)]}]
+    set layer_pins {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match $flow(ingest_pins) $name] || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set side [edge_of $box]
+      if {$side ne "left"} {
+        lappend faults "$name is on the $side edge, not left"
+      } elseif {[$box yMax] > $strip_top || [$box yMin] < [$die yMin]} {
+        lappend faults [format "%s at y %.3f um, above the strip top at %.3f um" \
+          $name [microns [$box yMin]] [microns $strip_top]]
+      }
+      dict incr layer_pins [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    }
+    if {[dict size $layer_pins] == 0} {
+      lappend faults "no pin matches $flow(ingest_pins)"
+    } else {
+      set taken 0.0
+      dict for {layer_name count} $layer_pins {
+        set pitch [microns [[$tech findLayer $layer_name] getPitch]]
+        set taken [expr {$taken + $count * $flow(pin_min_tracks) * $pitch}]
+      }
+      set window [microns [expr {$strip_top - [$die yMin]}]]
+      set occupancy [expr {100.0 * $taken / ($window * [dict size $layer_pins])}]
+      set pins [tcl::mathop::+ {*}[dict values $layer_pins]]
+      set note [format "(%d pins on %s, %.0f%% of %.2f um)" $pins [join [lsort [dict keys $layer_pins]] {, }] $occupancy $window]
+      if {$occupancy > $flow(ingest_max_occupancy)} {
+        lappend faults [format "ingest window %.0f%% full, limit %.0f%%" $occupancy $flow(ingest_max_occupancy)]
+      }
+    }
+  }
+  result ingest_window $faults $note
+}
+
+# Egress pins on the east edge within the column's height
+if {[needs egress_window {egress_pins egress_master}]} {
+  set faults {}
+  set count 0
+  if {[llength $srams] == 0} {
+    lappend faults "no placed $flow(egress_master) marks the column"
+  } else {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match $flow(egress_pins) $name] || [llength [$bterm getBPins]] == 0} {
+        continue
+      }
+      incr count
+      set box [$bterm getBBox]
+      set side [edge_of $box]
+      if {$side ne "right"} {
+        lappend faults "$name is on the $side edge, not right"
+      } elseif {[$box yMin] < $column_y0 || [$box yMax] > $column_y1} {
+        lappend faults [format "%s at y %.3f um, outside the column's %.3f to %.3f um" \
+          $name [microns [$box yMin]] [microns $column_y0] [microns $column_y1]]
+      }
+    }
+    if {$count == 0} {
+      lappend faults "no pin matches $flow(egress_pins)"
+    }
+  }
+  result egress_window $faults "($count pins)"
+}
+
+# Egress column: one x east of the banks, pins east, highest index at the foot
+if {[needs egress_column {egress_master egress_orient egress_index bank_master}]} {
+  set faults {}
+  if {[llength $srams] == 0} {
+    lappend faults "no placed $flow(egress_master)"
+  }
+  set indexed {}
+  foreach sram $srams {
+    set name [$sram getName]
+    set box [$sram getBBox]
+    if {![regexp $flow(egress_index) $name -> index]} {
+      lappend faults "$name has no index in its name"
+      continue
+    }
+    lappend indexed [list $index $sram]
+    if {[$box xMin] != $column_x0} {
+      lappend faults [format "%s at x %.3f um, out of the column at %.3f um" \
+        $name [microns [$box xMin]] [microns $column_x0]]
+    }
+    if {[llength $banks] > 0 && [$box xMin] < $bank_east} {
+      lappend faults [format "%s at x %.3f um, west of the banks' east edge at %.3f um" \
+        $name [microns [$box xMin]] [microns $bank_east]]
+    }
+    if {[$sram getOrient] ne $flow(egress_orient)} {
+      lappend faults "$name is [$sram getOrient], not $flow(egress_orient)"
+    }
+    set side [pin_edge $sram]
+    if {$side ne "right"} {
+      lappend faults "$name has its pins on the $side edge, not facing east"
+    }
+  }
+  set indexed [lsort -integer -index 0 $indexed]
+  foreach upper [lrange $indexed 0 end-1] lower [lrange $indexed 1 end] {
+    set upper_box [[lindex $upper 1] getBBox]
+    set lower_box [[lindex $lower 1] getBBox]
+    if {[$lower_box yMin] >= [$upper_box yMin]} {
+      lappend faults "[[lindex $lower 1] getName] is not below [[lindex $upper 1] getName]"
+    }
+  }
+  foreach sram $srams {
+    set box [$sram getBBox]
+    foreach other [lrange $srams [expr {[lsearch $srams $sram] + 1}] end] {
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+          && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        lappend faults "[$sram getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $indexed] > 0 && [llength $banks] > 0} {
+    set foot [lindex $indexed end 1]
+    if {[[$foot getBBox] yMin] != $bank_south} {
+      lappend faults [format "foot %s at y %.3f um, the banks' south edge at %.3f um" \
+        [$foot getName] [microns [[$foot getBBox] yMin]] [microns $bank_south]]
+    }
+  }
+  if {[llength $banks] == 0} {
+    lappend faults "no placed $flow(bank_master)"
+  }
+  result egress_column $faults "([llength $srams] $flow(egress_master))"
+}
+
+# Channel of rows east of the column, over its whole height
+if {[needs egress_channel {egress_master min_row_width}]} {
+  set faults {}
+  set note ""
+  if {[llength $srams] == 0} {
+    lappend faults "no placed $flow(egress_master)"
+  } else {
+    set spans {}
+    set narrow {}
+    set narrowest ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] < $column_x1 || [$box yMax] <= $column_y0 || [$box yMin] >= $column_y1} {
+        continue
+      }
+      set width [microns [$box dx]]
+      if {$narrowest eq "" || $width < $narrowest} {
+        set narrowest $width
+      }
+      if {$width < $flow(min_row_width)} {
+        lappend narrow [format "channel row %s is %.2f um wide" [$row getName] $width]
+      } else {
+        lappend spans [list [$box yMin] [$box yMax]]
+      }
+    }
+    set reached $column_y0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$low > $reached} {
+        lappend faults [format "no channel rows from y %.3f to %.3f um" [microns $reached] [microns $low]]
+      }
+      set reached [expr {max($reached, $high)}]
+    }
+    if {$reached < $column_y1} {
+      lappend faults [format "no channel rows from y %.3f to %.3f um" [microns $reached] [microns $column_y1]]
+    }
+    lappend faults {*}$narrow
+    if {$narrowest ne ""} {
+      set note [format "(rows %.2f um wide beside %.3f to %.3f um)" $narrowest [microns $column_y0] [microns $column_y1]]
+    }
+  }
+  result egress_channel $faults $note
+}
+
+# No rows above the column, over it or east of it
+if {[needs column_rows {egress_master}]} {
+  set faults {}
+  set above 0
+  if {[llength $srams] == 0} {
+    lappend faults "no placed $flow(egress_master)"
+  } else {
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] >= $column_y1 && [$box xMax] > $column_x0} {
+        incr above
+        if {$above <= 5} {
+          lappend faults [format "row %s at y %.3f um, above the column top at %.3f um" \
+            [$row getName] [microns [$box yMin]] [microns $column_y1]]
+        }
+      }
+    }
+    if {$above > 5} {
+      lappend faults "[expr {$above - 5}] more rows above the column"
+    }
+  }
+  result column_rows $faults
+}
 
 # Scan chains
 #
