@@ -16,7 +16,11 @@ initialize_floorplan -rows $flow(rows) -sites $sites \
 source $platform/openRoad/make_tracks.tcl
 
 # Macros and pins
-source $flow_root/flow/$level/floorplan.tcl
+if {$case_dir ne "" && [file exists $case_dir/floorplan.tcl]} {
+  source $case_dir/floorplan.tcl
+} else {
+  source $flow_root/flow/$level/floorplan.tcl
+}
 
 # Taps every 25 um keep every cell inside the 30 um tap rule. Row pieces
 # narrower than 14 um are dropped, because they would get no tap.

@@ -9,6 +9,13 @@ file mkdir $out_dir
 set_thread_count $::env(FLOW_THREADS)
 source $flow_root/flow/$level/config.tcl
 
+# A test case's folder (FLOW_CASE) may hold a config.tcl, read over the
+# level's, and a floorplan.tcl, run in place of the level's
+set case_dir [expr {[info exists ::env(FLOW_CASE)] ? [file normalize $::env(FLOW_CASE)] : ""}]
+if {$case_dir ne "" && [file exists $case_dir/config.tcl]} {
+  source $case_dir/config.tcl
+}
+
 # Hooks hold settings that are particular to one place-and-route tool. A stage
 # runs without them where the tool has no file for that stage.
 proc flow_hook {stage} {
