@@ -150,6 +150,44 @@ check-floorplan-bad: $(PNR_BUILD)/agg_bank/place.odb
 	done < $(FLOORPLAN_BAD)/expected.txt
 	@echo "floorplan check failed on every planted fault"
 
+# The floorplan check must fail on the cluster's release 1.0 outline, built
+# through placement from that release's floorplan settings, and on the placed
+# cluster against tighter outline settings
+OUTLINE_BAD := tests/cases/outline_bad
+OUTLINE_BAD_DIR := $(PNR_BUILD)/agg_cluster/outline_bad
+OUTLINE_TIGHT := tests/cases/outline_tight
+
+outline_bad_stage = $(call pnr_run,agg_cluster,outline_bad_$(1),flow/lib/$(1).tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC), \
+  FLOW_OUT=$(OUTLINE_BAD_DIR) FLOW_CASE=$(OUTLINE_BAD))
+
+$(OUTLINE_BAD_DIR)/floorplan.odb: $(CLUSTER_NETLIST) $(CLUSTER_SDC) $(BANK_VIEWS) $(PNR_COMMON) flow/lib/floorplan.tcl \
+    flow/lib/scan.tcl flow/agg_cluster/config.tcl $(OUTLINE_BAD)/config.tcl $(OUTLINE_BAD)/floorplan.tcl
+	$(call outline_bad_stage,floorplan)
+
+$(OUTLINE_BAD_DIR)/grid.odb: $(OUTLINE_BAD_DIR)/floorplan.odb flow/lib/grid.tcl flow/agg_cluster/grid.tcl
+	$(call outline_bad_stage,grid)
+
+$(OUTLINE_BAD_DIR)/place.odb: $(OUTLINE_BAD_DIR)/grid.odb flow/lib/place.tcl flow/lib/scan.tcl flow/lib/spares.tcl \
+    flow/lib/checks.tcl
+	$(call outline_bad_stage,place)
+
+# $(1) placed database, $(2) settings or nothing, $(3) log, $(4) expected lines, $(5) case
+define outline_case
+	@if FLOW_LEVEL=agg_cluster FLOW_DB=$(1) $(if $(2),FLOW_SETTINGS=$(2)) \
+	  $(PNR) $(PNR_ARGS) -log $(3) flow/check_floorplan.tcl > /dev/null; then \
+	  echo "floorplan check passed $(5)"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(3) || { echo "floorplan check missed on $(5): $$line"; exit 1; }; \
+	done < $(4)
+	@echo "floorplan check failed $(5) on every expected line"
+endef
+
+.PHONY: check-outline-bad
+check-outline-bad: $(OUTLINE_BAD_DIR)/place.odb $(PNR_BUILD)/agg_cluster/place.odb flow/check_floorplan.tcl
+	$(pnr_check_tool)
+	$(call outline_case,$(OUTLINE_BAD_DIR)/place.odb,,$(OUTLINE_BAD_DIR)/check.log,$(OUTLINE_BAD)/expected.txt,the release 1.0 outline)
+	$(call outline_case,$(PNR_BUILD)/agg_cluster/place.odb,$(OUTLINE_TIGHT)/settings.tcl,$(PNR_BUILD)/agg_cluster/outline_tight.check.log,$(OUTLINE_TIGHT)/expected.txt,the cluster against tighter settings)
+
 # The placement checks must fail on a placed bank with an unconstrained
 # endpoint, a constraint that matches nothing, overlapping macros and a loose
 # supply pin
@@ -259,9 +297,12 @@ $(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD
 pnr-gds: $(PNR_BUILD)/agg_bank/final.gds $(PNR_BUILD)/agg_cluster/final.gds
 
 # What CI runs of the layout: the bank through placement with its stage
-# checks, the floorplan check, and both checks on their faulty cases
-.PHONY: pnr-ci
+# checks, the floorplan check, and both checks on their faulty cases. The
+# cluster follows through placement with its floorplan check and the outline
+# cases; CI gives it bank views from the placed bank (BANK_VIEW_SOURCE=place).
+.PHONY: pnr-ci pnr-ci-cluster
 pnr-ci: pnr-bank-check check-floorplan-bad check-place-bad
+pnr-ci-cluster: pnr-cluster-check check-outline-bad
 
 # Pictures of the final levels, drawn by OpenROAD, which reads DEF
 OPENROAD ?= openroad
