@@ -34,6 +34,10 @@ step signoff-cluster-function signoff run signoff/agg_cluster.toml --only lock,d
 step bank-place make pnr-ci
 step bank-equivalence make equiv-bank EQUIV_NETLIST=build/agg_bank/place.v
 
+# Cluster through placement on views of the placed bank, with its floorplan
+# check and the outline cases
+step cluster-place make pnr-ci-cluster BANK_VIEW_SOURCE=place
+
 # Constraints and taps at both levels
 step signoff-bank-early signoff run signoff/agg_bank.toml --early build/agg_bank/place.def --out build/signoff/ci_bank_early -j 8
 step signoff-cluster-early signoff run signoff/agg_cluster.toml --early build/agg_cluster/synth.v --out build/signoff/ci_cluster_early -j 8
