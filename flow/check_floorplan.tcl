@@ -371,7 +371,7 @@ if {[needs ingest_window {ingest_pins ingest_max_occupancy pin_min_tracks bank_m
       set pins [tcl::mathop::+ {*}[dict values $layer_pins]]
       set note [format "(%d pins on %s, %.0f%% of %.2f um)" $pins [join [lsort [dict keys $layer_pins]] {, }] $occupancy $window]
       if {$occupancy > $flow(ingest_max_occupancy)} {
-        lappend faults [format "ingest window %.0f%% full, limit %.0f%%" $occupancy $flow(ingest_max_occupancy)]
+        set faults [linsert $faults 0 [format "ingest window %.0f%% full, limit %.0f%%" $occupancy $flow(ingest_max_occupancy)]]
       }
     }
   }
