@@ -3,9 +3,6 @@
 set flow_root [file normalize [file join [file dirname [info script]] ..]]
 set level $::env(FLOW_LEVEL)
 source $flow_root/flow/$level/config.tcl
-if {[file exists $flow_root/flow/$level/outline.tcl]} {
-  source $flow_root/flow/$level/outline.tcl
-}
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }

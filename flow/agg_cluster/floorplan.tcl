@@ -85,7 +85,7 @@ puts "floorplan: $removed rows above the egress column removed"
 # southwest corner, because the chip's clusters connect to them there. Ingest
 # pins stand on the west edge within the strip, on M4 and M6, which leaves the
 # window half full. Egress pins stand on the east edge beside the column.
-set channel [open $flow_root/flow/agg_cluster/south_pins.txt]
+set channel [open $flow(south_pins)]
 set south_pins 0
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line]} {
