@@ -168,11 +168,15 @@ set flow(spare_set) {
   BUFx2_ASAP7_75t_R   1
 }
 
+# A buffer ahead of each bank's clock pin (Clock trees, Bank pin delay)
+set flow(bank_clock_delay) BUFx12f_ASAP7_75t_SL
+
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within
-# 100 um of the column
+# 100 um of the column. Each leaf drives two 25 fF pins, which a BUFx4f left
+# at 105 ps of slew at the slow corner.
 set flow(sram_clock_lead) 10
 set flow(sram_clock_reach) 100.0
-set flow(sram_clock_buffers) {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set flow(sram_clock_buffers) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's
 # own skew is bounded at 25 ps. Its registers hang under up to 13 levels that

@@ -35,6 +35,32 @@ foreach iterm $sram_clock_pins {
 flow_hook clock_tree
 clock_tree_synthesis {*}$cts_options
 
+# Bank pin delay
+#
+# The top's tree on this outline reaches its flops about 40 ps after the
+# banks' flops, because its gated branches in the channel and at the merge
+# lie deeper than the bank views allow for. With the tree builder's balance
+# the flat cluster's skew was 100.4 ps at the slow corner, from the banks'
+# SRAM clocks at 393 ps to the merge's head buffers at 494 ps. Each bank
+# clock pin takes one more buffer beside it.
+set block [ord::get_db_block]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set pin [[$block findInst $bank] findITerm clk_core]
+  set net [$pin getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $flow(bank_clock_delay)] ${bank}_clock_delay]
+  set delay_net [odb::dbNet_create $block ${bank}_clock_delay_net]
+  $delay_net setSigType CLOCK
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delay_net
+  $pin disconnect
+  $pin connect $delay_net
+  lassign [$pin getAvgXY] found x y
+  $delay setLocation $x [expr {$y - [ord::microns_to_dbu [expr {$flow(macro_halo) + 1.0}]]}]
+  $delay setPlacementStatus PLACED
+  set_dont_touch [get_cells ${bank}_clock_delay]
+}
+estimate_parasitics -placement
+
 # Trunk wire rule
 #
 # With flow(trunk_rule) set, the nets from the clock port down to the bank
