@@ -223,7 +223,7 @@ checks-bad: $(BAD_CASES)
 # sign-off runs and the own checks go one after another. A missed step does
 # not stop the ones after it, and the target fails at the end.
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
-SIGNOFF_STEPS := signoff-bank signoff-cluster $(OWN_CHECKS) pnr-clock-check
+SIGNOFF_STEPS := signoff-bank signoff-cluster pnr-bank-check pnr-cluster-check $(OWN_CHECKS) pnr-clock-check
 REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan \
   pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
 SIGNOFF_REVISION_B_STEPS := signoff-bank-revb signoff-cluster-revb check-xor revision-b-checks
