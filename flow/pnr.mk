@@ -134,6 +134,14 @@ pnr-cluster-eco: $(PNR_BUILD)/agg_cluster/eco.odb
 pnr-cluster-timing: $(PNR_BUILD)/agg_cluster/place.func.timing.rpt
 pnr-cluster-timing-all: $(foreach stage,place cts route,$(PNR_BUILD)/agg_cluster/$(stage).func.timing.rpt)
 
+# Congestion of the strip at global route, cut by cut
+$(PNR_BUILD)/agg_cluster/route.cuts.rpt: $(PNR_BUILD)/agg_cluster/route.odb flow/lib/route_cuts.tcl $(PNR_COMMON)
+	$(call pnr_run,agg_cluster,route_cuts,flow/lib/route_cuts.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC),)
+	@grep -h '^route cuts: ' $(PNR_BUILD)/agg_cluster/route_cuts.log
+
+.PHONY: pnr-cluster-cuts
+pnr-cluster-cuts: $(PNR_BUILD)/agg_cluster/route.cuts.rpt
+
 # The floorplan check must fail on a placed bank with one fault of each kind
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 FLOORPLAN_BAD_LOG := $(PNR_BUILD)/agg_bank/floorplan_bad.check.log
