@@ -684,7 +684,8 @@ set output_flag [lindex $clones 0 0]
 
 # Stale compare of the registered beat: kind 1 and the marker in last. The
 # terms are ordered by place, so that the first levels pair neighbours. Its
-# last gate drives a buffer beside the SRAM, which writes bit 250.
+# last gate drives two buffers on the way to the SRAM, the second of which
+# writes bit 250.
 set terms {}
 foreach bit $compared_bits {
   lassign [pin_point [beat_reg $bit] QN] x y
@@ -692,9 +693,21 @@ foreach bit $compared_bits {
 }
 set terms [lmap term [lsort -integer -index 0 $terms] {lindex $term 2}]
 lassign [and_tree eco_stale $terms] stale_net stale_polarity
-set write_point [iterm_point $stale_write]
-set stale_write_net [add_gate eco_stale_write [expr {$stale_polarity ? "INV" : "BUF"}] [list $stale_net] \
-  [list $write_point $write_point]]
+
+# The compare ends about 180 um from SRAM 3 in the column, so two spare
+# buffers share the wire, a third and two thirds of the way. With one buffer
+# two thirds of the way, the compare's last NOR2x1 drove 117 um and its slew
+# reached 326 ps, over the 320 ps limit.
+lassign [iterm_point [net_driver $stale_net]] from_x from_y
+lassign [iterm_point $stale_write] to_x to_y
+set near_x [expr {$from_x + ($to_x - $from_x) / 3}]
+set near_y [expr {$from_y + ($to_y - $from_y) / 3}]
+set far_x [expr {$from_x + 2 * ($to_x - $from_x) / 3}]
+set far_y [expr {$from_y + 2 * ($to_y - $from_y) / 3}]
+set stale_repeat_net [place_gate [take_spare BUF $near_x $near_y] eco_stale_repeat BUF [list $stale_net] $near_x $near_y]
+set stale_function [expr {$stale_polarity ? "INV" : "BUF"}]
+set stale_write_net [place_gate [take_spare $stale_function $far_x $far_y] eco_stale_write $stale_function \
+  [list $stale_repeat_net] $far_x $far_y]
 move_pin $stale_write $stale_write_net
 
 lappend endpoint_groups flags [concat [list [$prefetch_flag getName]/D] [lmap clone $clones {format %s/D [[lindex $clone 0] getName]}]]
