@@ -156,3 +156,68 @@ patches applied (``make bench-revision-b``).
      - ``review``: one set filled by four other series and walked, then a
        marker in each freed way (count 0, sum 0, min, max and first 0), a
        sample after one of them, and markers while a walk frees the ways
+
+Review of the 2.5:1 outline
+---------------------------
+
+After release 1.0 the outline trial (Cluster outline trial, 2.5:1) was read
+again against the plan and revision B's ECO record, and the proposed outline was
+worked through by hand. It gave rows 16 to 19. The outline change is recorded in
+Cluster outline at 2.5:1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Revision B's stale flag is bit 250 of the egress buffer word, bit 58 of
+       egress SRAM 3. With the column stacked in name order from its foot,
+       SRAM 3 is the top one, about 220 um of wire from the compare, and the
+       flag's path of +73.5 ps becomes about -75 ps. Revision B may add no
+       buffer.
+     - high
+     - The column is stacked by a query on the SRAM's index, SRAM 3 at the
+       foot next to the strip. The compare's beat register bits are placed
+       together, with two spare sets beside them, and revision B is mapped
+       onto the new layout before the outline is taken.
+     - Revision B's mapping stage on the new revision A layout, with the
+       slack of every changed path; whole sign-off of ``agg_cluster_revb``
+   * - 17
+     - The spare grid puts a set on every tile with rows. The new channel and
+       rows above the column add about 14 sets, 3.9% of the logic area
+       against the band of 2.5 to 3.5%, and the sets above the column are
+       islands at the far end of the clock tree, where repair sized one spare
+       flop up.
+     - medium
+     - No rows above the column, a 26 um spare grid, the spare groups sized
+       for the share, and spare flops kept out of placement repair.
+     - Own spare check on both revisions; floorplan check (spares and
+       no rows above the column) in ``make signoff`` and CI
+   * - 18
+     - The floorplan derived the south pins from the core's middle and the
+       ingest window from the strip's top. At 596 um the register port,
+       ``clk_reg``, ``rst_reg_n`` and the top's scan pins move east by about
+       12.5 um, and 291 ingest pins fill 30.5 um of the west edge to 95% of
+       the minimum spacing. The egress window stayed in the strip.
+     - medium
+     - The south pins keep their release 1.0 places from a generated list,
+       the ingest pins take M4 and M6, and the egress window is the column's
+       height from a query of the placed SRAMs.
+     - Floorplan check (south pins, ingest window occupancy, egress window)
+       with its faulty cases in CI; the integration notes' pin table
+   * - 19
+     - The own spare check judged only 30 um squares that were at least 90%
+       rows. The channel has 14.5 um of rows, so no square there was judged,
+       though revision B's egress patch takes its gates and flag flops from
+       the channel's sets.
+     - medium
+     - A square is judged when a strip at least 14 um deep crosses it or a
+       channel at least 14 um wide runs through it, and must then hold a
+       full set.
+     - Own spare check, and its faulty case that removes a channel set
+       (``spares_channel_bad``), seen failing

@@ -18,9 +18,11 @@ specification.
 RTL freeze
 ----------
 
-The RTL is frozen at commit fd62415, with the cluster's outline at 571.2 x 251.1
-um (2.27:1, long side east-west) and the bank's at 132.2 x 205.2 um from the 54%
-partition utilization (see Floorplan). The last changes before the freeze each
+The RTL is frozen at commit fd62415, with the bank's outline at 132.2 x 205.2 um
+from the 54% partition utilization (see Floorplan). The cluster's outline was
+571.2 x 251.1 um (2.27:1) at the freeze and in release 1.0; release 1.1 takes it
+to 596.0 x 238.7 um (2.50:1, long side east-west) with the egress SRAMs in a
+column, with no change to the RTL. The last changes before the freeze each
 answered a failing run or test: the port ready, valid and acknowledge fall with
 the asynchronous reset (a beat was taken at the first edge of a core reset), the
 merge lets a bank with an empty head take part with a floor key (three bubbles
@@ -317,28 +319,49 @@ Cluster
 ~~~~~~~
 
 The four banks stand in a row along the north edge with 10 um channels and 5 um
-margins, so the width is ``4 x 132.2 + 3 x 10 + 2 x 5 = 569`` um plus the pin
-margins. With the 41 um strip the die is 571.2 x 251.1 um, 2.27:1. A 2.5:1 outline
-at this width would leave a strip of about 20 um, lower than the egress SRAMs
-(28 um). We tried 2.5:1 once with the SRAMs in a column east of bank 3, which
-makes the die 596.1 x 238.7 um over a 30 um strip. Global route passed at the
-strip's worst cut, but placed setup fell from +78.1 to +73.1 ps, so we keep the
-strip and the ratio (Cluster outline trial, 2.5:1, Decision). Below them a 41 um
-strip holds the top: ingest at the west end under the ingest pins, the head
-buffers of banks 0 and 1 at their common corner and those of banks 2 and 3 at
-theirs, the pick between them, the egress buffer and output register at the east
-end under the egress pins, and the register block by its pins on the south edge.
-Data in the strip flows west to east only.
+margins, which takes ``4 x 132.2 + 3 x 10 + 2 x 5 = 569`` um. The four egress
+SRAMs (8.36 x 28 um) stand in a column east of bank 3, 5 um from it, and face a
+16.5 um channel of rows along the east edge: 14.5 um of rows beyond the SRAMs'
+2 um halo, just over the 14 um tap reach. The core is therefore ``569 + 8.36 +
+16.5 = 593.9`` um wide. A 2.5:1 outline of that width is 237.6 um of core, 880
+rows of 0.27 um, so the strip under the banks is 237.6 - 205.2 - 2 (halo) = 30.3
+um of rows. With the pin margins the die is 596.0 x 238.7 um, 2.50:1 and
+142,266 um2, under the 143,500 um2 that the specification allows.
 
-The strip's worst cut lies just east of the corner of banks 0 and 1. It carries
-the pre-muxed record of that pair (249 signals), the partial lanes of banks 0 and
-1 (2 x 55) and the commands of banks 2 and 3 (2 x 57), about 475 signals. The
-strip has 41 / 0.048 = 854 M4 tracks and 41 / 0.064 = 640 M6 tracks; with about
-70% of them usable beside the supply straps and local wiring that is about 1,050,
-so the cut uses under half. At global route that cut carries 527 wires. The
-busiest cut lies under the west part of bank 2 instead, where the merge's head
-buffers were placed. It carries 977 wires, 704 of them on M4 and M6 and 273 on
-M2, and no gcell there exceeds its track count.
+The column's foot is level with the banks' south edge, so the strip runs on
+under it to the east edge. The SRAMs are stacked by their index from the top
+down, which puts SRAM 3, holding bits 192 to 255 of the buffer word and with
+them revision B's flag in bit 250, at the foot next to the strip. Neighbours
+keep 0.22 um between them, more than the 72 nm that their wide M4 shapes need,
+and their origins stay on the banks' 0.192 um grid so that their pins land on
+the M4 tracks. There are no rows above the column: no logic needs them, and
+their spare sets would stand alone at the far end of the clock tree.
+
+The strip holds the top: ingest at the west end under the ingest pins, each
+bank's command repeater under that bank's command pins, the head buffers and the
+pick under banks 2 and 3, the beat register east of them, and the register block
+by its pins on the south edge. The egress prefetch and output registers stand in
+the channel between the SRAMs' pins and the egress pins. Data in the strip flows
+west to east only.
+
+The south pins (the register port, ``clk_reg``, ``rst_reg_n``, ``clk_core``,
+``rst_core_n``, ``wm_bucket`` and all scan pins) keep the places that release
+1.0 gave them, measured from the southwest corner, because the chip's clusters
+connect to them there. The 291 ingest pins stand on the west edge within the
+strip on M4 and M6, 51% of what the window holds at the minimum spacing of two
+tracks (on M4 alone it would be 95% of 30.5 um). The 259 egress pins stand on
+the east edge over the column's height, from 33.4 to 146.3 um.
+
+The strip's busiest cut at global route lies at x = 315.8 um, under the west
+part of bank 2, where the head buffers sit. It carries 991 wires (M2 301, M4
+427, M6 263) on 2,084 tracks of the strip's height, 48% of them; with the
+router's reserve beside the supply straps and local wiring its usage is 87%
+(M2 83%, M4 88%, M6 92%). No gcell edge there or elsewhere exceeds its track
+count, and 125 edges of the die exceed the adjusted capacity (``make
+pnr-cluster-cuts``). Release 1.0's 42.8 um strip carried 1,011 wires at its
+busiest cut on 2,862 tracks (75% usage). The plan's estimate of about 500
+signals was for the corner of banks 0 and 1 and for fewer wires; the cut that
+binds carries the heads' local wiring too.
 
 Clocks
 ------
@@ -353,11 +376,21 @@ The tree is built of SLVT buffers. In RVT each of the bank's five levels took 45
 to 65 ps at the slow corner, which alone used more than the bank's share; SLVT
 buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
 (the SLVT share stays at a few percent). On the final layout the flat cluster's
-insertion is 439.2 ps at the slow corner with 86.7 ps of skew over every sink,
-SRAM clock pins included, and 301.4 ps with 53.5 ps at the fast corner (``make
-pnr-clock-check``). The trunk reaches the bank pins at 209.7 to 220.7 ps at the
-slow corner. The skew is held near 90 ps, so that the ECO stages cannot use up
-the rest of the 100 ps.
+insertion is 491.6 ps at the slow corner with 84.9 ps of skew over every sink,
+SRAM clock pins included, 393.3 ps with 62.2 ps at the typical corner and 342.3
+ps with 49.7 ps at the fast corner (``make pnr-clock-check``). The trunk reaches
+the bank pins at 269.1 to 279.2 ps at the slow corner. The skew is held under 90
+ps, so that the ECO stages cannot use up the rest of the 100 ps. The check also
+reads the slew at every pin of both trees at each corner. It judges the sinks
+against 60 ps at the typical corner, as sign-off does; the top's sinks stay
+under 55 ps at every corner, while a buffer net inside the bank reads up to
+65.7 ps at a buffer input (the bank's layout is frozen).
+
+On the 2.5:1 outline the top's tree reached its flip-flops about 40 ps after
+the banks' flip-flops, because its gated branches at the merge and in the
+channel lie deeper than the bank views allow for, and the skew over every sink
+came to 100.4 ps. Each bank clock pin therefore takes one BUFx12f beside it,
+after the tree is built, which moves the banks' sinks about 15 ps later.
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
@@ -369,6 +402,15 @@ the lead up from a full cycle. Not every pin finds such a tap, and on the routed
 bank the SRAM pins run 0 to 35 ps ahead of the flip-flops (Clock tree and hold
 closure, in the run records). The lead is counted in the skew over every sink.
 
+The tree builder put the cluster's egress SRAMs on the banks' macro tree, which
+clocked the column about 60 ps ahead of the flip-flops that write it and took
+that much from the setup of the buffer's write data, where revision B's flag
+path ends. Their clock pins are left out of the tree, and each SRAM then takes a
+leaf buffer of its own (BUFx12f or BUFx16f, for two 25 fF pins) beside its pins,
+fed from the tree net within 100 um that brings it nearest to 10 ps ahead of the
+top's mean arrival. On the final layout the column runs 15 to 23 ps ahead at the
+slow corner and 8 to 16 ps at the fast one.
+
 The trunk from the clock pin to the four bank clock pins carries double width and
 double spacing, which halves its resistance and its coupling to the strip's
 wires. Two earlier trials of the rule failed setup on the register block's
@@ -379,9 +421,12 @@ Hold is repaired twice. Before routing the margin is 5 ps, the amount by which
 sign-off reads hold below the flow. After detailed routing, an ECO stage on the
 extracted wires of each level repairs every endpoint under 10 ps: 3.6 ps for the
 gap to sign-off, and about 5 ps by which a path reads worse in flat timing of the
-cluster than at its own level (the bank's paths inside the cluster, and the
-cluster's ports, whose budgets flat timing counts from the mean arrival over the
-banks' flip-flops too). A direct scan connection (``QN`` to ``SI``) on one leaf
+cluster than at its own level. In the cluster, paths from input ports take 10 ps
+more, because flat timing counts their budgets from the mean arrival over the
+banks' flip-flops too; on the 2.5:1 outline the ingest registers missed hold by
+3.8 ps flat without it. The cluster's ECO also repairs setup to 30 ps, since
+sign-off's extraction puts the mean clock arrival, from which the port budgets
+count, about 30 ps later than the flow does. A direct scan connection (``QN`` to ``SI``) on one leaf
 meets hold by about 18 ps before routing, so it takes no buffer.
 
 Port budgets
@@ -424,14 +469,21 @@ STATUS bit 24.
 
 A spare set holds two scan flip-flops, two NAND2, two NOR2, two AOI22, an OAI22,
 an XNOR2, an inverter and a buffer, with a tie cell for their inputs. One set
-stands on every 24 um tile that holds rows, packed into three abutting rows
-(about 2.3 by 0.8 um) and fixed, so two neighbouring sets are at most 24 um apart
-and every 30 um square of rows holds a whole set. Extra sets stand where the
-revision B patches need gates: five beside the B3 sample value registers for the
-stale compare and four at the merge in the bank, four at the merge and four at
-the register block in the top. Where that leaves the share under 3% of the logic
-expected at the end, the busiest tiles take one more set each. The routed bank
-holds 49 sets (3.3% of its cell area) and the top 56 (3.4%).
+stands on every tile of a grid that holds rows (24 um in the bank, 26 um in the
+top), packed into three abutting rows (about 2.4 by 0.8 um) and fixed, so two
+neighbouring sets are at most 24 or 26 um apart and every 30 um square of rows
+holds a whole set. The top's 30.3 um strip takes two rows of tiles and its east
+channel one column. Extra sets stand where the revision B patches need gates:
+five beside the B3 sample value registers for the stale compare and four at the
+merge in the bank; in the top, four at the output register's bits 100 to 129,
+whose sum bits revision B clears, and two at the beat register's last and kind
+bits, which its stale compare reads. Two more sets stand by the register block
+with their flip-flops on ``clk_reg``, so that a later change of the register
+block has spare flip-flops on its leaves and on chain 20. Where that leaves the
+share under 3% of the logic expected at the end, the busiest tiles take one
+more set each. The routed bank holds 49 sets (3.3% of its cell area) and the top
+58 (3.4%). The top's spare flip-flops stay out of placement repair, which once
+sized one up where its scan link was long.
 
 Spare gate inputs are tied low. Spare flip-flops take the free-running clock
 ahead of any clock gate and the scan enable, and join the scan chains when the

@@ -100,3 +100,6 @@ What is unchecked or would need work if the outline is taken up again:
 - The trial added 831 placed cells and 8% of global route wire length. We did
   not find out how much of that comes from the egress wires and how much from
   spare sets in the new channel.
+
+The outline was taken up again for release 1.1 and closed at both revisions
+(Cluster outline at 2.5:1).

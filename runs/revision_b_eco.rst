@@ -485,16 +485,48 @@ cluster on slack (-283.3 ps, 37 endpoints), electrical (34 slew misses, worst
 611 ps) and structure (a configuration fault, ``reg_wdata[24]`` listed as read,
 corrected since).
 
+On the 2.5:1 outline
+--------------------
+
+Release 1.1 moves the cluster's egress SRAMs to a column east of bank 3 (Cluster
+outline at 2.5:1), so the cluster's mapping and rewire stages ran again on the
+new revision A layout, before the outline was taken and on every layout after
+it. The scripts are the ones above, with one change: the final layout gives 12
+clones of the output flag, more than the 10 pins that one new gate may drive,
+so the select's last NAND2 is doubled and each copy drives the clones of its
+half, ordered by place. The bank's ECO is unchanged and gives the same patch.
+
+The first mapping on the new layout read the stale flag's path at -66.0 ps
+estimated and, after rewire, -134.9 ps: the compare spanned the beat register
+from x = 321 to 556 um, and the macro tree clocked SRAM 3 about 60 ps ahead of
+the beat register. Revision A now places the compared beat bits together with
+two spare sets beside them, and gives the egress SRAMs leaf buffers of their
+own near the flip-flops' arrival (record of the outline change). Four spare sets
+at the cleared sum bits in the channel keep the clearing gates beside their
+bits. On the final layout the mapping reads::
+
+    eco: 696 free spares
+    eco: cleared bits: 29 NOR2 gates (0 beyond 25.0 um), 8 NAND2 and inverter pairs within 45.0 um
+    eco: 128 gates, 12 clones of the output flag
+    eco: the most loaded new gate (spare_51_1_QN) drives 9 pins
+    eco: 13 spare flops moved to gated leaves and restitched, 29 scan inputs on changed links
+
+    endpoints      setup A  setup B est       hold A   hold B est
+    cleared         307.2        208.9         38.1         44.0
+    stale_bit          Inf         81.0          Inf        185.6
+    compared        268.5        263.9        106.2        109.5
+    status          550.1        452.4         43.9         62.6
+    flags             Inf        395.3          Inf         72.7
+    flag              Inf        364.2          Inf         33.4
+
+The median spare stands 6.5 um from where it was wanted (13.3 um at 1.0), the
+farthest 38.7 um (80.1 um). The rewire stage keeps all 92,297 instances, touches 304 nets
+and reads setup +28.6 ps and hold +10.7 ps over the whole cluster on extracted
+wires.
+
 Open
 ----
 
-* The revision B cluster's ports that a stale partial clears have the least
-  setup margin of the ECO: +19.9 ps in the flow and +1.4 ps in the flat own
-  check. Sign-off passes them.
 * The separate equivalence tool gives no verdict on the final revision B cluster, nor on the bank
   (tools notes, Revision B equivalence); sign-off's two equivalence checks
   prove both.
-* The spare cell and clock checks of revision A are not rerun on revision B:
-  its placement and tree are revision A's, but 11 spare flops of the cluster
-  now hang on the egress clock gates' leaves and stand in other places of
-  their scan chains, which the spare check's chain rule does not describe.

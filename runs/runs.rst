@@ -449,3 +449,93 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 20,600
      - ``signoff/agg_cluster_revb.txt``
+   * - 2.5:1 outline, SRAMs stacked at 28 um
+     - cluster
+     - route stage stopped: 416 SRAM pins off the M4 tracks (DRT-0073)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``outline_change.rst``
+   * - 2.5:1 outline, repeaters pulled without their drivers
+     - cluster
+     - ECO stage
+     - -37.6
+     - -216.0
+     - +10.9
+     -
+     -
+     - 22,553
+     - ``outline_change.rst``
+   * - 2.5:1 outline, repeaters with their drivers, SRAM stack gap
+     - cluster
+     - ECO stage
+     - +1.4
+     - 0
+     - +10.8
+     -
+     - 0
+     - 22,984
+     - ``outline_change.rst``
+   * - the same, revision B rewire (SRAMs on the macro tree)
+     - cluster
+     - rewire stage
+     - -15.8
+     - -15.8
+     - +10.9
+     -
+     -
+     - 22,984
+     - ``outline_change.rst``
+   * - one clock leaf for the four egress SRAMs, sign-off slack alone
+     - cluster
+     - sign-off slack, FAIL: m_axis_tready to close_step
+     - -11.2
+     -
+     - +6.8
+     -
+     -
+     -
+     - ``outline_change.rst``
+   * - the same with the ECO's 30 ps setup margin, sign-off without DRC and mutants
+     - cluster
+     - sign-off, FAIL: ir 3.06% at the SRAM clock leaf
+     - +44.0
+     -
+     - +6.4
+     -
+     -
+     -
+     - ``outline_change.rst``
+   * - ECO setup margin 30 ps, hold margin 10 ps more on port paths, a leaf per SRAM
+     - cluster
+     - ECO stage; flat timing and sign-off slack pass
+     - +31.7
+     - 0
+     - +11.0
+     -
+     - 0
+     - 20,730
+     - ``outline_change.rst``
+   * - make signoff, clean checkout of bd88049
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.5
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of bd88049
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +39.5
+     - 0
+     - +9.4
+     - 125 edges over adjusted capacity, 0 over tracks
+     - 0
+     - 20,509
+     - ``signoff/agg_cluster.txt``
