@@ -1,20 +1,21 @@
 Elderberry-AGG integration
 ==========================
 
-The cluster (``agg_cluster``) is a hard block of 571.158 x 251.1 um in ASAP7,
+The cluster (``agg_cluster``) is a hard block of 596.052 x 238.68 um in ASAP7,
 and the chip places it 16 times. Inside it, four copies of the bank partition
-(``agg_bank``, 132.246 x 205.2 um) stand in a row along the north edge, and the
-top's own logic fills a 41 um strip below them, with the four egress SRAMs at its
-east end. The cluster uses M1 to M7 and brings its supplies up as M7 straps, so
+(``agg_bank``, 132.246 x 205.2 um) stand in a row along the north edge, the
+top's own logic fills a 30.3 um strip below them, and the four egress SRAMs
+stand in a column east of the fourth bank, beside a channel of rows along the
+east edge. The cluster uses M1 to M7 and brings its supplies up as M7 straps, so
 the chip's grid and wiring over it start at M8. This page gives what the chip
 team needs to place, connect, time and test it. Ports and behaviour are in the
 interface specification, and the reasons for the floorplan and budgets are in
 the plan.
 
 Every figure names the run that made it. Unless a line says otherwise, figures
-are from the whole ``make signoff`` run of commit 435c2c7, in which both levels
-of revision A gave SIGNOFF PASS and every own check passed, and from ``make
-handoff`` on the same layout.
+are from the whole ``make signoff`` run of commit 72a6b69 (release 1.1), in
+which both levels of both revisions gave SIGNOFF PASS and every own check
+passed, and from ``make handoff`` on the same layout.
 
 Views
 -----
@@ -51,8 +52,9 @@ the timer (``flow/lib/handoff_sdc.tcl``): every budget stands as a delay
 against a named reference pin, and nothing is sourced. The rule fails when the
 written file has no ``clk_core`` clock or still needs the helper; the same
 test fails on the level's own SDC. Read back on
-revision A's routed cluster in func mode, it gives the same worst setup slack
-at the slow corner as the flow's final report (+47.4 ps). The cluster's timing model leaves out path exceptions with ``-through`` or
+release 1.0's routed cluster in func mode, it gave the same worst setup slack
+at the slow corner as the flow's final report (+47.4 ps); on the 2.5:1 layout
+``make handoff`` wrote it (24 files for revision A), but it was not read back. The cluster's timing model leaves out path exceptions with ``-through`` or
 ``-to`` (the timer warned of this when it wrote the model), so the clock
 crossings inside the cluster may look tighter in the model than they are.
 
@@ -62,20 +64,21 @@ Outline
 ==========================  ==========================  ==========================
 item                        cluster                     bank
 ==========================  ==========================  ==========================
-size                        571.158 x 251.1 um          132.246 x 205.2 um
-die area                    143,418 um2                 27,137 um2
+size                        596.052 x 238.68 um         132.246 x 205.2 um
+die area                    142,266 um2                 27,137 um2
 metal layers                M1 to M7                    M1 to M6
-signal pin layers           M4 (west, east), M5         M5 (south)
-                            (south)
+signal pin layers           M4 and M6 (west, east),     M5 (south)
+                            M5 (south)
 supply pins                 M7                          M6
-power, workload at TT       298.3 mW                    66.6 mW
+power, workload at TT       299.2 mW                    66.6 mW
 ==========================  ==========================  ==========================
 
 Areas and power are from ``runs/signoff.csv``. The banks are
-placed unrotated (``N``) at y = 45.888 um and x = 5.952, 148.224, 290.496 and
+placed unrotated (``N``) at y = 33.408 um and x = 5.952, 148.224, 290.496 and
 432.768 um (``u_bank0`` to ``u_bank3``), which leaves 10.03 um channels between
-them. Pins and bank places come from the floorplan, and did not move when the
-cluster was laid out again for these views.
+them. The egress SRAMs stand mirrored (``FN``) at x = 570.048 um, SRAM 3 at the
+foot (y = 33.408 um) and SRAM 0 at the top (y = 118.08 um). Pins and macro
+places come from the floorplan.
 
 Pins
 ----
@@ -85,24 +88,31 @@ The north edge has none. Positions are the centres of the pin shapes, measured
 from the west end of the south edge and from the south end of the west and east
 edges, as in ``agg_cluster.pins.txt``.
 
-=====  =====  ==============================================  =====  ====================
-edge   layer  ports                                           pins   position (um)
-=====  =====  ==============================================  =====  ====================
-west   M4     ``s_axis_tdata``, ``s_axis_tlast``              257    1.020 to 42.876
-west   M4     ``s_axis_tvalid``, ``s_axis_tready``,           34     18.204 to 21.372
-              ``s_axis_tkeep``
-south  M5     ``clk_core``                                    1      3.084
-south  M5     ``rst_core_n``                                  1      7.932
-south  M5     ``wm_bucket``                                   12     36.348 to 37.404
-south  M5     ``scan_in``, ``scan_out``, ``scan_en``,         44     68.508 to 496.188
-              ``scan_mode``
-south  M5     ``reg_*``                                       79     245.628 to 253.116
-south  M5     ``clk_reg``                                     1      285.564
-south  M5     ``rst_reg_n``                                   1      289.884
-east   M4     ``m_axis_tdata``                                256    1.020 to 25.500
-east   M4     ``m_axis_tlast``, ``m_axis_tready``,            3      25.596 to 25.788
-              ``m_axis_tvalid``
-=====  =====  ==============================================  =====  ====================
+=====  =======  ============================================  =====  ====================
+edge   layer    ports                                         pins   position (um)
+=====  =======  ============================================  =====  ====================
+west   M4, M6   ``s_axis_tdata``, ``s_axis_tlast``            257    1.020 to 30.396
+west   M4, M6   ``s_axis_tvalid``, ``s_axis_tready``,         34     12.348 to 14.652
+                ``s_axis_tkeep``
+south  M5       ``clk_core``                                  1      3.084
+south  M5       ``rst_core_n``                                1      7.932
+south  M5       ``wm_bucket``                                 12     36.348 to 37.404
+south  M5       ``scan_in``, ``scan_out``, ``scan_en``,       44     68.508 to 496.188
+                ``scan_mode``
+south  M5       ``reg_*``                                     79     245.628 to 253.116
+south  M5       ``clk_reg``                                   1      285.564
+south  M5       ``rst_reg_n``                                 1      289.884
+east   M4, M6   ``m_axis_tdata``                              256    33.616 to 123.804
+east   M4, M6   ``m_axis_tlast``, ``m_axis_tready``,          3      33.468 to 33.564
+                ``m_axis_tvalid``
+=====  =======  ============================================  =====  ====================
+
+Every south pin stands where release 1.0 put it (its pin list and this one
+agree line for line on the south edge), so a chip built around release 1.0
+connects the register port, the clocks, the resets and the scan pins
+unchanged. The west and east pins moved with the outline: the ingest pins now
+use M6 as well as M4 within the strip, and the egress pins stand beside the
+SRAM column on the east edge.
 
 The control pins of the ingest port stand among the ``s_axis_tdata`` pins, so
 the two west rows overlap. The scan pins come in five groups: the pins of bank
@@ -128,25 +138,32 @@ The plan allows 595 ps of insertion and 100 ps of skew over every sink of
 =============================  ==============  ==========  ===========  ==========
 layout                         corner          insertion   skew         verdict
 =============================  ==============  ==========  ===========  ==========
-``make signoff`` at 057eed6    slow            515.5 ps    103.1 ps     fails skew
 ``make signoff`` at 435c2c7    slow            439.2 ps    86.7 ps      passes
-``make signoff`` at 435c2c7    fast            301.4 ps    53.5 ps      passes
+(release 1.0, 2.27:1)
+``make signoff`` at 72a6b69    slow            491.6 ps    84.9 ps      passes
+``make signoff`` at 72a6b69    typical         393.3 ps    62.2 ps      passes
+``make signoff`` at 72a6b69    fast            342.3 ps    49.7 ps      passes
 =============================  ==============  ==========  ===========  ==========
 
-The first row is the layout before closure. In the cluster's timing model, the
-latency of a rising ``clk_core`` edge from the pin to the top's registers at 20
-ps of input slew is 408.4 ps late and 316.8 ps early at SS, and 283.8 and 226.1
-ps at FF. The
-chip's tree should balance the ``clk_core`` pin of each cluster by these
-latencies, because every port budget is measured from the registers' mean clock
-arrival and not from the pin. ``clk_reg`` has 53.6 ps of latency at SS.
+On the 2.5:1 layout the top's registers see ``clk_core`` 455.4 to 491.6 ps
+after the pin at SS (mean 479.6 ps), the banks' registers 442.0 to 482.5 ps,
+and the egress SRAMs 15 to 23 ps ahead of the top's mean. The chip's tree
+should balance the ``clk_core`` pin of each cluster by the latency that the
+cluster's timing model gives, because every port budget is measured from the
+registers' mean clock arrival and not from the pin. Release 1.0's model gave
+408.4 ps late and 316.8 ps early at SS from the pin to the top's registers at
+20 ps of input slew, and 283.8 and 226.1 ps at FF; the model of the 2.5:1
+layout was written by ``make handoff`` but these latencies were not read from
+it again, and the flat figures above put them about 60 ps later at SS.
+``clk_reg`` has 76.1 ps of insertion at SS over its 61 sinks in the flat
+check.
 
 Supplies
 --------
 
-``VDD`` and ``VSS`` each have 55 M7 straps, 0.544 um wide, running north to
-south. Fifty-three span the whole height, and two (at x = 427.1 and 567.9 um
-for ``VDD``) start at y = 39.2 um. The chip joins them from M8.
+``VDD`` and ``VSS`` each have 56 M7 straps, 0.544 um wide, running north to
+south. Fifty-five span the whole height, and one (at x = 427.3 um for ``VDD``
+and 428.2 um for ``VSS``) starts at y = 28.4 um. The chip joins them from M8.
 
 The plan shares the static drop of 3% per rail between the levels:
 
@@ -154,7 +171,7 @@ The plan shares the static drop of 3% per rail between the levels:
 level      share   at 0.63 V            sign-off
 =========  ======  ===================  ==============================
 bank       1.0%    6.3 mV               0.43% (3.0 mV)
-top        2.0%    12.6 mV              1.02% (7.1 mV)
+top        2.0%    12.6 mV              0.93% (6.5 mV)
 =========  ======  ===================  ==============================
 
 Sign-off feeds each level over all its supply pins at once, so the drop of the
@@ -219,15 +236,17 @@ synchronizers. A chain joins the ``QN`` of one flip-flop to the scan input of
 the next, and some chains invert for that reason. Chains are stitched by
 location, so their lengths follow the placement. The lengths below are from the
 scan shift check of ``make signoff``. Each bank chain holds about 25 spare
-flip-flops (98 a bank), and the top's chains 28 each.
+flip-flops (98 a bank), the top's chains 16 to 19 28 each, and chain 20 the
+four spare flip-flops on ``clk_reg``.
 
 ===========  ===================================  ========  ===========  ====================
 chains       through                              clock     flip-flops   inverting
 ===========  ===================================  ========  ===========  ====================
 0 to 15      bank ``k`` holds ``4k`` to ``4k+3``  clk_core  1,175 or     ``4k``
                                                             1,176
-16 to 19     the top                              clk_core  1,290        none
-20           the register block                   clk_reg   53           chain 20
+16 to 19     the top                              clk_core  1,289 or     16 and 18
+                                                            1,290
+20           the register block                   clk_reg   59           chain 20
 ===========  ===================================  ========  ===========  ====================
 
 The cluster has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
@@ -256,11 +275,13 @@ constraints are those of revision A.
 In the revision B cluster the ports that a stale partial clears
 (``m_axis_tdata`` bits 31, 63, 95 to 127, 159 and 192) leave through a gate
 after the output register, so their clock-to-output is longer than revision
-A's. They meet the output budget of 450 ps with the least margin of the ECO
-(+19.9 ps in the flow's extracted timing, +1.4 ps in the flat own check);
-revision B's timing views carry the new arcs. Eleven spare flops of the
-cluster now hang on the egress clock gates' leaves and sit at new places in
-their scan chains; the chains keep their lengths.
+A's; revision B's timing views carry the new arcs. On the 2.5:1 layout the
+output registers stand in the channel beside the egress pins, and the ECO's
+weakest path is instead the stale flag's, from the compare at the beat
+register through two spare buffers to SRAM 3 (+13.9 ps in the flow's extracted
+timing and in the flat own check). Thirteen spare flops of the cluster now
+hang on the egress clock gates' leaves and sit at new places in their scan
+chains; the chains keep their lengths.
 
 Estimates and open points
 -------------------------
@@ -270,8 +291,8 @@ Estimates and open points
 * The record throughput of one a cycle holds for series spread over the banks
   and their bitmap rows. A bucket with long empty stretches in a bank's bitmap
   drains slower (plan, Eviction walker).
-* The drc deck ran on a sample of windows (59 of 294 in the bank, 302 of 1,508
+* The drc deck ran on a sample of windows (59 of 294 in the bank, 288 of 1,440
   in the cluster), LVS traced the metal to the cells' pins without extracting
   devices, and the kit has no antenna rules.
-* The XOR check has only been run on revision A against itself and on a bank
-  with one cell moved by a site, never on a real revision B.
+* The XOR check passes on both levels of revision B against revision A, and
+  fails on a layout with one cell moved by a site (its faulty case).

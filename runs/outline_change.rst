@@ -121,22 +121,29 @@ estimated::
 
     endpoints      setup A  setup B est       hold A   hold B est
     cleared         307.2        208.9         38.1         44.0
-    stale_bit          Inf         81.0          Inf        185.6
+    stale_bit          Inf         82.8          Inf        177.9
     compared        268.5        263.9        106.2        109.5
     status          550.1        452.4         43.9         62.6
     flags             Inf        395.3          Inf         72.7
     flag              Inf        364.2          Inf         33.4
 
-The rewire stage reads setup +28.6 ps and hold +10.7 ps over the whole
-cluster on extracted wires.
+In ``make signoff`` of commit bd88049 the compare's last NOR2x1 drove 117 um
+to the one buffer on the way to SRAM 3 and its slew of 326 ps failed sign-off's
+electrical check of ``agg_cluster_revb`` (limit 320 ps), while every other
+check of the four configurations passed. Two spare buffers now share that
+wire, and the rewire stage reads setup +13.9 ps on the stale flag's path and
+hold +10.7 ps on extracted wires. The figures of the mapping above are those of
+the final run.
 
 Results
 -------
 
 Both columns are whole ``make signoff`` runs from clean checkouts:
 release 1.0's figures from commit d16495a, which gave the same layout as the
-baseline of commit 2c0c7c3, and the new ones from commit bd88049
-(``PNR_THREADS=4``, ``SIGNOFF_CORES=10``, ``--record``). Setup is at the slow
+baseline of commit 2c0c7c3, and the new ones from commit 72a6b69
+(``PNR_THREADS=4``, ``SIGNOFF_CORES=14``, ``--record``). Its revision A layouts
+equal those of the run of commit bd88049 line for line, where the
+congestion, timing-stage and clock figures were first read. Setup is at the slow
 corner, hold at the fast corner. Flow figures come from the stages' reports,
 the congestion from ``make pnr-cluster-cuts`` on each build's routed database.
 
@@ -191,3 +198,23 @@ both levels with the outline rules, scan shift through all 21 chains, the
 four-state runs, flat timing in both modes, the clock check at slow, typical
 and fast, SLVT share, utilization and channels, and the spare check under its
 new coverage rule.
+
+Sign-off of revision B in the same run::
+
+    SIGNOFF PASS agg_bank_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS agg_cluster_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+with setup +39.0 ps and hold +9.4 ps at the cluster, and every own check
+passing on revision B's layouts (run record *Revision B metal-only ECO*).
+
+Unchecked or open
+-----------------
+
+* The cluster's timing model of the new layout was written by ``make
+  handoff``, but its clock latencies were not read again for the integration
+  notes.
+* The heads of the merge still stand under banks 2 and 3, far from the record
+  pins of banks 0 and 1; no placement rule moves them, and the path that the
+  outline trial named now meets +99.4 ps at placement.
+* Inside the frozen bank, one buffer net reads up to 65.7 ps of slew at buffer
+  inputs at the typical corner; its sinks stay under 60 ps.

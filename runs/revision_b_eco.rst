@@ -507,22 +507,44 @@ bits. On the final layout the mapping reads::
 
     eco: 696 free spares
     eco: cleared bits: 29 NOR2 gates (0 beyond 25.0 um), 8 NAND2 and inverter pairs within 45.0 um
-    eco: 128 gates, 12 clones of the output flag
+    eco: 129 gates, 12 clones of the output flag
     eco: the most loaded new gate (spare_51_1_QN) drives 9 pins
     eco: 13 spare flops moved to gated leaves and restitched, 29 scan inputs on changed links
 
     endpoints      setup A  setup B est       hold A   hold B est
     cleared         307.2        208.9         38.1         44.0
-    stale_bit          Inf         81.0          Inf        185.6
+    stale_bit          Inf         82.8          Inf        177.9
     compared        268.5        263.9        106.2        109.5
     status          550.1        452.4         43.9         62.6
     flags             Inf        395.3          Inf         72.7
     flag              Inf        364.2          Inf         33.4
 
-The median spare stands 6.5 um from where it was wanted (13.3 um at 1.0), the
-farthest 38.7 um (80.1 um). The rewire stage keeps all 92,297 instances, touches 304 nets
-and reads setup +28.6 ps and hold +10.7 ps over the whole cluster on extracted
-wires.
+The median spare stands 6.4 um from where it was wanted (13.3 um at 1.0), the
+farthest 38.7 um (80.1 um). In ``make signoff`` of commit bd88049 the compare's
+last NOR2x1 drove 117 um to the one buffer on the way to SRAM 3, and its slew
+of 326 ps failed sign-off's electrical check (limit 320 ps); every other check
+of all four configurations passed. The compare now drives two spare buffers, a
+third and two thirds of the way. The rewire stage keeps all 92,297 instances,
+touches 306 nets and reads setup +13.9 ps (the stale flag's path into SRAM 3)
+and hold +10.7 ps on extracted wires.
+
+``make signoff`` of a clean checkout of commit 72a6b69 (``PNR_THREADS=4``,
+``SIGNOFF_CORES=14``, ``--record``) then passed every step::
+
+    SIGNOFF PASS agg_bank_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS agg_cluster_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+    xor agg_bank: PASS, 13 front-end layers equal
+    xor agg_cluster: PASS, 13 front-end layers equal
+    signoff revision B: every step passed
+
+The revision B cluster read setup +39.0 ps at SS and hold +9.4 ps at FF, held
+revision A's placement, base layers, pins and outline (``frozen``, 5 of 5) and
+proved its netlist equal to the patched RTL (``equiv`` and ``rtl``). Every own
+check passed on revision B's layouts: scan shift, the four-state netlist run,
+flat timing (func: setup +13.9 ps at SS on the stale flag's path, hold +9.1 ps
+at FF), the clock check at three corners (492.0 ps, skew 85.2 ps at SS), SLVT
+share (17.8%) and the spare check, which reports 129 of the cluster's 696 spare
+cells used (14 flip-flops) and 53 of the bank's 588.
 
 Open
 ----

@@ -418,7 +418,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 17,319
-     - ``signoff/agg_bank.txt``
+     - excerpt replaced by the run at 72a6b69
    * - make signoff, clean checkout of d16495a
      - cluster
      - sign-off, SIGNOFF PASS
@@ -428,7 +428,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 20,600
-     - ``signoff/agg_cluster.txt``
+     - excerpt replaced by the run at 72a6b69
    * - make signoff, clean checkout of d16495a, revision B
      - bank
      - sign-off, SIGNOFF PASS
@@ -438,7 +438,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 17,319
-     - ``signoff/agg_bank_revb.txt``
+     - excerpt replaced by the run at 72a6b69
    * - make signoff, clean checkout of d16495a, revision B
      - cluster
      - sign-off, SIGNOFF PASS
@@ -448,7 +448,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 20,600
-     - ``signoff/agg_cluster_revb.txt``
+     - excerpt replaced by the run at 72a6b69
    * - 2.5:1 outline, SRAMs stacked at 28 um
      - cluster
      - route stage stopped: 416 SRAM pins off the M4 tracks (DRT-0073)
@@ -528,7 +528,7 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 0
      - 17,319
-     - ``signoff/agg_bank.txt``
+     - ``outline_change.rst``
    * - make signoff, clean checkout of bd88049
      - cluster
      - sign-off, SIGNOFF PASS
@@ -538,4 +538,54 @@ markers after detailed routing. Records give the report lines behind each row.
      - 125 edges over adjusted capacity, 0 over tracks
      - 0
      - 20,509
+     - ``outline_change.rst``
+   * - make signoff, clean checkout of bd88049, revision B
+     - cluster
+     - sign-off, FAIL: electrical, slew 326 ps at the stale flag's buffer (limit 320 ps)
+     - +38.6
+     - 0
+     - +9.4
+     -
+     - 0
+     - 20,509
+     - ``outline_change.rst``
+   * - make signoff, clean checkout of 72a6b69
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +89.1
+     - 0
+     - +10.5
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of 72a6b69
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +39.5
+     - 0
+     - +9.4
+     - 125 edges over adjusted capacity, 0 over tracks
+     - 0
+     - 20,509
      - ``signoff/agg_cluster.txt``
+   * - make signoff, clean checkout of 72a6b69, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +58.1
+     - 0
+     - +10.4
+     -
+     - 0
+     - 17,319
+     - ``signoff/agg_bank_revb.txt``
+   * - make signoff, clean checkout of 72a6b69, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +39.0
+     - 0
+     - +9.4
+     -
+     - 0
+     - 20,509
+     - ``signoff/agg_cluster_revb.txt``

@@ -37,33 +37,33 @@ agg_cluster,bench_cycles,12184
 agg_cluster,bench_evict_records_per_kcycle,1000
 agg_cluster,bench_ingest_samples_per_kcycle,2014
 agg_cluster,bench_watermark_wait_cycles,0
-agg_cluster,cell_area_um2,3261.52
-agg_cluster,core_area_um2,24273.5
-agg_cluster,die_area_um2,143418
+agg_cluster,cell_area_um2,3337.35
+agg_cluster,core_area_um2,86268.8
+agg_cluster,die_area_um2,142266
 agg_cluster,excepted_endpoints,1320
 agg_cluster,exceptions,8
-agg_cluster,hold_slack_ns,0.007123
+agg_cluster,hold_slack_ns,0.009419
 agg_cluster,max_delays_ns,1
 agg_cluster,period_ns,1
-agg_cluster,power_mw,298.285
-agg_cluster,setup_slack_ns,0.055828
+agg_cluster,power_mw,299.161
+agg_cluster,setup_slack_ns,0.039453
 agg_cluster,synth_cells,11486
-agg_cluster,timed_endpoints,22440
-agg_cluster,wire_length_um,402609
+agg_cluster,timed_endpoints,22448
+agg_cluster,wire_length_um,426665
 agg_cluster_revb,bench_cycles,12184
 agg_cluster_revb,bench_evict_records_per_kcycle,1000
 agg_cluster_revb,bench_ingest_samples_per_kcycle,2014
 agg_cluster_revb,bench_watermark_wait_cycles,0
-agg_cluster_revb,cell_area_um2,3261.52
-agg_cluster_revb,core_area_um2,24273.5
-agg_cluster_revb,die_area_um2,143418
+agg_cluster_revb,cell_area_um2,3337.35
+agg_cluster_revb,core_area_um2,86268.8
+agg_cluster_revb,die_area_um2,142266
 agg_cluster_revb,excepted_endpoints,1324
 agg_cluster_revb,exceptions,8
-agg_cluster_revb,hold_slack_ns,0.00711
+agg_cluster_revb,hold_slack_ns,0.009418
 agg_cluster_revb,max_delays_ns,1
 agg_cluster_revb,period_ns,1
-agg_cluster_revb,power_mw,298.305
-agg_cluster_revb,setup_slack_ns,0.055863
+agg_cluster_revb,power_mw,299.159
+agg_cluster_revb,setup_slack_ns,0.039004
 agg_cluster_revb,synth_cells,11522
-agg_cluster_revb,timed_endpoints,22466
-agg_cluster_revb,wire_length_um,407039
+agg_cluster_revb,timed_endpoints,22478
+agg_cluster_revb,wire_length_um,428597
