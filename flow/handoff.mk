@@ -126,3 +126,37 @@ check-xor-bad:
 	  -rd top=agg_bank -rd allow_empty='fake.*' -rd out=$(XOR_BAD_GDS) \
 	  -r flow/lib/merge_gds.py > $(XOR_OUT)/bad/gds.log 2>&1
 	$(call expect_failure,$(call xor_command,agg_bank,$(PNR_BUILD)/agg_bank/final.gds,$(XOR_BAD_GDS)),$(XOR_OUT)/bad/agg_bank.log,$(XOR_BAD)/expected.txt,xor bad case)
+
+# Hand-off SDC read back on the final layout against the level's own SDC, and
+# the clock latency that each timing model gives at 20 ps of input slew
+READBACK_OUT := $(HANDOFF_DIR)/readback
+HANDOFF_SOURCE ?= eco
+
+# $(1) level, $(2) mode, $(3) SDC to read, $(4) log, $(5) SDC of the level, $(6) views folder
+readback_command = FLOW_LEVEL=$(1) FLOW_OUT=$(PNR_BUILD)/$(1) FLOW_SDC=$(5) FLOW_LIBS=$(PNR_LIBS) \
+  FLOW_BLOCKS=$(6) FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_SOURCE=$(HANDOFF_SOURCE) \
+  HANDOFF_MODE=$(2) HANDOFF_READ=$(3) $(PNR) $(PNR_ARGS) -log $(4) flow/lib/handoff_readback.tcl > /dev/null
+
+# $(1) level, $(2) mode, $(3) SDC of the level
+define readback_level
+	@mkdir -p $(READBACK_OUT)
+	$(call readback_command,$(1),$(2),$(3),$(READBACK_OUT)/$(1).$(2).own.log,$(3),$(PNR_BUILD))
+	$(call readback_command,$(1),$(2),$(HANDOFF_DIR)/A/$(1)/$(1).$(2).sdc,$(READBACK_OUT)/$(1).$(2).handoff.log,$(3),$(PNR_BUILD))
+	@own=$$(grep -h '^readback ' $(READBACK_OUT)/$(1).$(2).own.log); \
+	written=$$(grep -h '^readback ' $(READBACK_OUT)/$(1).$(2).handoff.log); \
+	echo "$$own"; echo "$$written"; \
+	if [ -z "$$own" ] || [ -z "$$written" ]; then echo "readback $(1) $(2): FAIL, a session gave no slack"; exit 1; fi; \
+	if [ "$${own#*: }" != "$${written#*: }" ]; then echo "readback $(1) $(2): FAIL, the hand-off SDC times the layout differently"; exit 1; fi; \
+	echo "readback $(1) $(2): PASS"
+endef
+
+.PHONY: handoff-readback
+handoff-readback: $(HANDOFF_A)
+	$(pnr_check_tool)
+	$(call readback_level,agg_bank,func,$(BANK_SDC))
+	$(call readback_level,agg_cluster,func,$(CLUSTER_SDC))
+	$(call readback_level,agg_cluster,scan,$(CLUSTER_SDC))
+	python3 flow/checks/model_latency.py --pin clk_core $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/A/agg_bank/agg_bank_$(corner).lib) \
+	  | tee $(READBACK_OUT)/latency.rpt
+	python3 flow/checks/model_latency.py --pin clk_core --pin clk_reg $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/A/agg_cluster/agg_cluster_$(corner).lib) \
+	  | tee -a $(READBACK_OUT)/latency.rpt
