@@ -208,6 +208,46 @@ check-spares-bad-channel:
 
 check-spares-bad: check-spares-bad-bank check-spares-bad-wiring check-spares-bad-channel
 
+# Power and area by group and hold buffers by cause, from sign-off's power
+# run at the workload. Each report names the source of every figure.
+SIGNOFF_OUT ?= $(PNR_BUILD)/signoff
+POWER_OUT := $(CHECKS_OUT)/power
+
+# $(1) level, $(2) LEF files, $(3) instance table, $(4) report, $(5) more options
+power_command = python3 flow/checks/power.py report --level $(1) --def $(CHECK_LAYOUT)/$(1)/final.def \
+  $(addprefix --lef ,$(2)) --instances $(3) --figures $(SIGNOFF_OUT)/$(1)/report.json \
+  --config signoff/$(1).toml --out $(4) $(5)
+
+.PHONY: power-report power-report-bank power-report-cluster check-power-bad
+power-report-bank:
+	$(call run_check,$(call power_command,agg_bank,$(BANK_LEFS),$(SIGNOFF_OUT)/agg_bank/power/instances.tsv,\
+	  $(POWER_OUT)/agg_bank.rpt),$(POWER_OUT)/agg_bank.log,power agg_bank)
+
+power-report-cluster:
+	$(call run_check,$(call power_command,agg_cluster,$(SPARES_CLUSTER_LEFS),$(SIGNOFF_OUT)/agg_cluster/power/instances.tsv,\
+	  $(POWER_OUT)/agg_cluster.rpt,--bank-figures $(SIGNOFF_OUT)/agg_bank/report.json),$(POWER_OUT)/agg_cluster.log,power agg_cluster)
+
+power-report: power-report-bank power-report-cluster
+
+# The bank's instance table without its leakage column, and without the row
+# of one hold buffer
+POWER_BAD := tests/cases/power_bad
+POWER_BAD_OUT := $(POWER_OUT)/bad
+POWER_TABLE := $(SIGNOFF_OUT)/agg_bank/power/instances.tsv
+
+# $(1) mutation, $(2) expected lines, $(3) name
+define power_bad_case
+	@mkdir -p $(POWER_BAD_OUT)
+	awk -f $(POWER_BAD)/$(1).awk $(POWER_TABLE) > $(POWER_BAD_OUT)/$(1).tsv
+	@! cmp -s $(POWER_TABLE) $(POWER_BAD_OUT)/$(1).tsv || { echo "$(3): the mutation changed nothing"; exit 1; }
+	$(call expect_failure,$(call power_command,agg_bank,$(BANK_LEFS),$(POWER_BAD_OUT)/$(1).tsv,\
+	  $(POWER_BAD_OUT)/$(1).rpt),$(POWER_BAD_OUT)/$(1).log,$(POWER_BAD)/$(2),$(3))
+endef
+
+check-power-bad:
+	$(call power_bad_case,mutate,expected.txt,power bad case)
+	$(call power_bad_case,missing_row,missing_row.expected.txt,power bad case of a missing row)
+
 # All own checks, and each on its faulty case
 OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-xprop-netlist check-timing-func check-timing-scan \
   check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
