@@ -248,10 +248,40 @@ check-power-bad:
 	$(call power_bad_case,mutate,expected.txt,power bad case)
 	$(call power_bad_case,missing_row,missing_row.expected.txt,power bad case of a missing row)
 
+# Hold buffers of each level against its limit in the level's settings
+HOLD_OUT := $(CHECKS_OUT)/hold_buffers
+
+# $(1) level, $(2) DEF
+hold_command = python3 flow/checks/power.py hold --level $(1) --def $(2) --settings flow/$(1)/config.tcl
+
+.PHONY: check-hold-buffers check-hold-buffers-bank check-hold-buffers-cluster check-hold-buffers-bad
+check-hold-buffers-bank check-hold-buffers-cluster: check-hold-buffers-%:
+	$(call run_check,$(call hold_command,agg_$*,$(CHECK_LAYOUT)/agg_$*/final.def),$(HOLD_OUT)/agg_$*.log,hold buffers agg_$*)
+
+check-hold-buffers: check-hold-buffers-bank check-hold-buffers-cluster
+
+# The bank with its hold buffers renamed or added by renaming other buffers,
+# so that exactly one more than the limit is left; and at the limit, which
+# passes
+HOLD_BAD := tests/cases/hold_buffers_bad
+HOLD_BAD_OUT := $(HOLD_OUT)/bad
+
+# $(1) hold buffers over the limit
+hold_bad_mutation = python3 $(HOLD_BAD)/mutate.py --settings flow/agg_bank/config.tcl --over $(1) \
+  $(PNR_BUILD)/agg_bank/final.def > $(HOLD_BAD_OUT)/agg_bank_$(1).def
+
+check-hold-buffers-bad:
+	@mkdir -p $(HOLD_BAD_OUT)
+	$(call hold_bad_mutation,1)
+	$(call expect_failure,$(call hold_command,agg_bank,$(HOLD_BAD_OUT)/agg_bank_1.def),$(HOLD_BAD_OUT)/agg_bank_1.log,$(HOLD_BAD)/expected.txt,hold buffers bad case)
+	$(call hold_bad_mutation,0)
+	$(call run_check,$(call hold_command,agg_bank,$(HOLD_BAD_OUT)/agg_bank_0.def),$(HOLD_BAD_OUT)/agg_bank_0.log,hold buffers agg_bank)
+
 # All own checks, and each on its faulty case
 OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop check-xprop-netlist check-timing-func check-timing-scan \
-  check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
-BAD_CASES := check-scan-bad check-xprop-bad check-timing-bad check-cells-bad check-spares-bad check-xor-bad
+  check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster check-hold-buffers
+BAD_CASES := check-scan-bad check-xprop-bad check-timing-bad check-cells-bad check-spares-bad check-xor-bad \
+  check-hold-buffers-bad
 
 .PHONY: checks checks-bad
 checks: $(OWN_CHECKS)
@@ -265,7 +295,7 @@ checks-bad: $(BAD_CASES)
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
 SIGNOFF_STEPS := signoff-bank signoff-cluster pnr-bank-check pnr-cluster-check $(OWN_CHECKS) pnr-clock-check
 REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan \
-  pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
+  pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster check-hold-buffers
 SIGNOFF_REVISION_B_STEPS := signoff-bank-revb signoff-cluster-revb check-xor revision-b-checks
 SIGNOFF_CORES ?= 4
 # SIGNOFF_ARGS=--record writes the figures of every run to runs/signoff.csv

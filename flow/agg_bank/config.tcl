@@ -127,3 +127,6 @@ set flow(hold_margin) 5
 # hold below the flow, and about 5 ps by which a bank's paths read worse in
 # flat timing of the cluster than alone.
 set flow(eco_hold_margin) 10
+
+# Hold buffers of the routed bank, at most (make check-hold-buffers)
+set flow(hold_buffer_limit) 800

@@ -207,6 +207,9 @@ set flow(eco_port_hold_ports) {
   clk_reg  {reg_*}
 }
 
+# Hold buffers of the top's own cells, at most (make check-hold-buffers)
+set flow(hold_buffer_limit) 1500
+
 # Its setup repair aims at 30 ps. Port budgets count from the mean clock
 # arrival, which sign-off's extraction puts about 30 ps later than the flow's
 # (508 against 478 ps at the reference pin), so m_axis_tready to the register

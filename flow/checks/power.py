@@ -380,6 +380,25 @@ def build_report(args):
     return "\n".join(lines) + "\n"
 
 
+def check_hold(args):
+    """Hold buffers of a level against the limit in its flow settings."""
+    verdict = f"hold buffers {args.level}"
+    try:
+        with open(args.settings) as handle:
+            match = re.search(r"^set flow\(hold_buffer_limit\)\s+(\d+)\s*$", handle.read(), re.M)
+        if not match:
+            raise ValueError(f"no flow(hold_buffer_limit) in {args.settings}")
+        limit = int(match.group(1))
+        rows, components, ports, nets = read_def(args.def_file)
+    except (OSError, ValueError) as error:
+        print(f"{verdict}: FAIL, cannot read the inputs: {error}")
+        return 1
+    count = sum(1 for name, master, *place in components if is_hold(name) and not FILL.match(master))
+    state = "PASS" if count <= limit else "FAIL"
+    print(f"{verdict}: {state}, {count} hold buffers in {args.def_file}, at most {limit}")
+    return 0 if count <= limit else 1
+
+
 def write_report(args):
     verdict = f"power {args.level}"
     try:
@@ -411,8 +430,12 @@ def main():
     report.add_argument("--bank-figures", help="sign-off's report of the bank, at the cluster")
     report.add_argument("--config", required=True, help="the level's sign-off configuration")
     report.add_argument("--out", required=True)
+    hold = commands.add_parser("hold", help="hold buffers against the level's limit")
+    hold.add_argument("--level", required=True)
+    hold.add_argument("--def", dest="def_file", required=True)
+    hold.add_argument("--settings", required=True, help="the level's flow settings")
     args = parser.parse_args()
-    return write_report(args)
+    return write_report(args) if args.command == "report" else check_hold(args)
 
 
 if __name__ == "__main__":
