@@ -534,6 +534,82 @@ if {[needs column_rows {egress_master}]} {
   result column_rows $faults
 }
 
+# Merge heads: the flops on each bank's record pins, reached directly or
+# through buffers, centred within flow(merge_head_reach) of the point that
+# placement planned for them and kept in the database
+proc record_flops {bank pins} {
+  set flops {}
+  foreach iterm [$bank getITerms] {
+    if {![$iterm isOutputSignal] || ![string match $pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach sink [$net getITerms] {
+          set inst [$sink getInst]
+          set master [$inst getMaster]
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          if {[$master isSequential] && [[$sink getMTerm] getName] eq "D"} {
+            dict set flops $inst 1
+          } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            lappend next [[$inst getFirstOutput] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $flops]
+}
+
+if {[needs merge_heads {merge_banks record_pins merge_head_reach}]} {
+  set faults {}
+  set distances {}
+  foreach name $flow(merge_banks) {
+    set bank [$block findInst $name]
+    if {$bank eq "NULL"} {
+      lappend faults "no instance $name"
+      continue
+    }
+    set planned_x [odb::dbIntProperty_find $block "merge_head_x $name"]
+    set planned_y [odb::dbIntProperty_find $block "merge_head_y $name"]
+    if {$planned_x eq "NULL" || $planned_y eq "NULL"} {
+      lappend faults "$name has no planned point for its heads in the database"
+      continue
+    }
+    set heads [record_flops $bank $flow(record_pins)]
+    if {[llength $heads] == 0} {
+      lappend faults "$name has no flop on its $flow(record_pins) pins"
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $heads {
+      lassign [$inst getLocation] inst_x inst_y
+      set sum_x [expr {$sum_x + $inst_x}]
+      set sum_y [expr {$sum_y + $inst_y}]
+    }
+    set x [microns [expr {round($sum_x / [llength $heads])}]]
+    set y [microns [expr {round($sum_y / [llength $heads])}]]
+    set point_x [microns [$planned_x getValue]]
+    set point_y [microns [$planned_y getValue]]
+    set distance [expr {hypot($x - $point_x, $y - $point_y)}]
+    lappend distances [format "%s %.1f" $name $distance]
+    if {$distance > $flow(merge_head_reach)} {
+      lappend faults [format "%s heads (%d flops) at %.1f, %.1f um, %.1f um from their point at %.1f, %.1f um, limit %.1f um" \
+        $name [llength $heads] $x $y $distance $point_x $point_y $flow(merge_head_reach)]
+    }
+  }
+  result merge_heads $faults "(um from the planned point: [join $distances {, }])"
+}
+
 # Scan chains
 #
 # Each chain is traced from its scan_in port through buffers to SI pins and

@@ -84,6 +84,181 @@ if {[info exists flow(cell_pulls)]} {
   pull_cells $flow(cell_pulls)
 }
 
+# Merge heads
+#
+# Each bank's head registers, the flops on its record pins, go to the point
+# that balances their wires from the bank and on to the compare. The compare
+# is the logic between the heads and the read selects (flow(merge_select)).
+# The point lies between the centre of the record pins and the centre of the
+# compare, weighted by the number of wires to each, and it is kept in the
+# database for the floorplan check. The legalizer then spreads each group
+# around its point.
+#
+# The placer's timing mode buffers long nets while it places. The buffers
+# between a record pin and its heads are removed, because left behind they
+# drew bank 0's records 290 um east and back, and moved with the heads
+# (553 for bank 0) they spread the group over 80 um.
+proc logic_cone {nets direction} {
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$direction eq "forward"} {
+      set insts {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend insts [$iterm getInst]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      set insts [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+    }
+    foreach inst $insts {
+      set master [$inst getMaster]
+      if {[dict exists $seen $inst] || [$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach iterm [$inst getITerms] {
+        if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $seen]
+}
+
+proc record_heads {bank pins} {
+  set heads {}
+  set buffers {}
+  set wires 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$bank getITerms] {
+    if {![$iterm isOutputSignal] || ![string match $pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set found 0
+    set passed {}
+    set nets [list [$iterm getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        set master [$inst getMaster]
+        if {![$sink isInputSignal]} {
+          continue
+        }
+        if {[$master isSequential] && [[$sink getMTerm] getName] eq "D"} {
+          lappend heads $inst
+          set found 1
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          lappend passed $inst
+          lappend nets [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+    if {$found} {
+      lappend buffers {*}$passed
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr wires
+    }
+  }
+  if {$wires == 0} {
+    error "merge heads: no flop on the $pins pins of [$bank getName]"
+  }
+  return [list [lsort -unique $heads] $buffers $wires [expr {$sum_x / $wires}] [expr {$sum_y / $wires}]]
+}
+
+proc place_merge_heads {banks pins select} {
+  set block [ord::get_db_block]
+
+  # Heads and compare
+  set groups {}
+  set head_nets {}
+  foreach name $banks {
+    set bank [$block findInst $name]
+    if {$bank eq "NULL"} {
+      error "merge heads: no instance $name"
+    }
+    set group [record_heads $bank $pins]
+    dict set groups $name $group
+    foreach inst [lindex $group 0] {
+      lappend head_nets [[$inst getFirstOutput] getNet]
+    }
+  }
+  set select_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $select [$inst getName]]} {
+      lappend select_nets [[$inst findITerm D] getNet]
+    }
+  }
+  set behind {}
+  foreach inst [logic_cone $select_nets backward] {
+    dict set behind $inst 1
+  }
+  set compare {}
+  foreach inst [logic_cone $head_nets forward] {
+    if {[dict exists $behind $inst]} {
+      dict set compare $inst 1
+    }
+  }
+  if {[dict size $compare] == 0} {
+    error "merge heads: no logic between the heads and $select"
+  }
+  set sum_x 0
+  set sum_y 0
+  dict for {inst _} $compare {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set compare_x [expr {$sum_x / [dict size $compare]}]
+  set compare_y [expr {$sum_y / [dict size $compare]}]
+  puts [format "merge heads: compare of %d cells at %.1f %.1f um" [dict size $compare] \
+    [ord::dbu_to_microns $compare_x] [ord::dbu_to_microns $compare_y]]
+
+  # Balance points
+  dict for {name group} $groups {
+    lassign $group heads buffers record_wires pin_x pin_y
+    set compare_wires 0
+    foreach inst $heads {
+      foreach sink [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[dict exists $compare [$sink getInst]]} {
+          incr compare_wires
+          break
+        }
+      }
+    }
+    set weight [expr {double($record_wires + $compare_wires)}]
+    set x [expr {round(($record_wires * $pin_x + $compare_wires * $compare_x) / $weight)}]
+    set y [expr {round(($record_wires * $pin_y + $compare_wires * $compare_y) / $weight)}]
+    if {[llength $buffers] > 0} {
+      remove_buffers [get_cells [lmap inst [lsort -unique $buffers] {string map {[ \\[ ] \\]} [$inst getName]}]]
+    }
+    foreach inst $heads {
+      $inst setLocation $x $y
+    }
+    odb::dbIntProperty_create $block "merge_head_x $name" $x
+    odb::dbIntProperty_create $block "merge_head_y $name" $y
+    puts [format "merge heads: %d flops of %s to %.1f %.1f um, %d record and %d compare wires, %d buffers removed" \
+      [llength $heads] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $record_wires $compare_wires [llength [lsort -unique $buffers]]]
+  }
+}
+
+if {[info exists flow(merge_banks)]} {
+  place_merge_heads $flow(merge_banks) $flow(record_pins) $flow(merge_select)
+}
+
 # Spares and scan chains
 insert_spare_cells
 stitch_scan_chains
