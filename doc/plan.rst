@@ -344,6 +344,38 @@ by its pins on the south edge. The egress prefetch and output registers stand in
 the channel between the SRAMs' pins and the egress pins. Data in the strip flows
 west to east only.
 
+The placer leaves the head buffers of all four banks under banks 2 and 3
+(their flip-flops centred at x = 364 to 382 um), so bank 0's records cross
+about 290 um of strip. The placement stage has a rule for them, off by
+default. After the first global placement it finds each bank's head
+flip-flops from its ``rec_*`` pins, and the compare as the logic between the
+heads and the read selects (236 cells, centred at x = 318 um). Each group
+then goes to the mean of its record pins and the compare, weighted by its
+247 record and 22 compare wires, and the buffers that the placer had put on
+the record nets are removed. The floorplan check holds each group's centre
+within 15 um of that point. We tried it once through routing:
+
+=============================  ==================  ==================
+figure                         rule off            rule on
+=============================  ==================  ==================
+head centres, x (um)           364, 372, 379, 382  107, 238, 370, 498
+bank 0 records, setup, placed  +301.7 ps           +499.0 ps
+bank 1 records, setup, placed  +437.2 ps           +609.2 ps
+setup WNS, placed              +59.3 ps            +70.3 ps
+cells, placed                  16,825              17,958
+setup WNS, clock tree          -4.2 ps             +0.9 ps
+hold buffers, clock tree       959                 566
+global route                   passes              fails
+=============================  ==================  ==================
+
+Global routing failed because the read muxes stayed where the placer had
+put them, so both entries of every record crossed the strip: 1,354 wires
+over 1,242 tracks west of bank 2, and 150% of capacity near (367, 33) um.
+Moving the cells that read only one group's heads (269 for bank 0) along
+with them left placement at -381.2 ps of setup with 235 failing endpoints.
+The rule stays off until the read muxes can follow their heads without that
+loss.
+
 The south pins (the register port, ``clk_reg``, ``rst_reg_n``, ``clk_core``,
 ``rst_core_n``, ``wm_bucket`` and all scan pins) keep the places that release
 1.0 gave them, measured from the southwest corner, because the chip's clusters
