@@ -90,9 +90,8 @@ if {[info exists flow(cell_pulls)]} {
 # that balances their wires from the bank and on to the compare. The compare
 # is the logic between the heads and the read selects (flow(merge_select)).
 # The point lies between the centre of the record pins and the centre of the
-# compare, weighted by the number of wires to each, and it is kept in the
-# database for the floorplan check. The legalizer then spreads each group
-# around its point.
+# compare, weighted by the number of wires to each. The legalizer then
+# spreads each group around its point.
 #
 # The placer's timing mode buffers long nets while it places. The buffers
 # between a record pin and its heads are removed, because left behind they
@@ -248,8 +247,6 @@ proc place_merge_heads {banks pins select} {
     foreach inst $heads {
       $inst setLocation $x $y
     }
-    odb::dbIntProperty_create $block "merge_head_x $name" $x
-    odb::dbIntProperty_create $block "merge_head_y $name" $y
     puts [format "merge heads: %d flops of %s to %.1f %.1f um, %d record and %d compare wires, %d buffers removed" \
       [llength $heads] $name [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $record_wires $compare_wires [llength [lsort -unique $buffers]]]
   }
