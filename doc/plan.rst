@@ -352,8 +352,9 @@ flip-flops from its ``rec_*`` pins, and the compare as the logic between the
 heads and the read selects (236 cells, centred at x = 318 um). Each group
 then goes to the mean of its record pins and the compare, weighted by its
 247 record and 22 compare wires, and the buffers that the placer had put on
-the record nets are removed. The floorplan check holds each group's centre
-within 15 um of that point. We tried it once through routing:
+the record nets are removed. The floorplan check finds the same balance point
+from the placed cells and holds each group's centre within 15 um of it. We
+tried it once through routing:
 
 =============================  ==================  ==================
 figure                         rule off            rule on
@@ -373,8 +374,42 @@ put them, so both entries of every record crossed the strip: 1,354 wires
 over 1,242 tracks west of bank 2, and 150% of capacity near (367, 33) um.
 Moving the cells that read only one group's heads (269 for bank 0) along
 with them left placement at -381.2 ps of setup with 235 failing endpoints.
-The rule stays off until the read muxes can follow their heads without that
-loss.
+
+The netlist explains why the muxes cannot follow. Synthesis has merged each
+head's read mux, the pair pre-muxes and the final choice into one AND-OR
+tree per beat bit, so there is no ``head_payload`` or pair net to carry
+across the strip. Bit 100 of the beat register, for example, reads all eight
+entry flip-flops through three cells, and one of them (an OA332) reads entry
+0 of bank 1, entry 1 of bank 0 and entry 0 of bank 3 under one-hot selects
+from the compare. For banks 2 and 3, 223 OA332 cells each read both entries
+of both heads. A head placed away from these trees therefore always sends
+both of its entries on, about 2 x 236 wires, and the cheapest place for it in
+wiring is beside the trees, where the placer puts it.
+
+We also gave each bank's heads and the cells that read only them a placement
+region in the strip, from the centre of its record pins to the compare (x =
+88.4 to 317.8 um for bank 0, 230.7 to 317.8 for bank 1, 317.8 to 373.0 for
+bank 2 and 317.8 to 515.2 for bank 3), and placed the whole design again
+with timing. The placer kept every other cell out of the four regions,
+inclusive or suggested alike. The utilization that it reported for the
+other cells rose from 12.7% to 28.5%, the wire length from 366,699 to 631,924 um, and legalization failed
+on 692 cells. The rule therefore stays off, and the release 1.1 placement is
+kept. A real gain needs the head boundary kept in synthesis, so that each
+head's read mux stays a 236-bit 2:1 mux beside its flip-flops.
+
+With the rule off, the worst path from the record pins to the heads has
+this setup slack at the slow corner. The global route figure comes from a
+new global route of the routed stage's placement, and the ECO figure from
+its extracted wires.
+
+=================================  ============  ============
+stage                              bank 0        bank 1
+=================================  ============  ============
+placement                          +301.7 ps     +437.2 ps
+clock tree                         +293.5 ps     +413.2 ps
+global route, estimated            +82.1 ps      +268.7 ps
+ECO, extracted                     +149.3 ps     +267.2 ps
+=================================  ============  ============
 
 The south pins (the register port, ``clk_reg``, ``rst_reg_n``, ``clk_core``,
 ``rst_core_n``, ``wm_bucket`` and all scan pins) keep the places that release

@@ -106,10 +106,12 @@ foreach bank {0 1 2 3} {
 
 # Merge heads. The placer leaves all four banks' head registers under banks 2
 # and 3. Placed between each bank's record pins and the compare, they stood
-# within 10.4 um of their points, but global routing then failed on 1,354
+# within 10.7 um of their points, but global routing then failed on 1,354
 # wires over 1,242 tracks west of bank 2, because both entries of every record
-# crossed the strip to the read muxes. The rule is therefore off, and
-# flow(merge_banks) {u_bank0 u_bank1 u_bank2 u_bank3} turns it on.
+# crossed the strip to the read muxes. Synthesis merges those muxes into one
+# tree per beat bit over all eight entries, so they cannot follow their heads.
+# The rule is therefore off, and flow(merge_banks) {u_bank0 u_bank1 u_bank2
+# u_bank3} turns it on.
 set flow(record_pins) rec_*
 set flow(merge_select) {u_merge.g_bank*.u_head.read_select*}
 set flow(merge_head_reach) 15.0
