@@ -411,6 +411,11 @@ global route, estimated            +82.1 ps      +268.7 ps
 ECO, extracted                     +149.3 ps     +267.2 ps
 =================================  ============  ============
 
+Of the 3,083 hold buffers (named ``hold*``) after the ECO, 1,028 stand on
+nets from bank 2's outputs, whose heads lie beside its record pins, and 24
+on those of banks 0 and 1. After the clock tree it was 32 of 960, all on
+bank 2's.
+
 The south pins (the register port, ``clk_reg``, ``rst_reg_n``, ``clk_core``,
 ``rst_core_n``, ``wm_bucket`` and all scan pins) keep the places that release
 1.0 gave them, measured from the southwest corner, because the chip's clusters
