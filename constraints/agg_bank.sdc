@@ -16,6 +16,10 @@ if {$mode eq "scan"} {
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
+# Clock slew at every tree pin. A tree that meets 62 ps at the slow corner
+# stays under 60 ps at typical, where clock pins are judged at sign-off.
+set_max_transition -clock_path 62 [all_clocks]
+
 # Mode pins
 if {$mode eq "func"} {
     # Functional mode: no shift, and the synchronized reset is live.

@@ -17,6 +17,10 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_reg}]
 set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_reg}]
 
+# Clock slew at every tree pin. A tree that meets 62 ps at the slow corner
+# stays under 60 ps at typical, where clock pins are judged at sign-off.
+set_max_transition -clock_path 62 [all_clocks]
+
 # Mode pins
 if {$mode eq "func"} {
     # Functional mode: no shift, and the synchronized resets are live.

@@ -227,62 +227,86 @@ $(PNR_BUILD)/agg_cluster/route.ir.rpt: $(PNR_BUILD)/agg_cluster/route.odb $(PNR_
 pnr-ir: $(PNR_BUILD)/agg_bank/route.ir.rpt $(PNR_BUILD)/agg_cluster/route.ir.rpt
 	@cat $^
 
-# Clock trees of the routed cluster, the banks read flat, one corner a
-# session: clk_core insertion and skew, clk_reg's, the egress SRAMs' lead and
-# the slew at every tree pin, the sinks' judged at CLOCK_SLEW_CORNERS.
+# Clock trees of the routed cluster, the banks read flat, one corner and
+# mode a session: clk_core insertion and skew, clk_reg's, the egress SRAMs'
+# lead, the banks' lead on their merge heads, the slew at every tree pin
+# against the constraints' clock limit, the sinks' against CLOCK_MAX_SLEW at
+# CLOCK_SLEW_CORNERS, and the tree's power at typical in func mode.
 # CHECK_LAYOUT names the layout's folder, as for the own checks.
 CHECK_LAYOUT ?= $(PNR_BUILD)
 CLOCK_MAX_INSERTION ?= 595
 CLOCK_MAX_SKEW ?= 100
 CLOCK_MAX_SLEW ?= 60
 CLOCK_CORNERS := slow typical fast
+CLOCK_MODES := func scan
 CLOCK_SLEW_CORNERS := typical
 
-# $(1) corner, $(2) insertion limit, $(3) skew limit, $(4) report, $(5) slew limit
+# $(1) corner, $(2) insertion limit, $(3) skew limit, $(4) report, $(5) mode,
+# $(6) more settings
 define clock_check
-FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_CORNER=$(1) \
-  CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_MAX_SLEW=$(5) \
+FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_CORNER=$(1) CLOCK_MODE=$(5) \
+  CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
   CLOCK_JUDGE_SLEW=$(if $(filter $(1),$(CLOCK_SLEW_CORNERS)),1,0) CLOCK_BANK_DIR=$(CHECK_LAYOUT)/agg_bank \
-  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_REPORT=$(4) \
+  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_REPORT=$(4) $(6) \
   $(PNR) $(PNR_ARGS) -log $(basename $(4)).log flow/clock_check.tcl > /dev/null
 endef
 
 # The report keeps its name only when the check passes. Its lines are shown
 # either way, and a run that ends without one fails.
-$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/eco.odb $(CHECK_LAYOUT)/agg_bank/eco.odb flow/clock_check.tcl
+clock_corner = $(word 1,$(subst ., ,$(1)))
+clock_mode = $(word 2,$(subst ., ,$(1)))
+
+$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/eco.odb $(CHECK_LAYOUT)/agg_bank/eco.odb \
+    flow/clock_check.tcl $(CLUSTER_SDC) flow/agg_cluster/config.tcl
 	$(pnr_check_tool)
 	@rm -f $@.new
-	@$(call clock_check,$*,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new,$(CLOCK_MAX_SLEW)); status=$$?; \
+	@$(call clock_check,$(call clock_corner,$*),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new,$(call clock_mode,$*)); status=$$?; \
 	if [ -f $@.new ]; then grep -v '^  ' $@.new; fi; \
-	grep -q 'clock check $*: ' $@.new 2>/dev/null || echo "clock check $*: FAIL, ended without a verdict (exit $$status), see $(basename $@).log"; \
+	grep -q 'clock check $(call clock_corner,$*) $(call clock_mode,$*): ' $@.new 2>/dev/null || \
+	  echo "clock check $*: FAIL, ended without a verdict (exit $$status), see $(basename $@).log"; \
 	if [ $$status -ne 0 ]; then exit 1; fi
 	@mv $@.new $@
 
 .PHONY: pnr-clock-check
-pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(CHECK_LAYOUT)/agg_cluster/clock_check.$(corner).rpt)
+pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CHECK_LAYOUT)/agg_cluster/clock_check.$(corner).$(mode).rpt))
+
+# Hold buffers of the cluster by the start of their chain, at the tree and
+# ECO stages
+$(PNR_BUILD)/agg_cluster/%.hold.rpt: $(PNR_BUILD)/agg_cluster/%.odb flow/clock_hold.tcl
+	$(pnr_check_tool)
+	FLOW_DB=$< CLOCK_REPORT=$@ $(PNR) $(PNR_ARGS) -log $(basename $@).log flow/clock_hold.tcl > /dev/null
+	@cat $@
+
+.PHONY: pnr-clock-hold
+pnr-clock-hold: $(PNR_BUILD)/agg_cluster/cts.hold.rpt $(PNR_BUILD)/agg_cluster/eco.hold.rpt
 
 # The clock check must fail on the routed cluster against a 400 ps insertion
-# limit at the slow corner, and against a 40 ps slew limit at the typical on
-# the bank's sinks, which meet 60 ps
+# limit at the slow corner, and on the routed cluster whose tree root is a
+# BUFx2 (a netlist copy, on the same wires), whose next level reads a slew
+# over the constraints' limit
 CLOCK_BAD := tests/cases/clock_bad
 CLOCK_BAD_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad.rpt
 CLOCK_BAD_SLEW_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad_slew.rpt
+CLOCK_BAD_NETLIST := $(PNR_BUILD)/agg_cluster/clock_bad.v
 
 .PHONY: check-clock-bad
 check-clock-bad: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb
 	$(pnr_check_tool)
-	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT),$(CLOCK_MAX_SLEW)); then \
+	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT),func); then \
 	  echo "clock check passed a tree over its insertion limit"; exit 1; fi
 	@while read -r pattern; do \
 	  grep -q -- "$$pattern" $(CLOCK_BAD_REPORT) || { echo "clock check missed: $$pattern"; exit 1; }; \
 	done < $(CLOCK_BAD)/expected.txt
 	@echo "clock check failed on the tighter insertion limit"
-	@if $(call clock_check,typical,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_SLEW_REPORT),$$(cat $(CLOCK_BAD)/max_slew.txt)); then \
+	@read -r instance cell < $(CLOCK_BAD)/resize.txt; \
+	sed -E "s/^( *)[A-Za-z0-9_]+ $$instance \(/\1$$cell $$instance (/" $(PNR_BUILD)/agg_cluster/final.v > $(CLOCK_BAD_NETLIST); \
+	if cmp -s $(CLOCK_BAD_NETLIST) $(PNR_BUILD)/agg_cluster/final.v; then echo "clock check case: $$instance not found"; exit 1; fi
+	@if $(call clock_check,slow,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_SLEW_REPORT),func,CLOCK_CLUSTER_NETLIST=$(CLOCK_BAD_NETLIST)); then \
 	  echo "clock check passed a tree over its slew limit"; exit 1; fi
 	@while read -r pattern; do \
 	  grep -q -- "$$pattern" $(CLOCK_BAD_SLEW_REPORT) || { echo "clock check missed: $$pattern"; exit 1; }; \
 	done < $(CLOCK_BAD)/slew_expected.txt
-	@echo "clock check failed on the tighter slew limit"
+	@echo "clock check failed on the slow tree root"
 
 # GDS of the routed levels, merged by KLayout from the DEF and the cell and
 # block streams. The fake SRAMs have no layout and stay empty cells.
