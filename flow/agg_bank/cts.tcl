@@ -20,4 +20,4 @@ clock_tree_synthesis {*}$cts_options
 source $flow_root/flow/lib/clock_lead.tcl
 estimate_parasitics -placement
 lead_clock_pins clk_core [macro_clock_pins $flow(macro_masters)] $flow(sram_clock_lead) \
-  $flow(clock_lead_reach) {BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  $flow(clock_lead_reach) $flow(sram_clock_buffers) $clock_slew_aim $flow(clock_leaf_tolerance)

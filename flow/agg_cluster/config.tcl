@@ -176,7 +176,13 @@ set flow(bank_clock_delay) BUFx12f_ASAP7_75t_SL
 # at 105 ps of slew at the slow corner.
 set flow(sram_clock_lead) 10
 set flow(sram_clock_reach) 100.0
-set flow(sram_clock_buffers) {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set flow(sram_clock_buffers) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Edits after the tree builder, as at the bank
+set flow(clock_slew_aim) 0.95
+set flow(clock_leaf_tolerance) 2.0
+set flow(spare_leaf_tries) 6
+set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's
 # own skew is bounded at 25 ps. Its registers hang under up to 13 levels that

@@ -101,7 +101,8 @@ if {$flow(trunk_rule)} {
   }
 }
 
-# SRAM leaves, once the trunk has its rule
+# SRAM leaves, once the trunk has its rule. Each takes the smallest buffer
+# within tolerance of the nearest arrival to its target, under the slew aim.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -139,23 +140,25 @@ dict for {sram pins} $sram_groups {
       lappend taps [$input getNet]
     }
   }
-  set best {}
+  set candidates {}
   foreach net $taps {
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $net
     foreach buffer $flow(sram_clock_buffers) {
       $leaf swapMaster [[ord::get_db] findMaster $buffer]
       estimate_parasitics -placement
-      set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $net $arrival $buffer]
+      if {max([net_slew $net], [net_slew $leaf_net]) > $clock_slew_aim} {
+        continue
       }
+      set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
+      lappend candidates [list $arrival [master_area $buffer] $net $buffer]
     }
   }
+  set best [pick_candidate $candidates $target $flow(clock_leaf_tolerance)]
   if {$best eq ""} {
-    error "cts: no net of [$sram_clock_net getName] within reach of [$sram getName]"
+    error "cts: no net of [$sram_clock_net getName] within reach of [$sram getName] meets the slew aim"
   }
-  lassign $best net arrival buffer
+  lassign $best arrival area net buffer
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $net
   $leaf swapMaster [[ord::get_db] findMaster $buffer]

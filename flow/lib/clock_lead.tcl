@@ -17,6 +17,51 @@ proc mean_register_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Clock slew limit of the constraints (set_max_transition -clock_path), in ps
+proc clock_slew_limit {sdc} {
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s} $text -> limit]} {
+    error "clock slew: $sdc sets no set_max_transition -clock_path"
+  }
+  return $limit
+}
+
+# Worst slew at the pins of a net, slow corner
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew ne "INF" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Among candidates {arrival area ...}, the smallest cell whose arrival lies
+# within tolerance of the nearest to the target
+proc pick_candidate {candidates target tolerance} {
+  if {[llength $candidates] == 0} {
+    return {}
+  }
+  set nearest [tcl::mathfunc::min {*}[lmap item $candidates {expr {abs([lindex $item 0] - $target)}}]]
+  set best {}
+  foreach item $candidates {
+    if {abs([lindex $item 0] - $target) <= $nearest + $tolerance
+        && ($best eq "" || [lindex $item 1] < [lindex $best 1])} {
+      set best $item
+    }
+  }
+  return $best
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {[$master getWidth] * [$master getHeight]}]
+}
+
 # A leaf buffer left with no load goes, with its net. Returns the buffer
 # that went, if any.
 proc drop_unloaded_driver {net} {
@@ -83,11 +128,15 @@ proc clock_source {net} {
 # buffer size given, and the buffer stands beside that tree buffer. A pin
 # keeps its leaf where no tap lands nearer to the target.
 #
+# A tap must keep both nets under the slew aim. The taps on the upper nets
+# had put one bank net at 65.7 ps at typical. Within the tolerance of the
+# nearest arrival, the smallest buffer is taken.
+#
 # Taps on far nets went wrong two ways: a long wire on an upper net slowed
 # every register by 50 to 150 ps, and a long wire behind the new buffer came
 # out of routing up to 80 ps faster than its estimate. Moving the pin straight
 # onto a higher net, with no buffer, left the upper SRAMs of the bank late.
-proc lead_clock_pins {clock pins lead reach buffers} {
+proc lead_clock_pins {clock pins lead reach buffers slew_aim tolerance} {
   set block [ord::get_db_block]
   set target [expr {[mean_register_arrival $clock] - $lead}]
   set tree_buffers {}
@@ -138,8 +187,8 @@ proc lead_clock_pins {clock pins lead reach buffers} {
       }
     }
 
-    # Try each tap and keep the nearest to the target
-    set best {}
+    # Try each tap and size
+    set candidates {}
     foreach tap $taps {
       lassign $tap net driver_inst
       lassign [$driver_inst getLocation] tree_x tree_y
@@ -149,14 +198,17 @@ proc lead_clock_pins {clock pins lead reach buffers} {
       foreach buffer $buffers {
         $tap_inst swapMaster [[ord::get_db] findMaster $buffer]
         estimate_parasitics -placement
-        set arrival [clock_arrival $pin_name]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-          set best [list $net $arrival $tree_x $tree_y $buffer]
+        if {max([net_slew $net], [net_slew $tap_net]) > $slew_aim} {
+          continue
         }
+        lappend candidates [list [clock_arrival $pin_name] [master_area $buffer] $net $tree_x $tree_y $buffer]
       }
     }
-    lassign $best net arrival x y buffer
-    if {abs($arrival - $target) >= abs($leaf_arrival - $target)} {
+    set best [pick_candidate $candidates $target $tolerance]
+    if {$best ne ""} {
+      lassign $best arrival area net x y buffer
+    }
+    if {$best eq "" || abs($arrival - $target) >= abs($leaf_arrival - $target)} {
       $clock_iterm disconnect
       $clock_iterm connect $leaf_net
       odb::dbInst_destroy $tap_inst

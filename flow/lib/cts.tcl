@@ -13,16 +13,26 @@ set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
 # platform's average, which is almost three times as resistive.
 set_wire_rc -clock -layer M5
 
-# Tree
+# Tree. The tree builder aims at the constraints' clock slew limit, and the
+# edits after it at a share of that limit, since routed wires differ from
+# their estimates.
 source $flow_root/flow/lib/clock_lead.tcl
+set clock_slew [clock_slew_limit $::env(FLOW_SDC)]
+set clock_slew_aim [expr {$flow(clock_slew_aim) * $clock_slew}]
+puts [format "cts: clock slew limit %s ps, aim %.1f ps" $clock_slew $clock_slew_aim]
 source $flow_root/flow/$level/cts.tcl
 
 # Spare flops on shared leaves
 #
 # The tree builder gives a spare flop that stands far from the design's flops
 # (in the channels between the bank's SRAMs) a leaf buffer of its own. Such a
-# flop moves onto the nearest leaf net of the free-running clock that also
-# clocks design flops, and the buffers left without a load go.
+# flop moves onto a leaf net of the free-running clock that also clocks
+# design flops, and the buffers left without a load go. The leaves nearest to
+# the flop by the box of their pins are tried in turn, and the first that
+# stays under the slew aim with it is taken. The nearest leaf by its driver
+# alone put 56 spare flop clock pins of the bank at up to 68.2 ps at the slow
+# corner. Where no leaf tried stays under the aim, the one of least slew
+# takes a larger driver.
 proc design_flop_loads {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -35,13 +45,40 @@ proc design_flop_loads {net} {
   return 0
 }
 
-proc share_spare_leaves {} {
+# The driver of a leaf net takes the smallest larger size that brings the
+# net under the slew aim, or the largest. Returns the net's slew.
+proc upsize_leaf {net slew_aim} {
+  set driver [[$net getFirstOutput] getInst]
+  set area [master_area [[$driver getMaster] getName]]
+  foreach size $::flow(clock_leaf_sizes) {
+    if {[master_area $size] <= $area} {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    set slew [net_slew $net]
+    if {$slew <= $slew_aim} {
+      break
+    }
+  }
+  return [net_slew $net]
+}
+
+proc share_spare_leaves {slew_aim tries} {
   set block [ord::get_db_block]
   set leaves {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [design_flop_loads $net]} {
-      lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      lappend leaves [list $net [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
     }
   }
   set spare_flops {}
@@ -59,22 +96,43 @@ proc share_spare_leaves {} {
     }
     lassign [$inst getLocation] x y
     set source [clock_source $old_net]
-    set best {}
+    set nearby {}
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
+      lassign $leaf net left bottom right top
       if {[clock_source $net] ne $source} {
         continue
       }
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 1]} {
-        set best [list $net $distance]
-      }
+      set distance [expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}]
+      lappend nearby [list $net $distance]
     }
-    if {$best eq ""} {
+    if {[llength $nearby] == 0} {
       error "cts: no leaf of [lindex $source 0] clocks design flops, for [$inst getName]"
     }
+
+    # Nearest leaves first, the one of least slew if none meets the aim
+    set best {}
+    foreach leaf [lrange [lsort -real -index 1 $nearby] 0 [expr {$tries - 1}]] {
+      set net [lindex $leaf 0]
+      $clock disconnect
+      $clock connect $net
+      estimate_parasitics -placement
+      set slew [net_slew $net]
+      if {$best eq "" || $slew < [lindex $best 1]} {
+        set best [list $net $slew]
+      }
+      if {$slew <= $slew_aim} {
+        break
+      }
+    }
+    lassign $best net slew
     $clock disconnect
-    $clock connect [lindex $best 0]
+    $clock connect $net
+    if {$slew > $slew_aim} {
+      set slew [upsize_leaf $net $slew_aim]
+      set driver [[$net getFirstOutput] getInst]
+      puts [format "cts: %s on %s, whose driver takes %s for %.1f ps" \
+        [$inst getName] [$net getName] [[$driver getMaster] getName] $slew]
+    }
     incr moved
     while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
       set driver [$old_net getFirstOutput]
@@ -91,7 +149,29 @@ proc share_spare_leaves {} {
   puts "cts: $moved spare flops moved onto shared leaves"
 }
 
-share_spare_leaves
+# Clock pins over the slew limit on estimated wires, reported for the record
+proc report_clock_slew {name limit} {
+  set over {}
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin clocks] eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  set over [lsort -real -decreasing -index 1 $over]
+  set line [format "%s: %d of %d clock input pins over %s ps" $name [llength $over] $count $limit]
+  if {[llength $over] > 0} {
+    append line [format ", worst %.1f ps at %s" [lindex $over 0 1] [lindex $over 0 0]]
+  }
+  puts $line
+}
+
+share_spare_leaves $clock_slew_aim $flow(spare_leaf_tries)
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival once the tree stands, so the
@@ -111,6 +191,7 @@ detailed_placement
 estimate_parasitics -placement
 
 report_timing_summary cts $corners
+report_clock_slew cts $clock_slew
 set faults [concat [check_constraints] [check_legal]]
 save_stage cts
 finish_stage cts $faults
