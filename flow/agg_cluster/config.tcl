@@ -168,8 +168,14 @@ set flow(spare_set) {
   BUFx2_ASAP7_75t_R   1
 }
 
-# A buffer ahead of each bank's clock pin (Clock trees, Bank pin delay)
-set flow(bank_clock_delay) BUFx12f_ASAP7_75t_SL
+# A chain of one to three buffers ahead of each bank's clock pin lands the
+# bank's flops on the mean arrival of its merge heads. The bank's mean flop
+# insertion from its clock pin is that of the flat clock check at the slow
+# corner.
+set flow(bank_clock_delays) {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set flow(bank_clock_delay_stages) 3
+set flow(bank_clock_insertion) 188
+set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within
 # 100 um of the column. Each leaf drives two 25 fF pins, which a BUFx4f left

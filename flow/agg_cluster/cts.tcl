@@ -39,25 +39,95 @@ clock_tree_synthesis {*}$cts_options
 #
 # The top's tree on this outline reaches its flops about 40 ps after the
 # banks' flops, because its gated branches in the channel and at the merge
-# lie deeper than the bank views allow for. With the tree builder's balance
-# the flat cluster's skew was 100.4 ps at the slow corner, from the banks'
-# SRAM clocks at 393 ps to the merge's head buffers at 494 ps. Each bank
-# clock pin takes one more buffer beside it.
+# lie deeper than the bank views allow for. One BUFx12f ahead of each bank
+# clock pin held the flat cluster's skew at 84.9 ps, but left the bank flops
+# that launch the record streams 23 ps ahead of the merge heads that capture
+# them, and about 700 hold buffers on those paths. Each bank pin now takes a
+# chain of buffers that lands the bank's flops, its pin arrival plus its mean
+# insertion, on the mean arrival of its own heads. The smallest chain within
+# tolerance of the nearest is kept, and every net of it stays under the slew
+# aim.
+proc head_arrivals {pattern} {
+  set heads {}
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[regexp $pattern [get_full_name $pin] -> index]} {
+      dict lappend heads $index [get_property $pin arrival_max_rise]
+    }
+  }
+  return $heads
+}
+
+proc delay_chain {block pin net name masters} {
+  set insts {}
+  set input $net
+  set index 0
+  lassign [$pin getAvgXY] found x y
+  foreach master $masters {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_[incr index]]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x [expr {$y - [ord::microns_to_dbu [expr {$::flow(macro_halo) + 1.0 + 0.54 * $index}]]}]
+    $inst setPlacementStatus PLACED
+    lappend insts $inst
+    set input $output
+  }
+  $pin disconnect
+  $pin connect $input
+  return $insts
+}
+
+proc remove_delay_chain {pin net insts} {
+  $pin disconnect
+  $pin connect $net
+  foreach inst $insts {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
 set block [ord::get_db_block]
+estimate_parasitics -placement
+set heads [head_arrivals $flow(bank_head_pattern)]
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  regexp {(\d+)$} $bank -> index
+  if {![dict exists $heads $index]} {
+    error "cts: no head registers of $bank match $flow(bank_head_pattern)"
+  }
+  set head_mean [expr {[tcl::mathop::+ {*}[dict get $heads $index]] / [llength [dict get $heads $index]]}]
+  set target [expr {$head_mean - $flow(bank_clock_insertion)}]
   set pin [[$block findInst $bank] findITerm clk_core]
   set net [$pin getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $flow(bank_clock_delay)] ${bank}_clock_delay]
-  set delay_net [odb::dbNet_create $block ${bank}_clock_delay_net]
-  $delay_net setSigType CLOCK
-  [$delay findITerm A] connect $net
-  [$delay findITerm Y] connect $delay_net
-  $pin disconnect
-  $pin connect $delay_net
-  lassign [$pin getAvgXY] found x y
-  $delay setLocation $x [expr {$y - [ord::microns_to_dbu [expr {$flow(macro_halo) + 1.0}]]}]
-  $delay setPlacementStatus PLACED
-  set_dont_touch [get_cells ${bank}_clock_delay]
+
+  set candidates {}
+  foreach master $flow(bank_clock_delays) {
+    set masters {}
+    for {set stages 1} {$stages <= $flow(bank_clock_delay_stages)} {incr stages} {
+      lappend masters $master
+      set insts [delay_chain $block $pin $net ${bank}_clock_delay $masters]
+      estimate_parasitics -placement
+      set slew [net_slew $net]
+      foreach inst $insts {
+        set slew [expr {max($slew, [net_slew [[$inst findITerm Y] getNet]])}]
+      }
+      if {$slew <= $clock_slew_aim} {
+        lappend candidates [list [clock_arrival $bank/clk_core] [expr {$stages * [master_area $master]}] $masters]
+      }
+      remove_delay_chain $pin $net $insts
+    }
+  }
+  set best [pick_candidate $candidates $target $flow(clock_leaf_tolerance)]
+  if {$best eq ""} {
+    error "cts: no delay chain ahead of $bank meets the slew aim of $clock_slew_aim ps"
+  }
+  lassign $best arrival area masters
+  foreach inst [delay_chain $block $pin $net ${bank}_clock_delay $masters] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts [format "cts: %s clock pin at %.1f ps by %d x %s, target %.1f ps (heads' mean %.1f ps less %s ps)" \
+    $bank $arrival [llength $masters] [lindex $masters 0] $target $head_mean $flow(bank_clock_insertion)]
 }
 estimate_parasitics -placement
 
