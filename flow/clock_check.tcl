@@ -350,7 +350,7 @@ foreach clock {clk_core clk_reg} {
 # Power of the tree's buffers and gates at typical, with the clocks' own
 # activity
 if {$corner eq "typical" && $mode eq "func"} {
-  set power_file [file rootname $report_file].power.json
+  set power_file [file rootname [file rootname $report_file]].power.json
   report_power -instances [dict values $tree_cells] -format json > $power_file
   set power_channel [open $power_file]
   set power_text [read $power_channel]
