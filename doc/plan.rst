@@ -375,22 +375,58 @@ banks and the top, SRAM clock pins included.
 The tree is built of SLVT buffers. In RVT each of the bank's five levels took 45
 to 65 ps at the slow corner, which alone used more than the bank's share; SLVT
 buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
-(the SLVT share stays at a few percent). On the final layout the flat cluster's
-insertion is 491.6 ps at the slow corner with 84.9 ps of skew over every sink,
-SRAM clock pins included, 393.3 ps with 62.2 ps at the typical corner and 342.3
-ps with 49.7 ps at the fast corner (``make pnr-clock-check``). The trunk reaches
-the bank pins at 269.1 to 279.2 ps at the slow corner. The skew is held under 90
-ps, so that the ECO stages cannot use up the rest of the 100 ps. The check also
-reads the slew at every pin of both trees at each corner. It judges the sinks
-against 60 ps at the typical corner, as sign-off does; the top's sinks stay
-under 55 ps at every corner, while a buffer net inside the bank reads up to
-65.7 ps at a buffer input (the bank's layout is frozen).
+(the SLVT share stays at a few percent). With the slew limit and the bank pin
+chains below, the flat cluster's insertion is 506.1 ps at the slow corner with
+57.8 ps of skew over every sink, SRAM clock pins included, 399.2 ps with 43.0
+ps at the typical corner and 343.8 ps with 36.1 ps at the fast corner (``make
+pnr-clock-check``, the same in func and scan mode). Release 1.1's tree had
+491.6 ps with 84.9 ps at the slow corner. The trunk reaches the bank pins at
+303.7 to 305.7 ps at the slow corner. The skew is held under 90 ps, so that the
+ECO stages cannot use up the rest of the 100 ps.
 
-On the 2.5:1 outline the top's tree reached its flip-flops about 40 ps after
-the banks' flip-flops, because its gated branches at the merge and in the
-channel lie deeper than the bank views allow for, and the skew over every sink
-came to 100.4 ps. Each bank clock pin therefore takes one BUFx12f beside it,
-after the tree is built, which moves the banks' sinks about 15 ps later.
+Both levels' constraints limit the slew at every pin of the clock trees to 62
+ps (``set_max_transition -clock_path``). The tree builder aims at it, every edit
+after the tree keeps the nets that it touches under 95% of it on estimated
+wires, and sign-off's electrical check judges it at every corner. Sign-off's
+own clock check judges register and macro clock pins against 60 ps at the
+typical corner, so the limit is set where a tree that meets it at the slow
+corner stays under 60 ps at typical. Read flat on release 1.1's tree, a tree
+pin's slew at the slow corner was 1.050 to 1.527 times its slew at typical
+(median 1.363, over 25,459 pins). The lowest ratios are at the inputs of large
+buffers at the end of long wires, whose RC does not change with the corner. A
+pin at the limit at the slow corner therefore reads at most 1/1.050 of it at
+typical, and 60 ps at typical allows 63.0 ps. We take 62 ps, which holds every
+tree pin under 59.1 ps at typical. On the rebuilt tree the ratio is 1.058 or
+more (1.072 at the sinks). The clock check judges every tree pin against the
+limit at the slow, typical and fast corners in both modes, and the sinks
+against 60 ps at typical. At typical it also reports the power of the tree's
+buffers and gates with the clocks' own activity, 13.051 mW over 1,310 cells
+(release 1.1's tree drew 13.214 mW over 1,362).
+
+==========  ==========================  ==========================
+corner      worst tree pin, 1.1         worst tree pin, rebuilt
+==========  ==========================  ==========================
+slow        69.5 ps (bank buffer)       57.1 ps (bank SRAM)
+typical     65.7 ps (bank buffer)       51.1 ps (bank spare flop)
+fast        66.5 ps (bank buffer)       50.3 ps (bank spare flop)
+==========  ==========================  ==========================
+
+On the 2.5:1 outline the top's tree reaches its flip-flops later than the
+banks' flip-flops, because its gated branches at the merge and in the channel
+lie deeper than the bank views allow for. In release 1.1 one BUFx12f ahead of
+each bank clock pin held the skew at 84.9 ps, but left the banks' flip-flops
+20 to 35 ps ahead of the merge heads that capture their record streams at the
+slow corner, and the short paths from the banks' record outputs to the heads
+took 1,040 of the cluster's 3,083 hold buffers. Each bank clock pin now takes a
+chain of one to three buffers, after the tree is built, that lands the bank's
+flip-flops on the mean arrival of its own heads. The pin's target is the heads'
+mean arrival less the bank's mean flip-flop insertion from its pin (188 ps at
+the slow corner, as the clock check measures it). Two BUFx6f at each pin leave
+the banks' flip-flops between 0.8 ps after and 3.8 ps ahead of their heads at
+the slow corner, and 426 of the 2,729 hold buffers after the ECO are on chains
+from a bank output, nearly all behind bank 2, whose record pins lie above the
+heads (``make pnr-clock-hold``). A trial with 182 ps put the banks 0.1 to 5.4 ps
+after their heads and left 295 of 2,566.
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
@@ -400,16 +436,22 @@ at the fast corner) plus that lead covers most of the 50 ps and the 10 ps hold
 uncertainty, so only the shortest paths need hold buffers. The write path gives
 the lead up from a full cycle. Not every pin finds such a tap, and on the routed
 bank the SRAM pins run 0 to 35 ps ahead of the flip-flops (Clock tree and hold
-closure, in the run records). The lead is counted in the skew over every sink.
+closure, in the run records). A tap must also keep the tapped net under the
+slew aim, so on the rebuilt bank six of the eight table SRAMs keep their leaf,
+and the bank's SRAM pins run 19 ps ahead of its flip-flops on average at the
+slow corner (473.1 against 491.9 ps, flat). The lead is counted in the skew
+over every sink.
 
 The tree builder put the cluster's egress SRAMs on the banks' macro tree, which
 clocked the column about 60 ps ahead of the flip-flops that write it and took
 that much from the setup of the buffer's write data, where revision B's flag
 path ends. Their clock pins are left out of the tree, and each SRAM then takes a
-leaf buffer of its own (BUFx12f or BUFx16f, for two 25 fF pins) beside its pins,
+leaf buffer of its own (BUFx6f to BUFx16f, for two 25 fF pins) beside its pins,
 fed from the tree net within 100 um that brings it nearest to 10 ps ahead of the
-top's mean arrival. On the final layout the column runs 15 to 23 ps ahead at the
-slow corner and 8 to 16 ps at the fast one.
+top's mean arrival. Of the sizes within 2 ps of the nearest arrival the smallest
+is taken, as for the bank's SRAM leaves and the bank pin chains. On the rebuilt
+layout each SRAM takes a BUFx12f, and the column runs 11 to 17 ps ahead at the
+slow corner and 6 to 12 ps at the fast one.
 
 The trunk from the clock pin to the four bank clock pins carries double width and
 double spacing, which halves its resistance and its coupling to the strip's
@@ -489,7 +531,9 @@ Spare gate inputs are tied low. Spare flip-flops take the free-running clock
 ahead of any clock gate and the scan enable, and join the scan chains when the
 chains are stitched. The tree builder gives a spare flip-flop that stands far
 from the design's flip-flops a leaf of its own, so after the tree is built each
-such flip-flop moves onto the nearest leaf that also clocks design flip-flops.
+such flip-flop moves onto a leaf that also clocks design flip-flops, the nearest
+one that stays under the clock slew aim with it, and where none of the six
+nearest does, the leaf's driver is sized up.
 Scan
 ----
 
