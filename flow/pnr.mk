@@ -87,6 +87,13 @@ $(PNR_BUILD)/$(1)/eco.odb: $(PNR_BUILD)/$(1)/route.odb $(PNR_COMMON) flow/lib/ec
 $(PNR_BUILD)/$(1)/%.func.timing.rpt: $(PNR_BUILD)/$(1)/%.odb flow/lib/report.tcl flow/lib/checks.tcl
 	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=$$* FLOW_MODE=func)
 
+# Scan shift paths after the tree and after the ECO, one corner a session
+$(PNR_BUILD)/$(1)/cts.scan.%.rpt: $(PNR_BUILD)/$(1)/cts.odb flow/lib/scan_report.tcl flow/lib/scan.tcl
+	$$(call pnr_run,$(1),scan_report_cts_$$*,flow/lib/scan_report.tcl,$(2),$(3),FLOW_SOURCE=cts FLOW_CORNER=$$*)
+
+$(PNR_BUILD)/$(1)/eco.scan.%.rpt: $(PNR_BUILD)/$(1)/eco.odb flow/lib/scan_report.tcl flow/lib/scan.tcl
+	$$(call pnr_run,$(1),scan_report_eco_$$*,flow/lib/scan_report.tcl,$(2),$(3),FLOW_SOURCE=eco FLOW_CORNER=$$*)
+
 $(PNR_BUILD)/$(1)/place.check: $(PNR_BUILD)/$(1)/place.odb flow/check_floorplan.tcl flow/$(1)/config.tcl
 	$$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
 	touch $$@
@@ -122,6 +129,15 @@ pnr-bank-route: $(PNR_BUILD)/agg_bank/route.odb
 pnr-bank-eco: $(PNR_BUILD)/agg_bank/eco.odb
 pnr-bank-views: $(BANK_VIEWS)
 pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
+
+SCAN_REPORTS = $(foreach stage,cts eco,$(foreach corner,slow fast,$(PNR_BUILD)/$(1)/$(stage).scan.$(corner).rpt))
+
+.PHONY: pnr-bank-scan pnr-cluster-scan
+pnr-bank-scan: $(call SCAN_REPORTS,agg_bank)
+	@grep -h '^scan report' $^
+
+pnr-cluster-scan: $(call SCAN_REPORTS,agg_cluster)
+	@grep -h '^scan report' $^
 
 .PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-eco pnr-cluster-timing pnr-cluster-timing-all
 pnr-cluster-floorplan: $(PNR_BUILD)/agg_cluster/floorplan.odb
@@ -212,6 +228,23 @@ check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
 	  grep -q -- "$$pattern" $(PLACE_BAD_LOG) || { echo "placement checks missed: $$pattern"; exit 1; }; \
 	done < $(PLACE_BAD)/expected.txt
 	@echo "placement checks failed on every planted fault"
+
+# The scan report must fail on the routed bank with one scan input left open
+# and another fed from a logic gate
+SCAN_REPORT_BAD := tests/cases/scan_report_bad
+SCAN_REPORT_BAD_LOG := $(PNR_BUILD)/agg_bank/scan_report_bad.log
+
+.PHONY: check-scan-report-bad
+check-scan-report-bad: $(PNR_BUILD)/agg_bank/eco.odb flow/lib/scan_report.tcl $(PNR_COMMON)
+	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(PNR_BUILD)/agg_bank FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) \
+	  FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(BANK_SDC) FLOW_SOURCE=eco FLOW_CORNER=fast \
+	  FLOW_MUTATE=$(SCAN_REPORT_BAD)/mutate.tcl FLOW_REPORT=$(PNR_BUILD)/agg_bank/scan_report_bad.rpt \
+	  $(PNR) $(PNR_ARGS) -log $(SCAN_REPORT_BAD_LOG) flow/lib/scan_report.tcl > /dev/null; then \
+	  echo "scan report passed broken chains"; exit 1; fi
+	@while read -r pattern; do \
+	  grep -q -- "$$pattern" $(SCAN_REPORT_BAD_LOG) || { echo "scan report missed: $$pattern"; exit 1; }; \
+	done < $(SCAN_REPORT_BAD)/expected.txt
+	@echo "scan report failed on every planted fault"
 
 # Static drop of the routed levels by analyze_power_grid, with vectorless
 # activity at the typical corner. The cluster takes each bank's total power

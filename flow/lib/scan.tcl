@@ -148,6 +148,24 @@ proc port_x {name} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
+# Net from which a flop's leaf will hang: its clock net, back through buffers
+# and inverters to a port or a clock gate
+proc gate_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$cell getMaster] getName]]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return $net
+}
+
 # Order of one chain: up the west half of its stripe and down the east half,
 # snaking across bands, so that it starts and ends at the south pins.
 proc chain_order {flops band} {
