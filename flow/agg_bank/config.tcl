@@ -70,6 +70,10 @@ set flow(scan_enable) scan_en
 set flow(sync_first_stage) {*stage1*}
 set flow(reset_sync_flops) 2
 
+# Chains follow each gate net's flops along a curve, cut into runs where one
+# step would be longer than this (um). Runs are then joined nearest end first.
+set flow(scan_jump) 20.0
+
 # Spares
 # One set stands on every tile of a 24 um grid that holds rows, packed into
 # three rows about 2.3 um wide. Neighbouring sets are at most 24 um apart, so

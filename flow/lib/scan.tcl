@@ -166,37 +166,145 @@ proc gate_net {inst} {
   return $net
 }
 
-# Order of one chain: up the west half of its stripe and down the east half,
-# snaking across bands, so that it starts and ends at the south pins.
-proc chain_order {flops band} {
-  set xs [lsort -integer [lmap flop $flops {lindex [inst_center $flop] 0}]]
-  set split [lindex $xs [expr {[llength $xs] / 2}]]
-  set up {}
-  set down {}
-  foreach flop $flops {
-    lassign [inst_center $flop] x y
-    set row [expr {$y / $band}]
-    if {$x < $split} {
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend up [list $row $key $flop]
-    } else {
-      set key [expr {$row % 2 ? $x : -$x}]
-      lappend down [list $row $key $flop]
+# Place on a Hilbert curve through a square of 2^order cells a side, from the
+# lower left corner to the lower right
+proc hilbert_index {x y order} {
+  set side [expr {1 << $order}]
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
     }
   }
-  set up [lsort -integer -index 1 $up]
-  set up [lsort -integer -index 0 $up]
-  set down [lsort -integer -index 1 $down]
-  set down [lsort -integer -decreasing -index 0 $down]
-  return [lmap item [concat $up $down] {lindex $item 2}]
+  return $index
 }
 
-# Chains are cut from stripes of equal flop count, west to east, and given to
-# the scan ports of their clock in the order of the ports along the edge.
+# Curve positions of points over their bounding box, each axis scaled to
+# the whole curve
+proc hilbert_keys {points order} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+  set last [expr {(1 << $order) - 1}]
+  return [lmap point $points {
+    lassign $point x y
+    hilbert_index [expr {int(($x - $x_min) * $last / $x_span)}] [expr {int(($y - $y_min) * $last / $y_span)}] $order
+  }]
+}
+
+proc flop_distance {a b} {
+  lassign [inst_center $a] a_x a_y
+  lassign [inst_center $b] b_x b_y
+  return [expr {abs($a_x - $b_x) + abs($a_y - $b_y)}]
+}
+
+# Order of a clock domain's flops by predicted leaf
+#
+# The tree builder gives each clock gate a subtree of its own and clusters
+# the sinks of one gate net by location, about 30 to a leaf. The flops of a
+# gate net are therefore taken along a Hilbert curve over the bounding box of
+# every sink on the net (clock gates and macros too), so that a run of
+# neighbours on the chain mostly hangs from one leaf and the next leaf lies
+# beside it.
+#
+# Where the net's sinks are sparse the curve jumps. In the cluster it went
+# from the strip under bank 1 to a spare flop in the egress channel, 499 um in
+# one hop, and that layout failed the scan shift check, which lost chain 16
+# after 1,278 flops. The curve is therefore cut into runs at every step
+# longer than jump (um), and the runs are joined nearest end first, each
+# forwards or backwards, starting from the gate net that comes first along a
+# coarse curve over the nets' centres.
+proc leaf_order {flops jump} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [gate_net $flop] $flop
+  }
+
+  set centres {}
+  set ordered {}
+  dict for {net members} $groups {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [inst_center [$iterm getInst]]
+      }
+    }
+    set keys [hilbert_keys [concat [lmap flop $members {inst_center $flop}] $sinks] 16]
+    set keyed {}
+    foreach flop $members key [lrange $keys 0 [expr {[llength $members] - 1}]] {
+      lappend keyed [list $key $flop]
+    }
+    dict set ordered $net [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [inst_center $flop] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend centres [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+
+  # Runs
+  set nets [dict keys $ordered]
+  set keyed {}
+  foreach net $nets key [hilbert_keys $centres 8] {
+    lappend keyed [list $key $net]
+  }
+  set limit [ord::microns_to_dbu $jump]
+  set runs {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    set run {}
+    foreach flop [dict get $ordered [lindex $item 1]] {
+      if {[llength $run] > 0 && [flop_distance [lindex $run end] $flop] > $limit} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $flop
+    }
+    lappend runs $run
+  }
+
+  # Runs joined nearest end first
+  set order [lindex $runs 0]
+  set left [lrange $runs 1 end]
+  while {[llength $left] > 0} {
+    set tail [lindex $order end]
+    set best {}
+    for {set index 0} {$index < [llength $left]} {incr index} {
+      set run [lindex $left $index]
+      foreach reverse {0 1} end [list [lindex $run 0] [lindex $run end]] {
+        set distance [flop_distance $tail $end]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index $reverse]
+        }
+      }
+    }
+    lassign $best distance index reverse
+    set run [lindex $left $index]
+    lappend order {*}[expr {$reverse ? [lreverse $run] : $run}]
+    set left [lreplace $left $index $index]
+  }
+  puts "scan: [llength $flops] flops on [llength $nets] gate nets in [llength $runs] runs"
+  return $order
+}
+
+# Chains are cut in equal flop counts from the domain's leaf order and given
+# to the scan ports of their clock in the order of the ports along the edge.
 proc stitch_scan_chains {} {
   global flow
   set block [ord::get_db_block]
-  set band [expr {[$block getDbUnitsPerMicron] * 5}]
 
   set domains {}
   foreach flop [scan_flops] {
@@ -218,17 +326,14 @@ proc stitch_scan_chains {} {
     if {![dict exists $domains $clock]} {
       error "scan: no flops on $clock"
     }
-    set flops [dict get $domains $clock]
-    set sorted [lsort -integer -index 0 [lmap flop $flops {list [lindex [inst_center $flop] 0] $flop}]]
+    set sorted [leaf_order [dict get $domains $clock] $flow(scan_jump)]
     set ports [lsort -real -index 1 [lmap chain $chains {list $chain [port_x "scan_in\[$chain\]"]}]]
     set count [llength $chains]
     set total [llength $sorted]
     for {set index 0} {$index < $count} {incr index} {
       set first [expr {$index * $total / $count}]
       set last [expr {($index + 1) * $total / $count - 1}]
-      set members [lmap item [lrange $sorted $first $last] {lindex $item 1}]
-      set chain [lindex $ports $index 0]
-      stitch_chain $chain [chain_order $members $band]
+      stitch_chain [lindex $ports $index 0] [lrange $sorted $first $last]
     }
   }
 }
