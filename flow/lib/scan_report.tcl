@@ -121,6 +121,7 @@ foreach flop $flops {
 set same_leaf 0
 set differences {}
 set kinds {leaf {0 0 0.0} gate {0 0 0.0} across {0 0 0.0}}
+set longest {0.0 {}}
 foreach hop $hops {
   lassign $hop launch capture buffers
   if {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]} {
@@ -134,6 +135,9 @@ foreach hop $hops {
   lassign [inst_center $launch] launch_x launch_y
   lassign [inst_center $capture] capture_x capture_y
   set length [ord::dbu_to_microns [expr {abs($launch_x - $capture_x) + abs($launch_y - $capture_y)}]]
+  if {$length > [lindex $longest 0]} {
+    set longest [list $length "[$launch getName] to [$capture getName]"]
+  }
   lassign [dict get $kinds $kind] kind_count kind_buffers kind_length
   dict set kinds $kind [list [incr kind_count] [incr kind_buffers $buffers] [expr {$kind_length + $length}]]
   lappend differences [expr {[clock_pin_arrival $capture] - [clock_pin_arrival $launch]}]
@@ -233,6 +237,7 @@ dict for {kind figures} $kinds {
   lassign $figures kind_count kind_buffers kind_length
   lappend parts [format "%s %d paths, %d hold buffers, %.0f um" $kind $kind_count $kind_buffers $kind_length]
 }
+lappend parts [format "longest %.1f um, %s" {*}$longest]
 set line "scan report $stage $corner: [join $parts {; }]"
 puts $channel $line
 puts $line
