@@ -233,9 +233,10 @@ Scan and test modes
 
 Every flip-flop is a scan flip-flop except the twelve of the reset
 synchronizers. A chain joins the ``QN`` of one flip-flop to the scan input of
-the next, and some chains invert for that reason. Chains are stitched by
-location, so their lengths follow the placement. The lengths below are from the
-scan shift check of ``make signoff``. Each bank chain holds about 25 spare
+the next, and some chains invert for that reason. Each clock's flip-flops are
+ordered by the clock leaves that they will hang from and cut into chains of
+equal length (plan, *Scan*). The lengths below are from the scan shift check of
+``make signoff``. Each bank chain holds about 25 spare
 flip-flops (98 a bank), the top's chains 16 to 19 28 each, and chain 20 the
 four spare flip-flops on ``clk_reg``.
 

@@ -490,16 +490,45 @@ ahead of any clock gate and the scan enable, and join the scan chains when the
 chains are stitched. The tree builder gives a spare flip-flop that stands far
 from the design's flip-flops a leaf of its own, so after the tree is built each
 such flip-flop moves onto the nearest leaf that also clocks design flip-flops.
+
 Scan
 ----
 
 Every flip-flop is a scan flip-flop except the twelve reset-synchronizer
 flip-flops. Synthesis maps flip-flops to ``DFFHQN*``, which are swapped for
-``SDFH*`` after the floorplan and stitched by location after the first global
-placement. The bank has four chains on ``clk_core``. The top has four chains on
-``clk_core`` (``scan_in[19:16]``) and one on ``clk_reg`` (``scan_in[20]``), and
-the bank chains pass through as chains 0 to 15. No chain mixes clock domains or
-ends on a synchronizer's first stage.
+``SDFH*`` after the floorplan and stitched after the first global placement, in
+the order of the clock leaves that they will hang from. The bank has four
+chains on ``clk_core``. The top has four chains on ``clk_core``
+(``scan_in[19:16]``) and one on ``clk_reg`` (``scan_in[20]``), and the bank
+chains pass through as chains 0 to 15. No chain mixes clock domains or ends on a
+synchronizer's first stage.
+
+The tree does not exist yet when we stitch the chains, so the stitch has to
+predict the leaf that each flip-flop will join. It follows the flip-flop's clock
+net back through buffers and inverters to a clock gate or the clock port, and
+calls that net the flip-flop's gate net. The tree builder makes a subtree for
+every gate net and clusters the net's sinks by location, about 30 to a leaf
+buffer. We therefore take the flip-flops of one gate net along a Hilbert curve
+over the bounding box of all the net's sinks, so that about 30 neighbours on the
+curve mostly share a leaf and the next leaf along the curve lies beside it. The
+placer mixes flip-flops of different gate nets, and in the bank a chain stitched
+by location crossed from one gate net to another on 1,820 of the 4,699 shift
+paths, where in leaf order 30 cross. Where the curve steps more than 20 um
+(``flow(scan_jump)``) the order is cut into runs, and the runs of one clock are
+joined nearest end first. A sparse net needs this: the top's free-running clock
+also reaches the spare flip-flops in the egress channel, and its curve jumps
+between the strip and the channel. Spare flip-flops hang from the free-running
+clock, so they join its runs by location. The chains are then cut from that
+order in equal counts, so they keep their lengths and ports. The direction of a
+hop between two leaves is not chosen by arrival, because no arrival is known
+before the tree.
+
+``make pnr-bank-scan pnr-cluster-scan`` measures the result after the tree and
+after the ECO. With this order 80.1% of the bank's shift paths and 77.6% of
+the top's launch and capture on one leaf, against 39.1% and 31.5% with chains
+stitched by location, and the hold buffers on shift paths fell from 943 to 47
+in the bank and from 1,471 to 102 in the top (run record *Scan chains in leaf
+order*).
 
 The flow's constraints leave ``scan_en`` free, so that shift paths are timed and
 get hold repair, and hold ``scan_mode`` at 0 as func mode does. ``scan_mode`` only
