@@ -589,3 +589,23 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 20,509
      - ``signoff/agg_cluster_revb.txt``
+   * - scan chains in leaf order
+     - bank
+     - ECO stage
+     - +39.6
+     - 0
+     - +12.0
+     -
+     - 0
+     - 16,363
+     - ``scan_leaf_order.rst``
+   * - scan chains in leaf order
+     - cluster
+     - ECO stage
+     - +38.2
+     - 0
+     - +11.0
+     -
+     - 0
+     - 18,999
+     - ``scan_leaf_order.rst``
