@@ -127,6 +127,16 @@ command                            result
 ``make check-timing-scan``         PASS, setup +189.4 ps at slow, hold +8.5 ps at fast
 ``make pnr-clock-check``           slow FAIL (skew), typical FAIL (sink slew), fast PASS
 ``make check-scan-report-bad``     the report fails on every planted fault
+``make equiv-bank``                EQUIVALENT (exit 0) on the placed bank
+                                   (``EQUIV_NETLIST=build/agg_bank/place.v``)
+``make check-floorplan-bad``,      each fails on every planted fault
+``check-place-bad``,
+``check-outline-bad``,
+``check-scan-bad``,
+``check-spares-bad-bank``,
+``check-spares-bad-channel``
+``make check-spares-bad-wiring``   FAIL: the case fails clock and chain as planted,
+                                   but expects ``area pass``
 =================================  ========================================================
 
 Three own checks that release 1.1 passed now fail at the cluster::
@@ -138,7 +148,9 @@ Three own checks that release 1.1 passed now fail at the cluster::
 The spare area is the same 113.3 um2 as in release 1.1, 58 sets with none
 added for the share, so it is at the floor that coverage sets. The top's
 logic fell from 3,337.3 to 3,192.8 um2 with the hold buffers, and the share
-rose from 3.40% to 3.55%.
+rose from 3.40% to 3.55%. The faulty wiring case of the spare check reads
+the same layout, so it now misses its expected ``area pass`` line. One set
+less (about 1.95 um2 of the 113.3) would bring the share to 3.49%.
 
 The skew runs from the bank's SRAM clocks to the top's flops. The bank's clock
 lead now taps ``u_table.g_way[2].u_low.u_ram/clk`` at 150.7 ps against a target
