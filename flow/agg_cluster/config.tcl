@@ -173,8 +173,11 @@ set flow(spare_clock_groups) {
 set flow(spare_flops_fixed) 1
 
 # Set composition
+# One flop a set. With the shift paths stitched on their leaves the top lost
+# about 2,100 hold buffers, and the 58 sets that coverage needs then came to
+# 3.57% of its cell area with two flops each. Revision B used 13 of the 116.
 set flow(spare_set) {
-  SDFHx1_ASAP7_75t_R  2
+  SDFHx1_ASAP7_75t_R  1
   NAND2x1_ASAP7_75t_R 2
   NOR2x1_ASAP7_75t_R  2
   AOI22x1_ASAP7_75t_R 2
@@ -191,6 +194,11 @@ set flow(spare_set) {
 set flow(bank_clock_delays) {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set flow(bank_clock_delay_stages) 3
 set flow(bank_clock_insertion) 188
+# The bank's flops land this much after their heads. Bank 2's records reach
+# heads placed under its own pins over short wires, and with its flops 3.9 ps
+# ahead of them 624 hold buffers stood on those paths. The records have over
+# 140 ps of setup to give.
+set flow(bank_head_lag) 20
 set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within

@@ -225,3 +225,26 @@ proc report_clock_tree {name corners} {
   close $channel
   report_clock_skew -digits 1 >> $out_dir/$name.clock.rpt
 }
+
+# Hold repair to a margin
+#
+# The margin goes onto the hold uncertainty for the repair, which itself aims
+# just below zero. Given a margin of zero or more, the repair also pads every
+# endpoint that meets hold narrowly: at the cluster's global route, 22
+# endpoints under a 5 ps margin took 1,063 buffers that way.
+proc hold_uncertainty {} {
+  set sdc_in [open $::env(FLOW_SDC)]
+  set found [regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> value]
+  close $sdc_in
+  if {!$found} {
+    error "no hold uncertainty in $::env(FLOW_SDC)"
+  }
+  return $value
+}
+
+proc repair_hold {margin} {
+  set uncertainty [hold_uncertainty]
+  set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [all_clocks]
+  repair_timing -hold -hold_margin -0.001
+  set_clock_uncertainty -hold $uncertainty [all_clocks]
+}

@@ -185,7 +185,7 @@ report_clock_tree cts $corners
 # Repair. Hold buffers can drive long wires, so slew and load are repaired
 # after them.
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_hold $flow(hold_margin)
 repair_design
 detailed_placement
 estimate_parasitics -placement

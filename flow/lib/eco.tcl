@@ -66,22 +66,15 @@ if {[info exists flow(eco_setup_margin)]} {
 
 # Hold margin
 #
-# The margin goes onto the hold uncertainty for the repair, which itself aims
-# just below zero. Given a margin of zero or more, the repair also pads every
-# endpoint that meets hold narrowly: 679 buffers in the bank on paths with 11.5
-# ps or more of hold slack, which sign-off passes.
-set sdc_in [open $::env(FLOW_SDC)]
-regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> hold_uncertainty
-close $sdc_in
-set_clock_uncertainty -hold [expr {$hold_uncertainty + $flow(eco_hold_margin)}] [all_clocks]
+# Paths from input ports take more, since flat timing counts their budgets
+# from the mean arrival over the banks' flops too.
 if {[info exists flow(eco_port_hold_margin)]} {
   foreach {clock patterns} $flow(eco_port_hold_ports) {
     set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$flow(eco_port_hold_margin)}] \
       [get_ports $patterns -filter "direction == input"]
   }
 }
-repair_timing -hold -hold_margin -0.001
-set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
+repair_hold $flow(eco_hold_margin)
 if {[info exists flow(eco_port_hold_margin)]} {
   foreach {clock patterns} $flow(eco_port_hold_ports) {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $patterns -filter "direction == input"]

@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment $flow(signal_layers) 0.25
 global_route -congestion_report_file $out_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $flow(hold_margin)
+repair_hold $flow(hold_margin)
 repair_design
 detailed_placement
 global_route -congestion_report_file $out_dir/route.congestion.rpt
