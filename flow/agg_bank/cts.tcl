@@ -4,7 +4,7 @@
 # corner, and the tree reached 314 ps against the bank's 230 ps share. The
 # SLVT tree reaches about 225 ps with the same levels, for a few hundred cells.
 set cts_options {
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   -root_buf BUFx24_ASAP7_75t_SL
   -sink_clustering_size 30
 }

@@ -12,7 +12,7 @@
 # beside their counters the rule gained 14.1 ps of routed setup and 4.9 ps of
 # skew over every sink.
 set cts_options {
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  -buf_list {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
   -root_buf BUFx24_ASAP7_75t_SL
   -sink_clustering_size 30
   -apply_ndr none
