@@ -78,11 +78,16 @@ $(PNR_BUILD)/$(1)/route.odb: $(PNR_BUILD)/$(1)/cts.odb $(PNR_COMMON) flow/lib/ro
     flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),route,$(2),$(3))
 
-# ECO of the routed level: slew and timing repair on extracted wires. It
-# writes the level's final DEF, netlist and SPEF.
+# ECO of the routed level: slew and timing repair on extracted wires
 $(PNR_BUILD)/$(1)/eco.odb: $(PNR_BUILD)/$(1)/route.odb $(PNR_COMMON) flow/lib/eco.tcl flow/lib/checks.tcl \
     flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),eco,$(2),$(3))
+
+# Threshold swaps and smaller sizes where the ECO left slack. It writes the
+# level's final DEF, netlist and SPEF.
+$(PNR_BUILD)/$(1)/recover.odb: $(PNR_BUILD)/$(1)/eco.odb $(PNR_COMMON) flow/lib/recover.tcl flow/lib/checks.tcl \
+    flow/$(1)/config.tcl
+	$$(call pnr_stage,$(1),recover,$(2),$(3))
 
 $(PNR_BUILD)/$(1)/%.func.timing.rpt: $(PNR_BUILD)/$(1)/%.odb flow/lib/report.tcl flow/lib/checks.tcl
 	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=$$* FLOW_MODE=func)
@@ -112,7 +117,8 @@ $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).
 $(PNR_BUILD)/agg_bank/agg_bank.lef $(PNR_BUILD)/agg_bank/agg_bank.pins.txt: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
 $(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
 
-.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-eco pnr-bank-views pnr-bank-timing
+.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-eco pnr-bank-recover \
+  pnr-bank-views pnr-bank-timing
 pnr-bank-floorplan: $(PNR_BUILD)/agg_bank/floorplan.odb
 pnr-bank-grid: $(PNR_BUILD)/agg_bank/grid.odb
 pnr-bank-place: $(PNR_BUILD)/agg_bank/place.odb
@@ -120,10 +126,12 @@ pnr-bank-check: $(PNR_BUILD)/agg_bank/place.check
 pnr-bank-cts: $(PNR_BUILD)/agg_bank/cts.odb
 pnr-bank-route: $(PNR_BUILD)/agg_bank/route.odb
 pnr-bank-eco: $(PNR_BUILD)/agg_bank/eco.odb
+pnr-bank-recover: $(PNR_BUILD)/agg_bank/recover.odb
 pnr-bank-views: $(BANK_VIEWS)
 pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
 
-.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-eco pnr-cluster-timing pnr-cluster-timing-all
+.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-eco \
+  pnr-cluster-recover pnr-cluster-timing pnr-cluster-timing-all
 pnr-cluster-floorplan: $(PNR_BUILD)/agg_cluster/floorplan.odb
 pnr-cluster-grid: $(PNR_BUILD)/agg_cluster/grid.odb
 pnr-cluster-place: $(PNR_BUILD)/agg_cluster/place.odb
@@ -131,6 +139,7 @@ pnr-cluster-check: $(PNR_BUILD)/agg_cluster/place.check
 pnr-cluster-cts: $(PNR_BUILD)/agg_cluster/cts.odb
 pnr-cluster-route: $(PNR_BUILD)/agg_cluster/route.odb
 pnr-cluster-eco: $(PNR_BUILD)/agg_cluster/eco.odb
+pnr-cluster-recover: $(PNR_BUILD)/agg_cluster/recover.odb
 pnr-cluster-timing: $(PNR_BUILD)/agg_cluster/place.func.timing.rpt
 pnr-cluster-timing-all: $(foreach stage,place cts route,$(PNR_BUILD)/agg_cluster/$(stage).func.timing.rpt)
 

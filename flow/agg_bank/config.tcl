@@ -127,3 +127,18 @@ set flow(hold_margin) 5
 # hold below the flow, and about 5 ps by which a bank's paths read worse in
 # flat timing of the cluster than alone.
 set flow(eco_hold_margin) 10
+
+# Recovery after the ECO keeps 30 ps of setup. The bank's ECO sets no margin
+# of its own, but every level must meet setup by 30 ps at sign-off, and
+# sign-off reads the bank a little better than the flow does (+89.1 against
+# +76.5 ps at release 1.1).
+set flow(recover_setup_margin) 30
+
+# A change is kept only with 2 ps beyond the margin, for the wires that the
+# router lays anew and for the loads that later changes shift.
+set flow(recover_guard) 2.0
+
+# The cluster times the bank on its views and takes what the port paths have
+# beyond their budgets. With the port paths recovered too, scan_en into the
+# banks missed setup by 137.4 ps in the cluster's ECO, so they are kept.
+set flow(recover_keep_ports) 1

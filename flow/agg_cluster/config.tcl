@@ -213,3 +213,13 @@ set flow(eco_port_hold_ports) {
 # block's step registers met setup by 7.8 ps in the flow and missed it by
 # 11.2 ps at sign-off.
 set flow(eco_setup_margin) 30
+
+# Recovery after the ECO keeps the ECO's 30 ps of setup
+set flow(recover_setup_margin) $flow(eco_setup_margin)
+set flow(recover_guard) 2.0
+
+# Port paths are kept as they are. With them recovered, flat timing of the
+# cluster missed the recovery check of bank 3's reset synchronizer by 53.4
+# ps, on the reset buffers from rst_core_n, which the cluster's own timing
+# reads up to the bank's pin only.
+set flow(recover_keep_ports) 1

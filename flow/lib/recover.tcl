@@ -1,0 +1,432 @@
+# Leakage and size recovery on the routed database, after the ECO stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_root/flow/lib/checks.tcl
+
+# Setup and hold are judged at slow and fast. Power is read at typical.
+set corners {slow fast typical}
+set timing_corners {slow fast}
+load_stage $out_dir/eco.odb $corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+read_parasitics_model
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/eco.spef
+}
+
+# Figures before and after: timing, cell area, and power at typical by group.
+# The macros' power is left out of the logic's.
+proc report_recovery {name} {
+  global out_dir timing_corners
+  report_timing_summary $name $timing_corners
+  report_power -corner typical -digits 4 > $out_dir/$name.power.rpt
+  set channel [open $out_dir/$name.power.rpt]
+  set logic 0.0
+  set leakage 0.0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> group internal switching leak total]} {
+      set logic [expr {$logic + $total}]
+      set leakage [expr {$leakage + $leak}]
+    }
+  }
+  close $channel
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] eq "CORE"} {
+      set area [expr {$area + [master_size $master]}]
+    }
+  }
+  puts [format "%s: logic power %.3f mW, logic leakage %.2f uW at typical, standard cell area %.1f um2" \
+    $name [expr {$logic * 1e3}] [expr {$leakage * 1e6}] $area]
+}
+
+report_recovery recover_before
+
+# Cells left alone: macros, clock tree cells, spares and dont_touch cells
+set block [ord::get_db_block]
+set kept {}
+set masters {}
+set origins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]
+      || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend kept $inst
+      break
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend kept $inst
+  }
+}
+
+# A level above that times this one on its views can rely on port paths
+# being faster than their budgets, so where flow(recover_keep_ports) is set,
+# the cells on paths from input ports and to output ports stay as they are
+if {[info exists flow(recover_keep_ports)] && $flow(recover_keep_ports)} {
+  set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
+    [get_fanin -to [all_outputs] -only_cells]]
+  foreach cell $port_cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![$inst isDoNotTouch]} {
+      lappend kept $inst
+    }
+  }
+}
+set kept [lsort -unique $kept]
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "recover: [llength $kept] clock tree, spare and port path cells kept as they are"
+
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set origins [$inst getName] [$inst getOrigin]
+}
+
+# Hold is judged with the ECO's margin on the uncertainty, and on input ports
+# with its port margin, for the whole recovery
+set sdc_in [open $::env(FLOW_SDC)]
+regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> hold_uncertainty
+close $sdc_in
+
+proc hold_margins {on} {
+  global flow hold_uncertainty
+  set margin [expr {$on ? $flow(eco_hold_margin) : 0}]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $margin}] [all_clocks]
+  if {[info exists flow(eco_port_hold_margin)]} {
+    set port_margin [expr {$on ? $flow(eco_port_hold_margin) : 0}]
+    foreach {clock patterns} $flow(eco_port_hold_ports) {
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$port_margin}] \
+        [get_ports $patterns -filter "direction == input"]
+    }
+  }
+}
+
+set setup_before [worst_slack -max]
+set setup_goal [expr {min($setup_before, $flow(recover_setup_margin) + $flow(recover_guard))}]
+hold_margins 1
+
+# The repair's own power recovery (repair_timing -recover_power) takes its
+# whole result back when the worst path ends a fraction of a picosecond under
+# the margin, which it did on the bank at 30 and 31 ps. Cells are therefore
+# changed one at a time. A change is kept while the level's worst setup slack
+# stays at the goal and the cell's pins keep the hold slack they had. The
+# slack at the cell's own pins only picks the candidates: a run on the bank
+# that judged by them alone ended 33 ps under the margin.
+proc cell_slacks {cell} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+proc try_master {cell master} {
+  global flow setup_goal
+  lassign [cell_slacks $cell] setup hold
+  if {$setup < $flow(recover_setup_margin) + $flow(recover_guard)} {
+    return 0
+  }
+  set before [get_property $cell ref_name]
+  replace_cell $cell $master
+  lassign [cell_slacks $cell] setup_after hold_after
+  if {[worst_slack -max] >= $setup_goal && $hold_after >= min($hold, 0.0)} {
+    return 1
+  }
+  replace_cell $cell $before
+  return 0
+}
+
+proc cell_kind {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} kind
+  return $kind
+}
+
+proc cell_vt {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+    return ""
+  }
+  return $vt
+}
+
+# Changed cells on the worst path go back to their first master, or with
+# same_footprint to its threshold at their present size, until the worst
+# setup slack reaches the goal or the path holds no such cell
+proc take_back {goal same_footprint} {
+  global masters
+  set count 0
+  while {[worst_slack -max] < $goal} {
+    set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+    set undone 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {![dict exists $masters $name]} {
+        continue
+      }
+      set now [get_property $cell ref_name]
+      set first [dict get $masters $name]
+      if {$first eq $now} {
+        continue
+      }
+      if {$same_footprint} {
+        set first "[cell_kind $now]_ASAP7_75t_[cell_vt $first]"
+      }
+      if {$first ne $now} {
+        replace_cell $cell $first
+        incr undone
+      }
+    }
+    if {$undone == 0} {
+      break
+    }
+    incr count $undone
+  }
+  return $count
+}
+
+# Library cells by function, threshold and size. Sizes of one function share
+# the name ahead of the drive and the signal pins.
+proc usable {master} {
+  if {[string match HB*xp67_ASAP7* $master]} {
+    return 1
+  }
+  foreach pattern $::dont_use {
+    if {[string match $pattern $master]} {
+      return 0
+    }
+  }
+  return [expr {[llength [get_lib_cells -quiet $master]] > 0}]
+}
+
+proc signal_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return [lsort $pins]
+}
+
+set sizes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    if {[regexp {^(.+)x\d+(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $name -> function fraction vt] && [usable $name]} {
+      dict lappend sizes "$function $vt [signal_pins $master]" [list [master_size $master] $name]
+    }
+  }
+}
+
+proc smaller_sizes {master} {
+  global sizes
+  set name [$master getName]
+  if {![regexp {^(.+)x\d+(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $name -> function fraction vt]} {
+    return {}
+  }
+  set area [master_size $master]
+  set found {}
+  foreach entry [lsort -real -decreasing -index 0 [dict get $sizes "$function $vt [signal_pins $master]"]] {
+    if {[lindex $entry 0] < $area} {
+      lappend found [lindex $entry 1]
+    }
+  }
+  return $found
+}
+
+# Candidates, the cells with the most setup slack first
+set candidates {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]
+      || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName]] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  lappend candidates [list [lindex [cell_slacks $cell] 0] $inst $cell]
+}
+set candidates [lsort -real -decreasing -index 0 $candidates]
+puts "recover: [llength $candidates] candidate cells"
+
+# Threshold swaps: SLVT to LVT, then LVT to RVT
+foreach {from to} {SL L L R} {
+  set count 0
+  foreach entry $candidates {
+    lassign $entry slack inst cell
+    set master [get_property $cell ref_name]
+    if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_$to" target] || ![usable $target]} {
+      continue
+    }
+    incr count [try_master $cell $target]
+  }
+  puts "recover: $count swaps from $from to $to"
+}
+
+# Smaller sizes, in steps while the cell keeps its margins. Registers keep
+# their size, because a new size changes the load on the clock leaf.
+set count 0
+foreach entry $candidates {
+  lassign $entry slack inst cell
+  if {[[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach target [smaller_sizes [$inst getMaster]] {
+    if {![try_master $cell $target]} {
+      break
+    }
+    incr count
+  }
+}
+puts "recover: $count downsizing steps"
+
+# A change also moves the load and slew that its driver sees, which the
+# cell's own pins do not show. Changed cells on the worst path go back to
+# their first master until the level is as good as before, or at its margin
+# and guard.
+puts "recover: [take_back $setup_goal 0] changes taken back on paths under [format %.1f $setup_goal] ps"
+
+repair_timing -hold -hold_margin -0.001
+hold_margins 0
+
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
+# Changes by kind. A swap between thresholds keeps the footprint and its
+# wires. A new size or a new cell is legalized with every other cell locked.
+set swaps {}
+set resized {}
+set added {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+    continue
+  }
+  set before [dict get $masters $name]
+  if {$before eq $master} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {[cell_kind $before] eq [cell_kind $master]} {
+    dict incr swaps "[cell_vt $before] to [cell_vt $master]"
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend resized $inst
+  }
+}
+set removed [expr {[dict size $masters] + [llength $added] - [llength [$block getInsts]]}]
+dict for {kind count} $swaps {
+  puts "recover: $count threshold swaps $kind"
+}
+puts "recover: [llength $resized] resized cells, [llength $added] new cells, $removed removed cells"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of the moved, resized and new cells are routed anew
+set touched {}
+foreach inst [concat $resized $added] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $origins $name] && [dict get $origins $name] ne [$inst getOrigin]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+puts "recover: [dict size $touched] touched nets"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/recover.congestion.rpt
+
+lassign [split $flow(signal_layers) -] bottom top
+detailed_route -output_drc $out_dir/recover.drc.rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top
+
+# Fill
+filler_placement {DECAP* FILLER*}
+global_connect
+check_placement
+
+save_stage recover
+
+# Timing on extracted wires. Where the new wires cost setup below the margin,
+# changed cells on the late paths take their first threshold back, which
+# keeps every wire, and the stage is written again.
+read_extraction recover $corners
+set final_goal [expr {min($setup_before, $flow(recover_setup_margin))}]
+set restored [take_back $final_goal 1]
+puts "recover: $restored cells take their first threshold back on extracted wires"
+if {$restored > 0} {
+  save_stage recover
+}
+report_recovery recover
+
+# The stage fails if it gave away more setup than the goal, or hold
+set faults {}
+set setup_after [worst_slack -max -corner slow]
+if {$setup_after < $final_goal} {
+  lappend faults [format "setup WNS %.1f ps at slow under the goal of %.1f ps" $setup_after $final_goal]
+}
+set hold_after [worst_slack -min -corner fast]
+if {$hold_after < 0} {
+  lappend faults [format "hold WNS %.1f ps at fast" $hold_after]
+}
+finish_stage recover $faults
+file copy -force $out_dir/recover.def $out_dir/final.def
+file copy -force $out_dir/recover.v $out_dir/final.v
