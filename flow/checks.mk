@@ -3,8 +3,11 @@
 include tools/simulation.mk
 
 # CHECK_LAYOUT names the folder of the layout under check: revision A's by
-# default, build/revision_b for revision B
+# default, build/revision_b for revision B. CHECK_STAGE names its last stage,
+# whose database and SPEF the checks read (recover for revision A, eco for
+# revision B).
 CHECK_LAYOUT ?= $(PNR_BUILD)
+CHECK_STAGE ?= $(FINAL_STAGE)
 CHECKS_OUT ?= $(PNR_BUILD)/checks
 CHECK_LAYOUT_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) CHECK_THREADS=$(PNR_THREADS)
 
@@ -109,8 +112,8 @@ TIMING_OUT := $(CHECKS_OUT)/timing
 
 # $(1) mode, $(2) SDC, $(3) output folder
 flat_timing_command = SIGNOFF_MODE=$(1) CHECK_SDC=$(2) CHECK_BANK_SDC=$(BANK_SDC) CHECK_OUT=$(3) $(CHECK_LAYOUT_ENV) \
-  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(CHECK_LAYOUT)/agg_bank/eco.spef \
-  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(CHECK_LAYOUT)/agg_cluster/eco.spef \
+  CHECK_BANK_NETLIST=$(BANK_ROUTED) CHECK_BANK_SPEF=$(CHECK_LAYOUT)/agg_bank/$(CHECK_STAGE).spef \
+  CHECK_CLUSTER_NETLIST=$(CLUSTER_ROUTED) CHECK_CLUSTER_SPEF=$(CHECK_LAYOUT)/agg_cluster/$(CHECK_STAGE).spef \
   $(PNR) $(PNR_ARGS) flow/checks/flat_timing.tcl
 
 .PHONY: check-timing check-timing-func check-timing-scan check-timing-bad
@@ -131,7 +134,7 @@ CELLS_OUT := $(CHECKS_OUT)/cells
 CELLS_BAD := tests/cases/cells_bad
 
 # $(1) level, $(2) more settings
-cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_LAYOUT)/$(1)/eco.odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
+cells_command = CHECK_LEVEL=$(1) CHECK_DB=$(CHECK_LAYOUT)/$(1)/$(CHECK_STAGE).odb $(2) $(PNR) $(PNR_ARGS) flow/checks/cells.tcl
 
 .PHONY: check-cells check-cells-bank check-cells-cluster check-cells-bad
 check-cells-bank check-cells-cluster: check-cells-%:
@@ -222,7 +225,7 @@ checks-bad: $(BAD_CASES)
 # views of the final bank and revision B's on the revision B bank's, then the
 # sign-off runs and the own checks go one after another. A missed step does
 # not stop the ones after it, and the target fails at the end.
-SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=eco
+SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=$(FINAL_STAGE)
 SIGNOFF_STEPS := signoff-bank signoff-cluster pnr-bank-check pnr-cluster-check $(OWN_CHECKS) pnr-clock-check
 REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan \
   pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster
@@ -248,7 +251,7 @@ signoff-cluster-revb:
 # in the spare area and coverage as before it, and are reported apart (see
 # flow/checks/spares.py).
 revision-b-checks:
-	$(MAKE) --no-print-directory -k CHECK_LAYOUT=$(PNR_BUILD)/revision_b CHECKS_OUT=$(PNR_BUILD)/checks/revision_b \
+	$(MAKE) --no-print-directory -k CHECK_LAYOUT=$(PNR_BUILD)/revision_b CHECK_STAGE=eco CHECKS_OUT=$(PNR_BUILD)/checks/revision_b \
 	  $(REVISION_B_OWN_CHECKS)
 
 # Revision B alone, on a built revision A

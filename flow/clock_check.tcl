@@ -60,9 +60,9 @@ read_sdc $flow_root/constraints/agg_cluster.sdc
 set_propagated_clock [all_clocks]
 
 # Extracted wires of the top and of each bank
-read_spef $cluster_dir/eco.spef
+read_spef $cluster_dir/$::env(CLOCK_STAGE).spef
 foreach bank $banks {
-  read_spef -path $bank $bank_dir/eco.spef
+  read_spef -path $bank $bank_dir/$::env(CLOCK_STAGE).spef
 }
 
 # Sinks: register and macro clock pins. Clock gates pass the clock on and are

@@ -8,9 +8,9 @@ PYTHON_EXE ?= python3
 
 # Views of revision A
 # The bank's come from the rules of the layout flow. The cluster's come from
-# its ECO stage with the bank's views loaded.
-$(PNR_BUILD)/agg_cluster/agg_cluster_%.lib: $(PNR_BUILD)/agg_cluster/eco.odb flow/lib/abstract.tcl $(BANK_VIEWS) $(PNR_COMMON)
-	$(call pnr_run,agg_cluster,abstract_$*,flow/lib/abstract.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC),FLOW_CORNER=$* FLOW_SOURCE=eco)
+# its last stage with the bank's views loaded.
+$(PNR_BUILD)/agg_cluster/agg_cluster_%.lib: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb flow/lib/abstract.tcl $(BANK_VIEWS) $(PNR_COMMON)
+	$(call pnr_run,agg_cluster,abstract_$*,flow/lib/abstract.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(FINAL_STAGE))
 
 $(PNR_BUILD)/agg_cluster/agg_cluster.lef $(PNR_BUILD)/agg_cluster/agg_cluster.pins.txt: $(PNR_BUILD)/agg_cluster/agg_cluster_slow.lib
 
@@ -65,18 +65,18 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).pins.txt: $(3)/$(2).pins.txt
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(3)/$(4)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(3),$(corner),$(5))))
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(3)/eco.odb $(3)/eco.spef $(6) flow/lib/handoff_sdc.tcl $(8) $(PNR_COMMON)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(3)/$(basename $(5)).odb $(3)/$(5) $(6) flow/lib/handoff_sdc.tcl $(8) $(PNR_COMMON)
 	$$(pnr_check_tool)
 	@mkdir -p $$(@D)
 	FLOW_LEVEL=$(2) FLOW_OUT=$(3) FLOW_SDC=$(6) FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(7) \
-	FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) HANDOFF_MODE=$$* HANDOFF_OUT=$$@ \
+	FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_SOURCE=$(basename $(5)) HANDOFF_MODE=$$* HANDOFF_OUT=$$@ \
 	$(PNR) $(PNR_ARGS) -log $(3)/handoff_sdc_$$*.log flow/lib/handoff_sdc.tcl > /dev/null
 	@grep -q 'create_clock -name clk_core' $$@ && ! grep -q '^[[:space:]]*source[[:space:]]\|at_mean_arrival\|SIGNOFF_MODE' $$@ || \
 	  { echo "handoff: $$@ has no clock or still needs the project's SDC helper"; rm -f $$@; exit 1; }
 endef
 
-$(eval $(call handoff_level,A,agg_bank,$(PNR_BUILD)/agg_bank,final.v,eco.spef,$(BANK_SDC),$(PNR_BUILD),))
-$(eval $(call handoff_level,A,agg_cluster,$(PNR_BUILD)/agg_cluster,final.v,eco.spef,$(CLUSTER_SDC),$(PNR_BUILD),$(BANK_VIEWS)))
+$(eval $(call handoff_level,A,agg_bank,$(PNR_BUILD)/agg_bank,final.v,$(FINAL_STAGE).spef,$(BANK_SDC),$(PNR_BUILD),))
+$(eval $(call handoff_level,A,agg_cluster,$(PNR_BUILD)/agg_cluster,final.v,$(FINAL_STAGE).spef,$(CLUSTER_SDC),$(PNR_BUILD),$(BANK_VIEWS)))
 $(eval $(call handoff_level,B,agg_bank,$(REVISION_B_DIR)/agg_bank,final.v,eco.spef,$(BANK_SDC),$(REVISION_B_DIR),))
 $(eval $(call handoff_level,B,agg_cluster,$(REVISION_B_DIR)/agg_cluster,final.v,eco.spef,$(CLUSTER_SDC),$(REVISION_B_DIR),$(REVISION_B_BANK_VIEWS)))
 

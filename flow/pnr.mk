@@ -99,17 +99,23 @@ endef
 
 $(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),))
 
+# The last stage of a routed level. Its database and SPEF, and the final DEF
+# and netlist, are what views, GDS, hand-off, the own checks and revision B
+# read.
+FINAL_STAGE := recover
+
 # Bank views for the cluster, one corner a session, from the final bank and
 # its extracted SPEF. A cluster trial can start from the placed bank
 # (BANK_VIEW_SOURCE=place), but its clock pin then carries the whole
 # unbuffered clock net.
-BANK_VIEW_SOURCE ?= eco
+BANK_VIEW_SOURCE ?= $(FINAL_STAGE)
 BANK_CORNERS := slow typical fast
 BANK_VIEWS := $(PNR_BUILD)/agg_bank/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib)
-BANK_VIEW_SPEF := $(if $(filter route eco,$(BANK_VIEW_SOURCE)),$(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).spef)
+BANK_VIEW_SPEF := $(if $(filter route eco recover,$(BANK_VIEW_SOURCE)),$(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).spef)
 
 $(PNR_BUILD)/agg_bank/route.spef: $(PNR_BUILD)/agg_bank/route.odb
 $(PNR_BUILD)/agg_bank/eco.spef: $(PNR_BUILD)/agg_bank/eco.odb
+$(PNR_BUILD)/agg_bank/recover.spef: $(PNR_BUILD)/agg_bank/recover.odb
 
 $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb $(BANK_VIEW_SPEF) flow/lib/abstract.tcl $(PNR_COMMON)
 	$(call pnr_run,agg_bank,abstract_$*,flow/lib/abstract.tcl,$(BANK_NETLIST),$(BANK_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(BANK_VIEW_SOURCE))
@@ -239,8 +245,10 @@ pnr-ir: $(PNR_BUILD)/agg_bank/route.ir.rpt $(PNR_BUILD)/agg_cluster/route.ir.rpt
 # Clock trees of the routed cluster, the banks read flat, one corner a
 # session: clk_core insertion and skew, clk_reg's, the egress SRAMs' lead and
 # the slew at every tree pin, the sinks' judged at CLOCK_SLEW_CORNERS.
-# CHECK_LAYOUT names the layout's folder, as for the own checks.
+# CHECK_LAYOUT names the layout's folder and CHECK_STAGE its last stage, as
+# for the own checks.
 CHECK_LAYOUT ?= $(PNR_BUILD)
+CHECK_STAGE ?= $(FINAL_STAGE)
 CLOCK_MAX_INSERTION ?= 595
 CLOCK_MAX_SKEW ?= 100
 CLOCK_MAX_SLEW ?= 60
@@ -252,13 +260,14 @@ define clock_check
 FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_CORNER=$(1) \
   CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_MAX_SLEW=$(5) \
   CLOCK_JUDGE_SLEW=$(if $(filter $(1),$(CLOCK_SLEW_CORNERS)),1,0) CLOCK_BANK_DIR=$(CHECK_LAYOUT)/agg_bank \
-  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_REPORT=$(4) \
+  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_STAGE=$(CHECK_STAGE) CLOCK_REPORT=$(4) \
   $(PNR) $(PNR_ARGS) -log $(basename $(4)).log flow/clock_check.tcl > /dev/null
 endef
 
 # The report keeps its name only when the check passes. Its lines are shown
 # either way, and a run that ends without one fails.
-$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/eco.odb $(CHECK_LAYOUT)/agg_bank/eco.odb flow/clock_check.tcl
+$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/$(CHECK_STAGE).odb $(CHECK_LAYOUT)/agg_bank/$(CHECK_STAGE).odb \
+    flow/clock_check.tcl
 	$(pnr_check_tool)
 	@rm -f $@.new
 	@$(call clock_check,$*,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$@.new,$(CLOCK_MAX_SLEW)); status=$$?; \
@@ -278,7 +287,7 @@ CLOCK_BAD_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad.rpt
 CLOCK_BAD_SLEW_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad_slew.rpt
 
 .PHONY: check-clock-bad
-check-clock-bad: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb
+check-clock-bad: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb
 	$(pnr_check_tool)
 	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT),$(CLOCK_MAX_SLEW)); then \
 	  echo "clock check passed a tree over its insertion limit"; exit 1; fi
@@ -305,10 +314,10 @@ define merge_gds
 	  -r flow/lib/merge_gds.py > $(PNR_BUILD)/$(1)/gds.log 2>&1
 endef
 
-$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/eco.odb flow/lib/merge_gds.py
+$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb flow/lib/merge_gds.py
 	$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS))
 
-$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
+$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
 	$(call merge_gds,agg_cluster,$(CLUSTER_LEFS),$(CELL_GDS) $(PNR_BUILD)/agg_bank/final.gds)
 
 .PHONY: pnr-gds
@@ -331,10 +340,10 @@ define layout_image
 	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/$(notdir $(basename $@)).image.log 2>&1
 endef
 
-doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/eco.odb doc/images/layout_image.tcl
+doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb doc/images/layout_image.tcl
 	$(call layout_image,agg_bank,$(BANK_LEFS),$(PNR_BUILD)/agg_bank/final.def)
 
-doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/eco.odb doc/images/layout_image.tcl
+doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb doc/images/layout_image.tcl
 	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/final.def)
 
 .PHONY: layout-images

@@ -5,14 +5,14 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corners {slow fast}
-load_stage $eco_rev_a/eco.odb $corners
+load_stage $eco_rev_a/recover.odb $corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 read_parasitics_model
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 foreach corner $corners {
-  read_spef -corner $corner $eco_rev_a/eco.spef
+  read_spef -corner $corner $eco_rev_a/recover.spef
 }
 
 set block [ord::get_db_block]
@@ -853,7 +853,7 @@ puts "eco: simulation of $patterns patterns ([ones $stale] stale partials, [ones
 # Timing after the patch, with the new wires estimated from placement
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $eco_rev_a/eco.spef
+  read_spef -corner $corner $eco_rev_a/recover.spef
 }
 set slack_estimate [group_slacks $endpoint_groups]
 

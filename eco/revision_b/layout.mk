@@ -1,4 +1,5 @@
-# Revision B: metal-only ECO of the routed revision A layouts
+# Revision B: metal-only ECO of the routed revision A layouts, from the last
+# stage of each level (recover.odb and recover.spef)
 #
 # A level runs a mapping stage (patch.tcl and mapping.rpt) and a rewire stage
 # (eco.odb, final.def, final.v, eco.spef) under build/revision_b/LEVEL/,
@@ -25,7 +26,7 @@ define eco_b_run
 endef
 
 # Bank
-$(ECO_B)/agg_bank/patch.tcl: $(PNR_BUILD)/agg_bank/eco.odb eco/revision_b/bank.tcl $(ECO_B_SCRIPTS)
+$(ECO_B)/agg_bank/patch.tcl: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb eco/revision_b/bank.tcl $(ECO_B_SCRIPTS)
 	$(call eco_b_run,agg_bank,map,eco/revision_b/bank.tcl,$(BANK_NETLIST),$(BANK_SDC))
 
 $(ECO_B)/agg_bank/eco.odb: $(ECO_B)/agg_bank/patch.tcl eco/revision_b/rewire.tcl $(ECO_B_SCRIPTS)
@@ -39,7 +40,7 @@ $(ECO_B)/agg_bank/final.gds: $(ECO_B)/agg_bank/eco.odb flow/lib/merge_gds.py
 	$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS))
 
 # Cluster
-$(ECO_B)/agg_cluster/patch.tcl: $(PNR_BUILD)/agg_cluster/eco.odb eco/revision_b/cluster.tcl $(ECO_B_SCRIPTS) $(REVISION_B_BANK_VIEWS)
+$(ECO_B)/agg_cluster/patch.tcl: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb eco/revision_b/cluster.tcl $(ECO_B_SCRIPTS) $(REVISION_B_BANK_VIEWS)
 	$(call eco_b_run,agg_cluster,map,eco/revision_b/cluster.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC))
 
 $(ECO_B)/agg_cluster/eco.odb: $(ECO_B)/agg_cluster/patch.tcl eco/revision_b/rewire.tcl $(ECO_B_SCRIPTS)

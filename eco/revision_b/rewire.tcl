@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/lib/checks.tcl
 
 set corners {slow fast}
-load_stage $eco_rev_a/eco.odb $corners
+load_stage $eco_rev_a/recover.odb $corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 read_parasitics_model

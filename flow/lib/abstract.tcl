@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(FLOW_CORNER)
 set source_stage $::env(FLOW_SOURCE)
-set routed [expr {$source_stage in {route eco}}]
+set routed [expr {$source_stage in {route eco recover}}]
 
 # One corner a session. With several corners loaded, the fast view takes the
 # slow clock-to-output and hides hold at the level above.

@@ -11,8 +11,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(HANDOFF_MODE)
 set target $::env(HANDOFF_OUT)
 
-load_stage $out_dir/eco.odb {slow}
-read_spef -corner slow $out_dir/eco.spef
+load_stage $out_dir/$::env(FLOW_SOURCE).odb {slow}
+read_spef -corner slow $out_dir/$::env(FLOW_SOURCE).spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_constraints $::env(FLOW_SDC)
