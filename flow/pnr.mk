@@ -228,6 +228,28 @@ check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
 	done < $(PLACE_BAD)/expected.txt
 	@echo "placement checks failed on every planted fault"
 
+# The recovery stage must fail on the bank when it may spend more setup than
+# the margin. It runs on copies of the bank's ECO outputs in a folder of its own.
+RECOVER_BAD := tests/cases/recover_bad
+RECOVER_BAD_DIR := $(PNR_BUILD)/agg_bank/recover_bad
+
+.PHONY: check-recover-bad
+check-recover-bad: $(PNR_BUILD)/agg_bank/eco.odb $(PNR_COMMON) flow/lib/recover.tcl
+	$(pnr_check_tool)
+	@rm -rf $(RECOVER_BAD_DIR)
+	@mkdir -p $(RECOVER_BAD_DIR)
+	cp $(PNR_BUILD)/agg_bank/eco.odb $(PNR_BUILD)/agg_bank/eco.spef $(RECOVER_BAD_DIR)/
+	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(RECOVER_BAD_DIR) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
+	  FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_CASE=$(RECOVER_BAD) $(PNR) $(PNR_ARGS) -log $(RECOVER_BAD_DIR)/recover.log flow/lib/recover.tcl > /dev/null; then \
+	  echo "recovery passed a level that lost its setup margin"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(RECOVER_BAD_DIR)/recover.log || { echo "recovery missed: $$line"; exit 1; }; \
+	done < $(RECOVER_BAD)/expected.txt
+	@test ! -e $(RECOVER_BAD_DIR)/recover.odb -a ! -e $(RECOVER_BAD_DIR)/final.def || \
+	  { echo "recovery left its outputs under their own names"; exit 1; }
+	@echo "recovery failed on the level that lost its setup margin"
+
 # Static drop of the routed levels by analyze_power_grid, with vectorless
 # activity at the typical corner. The cluster takes each bank's total power
 # from the bank's own run.
