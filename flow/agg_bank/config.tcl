@@ -142,3 +142,8 @@ set flow(recover_guard) 2.0
 # beyond their budgets. With the port paths recovered too, scan_en into the
 # banks missed setup by 137.4 ps in the cluster's ECO, so they are kept.
 set flow(recover_keep_ports) 1
+
+# Revision B's patch paths keep their slack. Recovered with the rest, the
+# bank's stale-marker compare into u_merge.b4_data missed setup by 71.9 ps in
+# revision B's rewire.
+set flow(recover_keep_spare_groups) 1

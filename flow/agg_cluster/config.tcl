@@ -223,3 +223,8 @@ set flow(recover_guard) 2.0
 # ps, on the reset buffers from rst_core_n, which the cluster's own timing
 # reads up to the bank's pin only.
 set flow(recover_keep_ports) 1
+
+# Revision B's patch paths keep their slack. Recovered with the rest, the
+# bank's stale-marker compare into u_merge.b4_data missed setup by 71.9 ps in
+# revision B's rewire.
+set flow(recover_keep_spare_groups) 1

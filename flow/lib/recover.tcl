@@ -89,11 +89,29 @@ if {[info exists flow(recover_keep_ports)] && $flow(recover_keep_ports)} {
     }
   }
 }
+# Revision B rewires spare cells into the paths around flow(spare_groups)
+# and can resize nothing, so the cells before and after those registers keep
+# the slack that it needs
+if {[info exists flow(recover_keep_spare_groups)] && $flow(recover_keep_spare_groups)} {
+  set group_cells [get_cells -quiet [dict keys $flow(spare_groups)]]
+  set group_cells [concat $group_cells \
+    [get_fanin -to [get_pins -of_objects $group_cells -filter "direction == input"] -only_cells] \
+    [get_fanout -from [get_pins -of_objects $group_cells -filter "direction == output"] -only_cells]]
+  foreach cell $group_cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![$inst isDoNotTouch]} {
+      lappend kept $inst
+    }
+  }
+}
 set kept [lsort -unique $kept]
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-puts "recover: [llength $kept] clock tree, spare and port path cells kept as they are"
+puts "recover: [llength $kept] clock tree, spare, port path and spare group cells kept as they are"
 
 remove_fillers
 global_route -start_incremental
@@ -412,6 +430,31 @@ read_extraction recover $corners
 set final_goal [expr {min($setup_before, $flow(recover_setup_margin))}]
 set restored [take_back $final_goal 1]
 puts "recover: $restored cells take their first threshold back on extracted wires"
+
+# A smaller driver on a long net can lose more on its new wire than its first
+# threshold gives back. The repair then swaps thresholds alone, which keeps
+# every footprint and wire.
+if {[worst_slack -max] < $final_goal} {
+  set swapped {}
+  foreach inst [$block getInsts] {
+    dict set swapped [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin $flow(recover_setup_margin) -sequence vt_swap
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr count
+    }
+  }
+  puts "recover: $count threshold swaps by the repair on extracted wires"
+  incr restored $count
+}
 if {$restored > 0} {
   save_stage recover
 }
