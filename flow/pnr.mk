@@ -78,11 +78,16 @@ $(PNR_BUILD)/$(1)/route.odb: $(PNR_BUILD)/$(1)/cts.odb $(PNR_COMMON) flow/lib/ro
     flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),route,$(2),$(3))
 
-# ECO of the routed level: slew and timing repair on extracted wires. It
-# writes the level's final DEF, netlist and SPEF.
+# ECO of the routed level: slew and timing repair on extracted wires
 $(PNR_BUILD)/$(1)/eco.odb: $(PNR_BUILD)/$(1)/route.odb $(PNR_COMMON) flow/lib/eco.tcl flow/lib/checks.tcl \
     flow/$(1)/config.tcl
 	$$(call pnr_stage,$(1),eco,$(2),$(3))
+
+# Threshold swaps and smaller sizes where the ECO left slack. It writes the
+# level's final DEF, netlist and SPEF.
+$(PNR_BUILD)/$(1)/recover.odb: $(PNR_BUILD)/$(1)/eco.odb $(PNR_COMMON) flow/lib/recover.tcl flow/lib/checks.tcl \
+    flow/$(1)/config.tcl
+	$$(call pnr_stage,$(1),recover,$(2),$(3))
 
 $(PNR_BUILD)/$(1)/%.func.timing.rpt: $(PNR_BUILD)/$(1)/%.odb flow/lib/report.tcl flow/lib/checks.tcl
 	$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=$$* FLOW_MODE=func)
@@ -101,17 +106,23 @@ endef
 
 $(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),))
 
+# The last stage of a routed level. Its database and SPEF, and the final DEF
+# and netlist, are what views, GDS, hand-off, the own checks and revision B
+# read.
+FINAL_STAGE := recover
+
 # Bank views for the cluster, one corner a session, from the final bank and
 # its extracted SPEF. A cluster trial can start from the placed bank
 # (BANK_VIEW_SOURCE=place), but its clock pin then carries the whole
 # unbuffered clock net.
-BANK_VIEW_SOURCE ?= eco
+BANK_VIEW_SOURCE ?= $(FINAL_STAGE)
 BANK_CORNERS := slow typical fast
 BANK_VIEWS := $(PNR_BUILD)/agg_bank/agg_bank.lef $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib)
-BANK_VIEW_SPEF := $(if $(filter route eco,$(BANK_VIEW_SOURCE)),$(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).spef)
+BANK_VIEW_SPEF := $(if $(filter route eco recover,$(BANK_VIEW_SOURCE)),$(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).spef)
 
 $(PNR_BUILD)/agg_bank/route.spef: $(PNR_BUILD)/agg_bank/route.odb
 $(PNR_BUILD)/agg_bank/eco.spef: $(PNR_BUILD)/agg_bank/eco.odb
+$(PNR_BUILD)/agg_bank/recover.spef: $(PNR_BUILD)/agg_bank/recover.odb
 
 $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb $(BANK_VIEW_SPEF) flow/lib/abstract.tcl $(PNR_COMMON)
 	$(call pnr_run,agg_bank,abstract_$*,flow/lib/abstract.tcl,$(BANK_NETLIST),$(BANK_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(BANK_VIEW_SOURCE))
@@ -119,7 +130,8 @@ $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).
 $(PNR_BUILD)/agg_bank/agg_bank.lef $(PNR_BUILD)/agg_bank/agg_bank.pins.txt: $(PNR_BUILD)/agg_bank/agg_bank_slow.lib
 $(eval $(call pnr_level,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(BANK_VIEWS)))
 
-.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-eco pnr-bank-views pnr-bank-timing
+.PHONY: pnr-bank-floorplan pnr-bank-grid pnr-bank-place pnr-bank-check pnr-bank-cts pnr-bank-route pnr-bank-eco pnr-bank-recover \
+  pnr-bank-views pnr-bank-timing
 pnr-bank-floorplan: $(PNR_BUILD)/agg_bank/floorplan.odb
 pnr-bank-grid: $(PNR_BUILD)/agg_bank/grid.odb
 pnr-bank-place: $(PNR_BUILD)/agg_bank/place.odb
@@ -127,6 +139,7 @@ pnr-bank-check: $(PNR_BUILD)/agg_bank/place.check
 pnr-bank-cts: $(PNR_BUILD)/agg_bank/cts.odb
 pnr-bank-route: $(PNR_BUILD)/agg_bank/route.odb
 pnr-bank-eco: $(PNR_BUILD)/agg_bank/eco.odb
+pnr-bank-recover: $(PNR_BUILD)/agg_bank/recover.odb
 pnr-bank-views: $(BANK_VIEWS)
 pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
 
@@ -139,7 +152,8 @@ pnr-bank-scan: $(call SCAN_REPORTS,agg_bank)
 pnr-cluster-scan: $(call SCAN_REPORTS,agg_cluster)
 	@grep -h '^scan report' $^
 
-.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-eco pnr-cluster-timing pnr-cluster-timing-all
+.PHONY: pnr-cluster-floorplan pnr-cluster-grid pnr-cluster-place pnr-cluster-check pnr-cluster-cts pnr-cluster-route pnr-cluster-eco \
+  pnr-cluster-recover pnr-cluster-timing pnr-cluster-timing-all
 pnr-cluster-floorplan: $(PNR_BUILD)/agg_cluster/floorplan.odb
 pnr-cluster-grid: $(PNR_BUILD)/agg_cluster/grid.odb
 pnr-cluster-place: $(PNR_BUILD)/agg_cluster/place.odb
@@ -147,6 +161,7 @@ pnr-cluster-check: $(PNR_BUILD)/agg_cluster/place.check
 pnr-cluster-cts: $(PNR_BUILD)/agg_cluster/cts.odb
 pnr-cluster-route: $(PNR_BUILD)/agg_cluster/route.odb
 pnr-cluster-eco: $(PNR_BUILD)/agg_cluster/eco.odb
+pnr-cluster-recover: $(PNR_BUILD)/agg_cluster/recover.odb
 pnr-cluster-timing: $(PNR_BUILD)/agg_cluster/place.func.timing.rpt
 pnr-cluster-timing-all: $(foreach stage,place cts route,$(PNR_BUILD)/agg_cluster/$(stage).func.timing.rpt)
 
@@ -246,6 +261,28 @@ check-scan-report-bad: $(PNR_BUILD)/agg_bank/eco.odb flow/lib/scan_report.tcl $(
 	done < $(SCAN_REPORT_BAD)/expected.txt
 	@echo "scan report failed on every planted fault"
 
+# The recovery stage must fail on the bank when it may spend more setup than
+# the margin. It runs on copies of the bank's ECO outputs in a folder of its own.
+RECOVER_BAD := tests/cases/recover_bad
+RECOVER_BAD_DIR := $(PNR_BUILD)/agg_bank/recover_bad
+
+.PHONY: check-recover-bad
+check-recover-bad: $(PNR_BUILD)/agg_bank/eco.odb $(PNR_COMMON) flow/lib/recover.tcl
+	$(pnr_check_tool)
+	@rm -rf $(RECOVER_BAD_DIR)
+	@mkdir -p $(RECOVER_BAD_DIR)
+	cp $(PNR_BUILD)/agg_bank/eco.odb $(PNR_BUILD)/agg_bank/eco.spef $(RECOVER_BAD_DIR)/
+	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(RECOVER_BAD_DIR) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
+	  FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_CASE=$(RECOVER_BAD) $(PNR) $(PNR_ARGS) -log $(RECOVER_BAD_DIR)/recover.log flow/lib/recover.tcl > /dev/null; then \
+	  echo "recovery passed a level that lost its setup margin"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(RECOVER_BAD_DIR)/recover.log || { echo "recovery missed: $$line"; exit 1; }; \
+	done < $(RECOVER_BAD)/expected.txt
+	@test ! -e $(RECOVER_BAD_DIR)/recover.odb -a ! -e $(RECOVER_BAD_DIR)/final.def || \
+	  { echo "recovery left its outputs under their own names"; exit 1; }
+	@echo "recovery failed on the level that lost its setup margin"
+
 # Static drop of the routed levels by analyze_power_grid, with vectorless
 # activity at the typical corner. The cluster takes each bank's total power
 # from the bank's own run.
@@ -265,8 +302,10 @@ pnr-ir: $(PNR_BUILD)/agg_bank/route.ir.rpt $(PNR_BUILD)/agg_cluster/route.ir.rpt
 # lead, the banks' lead on their merge heads, the slew at every tree pin
 # against the constraints' clock limit, the sinks' against CLOCK_MAX_SLEW at
 # CLOCK_SLEW_CORNERS, and the tree's power at typical in func mode.
-# CHECK_LAYOUT names the layout's folder, as for the own checks.
+# CHECK_LAYOUT names the layout's folder and CHECK_STAGE its last stage, as
+# for the own checks.
 CHECK_LAYOUT ?= $(PNR_BUILD)
+CHECK_STAGE ?= $(FINAL_STAGE)
 CLOCK_MAX_INSERTION ?= 595
 CLOCK_MAX_SKEW ?= 100
 CLOCK_MAX_SLEW ?= 60
@@ -280,7 +319,7 @@ define clock_check
 FLOW_HOME=$(FLOW_HOME) FLOW_LIBS=$(PNR_LIBS) FLOW_THREADS=$(PNR_THREADS) CLOCK_CORNER=$(1) CLOCK_MODE=$(5) \
   CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) \
   CLOCK_JUDGE_SLEW=$(if $(filter $(1),$(CLOCK_SLEW_CORNERS)),1,0) CLOCK_BANK_DIR=$(CHECK_LAYOUT)/agg_bank \
-  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_REPORT=$(4) $(6) \
+  CLOCK_CLUSTER_DIR=$(CHECK_LAYOUT)/agg_cluster CLOCK_STAGE=$(CHECK_STAGE) CLOCK_REPORT=$(4) $(6) \
   $(PNR) $(PNR_ARGS) -log $(basename $(4)).log flow/clock_check.tcl > /dev/null
 endef
 
@@ -289,7 +328,7 @@ endef
 clock_corner = $(word 1,$(subst ., ,$(1)))
 clock_mode = $(word 2,$(subst ., ,$(1)))
 
-$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/eco.odb $(CHECK_LAYOUT)/agg_bank/eco.odb \
+$(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/$(CHECK_STAGE).odb $(CHECK_LAYOUT)/agg_bank/$(CHECK_STAGE).odb \
     flow/clock_check.tcl $(CLUSTER_SDC) flow/agg_cluster/config.tcl
 	$(pnr_check_tool)
 	@rm -f $@.new
@@ -323,7 +362,7 @@ CLOCK_BAD_SLEW_REPORT := $(PNR_BUILD)/agg_cluster/clock_bad_slew.rpt
 CLOCK_BAD_NETLIST := $(PNR_BUILD)/agg_cluster/clock_bad.v
 
 .PHONY: check-clock-bad
-check-clock-bad: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/eco.odb
+check-clock-bad: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb
 	$(pnr_check_tool)
 	@if $(call clock_check,slow,$$(cat $(CLOCK_BAD)/max_insertion.txt),$(CLOCK_MAX_SKEW),$(CLOCK_BAD_REPORT),func); then \
 	  echo "clock check passed a tree over its insertion limit"; exit 1; fi
@@ -353,10 +392,10 @@ define merge_gds
 	  -r flow/lib/merge_gds.py > $(PNR_BUILD)/$(1)/gds.log 2>&1
 endef
 
-$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/eco.odb flow/lib/merge_gds.py
+$(PNR_BUILD)/agg_bank/final.gds: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb flow/lib/merge_gds.py
 	$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS))
 
-$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/eco.odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
+$(PNR_BUILD)/agg_cluster/final.gds: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(PNR_BUILD)/agg_bank/final.gds flow/lib/merge_gds.py
 	$(call merge_gds,agg_cluster,$(CLUSTER_LEFS),$(CELL_GDS) $(PNR_BUILD)/agg_bank/final.gds)
 
 .PHONY: pnr-gds
@@ -379,10 +418,10 @@ define layout_image
 	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/$(notdir $(basename $@)).image.log 2>&1
 endef
 
-doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/eco.odb doc/images/layout_image.tcl
+doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb doc/images/layout_image.tcl
 	$(call layout_image,agg_bank,$(BANK_LEFS),$(PNR_BUILD)/agg_bank/final.def)
 
-doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/eco.odb doc/images/layout_image.tcl
+doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb doc/images/layout_image.tcl
 	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/final.def)
 
 .PHONY: layout-images

@@ -252,3 +252,18 @@ set flow(hold_buffer_limit) 1500
 # block's step registers met setup by 7.8 ps in the flow and missed it by
 # 11.2 ps at sign-off.
 set flow(eco_setup_margin) 30
+
+# Recovery after the ECO keeps the ECO's 30 ps of setup
+set flow(recover_setup_margin) $flow(eco_setup_margin)
+set flow(recover_guard) 2.0
+
+# Port paths are kept as they are. With them recovered, flat timing of the
+# cluster missed the recovery check of bank 3's reset synchronizer by 53.4
+# ps, on the reset buffers from rst_core_n, which the cluster's own timing
+# reads up to the bank's pin only.
+set flow(recover_keep_ports) 1
+
+# Revision B's patch paths keep their slack. Recovered with the rest, the
+# bank's stale-marker compare into u_merge.b4_data missed setup by 71.9 ps in
+# revision B's rewire.
+set flow(recover_keep_spare_groups) 1
