@@ -171,6 +171,11 @@ if {$flow(trunk_rule)} {
   }
 }
 
+proc larger_sizes {master sizes} {
+  set area [master_area $master]
+  return [lsearch -all -inline -not [lmap size $sizes {expr {[master_area $size] > $area ? $size : ""}}] {}]
+}
+
 # SRAM leaves, once the trunk has its rule. Each takes the smallest buffer
 # within tolerance of the nearest arrival to its target, under the slew aim.
 set block [ord::get_db_block]
@@ -210,28 +215,49 @@ dict for {sram pins} $sram_groups {
       lappend taps [$input getNet]
     }
   }
+  # Where no tap stays under the slew aim with the leaf's load, the tap's
+  # driver may take a larger size too. With BUFx4f and BUFx6f in the tree, no
+  # tap of SRAM 0 met the aim as built.
   set candidates {}
-  foreach net $taps {
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $net
-    foreach buffer $flow(sram_clock_buffers) {
-      $leaf swapMaster [[ord::get_db] findMaster $buffer]
-      estimate_parasitics -placement
-      if {max([net_slew $net], [net_slew $leaf_net]) > $clock_slew_aim} {
-        continue
+  foreach upsize {0 1} {
+    foreach net $taps {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $net
+      set driver [[$net getFirstOutput] getInst]
+      set driver_master [[$driver getMaster] getName]
+      set driver_sizes [expr {$upsize ? [larger_sizes $driver_master $flow(clock_leaf_sizes)] : [list $driver_master]}]
+      foreach driver_size $driver_sizes {
+        $driver swapMaster [[ord::get_db] findMaster $driver_size]
+        foreach buffer $flow(sram_clock_buffers) {
+          $leaf swapMaster [[ord::get_db] findMaster $buffer]
+          estimate_parasitics -placement
+          if {max([net_slew $net], [net_slew $leaf_net]) > $clock_slew_aim} {
+            continue
+          }
+          set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
+          set area [expr {[master_area $buffer] + [master_area $driver_size] - [master_area $driver_master]}]
+          lappend candidates [list $arrival $area $net $buffer $driver_size]
+        }
       }
-      set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
-      lappend candidates [list $arrival [master_area $buffer] $net $buffer]
+      $driver swapMaster [[ord::get_db] findMaster $driver_master]
+    }
+    if {[llength $candidates] > 0} {
+      break
     }
   }
   set best [pick_candidate $candidates $target $flow(clock_leaf_tolerance)]
   if {$best eq ""} {
     error "cts: no net of [$sram_clock_net getName] within reach of [$sram getName] meets the slew aim"
   }
-  lassign $best arrival area net buffer
+  lassign $best arrival area net buffer driver_size
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $net
   $leaf swapMaster [[ord::get_db] findMaster $buffer]
+  set driver [[$net getFirstOutput] getInst]
+  if {[[$driver getMaster] getName] ne $driver_size} {
+    puts "cts: [$driver getName] sized up to $driver_size for [$sram getName]"
+    $driver swapMaster [[ord::get_db] findMaster $driver_size]
+  }
   set_dont_touch [get_cells $name]
   estimate_parasitics -placement
   puts [format "cts: %s clocked from %s by %s at %.1f ps, target %.1f ps, %d taps tried" \
