@@ -6,7 +6,9 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
-MAX_DEPTH = 8
+# Buffers and inverters followed from one scan output to the next scan input.
+# A shift path across the top's strip to a spare flop took nine.
+MAX_DEPTH = 32
 
 
 class NetlistError(Exception):
