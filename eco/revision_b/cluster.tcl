@@ -416,10 +416,30 @@ puts "eco: core reset from [[lindex $reset_signal 0] getName], [format %.1f [exp
 set spare_pool [spare_pool]
 puts "eco: [llength $spare_pool] free spares"
 
-# Spare flops on clk_core leaves only
+# Spare flops on clk_core leaves only, and none that ends a chain. A taken
+# flop leaves its chain for a gated leaf, and the patch moves cell pins
+# only, so a scan output port that it drives would keep it as its driver.
+proc ends_chain {inst} {
+  set todo [list [pin_net $inst QN]]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach iterm [net_loads $net] {
+      set load [$iterm getInst]
+      if {[buffer_kind $load] == 0} {
+        lappend todo [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 set core_flops {}
 foreach inst $spare_pool {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [flop_clock $inst] ne "clk_core"} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ([flop_clock $inst] ne "clk_core" || [ends_chain $inst])} {
     continue
   }
   lappend core_flops $inst
@@ -658,8 +678,15 @@ proc select {name sel sel_n a b points} {
   return [add_gate $name NAND2 [list $picked_a $picked_b] $points]
 }
 set pick_point [list [wanted_point {} [list [lindex $prefetch_point 0] $clone_middle]]]
-set valid_true [signal_net eco_prefetch_valid [reg_term [reg u_egress.prefetch_valid] 1] 0 $pick_point]
-set valid_complement [signal_net eco_prefetch_valid_n [reg_term [reg u_egress.prefetch_valid] 1] 1 $pick_point]
+# The prefetch valid drives 16 pins, the SRAMs' read enables among them, and
+# a wire from it to the select cost those paths 10 ps. It takes one new load
+# only, an inverter beside the register.
+set valid_term [reg_term [reg u_egress.prefetch_valid] 1]
+set valid_tap [add_gate eco_prefetch_valid_tap INV [list [lindex $valid_term 0]] \
+  [list [pin_point [reg u_egress.prefetch_valid] QN]]]
+set valid_signal [list $valid_tap [expr {1 - [lindex $valid_term 1]}]]
+set valid_true [signal_net eco_prefetch_valid $valid_signal 0 $pick_point]
+set valid_complement [signal_net eco_prefetch_valid_n $valid_signal 1 $pick_point]
 set stale_read_n [add_gate eco_stale_read_n INV [list $stale_read_net] $pick_point]
 set pick_n [select eco_output_pick_n $valid_true $valid_complement $prefetch_flag_net $stale_read_n $pick_point]
 
@@ -695,17 +722,19 @@ set terms [lmap term [lsort -integer -index 0 $terms] {lindex $term 2}]
 lassign [and_tree eco_stale $terms] stale_net stale_polarity
 
 # The compare ends about 180 um from SRAM 3 in the column, so two spare
-# buffers share the wire, a third and two thirds of the way. With one buffer
+# cells share the wire, a third and two thirds of the way. With one buffer
 # two thirds of the way, the compare's last NOR2x1 drove 117 um and its slew
-# reached 326 ps, over the 320 ps limit.
+# reached 326 ps, over the 320 ps limit. The first is the set's INVx2, which
+# drives its 60 um faster than a BUFx2: with two BUFx2 the path missed setup
+# by 7.1 ps on the layout of the power recovery.
 lassign [iterm_point [net_driver $stale_net]] from_x from_y
 lassign [iterm_point $stale_write] to_x to_y
 set near_x [expr {$from_x + ($to_x - $from_x) / 3}]
 set near_y [expr {$from_y + ($to_y - $from_y) / 3}]
 set far_x [expr {$from_x + 2 * ($to_x - $from_x) / 3}]
 set far_y [expr {$from_y + 2 * ($to_y - $from_y) / 3}]
-set stale_repeat_net [place_gate [take_spare BUF $near_x $near_y] eco_stale_repeat BUF [list $stale_net] $near_x $near_y]
-set stale_function [expr {$stale_polarity ? "INV" : "BUF"}]
+set stale_repeat_net [place_gate [take_spare INV $near_x $near_y] eco_stale_repeat INV [list $stale_net] $near_x $near_y]
+set stale_function [expr {$stale_polarity ? "BUF" : "INV"}]
 set stale_write_net [place_gate [take_spare $stale_function $far_x $far_y] eco_stale_write $stale_function \
   [list $stale_repeat_net] $far_x $far_y]
 move_pin $stale_write $stale_write_net

@@ -143,6 +143,13 @@ set flow(hold_margin) 5
 # flat timing of the cluster than alone.
 set flow(eco_hold_margin) 10
 
+# Revision B puts about 60 ps of spare gates on the forwarding paths into
+# the merge's b4_data registers, and it can resize nothing. On the layout of
+# the power recovery those paths had 58.5 ps in revision A and missed setup
+# by 2.2 ps in revision B. Repaired to 95 ps, they reached 86.6 ps and
+# revision B kept 0.7 ps, so the ECO aims at 125 ps.
+set flow(eco_patch_paths) {u_merge.b4_data* 125}
+
 # Hold buffers of the routed bank, at most (make check-hold-buffers)
 set flow(hold_buffer_limit) 800
 

@@ -155,11 +155,16 @@ set flow(spare_share) 0.03
 set flow(spare_growth) 1.24
 
 # Revision B clears 37 bits of m_axis_tdata after the output register, 33 of
-# them the sum's bits 95 to 127, which stand together in the channel. Its
-# stale compare of 34 beat register bits needs about 33 gates beside them.
+# them the sum's bits 95 to 127, which stand together in the channel. The
+# flag's clones take the sets' flops there, one a set, so six sets stand by
+# them. With four, a clone drove its gates over 15 fF and the cleared bits
+# missed setup by 8.0 ps on the layout of the power recovery. The stale
+# compare of 34 beat register bits needs about 33 gates beside them, three
+# sets' worth. With two, the compare took gates from a grid set and its
+# path to SRAM 3 missed setup by 7.1 ps on the layout of the power recovery.
 set flow(spare_groups) {
-  {u_egress.output_data??1[0-2][0-9]??*} 4
-  {u_merge.beat_data??1[6-8][0-9]??*}    2
+  {u_egress.output_data??1[0-2][0-9]??*} 6
+  {u_merge.beat_data??1[6-8][0-9]??*}    3
 }
 
 # The register block's own flops run on clk_reg, and a later change there
@@ -194,11 +199,12 @@ set flow(spare_set) {
 set flow(bank_clock_delays) {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set flow(bank_clock_delay_stages) 3
 set flow(bank_clock_insertion) 188
-# The bank's flops land this much after their heads. Bank 2's records reach
-# heads placed under its own pins over short wires, and with its flops 3.9 ps
-# ahead of them 624 hold buffers stood on those paths. The records have over
-# 140 ps of setup to give.
-set flow(bank_head_lag) 20
+# Bank 2's records reach heads placed under its own pins over short wires,
+# and with its flops 3.9 ps ahead of them 624 hold buffers stood on those
+# paths, so its flops land 20 ps after its heads. Bank 0's records cross
+# about 290 um of strip to theirs, and sign-off read them at +21.9 ps with
+# the bank on its heads' mean, so its flops land 15 ps ahead.
+set flow(bank_head_lag) {u_bank0 -15 u_bank2 20}
 set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within
@@ -238,6 +244,14 @@ set flow(hold_margin) 5
 # more hold buffers.
 set flow(eco_hold_margin) 10
 set flow(eco_port_hold_margin) 10
+
+# Revision B can resize nothing, and the loads that its patch adds slow the
+# paths that share them. Its late flag reads late_step[0], which slows the late
+# counter's carry by about 30 ps: the counter met setup by 32.5 ps in
+# revision A and by 2.5 ps in revision B on the layout of the power recovery.
+# The ECO repairs the counter with that much more in hand, and the recovery
+# stage leaves its cells as they are.
+set flow(eco_patch_paths) {u_reg_core.u_late_count.value* 65}
 set flow(eco_port_hold_ports) {
   clk_core {s_axis_* wm_bucket* m_axis_tready}
   clk_reg  {reg_*}

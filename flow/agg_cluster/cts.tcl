@@ -97,7 +97,8 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
     error "cts: no head registers of $bank match $flow(bank_head_pattern)"
   }
   set head_mean [expr {[tcl::mathop::+ {*}[dict get $heads $index]] / [llength [dict get $heads $index]]}]
-  set target [expr {$head_mean + $flow(bank_head_lag) - $flow(bank_clock_insertion)}]
+  set lag [expr {[dict exists $flow(bank_head_lag) $bank] ? [dict get $flow(bank_head_lag) $bank] : 0}]
+  set target [expr {$head_mean + $lag - $flow(bank_clock_insertion)}]
   set pin [[$block findInst $bank] findITerm clk_core]
   set net [$pin getNet]
 

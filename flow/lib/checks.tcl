@@ -232,14 +232,18 @@ proc report_clock_tree {name corners} {
 # just below zero. Given a margin of zero or more, the repair also pads every
 # endpoint that meets hold narrowly: at the cluster's global route, 22
 # endpoints under a 5 ps margin took 1,063 buffers that way.
-proc hold_uncertainty {} {
+proc sdc_uncertainty {kind} {
   set sdc_in [open $::env(FLOW_SDC)]
-  set found [regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> value]
+  set found [regexp -line "^\\s*set_clock_uncertainty\\s+-$kind\\s+(\\S+)" [read $sdc_in] -> value]
   close $sdc_in
   if {!$found} {
-    error "no hold uncertainty in $::env(FLOW_SDC)"
+    error "no $kind uncertainty in $::env(FLOW_SDC)"
   }
   return $value
+}
+
+proc hold_uncertainty {} {
+  return [sdc_uncertainty hold]
 }
 
 proc repair_hold {margin} {

@@ -58,10 +58,25 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+# Paths that revision B lengthens with spare gates take more setup margin,
+# as uncertainty on their registers' clock pins for the repair
+set setup_uncertainty [sdc_uncertainty setup]
+set patch_clocks {}
+if {[info exists flow(eco_patch_paths)]} {
+  foreach {pattern margin} $flow(eco_patch_paths) {
+    set clocks [get_pins $pattern/CLK]
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] $clocks
+    lappend patch_clocks {*}$clocks
+    puts "eco: [llength $clocks] registers $pattern repaired to $margin ps of setup"
+  }
+}
 if {[info exists flow(eco_setup_margin)]} {
   repair_timing -setup -setup_margin $flow(eco_setup_margin)
 } else {
   repair_timing -setup
+}
+if {[llength $patch_clocks] > 0} {
+  set_clock_uncertainty -setup $setup_uncertainty $patch_clocks
 }
 
 # Hold margin

@@ -107,11 +107,21 @@ if {[info exists flow(recover_keep_spare_groups)] && $flow(recover_keep_spare_gr
     }
   }
 }
+# The paths that the ECO gave revision B's extra margin keep it
+if {[info exists flow(eco_patch_paths)]} {
+  set patch_cells [get_cells [dict keys $flow(eco_patch_paths)]]
+  foreach cell [get_fanin -to [get_pins -of_objects $patch_cells -filter "direction == input"] -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      lappend kept $inst
+    }
+  }
+}
 set kept [lsort -unique $kept]
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
-puts "recover: [llength $kept] clock tree, spare, port path and spare group cells kept as they are"
+puts "recover: [llength $kept] clock tree, spare, port path, spare group and patch path cells kept as they are"
 
 remove_fillers
 global_route -start_incremental
