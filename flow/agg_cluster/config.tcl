@@ -271,6 +271,10 @@ set flow(eco_setup_margin) 30
 set flow(recover_setup_margin) $flow(eco_setup_margin)
 set flow(recover_guard) 2.0
 
+# Recovery judges paths with their late delays 5% longer than the
+# constraints give (see flow/lib/recover.tcl)
+set flow(recover_derate) 1.05
+
 # Port paths are kept as they are. With them recovered, flat timing of the
 # cluster missed the recovery check of bank 3's reset synchronizer by 53.4
 # ps, on the reset buffers from rst_core_n, which the cluster's own timing
