@@ -174,5 +174,6 @@ set flow(recover_keep_ports) 1
 
 # Revision B's patch paths keep their slack. Recovered with the rest, the
 # bank's stale-marker compare into u_merge.b4_data missed setup by 71.9 ps in
-# revision B's rewire.
+# revision B's rewire, and by 244.8 ps with only the b4_data registers' own
+# fan-in kept (flow(eco_patch_paths)).
 set flow(recover_keep_spare_groups) 1

@@ -201,10 +201,11 @@ set flow(bank_clock_delay_stages) 3
 set flow(bank_clock_insertion) 188
 # Bank 2's records reach heads placed under its own pins over short wires,
 # and with its flops 3.9 ps ahead of them 624 hold buffers stood on those
-# paths, so its flops land 20 ps after its heads. Bank 0's records cross
+# paths, so its flops land 10 ps after its heads (20 ps left 66 hold
+# buffers there, but the flat skew reached 96.6 ps). Bank 0's records cross
 # about 290 um of strip to theirs, and sign-off read them at +21.9 ps with
 # the bank on its heads' mean, so its flops land 15 ps ahead.
-set flow(bank_head_lag) {u_bank0 -15 u_bank2 20}
+set flow(bank_head_lag) {u_bank0 -15 u_bank2 10}
 set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within

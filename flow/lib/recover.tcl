@@ -185,7 +185,9 @@ hold_margins 1
 # whole result back when the worst path ends a fraction of a picosecond under
 # the margin, which it did on the bank at 30 and 31 ps. Cells are therefore
 # changed one at a time. A change is kept while the level's worst setup slack
-# stays at the goal and the cell's pins keep the hold slack they had. The
+# stays at the goal, the cell's pins keep the margin and the hold slack they
+# had. Judged by the level's slack alone, a cluster whose ECO ended under the
+# margin let recovered paths fall to that figure. The
 # slack at the cell's own pins only picks the candidates: a run on the bank
 # that judged by them alone ended 33 ps under the margin.
 proc cell_slacks {cell} {
@@ -213,7 +215,8 @@ proc try_master {cell master} {
   set before [get_property $cell ref_name]
   replace_cell $cell $master
   lassign [cell_slacks $cell] setup_after hold_after
-  if {[worst_slack -max] >= $setup_goal && $hold_after >= min($hold, 0.0)} {
+  if {[worst_slack -max] >= $setup_goal && $setup_after >= $flow(recover_setup_margin) + $flow(recover_guard)
+      && $hold_after >= min($hold, 0.0)} {
     return 1
   }
   replace_cell $cell $before
