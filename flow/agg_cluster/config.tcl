@@ -268,6 +268,12 @@ set flow(hold_buffer_limit) 1500
 # 11.2 ps at sign-off.
 set flow(eco_setup_margin) 30
 
+# The repair judges setup with the late derates 5% above the constraints'.
+# Sign-off's extraction put 5 to 9% more load on long nets than the flow's,
+# and the command paths across the strip to bank 3's repeater read 20.9 ps
+# at sign-off after an ECO that left them at 29.5 ps.
+set flow(eco_derate) 1.05
+
 # Recovery after the ECO keeps the ECO's 30 ps of setup
 set flow(recover_setup_margin) $flow(eco_setup_margin)
 set flow(recover_guard) 2.0

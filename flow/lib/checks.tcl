@@ -252,3 +252,23 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin -0.001
   set_clock_uncertainty -hold $uncertainty [all_clocks]
 }
+
+# Late derates of the constraints, raised by a factor for a repair or a
+# recovery that must keep a share of each path's delay in hand
+proc sdc_late_derate {kind} {
+  set sdc_in [open $::env(FLOW_SDC)]
+  set found [regexp -line "^\\s*set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" [read $sdc_in] -> value]
+  close $sdc_in
+  if {!$found} {
+    error "no late $kind derate in $::env(FLOW_SDC)"
+  }
+  return $value
+}
+
+proc setup_derate {factor} {
+  foreach kind {cell_delay net_delay} {
+    set derate [sdc_late_derate $kind]
+    set_timing_derate -late [expr {$derate * $factor}] -$kind
+  }
+}
+

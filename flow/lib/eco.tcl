@@ -70,11 +70,15 @@ if {[info exists flow(eco_patch_paths)]} {
     puts "eco: [llength $clocks] registers $pattern repaired to $margin ps of setup"
   }
 }
+if {[info exists flow(eco_derate)]} {
+  setup_derate $flow(eco_derate)
+}
 if {[info exists flow(eco_setup_margin)]} {
   repair_timing -setup -setup_margin $flow(eco_setup_margin)
 } else {
   repair_timing -setup
 }
+setup_derate 1.0
 if {[llength $patch_clocks] > 0} {
   set_clock_uncertainty -setup $setup_uncertainty $patch_clocks
 }

@@ -156,27 +156,7 @@ proc hold_margins {on} {
 # from +279.8 to +31.9 ps read -6.4 ps at sign-off. The recovery therefore
 # judges with its late derates raised by flow(recover_derate), so that a path
 # keeps that share of its delay beyond the margin.
-proc sdc_late_derate {kind} {
-  set sdc_in [open $::env(FLOW_SDC)]
-  set found [regexp -line "^\\s*set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" [read $sdc_in] -> value]
-  close $sdc_in
-  if {!$found} {
-    error "recover: no late $kind derate in $::env(FLOW_SDC)"
-  }
-  return $value
-}
-
-proc recovery_derate {on} {
-  foreach kind {cell_delay net_delay} {
-    set derate [sdc_late_derate $kind]
-    if {$on} {
-      set derate [expr {$derate * $::flow(recover_derate)}]
-    }
-    set_timing_derate -late $derate -$kind
-  }
-}
-
-recovery_derate 1
+setup_derate $flow(recover_derate)
 set setup_before [worst_slack -max]
 set setup_goal [expr {min($setup_before, $flow(recover_setup_margin) + $flow(recover_guard))}]
 hold_margins 1
@@ -499,7 +479,7 @@ if {[worst_slack -max] < $final_goal} {
 if {$restored > 0} {
   save_stage recover
 }
-recovery_derate 0
+setup_derate 1.0
 report_recovery recover
 
 # The stage fails if it gave away more setup than the goal, or hold
