@@ -296,7 +296,11 @@ checks-bad: $(BAD_CASES)
 # sign-off runs and the own checks go one after another. A missed step does
 # not stop the ones after it, and the target fails at the end.
 SIGNOFF_BUILD := $(MAKE) --no-print-directory BANK_VIEW_SOURCE=$(FINAL_STAGE)
-SIGNOFF_STEPS := signoff-bank signoff-cluster pnr-bank-check pnr-cluster-check $(OWN_CHECKS) pnr-clock-check
+# The reports after the checks give the figures of the run record: power and
+# hold buffers by cause, shift-path arrival differences, the hand-off views
+# read back
+SIGNOFF_STEPS := signoff-bank signoff-cluster pnr-bank-check pnr-cluster-check $(OWN_CHECKS) pnr-clock-check \
+  power-report pnr-clock-hold pnr-bank-scan pnr-cluster-scan handoff handoff-readback
 REVISION_B_OWN_CHECKS := check-scan-bank check-scan-cluster check-xprop-netlist check-timing-func check-timing-scan \
   pnr-clock-check check-cells-bank check-cells-cluster check-spares-bank check-spares-cluster check-hold-buffers
 SIGNOFF_REVISION_B_STEPS := signoff-bank-revb signoff-cluster-revb check-xor revision-b-checks

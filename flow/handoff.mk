@@ -156,7 +156,7 @@ handoff-readback: $(HANDOFF_A)
 	$(call readback_level,agg_bank,func,$(BANK_SDC))
 	$(call readback_level,agg_cluster,func,$(CLUSTER_SDC))
 	$(call readback_level,agg_cluster,scan,$(CLUSTER_SDC))
-	python3 flow/checks/model_latency.py --pin clk_core $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/A/agg_bank/agg_bank_$(corner).lib) \
-	  | tee $(READBACK_OUT)/latency.rpt
-	python3 flow/checks/model_latency.py --pin clk_core --pin clk_reg $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/A/agg_cluster/agg_cluster_$(corner).lib) \
-	  | tee -a $(READBACK_OUT)/latency.rpt
+	@python3 flow/checks/model_latency.py --pin clk_core $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/A/agg_bank/agg_bank_$(corner).lib) \
+	  > $(READBACK_OUT)/latency.agg_bank.rpt; status=$$?; cat $(READBACK_OUT)/latency.agg_bank.rpt; exit $$status
+	@python3 flow/checks/model_latency.py --pin clk_core --pin clk_reg $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/A/agg_cluster/agg_cluster_$(corner).lib) \
+	  > $(READBACK_OUT)/latency.agg_cluster.rpt; status=$$?; cat $(READBACK_OUT)/latency.agg_cluster.rpt; exit $$status

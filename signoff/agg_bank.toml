@@ -107,3 +107,9 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Power at the workload (typical corner) of release 1.2's layout. Release 1.1
+# read 66.555 mW.
+[[goal]]
+figure = "power_mw"
+max = 66.50

@@ -186,3 +186,9 @@ scheme = "qualified"
 from = ["u_reg_core.read_data"]
 to = ["u_reg_host.reg_rdata"]
 reason = "held in clk_core from before the acknowledge rises until the request falls, and loaded in clk_reg only behind the synchronized acknowledge"
+
+# Power at the workload (typical corner) of release 1.2's layout. Release 1.1
+# read 299.161 mW.
+[[goal]]
+figure = "power_mw"
+max = 298.4
