@@ -447,14 +447,17 @@ banks and the top, SRAM clock pins included.
 The tree is built of SLVT buffers. In RVT each of the bank's five levels took 45
 to 65 ps at the slow corner, which alone used more than the bank's share; SLVT
 buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
-(the SLVT share stays at a few percent). With the slew limit and the bank pin
-chains below, the flat cluster's insertion is 506.1 ps at the slow corner with
-57.8 ps of skew over every sink, SRAM clock pins included, 399.2 ps with 43.0
-ps at the typical corner and 343.8 ps with 36.1 ps at the fast corner (``make
-pnr-clock-check``, the same in func and scan mode). Release 1.1's tree had
-491.6 ps with 84.9 ps at the slow corner. The trunk reaches the bank pins at
-303.7 to 305.7 ps at the slow corner. The skew is held under 90 ps, so that the
-ECO stages cannot use up the rest of the 100 ps.
+(the SLVT share stays at a few percent). The tree builder may take BUFx4f to
+BUFx24, so that a leaf with few sinks or short wires takes a small buffer: the
+bank's leaves are 149 BUFx6f and 35 BUFx4f where release 1.1 had 145 BUFx8.
+With the slew limit and the bank pin chains below, the flat cluster's
+insertion is 488.1 ps at the slow corner with 70.3 ps of skew over every sink,
+SRAM clock pins included, 392.5 ps with 55.1 ps at the typical corner and 343.3
+ps with 51.1 ps at the fast corner (``make pnr-clock-check``, the same in func
+and scan mode). Release 1.1's tree had 491.6 ps with 84.9 ps at the slow
+corner. The bank pins see the clock at 277.7 to 289.6 ps at the slow corner.
+The skew is held under 90 ps, so that the ECO stages cannot use up the rest of
+the 100 ps.
 
 Both levels' constraints limit the slew at every pin of the clock trees to 62
 ps (``set_max_transition -clock_path``). The tree builder aims at it, every edit
@@ -472,15 +475,15 @@ tree pin under 59.1 ps at typical. On the rebuilt tree the ratio is 1.058 or
 more (1.072 at the sinks). The clock check judges every tree pin against the
 limit at the slow, typical and fast corners in both modes, and the sinks
 against 60 ps at typical. At typical it also reports the power of the tree's
-buffers and gates with the clocks' own activity, 13.051 mW over 1,310 cells
+buffers and gates with the clocks' own activity, 12.698 mW over 1,423 cells
 (release 1.1's tree drew 13.214 mW over 1,362).
 
 ==========  ==========================  ==========================
 corner      worst tree pin, 1.1         worst tree pin, rebuilt
 ==========  ==========================  ==========================
-slow        69.5 ps (bank buffer)       57.1 ps (bank SRAM)
-typical     65.7 ps (bank buffer)       51.1 ps (bank spare flop)
-fast        66.5 ps (bank buffer)       50.3 ps (bank spare flop)
+slow        69.5 ps (bank buffer)       61.2 ps (bank spare flop)
+typical     65.7 ps (bank buffer)       57.6 ps (bank spare flop)
+fast        66.5 ps (bank buffer)       57.0 ps (bank spare flop)
 ==========  ==========================  ==========================
 
 On the 2.5:1 outline the top's tree reaches its flip-flops later than the
@@ -490,15 +493,17 @@ each bank clock pin held the skew at 84.9 ps, but left the banks' flip-flops
 20 to 35 ps ahead of the merge heads that capture their record streams at the
 slow corner, and the short paths from the banks' record outputs to the heads
 took 1,040 of the cluster's 3,083 hold buffers. Each bank clock pin now takes a
-chain of one to three buffers, after the tree is built, that lands the bank's
-flip-flops on the mean arrival of its own heads. The pin's target is the heads'
-mean arrival less the bank's mean flip-flop insertion from its pin (188 ps at
-the slow corner, as the clock check measures it). Two BUFx6f at each pin leave
-the banks' flip-flops between 0.8 ps after and 3.8 ps ahead of their heads at
-the slow corner, and 426 of the 2,729 hold buffers after the ECO are on chains
-from a bank output, nearly all behind bank 2, whose record pins lie above the
-heads (``make pnr-clock-hold``). A trial with 182 ps put the banks 0.1 to 5.4 ps
-after their heads and left 295 of 2,566.
+chain of one to three buffers, after the tree is built, aimed at the mean
+arrival of the bank's own heads. The pin's target is the heads' mean arrival
+less the bank's mean flip-flop insertion from its pin (188 ps at the slow
+corner, as the clock check measured it), plus a lag per bank. Bank 2's record
+pins stand over its heads and its records take short wires, so it aims 10 ps
+after them; with it on their mean, 344 hold buffers stood behind it. Bank 0's
+records cross about 290 um of strip, so it aims 15 ps ahead. The shortest
+chain, one BUFx4f, leaves bank 0 at 303.4 ps against its target of 286.4 ps
+on estimated wires. Routed, the banks' flip-flops run 5.1 to 16.0 ps ahead of
+their heads at the slow corner (bank 2 the least), and no hold buffer stands on
+a chain from a bank output (``make pnr-clock-hold``).
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
@@ -521,9 +526,13 @@ path ends. Their clock pins are left out of the tree, and each SRAM then takes a
 leaf buffer of its own (BUFx6f to BUFx16f, for two 25 fF pins) beside its pins,
 fed from the tree net within 100 um that brings it nearest to 10 ps ahead of the
 top's mean arrival. Of the sizes within 2 ps of the nearest arrival the smallest
-is taken, as for the bank's SRAM leaves and the bank pin chains. On the rebuilt
-layout each SRAM takes a BUFx12f, and the column runs 11 to 17 ps ahead at the
-slow corner and 6 to 12 ps at the fast one.
+is taken, as for the bank's SRAM leaves and the bank pin chains. Where no tap
+keeps its net under the slew aim with the leaf's load, the tap's driver may
+take a larger size. Each SRAM takes a BUFx12f. SRAMs 2 and 3 hang from one
+tap and run 22 to 25 ps ahead of the top's mean at the slow corner. SRAMs 0
+and 1 found no tap under the aim, hang from a tap sized up to BUFx12f, and run
+12 to 14 ps after it, so their write data has that much less hold margin and
+more setup.
 
 The trunk from the clock pin to the four bank clock pins carries double width and
 double spacing, which halves its resistance and its coupling to the strip's
@@ -531,8 +540,12 @@ wires. Two earlier trials of the rule failed setup on the register block's
 counters while their step registers stood 300 um away; with the step registers
 beside their counters the rule gained routed setup and skew.
 
-Hold is repaired twice. Before routing the margin is 5 ps, the amount by which
-sign-off reads hold below the flow. After detailed routing, an ECO stage on the
+Hold is repaired three times, each time with the margin added to the hold
+uncertainty and the repair aimed just below zero, because given a margin of
+zero or more the repair also pads every endpoint that meets hold narrowly (at
+the cluster's global route 22 endpoints under 5 ps once took 1,063 buffers).
+Before routing, at the tree and at global route, the margin is 5 ps, the amount
+by which sign-off reads hold below the flow. After detailed routing, an ECO stage on the
 extracted wires of each level repairs every endpoint under 10 ps: 3.6 ps for the
 gap to sign-off, and about 5 ps by which a path reads worse in flat timing of the
 cluster than at its own level. In the cluster, paths from input ports take 10 ps
@@ -540,8 +553,45 @@ more, because flat timing counts their budgets from the mean arrival over the
 banks' flip-flops too; on the 2.5:1 outline the ingest registers missed hold by
 3.8 ps flat without it. The cluster's ECO also repairs setup to 30 ps, since
 sign-off's extraction puts the mean clock arrival, from which the port budgets
-count, about 30 ps later than the flow does. A direct scan connection (``QN`` to ``SI``) on one leaf
-meets hold by about 18 ps before routing, so it takes no buffer.
+count, about 30 ps later than the flow does. It judges setup with its late
+derates 5% above the constraints', because sign-off's extraction gave long
+nets 5 to 9% more load than the flow's, and the command paths across the
+strip to bank 3's repeater, which the ECO had left at +29.5 ps, read +20.9 ps
+at sign-off. A direct scan connection (``QN`` to ``SI``) on one leaf meets
+hold by about 18 ps before routing, so it takes no buffer.
+
+Paths that revision B lengthens with spare gates are repaired with more in
+hand, since revision B can resize nothing: the bank's forwarding paths into
+the merge's ``b4_data`` registers to 125 ps (revision B adds about 90 ps) and
+the top's late counter to 65 ps (revision B's late flag loads
+``late_step[0]``). The margin is uncertainty on those registers' clock pins
+for the ECO's setup repair (``flow(eco_patch_paths)``).
+
+Recovery
+--------
+
+A recovery stage after the ECO gives back what repair spent where a path does
+not need it. On the routed database it swaps SLVT cells to LVT, then LVT and
+SLVT to RVT, and then downsizes, one cell at a time. A change is kept when the
+cell's pins keep the level's setup margin (30 ps at both levels, with 2 ps in
+hand), the level's worst setup slack does not fall under the lesser of that
+margin and its slack before the stage, and hold at the cell's pins stays met
+with the ECO's hold margins applied. Like the ECO, the stage judges setup with
+its late derates 5% above the constraints': recovered to the plain margin, a
+repair chain across the strip that the ECO had left at +279.8 ps came to
++31.9 ps in the flow and read -6.4 ps at sign-off. Resized cells are
+legalized with every other cell locked and their nets routed again, and where
+the new wires cost setup, changed cells on the late paths take their first
+threshold back. Hold is repaired after it.
+
+Clock tree cells, spares, macros and cells on paths from input ports and to
+output ports are left alone, because the level above relies on a block's port
+paths being faster than their budgets (with them recovered, ``scan_en`` into
+the banks missed setup by 137.4 ps in the cluster's ECO). So are the fan-in
+cones of revision B's spare groups and of the registers that the ECO repaired
+with more in hand, since revision B needs that slack. At the cluster the
+stage takes the SLVT share from 11.1% to 4.3% and at the bank from 4.0% to
+3.7%.
 
 Port budgets
 ------------
@@ -581,22 +631,28 @@ partial widening, a sticky flip-flop in ``clk_core``, a ``clk_reg`` flip-flop fo
 bit 24 of the register port's held write data, and the read and clear paths of
 STATUS bit 24.
 
-A spare set holds two scan flip-flops, two NAND2, two NOR2, two AOI22, an OAI22,
-an XNOR2, an inverter and a buffer, with a tie cell for their inputs. One set
+A spare set holds a scan flip-flop (two in the bank), two NAND2, two NOR2, two
+AOI22, an OAI22, an XNOR2, an inverter and a buffer, with a tie cell for their
+inputs. The top's sets lost their second flip-flop when the hold buffers went
+and the sets that coverage needs came to 3.57% of its smaller cell area. In
+the bank one flip-flop a set was tried for power (a spare flip-flop on the
+free-running clock draws about 0.8 uW at the workload) and moved revision B's
+sum path 231.8 ps short of setup. One set
 stands on every tile of a grid that holds rows (24 um in the bank, 26 um in the
 top), packed into three abutting rows (about 2.4 by 0.8 um) and fixed, so two
 neighbouring sets are at most 24 or 26 um apart and every 30 um square of rows
 holds a whole set. The top's 30.3 um strip takes two rows of tiles and its east
 channel one column. Extra sets stand where the revision B patches need gates:
 five beside the B3 sample value registers for the stale compare and four at the
-merge in the bank; in the top, four at the output register's bits 100 to 129,
-whose sum bits revision B clears, and two at the beat register's last and kind
-bits, which its stale compare reads. Two more sets stand by the register block
+merge in the bank; in the top, six at the output register's bits 100 to 129,
+whose sum bits revision B clears and whose flag clones take the sets'
+flip-flops, and three at the beat register's last and kind bits, which its
+stale compare of 34 bits reads. Two more sets stand by the register block
 with their flip-flops on ``clk_reg``, so that a later change of the register
 block has spare flip-flops on its leaves and on chain 20. Where that leaves the
 share under 3% of the logic expected at the end, the busiest tiles take one
-more set each. The routed bank holds 49 sets (3.3% of its cell area) and the top
-58 (3.4%). The top's spare flip-flops stay out of placement repair, which once
+more set each. The routed bank holds 49 sets (3.4% of its cell area) and the top
+69, eight of them in the busiest tiles (3.4%). The top's spare flip-flops stay out of placement repair, which once
 sized one up where its scan link was long.
 
 Spare gate inputs are tied low. Spare flip-flops take the free-running clock

@@ -171,7 +171,7 @@ proc report_clock_slew {name limit} {
   puts $line
 }
 
-share_spare_leaves $clock_slew_aim $flow(spare_leaf_tries)
+share_spare_leaves [expr {$flow(spare_leaf_slew_aim) * $clock_slew}] $flow(spare_leaf_tries)
 estimate_parasitics -placement
 
 # Port budgets count from the mean clock arrival once the tree stands, so the

@@ -356,6 +356,16 @@ puts "recover: $count downsizing steps"
 # and guard.
 puts "recover: [take_back $setup_goal 0] changes taken back on paths under [format %.1f $setup_goal] ps"
 
+# Slew and load
+#
+# Downsizing gave an INVx8 with 47 loads an INVx1, whose loads sign-off read
+# at 487 ps against the 320 ps limit. Slew and load are repaired after the
+# swaps with 10% of their limits in hand, for sign-off's extraction. Like the
+# ECO, the repair frees scan_mode, which the flow holds at 0.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+
 repair_timing -hold -hold_margin -0.001
 hold_margins 0
 
