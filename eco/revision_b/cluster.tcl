@@ -437,9 +437,47 @@ proc ends_chain {inst} {
   return 0
 }
 
+# Nor one with a long scan link on either side: when a taken flop leaves its
+# chain its two links join into one, which is timed at the core clock in
+# func mode. Joined, the links around one flop ran from spare_22_0 to
+# spare_25_0 through 17 buffers and missed setup by 106 ps at sign-off.
+proc scan_neighbours {inst} {
+  set found {}
+  foreach iterm [scan_inputs [pin_net $inst QN]] {
+    lappend found [$iterm getInst]
+  }
+  set net [pin_net $inst SI]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[buffer_kind $source] != 0} {
+      lappend found $source
+      break
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return $found
+}
+
+proc long_scan_link {inst reach} {
+  lassign [$inst getLocation] x y
+  foreach neighbour [scan_neighbours $inst] {
+    lassign [$neighbour getLocation] nx ny
+    if {abs($nx - $x) + abs($ny - $y) > $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set scan_reach [ord::microns_to_dbu 40.0]
 set core_flops {}
 foreach inst $spare_pool {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ([flop_clock $inst] ne "clk_core" || [ends_chain $inst])} {
+  if {[string match SDFH* [[$inst getMaster] getName]]
+      && ([flop_clock $inst] ne "clk_core" || [ends_chain $inst] || [long_scan_link $inst $scan_reach])} {
     continue
   }
   lappend core_flops $inst
