@@ -22,6 +22,6 @@ set_propagated_clock [all_clocks]
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set endpoint [get_full_name [get_property [lindex [find_timing_paths -path_delay max] 0] endpoint]]
+set endpoint [get_full_name [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] endpoint]]
 puts [format "readback %s %s %s: setup %.1f ps hold %.1f ps at %s" \
   $level $mode [file tail $::env(HANDOFF_READ)] $setup $hold $endpoint]

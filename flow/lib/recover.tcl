@@ -156,8 +156,15 @@ proc hold_margins {on} {
 # from +279.8 to +31.9 ps read -6.4 ps at sign-off. The recovery therefore
 # judges with its late derates raised by flow(recover_derate), so that a path
 # keeps that share of its delay beyond the margin.
+set setup_before_constraints [worst_slack -max]
 setup_derate $flow(recover_derate)
 set setup_before [worst_slack -max]
+
+# After routing, changed cells on paths under the goal take their first
+# threshold back. The stage's faulty case turns that off.
+if {![info exists flow(recover_restore)]} {
+  set flow(recover_restore) 1
+}
 set setup_goal [expr {min($setup_before, $flow(recover_setup_margin) + $flow(recover_guard))}]
 hold_margins 1
 
@@ -459,13 +466,16 @@ save_stage recover
 # keeps every wire, and the stage is written again.
 read_extraction recover $corners
 set final_goal [expr {min($setup_before, $flow(recover_setup_margin))}]
-set restored [take_back $final_goal 1]
+set restored 0
+if {$flow(recover_restore)} {
+  set restored [take_back $final_goal 1]
+}
 puts "recover: $restored cells take their first threshold back on extracted wires"
 
 # A smaller driver on a long net can lose more on its new wire than its first
 # threshold gives back. The repair then swaps thresholds alone, which keeps
 # every footprint and wire.
-if {[worst_slack -max] < $final_goal} {
+if {$flow(recover_restore) && [worst_slack -max] < $final_goal} {
   set swapped {}
   foreach inst [$block getInsts] {
     dict set swapped [$inst getName] [[$inst getMaster] getName]
@@ -489,14 +499,17 @@ if {[worst_slack -max] < $final_goal} {
 if {$restored > 0} {
   save_stage recover
 }
+
 setup_derate 1.0
 report_recovery recover
 
-# The stage fails if it gave away more setup than the goal, or hold
+# The stage fails if setup by the constraints ends under the margin, or under
+# the ECO's own figure where that was lower, or hold fails
 set faults {}
+set check_goal [expr {min($setup_before_constraints, $flow(recover_setup_margin))}]
 set setup_after [worst_slack -max -corner slow]
-if {$setup_after < $final_goal} {
-  lappend faults [format "setup WNS %.1f ps at slow under the goal of %.1f ps" $setup_after $final_goal]
+if {$setup_after < $check_goal} {
+  lappend faults [format "setup WNS %.1f ps at slow under the goal of %.1f ps" $setup_after $check_goal]
 }
 set hold_after [worst_slack -min -corner fast]
 if {$hold_after < 0} {
