@@ -13,17 +13,18 @@ interface specification, and the reasons for the floorplan and budgets are in
 the plan.
 
 Every figure names the run that made it. Unless a line says otherwise, figures
-are from the whole ``make signoff`` run of commit 72a6b69 (release 1.1), in
-which both levels of both revisions gave SIGNOFF PASS and every own check
-passed, and from ``make handoff`` on the same layout.
+are from the whole ``make signoff`` run of commit 33952bc (release 1.2), which
+also writes the hand-off views and reads them back. Release 1.2 rebuilt the
+bank's layout, but its LEF, pin order file and outline are those of release
+1.1, file for file, so an abstract of the bank held from 1.1 stays valid.
 
 Views
 -----
 
 ``make handoff`` writes the views of revision A under ``build/handoff/A/LEVEL/``,
 with a ``SHA256SUMS`` file for the revision, and ``make handoff-revb`` those of
-revision B under ``build/handoff/B/LEVEL/``. Both levels come from their ECO
-stages, the final databases. Each level's folder holds:
+revision B under ``build/handoff/B/LEVEL/``. Revision A's levels come from
+their recovery stages and revision B's from their ECOs, the final databases. Each level's folder holds:
 
 ==============================  =============================================================
 file                            content
@@ -54,7 +55,11 @@ written file has no ``clk_core`` clock or still needs the helper; the same
 test fails on the level's own SDC. Read back on
 release 1.0's routed cluster in func mode, it gave the same worst setup slack
 at the slow corner as the flow's final report (+47.4 ps); on the 2.5:1 layout
-``make handoff`` wrote it (24 files for revision A), but it was not read back. The cluster's timing model leaves out path exceptions with ``-through`` or
+``make handoff-readback`` reads each written SDC back on the final layout
+against the level's own and fails where their worst slacks or endpoints
+differ. On release 1.2's layouts at the slow corner they agree: the cluster
+at +48.0 ps setup and +30.3 ps hold in func mode (+207.4 and +30.3 ps in
+scan mode), the bank at +75.2 and +33.6 ps. The cluster's timing model leaves out path exceptions with ``-through`` or
 ``-to`` (the timer warned of this when it wrote the model), so the clock
 crossings inside the cluster may look tighter in the model than they are.
 
@@ -143,20 +148,35 @@ layout                         corner          insertion   skew         verdict
 ``make signoff`` at 72a6b69    slow            491.6 ps    84.9 ps      passes
 ``make signoff`` at 72a6b69    typical         393.3 ps    62.2 ps      passes
 ``make signoff`` at 72a6b69    fast            342.3 ps    49.7 ps      passes
+``make signoff`` at 33952bc    slow            511.7 ps    82.0 ps      passes
+(release 1.2)
+``make signoff`` at 33952bc    typical         401.8 ps    61.1 ps      passes
+``make signoff`` at 33952bc    fast            343.9 ps    51.0 ps      passes
 =============================  ==============  ==========  ===========  ==========
 
-On the 2.5:1 layout the top's registers see ``clk_core`` 455.4 to 491.6 ps
-after the pin at SS (mean 479.6 ps), the banks' registers 442.0 to 482.5 ps,
-and the egress SRAMs 15 to 23 ps ahead of the top's mean. The chip's tree
-should balance the ``clk_core`` pin of each cluster by the latency that the
-cluster's timing model gives, because every port budget is measured from the
-registers' mean clock arrival and not from the pin. Release 1.0's model gave
-408.4 ps late and 316.8 ps early at SS from the pin to the top's registers at
-20 ps of input slew, and 283.8 and 226.1 ps at FF; the model of the 2.5:1
-layout was written by ``make handoff`` but these latencies were not read from
-it again, and the flat figures above put them about 60 ps later at SS.
-``clk_reg`` has 76.1 ps of insertion at SS over its 61 sinks in the flat
-check.
+In release 1.2 the top's registers see ``clk_core`` 455.4 to 501.7 ps after
+the pin at SS (mean 487.6 ps), the banks' registers 462.9 to 511.7 ps, the
+banks' SRAMs 429.7 to 496.8 ps, and the egress SRAMs from 22.3 ps ahead of the
+top's mean to 4.8 ps after it. The chip's tree should balance the ``clk_core``
+pin of each cluster by the latency that the cluster's timing model gives,
+because every port budget is measured from the registers' mean clock arrival
+and not from the pin. The models' clock tree arcs, read at 20 ps of input slew
+on a rising edge (``make handoff-readback``):
+
+=========  ===============================  ===============================  ====================
+corner     cluster ``clk_core``, max / min  cluster ``clk_reg``, max / min   bank ``clk_core``
+=========  ===============================  ===============================  ====================
+SS         465.7 / 378.6 ps                 75.8 / 71.7 ps                   188.1 / 130.7 ps
+TT         370.6 / 304.8 ps                 61.6 / 58.0 ps                   151.0 / 106.5 ps
+FF         320.0 / 264.0 ps                 54.0 / 50.8 ps                   131.7 / 91.6 ps
+=========  ===============================  ===============================  ====================
+
+Release 1.0's model gave 408.4 and 316.8 ps at SS and 283.8 and 226.1 ps at
+FF; release 1.1's, read the same way after its release, 443.9 and 352.5 ps at
+SS and 317.2 and 261.9 ps at FF. The cluster model's late latency lies 21.9 ps
+under the flat mean arrival of the top's registers at SS, because the model
+reaches the registers that the port paths use. ``clk_reg`` has 89.7 ps of
+insertion at SS over its 58 sinks in the flat check.
 
 Supplies
 --------
@@ -170,8 +190,8 @@ The plan shares the static drop of 3% per rail between the levels:
 =========  ======  ===================  ==============================
 level      share   at 0.63 V            sign-off
 =========  ======  ===================  ==============================
-bank       1.0%    6.3 mV               0.43% (3.0 mV)
-top        2.0%    12.6 mV              0.93% (6.5 mV)
+bank       1.0%    6.3 mV               0.35% (2.4 mV)
+top        2.0%    12.6 mV              0.94% (6.6 mV)
 =========  ======  ===================  ==============================
 
 Sign-off feeds each level over all its supply pins at once, so the drop of the
@@ -179,6 +199,28 @@ chip's grid up to the M7 straps comes on top of these figures. The top's
 sign-off figure also leaves out the banks' current. The flow's own analysis,
 with 81.0 mW for each bank, put the top at 0.88% (*Power grids of the bank and
 the cluster*, Cluster).
+
+Power
+-----
+
+Sign-off reads power at the workload run of the testbench at the typical
+corner, with each SRAM's Liberty power and the plan's per-SRAM estimate on
+top, and the cluster's figure includes its four banks. ``make power-report``
+splits it by group.
+
+============================  ============  ============
+figure                        bank          cluster
+============================  ============  ============
+power at the workload         66.449 mW     298.162 mW
+SRAMs                         58.906 mW     25.269 mW
+banks                                       265.796 mW
+logic (the rest)              7.543 mW      7.097 mW
+clock network                 1.950 mW      1.919 mW
+============================  ============  ============
+
+Release 1.1 read 66.555 and 299.161 mW. The SRAM figures are estimates (see
+below), and the sign-off configurations hold both totals as goals (66.50 and
+298.4 mW).
 
 Port budgets
 ------------
@@ -237,17 +279,17 @@ the next, and some chains invert for that reason. Each clock's flip-flops are
 ordered by the clock leaves that they will hang from and cut into chains of
 equal length (plan, *Scan*). The lengths below are from the scan shift check of
 ``make signoff``. Each bank chain holds about 25 spare
-flip-flops (98 a bank), the top's chains 16 to 19 28 each, and chain 20 the
-four spare flip-flops on ``clk_reg``.
+flip-flops (98 a bank), the top's chains 16 to 19 hold 67 between them, and
+chain 20 the two spare flip-flops on ``clk_reg``.
 
 ===========  ===================================  ========  ===========  ====================
 chains       through                              clock     flip-flops   inverting
 ===========  ===================================  ========  ===========  ====================
 0 to 15      bank ``k`` holds ``4k`` to ``4k+3``  clk_core  1,175 or     ``4k``
                                                             1,176
-16 to 19     the top                              clk_core  1,289 or     16 and 18
-                                                            1,290
-20           the register block                   clk_reg   59           chain 20
+16 to 19     the top                              clk_core  1,278 or     17 and 19
+                                                            1,279
+20           the register block                   clk_reg   56           no
 ===========  ===================================  ========  ===========  ====================
 
 The cluster has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
@@ -276,13 +318,13 @@ constraints are those of revision A.
 In the revision B cluster the ports that a stale partial clears
 (``m_axis_tdata`` bits 31, 63, 95 to 127, 159 and 192) leave through a gate
 after the output register, so their clock-to-output is longer than revision
-A's; revision B's timing views carry the new arcs. On the 2.5:1 layout the
-output registers stand in the channel beside the egress pins, and the ECO's
-weakest path is instead the stale flag's, from the compare at the beat
-register through two spare buffers to SRAM 3 (+13.9 ps in the flow's extracted
-timing and in the flat own check). Thirteen spare flops of the cluster now
-hang on the egress clock gates' leaves and sit at new places in their scan
-chains; the chains keep their lengths.
+A's; revision B's timing views carry the new arcs. Revision A keeps slack for
+the paths that revision B lengthens: its ECO repairs the bank's forwarding
+paths into ``b4_data`` to 125 ps and the top's late counter to 65 ps, and its
+recovery stage leaves them alone. In release 1.2's flow timing revision B's
+changed paths keep from +131.5 ps (the stale flag to SRAM 3) upwards.
+Eleven spare flops of the cluster now hang on the egress clock gates' leaves
+and sit at new places in their scan chains; the chains keep their lengths.
 
 Estimates and open points
 -------------------------

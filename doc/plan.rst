@@ -251,13 +251,13 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper:
 Memories
 --------
 
-=========================  ================  ========  ===  =====  ===========================
-use                        macro             per bank  top  total  ports
-=========================  ================  ========  ===  =====  ===========================
-table, 4 ways x 256 sets   fakeram_256x128   8                32     single port
-presence bitmaps           fakeregfile_32x46 2                8      one read, one masked write
-egress buffer, 64 x 256    fakeregfile_64x64           4    4      one read, one write
-=========================  ================  ========  ===  =====  ===========================
+=========================  =================  ========  ===  =====  ===========================
+use                        macro              per bank  top  total  ports
+=========================  =================  ========  ===  =====  ===========================
+table, 4 ways x 256 sets   fakeram_256x128    8                32     single port
+presence bitmaps           fakeregfile_32x46  2                8      one read, one masked write
+egress buffer, 64 x 256    fakeregfile_64x64            4    4      one read, one write
+=========================  =================  ========  ===  =====  ===========================
 
 The SRAM views are typical only, so their timing carries a 10% derate and every
 figure that rests on them is an estimate. Their read data leave 218 ps after the
@@ -271,13 +271,13 @@ Size
 The bank's cell count was taken at the first synthesis (slow corner, 1.0 GHz)
 for each allowed value of ``WAYS``:
 
-====  ======  =========  ===========
+====  ======  ==========  ===========
 WAYS  cells   flip-flops  SLVT share
-====  ======  =========  ===========
-2     9,747   3,643      3.7%
-3     11,409  4,126      3.4%
-4     13,447  4,607      4.0%
-====  ======  =========  ===========
+====  ======  ==========  ===========
+2     9,747   3,643       3.7%
+3     11,409  4,126       3.4%
+4     13,447  4,607       4.0%
+====  ======  ==========  ===========
 
 The plan's estimate of 26,000 cells a bank is about twice what the bank needs,
 and no allowed value comes nearer to it than 4, so ``WAYS`` stays at 4 (the
@@ -451,11 +451,11 @@ buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
 BUFx24, so that a leaf with few sinks or short wires takes a small buffer: the
 bank's leaves are 149 BUFx6f and 35 BUFx4f where release 1.1 had 145 BUFx8.
 With the slew limit and the bank pin chains below, the flat cluster's
-insertion is 488.1 ps at the slow corner with 70.3 ps of skew over every sink,
-SRAM clock pins included, 392.5 ps with 55.1 ps at the typical corner and 343.3
-ps with 51.1 ps at the fast corner (``make pnr-clock-check``, the same in func
+insertion is 511.7 ps at the slow corner with 82.0 ps of skew over every sink,
+SRAM clock pins included, 401.8 ps with 61.1 ps at the typical corner and 343.9
+ps with 51.0 ps at the fast corner (``make pnr-clock-check``, the same in func
 and scan mode). Release 1.1's tree had 491.6 ps with 84.9 ps at the slow
-corner. The bank pins see the clock at 277.7 to 289.6 ps at the slow corner.
+corner. The bank pins see the clock at 290.2 to 315.6 ps at the slow corner.
 The skew is held under 90 ps, so that the ECO stages cannot use up the rest of
 the 100 ps.
 
@@ -475,15 +475,15 @@ tree pin under 59.1 ps at typical. On the rebuilt tree the ratio is 1.058 or
 more (1.072 at the sinks). The clock check judges every tree pin against the
 limit at the slow, typical and fast corners in both modes, and the sinks
 against 60 ps at typical. At typical it also reports the power of the tree's
-buffers and gates with the clocks' own activity, 12.698 mW over 1,423 cells
+buffers and gates with the clocks' own activity, 12.630 mW over 1,434 cells
 (release 1.1's tree drew 13.214 mW over 1,362).
 
 ==========  ==========================  ==========================
 corner      worst tree pin, 1.1         worst tree pin, rebuilt
 ==========  ==========================  ==========================
-slow        69.5 ps (bank buffer)       61.2 ps (bank spare flop)
-typical     65.7 ps (bank buffer)       57.6 ps (bank spare flop)
-fast        66.5 ps (bank buffer)       57.0 ps (bank spare flop)
+slow        69.5 ps (bank buffer)       57.6 ps (bank spare flop)
+typical     65.7 ps (bank buffer)       53.9 ps (bank spare flop)
+fast        66.5 ps (bank buffer)       53.3 ps (bank spare flop)
 ==========  ==========================  ==========================
 
 On the 2.5:1 outline the top's tree reaches its flip-flops later than the
@@ -499,11 +499,10 @@ less the bank's mean flip-flop insertion from its pin (188 ps at the slow
 corner, as the clock check measured it), plus a lag per bank. Bank 2's record
 pins stand over its heads and its records take short wires, so it aims 10 ps
 after them; with it on their mean, 344 hold buffers stood behind it. Bank 0's
-records cross about 290 um of strip, so it aims 15 ps ahead. The shortest
-chain, one BUFx4f, leaves bank 0 at 303.4 ps against its target of 286.4 ps
-on estimated wires. Routed, the banks' flip-flops run 5.1 to 16.0 ps ahead of
-their heads at the slow corner (bank 2 the least), and no hold buffer stands on
-a chain from a bank output (``make pnr-clock-hold``).
+records cross about 290 um of strip, so it aims 15 ps ahead. Routed, the
+banks' flip-flops run from 0.9 ps after their heads (bank 2) to 25.3 ps ahead
+of them (bank 0) at the slow corner (clock check). Release 1.1's bank output
+chains held 1,040 hold buffers (``make pnr-clock-hold``).
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the
@@ -528,11 +527,9 @@ fed from the tree net within 100 um that brings it nearest to 10 ps ahead of the
 top's mean arrival. Of the sizes within 2 ps of the nearest arrival the smallest
 is taken, as for the bank's SRAM leaves and the bank pin chains. Where no tap
 keeps its net under the slew aim with the leaf's load, the tap's driver may
-take a larger size. Each SRAM takes a BUFx12f. SRAMs 2 and 3 hang from one
-tap and run 22 to 25 ps ahead of the top's mean at the slow corner. SRAMs 0
-and 1 found no tap under the aim, hang from a tap sized up to BUFx12f, and run
-12 to 14 ps after it, so their write data has that much less hold margin and
-more setup.
+take a larger size. SRAMs 0 and 1 run 20.5 to 22.3 ps ahead of the top's mean
+at the slow corner, and SRAMs 2 and 3 2.4 to 4.8 ps after it, so their write
+data has that much less hold margin and more setup than planned.
 
 The trunk from the clock pin to the four bank clock pins carries double width and
 double spacing, which halves its resistance and its coupling to the strip's
@@ -582,7 +579,9 @@ repair chain across the strip that the ECO had left at +279.8 ps came to
 +31.9 ps in the flow and read -6.4 ps at sign-off. Resized cells are
 legalized with every other cell locked and their nets routed again, and where
 the new wires cost setup, changed cells on the late paths take their first
-threshold back. Hold is repaired after it.
+threshold back. Slew and load are repaired after the swaps with 10% of their
+limits in hand, because downsizing once left an INVx1 driving 47 loads (487
+ps of slew at sign-off against 320 ps), and hold after that.
 
 Clock tree cells, spares, macros and cells on paths from input ports and to
 output ports are left alone, because the level above relies on a block's port
@@ -590,8 +589,8 @@ paths being faster than their budgets (with them recovered, ``scan_en`` into
 the banks missed setup by 137.4 ps in the cluster's ECO). So are the fan-in
 cones of revision B's spare groups and of the registers that the ECO repaired
 with more in hand, since revision B needs that slack. At the cluster the
-stage takes the SLVT share from 11.1% to 4.3% and at the bank from 4.0% to
-3.7%.
+stage takes the SLVT share from 12.8% to 4.8% of the cells and at the bank
+from 4.1% to 4.0% (stage reports of release 1.2).
 
 Port budgets
 ------------
@@ -660,8 +659,11 @@ ahead of any clock gate and the scan enable, and join the scan chains when the
 chains are stitched. The tree builder gives a spare flip-flop that stands far
 from the design's flip-flops a leaf of its own, so after the tree is built each
 such flip-flop moves onto a leaf that also clocks design flip-flops, the nearest
-one that stays under the clock slew aim with it, and where none of the six
-nearest does, the leaf's driver is sized up.
+one that stays under 80% of the clock slew limit with it on estimated wires,
+and where none of the six nearest does, the leaf's driver is sized up. The
+wire to a spare flop is often long, and sign-off read one such pin of the bank
+at 68.0 ps at typical where the flow's extraction gave 56.1 ps under the
+earlier 95% aim.
 
 Scan
 ----

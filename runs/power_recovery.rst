@@ -10,7 +10,7 @@ bank's pins and outline do not change.
 The figures before are release 1.1's: the layouts and sign-off outputs of its
 ``make signoff`` (clean checkout of 72a6b69), read by the new power report
 (``make power-report``). The figures after are from one ``make signoff`` of a
-clean checkout of commit @COMMIT@ (``PNR_THREADS=4``, ``SIGNOFF_CORES=14``,
+clean checkout of commit 33952bc (``PNR_THREADS=4``, ``SIGNOFF_CORES=14``,
 ``--record``). Its layouts equal those of the working build that the
 intermediate figures below come from, DEF, netlist and SPEF line for line.
 
@@ -22,13 +22,70 @@ sign-off's instance table; the SRAMs include sign-off's per-SRAM estimate).
 Logic power is the level's power without its SRAMs, and at the cluster
 without its banks.
 
-@POWER_TABLE@
+==============================  ==================  ==================  ==================  ==================
+group                           bank, 1.1           bank, 1.2           top, 1.1            top, 1.2
+==============================  ==================  ==================  ==================  ==================
+clock network                   2.040 (227 cells)   1.950 (238)         2.155 (454)         1.919 (482)
+sequential                      3.959 (4,705)       3.952 (4,705)       2.663 (5,221)       2.584 (5,174)
+combinational                   1.619 (11,181)      1.613 (11,509)      2.754 (12,193)      2.516 (12,500)
+hold buffers                    0.030 (1,206)       0.028 (294)         0.099 (3,083)       0.079 (841)
+SRAMs                           58.907              58.906              25.269              25.269
+banks                                                                   266.220             265.796
+total (sign-off ``power_mw``)   66.555              66.449              299.161             298.162
+logic power                     7.648               7.543 (-1.4%)       7.672               7.097 (-7.5%)
+==============================  ==================  ==================  ==================  ==================
+
+Leakage of the standard cells by threshold voltage, in uW at typical, with
+the cell counts:
+
+=========  ================  ================  ================  ================
+Vt         bank, 1.1         bank, 1.2         top, 1.1          top, 1.2
+=========  ================  ================  ================  ================
+RVT        2 (15,681)        2 (15,307)        2 (16,041)        2 (16,840)
+LVT        1 (853)           1 (780)           1 (1,191)         2 (1,258)
+SLVT       16 (785)          13 (659)          68 (3,719)        25 (899)
+=========  ================  ================  ================  ================
+
+At the typical corner the logic's leakage is a few tens of uW, so the SLVT
+swaps move the slow corner's leakage (about seven times typical) more than
+the workload figure. The workload figure moves with the clock tree and the
+hold buffers.
 
 Hold buffers by the cause of their chain (``make power-report``):
 
-@HOLD_TABLE@
+===========================  ============  ============  ============  ============
+cause                        bank, 1.1     bank, 1.2     top, 1.1      top, 1.2
+===========================  ============  ============  ============  ============
+scan shift                   943           74            1,471         143
+bank outputs into the top                                1,052         88
+input ports                  194           147           450           540
+other                        69            73            110           70
+total                        1,206         294           3,083         841
+===========================  ============  ============  ============  ============
 
-@CELLS_TABLE@
+The top's input-port buffers grew: the recovery stage repairs hold again with
+the ECO's margins, 10 ps more on the ports' paths, after its swaps.
+
+Cells, SLVT share and clock tree (``make power-report``; tree power at the
+workload):
+
+====================================  ==================  ==================  ==================  ==================
+figure                                bank, 1.1           bank, 1.2           top, 1.1            top, 1.2
+====================================  ==================  ==================  ==================  ==================
+standard cells (no taps or fill)      17,319              16,746              20,951              18,997
+cell area                             2,882.3 um2         2,838.0 um2         3,337.3 um2         3,135.9 um2
+SLVT share of cells                   4.5%                3.9%                17.8%               4.7%
+clock tree buffers                    209, 42.5 um2,      220, 38.3 um2,      422, 95.9 um2,      450, 78.1 um2,
+                                      2.023 mW            1.935 mW            2.118 mW            1.892 mW
+clock gates                           18, 0.018 mW        18, 0.015 mW        32, 0.037 mW        32, 0.027 mW
+====================================  ==================  ==================  ==================  ==================
+
+The power report fails on a missing input or section: ``make check-power-bad``
+removes the leakage column of the bank's instance table, and then the row of
+one hold buffer, and the report stops on each (``power agg_bank: FAIL,
+build/checks/power/bad/mutate.tsv has no column leakage_w`` and ``1 instances
+in the layout but not in the power table, first hold2418``, on release 1.1's
+tables).
 
 Steps
 -----
@@ -73,14 +130,19 @@ at +10.9 ps.
 **Smaller tree buffers.** BUFx4f and BUFx6f joined the tree builder's list at
 both levels. The bank's leaves became 149 BUFx6f and 35 BUFx4f in place of
 145 BUFx8, and the bank's power at the workload fell from 66.545 to 66.473 mW
-(``signoff run --only power``). The tree at typical, both levels flat, draws
-12.698 mW over 1,423 cells, against 13.214 mW over 1,362 in release 1.1
-(clock check).
+(``signoff run --only power``). In the final run the tree at typical, both
+levels flat, draws 12.630 mW over 1,434 cells, against 13.214 mW over 1,362
+in release 1.1 (clock check, the clocks' own activity).
 
 **Recovery stage.** A new stage after the ECO swaps SLVT cells to LVT or RVT
 and downsizes, one cell at a time, where the cell's paths keep the level's
-setup margin (30 ps) and hold holds (plan, *Recovery*). At the cluster it took
-the SLVT share from 11.1% to 4.3% and at the bank from 4.0% to 3.7%.
+setup margin (30 ps) and hold holds (plan, *Recovery*). In the final run it
+took the cluster's SLVT share from 12.8% to 4.8% of its cells (1,015 SLVT to
+RVT, 380 SLVT to LVT, 1,007 LVT to RVT, 1,617 cells resized) and the bank's
+from 4.1% to 4.0%, where 9,325 of its cells (the merge's fan-in among them)
+are kept for revision B and for the ports (stage reports). Its hold repair
+then added 301 buffers at the cluster and 64 at the bank, and its slew repair
+2 at the cluster and 23 at the bank.
 
 **Spare sets.** With the hold buffers gone, the top's 58 sets came to 3.57% of
 its cell area, over the 3.5% of the spare check. The top's sets now hold one
@@ -94,19 +156,21 @@ keep the slack in revision A. On the first recovered layouts revision B missed
 setup at both levels:
 
 ===========================================  ===================  ================================
-path (revision B)                            missed by            fix
+path (revision B)                            before the fix       fix
 ===========================================  ===================  ================================
-bank, forwarding paths into ``b4_data``      2.2 ps (flow)        the ECO repairs them to 125 ps
+bank, forwarding paths into ``b4_data``      -2.2 ps (flow)       the ECO repairs them to 125 ps
                                                                   and the recovery keeps them
-top, late counter (``late_step[0]`` load)    4.8 ps (flow)        the ECO repairs it to 65 ps
-top, SRAM read enables (prefetch valid load) +11.8 ps sign-off    one inverter beside the register
-                                                                  takes the flag's load
-top, stale bit to SRAM 3                     7.1 ps (flow)        three beat sets, and the first
+top, late counter (``late_step[0]`` load)    -4.8 ps (flow)       the ECO repairs it to 65 ps
+top, SRAM read enables (prefetch valid)      met by 11.8 ps at    one inverter beside the register
+                                             sign-off, under 30   takes the flag's load
+top, stale bit to SRAM 3                     -7.1 ps (flow)       three beat sets, and the first
                                                                   repeater is the set's INVx2
-top, cleared bits to ``m_axis_tdata``        8.0 ps (flow)        six output sets (one flop a set
+top, cleared bits to ``m_axis_tdata``        -8.0 ps (flow)       six output sets (one flop a set
                                                                   left the flag's clones far away)
 top, scan_out[19] in the mapping's check     mapping stopped      no spare flop that ends a chain
                                                                   is taken
+top, spare_22_0 to spare_25_0 (scan links    -106 ps (sign-off)   no spare flop with a scan link
+joined around a taken flop)                                       over 40 um is taken
 ===========================================  ===================  ================================
 
 The ECO's extra margin is uncertainty on the named registers' clock pins for
@@ -134,7 +198,22 @@ with the cluster ECO at 5% derate      +85.9     +33.3     +33.1        +32.5
 Sign-off
 --------
 
-@SIGNOFF@
+``make signoff`` of commit 33952bc passed every step in 94 minutes:
+
+====================  ============  ==========  =========  =========================================
+configuration         verdict       setup, SS   hold, FF   other
+====================  ============  ==========  =========  =========================================
+``agg_bank``          SIGNOFF PASS  +88.7 ps    +11.2 ps   power 66.449 mW (goal 66.50), drop 0.35%
+``agg_cluster``       SIGNOFF PASS  +35.1 ps    +11.1 ps   power 298.162 mW (goal 298.4), drop 0.94%
+``agg_bank_revb``     SIGNOFF PASS  +43.7 ps    +11.2 ps   0 cells added, removed, moved or resized
+``agg_cluster_revb``  SIGNOFF PASS  +38.0 ps    +11.2 ps   0 cells added, removed, moved or resized
+====================  ============  ==========  =========  =========================================
+
+Every own check passed on both revisions (``runs/signoff/own_checks.txt``):
+flat timing of revision A at +53.4 ps setup and +11.1 ps hold, the clock
+check at three corners in both modes, hold buffers 294 and 841 against 800
+and 1,500, SLVT 3.9% and 4.7%, spare area 3.37% and 3.40%. Two faulty cases
+missed after that run and were mended (``runs/signoff/faulty_cases.txt``).
 
 Failed tries
 ------------
@@ -152,6 +231,13 @@ Failed tries
   sum path missed setup by 231.8 ps.
 * Recovery without the merge's fan-in kept (only the ``b4_data`` registers'
   own fan-in): revision B's bank missed setup by 244.8 ps.
+* ``make signoff`` of commit a1f5bd8 failed the electrical checks of both
+  levels and the bank's clocks check. Recovery had downsized drivers of wide
+  nets (an INVx8 with 47 loads to INVx1, 487 ps of slew at sign-off against
+  320 ps), and the bank's spare flop ``spare_39_0``, 100 um from its leaf
+  driver, read 68.0 ps at typical where the flow's extraction gave 56.1 ps.
+  The recovery now repairs slew and load with 10% in hand, and a spare flop
+  joins a leaf only under 80% of the clock slew limit. The run was stopped.
 * ``make check-scan-cluster`` stopped chain 19 after 1,133 flops: the shift
   path to ``spare_25_0`` crosses 240 um through nine buffers, one more than
   the check's trace followed. The bound is now 32.
@@ -159,7 +245,7 @@ Failed tries
 Open
 ----
 
-* The bank's logic power fell @BANK_LOGIC@, short of the 3% target
+* The bank's logic power fell 1.4% (7.648 to 7.543 mW), short of the 3% target
   (``signoff/pending``). Its flip-flops draw 3.75 mW and its tree 1.96 mW of
   the 7.56 mW; the smaller tree buffers gave 0.9% and the recovery about 0.1%.
 * The merge heads stay where the placer puts them.

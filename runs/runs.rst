@@ -609,3 +609,83 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 18,999
      - ``scan_leaf_order.rst``
+   * - scan in leaf order, 62 ps tree, hold repair without padding (working build)
+     - bank
+     - ECO stage
+     - +56.9
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,102
+     - ``power_recovery.rst``
+   * - scan in leaf order, 62 ps tree, hold repair without padding (working build)
+     - cluster
+     - ECO stage
+     - +31.7
+     - 0
+     - +11.5
+     -
+     - 0
+     - 19,218
+     - ``power_recovery.rst``
+   * - recovery stage to 30 ps, sign-off ``--only slack`` (working build)
+     - cluster
+     - sign-off timing, FAIL: setup -6.4 ps on a recovered chain to bank 3's repeater
+     - -6.4
+     -
+     - +10.4
+     -
+     -
+     - 18,580
+     - ``power_recovery.rst``
+   * - make signoff, clean checkout of a1f5bd8 (stopped)
+     - bank
+     - sign-off, FAIL: electrical (slew 487 ps after recovery), clocks (68.0 ps at a spare flop)
+     - +85.9
+     - 0
+     - +10.6
+     -
+     - 0
+     - 16,468
+     - ``power_recovery.rst``
+   * - make signoff, clean checkout of 33952bc
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +88.7
+     - 0
+     - +11.2
+     -
+     - 0
+     - 16,746
+     - ``signoff/agg_bank.txt``
+   * - make signoff, clean checkout of 33952bc
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +35.1
+     - 0
+     - +11.1
+     - 16 edges over adjusted capacity
+     - 0
+     - 18,997
+     - ``signoff/agg_cluster.txt``
+   * - make signoff, clean checkout of 33952bc, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +43.7
+     - 0
+     - +11.2
+     -
+     - 0
+     - 16,746
+     - ``signoff/agg_bank_revb.txt``
+   * - make signoff, clean checkout of 33952bc, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +38.0
+     - 0
+     - +11.2
+     -
+     - 0
+     - 18,997
+     - ``signoff/agg_cluster_revb.txt``

@@ -44,7 +44,9 @@ after another, the top's free-running clock put a 499 um hop on a chain
 (``g_repeater[1].u_repeater.cmd_value[9]`` under bank 1 to ``spare_49_1`` in
 the egress channel), and ``make check-scan-cluster`` failed with "agg_cluster
 chain 16 stops after 1278 flops". We did not find which hop stopped the
-trace. With each gate net turned to start next to the end of the one before,
+trace; a later run showed the cause, a shift path through nine buffers where
+the check's trace followed eight (run record *Power and area recovery*). With
+each gate net turned to start next to the end of the one before,
 the cluster missed setup by 5.6 ps from ``scan_en`` to ``u_bank0/scan_en``:
 the bank's ``scan_en`` setup in its slow view rose from 340.8 to 391.0 ps, and
 the bank's clock tree stage had put ``scan_en_buffer_0_95`` behind
@@ -166,9 +168,10 @@ at y = 57.2 um with 36 pins. ``spare_49_1`` stands at y = 138.8 um.
 Open
 ----
 
-* The top's spare share is over 3.5%, and its clock tree over the skew and
-  slew limits, as above. Both need a change of the spare sets or of the
-  tree steps (clock lead, spare leaves), which this record does not make.
+* The top's spare share over 3.5% and the clock tree's skew and slew misses
+  above were closed in the integrated flow (one spare flop a set in the top,
+  the clock tree steps under the 62 ps limit), run record *Power and area
+  recovery*.
 * The bank's layout is no longer that of release 1.0.
 * Hops between leaves are not turned so that the capture clock comes first.
-* Sign-off was not run on these layouts.
+* Sign-off was not run on these layouts; it ran on the integrated ones.
