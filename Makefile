@@ -4,7 +4,23 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := synth
 
-BUILD_DIR ?= build
+# Speed grade: 1000 (1.0 GHz, the default) or 1100 (1.1 GHz). One flow serves both:
+# a grade sets clk_core's period for the constraints (CLK_CORE_PERIOD, in ps), its
+# build folder, its design descriptions and its sign-off configurations (the
+# configuration name's suffix). The 1.0 GHz grade builds in build/, the 1.1 GHz grade
+# in build/grade_1100/.
+GRADE ?= 1000
+GRADES := 1000 1100
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE): the grades are $(GRADES))
+endif
+GRADE_PERIOD_1000 := 1000
+GRADE_PERIOD_1100 := 909
+export CLK_CORE_PERIOD := $(GRADE_PERIOD_$(GRADE))
+GRADE_SUFFIX := $(if $(filter-out 1000,$(GRADE)),_$(GRADE))
+GRADE_CLUSTER_DESIGN := $(if $(GRADE_SUFFIX),designs/agg_cluster$(GRADE_SUFFIX).json,design.json)
+GRADE_BANK_DESIGN := designs/agg_bank$(GRADE_SUFFIX).json
+BUILD_DIR ?= build$(if $(GRADE_SUFFIX),/grade_$(GRADE))
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -117,14 +133,25 @@ equiv-bank: $(EQUIV_NETLIST) $(BANK_NETLIST)
 # Constraints of both levels against their limits, on the synthesized netlists
 .PHONY: sdc-check
 sdc-check: $(BANK_NETLIST) $(CLUSTER_NETLIST)
-	signoff run signoff/agg_bank.toml --early $(BANK_NETLIST)
-	signoff run signoff/agg_cluster.toml --early $(CLUSTER_NETLIST)
+	signoff run signoff/agg_bank$(GRADE_SUFFIX).toml --early $(BANK_NETLIST)
+	signoff run signoff/agg_cluster$(GRADE_SUFFIX).toml --early $(CLUSTER_NETLIST)
 
 -include flow/pnr.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include eco/revision_b/rtl.mk
 -include eco/revision_b/layout.mk
+
+# Design descriptions of the 1.1 GHz grade, written from the 1.0 GHz grade's
+# with clk_core's period changed (designs/grade.py). They are committed; this
+# target writes them again and fails when a committed copy differs.
+GRADE_DESIGNS := designs/agg_cluster_1100.json designs/agg_bank_1100.json
+
+.PHONY: grade-designs
+grade-designs:
+	python3 designs/grade.py --period-ns 0.909 design.json designs/agg_cluster_1100.json
+	python3 designs/grade.py --period-ns 0.909 designs/agg_bank.json designs/agg_bank_1100.json
+	git diff --exit-code -- $(GRADE_DESIGNS)
 
 # Continuous integration
 .PHONY: ci

@@ -7,11 +7,23 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# clk_core's functional period in ps: 1000 for the 1.0 GHz grade, 909 for the 1.1
+# GHz grade. Sign-off passes the grade's period as a mode variable and the flow as an
+# environment variable of the same name. Each port budget keeps its share of the
+# period, rounded up to 5 ps.
+set core_period 1000
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set core_period $::env(CLK_CORE_PERIOD)
+}
+proc core_budget {period share} {
+    return [expr {int(ceil($period * $share / 5.0 - 1e-6)) * 5}]
+}
+
 # clk_core
 if {$mode eq "scan"} {
     create_clock -name clk_core -period 10000 [get_ports clk_core]
 } else {
-    create_clock -name clk_core -period 1000 [get_ports clk_core]
+    create_clock -name clk_core -period $core_period [get_ports clk_core]
 }
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
@@ -48,21 +60,23 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
+# 400 ps of the 1.0 GHz grade's period outside the bank, a 40% share
+set port_budget [core_budget $core_period 0.40]
 
 # Command port
-set_input_delay {*}$outside -max 400 [get_ports cmd_* -filter "direction == input"]
+set_input_delay {*}$outside -max $port_budget [get_ports cmd_* -filter "direction == input"]
 set_input_delay {*}$outside -min 0 [get_ports cmd_* -filter "direction == input"]
-set_output_delay {*}$outside -max 400 [get_ports cmd_credit]
+set_output_delay {*}$outside -max $port_budget [get_ports cmd_credit]
 set_output_delay {*}$outside -min 0 [get_ports cmd_credit]
 
 # Record and partial ports
-set_input_delay {*}$outside -max 400 [get_ports {rec_ready par_ready}]
+set_input_delay {*}$outside -max $port_budget [get_ports {rec_ready par_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {rec_ready par_ready}]
-set_output_delay {*}$outside -max 400 [get_ports {rec_* par_*} -filter "direction == output"]
+set_output_delay {*}$outside -max $port_budget [get_ports {rec_* par_*} -filter "direction == output"]
 set_output_delay {*}$outside -min 0 [get_ports {rec_* par_*} -filter "direction == output"]
 
 # Events
-set_output_delay {*}$outside -max 400 [get_ports evt_*]
+set_output_delay {*}$outside -max $port_budget [get_ports evt_*]
 set_output_delay {*}$outside -min 0 [get_ports evt_*]
 
 # Scan
@@ -81,5 +95,5 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out]
 # Reset
 # rst_core_n is asynchronous and reaches only the reset synchronizer. It keeps a
 # one-period bound on its wire, and has no hold check because it has no launching clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

@@ -7,11 +7,23 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# clk_core's functional period in ps: 1000 for the 1.0 GHz grade, 909 for the 1.1
+# GHz grade. Sign-off passes the grade's period as a mode variable and the flow as an
+# environment variable of the same name. Each port budget keeps its share of the
+# period, rounded up to 5 ps.
+set core_period 1000
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+    set core_period $::env(CLK_CORE_PERIOD)
+}
+proc core_budget {period share} {
+    return [expr {int(ceil($period * $share / 5.0 - 1e-6)) * 5}]
+}
+
 # Clocks
 if {$mode eq "scan"} {
     create_clock -name clk_core -period 10000 [get_ports clk_core]
 } else {
-    create_clock -name clk_core -period 1000 [get_ports clk_core]
+    create_clock -name clk_core -period $core_period [get_ports clk_core]
 }
 create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_reg}]
@@ -51,21 +63,26 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set reg_outside [at_mean_arrival clk_reg]
+# Budgets outside the cluster as shares of clk_core's period: ingest 50%,
+# watermark 40%, egress 45% (500, 400 and 450 ps at 1.0 GHz)
+set ingest_budget [core_budget $core_period 0.50]
+set watermark_budget [core_budget $core_period 0.40]
+set egress_budget [core_budget $core_period 0.45]
 
 # Ingest
-set_input_delay {*}$core_outside -max 500 [get_ports s_axis_* -filter "direction == input"]
+set_input_delay {*}$core_outside -max $ingest_budget [get_ports s_axis_* -filter "direction == input"]
 set_input_delay {*}$core_outside -min 0 [get_ports s_axis_* -filter "direction == input"]
-set_output_delay {*}$core_outside -max 500 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -max $ingest_budget [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
 # Watermark
-set_input_delay {*}$core_outside -max 400 [get_ports wm_bucket]
+set_input_delay {*}$core_outside -max $watermark_budget [get_ports wm_bucket]
 set_input_delay {*}$core_outside -min 0 [get_ports wm_bucket]
 
 # Egress
-set_input_delay {*}$core_outside -max 450 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -max $egress_budget [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$core_outside -max 450 [get_ports m_axis_* -filter "direction == output"]
+set_output_delay {*}$core_outside -max $egress_budget [get_ports m_axis_* -filter "direction == output"]
 set_output_delay {*}$core_outside -min 0 [get_ports m_axis_* -filter "direction == output"]
 
 # Register port
@@ -102,15 +119,15 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[20]}]
 # rst_core_n and rst_reg_n are asynchronous and reach only the reset synchronizers, the
 # banks' among them. Each keeps a bound of the shorter period on its wire, and has no
 # hold check because it has no launching clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Crossings between clk_core and clk_reg
 # Requests and acknowledges go through two-stage synchronizers, and the data beside them
 # is held until the handshake ends. Each direction keeps a bound of the shorter period,
 # without clock latency, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The same from clk_reg to clk_core.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -213,22 +213,24 @@ check-spares-bad: check-spares-bad-bank check-spares-bad-wiring check-spares-bad
 
 # Power and area by group and hold buffers by cause, from sign-off's power
 # run at the workload. Each report names the source of every figure.
-SIGNOFF_OUT ?= $(PNR_BUILD)/signoff
+# Sign-off writes build/signoff/CONFIGURATION; a configuration's name is the
+# level's with the grade's suffix (agg_bank, agg_bank_1100).
+SIGNOFF_OUT ?= build/signoff
 POWER_OUT := $(CHECKS_OUT)/power
 
 # $(1) level, $(2) LEF files, $(3) instance table, $(4) report, $(5) more options
 power_command = python3 flow/checks/power.py report --level $(1) --def $(CHECK_LAYOUT)/$(1)/final.def \
-  $(addprefix --lef ,$(2)) --instances $(3) --figures $(SIGNOFF_OUT)/$(1)/report.json \
-  --config signoff/$(1).toml --out $(4) $(5)
+  $(addprefix --lef ,$(2)) --instances $(3) --figures $(SIGNOFF_OUT)/$(1)$(GRADE_SUFFIX)/report.json \
+  --config signoff/$(1)$(GRADE_SUFFIX).toml --out $(4) $(5)
 
 .PHONY: power-report power-report-bank power-report-cluster check-power-bad
 power-report-bank:
-	$(call run_check,$(call power_command,agg_bank,$(BANK_LEFS),$(SIGNOFF_OUT)/agg_bank/power/instances.tsv,\
+	$(call run_check,$(call power_command,agg_bank,$(BANK_LEFS),$(SIGNOFF_OUT)/agg_bank$(GRADE_SUFFIX)/power/instances.tsv,\
 	  $(POWER_OUT)/agg_bank.rpt),$(POWER_OUT)/agg_bank.log,power agg_bank)
 
 power-report-cluster:
-	$(call run_check,$(call power_command,agg_cluster,$(SPARES_CLUSTER_LEFS),$(SIGNOFF_OUT)/agg_cluster/power/instances.tsv,\
-	  $(POWER_OUT)/agg_cluster.rpt,--bank-figures $(SIGNOFF_OUT)/agg_bank/report.json),$(POWER_OUT)/agg_cluster.log,power agg_cluster)
+	$(call run_check,$(call power_command,agg_cluster,$(SPARES_CLUSTER_LEFS),$(SIGNOFF_OUT)/agg_cluster$(GRADE_SUFFIX)/power/instances.tsv,\
+	  $(POWER_OUT)/agg_cluster.rpt,--bank-figures $(SIGNOFF_OUT)/agg_bank$(GRADE_SUFFIX)/report.json),$(POWER_OUT)/agg_cluster.log,power agg_cluster)
 
 power-report: power-report-bank power-report-cluster
 
@@ -236,7 +238,7 @@ power-report: power-report-bank power-report-cluster
 # of one hold buffer
 POWER_BAD := tests/cases/power_bad
 POWER_BAD_OUT := $(POWER_OUT)/bad
-POWER_TABLE := $(SIGNOFF_OUT)/agg_bank/power/instances.tsv
+POWER_TABLE := $(SIGNOFF_OUT)/agg_bank$(GRADE_SUFFIX)/power/instances.tsv
 
 # $(1) mutation, $(2) expected lines, $(3) name
 define power_bad_case
@@ -310,16 +312,16 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-bank signoff-cluster signoff-bank-revb signoff-cluster-revb revision-b-checks signoff-revision-b
 signoff-bank:
-	signoff run signoff/agg_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/agg_bank$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-cluster:
-	signoff run signoff/agg_cluster.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/agg_cluster$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-bank-revb:
-	signoff run signoff/agg_bank_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/agg_bank$(GRADE_SUFFIX)_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-cluster-revb:
-	signoff run signoff/agg_cluster_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/agg_cluster$(GRADE_SUFFIX)_revb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # The own checks on revision B's final layout. Spares that the ECO used count
 # in the spare area and coverage as before it, and are reported apart (see
@@ -338,6 +340,11 @@ signoff-revision-b:
 	done; \
 	if [ -n "$$missed" ]; then echo "signoff revision B: missed in$$missed"; exit 1; fi; \
 	echo "signoff revision B: every step passed"
+
+# The 1.1 GHz grade's whole sign-off, in build/grade_1100
+.PHONY: signoff-1100
+signoff-1100:
+	$(MAKE) --no-print-directory GRADE=1100 signoff
 
 signoff:
 	$(SIGNOFF_BUILD) synth pnr-gds

@@ -19,11 +19,11 @@ $(REVISION_B)/patched: $(REVISION_B)/sources.sha256
 	done
 	touch $@
 
-# Design descriptions for sign-off, with the sources moved to the copy
-$(REVISION_B)/design.json: design.json eco/revision_b/design.py $(REVISION_B)/patched
+# Design descriptions for sign-off, the grade's with the sources moved to the copy
+$(REVISION_B)/design.json: $(GRADE_CLUSTER_DESIGN) eco/revision_b/design.py $(REVISION_B)/patched
 	python3 eco/revision_b/design.py $< $(REVISION_B) > $@
 
-$(REVISION_B)/agg_bank.json: designs/agg_bank.json eco/revision_b/design.py $(REVISION_B)/patched
+$(REVISION_B)/agg_bank.json: $(GRADE_BANK_DESIGN) eco/revision_b/design.py $(REVISION_B)/patched
 	python3 eco/revision_b/design.py $< $(REVISION_B) > $@
 
 .PHONY: revision-b

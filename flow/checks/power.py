@@ -88,13 +88,28 @@ def read_figure(path, key):
 
 
 def read_macro_estimates(path):
-    """SRAM power in mW that sign-off adds to the Liberty's, by master."""
+    """SRAM power in mW that sign-off adds to the Liberty's, by master, from a
+    sign-off configuration or the files that it includes (paths from the
+    project's root)."""
     try:
         with open(path, "rb") as handle:
             config = tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise InputError(f"cannot read {path}: {error}")
     estimates = config.get("power", {}).get("macro_mw")
+    if estimates is None:
+        included = config.get("include", [])
+        found = []
+        for name in [included] if isinstance(included, str) else included:
+            try:
+                found.append(read_macro_estimates(name))
+            except InputError as error:
+                if "has no power.macro_mw" not in str(error):
+                    raise
+        if len(found) > 1:
+            raise InputError(f"{path} includes power.macro_mw more than once")
+        if found:
+            return found[0]
     if not isinstance(estimates, dict):
         raise InputError(f"{path} has no power.macro_mw")
     return {master: float(value) for master, value in estimates.items()}
