@@ -15,7 +15,7 @@ SYNTH_VERSION = $(shell $(SYNTH) --version)
 SYNTH_DONT_USE := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 
 # What a synthesis result depends on besides its sources
-SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SLOW_LIBERTY))
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_DONT_USE) $(notdir $(SLOW_LIBERTY)) period=$(CLK_CORE_PERIOD)
 
 # synthesize(top, folder, sources, sdc, black boxes, parameters)
 define synthesize
