@@ -246,9 +246,11 @@ Open
 ----
 
 * The bank's logic power fell 1.4% (7.648 to 7.543 mW), short of the 3% target
-  (``signoff/pending``). Its flip-flops draw 3.75 mW and its tree 1.96 mW of
-  the 7.56 mW; the smaller tree buffers gave 0.9% and the recovery about 0.1%.
+  (``signoff/pending``). Its flip-flops draw 3.952 mW and its clock network
+  1.950 mW of the 7.543 mW (table above); the smaller tree buffers gave 0.9%
+  and the recovery about 0.1%.
 * The merge heads stay where the placer puts them.
-* The egress SRAM leaves all hang from one tap, and SRAMs 0 and 1 run 13 to
-  14 ps after the top's mean arrival at the slow corner against a planned
-  10 ps ahead.
+* The egress SRAM leaves all hang from one tap. In the clock check of this
+  run (slow corner, revision A) SRAMs 0 and 1 run 20.5 to 22.3 ps ahead of
+  the top's mean arrival and SRAMs 2 and 3 2.4 to 4.8 ps after it, against a
+  planned 10 ps ahead (``runs/signoff/own_checks.txt``).
