@@ -99,6 +99,10 @@ $(PNR_BUILD)/$(1)/cts.scan.%.rpt: $(PNR_BUILD)/$(1)/cts.odb flow/lib/scan_report
 $(PNR_BUILD)/$(1)/eco.scan.%.rpt: $(PNR_BUILD)/$(1)/eco.odb flow/lib/scan_report.tcl flow/lib/scan.tcl
 	$$(call pnr_run,$(1),scan_report_eco_$$*,flow/lib/scan_report.tcl,$(2),$(3),FLOW_SOURCE=eco FLOW_CORNER=$$*)
 
+# Worst setup paths by group of the design, at any saved stage
+$(PNR_BUILD)/$(1)/%.groups.rpt: $(PNR_BUILD)/$(1)/%.odb flow/lib/path_groups.tcl flow/$(1)/config.tcl
+	$$(call pnr_run,$(1),groups_$$*,flow/lib/path_groups.tcl,$(2),$(3),FLOW_SOURCE=$$*)
+
 $(PNR_BUILD)/$(1)/place.check: $(PNR_BUILD)/$(1)/place.odb flow/check_floorplan.tcl flow/$(1)/config.tcl
 	$$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
 	touch $$@
@@ -144,6 +148,15 @@ pnr-bank-views: $(BANK_VIEWS)
 pnr-bank-timing: $(foreach stage,place cts route,$(PNR_BUILD)/agg_bank/$(stage).func.timing.rpt)
 
 SCAN_REPORTS = $(foreach stage,cts eco,$(foreach corner,slow fast,$(PNR_BUILD)/$(1)/$(stage).scan.$(corner).rpt))
+
+GROUP_STAGES ?= place cts route eco recover
+
+.PHONY: pnr-bank-groups pnr-cluster-groups
+pnr-bank-groups: $(foreach stage,$(GROUP_STAGES),$(PNR_BUILD)/agg_bank/$(stage).groups.rpt)
+	@cat $^
+
+pnr-cluster-groups: $(foreach stage,$(GROUP_STAGES),$(PNR_BUILD)/agg_cluster/$(stage).groups.rpt)
+	@cat $^
 
 .PHONY: pnr-bank-scan pnr-cluster-scan
 pnr-bank-scan: $(call SCAN_REPORTS,agg_bank)

@@ -183,3 +183,15 @@ set flow(recover_keep_ports) 1
 # revision B's rewire, and by 244.8 ps with only the b4_data registers' own
 # fan-in kept (flow(eco_patch_paths)).
 set flow(recover_keep_spare_groups) 1
+
+# Path groups of the timing report by group (make pnr-bank-groups), each a
+# name, a startpoint and an endpoint pattern; the first match takes a path
+set flow(path_group_threshold) 50
+set flow(path_groups) {
+  inputs {^[^/]+$} {.}
+  outputs {.} {^[^/]+$}
+  patch {.} {^u_merge\.b4_data}
+  merge {.} {^u_merge\.}
+  lookup {.} {^u_(lookup|table)\.}
+  pipeline {.} {.}
+}

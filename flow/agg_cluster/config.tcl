@@ -209,10 +209,13 @@ set flow(bank_head_lag) {u_bank0 -15 u_bank2 10}
 set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within
-# 100 um of the column. Each leaf drives two 25 fF pins, which a BUFx4f left
-# at 105 ps of slew at the slow corner.
+# 100 um of the column, or within 200 or 300 um where every nearer net
+# arrives late (SRAMs 2 and 3 ran 2 to 5 ps after the flops' mean at release
+# 1.2). Each leaf drives two 25 fF pins, which a BUFx4f left at 105 ps of slew
+# at the slow corner.
 set flow(sram_clock_lead) 10
 set flow(sram_clock_reach) 100.0
+set flow(sram_clock_reach_max) 300.0
 set flow(sram_clock_buffers) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # Edits after the tree builder, as at the bank
@@ -298,3 +301,20 @@ set flow(recover_keep_ports) 1
 # bank's stale-marker compare into u_merge.b4_data missed setup by 71.9 ps in
 # revision B's rewire.
 set flow(recover_keep_spare_groups) 1
+
+# Path groups of the timing report by group (make pnr-cluster-groups), each a
+# name, a startpoint and an endpoint pattern; the first match takes a path
+set flow(path_group_threshold) 50
+set flow(path_groups) {
+  inputs {^[^/]+$} {.}
+  outputs {.} {^[^/]+$}
+  patch {.} {^u_reg_core\.u_late_count\.value}
+  egress_read {^u_egress\.g_sram} {.}
+  egress {.} {^u_egress\.}
+  to_banks {.} {^u_bank\d/}
+  from_banks {^u_bank\d/} {.}
+  steering {.} {^u_(steer|ingest|watermark)\.}
+  merge {.} {^u_merge\.}
+  registers {.} {^u_reg_}
+  other {.} {.}
+}
