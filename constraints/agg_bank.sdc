@@ -89,6 +89,15 @@ if {$mode eq "scan"} {
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in scan_en scan_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in scan_en scan_mode}]
+# The flow's own mode leaves scan_en free, which would time its setup into
+# the scan enables at the functional period. Those paths exist only in scan
+# mode (case analysis holds scan_en at 0 in func mode), whose 10 ns period
+# sign-off judges with the 2 ns scan budget. The flow gives them ten
+# functional periods and keeps their hold at the same edge.
+if {$mode eq "flow"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 

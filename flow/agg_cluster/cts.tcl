@@ -202,47 +202,69 @@ dict for {sram pins} $sram_groups {
   $leaf setLocation [expr {$pin_x + [ord::microns_to_dbu $flow(macro_halo)]}] $pin_y
   $leaf setPlacementStatus PLACED
 
-  # Taps: nets of the free-running clock into tree buffers within reach
-  set taps {}
-  foreach inst [$block getInsts] {
-    set input [$inst findITerm A]
-    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [string match sram_clock_leaf* [$inst getName]]
-        || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
-        || [lindex [clock_source [$input getNet]] 0] ne [$sram_clock_net getName]} {
+  # Taps: nets of the free-running clock into tree buffers within reach. The
+  # reach widens in steps while no tap comes within tolerance of the target,
+  # since nets of other arrivals stand higher in the tree and further off.
+  set reach_step $flow(sram_clock_reach)
+  for {set reach_um $reach_step} {$reach_um <= $flow(sram_clock_reach_max)} {set reach_um [expr {$reach_um + $reach_step}]} {
+    set reach [ord::microns_to_dbu $reach_um]
+    set taps {}
+    foreach inst [$block getInsts] {
+      set input [$inst findITerm A]
+      if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL" || [string match sram_clock_leaf* [$inst getName]]
+          || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"
+          || [lindex [clock_source [$input getNet]] 0] ne [$sram_clock_net getName]} {
+        continue
+      }
+      # The port's net and the banks' delay chains, whose buffers are fixed,
+      # stay as built
+      set tap_driver [[$input getNet] getFirstOutput]
+      if {$tap_driver eq "NULL" || [[$tap_driver getInst] isDoNotTouch]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [$input getNet] ni $taps} {
+        lappend taps [$input getNet]
+      }
+    }
+    # Where no tap stays under the slew aim with the leaf's load, the tap's
+    # driver may take a larger size too. With BUFx4f and BUFx6f in the tree, no
+    # tap of SRAM 0 met the aim as built.
+    set candidates {}
+    foreach upsize {0 1} {
+      foreach net $taps {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+        set driver [[$net getFirstOutput] getInst]
+        set driver_master [[$driver getMaster] getName]
+        set driver_sizes [expr {$upsize ? [larger_sizes $driver_master $flow(clock_leaf_sizes)] : [list $driver_master]}]
+        foreach driver_size $driver_sizes {
+          $driver swapMaster [[ord::get_db] findMaster $driver_size]
+          foreach buffer $flow(sram_clock_buffers) {
+            $leaf swapMaster [[ord::get_db] findMaster $buffer]
+            estimate_parasitics -placement
+            if {max([net_slew $net], [net_slew $leaf_net]) > $clock_slew_aim} {
+              continue
+            }
+            set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
+            set area [expr {[master_area $buffer] + [master_area $driver_size] - [master_area $driver_master]}]
+            lappend candidates [list $arrival $area $net $buffer $driver_size]
+          }
+        }
+        $driver swapMaster [[ord::get_db] findMaster $driver_master]
+      }
+      if {[llength $candidates] > 0} {
+        break
+      }
+    }
+    if {[llength $candidates] == 0} {
       continue
     }
-    lassign [$inst getLocation] x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [$input getNet] ni $taps} {
-      lappend taps [$input getNet]
-    }
-  }
-  # Where no tap stays under the slew aim with the leaf's load, the tap's
-  # driver may take a larger size too. With BUFx4f and BUFx6f in the tree, no
-  # tap of SRAM 0 met the aim as built.
-  set candidates {}
-  foreach upsize {0 1} {
-    foreach net $taps {
-      [$leaf findITerm A] disconnect
-      [$leaf findITerm A] connect $net
-      set driver [[$net getFirstOutput] getInst]
-      set driver_master [[$driver getMaster] getName]
-      set driver_sizes [expr {$upsize ? [larger_sizes $driver_master $flow(clock_leaf_sizes)] : [list $driver_master]}]
-      foreach driver_size $driver_sizes {
-        $driver swapMaster [[ord::get_db] findMaster $driver_size]
-        foreach buffer $flow(sram_clock_buffers) {
-          $leaf swapMaster [[ord::get_db] findMaster $buffer]
-          estimate_parasitics -placement
-          if {max([net_slew $net], [net_slew $leaf_net]) > $clock_slew_aim} {
-            continue
-          }
-          set arrival [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"]
-          set area [expr {[master_area $buffer] + [master_area $driver_size] - [master_area $driver_master]}]
-          lappend candidates [list $arrival $area $net $buffer $driver_size]
-        }
-      }
-      $driver swapMaster [[ord::get_db] findMaster $driver_master]
-    }
-    if {[llength $candidates] > 0} {
+    set arrivals [lsort -real [lmap item $candidates {lindex $item 0}]]
+    puts [format "cts: %s: %d candidates within %.0f um, %s ps, target %.1f ps" [$sram getName] [llength $candidates] \
+      $reach_um [join [lmap arrival $arrivals {format %.1f $arrival}] " "] $target]
+    set nearest [tcl::mathfunc::min {*}[lmap arrival $arrivals {expr {abs($arrival - $target)}}]]
+    if {$nearest <= $flow(clock_leaf_tolerance) || [lindex $arrivals end] < $target - $flow(clock_leaf_tolerance)} {
       break
     }
   }
