@@ -16,6 +16,9 @@ PNR_LIBS := $(PNR_BUILD)/pnr_libs
 PNR_ARGS ?= -exit -no_splash -threads $(PNR_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 
+# Routed stages extract with the open extractor that sign-off runs
+export FLOW_EXTRACTOR ?= openroad
+
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_CORNERS := SS TT FF
 

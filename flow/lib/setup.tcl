@@ -26,17 +26,24 @@ proc flow_hook {stage} {
 }
 
 # Physical views
-proc read_physical {} {
+proc physical_views {} {
   global platform flow
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  set views [list $platform/lef/asap7_tech_1x_201209.lef]
   foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    lappend views $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   foreach macro $flow(macro_masters) {
-    read_lef $platform/lef/$macro.lef
+    lappend views $platform/lef/$macro.lef
   }
   foreach block $flow(blocks) {
-    read_lef [file join $::env(FLOW_BLOCKS) $block $block.lef]
+    lappend views [file join $::env(FLOW_BLOCKS) $block $block.lef]
+  }
+  return $views
+}
+
+proc read_physical {} {
+  foreach lef [physical_views] {
+    read_lef $lef
   }
 }
 
@@ -156,12 +163,60 @@ proc macro_area {} {
   return $area
 }
 
+# Cut resistances of the kit's setRC.tcl in ohms, by via layer
+proc kit_cut_resistances {} {
+  global platform
+  set reader [interp create]
+  $reader eval {
+    set cuts {}
+    proc set_layer_rc {args} {
+      if {[dict exists $args -via] && [dict exists $args -resistance]} {
+        lappend ::cuts [dict get $args -via] [dict get $args -resistance]
+      }
+    }
+    proc set_wire_rc {args} {}
+  }
+  $reader eval [list source $platform/setRC.tcl]
+  set cuts [$reader eval {set cuts}]
+  interp delete $reader
+  if {[llength $cuts] == 0} {
+    error "extraction: no via resistance in $platform/setRC.tcl"
+  }
+  set ohms {}
+  foreach {layer value} $cuts {
+    lappend ohms $layer [sta::resistance_ui_sta $value]
+  }
+  return $ohms
+}
+
 # Extracted parasitics reach the timer through a SPEF file, read once for each
-# corner so that the fast corner is annotated too
+# corner so that the fast corner is annotated too.
+#
+# The SPEF comes from the open extractor that sign-off runs (FLOW_EXTRACTOR), on
+# the stage's DEF with the same rules and cut resistances. The router's own
+# extraction spreads a wire's capacitance evenly along it, where sign-off's puts
+# most of a segment's capacitance at its far node, and it read M6 and M7 lighter.
+# On release 1.2 that put the cluster's worst paths up to 3.9% early and the
+# bank's up to 1.6% late. The setRC.tcl values are in the library's unit (kohm),
+# and the cuts of the LEF have none.
 proc read_extraction {name corners} {
   global platform out_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out_dir/$name.spef
+  set def $out_dir/$name.extract.def
+  write_def $def
+  set ::env(EXTRACT_LEFS) [physical_views]
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_CUTS) [kit_cut_resistances]
+  set ::env(EXTRACT_RULES) $platform/rcx_patterns.rules
+  set ::env(EXTRACT_SPEF) $out_dir/$name.spef
+  file delete -force $out_dir/$name.spef
+  set status [catch {
+    exec $::env(FLOW_EXTRACTOR) -no_splash -no_init -threads $::env(FLOW_THREADS) \
+      -exit [file join $::flow_root flow lib extract.tcl] >& $out_dir/$name.extract.log
+  } message]
+  file delete $def
+  if {$status || ![file exists $out_dir/$name.spef]} {
+    error "extraction of $name failed, see $out_dir/$name.extract.log: $message"
+  }
   foreach corner $corners {
     read_spef -corner $corner $out_dir/$name.spef
   }
