@@ -143,15 +143,31 @@ sdc-check: $(BANK_NETLIST) $(CLUSTER_NETLIST)
 -include eco/revision_b/layout.mk
 
 # Design descriptions of the 1.1 GHz grade, written from the 1.0 GHz grade's
-# with clk_core's period changed (designs/grade.py). They are committed; this
-# target writes them again and fails when a committed copy differs.
-GRADE_DESIGNS := designs/agg_cluster_1100.json designs/agg_bank_1100.json
+# with clk_core's period changed (designs/grade.py). They are committed, and
+# this target writes them again and fails where a committed copy differs.
+# GRADE_DESIGN_DIR names the folder of the committed copies.
+GRADE_DESIGN_DIR ?= designs
 
-.PHONY: grade-designs
+# $(1) source, $(2) name, $(3) folder of the committed copy
+define grade_design
+	@mkdir -p $(BUILD_DIR)/designs
+	python3 designs/grade.py --period-ns 0.909 $(1) $(BUILD_DIR)/designs/$(2)
+	@cmp -s $(BUILD_DIR)/designs/$(2) $(3)/$(2) || { echo "grade designs: $(3)/$(2) differs from designs/grade.py's output"; exit 1; }
+endef
+
+.PHONY: grade-designs check-grade-designs-bad
 grade-designs:
-	python3 designs/grade.py --period-ns 0.909 design.json designs/agg_cluster_1100.json
-	python3 designs/grade.py --period-ns 0.909 designs/agg_bank.json designs/agg_bank_1100.json
-	git diff --exit-code -- $(GRADE_DESIGNS)
+	$(call grade_design,design.json,agg_cluster_1100.json,$(GRADE_DESIGN_DIR))
+	$(call grade_design,designs/agg_bank.json,agg_bank_1100.json,$(GRADE_DESIGN_DIR))
+	@echo "grade designs: PASS"
+
+# The check must fail on a copy whose bank description keeps the 1.0 GHz period
+check-grade-designs-bad:
+	@mkdir -p $(BUILD_DIR)
+	@if $(MAKE) --no-print-directory grade-designs GRADE_DESIGN_DIR=tests/cases/grade_designs_bad > $(BUILD_DIR)/grade_designs_bad.log 2>&1; then \
+	  echo "grade designs passed a stale description"; exit 1; fi
+	@grep -q 'agg_bank_1100.json differs' $(BUILD_DIR)/grade_designs_bad.log || { echo "grade designs: wrong failure, see $(BUILD_DIR)/grade_designs_bad.log"; exit 1; }
+	@echo "grade designs failed on the stale description"
 
 # Continuous integration
 .PHONY: ci

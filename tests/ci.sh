@@ -42,5 +42,12 @@ step cluster-place make pnr-ci-cluster BANK_VIEW_SOURCE=place
 step signoff-bank-early signoff run signoff/agg_bank.toml --early build/agg_bank/place.def --out build/signoff/ci_bank_early -j 8
 step signoff-cluster-early signoff run signoff/agg_cluster.toml --early build/agg_cluster/synth.v --out build/signoff/ci_cluster_early -j 8
 
+# The 1.1 GHz grade: its design descriptions against their generator, its
+# synthesis, and the constraints of both levels on its netlists
+step grade-designs make grade-designs check-grade-designs-bad
+step grade-1100-synthesis make GRADE=1100 synth
+step signoff-bank-1100-early signoff run signoff/agg_bank_1100.toml --early build/grade_1100/agg_bank/synth.v --out build/signoff/ci_bank_1100_early -j 8
+step signoff-cluster-1100-early signoff run signoff/agg_cluster_1100.toml --early build/grade_1100/agg_cluster/synth.v --out build/signoff/ci_cluster_1100_early -j 8
+
 echo "$passed passed, $failed failed"
 ((failed == 0))
