@@ -226,6 +226,17 @@ proc report_clock_tree {name corners} {
   report_clock_skew -digits 1 >> $out_dir/$name.clock.rpt
 }
 
+# A figure of the level's SDC
+proc sdc_value {pattern what} {
+  set sdc_in [open $::env(FLOW_SDC)]
+  set found [regexp -line $pattern [read $sdc_in] -> value]
+  close $sdc_in
+  if {!$found} {
+    error "no $what in $::env(FLOW_SDC)"
+  }
+  return $value
+}
+
 # Hold repair to a margin
 #
 # The margin goes onto the hold uncertainty for the repair, which itself aims
@@ -233,13 +244,7 @@ proc report_clock_tree {name corners} {
 # endpoint that meets hold narrowly: at the cluster's global route, 22
 # endpoints under a 5 ps margin took 1,063 buffers that way.
 proc sdc_uncertainty {kind} {
-  set sdc_in [open $::env(FLOW_SDC)]
-  set found [regexp -line "^\\s*set_clock_uncertainty\\s+-$kind\\s+(\\S+)" [read $sdc_in] -> value]
-  close $sdc_in
-  if {!$found} {
-    error "no $kind uncertainty in $::env(FLOW_SDC)"
-  }
-  return $value
+  return [sdc_value "^\\s*set_clock_uncertainty\\s+-$kind\\s+(\\S+)" "$kind uncertainty"]
 }
 
 proc hold_uncertainty {} {
@@ -256,13 +261,7 @@ proc repair_hold {margin} {
 # Late derates of the constraints, raised by a factor for a repair or a
 # recovery that must keep a share of each path's delay in hand
 proc sdc_late_derate {kind} {
-  set sdc_in [open $::env(FLOW_SDC)]
-  set found [regexp -line "^\\s*set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" [read $sdc_in] -> value]
-  close $sdc_in
-  if {!$found} {
-    error "no late $kind derate in $::env(FLOW_SDC)"
-  }
-  return $value
+  return [sdc_value "^\\s*set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" "late $kind derate"]
 }
 
 proc setup_derate {factor} {

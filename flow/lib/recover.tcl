@@ -132,9 +132,7 @@ foreach inst [$block getInsts] {
 
 # Hold is judged with the ECO's margin on the uncertainty, and on input ports
 # with its port margin, for the whole recovery
-set sdc_in [open $::env(FLOW_SDC)]
-regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> hold_uncertainty
-close $sdc_in
+set hold_uncertainty [hold_uncertainty]
 
 proc hold_margins {on} {
   global flow hold_uncertainty
