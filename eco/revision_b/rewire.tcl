@@ -6,14 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_root/flow/lib/checks.tcl
 
 set corners {slow fast}
-load_stage $eco_rev_a/recover.odb $corners
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+load_routed_stage $eco_rev_a/recover.odb $corners
 
 set block [ord::get_db_block]
 

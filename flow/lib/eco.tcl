@@ -4,14 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/checks.tcl
 
 set corners {slow fast}
-load_stage $out_dir/route.odb $corners
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+load_routed_stage $out_dir/route.odb $corners
 
 # The flow holds scan_mode at 0, and the timer gives no slew to a net that
 # the case analysis makes constant. Sign-off checks the limits on those nets

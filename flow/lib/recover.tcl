@@ -6,14 +6,7 @@ source $flow_root/flow/lib/checks.tcl
 # Setup and hold are judged at slow and fast. Power is read at typical.
 set corners {slow fast typical}
 set timing_corners {slow fast}
-load_stage $out_dir/eco.odb $corners
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+load_routed_stage $out_dir/eco.odb $corners
 
 foreach corner $corners {
   read_spef -corner $corner $out_dir/eco.spef

@@ -209,12 +209,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+read_routed_constraints
 global_route
 estimate_parasitics -global_routing
 global_route

@@ -118,6 +118,24 @@ proc load_stage {db corners} {
   unset_dont_use {HB*xp67_ASAP7*}
 }
 
+# Constraints with propagated clocks, and the routing layers
+proc read_routed_constraints {} {
+  global flow
+  read_constraints $::env(FLOW_SDC)
+  read_parasitics_model
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+  set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+}
+
+# A stage after the clock tree
+proc load_routed_stage {db corners} {
+  load_stage $db $corners
+  set ::clock_tree_built 1
+  read_routed_constraints
+}
+
 # Database, DEF and a netlist without taps and fill, for equivalence checks
 proc save_stage {name} {
   global out_dir
