@@ -117,12 +117,7 @@ puts "eco: [llength $changed] new or resized cells"
 # Touched nets: on a changed cell, or with other pins than before
 set touched {}
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  add_signal_nets touched $inst
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -135,26 +130,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] touched nets"
 
-# Wires of the touched nets are removed, so the router lays them anew
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-
-# Detailed route
-lassign [split $flow(signal_layers) -] bottom top
-detailed_route -output_drc $out_dir/eco.drc.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top
-
-# Fill
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement
-
-save_stage eco
+# Route and fill
+reroute_nets eco $touched
 file copy -force $out_dir/eco.def $out_dir/final.def
 file copy -force $out_dir/eco.v $out_dir/final.v
 

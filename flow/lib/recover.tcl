@@ -414,43 +414,16 @@ foreach inst $locked {
 # Nets of the moved, resized and new cells are routed anew
 set touched {}
 foreach inst [concat $resized $added] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  add_signal_nets touched $inst
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $origins $name] && [dict get $origins $name] ne [$inst getOrigin]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+    add_signal_nets touched $inst
   }
 }
 puts "recover: [dict size $touched] touched nets"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $out_dir/recover.congestion.rpt
-
-lassign [split $flow(signal_layers) -] bottom top
-detailed_route -output_drc $out_dir/recover.drc.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top
-
-# Fill
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement
-
-save_stage recover
+reroute_nets recover $touched
 
 # Timing on extracted wires. Where the new wires cost setup below the margin,
 # changed cells on the late paths take their first threshold back, which

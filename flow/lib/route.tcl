@@ -17,17 +17,8 @@ global_route -congestion_report_file $out_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary global_route $corners
 
-# Detailed route
-lassign [split $flow(signal_layers) -] bottom top
-detailed_route -output_drc $out_dir/route.drc.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top
-
-# Fill
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement
-
-save_stage route
+# Detailed route and fill
+finish_routing route
 file copy -force $out_dir/route.def $out_dir/final.def
 
 # Timing on extracted wires, after the database is written, because

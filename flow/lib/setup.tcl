@@ -144,6 +144,43 @@ proc save_stage {name} {
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $out_dir/$name.v
 }
 
+# Detailed route and fill of a routed stage, then its outputs
+proc finish_routing {name} {
+  global flow out_dir
+  lassign [split $flow(signal_layers) -] bottom top
+  detailed_route -output_drc $out_dir/$name.drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top
+
+  filler_placement {DECAP* FILLER*}
+  global_connect
+  check_placement
+  save_stage $name
+}
+
+# Incremental route after an edit
+proc add_signal_nets {nets_name inst} {
+  upvar 1 $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+# The wires of the touched nets are removed, so that the router lays them anew
+proc reroute_nets {name touched} {
+  global out_dir
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/$name.congestion.rpt
+  finish_routing $name
+}
+
 # Netlist areas for sizing the core, with every flop counted as its scan twin
 proc master_size {master} {
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
