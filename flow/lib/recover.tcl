@@ -41,6 +41,21 @@ proc report_recovery {name} {
 
 report_recovery recover_before
 
+# Cells of a query that are not yet held
+proc free_insts {cells} {
+  set insts {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![$inst isDoNotTouch]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
 # Cells left alone: macros, clock tree cells, spares and dont_touch cells
 set block [ord::get_db_block]
 set kept {}
@@ -72,15 +87,7 @@ foreach inst [$block getInsts] {
 if {[info exists flow(recover_keep_ports)] && $flow(recover_keep_ports)} {
   set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
     [get_fanin -to [all_outputs] -only_cells]]
-  foreach cell $port_cells {
-    if {[get_full_name $cell] eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![$inst isDoNotTouch]} {
-      lappend kept $inst
-    }
-  }
+  lappend kept {*}[free_insts $port_cells]
 }
 # Revision B rewires spare cells into the paths around flow(spare_groups)
 # and can resize nothing, so the cells before and after those registers keep
@@ -90,15 +97,7 @@ if {[info exists flow(recover_keep_spare_groups)] && $flow(recover_keep_spare_gr
   set group_cells [concat $group_cells \
     [get_fanin -to [get_pins -of_objects $group_cells -filter "direction == input"] -only_cells] \
     [get_fanout -from [get_pins -of_objects $group_cells -filter "direction == output"] -only_cells]]
-  foreach cell $group_cells {
-    if {[get_full_name $cell] eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![$inst isDoNotTouch]} {
-      lappend kept $inst
-    }
-  }
+  lappend kept {*}[free_insts $group_cells]
 }
 # The paths that the ECO gave revision B's extra margin keep it
 if {[info exists flow(eco_patch_paths)]} {
