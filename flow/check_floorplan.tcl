@@ -540,159 +540,48 @@ if {[needs column_rows {egress_master}]} {
 # as placement finds it: the centre of the record pins and the centre of the
 # compare, weighted by the wires to each. The compare is the logic between
 # the heads and the read selects (flow(merge_select)).
-proc record_flops {bank pins} {
-  set flops {}
-  set wires 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$bank getITerms] {
-    if {![$iterm isOutputSignal] || ![string match $pins [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set found 0
-    set nets [list [$iterm getNet]]
-    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-      set next {}
-      foreach net $nets {
-        if {$net eq "NULL"} {
-          continue
-        }
-        foreach sink [$net getITerms] {
-          set inst [$sink getInst]
-          set master [$inst getMaster]
-          if {![$sink isInputSignal]} {
-            continue
-          }
-          if {[$master isSequential] && [[$sink getMTerm] getName] eq "D"} {
-            dict set flops $inst 1
-            set found 1
-          } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-            lappend next [[$inst getFirstOutput] getNet]
-          }
-        }
-      }
-      set nets $next
-    }
-    if {$found} {
-      set box [$iterm getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr wires
-    }
-  }
-  if {$wires == 0} {
-    return {}
-  }
-  return [list [dict keys $flops] $wires [expr {$sum_x / $wires}] [expr {$sum_y / $wires}]]
-}
-
-proc cone_cells {nets direction} {
-  set seen {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set insts {}
-    if {$direction eq "forward"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend insts [$iterm getInst]
-        }
-      }
-    } elseif {[$net getFirstOutput] ne "NULL"} {
-      lappend insts [[$net getFirstOutput] getInst]
-    }
-    foreach inst $insts {
-      set master [$inst getMaster]
-      if {[dict exists $seen $inst] || [$master isSequential] || [$master isBlock]} {
-        continue
-      }
-      dict set seen $inst 1
-      foreach iterm [$inst getITerms] {
-        if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  return $seen
-}
-
 if {[needs merge_heads {merge_banks record_pins merge_select merge_head_reach}]} {
   set faults {}
   set distances {}
 
   # Heads of each bank
   set groups {}
-  set head_nets {}
+  set all_heads {}
   foreach name $flow(merge_banks) {
     set bank [$block findInst $name]
     if {$bank eq "NULL"} {
       lappend faults "no instance $name"
       continue
     }
-    set group [record_flops $bank $flow(record_pins)]
+    set group [record_flops $bank $flow(record_pins) 8]
     if {[llength $group] == 0} {
       lappend faults "$name has no flop on its $flow(record_pins) pins"
       continue
     }
     dict set groups $name $group
-    foreach inst [lindex $group 0] {
-      lappend head_nets [[$inst getFirstOutput] getNet]
-    }
+    lappend all_heads {*}[lindex $group 0]
   }
 
   # Compare
-  set select_nets {}
-  foreach inst [$block getInsts] {
-    if {[string match $flow(merge_select) [$inst getName]]} {
-      lappend select_nets [[$inst findITerm D] getNet]
-    }
-  }
-  set behind [cone_cells $select_nets backward]
-  set compare {}
-  dict for {inst _} [cone_cells $head_nets forward] {
-    if {[dict exists $behind $inst]} {
-      dict set compare $inst 1
-    }
-  }
+  set compare [merge_compare $all_heads $flow(merge_select)]
   if {[dict size $groups] > 0 && [dict size $compare] == 0} {
     lappend faults "no logic between the heads and $flow(merge_select)"
   }
 
   # Distance from the balance point
   if {[dict size $compare] > 0} {
-    set sum_x 0.0
-    set sum_y 0.0
-    dict for {inst _} $compare {
-      lassign [$inst getLocation] inst_x inst_y
-      set sum_x [expr {$sum_x + $inst_x}]
-      set sum_y [expr {$sum_y + $inst_y}]
-    }
-    set compare_x [expr {$sum_x / [dict size $compare]}]
-    set compare_y [expr {$sum_y / [dict size $compare]}]
+    lassign [location_sum [dict keys $compare]] sum_x sum_y
+    set compare_x [expr {double($sum_x) / [dict size $compare]}]
+    set compare_y [expr {double($sum_y) / [dict size $compare]}]
     dict for {name group} $groups {
-      lassign $group heads record_wires pin_x pin_y
-      set compare_wires 0
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach inst $heads {
-        lassign [$inst getLocation] inst_x inst_y
-        set sum_x [expr {$sum_x + $inst_x}]
-        set sum_y [expr {$sum_y + $inst_y}]
-        foreach sink [[[$inst getFirstOutput] getNet] getITerms] {
-          if {[dict exists $compare [$sink getInst]]} {
-            incr compare_wires
-            break
-          }
-        }
-      }
-      set weight [expr {double($record_wires + $compare_wires)}]
-      set point_x [microns [expr {round(($record_wires * $pin_x + $compare_wires * $compare_x) / $weight)}]]
-      set point_y [microns [expr {round(($record_wires * $pin_y + $compare_wires * $compare_y) / $weight)}]]
-      set x [microns [expr {round($sum_x / [llength $heads])}]]
-      set y [microns [expr {round($sum_y / [llength $heads])}]]
+      lassign $group heads buffers record_wires pin_x pin_y
+      set compare_wires [compare_wires $heads $compare]
+      lassign [balance_point $record_wires $pin_x $pin_y $compare_wires $compare_x $compare_y] point_x point_y
+      set point_x [microns $point_x]
+      set point_y [microns $point_y]
+      lassign [location_sum $heads] sum_x sum_y
+      set x [microns [expr {round(double($sum_x) / [llength $heads])}]]
+      set y [microns [expr {round(double($sum_y) / [llength $heads])}]]
       set distance [expr {hypot($x - $point_x, $y - $point_y)}]
       lappend distances [format "%s %.1f" $name $distance]
       if {$distance > $flow(merge_head_reach)} {

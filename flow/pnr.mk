@@ -99,7 +99,7 @@ $(PNR_BUILD)/$(1)/cts.scan.%.rpt: $(PNR_BUILD)/$(1)/cts.odb flow/lib/scan_report
 $(PNR_BUILD)/$(1)/eco.scan.%.rpt: $(PNR_BUILD)/$(1)/eco.odb flow/lib/scan_report.tcl flow/lib/scan.tcl
 	$$(call pnr_run,$(1),scan_report_eco_$$*,flow/lib/scan_report.tcl,$(2),$(3),FLOW_SOURCE=eco FLOW_CORNER=$$*)
 
-$(PNR_BUILD)/$(1)/place.check: $(PNR_BUILD)/$(1)/place.odb flow/check_floorplan.tcl flow/$(1)/config.tcl
+$(PNR_BUILD)/$(1)/place.check: $(PNR_BUILD)/$(1)/place.odb flow/check_floorplan.tcl flow/lib/scan.tcl flow/$(1)/config.tcl
 	$$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
 	touch $$@
 endef

@@ -97,130 +97,31 @@ if {[info exists flow(cell_pulls)]} {
 # between a record pin and its heads are removed, because left behind they
 # drew bank 0's records 290 um east and back, and moved with the heads
 # (553 for bank 0) they spread the group over 80 um.
-proc logic_cone {nets direction} {
-  set seen {}
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    if {$direction eq "forward"} {
-      set insts {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend insts [$iterm getInst]
-        }
-      }
-    } else {
-      set driver [$net getFirstOutput]
-      set insts [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
-    }
-    foreach inst $insts {
-      set master [$inst getMaster]
-      if {[dict exists $seen $inst] || [$master isSequential] || [$master isBlock]} {
-        continue
-      }
-      dict set seen $inst 1
-      foreach iterm [$inst getITerms] {
-        if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $seen]
-}
-
-proc record_heads {bank pins} {
-  set heads {}
-  set buffers {}
-  set wires 0
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$bank getITerms] {
-    if {![$iterm isOutputSignal] || ![string match $pins [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set found 0
-    set passed {}
-    set nets [list [$iterm getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach sink [$net getITerms] {
-        set inst [$sink getInst]
-        set master [$inst getMaster]
-        if {![$sink isInputSignal]} {
-          continue
-        }
-        if {[$master isSequential] && [[$sink getMTerm] getName] eq "D"} {
-          lappend heads $inst
-          set found 1
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-          lappend passed $inst
-          lappend nets [[$inst getFirstOutput] getNet]
-        }
-      }
-    }
-    if {$found} {
-      lappend buffers {*}$passed
-      set box [$iterm getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr wires
-    }
-  }
-  if {$wires == 0} {
-    error "merge heads: no flop on the $pins pins of [$bank getName]"
-  }
-  return [list [lsort -unique $heads] $buffers $wires [expr {$sum_x / $wires}] [expr {$sum_y / $wires}]]
-}
-
 proc place_merge_heads {banks pins select} {
   set block [ord::get_db_block]
 
   # Heads and compare
   set groups {}
-  set head_nets {}
+  set all_heads {}
   foreach name $banks {
     set bank [$block findInst $name]
     if {$bank eq "NULL"} {
       error "merge heads: no instance $name"
     }
-    set group [record_heads $bank $pins]
-    dict set groups $name $group
-    foreach inst [lindex $group 0] {
-      lappend head_nets [[$inst getFirstOutput] getNet]
+    set group [record_flops $bank $pins]
+    if {[llength $group] == 0} {
+      error "merge heads: no flop on the $pins pins of [$bank getName]"
     }
+    lassign $group heads buffers wires pin_x pin_y
+    set heads [lsort -unique $heads]
+    dict set groups $name [list $heads $buffers $wires $pin_x $pin_y]
+    lappend all_heads {*}$heads
   }
-  set select_nets {}
-  foreach inst [$block getInsts] {
-    if {[string match $select [$inst getName]]} {
-      lappend select_nets [[$inst findITerm D] getNet]
-    }
-  }
-  set behind {}
-  foreach inst [logic_cone $select_nets backward] {
-    dict set behind $inst 1
-  }
-  set compare {}
-  foreach inst [logic_cone $head_nets forward] {
-    if {[dict exists $behind $inst]} {
-      dict set compare $inst 1
-    }
-  }
+  set compare [merge_compare $all_heads $select]
   if {[dict size $compare] == 0} {
     error "merge heads: no logic between the heads and $select"
   }
-  set sum_x 0
-  set sum_y 0
-  dict for {inst _} $compare {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
+  lassign [location_sum [dict keys $compare]] sum_x sum_y
   set compare_x [expr {$sum_x / [dict size $compare]}]
   set compare_y [expr {$sum_y / [dict size $compare]}]
   puts [format "merge heads: compare of %d cells at %.1f %.1f um" [dict size $compare] \
@@ -229,18 +130,8 @@ proc place_merge_heads {banks pins select} {
   # Balance points
   dict for {name group} $groups {
     lassign $group heads buffers record_wires pin_x pin_y
-    set compare_wires 0
-    foreach inst $heads {
-      foreach sink [[[$inst getFirstOutput] getNet] getITerms] {
-        if {[dict exists $compare [$sink getInst]]} {
-          incr compare_wires
-          break
-        }
-      }
-    }
-    set weight [expr {double($record_wires + $compare_wires)}]
-    set x [expr {round(($record_wires * $pin_x + $compare_wires * $compare_x) / $weight)}]
-    set y [expr {round(($record_wires * $pin_y + $compare_wires * $compare_y) / $weight)}]
+    set compare_wires [compare_wires $heads $compare]
+    lassign [balance_point $record_wires $pin_x $pin_y $compare_wires $compare_x $compare_y] x y
     if {[llength $buffers] > 0} {
       remove_buffers [get_cells [lmap inst [lsort -unique $buffers] {string map {[ \\[ ] \\]} [$inst getName]}]]
     }

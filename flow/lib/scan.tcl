@@ -1,4 +1,4 @@
-# Scan flop swap and chain stitching, on the database
+# Scan flop swap and chain stitching, and the merge heads, on the database
 
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -521,4 +521,149 @@ proc build_fanout_tree {port tile max_fanout buffer} {
   }
   global_connect
   puts "scan: $port drives $count buffers on $level levels"
+}
+
+# Merge heads
+#
+# The flops on a bank's record pins, reached directly or through buffers and
+# inverters, with the buffers passed, the number of pins that reach a flop
+# and the centre of those pins. Placement follows every buffer, while the
+# floorplan check stops after depth_limit levels.
+proc record_flops {bank pins {depth_limit ""}} {
+  set flops {}
+  set buffers {}
+  set wires 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$bank getITerms] {
+    if {![$iterm isOutputSignal] || ![string match $pins [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set found 0
+    set passed {}
+    set nets [list [$iterm getNet]]
+    for {set depth 0} {($depth_limit eq "" || $depth < $depth_limit) && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach sink [$net getITerms] {
+          set inst [$sink getInst]
+          set master [$inst getMaster]
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          if {[$master isSequential] && [[$sink getMTerm] getName] eq "D"} {
+            dict set flops $inst 1
+            set found 1
+          } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            lappend passed $inst
+            lappend next [[$inst getFirstOutput] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$found} {
+      lappend buffers {*}$passed
+      set box [$iterm getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr wires
+    }
+  }
+  if {$wires == 0} {
+    return {}
+  }
+  return [list [dict keys $flops] $buffers $wires [expr {$sum_x / $wires}] [expr {$sum_y / $wires}]]
+}
+
+# Cells of the logic cone from nets, forward or backward, up to flops and
+# macros
+proc cone_cells {nets direction} {
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set insts {}
+    if {$direction eq "forward"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend insts [$iterm getInst]
+        }
+      }
+    } elseif {[$net getFirstOutput] ne "NULL"} {
+      lappend insts [[$net getFirstOutput] getInst]
+    }
+    foreach inst $insts {
+      set master [$inst getMaster]
+      if {[dict exists $seen $inst] || [$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      dict set seen $inst 1
+      foreach iterm [$inst getITerms] {
+        if {$direction eq "forward" ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+# The compare: the logic between the heads and the read selects
+proc merge_compare {heads select} {
+  set head_nets {}
+  foreach inst $heads {
+    lappend head_nets [[$inst getFirstOutput] getNet]
+  }
+  set select_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $select [$inst getName]]} {
+      lappend select_nets [[$inst findITerm D] getNet]
+    }
+  }
+  set behind [cone_cells $select_nets backward]
+  set compare {}
+  dict for {inst _} [cone_cells $head_nets forward] {
+    if {[dict exists $behind $inst]} {
+      dict set compare $inst 1
+    }
+  }
+  return $compare
+}
+
+proc location_sum {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list $sum_x $sum_y]
+}
+
+proc compare_wires {heads compare} {
+  set wires 0
+  foreach inst $heads {
+    foreach sink [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[dict exists $compare [$sink getInst]]} {
+        incr wires
+        break
+      }
+    }
+  }
+  return $wires
+}
+
+# The balance point lies between the centre of the record pins and the
+# centre of the compare, weighted by the number of wires to each
+proc balance_point {record_wires pin_x pin_y compare_wires compare_x compare_y} {
+  set weight [expr {double($record_wires + $compare_wires)}]
+  return [list [expr {round(($record_wires * $pin_x + $compare_wires * $compare_x) / $weight)}] \
+    [expr {round(($record_wires * $pin_y + $compare_wires * $compare_y) / $weight)}]]
 }
