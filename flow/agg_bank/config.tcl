@@ -120,22 +120,6 @@ set flow(sram_clock_lead) 30
 set flow(clock_lead_reach) 40.0
 set flow(sram_clock_buffers) {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Edits after the tree builder keep every clock pin under 95% of the clock
-# slew limit on estimated wires, which is where the builder leaves its upper
-# nets (up to 56.5 ps of 62). A leaf buffer is the smallest size whose
-# arrival lies within 2 ps of the nearest to its target, and a spare flop
-# tries its six nearest leaves before its leaf driver is sized up.
-set flow(clock_slew_aim) 0.95
-set flow(clock_leaf_tolerance) 2.0
-set flow(spare_leaf_tries) 6
-
-# A spare flop joins a leaf under 80% of the clock slew limit on estimated
-# wires. Its wire to the leaf is often long, and sign-off read the bank's
-# spare_39_0, 100 um from its leaf driver, at 68.0 ps at typical where the
-# flow's extraction gave 56.1 ps.
-set flow(spare_leaf_slew_aim) 0.80
-set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-
 # Hold is repaired on estimated wires with 5 ps in hand, the amount by which
 # sign-off reads hold below the flow. What detailed routing takes (up to 10.6
 # ps on one path) is repaired path by path in the ECO stage on extracted wires.

@@ -215,18 +215,6 @@ set flow(sram_clock_lead) 10
 set flow(sram_clock_reach) 100.0
 set flow(sram_clock_buffers) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-# Edits after the tree builder, as at the bank
-set flow(clock_slew_aim) 0.95
-set flow(clock_leaf_tolerance) 2.0
-set flow(spare_leaf_tries) 6
-
-# A spare flop joins a leaf under 80% of the clock slew limit on estimated
-# wires. Its wire to the leaf is often long, and sign-off read the bank's
-# spare_39_0, 100 um from its leaf driver, at 68.0 ps at typical where the
-# flow's extraction gave 56.1 ps.
-set flow(spare_leaf_slew_aim) 0.80
-set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-
 # Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's
 # own skew is bounded at 25 ps. Its registers hang under up to 13 levels that
 # part early, and with the 5% derates on the parts that two registers do not

@@ -7,6 +7,25 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
 set_thread_count $::env(FLOW_THREADS)
+
+# Clock tree edits of both levels
+#
+# Edits after the tree builder keep every clock pin under 95% of the clock
+# slew limit on estimated wires, which is where the builder leaves its upper
+# nets (up to 56.5 ps of 62). A leaf buffer is the smallest size whose
+# arrival lies within 2 ps of the nearest to its target, and a spare flop
+# tries its six nearest leaves before its leaf driver is sized up.
+set flow(clock_slew_aim) 0.95
+set flow(clock_leaf_tolerance) 2.0
+set flow(spare_leaf_tries) 6
+
+# A spare flop joins a leaf under 80% of the clock slew limit on estimated
+# wires. Its wire to the leaf is often long, and sign-off read the bank's
+# spare_39_0, 100 um from its leaf driver, at 68.0 ps at typical where the
+# flow's extraction gave 56.1 ps.
+set flow(spare_leaf_slew_aim) 0.80
+set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
 source $flow_root/flow/$level/config.tcl
 
 # A test case's folder (FLOW_CASE) may hold a config.tcl, read over the
