@@ -173,6 +173,19 @@ $(PNR_BUILD)/agg_cluster/route.cuts.rpt: $(PNR_BUILD)/agg_cluster/route.odb flow
 .PHONY: pnr-cluster-cuts
 pnr-cluster-cuts: $(PNR_BUILD)/agg_cluster/route.cuts.rpt
 
+# Faulty cases
+# A case passes when its check fails and the check's log holds every line of
+# the case's expected lines.
+# $(1) command, $(2) log, $(3) expected lines, $(4) check, $(5) what the check
+# must not pass, $(6) grep options
+define pnr_faulty_case
+	@if $(1) > /dev/null; then \
+	  echo "$(4) passed $(5)"; exit 1; fi
+	@while read -r line; do \
+	  grep $(6) -- "$$line" $(2) || { echo "$(4) missed: $$line"; exit 1; }; \
+	done < $(3)
+endef
+
 # The floorplan check must fail on a placed bank with one fault of each kind
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 FLOORPLAN_BAD_LOG := $(PNR_BUILD)/agg_bank/floorplan_bad.check.log
@@ -181,12 +194,9 @@ FLOORPLAN_BAD_LOG := $(PNR_BUILD)/agg_bank/floorplan_bad.check.log
 check-floorplan-bad: $(PNR_BUILD)/agg_bank/place.odb
 	$(call pnr_run,agg_bank,floorplan_bad,$(FLOORPLAN_BAD)/mutate.tcl,$(BANK_NETLIST),$(BANK_SDC), \
 	  FLOW_DB=$< FLOW_BAD_DB=$(PNR_BUILD)/agg_bank/floorplan_bad.odb)
-	@if FLOW_LEVEL=agg_bank FLOW_DB=$(PNR_BUILD)/agg_bank/floorplan_bad.odb FLOW_SETTINGS=$(FLOORPLAN_BAD)/settings.tcl \
-	  $(PNR) $(PNR_ARGS) -log $(FLOORPLAN_BAD_LOG) flow/check_floorplan.tcl > /dev/null; then \
-	  echo "floorplan check passed a faulty floorplan"; exit 1; fi
-	@while read -r pattern; do \
-	  grep -q -- "$$pattern" $(FLOORPLAN_BAD_LOG) || { echo "floorplan check missed: $$pattern"; exit 1; }; \
-	done < $(FLOORPLAN_BAD)/expected.txt
+	$(call pnr_faulty_case,FLOW_LEVEL=agg_bank FLOW_DB=$(PNR_BUILD)/agg_bank/floorplan_bad.odb \
+	  FLOW_SETTINGS=$(FLOORPLAN_BAD)/settings.tcl $(PNR) $(PNR_ARGS) -log $(FLOORPLAN_BAD_LOG) flow/check_floorplan.tcl, \
+	  $(FLOORPLAN_BAD_LOG),$(FLOORPLAN_BAD)/expected.txt,floorplan check,a faulty floorplan,-q)
 	@echo "floorplan check failed on every planted fault"
 
 # The floorplan check must fail on the cluster's release 1.0 outline, built
@@ -235,13 +245,10 @@ PLACE_BAD_LOG := $(PNR_BUILD)/agg_bank/place_bad.log
 
 .PHONY: check-place-bad
 check-place-bad: $(PNR_BUILD)/agg_bank/place.odb $(PNR_COMMON)
-	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(PNR_BUILD)/agg_bank FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) \
+	$(call pnr_faulty_case,FLOW_LEVEL=agg_bank FLOW_OUT=$(PNR_BUILD)/agg_bank FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) \
 	  FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_DB=$< FLOW_BAD_SDC=$(PLACE_BAD)/constraints.sdc \
-	  $(PNR) $(PNR_ARGS) -log $(PLACE_BAD_LOG) $(PLACE_BAD)/run.tcl > /dev/null; then \
-	  echo "placement checks passed a faulty placement"; exit 1; fi
-	@while read -r pattern; do \
-	  grep -q -- "$$pattern" $(PLACE_BAD_LOG) || { echo "placement checks missed: $$pattern"; exit 1; }; \
-	done < $(PLACE_BAD)/expected.txt
+	  $(PNR) $(PNR_ARGS) -log $(PLACE_BAD_LOG) $(PLACE_BAD)/run.tcl, \
+	  $(PLACE_BAD_LOG),$(PLACE_BAD)/expected.txt,placement checks,a faulty placement,-q)
 	@echo "placement checks failed on every planted fault"
 
 # The scan report must fail on the routed bank with one scan input left open
@@ -251,14 +258,11 @@ SCAN_REPORT_BAD_LOG := $(PNR_BUILD)/agg_bank/scan_report_bad.log
 
 .PHONY: check-scan-report-bad
 check-scan-report-bad: $(PNR_BUILD)/agg_bank/eco.odb flow/lib/scan_report.tcl $(PNR_COMMON)
-	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(PNR_BUILD)/agg_bank FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) \
+	$(call pnr_faulty_case,FLOW_LEVEL=agg_bank FLOW_OUT=$(PNR_BUILD)/agg_bank FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) \
 	  FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_SDC=$(BANK_SDC) FLOW_SOURCE=eco FLOW_CORNER=fast \
 	  FLOW_MUTATE=$(SCAN_REPORT_BAD)/mutate.tcl FLOW_REPORT=$(PNR_BUILD)/agg_bank/scan_report_bad.rpt \
-	  $(PNR) $(PNR_ARGS) -log $(SCAN_REPORT_BAD_LOG) flow/lib/scan_report.tcl > /dev/null; then \
-	  echo "scan report passed broken chains"; exit 1; fi
-	@while read -r pattern; do \
-	  grep -q -- "$$pattern" $(SCAN_REPORT_BAD_LOG) || { echo "scan report missed: $$pattern"; exit 1; }; \
-	done < $(SCAN_REPORT_BAD)/expected.txt
+	  $(PNR) $(PNR_ARGS) -log $(SCAN_REPORT_BAD_LOG) flow/lib/scan_report.tcl, \
+	  $(SCAN_REPORT_BAD_LOG),$(SCAN_REPORT_BAD)/expected.txt,scan report,broken chains,-q)
 	@echo "scan report failed on every planted fault"
 
 # The recovery stage must fail on the bank when it may spend more setup than
@@ -272,13 +276,10 @@ check-recover-bad: $(PNR_BUILD)/agg_bank/eco.odb $(PNR_COMMON) flow/lib/recover.
 	@rm -rf $(RECOVER_BAD_DIR)
 	@mkdir -p $(RECOVER_BAD_DIR)
 	cp $(PNR_BUILD)/agg_bank/eco.odb $(PNR_BUILD)/agg_bank/eco.spef $(RECOVER_BAD_DIR)/
-	@if FLOW_LEVEL=agg_bank FLOW_OUT=$(RECOVER_BAD_DIR) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
+	$(call pnr_faulty_case,FLOW_LEVEL=agg_bank FLOW_OUT=$(RECOVER_BAD_DIR) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
 	  FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	  FLOW_CASE=$(RECOVER_BAD) $(PNR) $(PNR_ARGS) -log $(RECOVER_BAD_DIR)/recover.log flow/lib/recover.tcl > /dev/null; then \
-	  echo "recovery passed a level that lost its setup margin"; exit 1; fi
-	@while read -r line; do \
-	  grep -qF -- "$$line" $(RECOVER_BAD_DIR)/recover.log || { echo "recovery missed: $$line"; exit 1; }; \
-	done < $(RECOVER_BAD)/expected.txt
+	  FLOW_CASE=$(RECOVER_BAD) $(PNR) $(PNR_ARGS) -log $(RECOVER_BAD_DIR)/recover.log flow/lib/recover.tcl, \
+	  $(RECOVER_BAD_DIR)/recover.log,$(RECOVER_BAD)/expected.txt,recovery,a level that lost its setup margin,-qF)
 	@test ! -e $(RECOVER_BAD_DIR)/recover.odb -a ! -e $(RECOVER_BAD_DIR)/final.def || \
 	  { echo "recovery left its outputs under their own names"; exit 1; }
 	@echo "recovery failed on the level that lost its setup margin"
