@@ -4,14 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/flow/lib/checks.tcl
 
 set corners {slow fast}
-load_stage $out_dir/route.odb $corners
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+load_routed_stage $out_dir/route.odb $corners
 
 # The flow holds scan_mode at 0, and the timer gives no slew to a net that
 # the case analysis makes constant. Sign-off checks the limits on those nets
@@ -124,12 +117,7 @@ puts "eco: [llength $changed] new or resized cells"
 # Touched nets: on a changed cell, or with other pins than before
 set touched {}
 foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  add_signal_nets touched $inst
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -142,26 +130,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $touched] touched nets"
 
-# Wires of the touched nets are removed, so the router lays them anew
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $out_dir/eco.congestion.rpt
-
-# Detailed route
-lassign [split $flow(signal_layers) -] bottom top
-detailed_route -output_drc $out_dir/eco.drc.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top
-
-# Fill
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement
-
-save_stage eco
+# Route and fill
+reroute_nets eco $touched
 file copy -force $out_dir/eco.def $out_dir/final.def
 file copy -force $out_dir/eco.v $out_dir/final.v
 

@@ -6,14 +6,7 @@ source $flow_root/flow/lib/checks.tcl
 # Setup and hold are judged at slow and fast. Power is read at typical.
 set corners {slow fast typical}
 set timing_corners {slow fast}
-load_stage $out_dir/eco.odb $corners
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
-set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+load_routed_stage $out_dir/eco.odb $corners
 
 foreach corner $corners {
   read_spef -corner $corner $out_dir/eco.spef
@@ -48,6 +41,21 @@ proc report_recovery {name} {
 
 report_recovery recover_before
 
+# Cells of a query that are not yet held
+proc free_insts {cells} {
+  set insts {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {![$inst isDoNotTouch]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
 # Cells left alone: macros, clock tree cells, spares and dont_touch cells
 set block [ord::get_db_block]
 set kept {}
@@ -79,15 +87,7 @@ foreach inst [$block getInsts] {
 if {[info exists flow(recover_keep_ports)] && $flow(recover_keep_ports)} {
   set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -only_cells] \
     [get_fanin -to [all_outputs] -only_cells]]
-  foreach cell $port_cells {
-    if {[get_full_name $cell] eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![$inst isDoNotTouch]} {
-      lappend kept $inst
-    }
-  }
+  lappend kept {*}[free_insts $port_cells]
 }
 # Revision B rewires spare cells into the paths around flow(spare_groups)
 # and can resize nothing, so the cells before and after those registers keep
@@ -97,15 +97,7 @@ if {[info exists flow(recover_keep_spare_groups)] && $flow(recover_keep_spare_gr
   set group_cells [concat $group_cells \
     [get_fanin -to [get_pins -of_objects $group_cells -filter "direction == input"] -only_cells] \
     [get_fanout -from [get_pins -of_objects $group_cells -filter "direction == output"] -only_cells]]
-  foreach cell $group_cells {
-    if {[get_full_name $cell] eq ""} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $cell]
-    if {![$inst isDoNotTouch]} {
-      lappend kept $inst
-    }
-  }
+  lappend kept {*}[free_insts $group_cells]
 }
 # The paths that the ECO gave revision B's extra margin keep it
 if {[info exists flow(eco_patch_paths)]} {
@@ -132,9 +124,7 @@ foreach inst [$block getInsts] {
 
 # Hold is judged with the ECO's margin on the uncertainty, and on input ports
 # with its port margin, for the whole recovery
-set sdc_in [open $::env(FLOW_SDC)]
-regexp -line {^\s*set_clock_uncertainty\s+-hold\s+(\S+)} [read $sdc_in] -> hold_uncertainty
-close $sdc_in
+set hold_uncertainty [hold_uncertainty]
 
 proc hold_margins {on} {
   global flow hold_uncertainty
@@ -423,43 +413,16 @@ foreach inst $locked {
 # Nets of the moved, resized and new cells are routed anew
 set touched {}
 foreach inst [concat $resized $added] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  add_signal_nets touched $inst
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $origins $name] && [dict get $origins $name] ne [$inst getOrigin]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
+    add_signal_nets touched $inst
   }
 }
 puts "recover: [dict size $touched] touched nets"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $out_dir/recover.congestion.rpt
-
-lassign [split $flow(signal_layers) -] bottom top
-detailed_route -output_drc $out_dir/recover.drc.rpt \
-  -bottom_routing_layer $bottom -top_routing_layer $top
-
-# Fill
-filler_placement {DECAP* FILLER*}
-global_connect
-check_placement
-
-save_stage recover
+reroute_nets recover $touched
 
 # Timing on extracted wires. Where the new wires cost setup below the margin,
 # changed cells on the late paths take their first threshold back, which

@@ -7,6 +7,25 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 
 set_thread_count $::env(FLOW_THREADS)
+
+# Clock tree edits of both levels
+#
+# Edits after the tree builder keep every clock pin under 95% of the clock
+# slew limit on estimated wires, which is where the builder leaves its upper
+# nets (up to 56.5 ps of 62). A leaf buffer is the smallest size whose
+# arrival lies within 2 ps of the nearest to its target, and a spare flop
+# tries its six nearest leaves before its leaf driver is sized up.
+set flow(clock_slew_aim) 0.95
+set flow(clock_leaf_tolerance) 2.0
+set flow(spare_leaf_tries) 6
+
+# A spare flop joins a leaf under 80% of the clock slew limit on estimated
+# wires. Its wire to the leaf is often long, and sign-off read the bank's
+# spare_39_0, 100 um from its leaf driver, at 68.0 ps at typical where the
+# flow's extraction gave 56.1 ps.
+set flow(spare_leaf_slew_aim) 0.80
+set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+
 source $flow_root/flow/$level/config.tcl
 
 # A test case's folder (FLOW_CASE) may hold a config.tcl, read over the
@@ -125,12 +144,67 @@ proc load_stage {db corners} {
   unset_dont_use {HB*xp67_ASAP7*}
 }
 
+# Constraints with propagated clocks, and the routing layers
+proc read_routed_constraints {} {
+  global flow
+  read_constraints $::env(FLOW_SDC)
+  read_parasitics_model
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $flow(signal_layers) -clock $flow(clock_layers)
+  set_global_routing_layer_adjustment $flow(signal_layers) 0.25
+}
+
+# A stage after the clock tree
+proc load_routed_stage {db corners} {
+  load_stage $db $corners
+  set ::clock_tree_built 1
+  read_routed_constraints
+}
+
 # Database, DEF and a netlist without taps and fill, for equivalence checks
 proc save_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb
   write_def $out_dir/$name.def
   write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $out_dir/$name.v
+}
+
+# Detailed route and fill of a routed stage, then its outputs
+proc finish_routing {name} {
+  global flow out_dir
+  lassign [split $flow(signal_layers) -] bottom top
+  detailed_route -output_drc $out_dir/$name.drc.rpt \
+    -bottom_routing_layer $bottom -top_routing_layer $top
+
+  filler_placement {DECAP* FILLER*}
+  global_connect
+  check_placement
+  save_stage $name
+}
+
+# Incremental route after an edit
+proc add_signal_nets {nets_name inst} {
+  upvar 1 $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+# The wires of the touched nets are removed, so that the router lays them anew
+proc reroute_nets {name touched} {
+  global out_dir
+  dict for {net_name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/$name.congestion.rpt
+  finish_routing $name
 }
 
 # Netlist areas for sizing the core, with every flop counted as its scan twin
