@@ -287,6 +287,18 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 
+# Every tree pin's slew, for the ratio between corners (CLOCK_SLEW_TABLE)
+if {[info exists ::env(CLOCK_SLEW_TABLE)]} {
+  set table [open $::env(CLOCK_SLEW_TABLE) w]
+  foreach key [lsort [dict keys $slews "* tree"]] {
+    foreach item [dict get $slews $key] {
+      lassign $item name slew
+      puts $table [format "%s %s %.2f %d" [lindex $key 0] $name $slew [dict exists $sink_pins $name]]
+    }
+  }
+  close $table
+}
+
 # Pins over a limit, worst first
 proc over_limit {pins limit} {
   set over {}

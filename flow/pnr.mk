@@ -359,6 +359,22 @@ $(CHECK_LAYOUT)/agg_cluster/clock_check.%.rpt: $(CHECK_LAYOUT)/agg_cluster/$(CHE
 .PHONY: pnr-clock-check
 pnr-clock-check: $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(CHECK_LAYOUT)/agg_cluster/clock_check.$(corner).$(mode).rpt))
 
+# Slew of every tree pin at the slow and typical corners, func mode, and
+# their ratio, from which the constraints' clock slew limit is derived (plan,
+# Clocks)
+SLEW_RATIO_OUT := $(CHECK_LAYOUT)/agg_cluster/slew_ratio
+
+.PHONY: pnr-clock-slew-ratio
+pnr-clock-slew-ratio: $(CHECK_LAYOUT)/agg_cluster/$(CHECK_STAGE).odb $(CHECK_LAYOUT)/agg_bank/$(CHECK_STAGE).odb
+	$(pnr_check_tool)
+	@mkdir -p $(SLEW_RATIO_OUT)
+	for corner in slow typical; do \
+	  $(call clock_check,$$corner,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(SLEW_RATIO_OUT)/$$corner.rpt,func,CLOCK_SLEW_TABLE=$(SLEW_RATIO_OUT)/$$corner.slews) \
+	    || test -s $(SLEW_RATIO_OUT)/$$corner.slews || exit 1; \
+	done
+	python3 flow/checks/slew_ratio.py $(SLEW_RATIO_OUT)/slow.slews $(SLEW_RATIO_OUT)/typical.slews \
+	  --limit $$(sed -n 's/^set_max_transition -clock_path \([0-9.]*\).*/\1/p' $(CLUSTER_SDC))
+
 # Hold buffers of the cluster by the start of their chain, at the tree and
 # ECO stages
 $(PNR_BUILD)/agg_cluster/%.hold.rpt: $(PNR_BUILD)/agg_cluster/%.odb flow/clock_hold.tcl

@@ -153,10 +153,6 @@ set flow(recover_setup_margin) 30
 # router lays anew and for the loads that later changes shift.
 set flow(recover_guard) 2.0
 
-# Recovery judges paths with their late delays 5% longer than the
-# constraints give (see flow/lib/recover.tcl)
-set flow(recover_derate) 1.05
-
 # The cluster times the bank on its views and takes what the port paths have
 # beyond their budgets. With the port paths recovered too, scan_en into the
 # banks missed setup by 137.4 ps in the cluster's ECO, so they are kept.

@@ -258,26 +258,13 @@ set flow(eco_port_hold_ports) {
 # Hold buffers of the top's own cells, at most (make check-hold-buffers)
 set flow(hold_buffer_limit) 1500
 
-# Its setup repair aims at 30 ps. Port budgets count from the mean clock
-# arrival, which sign-off's extraction puts about 30 ps later than the flow's
-# (508 against 478 ps at the reference pin), so m_axis_tready to the register
-# block's step registers met setup by 7.8 ps in the flow and missed it by
-# 11.2 ps at sign-off.
+# Its setup repair aims at 30 ps, which the recovery then keeps (plan,
+# Recovery), and its hold repair leaves every path at least that much.
 set flow(eco_setup_margin) 30
-
-# The repair judges setup with the late derates 5% above the constraints'.
-# Sign-off's extraction put 5 to 9% more load on long nets than the flow's,
-# and the command paths across the strip to bank 3's repeater read 20.9 ps
-# at sign-off after an ECO that left them at 29.5 ps.
-set flow(eco_derate) 1.05
 
 # Recovery after the ECO keeps the ECO's 30 ps of setup
 set flow(recover_setup_margin) $flow(eco_setup_margin)
 set flow(recover_guard) 2.0
-
-# Recovery judges paths with their late delays 5% longer than the
-# constraints give (see flow/lib/recover.tcl)
-set flow(recover_derate) 1.05
 
 # Port paths are kept as they are. With them recovered, flat timing of the
 # cluster missed the recovery check of bank 3's reset synchronizer by 53.4

@@ -251,23 +251,10 @@ proc hold_uncertainty {} {
   return [sdc_uncertainty hold]
 }
 
-proc repair_hold {margin} {
+# A setup margin keeps the hold cells off paths that would fall under it.
+proc repair_hold {margin {setup_margin 0}} {
   set uncertainty [hold_uncertainty]
   set_clock_uncertainty -hold [expr {$uncertainty + $margin}] [all_clocks]
-  repair_timing -hold -hold_margin -0.001
+  repair_timing -hold -hold_margin -0.001 -setup_margin $setup_margin
   set_clock_uncertainty -hold $uncertainty [all_clocks]
 }
-
-# Late derates of the constraints, raised by a factor for a repair or a
-# recovery that must keep a share of each path's delay in hand
-proc sdc_late_derate {kind} {
-  return [sdc_value "^\\s*set_timing_derate\\s+-late\\s+(\\S+)\\s+-$kind\\s*$" "late $kind derate"]
-}
-
-proc setup_derate {factor} {
-  foreach kind {cell_delay net_delay} {
-    set derate [sdc_late_derate $kind]
-    set_timing_derate -late [expr {$derate * $factor}] -$kind
-  }
-}
-

@@ -63,15 +63,11 @@ if {[info exists flow(eco_patch_paths)]} {
     puts "eco: [llength $clocks] registers $pattern repaired to $margin ps of setup"
   }
 }
-if {[info exists flow(eco_derate)]} {
-  setup_derate $flow(eco_derate)
-}
 if {[info exists flow(eco_setup_margin)]} {
   repair_timing -setup -setup_margin $flow(eco_setup_margin)
 } else {
   repair_timing -setup
 }
-setup_derate 1.0
 if {[llength $patch_clocks] > 0} {
   set_clock_uncertainty -setup $setup_uncertainty $patch_clocks
 }
@@ -86,7 +82,11 @@ if {[info exists flow(eco_port_hold_margin)]} {
       [get_ports $patterns -filter "direction == input"]
   }
 }
-repair_hold $flow(eco_hold_margin)
+# Hold cells may not take a path under the setup repair's margin: at 909 ps
+# the hold margin at the ingest ports took s_axis_tvalid's paths from +88.7
+# to +6.9 ps.
+set hold_setup_margin [expr {[info exists flow(eco_setup_margin)] ? $flow(eco_setup_margin) : 0}]
+repair_hold $flow(eco_hold_margin) $hold_setup_margin
 if {[info exists flow(eco_port_hold_margin)]} {
   foreach {clock patterns} $flow(eco_port_hold_ports) {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $patterns -filter "direction == input"]

@@ -140,14 +140,6 @@ proc hold_margins {on} {
 }
 
 # Recovery timing
-#
-# Sign-off extracts its own wires, and on long nets its loads came out 5 to 9%
-# above the flow's. A repair chain across the strip that recovery had taken
-# from +279.8 to +31.9 ps read -6.4 ps at sign-off. The recovery therefore
-# judges with its late derates raised by flow(recover_derate), so that a path
-# keeps that share of its delay beyond the margin.
-set setup_before_constraints [worst_slack -max]
-setup_derate $flow(recover_derate)
 set setup_before [worst_slack -max]
 
 # After routing, changed cells on paths under the goal take their first
@@ -463,13 +455,12 @@ if {$restored > 0} {
   save_stage recover
 }
 
-setup_derate 1.0
 report_recovery recover
 
 # The stage fails if setup by the constraints ends under the margin, or under
 # the ECO's own figure where that was lower, or hold fails
 set faults {}
-set check_goal [expr {min($setup_before_constraints, $flow(recover_setup_margin))}]
+set check_goal [expr {min($setup_before, $flow(recover_setup_margin))}]
 set setup_after [worst_slack -max -corner slow]
 if {$setup_after < $check_goal} {
   lappend faults [format "setup WNS %.1f ps at slow under the goal of %.1f ps" $setup_after $check_goal]
