@@ -4,6 +4,9 @@ export PNR := laypnr
 export SIM := poppy
 export EQUIV := eqcheck
 
+# Layout
+PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
+
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS ?= 4
