@@ -55,28 +55,40 @@ export CLUSTER_NETLIST := $(BUILD_DIR)/agg_cluster/synth.v
 
 # Content stamps
 # A stamp holds the hash of its inputs and is rewritten only when that hash changes, so
-# a stage reruns on new content and never on a new date alone.
+# a stage reruns on new content and never on a new date alone. content_stamp is a
+# recipe, for inputs that make builds first. input_stamp is written while make reads
+# the rules, or when it first looks at a target that names it through STAMP, so that
+# make -n sees the same stamps as make. A missing input hashes as its error line.
 .PHONY: FORCE
+.SECONDEXPANSION:
+
+# $(1) stamp, $(2) input files, $(3) settings
+input_stamp = $(shell mkdir -p $(dir $(1)) && { sha256sum $(2) 2>&1; echo '$(3)'; } | sha256sum > $(1).new && \
+  { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); })$(1)
+
+# Prerequisite of a target whose own variables STAMP_FILES and STAMP_SETTINGS name its
+# inputs. The stamp is the target's name with .inputs.sha256 added.
+STAMP = $$(call input_stamp,$$@.inputs.sha256,$$(STAMP_FILES),$$(STAMP_SETTINGS))
+
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A netlist keeps its date when a new synthesis writes the same content, so the layout
-# stages behind it do not rerun. Its done stamp is what carries the new date.
+# A netlist is rewritten only when a new synthesis writes other content. It takes the
+# done stamp's date either way, and the layout stages compare its content.
 define netlist_present
 	@test -f $@ || { rm -f $<; echo "$@ was removed: run make again"; exit 1; }
+	@touch $@
 endef
 
 # Bank synthesis
 # WAYS is left to the RTL's default for the layout. A trial value (2 to 4) builds
 # in a folder of its own, such as build/agg_bank/ways_3.
 define bank_synthesis
-$(1)/inputs.sha256: FORCE
-	$$(call content_stamp,$$(BANK_RTL) $$(BANK_SDC) $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS) $(2))
-
-$(1)/synth.done: $(1)/inputs.sha256 | $$(SLOW_LIBERTY)
+$(1)/synth.done: $$$$(call input_stamp,$(1)/inputs.sha256,$$$$(BANK_RTL) $$$$(BANK_SDC) $$$$(SYNTH_SCRIPT),$$$$(SYNTH_SETTINGS) $(2)) \
+    | $$(SLOW_LIBERTY)
 	$$(call synthesize,agg_bank,$(1),$$(BANK_RTL),$$(BANK_SDC),,$(2))
 	touch $$@
 
@@ -98,10 +110,9 @@ synth-bank: $(BANK_DIR)/synth.v
 	@cat $(BANK_DIR)/summary.txt
 
 # Cluster synthesis, with the bank as a black box
-$(BUILD_DIR)/agg_cluster/inputs.sha256: FORCE
-	$(call content_stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
-
-$(BUILD_DIR)/agg_cluster/synth.done: $(BUILD_DIR)/agg_cluster/inputs.sha256 | $(SLOW_LIBERTY)
+$(BUILD_DIR)/agg_cluster/synth.done: \
+    $$(call input_stamp,$(BUILD_DIR)/agg_cluster/inputs.sha256,$$(CLUSTER_RTL) $$(CLUSTER_SDC) $$(SYNTH_SCRIPT),$$(SYNTH_SETTINGS)) \
+    | $(SLOW_LIBERTY)
 	$(call synthesize,agg_cluster,$(@D),$(CLUSTER_RTL),$(CLUSTER_SDC),agg_bank,)
 	touch $@
 
