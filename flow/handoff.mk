@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 # Views of revision A
 # The bank's come from the rules of the layout flow. The cluster's come from
 # its last stage with the bank's views loaded.
-$(PNR_BUILD)/agg_cluster/agg_cluster_%.lib: STAMP_FILES := $(call LEVEL_FILES,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),,$(BANK_VIEW_RECORDS)) \
+$(PNR_BUILD)/agg_cluster/agg_cluster_%.lib: private STAMP_FILES := $(call LEVEL_FILES,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC),,$(BANK_VIEW_RECORDS)) \
   $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb.sha256 flow/lib/abstract.tcl
 $(PNR_BUILD)/agg_cluster/agg_cluster_%.lib: $(STAMP) $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(BANK_VIEWS) $(PNR_LIBS)/.done
 	$(call stamped,$(call pnr_run,agg_cluster,abstract_$*,flow/lib/abstract.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(FINAL_STAGE)), \
@@ -27,17 +27,21 @@ $(REVISION_B_DIR)/%/$(1):
 endef
 $(foreach file,eco.odb eco.spef final.gds final.v,$(eval $(call revision_b_input,$(file))))
 
-# $(1) level, $(2) SDC, $(3) views of the levels below
-define revision_b_views
-$(REVISION_B_DIR)/$(1)/$(1)_%.lib: STAMP_FILES := $(PNR_SCRIPTS) flow/$(1)/config.tcl $(2) flow/lib/abstract.tcl \
-  $(REVISION_B_DIR)/$(1)/eco.odb.sha256 $(addsuffix .sha256,$(filter %.lib,$(3)))
-$(REVISION_B_DIR)/$(1)/$(1)_%.lib: $$(STAMP) $(REVISION_B_DIR)/$(1)/eco.odb $(REVISION_B_DIR)/$(1)/eco.spef $(3) $(PNR_LIBS)/.done
-	$$(call stamped,$$(pnr_check_tool)
+# $(1) level, $(2) SDC
+define revision_b_view
+	$(pnr_check_tool)
 	FLOW_LEVEL=$(1) FLOW_OUT=$(REVISION_B_DIR)/$(1) FLOW_SDC=$(2) FLOW_LIBS=$(PNR_LIBS) \
 	FLOW_BLOCKS=$(REVISION_B_DIR) FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
-	FLOW_CORNER=$$* FLOW_SOURCE=eco \
-	$(PNR) $(PNR_ARGS) -log $(REVISION_B_DIR)/$(1)/abstract_$$*.log flow/lib/abstract.tcl > /dev/null, \
-	  $$(if $$(filter slow,$$*),$(REVISION_B_DIR)/$(1)/$(1).lef $(REVISION_B_DIR)/$(1)/$(1).pins.txt))
+	FLOW_CORNER=$* FLOW_SOURCE=eco \
+	$(PNR) $(PNR_ARGS) -log $(REVISION_B_DIR)/$(1)/abstract_$*.log flow/lib/abstract.tcl > /dev/null
+endef
+
+# $(1) level, $(2) SDC, $(3) views of the levels below
+define revision_b_views
+$(REVISION_B_DIR)/$(1)/$(1)_%.lib: private STAMP_FILES := $(PNR_SCRIPTS) flow/$(1)/config.tcl $(2) flow/lib/abstract.tcl \
+  $(REVISION_B_DIR)/$(1)/eco.odb.sha256 $(addsuffix .sha256,$(filter %.lib,$(3)))
+$(REVISION_B_DIR)/$(1)/$(1)_%.lib: $$(STAMP) $(REVISION_B_DIR)/$(1)/eco.odb $(REVISION_B_DIR)/$(1)/eco.spef $(3) $(PNR_LIBS)/.done
+	$$(call stamped,$$(call revision_b_view,$(1),$(2)),$$(if $$(filter slow,$$*),$(REVISION_B_DIR)/$(1)/$(1).lef $(REVISION_B_DIR)/$(1)/$(1).pins.txt))
 
 $(REVISION_B_DIR)/$(1)/$(1).lef $(REVISION_B_DIR)/$(1)/$(1).pins.txt: $(REVISION_B_DIR)/$(1)/$(1)_slow.lib
 endef
@@ -59,6 +63,18 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(4).lib: $(3)/$(2)_$(4).lib
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).$(4).spef: $(3)/$(5)
 endef
 
+# The SDC of one mode: $(1) level, $(2) layout folder, $(3) SPEF, $(4) SDC, $(5) folder
+# of the views of the levels below
+define handoff_sdc
+	$(pnr_check_tool)
+	@mkdir -p $(@D)
+	FLOW_LEVEL=$(1) FLOW_OUT=$(2) FLOW_SDC=$(4) FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(5) \
+	FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_SOURCE=$(basename $(3)) HANDOFF_MODE=$* HANDOFF_OUT=$@ \
+	$(PNR) $(PNR_ARGS) -log $(2)/handoff_sdc_$*.log flow/lib/handoff_sdc.tcl > /dev/null
+	@grep -q 'create_clock -name clk_core' $@ && ! grep -q '^[[:space:]]*source[[:space:]]\|at_mean_arrival\|SIGNOFF_MODE' $@ || \
+	  { echo "handoff: $@ has no clock or still needs the project's SDC helper"; rm -f $@; exit 1; }
+endef
+
 # $(1) revision, $(2) level, $(3) layout folder, $(4) netlist, $(5) SPEF, $(6) SDC,
 # $(7) folder of the views of the levels below, $(8) those views
 define handoff_level
@@ -71,16 +87,10 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).pins.txt: $(3)/$(2).pins.txt
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).v: $(3)/$(4)
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(3),$(corner),$(5))))
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: STAMP_FILES := $(PNR_SCRIPTS) flow/$(2)/config.tcl $(6) flow/lib/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: private STAMP_FILES := $(PNR_SCRIPTS) flow/$(2)/config.tcl $(6) flow/lib/handoff_sdc.tcl \
   $(3)/$(basename $(5)).odb.sha256 $(addsuffix .sha256,$(filter %.lib,$(8)))
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $$(STAMP) $(3)/$(basename $(5)).odb $(3)/$(5) $(8) $(PNR_LIBS)/.done
-	$$(call stamped,$$(pnr_check_tool)
-	@mkdir -p $$(@D)
-	FLOW_LEVEL=$(2) FLOW_OUT=$(3) FLOW_SDC=$(6) FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(7) \
-	FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) FLOW_SOURCE=$(basename $(5)) HANDOFF_MODE=$$* HANDOFF_OUT=$$@ \
-	$(PNR) $(PNR_ARGS) -log $(3)/handoff_sdc_$$*.log flow/lib/handoff_sdc.tcl > /dev/null
-	@grep -q 'create_clock -name clk_core' $$@ && ! grep -q '^[[:space:]]*source[[:space:]]\|at_mean_arrival\|SIGNOFF_MODE' $$@ || \
-	  { echo "handoff: $$@ has no clock or still needs the project's SDC helper"; rm -f $$@; exit 1; })
+	$$(call stamped,$$(call handoff_sdc,$(2),$(3),$(5),$(6),$(7)))
 endef
 
 $(eval $(call handoff_level,A,agg_bank,$(PNR_BUILD)/agg_bank,final.v,$(FINAL_STAGE).spef,$(BANK_SDC),$(PNR_BUILD),))

@@ -86,63 +86,68 @@ endef
 LEVEL_FILES = $(PNR_SCRIPTS) flow/$(1)/config.tcl $(2) $(3) $(5)
 
 define pnr_level
-$(PNR_BUILD)/$(1)/floorplan.odb: STAMP_FILES = $(LEVEL_FILES) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+$(PNR_BUILD)/$(1)/floorplan.odb: private STAMP_FILES = $(LEVEL_FILES) flow/lib/floorplan.tcl flow/lib/scan.tcl \
   flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/*.txt)
 $(PNR_BUILD)/$(1)/floorplan.odb: $$(STAMP) $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),floorplan,$(2),$(3)),$(PNR_BUILD)/$(1)/floorplan.def $(PNR_BUILD)/$(1)/floorplan.v)
 
-$(PNR_BUILD)/$(1)/grid.odb: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/floorplan.odb.sha256 flow/lib/grid.tcl flow/$(1)/grid.tcl
+$(PNR_BUILD)/$(1)/grid.odb: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/floorplan.odb.sha256 flow/lib/grid.tcl flow/$(1)/grid.tcl
 $(PNR_BUILD)/$(1)/grid.odb: $$(STAMP) $(PNR_BUILD)/$(1)/floorplan.odb $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),grid,$(2),$(3)),$(PNR_BUILD)/$(1)/grid.def $(PNR_BUILD)/$(1)/grid.v)
 
-$(PNR_BUILD)/$(1)/place.odb: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/grid.odb.sha256 flow/lib/place.tcl flow/lib/scan.tcl \
+$(PNR_BUILD)/$(1)/place.odb: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/grid.odb.sha256 flow/lib/place.tcl flow/lib/scan.tcl \
   flow/lib/spares.tcl flow/lib/checks.tcl
 $(PNR_BUILD)/$(1)/place.odb: $$(STAMP) $(PNR_BUILD)/$(1)/grid.odb $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),place,$(2),$(3)),$(PNR_BUILD)/$(1)/place.def $(PNR_BUILD)/$(1)/place.v)
 
-$(PNR_BUILD)/$(1)/cts.odb: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/place.odb.sha256 flow/lib/cts.tcl flow/lib/checks.tcl \
+$(PNR_BUILD)/$(1)/cts.odb: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/place.odb.sha256 flow/lib/cts.tcl flow/lib/checks.tcl \
   flow/lib/clock_lead.tcl flow/$(1)/cts.tcl
 $(PNR_BUILD)/$(1)/cts.odb: $$(STAMP) $(PNR_BUILD)/$(1)/place.odb $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),cts,$(2),$(3)),$(PNR_BUILD)/$(1)/cts.def $(PNR_BUILD)/$(1)/cts.v)
 
-$(PNR_BUILD)/$(1)/route.odb: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/cts.odb.sha256 flow/lib/route.tcl flow/lib/checks.tcl
+$(PNR_BUILD)/$(1)/route.odb: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/cts.odb.sha256 flow/lib/route.tcl flow/lib/checks.tcl
 $(PNR_BUILD)/$(1)/route.odb: $$(STAMP) $(PNR_BUILD)/$(1)/cts.odb $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),route,$(2),$(3)),$(addprefix $(PNR_BUILD)/$(1)/route,.def .v .spef))
 
 # ECO of the routed level: slew and timing repair on extracted wires
-$(PNR_BUILD)/$(1)/eco.odb: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/route.odb.sha256 flow/lib/eco.tcl flow/lib/checks.tcl
+$(PNR_BUILD)/$(1)/eco.odb: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/route.odb.sha256 flow/lib/eco.tcl flow/lib/checks.tcl
 $(PNR_BUILD)/$(1)/eco.odb: $$(STAMP) $(PNR_BUILD)/$(1)/route.odb $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),eco,$(2),$(3)),$(addprefix $(PNR_BUILD)/$(1)/eco,.def .v .spef))
 
 # Threshold swaps and smaller sizes where the ECO left slack. It writes the
 # level's final DEF, netlist and SPEF. Route and ECO write a final DEF too, so
 # the recovery reruns when its own is no longer there.
-$(PNR_BUILD)/$(1)/recover.odb: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/eco.odb.sha256 flow/lib/recover.tcl flow/lib/checks.tcl
+$(PNR_BUILD)/$(1)/recover.odb: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/eco.odb.sha256 flow/lib/recover.tcl flow/lib/checks.tcl
 $(PNR_BUILD)/$(1)/recover.odb: $$(STAMP) $(PNR_BUILD)/$(1)/eco.odb $(2) $(4) $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_stage,$(1),recover,$(2),$(3)),$(addprefix $(PNR_BUILD)/$(1)/,recover.def recover.v recover.spef final.def final.v))
 
-$(PNR_BUILD)/$(1)/%.func.timing.rpt: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/$$*.odb.sha256 flow/lib/report.tcl flow/lib/checks.tcl
+$(PNR_BUILD)/$(1)/%.func.timing.rpt: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/$$*.odb.sha256 flow/lib/report.tcl flow/lib/checks.tcl
 $(PNR_BUILD)/$(1)/%.func.timing.rpt: $$(STAMP) $(PNR_BUILD)/$(1)/%.odb $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_run,$(1),report_$$*,flow/lib/report.tcl,$(2),$(3),FLOW_SOURCE=$$* FLOW_MODE=func))
 
 # Scan shift paths after the tree and after the ECO, one corner a session
-$(PNR_BUILD)/$(1)/cts.scan.%.rpt: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/cts.odb.sha256 flow/lib/scan_report.tcl flow/lib/scan.tcl
+$(PNR_BUILD)/$(1)/cts.scan.%.rpt: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/cts.odb.sha256 flow/lib/scan_report.tcl flow/lib/scan.tcl
 $(PNR_BUILD)/$(1)/cts.scan.%.rpt: $$(STAMP) $(PNR_BUILD)/$(1)/cts.odb $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_run,$(1),scan_report_cts_$$*,flow/lib/scan_report.tcl,$(2),$(3),FLOW_SOURCE=cts FLOW_CORNER=$$*))
 
-$(PNR_BUILD)/$(1)/eco.scan.%.rpt: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/eco.odb.sha256 flow/lib/scan_report.tcl flow/lib/scan.tcl
+$(PNR_BUILD)/$(1)/eco.scan.%.rpt: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/eco.odb.sha256 flow/lib/scan_report.tcl flow/lib/scan.tcl
 $(PNR_BUILD)/$(1)/eco.scan.%.rpt: $$(STAMP) $(PNR_BUILD)/$(1)/eco.odb $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_run,$(1),scan_report_eco_$$*,flow/lib/scan_report.tcl,$(2),$(3),FLOW_SOURCE=eco FLOW_CORNER=$$*))
 
 # Worst setup paths by group of the design, at any saved stage
-$(PNR_BUILD)/$(1)/%.groups.rpt: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/$$*.odb.sha256 flow/lib/path_groups.tcl flow/lib/checks.tcl
+$(PNR_BUILD)/$(1)/%.groups.rpt: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/$$*.odb.sha256 flow/lib/path_groups.tcl flow/lib/checks.tcl
 $(PNR_BUILD)/$(1)/%.groups.rpt: $$(STAMP) $(PNR_BUILD)/$(1)/%.odb $(PNR_LIBS)/.done
 	$$(call stamped,$$(call pnr_run,$(1),groups_$$*,flow/lib/path_groups.tcl,$(2),$(3),FLOW_SOURCE=$$*))
 
-$(PNR_BUILD)/$(1)/place.check: STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/place.odb.sha256 flow/check_floorplan.tcl flow/lib/scan.tcl
+$(PNR_BUILD)/$(1)/place.check: private STAMP_FILES = $(LEVEL_FILES) $(PNR_BUILD)/$(1)/place.odb.sha256 flow/check_floorplan.tcl flow/lib/scan.tcl
 $(PNR_BUILD)/$(1)/place.check: $$(STAMP) $(PNR_BUILD)/$(1)/place.odb
-	$$(call stamped,$$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
-	touch $$@)
+	$$(call stamped,$$(call floorplan_check,$(1),$(2),$(3)))
+endef
+
+# $(1) level, $(2) netlist, $(3) SDC
+define floorplan_check
+	$(call pnr_run,$(1),check,flow/check_floorplan.tcl,$(2),$(3),FLOW_DB=$(PNR_BUILD)/$(1)/place.odb)
+	touch $@
 endef
 
 $(eval $(call pnr_level,agg_bank,$(BANK_NETLIST),$(BANK_SDC),,))
@@ -167,9 +172,9 @@ $(PNR_BUILD)/agg_bank/recover.spef: $(PNR_BUILD)/agg_bank/recover.odb
 
 BANK_VIEW_RECORDS := $(foreach corner,$(BANK_CORNERS),$(PNR_BUILD)/agg_bank/agg_bank_$(corner).lib.sha256)
 
-$(PNR_BUILD)/agg_bank/agg_bank_%.lib: STAMP_FILES := $(call LEVEL_FILES,agg_bank,$(BANK_NETLIST),$(BANK_SDC)) \
+$(PNR_BUILD)/agg_bank/agg_bank_%.lib: private STAMP_FILES := $(call LEVEL_FILES,agg_bank,$(BANK_NETLIST),$(BANK_SDC)) \
   $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb.sha256 flow/lib/abstract.tcl
-$(PNR_BUILD)/agg_bank/agg_bank_%.lib: STAMP_SETTINGS += source=$(BANK_VIEW_SOURCE)
+$(PNR_BUILD)/agg_bank/agg_bank_%.lib: private STAMP_SETTINGS += source=$(BANK_VIEW_SOURCE)
 $(PNR_BUILD)/agg_bank/agg_bank_%.lib: $(STAMP) $(PNR_BUILD)/agg_bank/$(BANK_VIEW_SOURCE).odb $(BANK_VIEW_SPEF) $(PNR_LIBS)/.done
 	$(call stamped,$(call pnr_run,agg_bank,abstract_$*,flow/lib/abstract.tcl,$(BANK_NETLIST),$(BANK_SDC),FLOW_CORNER=$* FLOW_SOURCE=$(BANK_VIEW_SOURCE)), \
 	  $(if $(filter slow,$*),$(PNR_BUILD)/agg_bank/agg_bank.lef $(PNR_BUILD)/agg_bank/agg_bank.pins.txt))
@@ -465,14 +470,14 @@ define merge_gds
 	  -r flow/lib/merge_gds.py > $(PNR_BUILD)/$(1)/gds.log 2>&1
 endef
 
-$(PNR_BUILD)/agg_bank/final.gds: STAMP_FILES := flow/lib/merge_gds.py $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb.sha256
-$(PNR_BUILD)/agg_bank/final.gds: STAMP_SETTINGS := $(KLAYOUT) $(BANK_LEFS) $(CELL_GDS)
+$(PNR_BUILD)/agg_bank/final.gds: private STAMP_FILES := flow/lib/merge_gds.py $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb.sha256
+$(PNR_BUILD)/agg_bank/final.gds: private STAMP_SETTINGS := $(KLAYOUT) $(BANK_LEFS) $(CELL_GDS)
 $(PNR_BUILD)/agg_bank/final.gds: $(STAMP) $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb
 	$(call stamped,$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS)))
 
-$(PNR_BUILD)/agg_cluster/final.gds: STAMP_FILES := flow/lib/merge_gds.py $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb.sha256 \
+$(PNR_BUILD)/agg_cluster/final.gds: private STAMP_FILES := flow/lib/merge_gds.py $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb.sha256 \
   $(PNR_BUILD)/agg_bank/final.gds.sha256 $(PNR_BUILD)/agg_bank/agg_bank_slow.lib.sha256
-$(PNR_BUILD)/agg_cluster/final.gds: STAMP_SETTINGS := $(KLAYOUT) $(CLUSTER_LEFS) $(CELL_GDS)
+$(PNR_BUILD)/agg_cluster/final.gds: private STAMP_SETTINGS := $(KLAYOUT) $(CLUSTER_LEFS) $(CELL_GDS)
 $(PNR_BUILD)/agg_cluster/final.gds: $(STAMP) $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(PNR_BUILD)/agg_bank/final.gds
 	$(call stamped,$(call merge_gds,agg_cluster,$(CLUSTER_LEFS),$(CELL_GDS) $(PNR_BUILD)/agg_bank/final.gds))
 

@@ -27,12 +27,12 @@ define eco_b_run
 endef
 
 # Bank
-$(ECO_B)/agg_bank/patch.tcl: STAMP_FILES := $(call ECO_B_FILES,agg_bank,$(BANK_NETLIST),$(BANK_SDC)) eco/revision_b/bank.tcl \
+$(ECO_B)/agg_bank/patch.tcl: private STAMP_FILES := $(call ECO_B_FILES,agg_bank,$(BANK_NETLIST),$(BANK_SDC)) eco/revision_b/bank.tcl \
   $(ECO_A)/agg_bank/$(FINAL_STAGE).odb.sha256
 $(ECO_B)/agg_bank/patch.tcl: $(STAMP) $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb $(ECO_B_SCRIPTS)
 	$(call stamped,$(call eco_b_run,agg_bank,map,eco/revision_b/bank.tcl,$(BANK_NETLIST),$(BANK_SDC)))
 
-$(ECO_B)/agg_bank/eco.odb: STAMP_FILES := $(call ECO_B_FILES,agg_bank,$(BANK_NETLIST),$(BANK_SDC)) eco/revision_b/rewire.tcl \
+$(ECO_B)/agg_bank/eco.odb: private STAMP_FILES := $(call ECO_B_FILES,agg_bank,$(BANK_NETLIST),$(BANK_SDC)) eco/revision_b/rewire.tcl \
   $(ECO_B)/agg_bank/patch.tcl.sha256 $(ECO_A)/agg_bank/$(FINAL_STAGE).odb.sha256
 $(ECO_B)/agg_bank/eco.odb: $(STAMP) $(ECO_B)/agg_bank/patch.tcl $(ECO_B_SCRIPTS)
 	$(call stamped,$(call eco_b_run,agg_bank,rewire,eco/revision_b/rewire.tcl,$(BANK_NETLIST),$(BANK_SDC)),$(addprefix $(ECO_B)/agg_bank/,eco.spef final.def final.v))
@@ -41,20 +41,20 @@ $(ECO_B)/agg_bank/eco.spef $(ECO_B)/agg_bank/final.v: $(ECO_B)/agg_bank/eco.odb 
 
 # GDS through the revision A merge, with the revision B DEF
 $(ECO_B)/%/final.gds: PNR_BUILD := $(ECO_B)
-$(ECO_B)/agg_bank/final.gds: STAMP_FILES := flow/lib/merge_gds.py $(ECO_B)/agg_bank/eco.odb.sha256
-$(ECO_B)/agg_bank/final.gds: STAMP_SETTINGS := $(KLAYOUT) $(BANK_LEFS) $(CELL_GDS)
+$(ECO_B)/agg_bank/final.gds: private STAMP_FILES := flow/lib/merge_gds.py $(ECO_B)/agg_bank/eco.odb.sha256
+$(ECO_B)/agg_bank/final.gds: private STAMP_SETTINGS := $(KLAYOUT) $(BANK_LEFS) $(CELL_GDS)
 $(ECO_B)/agg_bank/final.gds: $(STAMP) $(ECO_B)/agg_bank/eco.odb
 	$(call stamped,$(call merge_gds,agg_bank,$(BANK_LEFS),$(CELL_GDS)))
 
 # Cluster
 ECO_B_BANK_RECORDS = $(foreach corner,$(HANDOFF_CORNERS),$(ECO_B)/agg_bank/agg_bank_$(corner).lib.sha256)
 
-$(ECO_B)/agg_cluster/patch.tcl: STAMP_FILES := $(call ECO_B_FILES,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC)) eco/revision_b/cluster.tcl \
+$(ECO_B)/agg_cluster/patch.tcl: private STAMP_FILES := $(call ECO_B_FILES,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC)) eco/revision_b/cluster.tcl \
   $(ECO_A)/agg_cluster/$(FINAL_STAGE).odb.sha256 $(ECO_B_BANK_RECORDS)
 $(ECO_B)/agg_cluster/patch.tcl: $(STAMP) $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb $(ECO_B_SCRIPTS) $(REVISION_B_BANK_VIEWS)
 	$(call stamped,$(call eco_b_run,agg_cluster,map,eco/revision_b/cluster.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC)))
 
-$(ECO_B)/agg_cluster/eco.odb: STAMP_FILES := $(call ECO_B_FILES,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC)) eco/revision_b/rewire.tcl \
+$(ECO_B)/agg_cluster/eco.odb: private STAMP_FILES := $(call ECO_B_FILES,agg_cluster,$(CLUSTER_NETLIST),$(CLUSTER_SDC)) eco/revision_b/rewire.tcl \
   $(ECO_B)/agg_cluster/patch.tcl.sha256 $(ECO_A)/agg_cluster/$(FINAL_STAGE).odb.sha256 $(ECO_B_BANK_RECORDS)
 $(ECO_B)/agg_cluster/eco.odb: $(STAMP) $(ECO_B)/agg_cluster/patch.tcl $(ECO_B_SCRIPTS)
 	$(call stamped,$(call eco_b_run,agg_cluster,rewire,eco/revision_b/rewire.tcl,$(CLUSTER_NETLIST),$(CLUSTER_SDC)), \
@@ -64,9 +64,9 @@ $(ECO_B)/agg_cluster/eco.spef $(ECO_B)/agg_cluster/final.v: $(ECO_B)/agg_cluster
 
 # The cluster's stream takes the revision B bank's LEF and GDS
 ECO_B_CLUSTER_LEFS := $(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(ECO_B)/agg_bank/agg_bank.lef
-$(ECO_B)/agg_cluster/final.gds: STAMP_FILES := flow/lib/merge_gds.py $(ECO_B)/agg_cluster/eco.odb.sha256 \
+$(ECO_B)/agg_cluster/final.gds: private STAMP_FILES := flow/lib/merge_gds.py $(ECO_B)/agg_cluster/eco.odb.sha256 \
   $(ECO_B)/agg_bank/final.gds.sha256 $(ECO_B)/agg_bank/agg_bank_slow.lib.sha256
-$(ECO_B)/agg_cluster/final.gds: STAMP_SETTINGS := $(KLAYOUT) $(ECO_B_CLUSTER_LEFS) $(CELL_GDS)
+$(ECO_B)/agg_cluster/final.gds: private STAMP_SETTINGS := $(KLAYOUT) $(ECO_B_CLUSTER_LEFS) $(CELL_GDS)
 $(ECO_B)/agg_cluster/final.gds: $(STAMP) $(ECO_B)/agg_cluster/eco.odb $(ECO_B)/agg_bank/final.gds $(ECO_B)/agg_bank/agg_bank.lef
 	$(call stamped,$(call merge_gds,agg_cluster,$(ECO_B_CLUSTER_LEFS),$(CELL_GDS) $(ECO_B)/agg_bank/final.gds))
 
