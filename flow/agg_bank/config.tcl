@@ -140,6 +140,12 @@ set flow(eco_hold_margin) 10
 # revision B kept 0.7 ps, so the ECO aims at 125 ps.
 set flow(eco_patch_paths) {u_merge.b4_data* 125}
 
+# The bank meets timing at global route, where a full setup repair resized
+# 645 cells on paths that met, 45 flip-flops among them (1.0 GHz grade),
+# which the recovery leaves at their size. Its repair there takes only the
+# failing paths.
+set flow(route_failing_only) 1
+
 # Hold buffers of the routed bank, at most (make check-hold-buffers)
 set flow(hold_buffer_limit) 800
 

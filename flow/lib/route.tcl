@@ -9,7 +9,9 @@ load_routed_stage $out_dir/cts.odb $corners
 # Global route and repair
 global_route -congestion_report_file $out_dir/route.congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+set route_repair_options {}
+flow_hook route_repair
+repair_timing -setup {*}$route_repair_options
 repair_hold $flow(hold_margin)
 repair_design
 detailed_placement
