@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# More patterns than the common default, so that a net that only resembles a
+# compare or a select on few patterns is told apart
+set sim_width 2048
+set sim_mask [expr {(1 << $sim_width) - 1}]
+
 set corners {slow fast}
 load_stage $eco_rev_a/recover.odb $corners
 set ::clock_tree_built 1
@@ -67,8 +72,16 @@ set slack_before [group_slacks $endpoint_groups]
 set patterns $sim_width
 set values {}
 set sources {}
+set value_corners {0x00000000 0xffffffff 0x7fffffff 0x80000001}
 for {set p 0} {$p < $patterns} {incr p} {
-  lappend values [expr {rand() < 0.33 ? 0x80000000 : int(rand() * 4294967296.0)}]
+  set draw [expr {rand()}]
+  if {$draw < 0.33} {
+    lappend values 0x80000000
+  } elseif {$draw < 0.45} {
+    lappend values [lindex $value_corners [expr {int(rand() * 4)}]]
+  } else {
+    lappend values [expr {int(rand() * 4294967296.0)}]
+  }
   set pick [expr {int(rand() * 4)}]
   lappend sources [expr {$pick == 0 ? 0 : ($pick == 1 ? 1 << int(rand() * ($ways + 2)) : int(rand() * (1 << ($ways + 2))))}]
 }
@@ -108,6 +121,35 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set_state [reg u_merge.landed_data\[$bit\]] $count_bit
   for {set way 0} {$way < $ways} {incr way} {
     set_state [reg u_table.way_data\[[expr {$way * 224 + $bit}]\]] $count_bit
+  }
+}
+
+# A quarter of the patterns give every source the same min or max word: an
+# extreme, zero, minus one or the sample value itself, where the signed
+# compares turn.
+set field_corners {0x80000000 0x7fffffff 0x00000000 0xffffffff}
+foreach low {32 64} {
+  set corner_mask 0
+  set corner_words {}
+  for {set p 0} {$p < $patterns} {incr p} {
+    if {rand() < 0.25} {
+      set corner_mask [expr {$corner_mask | (1 << $p)}]
+      set pick [expr {int(rand() * 5)}]
+      lappend corner_words [expr {$pick == 4 ? [lindex $values $p] : [lindex $field_corners $pick]}]
+    } else {
+      lappend corner_words 0
+    }
+  }
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set corner_bits [pack $corner_words $bit]
+    set sources [list [reg u_merge.b4_data\[[expr {$low + $bit}]\]] [reg u_merge.landed_data\[[expr {$low + $bit}]\]]]
+    for {set way 0} {$way < $ways} {incr way} {
+      lappend sources [reg u_table.way_data\[[expr {$way * 224 + $low + $bit}]\]]
+    }
+    foreach source $sources {
+      set state [get_state $source]
+      set_state $source [expr {($state & ($sim_mask ^ $corner_mask)) | $corner_bits}]
+    }
   }
 }
 
@@ -225,31 +267,58 @@ move_pin $count_zero_pin $count_zero
 # negative) and needs the plain bit even when the select is held.
 set sign_moves [gate_family eco_sign [list [list [pin_net [lindex $value_regs 31] QN] 1]] $within_sum]
 
-# Selects: first_load for first, and the compares or else the whole selects
+# Selects as revision B writes them: take_min is ~stale & (first_load |
+# below) and take_max (first_load & ~stale) | above. So first_load and the
+# below compare are gated where the netlist carries them, and the above compare
+# never is: equivalence takes the marker flop and the value registers as free,
+# and a gated above compare differs from revision B where the marker is set
+# and the value lies above old_max (31 max bits on release 1.3's 1.0 GHz bank).
+# Then every take_min or take_max net that simulation still shows taking a
+# stale sample is gated as well.
 set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within]
 if {[llength $below_nets] > 0} {
   incr select_moves [gate_family eco_below [family_roots $below_nets] $within]
-} else {
-  incr select_moves [gate_family eco_take_min [family_roots $take_min_nets] $within]
 }
-
-# A stale value is the most negative word and never above old_max, so
-# take_max is often held already by the gated first_load. It is gated only
-# where simulation shows that it is not.
-sim_prepare
-sim_run
-set take_max_held [expr {($first_load | $above) & ($sim_mask ^ $stale)}]
-set take_max_open {}
-foreach root [family_roots $take_max_nets] {
-  lassign $root net polarity
-  if {$sim_value([$net getName]) != ($polarity ? $sim_mask ^ $take_max_held : $take_max_held)} {
-    lappend take_max_open $root
+set not_stale [expr {$sim_mask ^ $stale}]
+foreach {label nets held} [list take_min $take_min_nets [expr {($first_load | $below) & $not_stale}] \
+    take_max $take_max_nets [expr {($first_load & $not_stale) | $above}]] {
+  sim_prepare
+  sim_run
+  set open {}
+  foreach root [family_roots $nets] {
+    lassign $root net polarity
+    if {$sim_value([$net getName]) != ($polarity ? $sim_mask ^ $held : $held)} {
+      lappend open $root
+    }
+  }
+  if {[llength $open] > 0} {
+    incr select_moves [gate_family eco_$label $open $within]
   }
 }
-if {[llength $above_nets] > 0} {
-  incr select_moves [gate_family eco_above [family_roots $above_nets] $within]
-} elseif {[llength $take_max_open] > 0} {
-  incr select_moves [gate_family eco_take_max $take_max_open $within]
+
+# The min and max fields may read the value's sign bit beside their select
+# (the min's sign bit is value[31] | old_min[31] & ~first_load when synthesis
+# folds the compare into it). Where a field bit still takes a stale sample, its
+# own cone takes the gated sign as the sum does.
+proc stale_field_misses {} {
+  global old stale sim_mask sim_value
+  sim_prepare
+  sim_run
+  set misses {}
+  for {set bit 32} {$bit < 96} {incr bit} {
+    set inst [reg u_merge.b4_data\[$bit\]]
+    set value $sim_value([[[$inst findITerm D] getNet] getName])
+    if {($value & $stale) != ($stale & [lindex $old $bit])} {
+      lappend misses [bare_name [$inst getName]]/D
+    }
+  }
+  return $misses
+}
+set sign_misses [stale_field_misses]
+if {[llength $sign_misses] > 0} {
+  puts "eco: [llength $sign_misses] min and max bits take a stale sample's sign, such as [lindex $sign_misses 0]"
+  incr sign_moves [gate_family eco_field_sign [list [list [pin_net [lindex $value_regs 31] QN] 1]] \
+    [cells_within $sign_misses]]
 }
 puts "eco: [llength $patch_gates] gates, $count_moves count, $sign_moves sign and $select_moves select pins moved"
 
