@@ -12,7 +12,10 @@
 #
 # For the planned 4,900 um2 of placed cells and 11,440 um2 of macros that is
 # 148 um. The width never goes below four SRAM columns and two 20 um channels
-# (106.9 um), so that the channels keep rows wider than the tap reach.
+# (106.9 um), so that the channels keep rows wider than the tap reach. The
+# netlist of the RTL freeze gave 132.246 um, and that width is now fixed, so
+# that every speed grade has the released outline (the 1.1 GHz netlist would
+# give 132.3 um).
 #
 # The die reaches four rows (1.08 um) below the core, where the pins stand.
 # With the pins on the core edge the router could not reach them past the
@@ -24,12 +27,15 @@ set flow(utilization_tolerance) 1.0
 set flow(area_growth) 1.24
 set flow(min_core_width) [expr {4 * 16.72 + 2 * 20.0}]
 
+set flow(core_width) 132.246
+
 proc core_sites {} {
   global flow
   set height [expr {$flow(rows) * 0.27}]
   set width [expr {([scan_cell_area] * $flow(area_growth) + [macro_area]) / ($flow(utilization) / 100.0 * $height)}]
-  set width [expr {max($width, $flow(min_core_width))}]
-  return [expr {int(ceil($width / 0.054))}]
+  puts [format "floorplan: the netlist asks for %.3f um, the released width is %.3f um" \
+    [expr {max($width, $flow(min_core_width))}] $flow(core_width)]
+  return [expr {int(round($flow(core_width) / 0.054))}]
 }
 
 # Macros
@@ -39,7 +45,8 @@ set flow(macro_halo) 2.0
 set flow(macro_orients) {R0 MY}
 set flow(min_row_width) 14.0
 
-# Pins, all on the south edge
+# Pins, all on the south edge, at their release 1.2 places (pins.txt)
+set flow(pin_file) [file join [file dirname [info script]] pins.txt]
 set flow(pin_layer_vertical) M5
 set flow(pin_layer_horizontal) M4
 set flow(pin_sides) {
@@ -137,8 +144,11 @@ set flow(eco_hold_margin) 10
 # the merge's b4_data registers, and it can resize nothing. On the layout of
 # the power recovery those paths had 58.5 ps in revision A and missed setup
 # by 2.2 ps in revision B. Repaired to 95 ps, they reached 86.6 ps and
-# revision B kept 0.7 ps, so the ECO aims at 125 ps.
-set flow(eco_patch_paths) {u_merge.b4_data* 125}
+# revision B kept 0.7 ps, so the ECO aimed at 125 ps. With release 1.3's
+# mapping, whose sign and select gates reach further into the sum and min
+# fields, revision B took up to 120 ps and kept +3.1 ps (1.0 GHz) and +6.7 ps
+# (1.1 GHz) in the flow, so the ECO aims at 150 ps.
+set flow(eco_patch_paths) {u_merge.b4_data* 150}
 
 # The bank meets timing at global route, where a full setup repair resized
 # 645 cells on paths that met, 45 flip-flops among them (1.0 GHz grade),

@@ -109,29 +109,5 @@ foreach inst [macros_of $flow(bitmap_master)] {
 # Everything leaves on the south edge toward the cluster strip. Commands come
 # in on the west part, partials and records leave on either side of the
 # clock pin at the middle, and scan and event pins stand next to the clock.
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
-proc edge_span {from to} {
-  global core_width
-  return [format "bottom:%.2f-%.2f" [expr {$from * $core_width}] [expr {$to * $core_width}]]
-}
-
-place_pin -pin_name clk_core -layer $flow(pin_layer_vertical) \
-  -location [list $middle_x 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [port_names {cmd_* rst_core_n}] -region [edge_span 0.02 0.32]
-set_io_pin_constraint -pin_names [port_names {par_*}] -region [edge_span 0.33 0.465]
-set_io_pin_constraint -pin_names [port_names {evt_* scan_*}] -region [edge_span 0.47 0.495]
-set_io_pin_constraint -pin_names [port_names {rec_*}] -region [edge_span 0.505 0.97]
-place_pins -hor_layers $flow(pin_layer_horizontal) -ver_layers $flow(pin_layer_vertical) \
-  -min_distance 2 -min_distance_in_tracks
+# The places are those of the released bank, which every grade keeps.
+place_pin_file $flow(pin_file)

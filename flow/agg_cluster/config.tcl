@@ -67,6 +67,7 @@ set flow(outline_max_area) 143500.0
 # the west edge, egress beside the column on the east edge. A pin takes two
 # tracks of its layer, as the floorplan's place_pins -min_distance gives it.
 set flow(south_pins) [file join [file dirname [info script]] south_pins.txt]
+set flow(pin_file) [file join [file dirname [info script]] pins.txt]
 set flow(ingest_pins) s_axis_*
 set flow(ingest_max_occupancy) 75.0
 set flow(pin_min_tracks) 2

@@ -85,41 +85,6 @@ puts "floorplan: $removed rows above the egress column removed"
 # southwest corner, because the chip's clusters connect to them there. Ingest
 # pins stand on the west edge within the strip, on M4 and M6, which leaves the
 # window half full. Egress pins stand on the east edge beside the column.
-set channel [open $flow(south_pins)]
-set south_pins 0
-while {[gets $channel line] >= 0} {
-  if {[string match "#*" $line]} {
-    continue
-  }
-  lassign $line edge layer position name
-  if {$edge ne "S" || [$block findBTerm $name] eq "NULL"} {
-    error "floorplan: south pin line '$line' names no south port"
-  }
-  place_pin -pin_name $name -layer $layer -location [list $position 0] -force_to_die_boundary
-  incr south_pins
-}
-close $channel
-puts "floorplan: $south_pins south pins at their release 1.0 places"
-
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
-  }
-  return $names
-}
-
-set column [[lindex $srams 0] getBBox]
-set column_low [ord::dbu_to_microns [$column yMin]]
-set ingest_window [format "left:%.2f-%.2f" 1.0 [expr {$strip_top - 1.0}]]
-set egress_window [format "right:%.2f-%.2f" $column_low $column_top]
-puts "floorplan: ingest pins $ingest_window, egress pins $egress_window"
-set_io_pin_constraint -pin_names [port_names {s_axis_*}] -region $ingest_window
-set_io_pin_constraint -pin_names [port_names {m_axis_*}] -region $egress_window
-place_pins -hor_layers $flow(pin_layers_horizontal) -ver_layers $flow(pin_layer_vertical) \
-  -min_distance 2 -min_distance_in_tracks
+# Every pin stands where release 1.2 put it (pins.txt), so that every grade
+# drops into the same chip floorplan.
+place_pin_file $flow(pin_file)
