@@ -275,9 +275,17 @@ set sign_moves [gate_family eco_sign [list [list [pin_net [lindex $value_regs 31
 # and the value lies above old_max (31 max bits on release 1.3's 1.0 GHz bank).
 # Then every take_min or take_max net that simulation still shows taking a
 # stale sample is gated as well.
-set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within]
+# Where the netlist has no below compare of its own, the whole take_min is
+# gated below, and first_load is gated only in the first and max fields, so
+# that the min field's paths take one gate and not two in series (on the 1.1
+# GHz bank they missed setup by 166.1 ps in revision B with both).
 if {[llength $below_nets] > 0} {
+  set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within]
   incr select_moves [gate_family eco_below [family_roots $below_nets] $within]
+} else {
+  set within_first_max [cells_within [lmap pin [concat [dict get $endpoint_groups first] [dict get $endpoint_groups max]] \
+    {bare_name $pin}]]
+  set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within_first_max]
 }
 set not_stale [expr {$sim_mask ^ $stale}]
 foreach {label nets held} [list take_min $take_min_nets [expr {($first_load | $below) & $not_stale}] \
@@ -319,6 +327,10 @@ if {[llength $sign_misses] > 0} {
   puts "eco: [llength $sign_misses] min and max bits take a stale sample's sign, such as [lindex $sign_misses 0]"
   incr sign_moves [gate_family eco_field_sign [list [list [pin_net [lindex $value_regs 31] QN] 1]] \
     [cells_within $sign_misses]]
+  set first_misses [stale_field_misses]
+  if {[llength $first_misses] > 0} {
+    incr select_moves [gate_family eco_field_first_load [family_roots $first_load_nets] [cells_within $first_misses]]
+  }
 }
 puts "eco: [llength $patch_gates] gates, $count_moves count, $sign_moves sign and $select_moves select pins moved"
 
