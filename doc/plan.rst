@@ -59,6 +59,36 @@ throughput                        one sample a cycle into the cluster, one
 sample-to-table latency           9 cycles at most without contention
 ================================  =============================================
 
+Speed grades
+------------
+
+The same RTL, outlines and pins are built at two speed grades. The 1.1 GHz
+grade drops into the same chip floorplan as the 1.0 GHz grade, and revision B
+stays a metal-only change on either. A grade is a variable of the one flow
+(``make GRADE=1100``, built in ``build/grade_1100``): it sets ``clk_core``'s
+period for both SDCs through ``CLK_CORE_PERIOD``, and the grade's sign-off
+configurations (``agg_bank_1100``, ``agg_cluster_1100`` and their revision B
+twins) pass the same variable to sign-off's modes. Its design descriptions
+differ from the 1.0 GHz grade's in the clock alone and are written by
+``designs/grade.py``.
+
+================================  ==================  ==================
+item                              1.0 GHz             1.1 GHz
+================================  ==================  ==================
+``clk_core``, functional          1,000 ps            909 ps
+ingest / watermark / egress       500 / 400 / 450 ps  455 / 365 / 410 ps
+bank ports outside the bank       400 ps              365 ps
+SRAM power for the drop           3.0 / 0.5 / 0.8 mW  3.3 / 0.55 / 0.88 mW
+================================  ==================  ==================
+
+Every port budget keeps its share of the period (ingest 50%, watermark 40%,
+egress 45%, bank ports 40%), rounded up to 5 ps, and the SDCs compute it from
+the period. The SRAM powers for the drop analysis are the 1.0 GHz estimates
+scaled with the clock, and are estimates too. Everything else in the targets
+above holds for both grades: uncertainty, corners and derates, the register
+port and scan shift, insertion and skew, SLVT share, utilization, channels,
+drop, spares, and throughput and latency in cycles of the grade's clock.
+
 Data path
 ---------
 
@@ -295,7 +325,11 @@ band, 756 rows of 0.27 um (204.1 um). The width is derived from the netlist for
 the 54% utilization target (cells, taps and macros over the core). The first
 placement grew the scan netlist's cell area by about 24% (taps, spares, repair),
 so the width is ``(1.24 x scan cell area + 11,440 um2) / (0.54 x 204.1 um)``,
-which gave 132.2 um and a core of 26,994 um2.
+which gave 132.2 um and a core of 26,994 um2. That width (132.246 um) is now
+fixed, and the bank's and the cluster's pins are placed from the pin lists of
+release 1.2 (``flow/agg_bank/pins.txt``, ``flow/agg_cluster/pins.txt``), so that
+both speed grades have the released outlines and pins: placed by the rules
+below, the 1.1 GHz netlist gave a 132.3 um bank and pins in another order.
 
 Once hold was repaired on extracted wires (Clocks), the routed bank came out with
 fewer hold buffers, and its cells and taps grew the 2,528 um2 of scan cells by 18%
@@ -548,13 +582,15 @@ gap to sign-off, and about 5 ps by which a path reads worse in flat timing of th
 cluster than at its own level. In the cluster, paths from input ports take 10 ps
 more, because flat timing counts their budgets from the mean arrival over the
 banks' flip-flops too; on the 2.5:1 outline the ingest registers missed hold by
-3.8 ps flat without it. The cluster's ECO also repairs setup to 30 ps, since
-sign-off's extraction puts the mean clock arrival, from which the port budgets
-count, about 30 ps later than the flow does. It judges setup with its late
-derates 5% above the constraints', because sign-off's extraction gave long
-nets 5 to 9% more load than the flow's, and the command paths across the
-strip to bank 3's repeater, which the ECO had left at +29.5 ps, read +20.9 ps
-at sign-off. A direct scan connection (``QN`` to ``SI``) on one leaf meets
+3.8 ps flat without it. The cluster's ECO also repairs setup to 30 ps, the
+margin that the recovery keeps (see Recovery), and its hold repair may not take
+a path under that margin: at 909 ps the ingest ports' hold margin had put
+delay on ``s_axis_tvalid``'s net and taken its paths from +88.7 to +6.9 ps.
+Release 1.2's ECO judged setup with its late derates 5% above the
+constraints', because the flow's extraction then read long nets lighter than
+sign-off's. Since release 1.3 every routed stage extracts with sign-off's own
+extractor, rules and cut resistances (run record *Extraction against
+sign-off*), and the derates are the constraints' own. A direct scan connection (``QN`` to ``SI``) on one leaf meets
 hold by about 18 ps before routing, so it takes no buffer.
 
 Paths that revision B lengthens with spare gates are repaired with more in
@@ -573,15 +609,26 @@ SLVT to RVT, and then downsizes, one cell at a time. A change is kept when the
 cell's pins keep the level's setup margin (30 ps at both levels, with 2 ps in
 hand), the level's worst setup slack does not fall under the lesser of that
 margin and its slack before the stage, and hold at the cell's pins stays met
-with the ECO's hold margins applied. Like the ECO, the stage judges setup with
-its late derates 5% above the constraints': recovered to the plain margin, a
-repair chain across the strip that the ECO had left at +279.8 ps came to
-+31.9 ps in the flow and read -6.4 ps at sign-off. Resized cells are
+with the ECO's hold margins applied. Resized cells are
 legalized with every other cell locked and their nets routed again, and where
 the new wires cost setup, changed cells on the late paths take their first
 threshold back. Slew and load are repaired after the swaps with 10% of their
 limits in hand, because downsizing once left an INVx1 driving 47 loads (487
 ps of slew at sign-off against 320 ps), and hold after that.
+
+The margin is 30 ps at both grades (3% of 1,000 ps, 3.3% of 909 ps). It no
+longer has to cover the extraction: with sign-off's extractor in the flow, the
+recovered levels' worst setup in the flow and at sign-off differed by 0.1 to
+0.7 ps on all four levels of both grades (runs of commit abd9957, run record
+*1.1 GHz speed grade*). What it covers is what comes after the recovery.
+Revision B loads nets beyond its patch paths, which have margins of their own
+(below): on release 1.2 it took at most 1.8 ps from any path that revision A
+had left under 60 ps, but up to 43.4 ps (bank) from paths with more slack,
+which a recovery may bring down to its margin. Flat timing of the cluster read
+setup as the levels do (+26.0 ps at 909 ps). A margin of 30 ps keeps the
+revision B levels of both grades above zero in the flow (run record *1.1 GHz
+speed grade*), and with no extraction to cover, the 909 ps grade needs no more
+than the 1,000 ps grade.
 
 Clock tree cells, spares, macros and cells on paths from input ports and to
 output ports are left alone, because the level above relies on a block's port
@@ -608,6 +655,11 @@ port              budget   inside the cluster
 Every bank port is a register on both sides. The bank keeps 600 ps of the cycle
 and the top 400 ps, which covers the top's repeater or head-buffer register and up
 to 100 um of strip wire.
+
+At 1.1 GHz the shares stay (see Speed grades): the cluster has 424 ps, less
+setup, behind the ingest pins and 469 ps from the egress output register, and
+a bank port splits the 909 ps cycle into 544 ps in the bank and 365 ps in the
+top.
 
 Power
 -----

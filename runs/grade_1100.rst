@@ -1,0 +1,88 @@
+1.1 GHz speed grade
+===================
+
+The 1.1 GHz grade is release 1.2's design at 909 ps: the same RTL, outlines,
+bank pins and pin order, cluster pins and floorplan, with the port budgets
+at the same share of the period (plan, *Speed grades*). The trial at
+placement (run record *1.1 GHz trial*) found the bank closed with room to
+spare and the cluster 24 ps short after routing, for three reasons: the
+flow's own constraint mode timed a scan-only path at the functional period
+and stalled the ECO's repair behind it, the ECO's hold repair at the ingest
+ports spent setup that it had just repaired, and the flow's extraction read
+the cluster's long nets lighter than sign-off's, which release 1.2 had paid
+for with 5% extra late derates. The RTL did not change.
+
+Closure steps
+-------------
+
+Each step was judged on the routed cluster of the grade with the report by
+group of the design (``make GRADE=1100 pnr-cluster-groups``, slow corner,
+func mode). Figures are worst setup slack in ps.
+
+==================================  ========  ========  ========  ========  ==========  ==========
+step                                flow WNS  inputs    merge     steering  flow WNS    SLVT after
+                                    (ECO)     (ECO)     (ECO)     to bank 3 (recovery)  recovery
+==================================  ========  ========  ========  ========  ==========  ==========
+trial, release 1.2's flow           -24.0     +19.6     -3.5      +119.5    -22.8       6.8%
+1. ``scan_en`` in the flow's mode   not kept  +76.7     +83.9     not read  not kept
+2. open extractor, no 5% derates    +4.8      +6.9      +76.9     +37.2     +8.4
+3. hold repair keeps the margin     +24.9     +49.7     +76.9     +37.2     +26.0       4.7%
+==================================  ========  ========  ========  ========  ==========  ==========
+
+The flow's WNS is in its own mode, in which ``scan_en`` is free; from step 1
+on, its worst path is ``scan_en`` into a ``clk_reg`` register's scan enable
+under the crossing's ``set_max_delay`` (+24.9 ps at step 3), which neither
+sign-off mode has. The groups are in func mode. Step 1's run was overwritten
+before its steering group and flow WNS were copied out.
+
+Step 1. In the flow's own mode the SDC leaves ``scan_en`` free, so that
+shift paths get hold repair, and that timed ``scan_en`` into the banks'
+scan enable pins at 909 ps (-24.0 ps against bank 3, the flow's WNS in every
+routed stage). The path exists only in scan mode, whose 10 ns period
+sign-off times with the 2 ns scan budget. The flow's mode now gives it ten
+periods (``set_multicycle_path -setup 10 -from scan_en``, hold at the same
+edge). With the path gone the ECO's setup repair worked again, and the merge
+path that it had left at -3.5 ps came to +83.9 ps.
+
+Step 2. Flow and sign-off now extract alike (run record *Extraction against
+sign-off*), so the cluster ECO's and both recoveries' 5% extra late derates
+were removed. The recovery then spends down to its 30 ps margin where
+release 1.2's stopped about 45 ps higher. The ECO ended at +4.8 ps: its hold
+repair at the ingest ports, with 10 ps more margin there, had put delay on
+``s_axis_tvalid``'s net and taken its paths from +88.7 ps to +6.9 ps.
+
+Step 3. The ECO's hold repair now keeps the setup repair's margin
+(``repair_timing -hold -setup_margin 30``), and ``s_axis_tvalid`` keeps +49.7
+ps. The ECO ends at +24.9 ps (steering into bank 3's repeater, +37.2 ps in
+func mode), the recovery at +26.0 ps with the SLVT share at 4.7%.
+
+Step 4. The bank's setup repair at global route resized 645 cells on paths
+that met (``RSZ-9969``), 45 flip-flops among them, which the recovery leaves
+at their size, and the 1.0 GHz bank's workload power came to 66.518 mW
+against the 66.50 mW that release 1.2 holds it to. The bank now keeps that
+repair to failing paths (``flow(route_failing_only)``, a hook of the layout
+tool; tools notes). The recovered bank's flow power fell 0.6% at 1.0 GHz and
+1.8% at 1.1 GHz, and sign-off's workload power of the 1.0 GHz bank read
+66.497 mW. The cluster keeps the full repair: limited the same way, its 1.1
+GHz grade left the route stage at -22.9 ps and the recovery at +13.3 ps.
+
+Step 5. Revision B's bank mapping failed on the new layouts. On the 1.1 GHz
+bank its own simulation found ``u_merge.b4_data[63]`` (min[31]) taking a
+stale sample: synthesis at 909 ps folds the compare into that bit as
+``value[31] | old_min[31] & ~first_load``, which gating the selects does not
+reach. On the 1.0 GHz bank the simulation passed and sign-off's equivalence
+found 31 max bits differing: the netlist now carried the above compare, the
+mapping gated it, and revision B does not (its ``take_max`` is ``first_load &
+~stale | above``), which equivalence sees because it takes the marker flop and
+the value registers as free. The mapping now simulates 2,048 patterns with
+corner values of the sample and of the old min and max, never gates the above
+compare, gates every take_min or take_max net that still takes a stale
+sample, and gives a min or max bit that still does the gated sign in its own
+cone. Sign-off's equivalence then passed both grades' banks.
+
+Step 6. The 1.1 GHz netlist asked for a 132.3 um bank (132.246 um released)
+and its pins came out in another order, as did the cluster's egress pins. The
+bank's width is now fixed at the released 132.246 um, and both levels place
+their pins from release 1.2's pin lists (``flow/agg_bank/pins.txt``,
+``flow/agg_cluster/pins.txt``). Both grades' bank LEF and pin list now equal
+release 1.2's, file for file.
