@@ -144,11 +144,12 @@ set flow(eco_hold_margin) 10
 # the merge's b4_data registers, and it can resize nothing. On the layout of
 # the power recovery those paths had 58.5 ps in revision A and missed setup
 # by 2.2 ps in revision B. Repaired to 95 ps, they reached 86.6 ps and
-# revision B kept 0.7 ps, so the ECO aimed at 125 ps. With release 1.3's
-# mapping, whose sign and select gates reach further into the sum and min
-# fields, revision B took up to 120 ps and kept +3.1 ps (1.0 GHz) and +6.7 ps
-# (1.1 GHz) in the flow, so the ECO aims at 150 ps.
-set flow(eco_patch_paths) {u_merge.b4_data* 150}
+# revision B kept 0.7 ps, so the ECO aims at 125 ps. With release 1.3's
+# mapping, whose sign gates reach further into the sum field, revision B
+# keeps +3.1 ps at 1.0 GHz in the flow. Aimed at 150 ps, it kept +11.7 ps, but
+# the bank's workload power rose to 66.502 mW, past the 66.50 mW of release
+# 1.2, and the ECO reached no more than 120 ps on those paths.
+set flow(eco_patch_paths) {u_merge.b4_data* 125}
 
 # The bank meets timing at global route, where a full setup repair resized
 # 645 cells on paths that met, 45 flip-flops among them (1.0 GHz grade),
