@@ -5,16 +5,7 @@ source $flow_root/flow/lib/checks.tcl
 
 set source_stage $::env(FLOW_SOURCE)
 set ::env(SIGNOFF_MODE) func
-load_stage $out_dir/$source_stage.odb slow
-if {$source_stage ne "place"} {
-  set ::clock_tree_built 1
-}
-read_constraints $::env(FLOW_SDC)
-read_parasitics_model
-if {$source_stage ne "place"} {
-  set_wire_rc -clock -layer M5
-  set_propagated_clock [all_clocks]
-}
+load_report_stage $source_stage slow
 if {$source_stage in {route eco recover}} {
   read_spef -corner slow $out_dir/$source_stage.spef
 } else {

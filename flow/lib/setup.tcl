@@ -162,6 +162,22 @@ proc load_routed_stage {db corners} {
   read_routed_constraints
 }
 
+# A saved stage for reports, with its clocks ideal before the tree and
+# propagated after it
+proc load_report_stage {stage corners} {
+  global out_dir
+  load_stage $out_dir/$stage.odb $corners
+  if {$stage ne "place"} {
+    set ::clock_tree_built 1
+  }
+  read_constraints $::env(FLOW_SDC)
+  read_parasitics_model
+  if {$stage ne "place"} {
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # Database, DEF and a netlist without taps and fill, for equivalence checks
 proc save_stage {name} {
   global out_dir
