@@ -689,3 +689,83 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 18,997
      - ``signoff/agg_cluster_revb.txt``
+   * - 1.1 GHz trial, release 1.2's flow (6c9dca1)
+     - bank
+     - recovery
+     - +73.3
+     - 0
+     - +12.1
+     -
+     -
+     - 16,636
+     - ``grade_1100_trial.rst``
+   * - 1.1 GHz trial, release 1.2's flow (6c9dca1)
+     - cluster
+     - recovery, 3 failing ends (``scan_en`` in the flow's mode)
+     - -22.8
+     - -33.8
+     - +11.4
+     -
+     -
+     - 18,710
+     - ``grade_1100_trial.rst``
+   * - 1.1 GHz, open extractor, no extra derates
+     - cluster
+     - recovery
+     - +8.4
+     - 0
+     - +9.2
+     -
+     -
+     - 18,662
+     - ``grade_1100.rst``
+   * - 1.1 GHz, ECO hold repair keeps the setup margin
+     - cluster
+     - recovery
+     - +26.0
+     - 0
+     - +9.1
+     -
+     -
+     - 18,665
+     - ``grade_1100.rst``
+   * - 1.1 GHz, working build at abd9957, sign-off
+     - bank
+     - sign-off: record only (no row yet)
+     - +31.8
+     - 0
+     - +10.9
+     -
+     - 0
+     - 16,534
+     - ``grade_1100.rst``
+   * - 1.1 GHz, working build at abd9957, sign-off
+     - cluster
+     - sign-off: levels and record only
+     - +26.1
+     - 0
+     - +9.1
+     -
+     - 0
+     - 19,071
+     - ``grade_1100.rst``
+   * - 1.1 GHz, revision B mapping of 1be866d
+     - bank
+     - revision B rewire, 94 failing ends
+     - -166.1
+     - -7,624.5
+     - +11.4
+     -
+     -
+     - 16,121
+     - ``grade_1100.rst``
+   * - 1.1 GHz, revision B mapping of b8dde9a
+     - bank
+     - revision B rewire, 38 failing ends (open)
+     - -37.8
+     - -755.6
+     - +11.5
+     -
+     -
+     - 16,121
+     - ``grade_1100.rst``
