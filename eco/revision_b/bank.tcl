@@ -258,7 +258,57 @@ set old_roots [family_roots $old_zero]
 lassign [lindex $old_roots 0] old_plain old_polarity
 set count_zero [add_gate eco_count_zero XNOR2 [list $old_plain [disable_net $old_polarity]] \
   [list [iterm_point $count_zero_pin]]]
-set count_moves [gate_family eco_old_count $old_roots $within]
+# A NAND2 or NOR2 that old_count[0] reaches and that feeds both the count and
+# the other fields (synthesis shares the low bits' zero test between the
+# increment and first_load) is copied from a spare for the count's loads, so
+# that first_load keeps the plain bit and its paths one gate less. Other gates
+# take the gated bit for all their loads.
+set count_within [cells_within [lmap pin [dict get $endpoint_groups count] {bare_name $pin}]]
+set count_endpoints [lmap pin [dict get $endpoint_groups count] {bare_name $pin}]
+set copies 0
+foreach entry $old_zero {
+  set net [[ord::get_db_block] findNet [lindex $entry 0]]
+  foreach load [net_loads $net] {
+    set gate [$load getInst]
+    set name [$gate getName]
+    if {[buffer_kind $gate] >= 0 || ([dict exists $count_within $name] && [dict get $count_within $name])} {
+      continue
+    }
+    set output ""
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "" || $output eq "NULL"} {
+      continue
+    }
+    set count_loads {}
+    foreach sink [net_loads $output] {
+      set sink_name [[$sink getInst] getName]
+      if {([dict exists $count_within $sink_name] && [dict get $count_within $sink_name])
+          || [iterm_name $sink] in $count_endpoints} {
+        lappend count_loads $sink
+      }
+    }
+    if {[llength $count_loads] == 0} {
+      continue
+    }
+    if {[llength $count_loads] == [llength [net_loads $output]]
+        || ![regexp {^(NAND2|NOR2)x} [[$gate getMaster] getName] -> function]} {
+      dict set count_within $name 1
+      continue
+    }
+    set copy [add_gate eco_count_copy_[incr copies] $function \
+      [list [[$gate findITerm A] getNet] [[$gate findITerm B] getNet]] [lmap sink $count_loads {iterm_point $sink}]]
+    foreach sink $count_loads {
+      move_pin $sink $copy
+    }
+    dict set count_within [lindex $patch_gates end 2] 1
+  }
+}
+puts "eco: $copies gates shared by the count and first_load copied for the count"
+set count_moves [gate_family eco_old_count $old_roots $count_within]
 move_pin $count_zero_pin $count_zero
 
 # Sum: the sign of the addend. Only loads that end on the sum take the gated
