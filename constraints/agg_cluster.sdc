@@ -130,6 +130,14 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[20]}]
 # hold check because it has no launching clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# The flow times the banks on their views, which end the core reset at the bank's
+# pin, while each bank's synchronizer sits up to 130 ps behind it at the slow
+# corner. The flow's own mode keeps 200 ps of the bound for the bank: flat, the
+# 1.0 GHz cluster of commit d5f54f0 reached bank 3's synchronizer 27.3 ps late.
+if {$mode eq "flow"} {
+    set_max_delay [expr {$core_period - 200}] -ignore_clock_latency -from [get_ports rst_core_n] \
+        -to [get_pins {u_bank0/rst_core_n u_bank1/rst_core_n u_bank2/rst_core_n u_bank3/rst_core_n}]
+}
 
 # Crossings between clk_core and clk_reg
 # Requests and acknowledges go through two-stage synchronizers, and the data beside them

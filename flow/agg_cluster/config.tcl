@@ -217,6 +217,7 @@ set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 set flow(sram_clock_lead) 10
 set flow(sram_clock_reach) 100.0
 set flow(sram_clock_reach_max) 300.0
+set flow(sram_clock_delays) $flow(bank_clock_delays)
 set flow(sram_clock_buffers) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
 # Clock trees: the trunk's share of the 595 ps insertion is 300 ps. The top's

@@ -268,11 +268,47 @@ dict for {sram pins} $sram_groups {
       break
     }
   }
+  # Where every tap arrives too early or too late, the earlier taps nearest
+  # the target try one to three delay buffers ahead of the leaf, as the bank
+  # pins do. On the 1.0 GHz cluster the taps of SRAM 0 came 33.6 ps late or
+  # 30 ps and more early, and its leaf read 38.9 ps late at sign-off.
+  set candidates [lmap item $candidates {concat $item [list {}]}]
+  if {[llength $candidates] > 0 && [tcl::mathfunc::min {*}[lmap item $candidates \
+      {expr {abs([lindex $item 0] - $target)}}]] > $flow(clock_leaf_tolerance)} {
+    set early [lsort -real -decreasing -index 0 [lmap item $candidates {
+      expr {[lindex $item 0] < $target ? $item : [continue]}
+    }]]
+    foreach item [lrange $early 0 7] {
+      lassign $item arrival area net buffer driver_size
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $net
+      $leaf swapMaster [[ord::get_db] findMaster $buffer]
+      set driver [[$net getFirstOutput] getInst]
+      set driver_master [[$driver getMaster] getName]
+      $driver swapMaster [[ord::get_db] findMaster $driver_size]
+      foreach master $flow(sram_clock_delays) {
+        set masters {}
+        for {set stages 1} {$stages <= $flow(bank_clock_delay_stages)} {incr stages} {
+          lappend masters $master
+          set insts [delay_chain $block [$leaf findITerm A] $net ${name}_delay $masters]
+          estimate_parasitics -placement
+          set slew [tcl::mathfunc::max {*}[lmap chain_net [concat [list $net $leaf_net] \
+            [lmap inst $insts {[$inst findITerm Y] getNet}]] {net_slew $chain_net}]]
+          if {$slew <= $clock_slew_aim} {
+            lappend candidates [list [clock_arrival "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"] \
+              [expr {$area + $stages * [master_area $master]}] $net $buffer $driver_size $masters]
+          }
+          remove_delay_chain [$leaf findITerm A] $net $insts
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $driver_master]
+    }
+  }
   set best [pick_candidate $candidates $target $flow(clock_leaf_tolerance)]
   if {$best eq ""} {
     error "cts: no net of [$sram_clock_net getName] within reach of [$sram getName] meets the slew aim"
   }
-  lassign $best arrival area net buffer driver_size
+  lassign $best arrival area net buffer driver_size masters
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $net
   $leaf swapMaster [[ord::get_db] findMaster $buffer]
@@ -280,6 +316,12 @@ dict for {sram pins} $sram_groups {
   if {[[$driver getMaster] getName] ne $driver_size} {
     puts "cts: [$driver getName] sized up to $driver_size for [$sram getName]"
     $driver swapMaster [[ord::get_db] findMaster $driver_size]
+  }
+  if {[llength $masters] > 0} {
+    foreach inst [delay_chain $block [$leaf findITerm A] $net ${name}_delay $masters] {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+    puts "cts: [$sram getName] leaf behind [llength $masters] x [lindex $masters 0]"
   }
   set_dont_touch [get_cells $name]
   estimate_parasitics -placement
