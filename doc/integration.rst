@@ -326,6 +326,42 @@ changed paths keep from +131.5 ps (the stale flag to SRAM 3) upwards.
 Eleven spare flops of the cluster now hang on the egress clock gates' leaves
 and sit at new places in their scan chains; the chains keep their lengths.
 
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade (``clk_core`` at 909 ps) has the same outline, pins, pin
+order, supplies and views as release 1.2, so it drops into the same place of
+the chip floorplan; only the timing views, netlists, SPEF and GDS differ. Its
+port budgets keep their share of the period: ingest 455 ps, watermark 365 ps,
+egress 410 ps outside the cluster (plan, *Speed grades*). ``make GRADE=1100
+handoff`` writes its views under ``build/grade_1100/handoff/A/LEVEL/``, and the
+SDC of each mode carries the 909 ps period. The figures below come from ``make
+signoff-1100`` of a clean checkout of commit d5f54f0, which is not yet a
+release (the README says what is open).
+
+Both levels' bank LEF and pin list are byte for byte those of release 1.2.
+The hand-off SDC read back on the final layout times it as the level's own
+SDC does: the cluster at +30.7 ps setup and +28.0 ps hold in func mode
+(+280.7 and +28.0 ps in scan mode), the bank at +31.4 and +14.9 ps, at the
+slow corner. The models' clock tree arcs at 20 ps of input slew on a rising
+edge:
+
+=========  ===============================  ===============================  ====================
+corner     cluster ``clk_core``, max / min  cluster ``clk_reg``, max / min   bank ``clk_core``
+=========  ===============================  ===============================  ====================
+SS         442.1 / 346.3 ps                 72.3 / 67.4 ps                   195.0 / 119.8 ps
+TT         360.2 / 279.2 ps                 58.4 / 54.4 ps                   157.9 / 95.4 ps
+FF         317.6 / 243.3 ps                 51.1 / 47.4 ps                   138.8 / 82.0 ps
+=========  ===============================  ===============================  ====================
+
+Read flat, ``clk_core`` reaches its sinks with 474.5 ps of insertion and 90.2
+ps of skew at the slow corner, 383.8 and 77.1 ps at typical and 336.9 and
+71.5 ps at fast. The egress SRAMs run 8.3 to 15.0 ps ahead of the top's mean
+arrival at the slow corner. Power at the workload (typical corner) is 72.954
+mW for a bank and 327.17 mW for the cluster with its banks, with the SRAM
+estimates scaled with the clock (3.3, 0.55 and 0.88 mW). The static drop is
+0.38% in a bank and 1.04% in the top.
+
 Estimates and open points
 -------------------------
 

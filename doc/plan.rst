@@ -595,7 +595,8 @@ hold by about 18 ps before routing, so it takes no buffer.
 
 Paths that revision B lengthens with spare gates are repaired with more in
 hand, since revision B can resize nothing: the bank's forwarding paths into
-the merge's ``b4_data`` registers to 125 ps (revision B adds about 90 ps) and
+the merge's ``b4_data`` registers to 125 ps (revision B adds up to 120 ps with
+release 1.3's mapping) and
 the top's late counter to 65 ps (revision B's late flag loads
 ``late_step[0]``). The margin is uncertainty on those registers' clock pins
 for the ECO's setup repair (``flow(eco_patch_paths)``).
@@ -619,16 +620,16 @@ ps of slew at sign-off against 320 ps), and hold after that.
 The margin is 30 ps at both grades (3% of 1,000 ps, 3.3% of 909 ps). It no
 longer has to cover the extraction: with sign-off's extractor in the flow, the
 recovered levels' worst setup in the flow and at sign-off differed by 0.1 to
-0.7 ps on all four levels of both grades (runs of commit abd9957, run record
+1.3 ps on all four levels of both grades (runs of commit d5f54f0, run record
 *1.1 GHz speed grade*). What it covers is what comes after the recovery.
 Revision B loads nets beyond its patch paths, which have margins of their own
 (below): on release 1.2 it took at most 1.8 ps from any path that revision A
 had left under 60 ps, but up to 43.4 ps (bank) from paths with more slack,
-which a recovery may bring down to its margin. Flat timing of the cluster read
-setup as the levels do (+26.0 ps at 909 ps). A margin of 30 ps keeps the
-revision B levels of both grades above zero in the flow (run record *1.1 GHz
-speed grade*), and with no extraction to cover, the 909 ps grade needs no more
-than the 1,000 ps grade.
+which a recovery may bring down to its margin. Flat timing of the 1.1 GHz
+cluster read setup as the levels do (+30.7 ps). With a margin of 30 ps the
+revision B levels of both grades keep positive setup in the flow (run record
+*1.1 GHz speed grade*), and with no extraction to cover, the 909 ps grade needs
+no more than the 1,000 ps grade.
 
 Clock tree cells, spares, macros and cells on paths from input ports and to
 output ports are left alone, because the level above relies on a block's port

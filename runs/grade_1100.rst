@@ -86,3 +86,74 @@ bank's width is now fixed at the released 132.246 um, and both levels place
 their pins from release 1.2's pin lists (``flow/agg_bank/pins.txt``,
 ``flow/agg_cluster/pins.txt``). Both grades' bank LEF and pin list now equal
 release 1.2's, file for file.
+
+Step 7. With the released pins the 1.1 GHz bank was placed anew, and
+revision B's bank then missed setup by 166.1 ps in the flow (94 ends), on
+paths from the B3 source through the count's zero test to the min and max
+fields. The mapping gated ``old_count[0]`` ahead of a NOR2 that the count's
+increment and first_load's zero test share, so first_load took that gate and
+its own in series, 25 um from their loads. Keeping first_load ungated in the
+min field, where the whole take_min is gated, brought it to -37.8 ps. Copying
+the shared NOR2 from a spare for the count's loads, so that first_load keeps
+the plain bit, brought it to +18.1 ps; the 1.0 GHz bank's revision B went
+from +3.1 to +3.9 ps. Sign-off's equivalence passes both. A bank ECO margin
+of 150 ps on the patch paths (in place of 125 ps) gave the 1.0 GHz revision B
++11.7 ps but raised the bank's workload power to 66.502 mW, past release
+1.2's 66.50 mW, and the ECO reached no more than 120 ps on those paths, so the
+margin stays at 125 ps.
+
+Merge heads and egress SRAMs
+----------------------------
+
+The merge compare and the record paths do not come near the period at 909
+ps: after the ECO the worst merge path has +76.9 ps and the worst path from
+the bank pins +69.6 ps (step 3), and the recovery then spends both down to
+its margin. The merge heads therefore stay where the placer puts them.
+
+The egress SRAMs' read paths have about 500 ps to spare at 909 ps (trial),
+so their clock lead serves the hold of their writes. The tap search now
+widens from 100 um to 200 and 300 um until a tree net comes within 2 ps of
+the 10 ps lead on estimated wires. On the routed layouts the top's flops
+arrive later than that estimate, so the SRAMs lead by more than 10 ps (18.5
+to 25.0 ps at the slow corner on the working build of abd9957, where release
+1.2 had two of them 2.4 to 4.8 ps late).
+
+Sign-off of commit d5f54f0
+--------------------------
+
+``make signoff`` and ``make signoff-1100`` ran from clean checkouts of commit
+d5f54f0 (``PNR_THREADS=4``, ``SIGNOFF_CORES=7``, ``--record``, side by side).
+Excerpts are in ``runs/signoff/`` and the figures in ``runs/signoff.csv``.
+
+==================  ===========  ===========  =================  ==================
+level               sign-off     setup (SS)   hold (FF)          flow's recovery WNS
+==================  ===========  ===========  =================  ==================
+bank, 1.0 GHz       PASS         +33.1 ps     +10.8 ps           +31.8 ps
+cluster, 1.0 GHz    PASS         +30.1 ps     +6.0 ps            +30.2 ps
+bank, 1.1 GHz       PASS         +31.6 ps     +3.9 ps            +31.4 ps
+cluster, 1.1 GHz    PASS         +31.0 ps     +10.8 ps           +30.7 ps
+==================  ===========  ===========  =================  ==================
+
+At 1.1 GHz every own check passed. At 1.0 GHz two failed. Flat timing found
+the core reset reaching bank 3's synchronizer 27.3 ps late: the cluster's
+timing ends the path at the bank's pin, the synchronizer sits 130 ps behind
+it, and the placer had strung 40 buffers along the 500 um wire. The clock
+check found 112.9 ps of skew: no tap within 300 um brought egress SRAM 0
+within 33 ps of its target, and routed it read 38.9 ps after the top's mean.
+
+Revision B's banks passed sign-off at both grades: +4.5 ps setup at 1.0 GHz
+(the patch paths, kept at 125 ps in revision A) and +15.9 ps at 1.1 GHz, with
+sign-off's equivalence proving both. The 1.1 GHz revision B cluster failed
+one item, the minimum period of the revision B bank's view (912.4 ps against
+909 ps). The views are written from the flow's timing, and the flow read the
+revision B bank's path into ``u_merge.b4_data[67]`` at -3.4 ps, where the
+bank's own sign-off read +15.9 ps on the same layout. The cause of that gap,
+which revision A's levels do not show (0.1 to 1.3 ps), is not found yet.
+
+Step 8. The flow's own constraint mode bounds ``rst_core_n`` to the bank pins
+at the period less 200 ps, and an SRAM whose taps all miss tries one to three
+delay buffers behind an earlier tap (commit 6afbd6b). On the 1.0 GHz working
+build flat timing then passes (+30.2 ps setup, +10.6 ps hold), the SRAMs lead
+by 13.5 to 24.7 ps and the skew is 100.0 ps, but two top and eight bank tree
+pins read over the 62 ps clock slew limit at the slow corner (65.4 ps at bank
+0's first tree buffer). Neither grade has been signed off with this commit.
