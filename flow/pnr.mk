@@ -501,11 +501,11 @@ define layout_image
 	$(OPENROAD) -no_splash -exit doc/images/layout_image.tcl > $(PNR_BUILD)/$(1)/$(notdir $(basename $@)).image.log 2>&1
 endef
 
-doc/images/agg_bank.png: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb doc/images/layout_image.tcl
+doc/images/agg_bank$(GRADE_SUFFIX).png: $(PNR_BUILD)/agg_bank/$(FINAL_STAGE).odb doc/images/layout_image.tcl
 	$(call layout_image,agg_bank,$(BANK_LEFS),$(PNR_BUILD)/agg_bank/final.def)
 
-doc/images/agg_cluster.png: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb doc/images/layout_image.tcl
+doc/images/agg_cluster$(GRADE_SUFFIX).png: $(PNR_BUILD)/agg_cluster/$(FINAL_STAGE).odb doc/images/layout_image.tcl
 	$(call layout_image,agg_cluster,$(CLUSTER_LEFS),$(PNR_BUILD)/agg_cluster/final.def)
 
 .PHONY: layout-images
-layout-images: doc/images/agg_bank.png doc/images/agg_cluster.png
+layout-images: doc/images/agg_bank$(GRADE_SUFFIX).png doc/images/agg_cluster$(GRADE_SUFFIX).png

@@ -147,8 +147,11 @@ sign-off's equivalence proving both. The 1.1 GHz revision B cluster failed
 one item, the minimum period of the revision B bank's view (912.4 ps against
 909 ps). The views are written from the flow's timing, and the flow read the
 revision B bank's path into ``u_merge.b4_data[67]`` at -3.4 ps, where the
-bank's own sign-off read +15.9 ps on the same layout. The cause of that gap,
-which revision A's levels do not show (0.1 to 1.3 ps), is not found yet.
+bank's own sign-off read +15.9 ps on the same layout, from the same SPEF
+(the two files are equal). The gap lies in one cell: the spare NOR2x1 that
+gates first_load drives four loads with 179 ps of slew, and the OA33x2 behind
+it takes 67.7 ps in the flow's timer and 49.5 ps in sign-off's. Revision A's
+levels, with no such slews, differ by 0.1 to 1.3 ps.
 
 Step 8. The flow's own constraint mode bounds ``rst_core_n`` to the bank pins
 at the period less 200 ps, and an SRAM whose taps all miss tries one to three
