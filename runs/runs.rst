@@ -769,3 +769,83 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      - 16,121
      - ``grade_1100.rst``
+   * - make signoff, clean checkout of d5f54f0
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +10.8
+     -
+     - 0
+     - 16,527
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of d5f54f0
+     - cluster
+     - sign-off, SIGNOFF PASS; own flat timing and clock check FAIL
+     - +30.1
+     - 0
+     - +6.0
+     -
+     - 0
+     - 18,826
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of d5f54f0, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +4.5
+     - 0
+     - +10.9
+     -
+     - 0
+     - 16,527
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of d5f54f0, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +6.8
+     -
+     - 0
+     - 18,826
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of d5f54f0
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +31.6
+     - 0
+     - +3.9
+     -
+     - 0
+     - 16,366
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of d5f54f0
+     - cluster
+     - sign-off, SIGNOFF PASS
+     - +31.0
+     - 0
+     - +10.8
+     -
+     - 0
+     - 18,806
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of d5f54f0, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +4.3
+     -
+     - 0
+     - 16,366
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of d5f54f0, revision B
+     - cluster
+     - sign-off, FAIL: minimum period of the revision B bank's view (-3.4 ps)
+     - +31.3
+     - 0
+     - +10.9
+     -
+     - 0
+     - 18,806
+     - ``grade_1100.rst``
