@@ -274,13 +274,8 @@ foreach entry $old_zero {
     if {[buffer_kind $gate] >= 0 || ([dict exists $count_within $name] && [dict get $count_within $name])} {
       continue
     }
-    set output ""
-    foreach iterm [$gate getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
-      }
-    }
-    if {$output eq "" || $output eq "NULL"} {
+    set output [inst_output $gate]
+    if {$output eq ""} {
       continue
     }
     set count_loads {}

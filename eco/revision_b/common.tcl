@@ -47,6 +47,16 @@ proc net_driver {net} {
   return NULL
 }
 
+# The net on a cell's output, or an empty string
+proc inst_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -772,13 +782,8 @@ proc plan_tree {net polarity within} {
     set inst [$load getInst]
     set kind [buffer_kind $inst]
     if {$kind >= 0} {
-      set output ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set output [$iterm getNet]
-        }
-      }
-      if {$output eq "" || $output eq "NULL"} {
+      set output [inst_output $inst]
+      if {$output eq ""} {
         continue
       }
       lassign [plan_tree $output [expr {$polarity ^ $kind}] $within] state child_moves child_ungated
