@@ -151,7 +151,12 @@ bank's own sign-off read +15.9 ps on the same layout, from the same SPEF
 (the two files are equal). The gap lies in one cell: the spare NOR2x1 that
 gates first_load drives four loads with 179 ps of slew, and the OA33x2 behind
 it takes 67.7 ps in the flow's timer and 49.5 ps in sign-off's. Revision A's
-levels, with no such slews, differ by 0.1 to 1.3 ps.
+levels, with no such slews, differ by 0.1 to 1.3 ps. The own flat-timing
+check of revision B, which uses the flow's timer, fails on the same path by
+the same 3.4 ps (four endpoints); the other own checks pass on the 1.1 GHz
+revision B layouts, and both levels XOR clean through V0 at both grades. A
+mapping that keeps the gated first_load's spare under two or three loads, or
+takes the stronger AOI22 form, is the next step.
 
 Step 8. The flow's own constraint mode bounds ``rst_core_n`` to the bank pins
 at the period less 200 ps, and an SRAM whose taps all miss tries one to three
