@@ -506,7 +506,11 @@ buffers at the end of long wires, whose RC does not change with the corner. A
 pin at the limit at the slow corner therefore reads at most 1/1.050 of it at
 typical, and 60 ps at typical allows 63.0 ps. We take 62 ps, which holds every
 tree pin under 59.1 ps at typical. On the rebuilt tree the ratio is 1.058 or
-more (1.072 at the sinks). The clock check judges every tree pin against the
+more (1.072 at the sinks). The 1.1 GHz grade's tree gives the same bound: read
+flat by ``make GRADE=1100 pnr-clock-slew-ratio`` on the layout of ``make
+signoff-1100`` at commit d5f54f0, its ratio is 1.058 or more over 27,006 tree
+pins (median 1.387), so a pin at 62 ps at the slow corner reads at most 58.6
+ps at typical, and the grade keeps the 62 ps limit. The clock check judges every tree pin against the
 limit at the slow, typical and fast corners in both modes, and the sinks
 against 60 ps at typical. At typical it also reports the power of the tree's
 buffers and gates with the clocks' own activity, 12.630 mW over 1,434 cells
