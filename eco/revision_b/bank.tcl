@@ -324,13 +324,18 @@ set sign_moves [gate_family eco_sign [list [list [pin_net [lindex $value_regs 31
 # gated below, and first_load is gated only in the first and max fields, so
 # that the min field's paths take one gate and not two in series (on the 1.1
 # GHz bank they missed setup by 166.1 ps in revision B with both).
+# There a gated first_load copy drives at most two pins: with four (10.5 fF)
+# the spare NOR2x1 gave 179 ps of slew into the OA33x2 ahead of
+# u_merge.b4_data[67], which the flow's timer read 18.2 ps slower than
+# sign-off's, and the bank's view missed the 909 ps period by 3.4 ps.
+set first_load_fanout 2
 if {[llength $below_nets] > 0} {
   set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within]
   incr select_moves [gate_family eco_below [family_roots $below_nets] $within]
 } else {
   set within_first_max [cells_within [lmap pin [concat [dict get $endpoint_groups first] [dict get $endpoint_groups max]] \
     {bare_name $pin}]]
-  set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within_first_max]
+  set select_moves [gate_family eco_first_load [family_roots $first_load_nets] $within_first_max $first_load_fanout]
 }
 set not_stale [expr {$sim_mask ^ $stale}]
 foreach {label nets held} [list take_min $take_min_nets [expr {($first_load | $below) & $not_stale}] \

@@ -825,7 +825,10 @@ proc plan_tree {net polarity within} {
 # so that no gate reads a net that the patch has already gated. The gated
 # copies are s & ~disable as NOR2(~s, disable) and ~s | disable as
 # NAND2(s, ~disable). Returns the number of pins moved.
-proc gate_family {name roots within} {
+proc gate_family {name roots within {fanout {}}} {
+  if {$fanout eq ""} {
+    set fanout $::gate_fanout
+  }
   set moved 0
   foreach root $roots index [lsearch -all $roots *] {
     lassign $root net polarity
@@ -853,7 +856,7 @@ proc gate_family {name roots within} {
         set plain($other) [add_gate ${tag}_plain_$other INV [list $plain($side)] \
           [lmap move $side_moves {iterm_point [lindex $move 0]}]]
       }
-      set groups [load_groups [lmap move $side_moves {lindex $move 0}] $::gate_fanout]
+      set groups [load_groups [lmap move $side_moves {lindex $move 0}] $fanout]
       foreach group $groups count [lsearch -all $groups *] {
         set suffix [expr {[llength $groups] > 1 ? "_$count" : ""}]
         set points [lmap iterm $group {iterm_point $iterm}]
