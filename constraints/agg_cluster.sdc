@@ -132,9 +132,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # The flow times the banks on their views, which end the core reset at the bank's
 # pin, while each bank's synchronizer sits up to 130 ps behind it at the slow
-# corner. The flow's own mode keeps 200 ps of the bound for the bank: flat, the
-# 1.0 GHz cluster of commit d5f54f0 reached bank 3's synchronizer 27.3 ps late.
-if {$mode eq "flow"} {
+# corner. The flow's own mode keeps 200 ps of the bound for the bank once the
+# tree is built: flat, the 1.0 GHz cluster of commit d5f54f0 reached bank 3's
+# synchronizer 27.3 ps late. Read at placement too, the bound moved the 1.1 GHz
+# cluster's registers so that the tree builder's tree came out 79 ps longer
+# (registers' insertion 532.7 ps against 453.5 ps) and its skew check failed.
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set_max_delay [expr {$core_period - 200}] -ignore_clock_latency -from [get_ports rst_core_n] \
         -to [get_pins {u_bank0/rst_core_n u_bank1/rst_core_n u_bank2/rst_core_n u_bank3/rst_core_n}]
 }

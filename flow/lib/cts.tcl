@@ -190,6 +190,24 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
+# Tree nets near the slew limit: twice the spacing
+set spaced_aim [expr {$flow(clock_spaced_aim) * $clock_slew}]
+set spaced {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"
+      && [net_slew $net] > $spaced_aim} {
+    lappend spaced $net
+  }
+}
+if {[llength $spaced] > 0} {
+  create_ndr -name clock_spaced {*}$flow(clock_spaced_rule)
+  foreach net $spaced {
+    assign_ndr -ndr clock_spaced -net [$net getName]
+    puts [format "cts: %s at %.1f ps on estimated wires, over %.1f ps, routed at twice the spacing" \
+      [$net getName] [net_slew $net] $spaced_aim]
+  }
+}
+
 report_timing_summary cts $corners
 report_clock_slew cts $clock_slew
 set faults [concat [check_constraints] [check_legal]]

@@ -45,6 +45,68 @@ foreach net [$block getNets] {
   dict set signal_pins [$net getName] [net_pins $net]
 }
 
+# Tree nets over the slew aim on extracted wires. A tree buffer among the
+# pins over the aim moves halfway to the net's driver, so that the long wire
+# is shared between the two nets; the 1.0 GHz cluster's clknet_leaf_18_clk_core
+# reached clkbuf_11_7_0_clk_core 104 um from its driver at 73.2 ps. Where no
+# tree buffer is over the aim, the driver is sized up while a larger tree
+# buffer of its threshold voltage is left, and the timer reads the new size on
+# the same extracted wires.
+source $flow_root/flow/lib/clock_lead.tcl
+set slew_aim [expr {$flow(clock_slew_aim) * [clock_slew_limit $::env(FLOW_SDC)]}]
+set moved_insts {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [set slew [net_slew $net]] <= $slew_aim} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  set inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+  set before [expr {$inst eq "" ? "no driver" : [[$inst getMaster] getName]}]
+  set far {}
+  if {$inst ne ""} {
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$iterm ne $driver && [regexp {^BUFx} [[$sink getMaster] getName]] && [$iterm isInputSignal]
+          && [get_property [get_pins [$sink getName]/[[$iterm getMTerm] getName]] slew_max] > $slew_aim} {
+        lappend far $sink
+      }
+    }
+  }
+  if {[llength $far] > 0} {
+    lassign [$inst getLocation] driver_x driver_y
+    foreach sink $far {
+      lassign [$sink getLocation] x y
+      set touch [$sink isDoNotTouch]
+      $sink setDoNotTouch false
+      $sink setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+      $sink setPlacementStatus PLACED
+      $sink setDoNotTouch $touch
+      dict set moved_insts [$sink getName] 1
+      puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps: %s moved %.1f um towards %s" \
+        [$net getName] $slew $slew_aim [$sink getName] \
+        [ord::dbu_to_microns [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 2}]] [$inst getName]]
+    }
+    continue
+  }
+  if {$inst eq "" || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $before -> size vt]
+      || [set index [lsearch -exact $flow(clock_driver_sizes) $size]] < 0} {
+    puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps, driven by %s, not sized" \
+      [$net getName] $slew $slew_aim $before]
+    continue
+  }
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch false
+  foreach size [lrange $flow(clock_driver_sizes) [expr {$index + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
+    if {[net_slew $net] <= $slew_aim} {
+      break
+    }
+  }
+  $inst setDoNotTouch $touch
+  puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps: %s from %s to %s, %.1f ps" \
+    [$net getName] $slew $slew_aim [$inst getName] $before [[$inst getMaster] getName] [net_slew $net]]
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
@@ -93,13 +155,14 @@ if {[info exists flow(eco_port_hold_margin)]} {
   }
 }
 
-# Legalize only the new and resized cells. Every other placed cell is locked
+# Legalize only the new, resized and moved cells. Every other placed cell is locked
 # for the run and released after it, so the routed wires still reach it.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && ![dict exists $moved_insts $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst

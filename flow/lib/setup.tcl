@@ -26,6 +26,22 @@ set flow(spare_leaf_tries) 6
 set flow(spare_leaf_slew_aim) 0.80
 set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
+# A tree net whose slew at the slow corner reads over the tree's aim on the
+# routed stage's extraction gets its driver sized up in the ECO stage, one
+# size at a time up to the largest tree buffer. Long tree wires routed up to
+# 11% slower than their estimate: the 1.0 GHz bank's clknet_3_2_0_clk_core,
+# with 81 um of M5 up to two of its leaf buffers, read 59.1 ps at the tree
+# and 65.4 ps routed.
+set flow(clock_driver_sizes) {BUFx12f BUFx16f BUFx24}
+
+# A tree net over 90% of the clock slew limit on estimated wires at the end of
+# the tree stage is routed at twice the spacing on the clock layers, which
+# lowers its coupling. That net of the bank (59.1 ps estimated) had routed
+# 11% over its estimate; the tree builder gives the same spacing to the upper
+# levels of the tree.
+set flow(clock_spaced_aim) 0.90
+set flow(clock_spaced_rule) {-spacing {M4:M6 *2}}
+
 source $flow_root/flow/$level/config.tcl
 
 # A test case's folder (FLOW_CASE) may hold a config.tcl, read over the
