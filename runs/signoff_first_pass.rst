@@ -37,22 +37,22 @@ Cluster
 slack (setup +14.6 ps, hold +17.0 ps), clocks and electrical. The failures and
 what followed:
 
-=========  ==========================================================  ===========================================
-check      report                                                      follow-up
-=========  ==========================================================  ===========================================
-structure  6 constant outputs (``m_axis_tdata[255:250]``), 66 unread   listed under ``[[allow]]`` with the
-           inputs (``reg_addr[1:0]``, ``reg_wdata[31:1]``,            specification's reason; passed on rerun
+=========  ============================================================  ===========================================
+check      report                                                        follow-up
+=========  ============================================================  ===========================================
+structure  6 constant outputs (``m_axis_tdata[255:250]``), 66 unread     listed under ``[[allow]]`` with the
+           inputs (``reg_addr[1:0]``, ``reg_wdata[31:1]``,            s  pecification's reason; passed on rerun
            reserved ingest bits, ``s_axis_tlast``)
-crossings  3,458 unlisted crossings of the register handshake, and     synchroniser and qualified entries, and the
-           ``rst_core_n`` reaching the banks' pins                     banks' own synchronizers; passed on rerun
-gatesim    every run fails on the synthesized top: register reads      under investigation
+crossings  3,458 unlisted crossings of the register handshake, and       synchroniser and qualified entries, and the
+           ``rst_core_n`` reaching the banks' pins                       banks' own synchronizers; passed on rerun
+gatesim    every run fails on the synthesized top: register reads        under investigation
            return 0 or an earlier read's data, ``s_axis_tready`` is
            1 during core reset
-rtl        3 outputs and 777 registers differ                          the layout predates the RTL commits that
-                                                                       followed it (reset-gated port outputs and
-                                                                       the merge floor keys); needs a new layout
-power, ir  ``fakeram_256x128`` is not a macro of this layout           only the top's own SRAMs take a set power
-goals      ``bench_evict_records_per_kcycle`` 998 (at least 1000)      merge floor keys, 1000 since commit 6a729fc
-levels     the bank's run failed and its RTL has changed since         needs the bank signed off first
-record     no row in ``runs/signoff.csv``                              written by the final run
-=========  ==========================================================  ===========================================
+rtl        3 outputs and 777 registers differ                            the layout predates the RTL commits that
+                                                                         followed it (reset-gated port outputs and
+                                                                         the merge floor keys); needs a new layout
+power, ir  ``fakeram_256x128`` is not a macro of this layout             only the top's own SRAMs take a set power
+goals      ``bench_evict_records_per_kcycle`` 998 (at least 1000)        merge floor keys, 1000 since commit 6a729fc
+levels     the bank's run failed and its RTL has changed since           needs the bank signed off first
+record     no row in ``runs/signoff.csv``                                written by the final run
+=========  ============================================================  ===========================================
