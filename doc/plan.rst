@@ -496,7 +496,16 @@ the 100 ps.
 Both levels' constraints limit the slew at every pin of the clock trees to 62
 ps (``set_max_transition -clock_path``). The tree builder aims at it, every edit
 after the tree keeps the nets that it touches under 95% of it on estimated
-wires, and sign-off's electrical check judges it at every corner. Sign-off's
+wires, and sign-off's electrical check judges it at every corner. Long tree
+wires route slower than their estimate (the 1.0 GHz bank's
+``clknet_3_2_0_clk_core``, 81 um of M5 to two leaf buffers, read 59.1 ps
+estimated and 65.4 ps routed), so two edits follow. At the end of the tree
+stage, a tree net over 90% of the limit on estimated wires is routed at twice
+the spacing on the clock layers. In the ECO stage, on the routed stage's
+extraction, a tree buffer that reads over 95% of the limit moves halfway
+towards its net's driver, so that the two nets share the long wire; where no
+tree buffer is over, the net's driver takes the next larger tree buffer while
+one is left. Sign-off's
 own clock check judges register and macro clock pins against 60 ps at the
 typical corner, so the limit is set where a tree that meets it at the slow
 corner stays under 60 ps at typical. Read flat on release 1.1's tree, a tree
@@ -569,9 +578,14 @@ take a larger size. SRAMs 0 and 1 run 20.5 to 22.3 ps ahead of the top's mean
 at the slow corner, and SRAMs 2 and 3 2.4 to 4.8 ps after it, so their write
 data has that much less hold margin and more setup than planned.
 
-The trunk from the clock pin to the four bank clock pins carries double width and
-double spacing, which halves its resistance and its coupling to the strip's
-wires. Two earlier trials of the rule failed setup on the register block's
+The flow gives the trunk from the clock pin to the four bank clock pins a rule
+of double width and double spacing. The router writes such wires at the
+layer's least width and without the rule's spacing (its warning DRT-9973, in
+every cluster route log of release 1.3), so the trunk is routed as any other
+clock net, and the rule is open: a rule of double spacing alone, which the
+router keeps, gave the 1.0 GHz cluster 92.4 ps of skew but put a clock net of
+the 1.1 GHz cluster at 136.7 ps after routing (run record *1.1 GHz speed
+grade*). Two earlier trials of the rule failed setup on the register block's
 counters while their step registers stood 300 um away; with the step registers
 beside their counters the rule gained routed setup and skew.
 

@@ -19,15 +19,15 @@ Each step was judged on the routed cluster of the grade with the report by
 group of the design (``make GRADE=1100 pnr-cluster-groups``, slow corner,
 func mode). Figures are worst setup slack in ps.
 
-==================================  ========  ========  ========  ========  ==========  ==========
-step                                flow WNS  inputs    merge     steering  flow WNS    SLVT after
-                                    (ECO)     (ECO)     (ECO)     to bank 3 (recovery)  recovery
-==================================  ========  ========  ========  ========  ==========  ==========
-trial, release 1.2's flow           -24.0     +19.6     -3.5      +119.5    -22.8       6.8%
-1. ``scan_en`` in the flow's mode   not kept  +76.7     +83.9     not read  not kept
-2. open extractor, no 5% derates    +4.8      +6.9      +76.9     +37.2     +8.4
-3. hold repair keeps the margin     +24.9     +49.7     +76.9     +37.2     +26.0       4.7%
-==================================  ========  ========  ========  ========  ==========  ==========
+==================================  ========  ========  ========  =========  ==========  ==========
+step                                flow WNS  inputs    merge     steering   flow WNS    SLVT after
+                                    (ECO)     (ECO)     (ECO)     to bank 3  (recovery)  recovery
+==================================  ========  ========  ========  =========  ==========  ==========
+trial, release 1.2's flow           -24.0     +19.6     -3.5      +119.5     -22.8       6.8%
+1. ``scan_en`` in the flow's mode   not kept  +76.7     +83.9     not read   not kept
+2. open extractor, no 5% derates    +4.8      +6.9      +76.9     +37.2      +8.4
+3. hold repair keeps the margin     +24.9     +49.7     +76.9     +37.2      +26.0       4.7%
+==================================  ========  ========  ========  =========  ==========  ==========
 
 The flow's WNS is in its own mode, in which ``scan_en`` is free; from step 1
 on, its worst path is ``scan_en`` into a ``clk_reg`` register's scan enable
@@ -165,3 +165,64 @@ build flat timing then passes (+30.2 ps setup, +10.6 ps hold), the SRAMs lead
 by 13.5 to 24.7 ps and the skew is 100.0 ps, but two top and eight bank tree
 pins read over the 62 ps clock slew limit at the slow corner (65.4 ps at bank
 0's first tree buffer). Neither grade has been signed off with this commit.
+
+Step 9. Revision B's bank mapping (commit ec12c2e). Where the bank's netlist
+has no below compare of its own (the 1.1 GHz bank), a gated copy of
+first_load now drives at most two pins. On the 1.1 GHz revision A bank of
+d5f54f0 the mapped and routed revision B bank then read +14.0 ps in the flow
+(-3.4 ps before), with 64 spare gates in place of 56; the 2,048-pattern
+simulation matched revision B at all 20,508 endpoints. A limit of four pins on
+every gated copy instead read -20.0 ps: the stale marker's inverter then drove
+23 gates at 276 ps of slew. The 1.0 GHz bank takes the other branch and maps as
+before (+4.1 ps in the flow on the working build of step 10).
+
+Step 10. Clock slew and the core reset bound (commit 131e80c), judged on the
+working builds of both grades with ``make pnr-clock-check check-timing-func``
+(own clock check at SS, TT and FF in both modes, and flat timing):
+
+==============================================  ========================================  ========================================
+try                                             1.0 GHz                                   1.1 GHz
+==============================================  ========================================  ========================================
+6afbd6b as it stands (step 8)                   skew 100.0 ps, two top and eight bank     not run
+                                                tree pins over 62 ps
+and the ECO reroutes tree nets over the aim     all pass (skew 92.2 ps)                   skew 104.2 ps; the rerouted
+with a rule of double width and spacing                                                   clknet_6_1_0 went from 60.3 to 63.7 ps
+reset bound after the tree; the ECO sizes       skew 110.7 ps, two top pins up to         two top pins up to 62.9 ps
+drivers up in place of the reroute              63.0 ps
+and the tree stage spaces nets over 90%         skew 101.1 ps, clkbuf_11_7_0 at 71.1 ps   all pass (skew 80.1 ps)
+(estimated)
+and the ECO moves a far tree buffer             skew 101.7 ps, no pin over 62 ps          all pass (skew 80.1 ps)
+halfway (commit 131e80c)
+and bank 2's lag 5 ps in place of 10 ps         skew 102.4 ps, a trunk pin at 65.5 ps     not run (its pins sit at the
+                                                                                          shortest chain)
+and a trunk rule of double spacing alone        all pass (skew 92.4 ps)                   a routed clock net at 136.7 ps; the
+                                                                                          ECO's moves then cost setup (flat
+                                                                                          -60.7 ps)
+and bank 0's lag 0 in place of -15 ps           a routed clock net at 140.7 ps; flat      not run
+                                                -141.0 ps
+==============================================  ========================================  ========================================
+
+The router keeps the least width for a rule of double width on this kit and
+then drops the rule's spacing too (DRT-9973), so the first try was a reroute
+and nothing more: it mended the bank's pin at 1.0 GHz by a new path and made
+the 1.1 GHz cluster's pin worse. Read at placement, the reset bound of
+6afbd6b moved the 1.1 GHz cluster's registers enough that the tree builder's
+tree came out 79 ps longer (registers' insertion 532.7 ps at the tree stage,
+against 453.5 ps), so the bound is now read once the tree is built, where the
+post-tree repair and the ECO still close the reset path (flat +31.6 ps at 1.0
+GHz). Sizing the driver up does little for a long wire: the bank's
+``clknet_3_2_0_clk_core`` went from 65.4 to 60.9 ps with a BUFx24, which also
+costs power. Routing such a net at twice the spacing from the start brought it
+under the aim, and the bank's power read 66.488 mW (``signoff run --only
+power`` on the working 1.0 GHz bank; goal 66.50 mW). The top's
+``clknet_leaf_18_clk_core`` reached ``clkbuf_11_7_0_clk_core`` 104 um from
+its driver at 73.2 ps; moving that buffer 58 um towards the driver brought
+every tree pin under 62 ps.
+
+The last two tries show a weakness of the ECO's move: where routing has left a
+tree net far over the limit, moving buffers with large subtrees shifts their
+arrivals by tens of ps and costs setup. It took only the one buffer in the
+committed flow at either grade, but it is not guarded. The 1.0 GHz cluster's
+skew stays 1.7 ps over 100 ps on the working build: bank 0's SRAMs lead its
+flops by design, bank 2's flops land 10 ps after its heads, and the bank pins
+part by 26.7 ps.
