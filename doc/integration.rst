@@ -336,31 +336,33 @@ port budgets keep their share of the period: ingest 455 ps, watermark 365 ps,
 egress 410 ps outside the cluster (plan, *Speed grades*). ``make GRADE=1100
 handoff`` writes its views under ``build/grade_1100/handoff/A/LEVEL/``, and the
 SDC of each mode carries the 909 ps period. The figures below come from ``make
-signoff-1100`` of a clean checkout of commit d5f54f0, which is not yet a
-release (the README says what is open).
+signoff-1100`` of a clean checkout of commit 7f33e1c, in which all four levels
+of the grade gave SIGNOFF PASS; it is not yet a release (the README says what
+is open).
 
-Both levels' bank LEF and pin list are byte for byte those of release 1.2.
-The hand-off SDC read back on the final layout times it as the level's own
-SDC does: the cluster at +30.7 ps setup and +28.0 ps hold in func mode
-(+280.7 and +28.0 ps in scan mode), the bank at +31.4 and +14.9 ps, at the
-slow corner. The models' clock tree arcs at 20 ps of input slew on a rising
-edge:
+The bank's LEF and both levels' pin lists are byte for byte those of release
+1.2. The cluster's LEF gives its 229 east-edge pins (M4) 70 nm of depth where
+release 1.2's had 69 nm, with the same centres, layers and order. The
+hand-off SDC read back on the final layout times it as the level's own SDC
+does: the cluster at +30.5 ps setup and +33.3 ps hold in func mode (+246.2 and
++33.3 ps in scan mode), the bank at +31.5 and +15.3 ps, at the slow corner.
+The models' clock tree arcs at 20 ps of input slew on a rising edge:
 
 =========  ===============================  ===============================  ====================
 corner     cluster ``clk_core``, max / min  cluster ``clk_reg``, max / min   bank ``clk_core``
 =========  ===============================  ===============================  ====================
-SS         442.1 / 346.3 ps                 72.3 / 67.4 ps                   195.0 / 119.8 ps
-TT         360.2 / 279.2 ps                 58.4 / 54.4 ps                   157.9 / 95.4 ps
-FF         317.6 / 243.3 ps                 51.1 / 47.4 ps                   138.8 / 82.0 ps
+SS         420.8 / 335.5 ps                 71.6 / 66.6 ps                   192.7 / 119.8 ps
+TT         339.2 / 267.4 ps                 57.0 / 53.9 ps                   156.1 / 94.8 ps
+FF         297.0 / 231.2 ps                 49.0 / 46.5 ps                   137.3 / 81.4 ps
 =========  ===============================  ===============================  ====================
 
-Read flat, ``clk_core`` reaches its sinks with 474.5 ps of insertion and 90.2
-ps of skew at the slow corner, 383.8 and 77.1 ps at typical and 336.9 and
-71.5 ps at fast. The egress SRAMs run 8.3 to 15.0 ps ahead of the top's mean
-arrival at the slow corner. Power at the workload (typical corner) is 72.954
-mW for a bank and 327.17 mW for the cluster with its banks, with the SRAM
-estimates scaled with the clock (3.3, 0.55 and 0.88 mW). The static drop is
-0.38% in a bank and 1.04% in the top.
+Read flat, ``clk_core`` reaches its sinks with 452.2 ps of insertion and 80.1
+ps of skew at the slow corner, 361.7 and 68.2 ps at typical and 315.2 and
+63.1 ps at fast. The egress SRAMs run -0.2 to 7.5 ps ahead of the top's mean
+arrival at the slow corner, short of the planned 10 ps. Power at the workload
+(typical corner) is 72.950 mW for a bank and 327.08 mW for the cluster with
+its banks, with the SRAM estimates scaled with the clock (3.3, 0.55 and 0.88
+mW). The static drop is 0.38% in a bank and 1.01% in the top.
 
 Estimates and open points
 -------------------------

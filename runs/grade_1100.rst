@@ -226,3 +226,59 @@ committed flow at either grade, but it is not guarded. The 1.0 GHz cluster's
 skew stays 1.7 ps over 100 ps on the working build: bank 0's SRAMs lead its
 flops by design, bank 2's flops land 10 ps after its heads, and the bank pins
 part by 26.7 ps.
+
+Sign-off of commit 7f33e1c
+--------------------------
+
+``make signoff`` and ``make signoff-1100`` ran from clean checkouts of commit
+7f33e1c (``PNR_THREADS=4``, ``SIGNOFF_CORES=7``, ``--record``, side by side).
+Excerpts are in ``runs/signoff/7f33e1c/`` and the figures in
+``runs/signoff.csv``.
+
+==================  ==========================  ===========  ==========  ===============
+level               sign-off                    setup (SS)   hold (FF)   power
+==================  ==========================  ===========  ==========  ===============
+bank, 1.0 GHz       PASS                        +32.2 ps     +11.4 ps    66.488 mW
+cluster, 1.0 GHz    FAIL: power goal            +33.2 ps     +10.6 ps    298.43 mW
+bank B, 1.0 GHz     PASS                        +4.6 ps      +11.4 ps    66.484 mW
+cluster B, 1.0 GHz  PASS                        +31.7 ps     +10.6 ps    298.43 mW
+bank, 1.1 GHz       PASS                        +32.3 ps     +5.8 ps     72.950 mW
+cluster, 1.1 GHz    PASS                        +32.4 ps     +10.7 ps    327.08 mW
+bank B, 1.1 GHz     PASS                        +28.8 ps     +5.6 ps     72.947 mW
+cluster B, 1.1 GHz  PASS                        +27.0 ps     +10.7 ps    327.10 mW
+==================  ==========================  ===========  ==========  ===============
+
+At 1.1 GHz every own check passed on both revisions' layouts. Flat timing read
++30.5 ps setup and +5.2 ps hold at FF in func mode; the clock check read 452.2
+ps of insertion and 80.1 ps of skew at the slow corner, and no tree pin over 62
+ps at any corner. The 1.0 GHz cluster failed one sign-off goal, its power at
+the workload (298.43 mW against release 1.2's 298.4 mW). Against the run of
+d5f54f0 (298.30 mW) the top's clock tree draws 0.128 mW more, 0.146 mW of it
+in its upper buffers, whose tree is not the one of d5f54f0 (the cause is not
+traced), and 0.017 mW in the egress SRAMs' delay buffers of step 8; its flops
+draw 0.059 mW more and the four banks 0.036 mW less. Its clock check failed on
+skew as on the working build (101.7 ps; revision B 102.0 ps), and every other
+own check passed, flat timing at +31.6 ps and +10.6 ps.
+
+Revision B's patch paths, from the mapping reports (revision A extracted,
+revision B with its new wires estimated, worst setup in ps):
+
+===============  =============  =============  =============  =============
+group            bank A, 1.0    bank B, 1.0    bank A, 1.1    bank B, 1.1
+===============  =============  =============  =============  =============
+count            +135.2         +61.2          +113.8         +87.9
+min              +120.3         +62.4          +102.0         +33.3
+max              +125.1         +123.9         +108.9         -12.7
+sum              +116.7         +27.6          +110.9         +35.6
+first            +241.9         +111.4         +159.1         +66.8
+===============  =============  =============  =============  =============
+
+After routing, the flow read the revision B banks at +4.1 ps (1.0 GHz) and
++20.1 ps (1.1 GHz), and sign-off at +4.6 and +28.8 ps. The patches took 59 and
+114 spares at 1.0 GHz (bank, cluster) and 64 and 115 at 1.1 GHz.
+
+The 1.1 GHz egress SRAMs lead the top's flops by -0.2 to 7.5 ps at the slow
+corner, short of the planned 10 ps; SRAM 0 runs with the flops. The bank's
+LEF and both levels' pin lists equal release 1.2's byte for byte at both
+grades; the cluster's LEF gives its 229 east-edge pins 70 nm of depth where
+release 1.2's had 69 nm (the same centres, layers and order), as at d5f54f0.

@@ -849,3 +849,143 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 18,806
      - ``grade_1100.rst``
+   * - 1.1 GHz, revision B mapping of ec12c2e on d5f54f0's bank
+     - bank
+     - revision B rewire, 0 failing ends
+     - +14.0
+     - 0
+     - +11.4
+     -
+     -
+     -
+     - ``grade_1100.rst``
+   * - 1.0 GHz, working build of 131e80c
+     - cluster
+     - own checks: flat timing PASS, clock check FAIL (skew 101.7 ps)
+     - +31.6 (flat)
+     - 0
+     - +10.6 (flat)
+     -
+     -
+     -
+     - ``grade_1100.rst``
+   * - 1.1 GHz, working build of 131e80c
+     - cluster
+     - own checks: flat timing and clock check PASS
+     - +30.5 (flat)
+     - 0
+     - +5.2 (flat)
+     -
+     -
+     -
+     - ``grade_1100.rst``
+   * - 1.0 GHz, 131e80c with a trunk rule of double spacing alone
+     - cluster
+     - own checks: flat timing and clock check PASS (skew 92.4 ps)
+     - +30.3 (flat)
+     - 0
+     -
+     -
+     -
+     -
+     - ``grade_1100.rst``
+   * - 1.1 GHz, 131e80c with a trunk rule of double spacing alone
+     - cluster
+     - own checks FAIL: a clock net at 136.7 ps after routing, flat timing
+     - -60.7 (flat)
+     - -4,230.4
+     - +25.0 (flat)
+     -
+     -
+     -
+     - ``grade_1100.rst``
+   * - 1.0 GHz, 131e80c with bank 0 on its heads' mean
+     - cluster
+     - own checks FAIL: a clock net at 140.7 ps after routing, flat timing
+     - -141.0 (flat)
+     - -585.6
+     - +25.6 (flat)
+     -
+     -
+     -
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 7f33e1c
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +32.2
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 7f33e1c
+     - cluster
+     - sign-off, FAIL: power goal (298.43 mW); own clock check FAIL (skew 101.7 ps)
+     - +33.2
+     - 0
+     - +10.6
+     -
+     - 0
+     - 18,837
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 7f33e1c, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 7f33e1c, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS; own clock check FAIL (skew 102.0 ps)
+     - +31.7
+     - 0
+     - +10.6
+     -
+     - 0
+     - 18,837
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 7f33e1c
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.8
+     -
+     - 0
+     - 16,380
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 7f33e1c
+     - cluster
+     - sign-off, SIGNOFF PASS; every own check PASS
+     - +32.4
+     - 0
+     - +10.7
+     -
+     - 0
+     - 18,778
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 7f33e1c, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +5.6
+     -
+     - 0
+     - 16,380
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 7f33e1c, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS; every own check PASS
+     - +27.0
+     - 0
+     - +10.7
+     -
+     - 0
+     - 18,778
+     - ``grade_1100.rst``
