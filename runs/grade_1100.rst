@@ -225,7 +225,12 @@ arrivals by tens of ps and costs setup. It took only the one buffer in the
 committed flow at either grade, but it is not guarded. The 1.0 GHz cluster's
 skew stays 1.7 ps over 100 ps on the working build: bank 0's SRAMs lead its
 flops by design, bank 2's flops land 10 ps after its heads, and the bank pins
-part by 26.7 ps.
+part by 26.7 ps. The lags move the pins only in steps of the delay chains
+ahead of them: bank 0 already takes the shortest chain (one BUFx4f, 331.3 ps
+estimated against a target of 328.1 ps), and lags of -10 and 5 ps gave the
+same chains as the try with bank 2 at 5 ps. The chains' estimates also part
+less than the routed pins do: 331.3 to 351.9 ps (20.6 ps apart) at the tree
+stage, 310.0 to 336.7 ps (26.7 ps apart) routed.
 
 Sign-off of commit 7f33e1c
 --------------------------
@@ -248,7 +253,10 @@ bank B, 1.1 GHz     PASS                        +28.8 ps     +5.6 ps     72.947 
 cluster B, 1.1 GHz  PASS                        +27.0 ps     +10.7 ps    327.10 mW
 ==================  ==========================  ===========  ==========  ===============
 
-At 1.1 GHz every own check passed on both revisions' layouts. Flat timing read
+At 1.1 GHz every own check passed on both revisions' layouts, and the four
+configurations then passed ``signoff run --release`` on the same build (-j 3
+each, side by side; the record check 19 of 19 against ``runs/signoff.csv``;
+``runs/signoff/7f33e1c/release_1100.txt``). Flat timing read
 +30.5 ps setup and +5.2 ps hold at FF in func mode; the clock check read 452.2
 ps of insertion and 80.1 ps of skew at the slow corner, and no tree pin over 62
 ps at any corner. The 1.0 GHz cluster failed one sign-off goal, its power at
