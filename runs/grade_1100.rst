@@ -230,7 +230,12 @@ ahead of them: bank 0 already takes the shortest chain (one BUFx4f, 331.3 ps
 estimated against a target of 328.1 ps), and lags of -10 and 5 ps gave the
 same chains as the try with bank 2 at 5 ps. The chains' estimates also part
 less than the routed pins do: 331.3 to 351.9 ps (20.6 ps apart) at the tree
-stage, 310.0 to 336.7 ps (26.7 ps apart) routed.
+stage, 310.0 to 336.7 ps (26.7 ps apart) routed. Read at the cluster's level on
+the routed layout of ``make signoff`` at 7f33e1c (its SPEF, slow corner), the
+pins arrive 20.7, 17.4, 14.5 and 17.0 ps before their estimates (banks 0 to 3:
+310.6, 323.8, 337.4 and 321.6 ps), so the chains' choice on estimated wires
+leaves up to 6 ps of the spread; choosing them again on extracted wires is the
+next step.
 
 Sign-off of commit 7f33e1c
 --------------------------
