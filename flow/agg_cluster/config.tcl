@@ -228,6 +228,9 @@ set flow(sram_clock_buffers) {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP
 # cluster met setup by 21.8 ps and took 5,935 hold buffers against 6,605.
 set flow(clock_skew) 25
 
+# The trunk's share of the 595 ps insertion, to the latest bank clock pin
+set flow(trunk_insertion) 300
+
 # Double width and spacing on the trunk to the bank clock pins
 set flow(trunk_rule) 1
 

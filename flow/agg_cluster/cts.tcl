@@ -35,6 +35,33 @@ foreach iterm $sram_clock_pins {
 flow_hook clock_tree
 clock_tree_synthesis {*}$cts_options
 
+# Trunk budget
+#
+# The trunk's share of the insertion is flow(trunk_insertion). Where the tree
+# reaches the latest bank clock pin later than that, the tree is built again
+# the tool's other way (the hook clock_tree_again), and the tree that reaches
+# the bank pins earlier is kept. At 1.0 GHz the first tree reached them at
+# 320.1 ps with BUFx24 on its upper levels, the heads came later still, the
+# pin chains that wait for them parted the routed bank pins by 26.7 ps, and
+# the flat skew read 101.7 ps; the tree built again reaches them by 264.8 ps.
+# At 1.1 GHz the first tree reaches them by 248.1 ps and stays.
+proc bank_pin_latest {} {
+  estimate_parasitics -placement
+  return [tcl::mathfunc::max {*}[lmap bank {u_bank0 u_bank1 u_bank2 u_bank3} {clock_arrival $bank/clk_core}]]
+}
+set trunk_arrival [bank_pin_latest]
+puts [format "cts: the tree reaches the bank clock pins by %.1f ps (trunk share %s ps)" $trunk_arrival $flow(trunk_insertion)]
+if {$trunk_arrival > $flow(trunk_insertion)} {
+  set first_options $cts_options
+  flow_hook clock_tree_again
+  set again_arrival [bank_pin_latest]
+  puts [format "cts: built again, the tree reaches the bank clock pins by %.1f ps" $again_arrival]
+  if {$again_arrival >= $trunk_arrival} {
+    clock_tree_synthesis {*}$first_options
+    puts [format "cts: the first tree is built again and kept (%.1f ps)" [bank_pin_latest]]
+  }
+}
+
 # Bank pin delay
 #
 # The top's tree on this outline reaches its flops about 40 ps after the

@@ -45,23 +45,34 @@ foreach net [$block getNets] {
   dict set signal_pins [$net getName] [net_pins $net]
 }
 
-# Tree nets over the slew aim on extracted wires. A tree buffer among the
-# pins over the aim moves halfway to the net's driver, so that the long wire
-# is shared between the two nets; the 1.0 GHz cluster's clknet_leaf_18_clk_core
-# reached clkbuf_11_7_0_clk_core 104 um from its driver at 73.2 ps. Where no
-# tree buffer is over the aim, the driver is sized up while a larger tree
-# buffer of its threshold voltage is left, and the timer reads the new size on
-# the same extracted wires.
+# Tree nets over the slew aim on extracted wires. The nets are read once,
+# before any edit: read after a move, a net whose driver had moved kept the
+# wires of its old place, read 92.1 or 140.7 ps, and had its own loads moved
+# in turn (two tries of release 1.3, one of which lost 141 ps of setup). A
+# tree buffer among the pins over the aim moves halfway to the net's driver,
+# so that the long wire is shared between the two nets; the 1.0 GHz cluster's
+# clknet_leaf_18_clk_core reached clkbuf_11_7_0_clk_core 104 um from its
+# driver at 73.2 ps. A move lengthens the moved buffer's own net, so each move
+# is judged on estimated wires and taken back where that net would read over
+# the aim of a spare flop's long leaf wire (80% of the limit): a leaf net that
+# read 55.3 ps estimated after its move put a clock gate at 65.3 ps routed.
+# Where no tree buffer is over the aim, or no move stands, the driver is sized
+# up while a larger tree buffer of its threshold voltage is left, and the
+# timer reads the new size on the extracted wires, which are read again after
+# the moves. Sizing comes last because a larger buffer shifts its whole
+# subtree: a BUFx24 in place of a BUFx12f on the 1.0 GHz trunk put the bank
+# clock pins 24.1 ps apart, against 11.7 ps with the move.
 source $flow_root/flow/lib/clock_lead.tcl
 set slew_aim [expr {$flow(clock_slew_aim) * [clock_slew_limit $::env(FLOW_SDC)]}]
+set move_aim [expr {$flow(spare_leaf_slew_aim) * [clock_slew_limit $::env(FLOW_SDC)]}]
 set moved_insts {}
+set over_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [set slew [net_slew $net]] <= $slew_aim} {
     continue
   }
   set driver [$net getFirstOutput]
   set inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
-  set before [expr {$inst eq "" ? "no driver" : [[$inst getMaster] getName]}]
   set far {}
   if {$inst ne ""} {
     foreach iterm [$net getITerms] {
@@ -72,22 +83,60 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {[llength $far] > 0} {
-    lassign [$inst getLocation] driver_x driver_y
-    foreach sink $far {
-      lassign [$sink getLocation] x y
-      set touch [$sink isDoNotTouch]
-      $sink setDoNotTouch false
-      $sink setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-      $sink setPlacementStatus PLACED
-      $sink setDoNotTouch $touch
-      dict set moved_insts [$sink getName] 1
-      puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps: %s moved %.1f um towards %s" \
-        [$net getName] $slew $slew_aim [$sink getName] \
-        [ord::dbu_to_microns [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 2}]] [$inst getName]]
-    }
-    continue
+  lappend over_nets [list $net $slew $inst $far]
+}
+
+set size_nets {}
+set moves 0
+foreach item $over_nets {
+  if {[llength [lindex $item 3]] > 0} {
+    incr moves
   }
+}
+if {$moves > 0} {
+  estimate_parasitics -placement
+}
+foreach item $over_nets {
+  lassign $item net slew inst far
+  set net_moves 0
+  foreach sink $far {
+    lassign [$inst getLocation] driver_x driver_y
+    lassign [$sink getLocation] x y
+    set touch [$sink isDoNotTouch]
+    $sink setDoNotTouch false
+    $sink setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $sink setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set own_net [[$sink findITerm Y] getNet]
+    set own_slew [net_slew $own_net]
+    set distance [ord::dbu_to_microns [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 2}]]
+    if {$own_slew > $move_aim} {
+      $sink setLocation $x $y
+      $sink setPlacementStatus PLACED
+      estimate_parasitics -placement
+      puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps: %s stays, %s would read %.1f ps (estimated, aim %.1f ps) with it %.1f um nearer" \
+        [$net getName] $slew $slew_aim [$sink getName] [$own_net getName] $own_slew $move_aim $distance]
+    } else {
+      dict set moved_insts [$sink getName] 1
+      incr net_moves
+      puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps: %s moved %.1f um towards %s, %s %.1f ps (estimated)" \
+        [$net getName] $slew $slew_aim [$sink getName] $distance [$inst getName] [$own_net getName] $own_slew]
+    }
+    $sink setDoNotTouch $touch
+  }
+  if {$net_moves == 0} {
+    lappend size_nets [list $net $slew $inst]
+  }
+}
+if {$moves > 0} {
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/route.spef
+  }
+}
+
+foreach item $size_nets {
+  lassign $item net slew inst
+  set before [expr {$inst eq "" ? "no driver" : [[$inst getMaster] getName]}]
   if {$inst eq "" || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $before -> size vt]
       || [set index [lsearch -exact $flow(clock_driver_sizes) $size]] < 0} {
     puts [format "eco: clock net %s at %.1f ps, over the aim of %.1f ps, driven by %s, not sized" \

@@ -27,12 +27,12 @@ set flow(spare_leaf_slew_aim) 0.80
 set flow(clock_leaf_sizes) {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # A tree net whose slew at the slow corner reads over the tree's aim on the
-# routed stage's extraction gets its driver sized up in the ECO stage, one
-# size at a time up to the largest tree buffer. Long tree wires routed up to
-# 11% slower than their estimate: the 1.0 GHz bank's clknet_3_2_0_clk_core,
-# with 81 um of M5 up to two of its leaf buffers, read 59.1 ps at the tree
-# and 65.4 ps routed.
-set flow(clock_driver_sizes) {BUFx12f BUFx16f BUFx24}
+# routed stage's extraction, and that no move of a tree buffer mends, gets its
+# driver sized up in the ECO stage, one tree buffer size at a time up to the
+# largest. Long tree wires routed up to 11% slower than their estimate: the
+# 1.0 GHz bank's clknet_3_2_0_clk_core, with 81 um of M5 up to two of its leaf
+# buffers, read 59.1 ps at the tree and 65.4 ps routed.
+set flow(clock_driver_sizes) {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 # A tree net over 90% of the clock slew limit on estimated wires at the end of
 # the tree stage is routed at twice the spacing on the clock layers, which
