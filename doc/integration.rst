@@ -17,6 +17,9 @@ are from the whole ``make signoff`` run of commit 33952bc (release 1.2), which
 also writes the hand-off views and reads them back. Release 1.2 rebuilt the
 bank's layout, but its LEF, pin order file and outline are those of release
 1.1, file for file, so an abstract of the bank held from 1.1 stays valid.
+Release 1.3 (commit 9290a4a) rebuilt the 1.0 GHz layouts again on the same
+outlines and pins; its clock, latency and power figures are in *1.0 GHz grade
+of release 1.3* below.
 
 Views
 -----
@@ -363,6 +366,36 @@ arrival at the slow corner, short of the planned 10 ps. Power at the workload
 (typical corner) is 72.950 mW for a bank and 327.08 mW for the cluster with
 its banks, with the SRAM estimates scaled with the clock (3.3, 0.55 and 0.88
 mW). The static drop is 0.38% in a bank and 1.01% in the top.
+
+1.0 GHz grade of release 1.3
+----------------------------
+
+``make signoff`` of a clean checkout of commit 9290a4a rebuilt the 1.0 GHz
+grade with the flow of release 1.3, and all four of its configurations gave
+SIGNOFF PASS. The bank's LEF and both levels' pin lists are byte for byte those
+of release 1.2, and the cluster's LEF differs from release 1.2's as the 1.1 GHz
+grade's does (below). The cluster's tree is shorter than release 1.2's, so the
+chip's tree should balance the cluster by these latencies and not by release
+1.2's. Read flat, ``clk_core`` reaches its sinks with 478.4 ps of insertion and
+86.9 ps of skew at the slow corner, 381.3 and 68.9 ps at typical and 332.2 and
+64.0 ps at fast; the bank clock pins see it at 258.9 to 270.6 ps at the slow
+corner. The models' clock tree arcs at 20 ps of input slew on a rising edge:
+
+=========  ===============================  ===============================  ====================
+corner     cluster ``clk_core``, max / min  cluster ``clk_reg``, max / min   bank ``clk_core``
+=========  ===============================  ===============================  ====================
+SS         445.5 / 353.9 ps                 68.2 / 63.5 ps                   198.8 / 123.5 ps
+TT         357.6 / 286.0 ps                 54.7 / 51.1 ps                   160.1 / 101.8 ps
+FF         313.1 / 247.1 ps                 47.3 / 44.2 ps                   140.2 / 87.7 ps
+=========  ===============================  ===============================  ====================
+
+The egress SRAMs run 14.1 to 23.3 ps ahead of the top's mean arrival at the
+slow corner, against the planned 10 ps. The hand-off SDC read back on the final
+layout times the cluster at +32.8 ps setup and +28.6 ps hold in func mode
+(+276.9 and +28.6 ps in scan mode) and the bank at +31.6 and +33.1 ps, at the
+slow corner. Power at the workload (typical corner) is 66.488 mW for a bank
+and 298.20 mW for the cluster with its banks; the static drop is 0.49% in a
+bank and 0.88% in the top.
 
 Estimates and open points
 -------------------------

@@ -501,11 +501,15 @@ wires route slower than their estimate (the 1.0 GHz bank's
 ``clknet_3_2_0_clk_core``, 81 um of M5 to two leaf buffers, read 59.1 ps
 estimated and 65.4 ps routed), so two edits follow. At the end of the tree
 stage, a tree net over 90% of the limit on estimated wires is routed at twice
-the spacing on the clock layers. In the ECO stage, on the routed stage's
-extraction, a tree buffer that reads over 95% of the limit moves halfway
-towards its net's driver, so that the two nets share the long wire; where no
-tree buffer is over, the net's driver takes the next larger tree buffer while
-one is left. Sign-off's
+the spacing on the clock layers. In the ECO stage the tree nets over 95% of the
+limit are read once on the routed stage's extraction, before any edit. A tree
+buffer among a net's pins over that aim moves halfway towards the net's driver,
+so that the two nets share the long wire, where the moved buffer's own net
+stays under 80% of the limit on estimated wires, the aim of a spare flop's long
+leaf wire; where no move stands, the net's driver takes the next larger tree
+buffer while one is left. Moves come first because a larger buffer shifts its
+whole subtree: sizing the 1.0 GHz trunk's BUFx12f up to BUFx24 put the bank
+pins 24.1 ps apart (run record *1.1 GHz speed grade*, step 11). Sign-off's
 own clock check judges register and macro clock pins against 60 ps at the
 typical corner, so the limit is set where a tree that meets it at the slow
 corner stays under 60 ps at typical. Read flat on release 1.1's tree, a tree
@@ -577,6 +581,20 @@ keeps its net under the slew aim with the leaf's load, the tap's driver may
 take a larger size. SRAMs 0 and 1 run 20.5 to 22.3 ps ahead of the top's mean
 at the slow corner, and SRAMs 2 and 3 2.4 to 4.8 ps after it, so their write
 data has that much less hold margin and more setup than planned.
+
+The tree builder balances its tree against the data paths. On the 1.0 GHz
+cluster that tree took BUFx24 on its upper levels, 33 ps a level at the
+trunk's loads against 25 ps for a BUFx12f, and reached the bank clock pins at
+up to 320 ps on estimated wires, past the trunk's 300 ps; the heads came later
+still, the pin chains that wait for them parted the routed bank pins by 26.7
+ps, and the flat skew read 101.7 ps at commit 7f33e1c. Where the first tree
+reaches a bank pin after the trunk's share, the tree is built again without
+regard to the data paths, and the tree that reaches the bank pins earlier is
+kept. On the 1.0 GHz cluster the tree built again reaches them by 264.8 ps, the
+bank pins take the shortest chains but one, and the routed pins lie 11.7 ps
+apart on the working build of step 11. The 1.1 GHz grade's first tree reaches
+them by 248.1 ps and stays, since built without the data paths it reached them
+at up to 304.8 ps (tools notes, *Clock tree without the data paths*).
 
 The flow gives the trunk from the clock pin to the four bank clock pins a rule
 of double width and double spacing. The router writes such wires at the

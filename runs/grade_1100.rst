@@ -237,6 +237,64 @@ pins arrive 20.7, 17.4, 14.5 and 17.0 ps before their estimates (banks 0 to 3:
 leaves up to 6 ps of the spread; choosing them again on extracted wires is the
 next step.
 
+Step 11. The trunk and the ECO's tree edits (commits 11d12e6 and 5bca11f),
+judged on the 1.0 GHz working build with ``make -k pnr-clock-check
+check-timing-func`` and ``signoff run --only power``. The lags could not close
+the skew: the chains' estimates do not carry into the routed pins (bank 0 on
+a BUFx8 at -5 ps came out 24.6 ps before its estimate, and bank 2 later), and
+the tries below show why the tree was the place to start.
+
+==============================================  ==================================================================
+try                                             1.0 GHz working build
+==============================================  ==================================================================
+7f33e1c as it stands                            skew 101.7 ps, bank pins 310.0 to 336.7 ps, 298.43 mW
+bank 0's lag -5 ps in place of -15 ps           skew 106.3 ps, bank pins 310.8 to 341.9 ps
+bank 0's lag 0 (step 10, read again)            the ECO moved ``clkbuf_4_1_0_clk_core`` 49 um, read its net at
+                                                140.7 ps on the wires of its old place and moved four more tree
+                                                buffers; the recovery ended at -146.4 ps
+the tree built again without the data paths     skew 84.8 ps, bank pins 9.6 ps apart; the ECO's moves left a clock
+(bank pins by 264.8 ps on estimated wires)      gate at 70.7 ps, four top tree pins over 62 ps
+and the ECO sizes tree drivers first            two BUFx12f to BUFx24, one on the trunk: skew 98.4 ps, bank pins
+                                                24.1 ps apart, six top tree pins over 62 ps (62.7 ps)
+and moves first, each judged at the aim on      skew 86.6 ps; ``clkbuf_leaf_8_clk_core`` moved 49.9 um with its
+estimated wires                                 net at 55.3 ps estimated, a clock gate at 65.3 ps routed
+and moves judged at 80% of the limit            skew 86.9 ps, bank pins 258.9 to 270.6 ps, insertion 478.4 ps, no
+(commit 5bca11f)                                tree pin over 62 ps at any corner, flat +31.6/+10.6 ps, 298.2 mW
+==============================================  ==================================================================
+
+Why the 1.0 GHz tree was late: the tree builder balances its tree against the
+data paths, and at 1.0 GHz it took BUFx24 on the upper levels, which at the
+trunk's loads of about 18 fF take 33 ps a level against 25 ps for the
+BUFx12f of the 1.1 GHz tree. The whole tree came out about 75 ps later (the
+registers' mean at the tree stage 491.7 ps against 414.5 ps at 1.1 GHz, and
+68 to 94 ps later in every 50 um of the strip), and the deeper heads fell
+further behind the bank pins, so the pin chains waited for them. Run alone on
+the placed clusters of 7f33e1c, the tree built without the data paths reached
+the 1.0 GHz bank pins by 248.8 ps against 320.1 ps, and the 1.1 GHz ones by
+304.8 ps against 248.1 ps (tools notes, *Clock tree without the data paths*).
+The flow keeps the first tree unless it reaches a bank pin after the trunk's
+300 ps share, and then the one that reaches them earlier. With this change
+alone the 1.1 GHz tree stage's database was the same as at 7f33e1c byte for
+byte, and with both changes the 1.0 GHz bank's final DEF.
+
+The ECO's tree edits. Its loop read each clock net as it came to it, so a net
+whose driver had just moved was read on the wires of the driver's old place:
+the 140.7 ps net of step 10 was the ECO's own reading, not routing's, and it
+moved that net's loads in turn. The 136.7 ps net of the 1.1 GHz try with the
+trunk rule of double spacing was not read again. The ECO now reads the nets
+once before any edit, judges each move on estimated wires against 80% of the
+limit, the aim of a spare flop's long leaf wire (55.3 ps estimated became
+65.3 ps routed at the aim of 95%), re-reads the extraction after the moves,
+and sizes a driver up only where no move stands, since a larger driver
+shifts its whole subtree. On the working build it moved
+``clkbuf_5_2__f_clk_core`` 53.0 um and six leaf buffers of one gated branch 5
+to 12 um, kept ``clkbuf_leaf_8_clk_core`` and ``clkbuf_leaf_9_clk_core`` in
+place (55.3 and 62.1 ps estimated) and sized ``clkbuf_9_1__f_clk_core`` from
+BUFx12f to BUFx24 (61.4 to 57.9 ps). The banks' flops now land 6.7 ps ahead of
+their heads (bank 0) to 4.0 ps after them (bank 2) at the slow corner: the
+lags of -15 and 10 ps are no longer reached, since bank 0 takes its shortest
+chain.
+
 Sign-off of commit 7f33e1c
 --------------------------
 
@@ -295,3 +353,60 @@ corner, short of the planned 10 ps; SRAM 0 runs with the flops. The bank's
 LEF and both levels' pin lists equal release 1.2's byte for byte at both
 grades; the cluster's LEF gives its 229 east-edge pins 70 nm of depth where
 release 1.2's had 69 nm (the same centres, layers and order), as at d5f54f0.
+
+Sign-off of commit 9290a4a
+--------------------------
+
+``make signoff`` and ``make signoff-1100`` ran from clean checkouts of commit
+9290a4a (``PNR_THREADS=4``, ``SIGNOFF_CORES=7``, ``--record``, side by side).
+Excerpts are in ``runs/signoff/9290a4a/`` and the figures in
+``runs/signoff.csv``. Two things happened beside them. In the 1.1 GHz run the
+kernel's out-of-memory killer stopped the revision B cluster's sign-off step
+five minutes in, while six sign-off runs shared the machine (the step's
+``frozen`` check had passed); every other step of that run passed, and the
+step was run again alone on the same build by ``make GRADE=1100
+signoff-cluster-revb SIGNOFF_ARGS=--record SIGNOFF_CORES=7``
+(``agg_cluster_1100_revb.txt``). In the 1.0 GHz build, a ``make
+layout-images`` with another thread count changed the layout stages' stamps,
+since the thread count is one of their settings, and it and then the run's
+revision B checks ran the layout stages again in the same build between
+01:09 and 01:24; the stages gave the same databases, DEFs, netlists and
+Liberty views byte for byte (the GDS files were not rewritten), but for about
+13 minutes the cluster's final DEF and netlist were the ECO stage's. The
+release run of ``agg_cluster`` that was running then was run again once the
+build had settled (below).
+
+==================  ============  ===========  ==========  ===============
+level               sign-off      setup (SS)   hold (FF)   power
+==================  ============  ===========  ==========  ===============
+bank, 1.0 GHz       PASS          +32.2 ps     +11.4 ps    66.488 mW
+cluster, 1.0 GHz    PASS          +33.6 ps     +10.6 ps    298.20 mW
+bank B, 1.0 GHz     PASS          +4.6 ps      +11.4 ps    66.484 mW
+cluster B, 1.0 GHz  PASS          +32.3 ps     +10.6 ps    298.21 mW
+bank, 1.1 GHz       PASS          +32.3 ps     +5.8 ps     72.950 mW
+cluster, 1.1 GHz    PASS          +32.4 ps     +10.7 ps    327.08 mW
+bank B, 1.1 GHz     PASS          +28.8 ps     +5.6 ps     72.947 mW
+cluster B, 1.1 GHz  PASS          +27.0 ps     +10.7 ps    327.10 mW
+==================  ============  ===========  ==========  ===============
+
+Every own check passed on both revisions' layouts of both grades. At 1.0 GHz
+the clock check read 478.4 ps of insertion and 86.9 ps of skew at the slow
+corner (revision B 478.5 and 87.0 ps), 381.3 and 68.9 ps at typical and 332.2
+and 64.0 ps at fast, with no tree pin over 62 ps at any corner; flat timing
+read +31.6 ps setup and +10.6 ps hold in func mode (revision B +4.1 and +10.6
+ps); the cluster took 646 hold buffers (521 at 7f33e1c), its SLVT share is
+3.5% and its static drop 0.88%. The 1.0 GHz banks' flops land from 6.7 ps
+ahead of their heads (bank 0) to 4.0 ps after them (bank 2), and the egress
+SRAMs 14.1 to 23.3 ps ahead of the top's mean. The 1.1 GHz run gave the final
+DEFs of 7f33e1c again, byte for byte, at both levels and in both revisions,
+and the same sign-off figures. The banks did not change at either grade, so
+revision B's patch paths read as in the table of the sign-off of 7f33e1c; the
+patches took 59 and 115 spares at 1.0 GHz and 64 and 115 at 1.1 GHz.
+
+Release runs (``signoff run --release``, -j 3, on the two builds): ``agg_bank``,
+``agg_bank_revb``, ``agg_bank_1100``, ``agg_bank_1100_revb`` and
+``agg_cluster_1100`` passed, each with its record check 19 of 19
+(``runs/signoff/9290a4a/release.txt``). A first release run of
+``agg_cluster`` passed too, but it ran while the layout stages ran again in its
+build, so it is made again; that run, ``agg_cluster_revb`` and
+``agg_cluster_1100_revb`` were still running when this record was written.

@@ -891,7 +891,7 @@ markers after detailed routing. Records give the report lines behind each row.
      - ``grade_1100.rst``
    * - 1.1 GHz, 131e80c with a trunk rule of double spacing alone
      - cluster
-     - own checks FAIL: a clock net at 136.7 ps after routing, flat timing
+     - own checks FAIL: a clock net at 136.7 ps after the ECO stage, whose tree moves were then unguarded (not traced further), flat timing
      - -60.7 (flat)
      - -4,230.4
      - +25.0 (flat)
@@ -901,13 +901,63 @@ markers after detailed routing. Records give the report lines behind each row.
      - ``grade_1100.rst``
    * - 1.0 GHz, 131e80c with bank 0 on its heads' mean
      - cluster
-     - own checks FAIL: a clock net at 140.7 ps after routing, flat timing
+     - own checks FAIL: the ECO read a clock net at 140.7 ps on the wires of its moved driver and moved four more tree buffers (step 11), flat timing
      - -141.0 (flat)
      - -585.6
      - +25.6 (flat)
      -
      -
      -
+     - ``grade_1100.rst``
+   * - 1.0 GHz, 7f33e1c with bank 0's lag -5 ps
+     - cluster
+     - own clock check FAIL: skew 106.3 ps, bank pins 31.0 ps apart
+     - 
+     - 
+     - 
+     -
+     -
+     - 
+     - ``grade_1100.rst``
+   * - 1.0 GHz, 7f33e1c with the tree built again without the data paths
+     - cluster
+     - own clock check FAIL: skew 84.8 ps, four top tree pins over 62 ps (70.7 ps at a clock gate) after the ECO's moves
+     -
+     - 
+     - 
+     -
+     -
+     - 
+     - ``grade_1100.rst``
+   * - 1.0 GHz, and the ECO sizes tree drivers first
+     - cluster
+     - own clock check FAIL: skew 98.4 ps, bank pins 24.1 ps apart, six top tree pins over 62 ps
+     - 
+     - 
+     - 
+     -
+     -
+     - 
+     - ``grade_1100.rst``
+   * - 1.0 GHz, and the ECO's moves judged at the slew aim on estimated wires
+     - cluster
+     - own clock check FAIL: skew 86.6 ps, five top tree pins over 62 ps (65.3 ps)
+     - +49.4 (ECO)
+     - 
+     - 
+     -
+     -
+     - 
+     - ``grade_1100.rst``
+   * - 1.0 GHz, and moves judged at 80% of the limit (5bca11f)
+     - cluster
+     - own checks: clock check PASS (skew 86.9 ps), flat timing PASS; power 298.2 mW (signoff run --only power)
+     - +31.6 (flat)
+     - 0
+     - +10.6 (flat)
+     -
+     -
+     - 18,502
      - ``grade_1100.rst``
    * - make signoff, clean checkout of 7f33e1c
      - bank
@@ -982,6 +1032,86 @@ markers after detailed routing. Records give the report lines behind each row.
    * - make signoff-1100, clean checkout of 7f33e1c, revision B
      - cluster
      - sign-off, SIGNOFF PASS; every own check PASS
+     - +27.0
+     - 0
+     - +10.7
+     -
+     - 0
+     - 18,778
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 9290a4a
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +32.2
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 9290a4a
+     - cluster
+     - sign-off, SIGNOFF PASS (298.20 mW); every own check PASS (skew 86.9 ps)
+     - +33.6
+     - 0
+     - +10.6
+     -
+     - 0
+     - 18,908
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 9290a4a, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``grade_1100.rst``
+   * - make signoff, clean checkout of 9290a4a, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS; every own check PASS (skew 87.0 ps)
+     - +32.3
+     - 0
+     - +10.6
+     -
+     - 0
+     - 18,908
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 9290a4a
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.8
+     -
+     - 0
+     - 16,380
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 9290a4a
+     - cluster
+     - sign-off, SIGNOFF PASS; every own check PASS; the final DEFs of 7f33e1c byte for byte
+     - +32.4
+     - 0
+     - +10.7
+     -
+     - 0
+     - 18,778
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 9290a4a, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +5.6
+     -
+     - 0
+     - 16,380
+     - ``grade_1100.rst``
+   * - make signoff-1100, clean checkout of 9290a4a, revision B
+     - cluster
+     - sign-off step stopped by the out-of-memory killer; run again alone on the same build: SIGNOFF PASS; every own check PASS
      - +27.0
      - 0
      - +10.7

@@ -71,19 +71,19 @@ agg_cluster,bench_cycles,12184
 agg_cluster,bench_evict_records_per_kcycle,1000
 agg_cluster,bench_ingest_samples_per_kcycle,2014
 agg_cluster,bench_watermark_wait_cycles,0
-agg_cluster,cell_area_um2,3134.73
+agg_cluster,cell_area_um2,3141.68
 agg_cluster,core_area_um2,86268.8
 agg_cluster,die_area_um2,142266
 agg_cluster,excepted_endpoints,1320
 agg_cluster,exceptions,8
-agg_cluster,hold_slack_ns,0.010592
+agg_cluster,hold_slack_ns,0.010565
 agg_cluster,max_delays_ns,1
 agg_cluster,period_ns,1
-agg_cluster,power_mw,298.427
-agg_cluster,setup_slack_ns,0.033213
+agg_cluster,power_mw,298.198
+agg_cluster,setup_slack_ns,0.033581
 agg_cluster,synth_cells,11486
 agg_cluster,timed_endpoints,22354
-agg_cluster,wire_length_um,437843
+agg_cluster,wire_length_um,440244
 agg_cluster_1100,bench_cycles,12257
 agg_cluster_1100,bench_evict_records_per_kcycle,1000
 agg_cluster_1100,bench_ingest_samples_per_kcycle,2014
@@ -122,16 +122,16 @@ agg_cluster_revb,bench_cycles,12184
 agg_cluster_revb,bench_evict_records_per_kcycle,1000
 agg_cluster_revb,bench_ingest_samples_per_kcycle,2014
 agg_cluster_revb,bench_watermark_wait_cycles,0
-agg_cluster_revb,cell_area_um2,3134.73
+agg_cluster_revb,cell_area_um2,3141.68
 agg_cluster_revb,core_area_um2,86268.8
 agg_cluster_revb,die_area_um2,142266
 agg_cluster_revb,excepted_endpoints,1324
 agg_cluster_revb,exceptions,8
-agg_cluster_revb,hold_slack_ns,0.010592
+agg_cluster_revb,hold_slack_ns,0.010574
 agg_cluster_revb,max_delays_ns,1
 agg_cluster_revb,period_ns,1
-agg_cluster_revb,power_mw,298.433
-agg_cluster_revb,setup_slack_ns,0.031698
+agg_cluster_revb,power_mw,298.205
+agg_cluster_revb,setup_slack_ns,0.032297
 agg_cluster_revb,synth_cells,11522
 agg_cluster_revb,timed_endpoints,22380
-agg_cluster_revb,wire_length_um,439212
+agg_cluster_revb,wire_length_um,441625
