@@ -484,11 +484,13 @@ buffers bring the bank's own tree to about 215 ps and cost a few hundred cells
 (the SLVT share stays at a few percent). The tree builder may take BUFx4f to
 BUFx24, so that a leaf with few sinks or short wires takes a small buffer: the
 bank's leaves are 149 BUFx6f and 35 BUFx4f where release 1.1 had 145 BUFx8.
-With the slew limit and the bank pin chains below, the flat cluster's
-insertion is 511.7 ps at the slow corner with 82.0 ps of skew over every sink,
-SRAM clock pins included, 401.8 ps with 61.1 ps at the typical corner and 343.9
-ps with 51.0 ps at the fast corner (``make pnr-clock-check``, the same in func
-and scan mode). Release 1.1's tree had 491.6 ps with 84.9 ps at the slow
+With the slew limit and the bank pin chains below, release 1.2's flat cluster
+had 511.7 ps of insertion at the slow corner with 82.0 ps of skew over every
+sink, SRAM clock pins included, 401.8 ps with 61.1 ps at the typical corner and
+343.9 ps with 51.0 ps at the fast corner (``make pnr-clock-check``, the same in
+func and scan mode). In release 1.3 (commit 9290a4a) the 1.0 GHz cluster has
+478.4 ps with 86.9 ps at the slow corner and the 1.1 GHz cluster 452.2 ps with
+80.1 ps. Release 1.1's tree had 491.6 ps with 84.9 ps at the slow
 corner. The bank pins see the clock at 290.2 to 315.6 ps at the slow corner.
 The skew is held under 90 ps, so that the ECO stages cannot use up the rest of
 the 100 ps.
@@ -590,9 +592,9 @@ still, the pin chains that wait for them parted the routed bank pins by 26.7
 ps, and the flat skew read 101.7 ps at commit 7f33e1c. Where the first tree
 reaches a bank pin after the trunk's share, the tree is built again without
 regard to the data paths, and the tree that reaches the bank pins earlier is
-kept. On the 1.0 GHz cluster the tree built again reaches them by 264.8 ps, the
-bank pins take the shortest chains but one, and the routed pins lie 11.7 ps
-apart on the working build of step 11. The 1.1 GHz grade's first tree reaches
+kept. On the 1.0 GHz cluster the tree built again reaches them by 264.8 ps,
+and in the sign-off run of commit 9290a4a the routed bank pins lie 11.7 ps
+apart and the flat skew is 86.9 ps. The 1.1 GHz grade's first tree reaches
 them by 248.1 ps and stays, since built without the data paths it reached them
 at up to 304.8 ps (tools notes, *Clock tree without the data paths*).
 
