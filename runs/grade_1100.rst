@@ -408,5 +408,6 @@ Release runs (``signoff run --release``, -j 3, on the two builds): ``agg_bank``,
 ``agg_cluster_1100`` passed, each with its record check 19 of 19
 (``runs/signoff/9290a4a/release.txt``). A first release run of
 ``agg_cluster`` passed too, but it ran while the layout stages ran again in its
-build, so it is made again; that run, ``agg_cluster_revb`` and
-``agg_cluster_1100_revb`` were still running when this record was written.
+build, so it was made again on the settled build (-j 5), and passed, record
+check 19 of 19. The runs of ``agg_cluster_revb`` and ``agg_cluster_1100_revb``
+were still running when this record was written.
