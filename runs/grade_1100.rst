@@ -403,11 +403,9 @@ and the same sign-off figures. The banks did not change at either grade, so
 revision B's patch paths read as in the table of the sign-off of 7f33e1c; the
 patches took 59 and 115 spares at 1.0 GHz and 64 and 115 at 1.1 GHz.
 
-Release runs (``signoff run --release``, -j 3, on the two builds): ``agg_bank``,
-``agg_bank_revb``, ``agg_bank_1100``, ``agg_bank_1100_revb`` and
-``agg_cluster_1100`` passed, each with its record check 19 of 19
+Release runs (``signoff run --release``, -j 3, on the two builds): all eight
+configurations passed, each with its record check 19 of 19
 (``runs/signoff/9290a4a/release.txt``). A first release run of
 ``agg_cluster`` passed too, but it ran while the layout stages ran again in its
-build, so it was made again on the settled build (-j 5), and passed, record
-check 19 of 19. The runs of ``agg_cluster_revb`` and ``agg_cluster_1100_revb``
-were still running when this record was written.
+build, so it was made again on the settled build (-j 5), and passed. ``signoff
+lock`` passes. This is release 1.3.
