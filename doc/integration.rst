@@ -273,6 +273,15 @@ reset             domain    shortest assertion      after release
 The logic behind each synchronizer is reset synchronously, so each clock must
 run while its reset is low. The two resets may be asserted together.
 
+The port outputs change only at rising edges of their clocks, also when a reset
+is asserted between edges: ``s_axis_tready`` and ``m_axis_tvalid`` fall at the
+first ``clk_core`` edge after ``rst_core_n`` falls, and ``reg_ack`` at the first
+``clk_reg`` edge after ``rst_reg_n`` falls. A transfer at that edge completes: a
+beat on ``s_axis_*`` is accepted and then cleared by the reset, a beat on
+``m_axis_*`` has left, and an acknowledge answers its register transfer (interface
+specification, *Resets*). The reset pins reach only the reset synchronizers and
+need no timing against the clocks.
+
 Scan and test modes
 -------------------
 

@@ -71,7 +71,9 @@ bank of a record is ``series[1:0]``.
 Lateness is judged against the watermark ``W`` in force in the cycle where the beat
 is accepted. With ``d = (W - bucket) mod 4096``, a record is late when ``1 <= d <=
 2047``. A late record is dropped and counted in ``LATE_COUNT``. Every other used
-record counts in ``SAMPLE_COUNT`` and goes to its bank.
+record counts in ``SAMPLE_COUNT`` and goes to its bank. A record is counted, and a
+late one sets the late-sample flag, when it leaves the two-entry ingest queue, not
+when its beat is accepted.
 
 A bank keeps aggregates only for its live buckets, ``W`` and ``W+1`` (modulo 4,096).
 A record for a bucket that is not late and not live (``2 <= (bucket - W) mod 4096 <=
@@ -99,12 +101,17 @@ bucket starts, however long it has waited in the cluster's queues. So the time
 controller may move the watermark in the cycle after the last sample of a bucket
 has been accepted. The cluster itself guarantees that a sample is written to its
 table no later than 9 cycles after acceptance when there is no contention, which is
-the wait that the time controller applies. A move is taken, and
-judges beats, from the second cycle after ``wm_bucket`` changes at the earliest.
-Moves that come while the cluster's ingest queue is full are taken later,
-together, with the newest value, so a beat accepted meanwhile may be judged
-against either. Such a merged move is a jump, and it closes only the buckets that
-were live.
+the wait that the time controller applies. A move is taken in the first cycle after
+``wm_bucket`` changes in which the ingest queue has room, and judges beats from the
+next cycle on.
+
+A change that comes while a move waits is judged against the ``W`` that the waiting
+move sets, so ``W`` and ``BACKSTEP_COUNT`` are those of the changes taken one by
+one. Moves that wait are taken together, once the queue has room, as one move to
+the last of them. No beat is accepted while a move waits, so such a merged move is a
+jump that closes the buckets that were live before it, W and W+1 when it moves
+two buckets or more, and no bucket of the windows in between. This holds however far
+the waiting moves go together, beyond 2,047 buckets too.
 
 When the core reset ends, ``W`` is loaded from ``wm_bucket`` without closing any
 bucket, the banks' windows are set to ``W`` and ``W+1``, and only then does
@@ -153,13 +160,17 @@ Register port
 
 A transfer starts in the first ``clk_reg`` cycle where ``reg_req`` is high and no
 earlier transfer is pending. The requester holds ``reg_req`` high, with ``reg_we``,
-``reg_addr`` and ``reg_wdata`` stable, until the cycle where ``reg_ack`` is high, and
-drops it in the next cycle at the latest; a request that is still high in the ack
-cycle belongs to the transfer being answered. ``reg_ack`` is high for exactly one
-cycle, between 4 and 12 ``clk_reg`` cycles after the start when ``clk_core`` runs,
-with ``reg_rdata`` valid in that cycle (zero after a write). The next transfer may
-start in the cycle after ``reg_ack``. While ``clk_core``'s logic is in reset, a
-transfer waits and is answered after that reset ends.
+``reg_addr`` and ``reg_wdata`` stable, until the cycle where ``reg_ack`` is high. A
+request in the cycle after ``reg_ack`` starts the next transfer. ``reg_ack`` is high
+for exactly one cycle, between 4 and 12 ``clk_reg`` cycles after the start when
+``clk_core`` runs, with ``reg_rdata`` valid in that cycle (zero after a write).
+
+The core serves each transfer once, in one ``clk_core`` cycle, and holds what the
+serve read until the transfer ends. A transfer that the core served before a core
+reset is answered with the values of that serve, during the reset if the reset
+lasts long enough. One that it has not served when its logic goes into reset waits,
+and is served and answered after that reset ends, so that a read returns the
+cleared values.
 
 Addresses are byte addresses of 32-bit registers. Unlisted addresses read 0 and
 ignore writes. Bits 1:0 of the address are ignored.
@@ -168,9 +179,10 @@ ignore writes. Bits 1:0 of the address are ignored.
 address  name            type  content
 =======  ==============  ====  ====================================================
 0x000    ID              RO    0x4147_0001
-0x004    STATUS          RO    [11:0] current W, [16] ingest open, [24] reserved
-                                (reads 0; late-sample flag in revision B), other
-                                bits 0
+0x004    STATUS          RO    [11:0] current W, [16] ingest open: 1 from the
+                                end of the core reset's initialization until the
+                                next core reset, [24] reserved (reads 0;
+                                late-sample flag in revision B), other bits 0
 0x008    CONTROL         WO    reads 0; write 1 to bit 0 to clear every counter;
                                 other bits, bit 24 among them, are ignored
 0x00C    LATE_CLEAR      WO    reads 0; reserved in revision A, where writes are
@@ -201,16 +213,24 @@ it is reset synchronously.
 
 ``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles. It clears the
 ingest queues, the watermark, the bank tables (their valid bits), the merge,
-the egress buffer and the counters. While it is asserted, and after its release
-until the banks have cleared their presence bitmaps (32 cycles) and taken the
-first watermark, ``s_axis_tready`` is low and ``m_axis_tvalid`` is low. Ingest
-opens no later than 64 ``clk_core`` cycles after the release. A register transfer
-that is pending or arrives meanwhile is answered once the core is out of reset,
-and a read then returns the cleared values.
+the egress buffer and the counters. ``s_axis_tready`` and ``m_axis_tvalid``
+change only at rising edges of ``clk_core``. They fall at the first edge after
+``rst_core_n`` falls, and stay low while it is asserted, and after its release
+until the banks have cleared their presence bitmaps (32 cycles) and taken the first
+watermark. At that first edge, a beat that meets ``s_axis_tready`` still high is
+accepted into the ingest queue, whose reset starts one edge later and then clears
+it with every other sample in the cluster, and a beat taken on ``m_axis_*`` has
+left. Ingest opens no later than 64 ``clk_core`` cycles after the release. A register transfer
+that the core served before the reset is answered with the values of that serve;
+one that it had not served, or that arrives meanwhile, is served once the core is
+out of reset, and a read then returns the cleared values.
 
 ``rst_reg_n`` must be held low for at least 4 ``clk_reg`` cycles. It clears only
-the register port: ``reg_ack`` is low while it is asserted, and a transfer that was
-pending is dropped, with a pending write either done in full or not at all. Ingest,
+the register port. ``reg_ack`` changes only at rising edges of ``clk_reg``: it
+falls at the first edge after ``rst_reg_n`` falls and stays low while the reset is
+asserted. An acknowledge that is high at that first edge answers its transfer, with
+``reg_rdata`` valid; a transfer that was pending and not answered is dropped, with
+a pending write either done in full or not at all. Ingest,
 egress and the counters are not affected. A request that is high in the first
 cycle after the release, or that was held across the reset, starts a new transfer.
 
@@ -284,7 +304,9 @@ cleared. The sender holds one credit for each command in flight, so a bank never
 receives a command that it cannot store, and never receives one before its reset
 has ended and its bitmaps are clear. A close carries the new W, which the top only
 sends as a forward move of 1 to 2,047 buckets from the bank's window; an
-initialize sets the window to W and W+1 with no walk and no marker.
+initialize sets the window to W and W+1 with no walk and no marker. The top sends an
+initialize after each core reset, and for a merged move of more than 2,047 buckets
+a close of two buckets followed by an initialize to the new W.
 
 A walk frees each entry of its bucket when it reads it out. A sample for a live
 bucket that reaches its set in the same cycle may see the way as still taken, and
@@ -294,4 +316,5 @@ is allowed, and both keep the sample's value in exactly one record.
 On ``rec_*`` a bank sends the aggregates of each walked bucket in ascending local
 series, then a marker with ``rec_end`` high and the bucket in ``rec_bucket``. The
 marker leaves only after every partial of a sample that was ahead of the close has
-been taken on ``par_*``.
+been taken on ``par_*``. ``rec_valid`` and ``par_valid``, once high, stay high with
+their fields unchanged until taken.
