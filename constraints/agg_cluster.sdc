@@ -42,8 +42,8 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
 } else {
     # The flow holds scan_mode at 0 as in func mode. It only holds the resets off,
-    # and left free it joins clk_core's input timing to clk_reg's reg_ack through
-    # the register port's reset gate, a path that neither mode has.
+    # and left free it joins clk_core's input timing to the clk_reg registers
+    # through the register port's reset, a path that neither mode has.
     set_case_analysis 0 [get_ports scan_mode]
 }
 

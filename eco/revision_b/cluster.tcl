@@ -783,8 +783,10 @@ lappend slack_before flags INF INF
 # Late flag
 #
 # The decode of the served address shares its first levels between the clear
-# (word 3, write) and the status read (word 1, read).
+# (word 3, write) and the status read (word 1, read). The core serves nothing
+# while it is in reset.
 set port_terms [list [reg_term [reg u_reg_core.u_request_sync.stage2] 1] [reg_term [reg u_reg_core.acknowledge] 0] \
+  [list [lindex $reset_signal 0] [expr {1 - [lindex $reset_signal 1]}]] \
   [reg_term [reg u_reg_host.held_address\[0\]] 1]]
 for {set bit 2} {$bit < 10} {incr bit} {
   lappend port_terms [reg_term [reg u_reg_host.held_address\[$bit\]] 0]
@@ -861,7 +863,8 @@ proc address_is {word} {
   }
   return $match
 }
-set serve [expr {[get_state [reg u_reg_core.u_request_sync.stage2]] & ($sim_mask ^ [get_state [reg u_reg_core.acknowledge]])}]
+set serve [expr {[get_state [reg u_reg_core.u_request_sync.stage2]] & ($sim_mask ^ [get_state [reg u_reg_core.acknowledge]]) & \
+  ($sim_mask ^ $reset_pattern)}]
 set write [get_state [reg u_reg_host.held_write]]
 set flag [expr {$sim_mask ^ [get_state $flag_inst]}]
 set clear [expr {$serve & $write & [address_is 3]}]

@@ -43,8 +43,8 @@
 +  logic [249:0] sent_data;
    logic         output_valid;
  
-   // Valid falls with the asynchronous reset, ahead of the first edge of a reset.
-@@ -116,7 +136,8 @@
+   assign m_axis_tvalid = output_valid;
+@@ -115,7 +135,8 @@
    );
  
    always_ff @(posedge output_clk) begin
@@ -54,7 +54,7 @@
    end
  
    agg_clock_gate u_prefetch_gate (
-@@ -127,12 +148,24 @@
+@@ -126,12 +147,24 @@
    );
  
    always_ff @(posedge prefetch_clk) begin
@@ -83,7 +83,7 @@
    // counter events
 --- a/rtl/top/agg_reg_core.sv
 +++ b/rtl/top/agg_reg_core.sv
-@@ -32,6 +32,7 @@
+@@ -35,6 +35,7 @@
    localparam logic [9:0] ADDR_ID       = 10'h000;
    localparam logic [9:0] ADDR_STATUS   = 10'h001;
    localparam logic [9:0] ADDR_CONTROL  = 10'h002;
@@ -91,7 +91,7 @@
    localparam logic [9:0] ADDR_SAMPLE   = 10'h004;
    localparam logic [9:0] ADDR_LATE     = 10'h005;
    localparam logic [9:0] ADDR_BACKSTEP = 10'h006;
-@@ -66,8 +67,10 @@
+@@ -67,8 +68,10 @@
  
    // control
    logic clear;
@@ -103,7 +103,7 @@
  
    // event registers
    logic [2:0] sample_step;
-@@ -101,6 +104,17 @@
+@@ -102,6 +105,17 @@
      end
    end
  
@@ -121,7 +121,7 @@
    // counters
    logic [31:0] sample_count;
    logic [31:0] late_count;
-@@ -179,7 +193,7 @@
+@@ -180,7 +194,7 @@
    logic [31:0] status;
    logic [31:0] register_value;
  

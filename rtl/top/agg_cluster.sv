@@ -55,6 +55,14 @@ module agg_cluster (
     .reset     (reg_reset)
   );
 
+  // The ingest queue and the watermark go into reset one edge after the rest of
+  // the core, and come out of it one edge later too.
+  logic core_reset_late;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_late <= core_reset;
+  end
+
   // The top's own chains are stitched after placement.
   assign scan_out[20:16] = '0;
 
@@ -65,16 +73,18 @@ module agg_cluster (
   logic        init_push;
   logic        backstep;
   logic        queue_room;
+  logic        ingest_hold;
 
   agg_watermark u_watermark (
     .clk         (clk_core),
-    .reset       (core_reset),
+    .reset       (core_reset_late),
     .wm_bucket   (wm_bucket),
     .queue_room  (queue_room),
     .watermark   (watermark),
     .close_value (close_value),
     .close_push  (close_push),
     .init_push   (init_push),
+    .ingest_hold (ingest_hold),
     .backstep    (backstep)
   );
 
@@ -92,6 +102,7 @@ module agg_cluster (
   agg_ingest u_ingest (
     .clk              (clk_core),
     .reset            (core_reset),
+    .queue_reset      (core_reset_late),
     .scan_en          (scan_en),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (s_axis_tready),
@@ -101,6 +112,7 @@ module agg_cluster (
     .init_push        (init_push),
     .close_value      (close_value),
     .init_sent        (init_sent),
+    .ingest_hold      (ingest_hold),
     .queue_room       (queue_room),
     .ingest_open      (ingest_open),
     .head_valid       (head_valid),

@@ -82,8 +82,7 @@ module agg_egress (
   logic [249:0] output_data;
   logic         output_valid;
 
-  // Valid falls with the asynchronous reset, ahead of the first edge of a reset.
-  assign m_axis_tvalid = output_valid & ~reset;
+  assign m_axis_tvalid = output_valid;
 
   assign output_free   = ~output_valid | m_axis_tready;
   assign output_load   = output_free & (prefetch_valid | read_valid);

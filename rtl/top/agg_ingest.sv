@@ -1,10 +1,14 @@
 // Two-entry skid queue at the ingest port. Each entry holds one beat as it came
 // from the port and the close (or initialize) taken in the same cycle, which the
 // steer handles after the beat's records. Entries load through their own clock
-// gates, so the port feeds the entry flip-flops with no mux in front.
+// gates, so the port feeds the entry flip-flops with no mux in front. The ready
+// register falls at the first edge of a core reset, and the queue's own reset
+// comes one edge later, so a beat taken at that edge is in the queue when the
+// reset clears it.
 module agg_ingest (
   input  logic               clk,
   input  logic               reset,
+  input  logic               queue_reset,
   input  logic               scan_en,
 
   input  logic               s_axis_tvalid,
@@ -18,6 +22,7 @@ module agg_ingest (
   input  logic               init_push,
   input  logic [11:0]        close_value,
   input  logic               init_sent,
+  input  logic               ingest_hold,
   output logic               queue_room,
   output logic               ingest_open,
 
@@ -95,9 +100,7 @@ module agg_ingest (
   assign head_close_value = entry_close_value[read_select];
 
   // occupancy and ready
-  // The port's ready falls with the asynchronous reset, so that no beat is taken at
-  // the first edge of a reset.
-  assign s_axis_tready = ready & ~reset;
+  assign s_axis_tready = ready;
 
   assign queue_room = ~&full;
 
@@ -107,12 +110,11 @@ module agg_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      full          <= '0;
-      write_select  <= 1'b0;
-      read_select   <= 1'b0;
-      ingest_open   <= 1'b0;
-      ready         <= 1'b0;
+    if (queue_reset) begin
+      full         <= '0;
+      write_select <= 1'b0;
+      read_select  <= 1'b0;
+      ingest_open  <= 1'b0;
     end else begin
       full <= full_next;
       if (push) begin
@@ -124,7 +126,14 @@ module agg_ingest (
       if (init_sent) begin
         ingest_open <= 1'b1;
       end
-      ready         <= (ingest_open | init_sent) & ~&full_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (ingest_open | init_sent) & ~&full_next & ~ingest_hold;
     end
   end
 
@@ -133,7 +142,7 @@ module agg_ingest (
   // edge would judge the random start state.
 
   // queue discipline
-  assert property (@(negedge clk) disable iff (reset) push |-> queue_room);
-  assert property (@(negedge clk) disable iff (reset) head_pop |-> head_valid);
+  assert property (@(negedge clk) disable iff (queue_reset) push |-> queue_room);
+  assert property (@(negedge clk) disable iff (queue_reset) head_pop |-> head_valid);
 
 endmodule

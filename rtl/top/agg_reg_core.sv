@@ -1,6 +1,9 @@
 // Register port, clk_core side. It serves a held transfer once per request and
 // holds the counters and status. The address, data and write flag come from the
 // clk_reg side's holding registers, which do not move while our request is high.
+// The handshake keeps its state through a core reset: a transfer served before
+// the reset is answered with that serve's data, and one still waiting is served
+// once the reset ends, so no transfer is served twice.
 module agg_reg_core (
   input  logic        clk,
   input  logic        reset,
@@ -47,17 +50,15 @@ module agg_reg_core (
 
   agg_sync u_request_sync (
     .clk      (clk),
-    .reset    (reset),
+    .reset    (1'b0),
     .async_in (request),
     .sync_out (request_sync)
   );
 
-  assign serve = request_sync & ~acknowledge;
+  assign serve = request_sync & ~acknowledge & ~reset;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      acknowledge <= 1'b0;
-    end else if (serve) begin
+    if (serve) begin
       acknowledge <= 1'b1;
     end else if (~request_sync) begin
       acknowledge <= 1'b0;

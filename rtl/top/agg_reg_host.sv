@@ -77,9 +77,7 @@ module agg_reg_host (
   end
 
   // handshake
-  // The acknowledge falls with the asynchronous reset, so that a reset in the
-  // acknowledge cycle answers nothing.
-  assign reg_ack = ack & ~reset;
+  assign reg_ack = ack;
 
   always_ff @(posedge clk) begin
     if (reset) begin
