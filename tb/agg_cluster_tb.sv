@@ -96,6 +96,8 @@ module agg_cluster_tb;
   int          error_limit;
   real         period_ns;
   real         reg_phase_ns;
+  realtime     core_edge_time;
+  realtime     reg_edge_time;
 
   // core side state
   longint      cycle;
@@ -114,6 +116,7 @@ module agg_cluster_tb;
   longint      last_accepted_id;
   longint      beats_accepted;
   longint      samples_accepted;
+  longint      egress_beats;
 
   bit          measure_ingest;
   longint      measure_first_cycle;
@@ -187,9 +190,13 @@ module agg_cluster_tb;
     return hash;
   endfunction
 
+  // Each clock notes the time of a rising edge before making it, so that
+  // whatever that edge sets off in the same time step sees the new time
   task automatic run_core_clock();
     forever begin
       #(period_ns / 2.0);
+      if (clk_core === 1'b0)
+        core_edge_time = $realtime;
       clk_core = ~clk_core;
     end
   endtask
@@ -198,9 +205,31 @@ module agg_cluster_tb;
     #(reg_phase_ns);
     forever begin
       #5.0;
+      if (clk_reg === 1'b0)
+        reg_edge_time = $realtime;
       clk_reg = ~clk_reg;
     end
   endtask
+
+  // port outputs change only at rising edges of their own clocks
+
+  // In zero-delay simulation an output set by an edge changes in that edge's
+  // time step, so any change at another time came from elsewhere, such as a
+  // reset falling between edges.
+  always @(s_axis_tready)
+    if (core_checking && $realtime != core_edge_time)
+      fail($sformatf("s_axis_tready changed to %b at %.3f ns, between clk_core edges (last edge %.3f ns)",
+                     s_axis_tready, $realtime, core_edge_time));
+
+  always @(m_axis_tvalid)
+    if (core_checking && $realtime != core_edge_time)
+      fail($sformatf("m_axis_tvalid changed to %b at %.3f ns, between clk_core edges (last edge %.3f ns)",
+                     m_axis_tvalid, $realtime, core_edge_time));
+
+  always @(reg_ack)
+    if (reg_checking && $realtime != reg_edge_time)
+      fail($sformatf("reg_ack changed to %b at %.3f ns, between clk_reg edges (last edge %.3f ns)",
+                     reg_ack, $realtime, reg_edge_time));
 
   // core-side monitor and drivers
 
@@ -231,6 +260,14 @@ module agg_cluster_tb;
 
   function automatic void core_reset_edge();
     if (core_state != CORE_RESET) begin
+      // The outputs only change at this edge, so it still transfers what they
+      // offered in the cycle before the reset and is judged as that cycle's end
+      if (core_checking) begin
+        if (core_state == CORE_OPENING)
+          core_opening_edge();
+        else if (core_state == CORE_RUNNING)
+          core_running_edge();
+      end
       core_state = CORE_RESET;
       reset_edges = 0;
       model.reset(0);
@@ -248,9 +285,9 @@ module agg_cluster_tb;
     // the power-on reset is judged from its second edge, once it has acted
     if (core_checking || reset_edges >= 2) begin
       core_checking = 1;
-      if (s_axis_tready !== 1'b0)
+      if (reset_edges >= 2 && s_axis_tready !== 1'b0)
         fail($sformatf("s_axis_tready is %b during core reset", s_axis_tready));
-      if (m_axis_tvalid !== 1'b0)
+      if (reset_edges >= 2 && m_axis_tvalid !== 1'b0)
         fail($sformatf("m_axis_tvalid is %b during core reset", m_axis_tvalid));
     end
   endfunction
@@ -333,6 +370,7 @@ module agg_cluster_tb;
   function automatic void take_egress();
     egress_t record;
     record = m_axis_tdata;
+    egress_beats++;
     if (record.kind == KIND_AGGREGATE) begin
       if (bucket_aggregates == 0)
         bucket_first_cycle = cycle;
@@ -390,7 +428,8 @@ module agg_cluster_tb;
 
   function automatic void drive_ingest();
     bit handshake;
-    handshake = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && rst_core_n === 1'b1;
+    handshake = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 &&
+                (rst_core_n === 1'b1 || scan_mode === 1'b1 || reset_edges == 1);
     if (!ingest_enabled) begin
       if (handshake)
         s_axis_tvalid <= 1'b0;
@@ -483,32 +522,39 @@ module agg_cluster_tb;
       // the power-on reset is judged from its second edge, once it has acted
       if (reg_checking || reg_reset_edges >= 2) begin
         reg_checking = 1;
-        if (reg_ack !== 1'b0)
+        // reg_ack changes only at this edge, so an acknowledge still high
+        // answers its transfer
+        if (reg_reset_edges == 1)
+          reg_port_edge(0);
+        else if (reg_ack !== 1'b0)
           fail($sformatf("reg_ack is %b during register reset", reg_ack));
       end
       reg_pending = 0;
     end else begin
       reg_reset_edges = 0;
-      if (reg_checking) begin
-        if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
-          fail($sformatf("reg_ack is %b", reg_ack));
-        if (reg_ack === 1'b1) begin
-          if (reg_ack_previous)
-            fail("reg_ack high for two cycles");
-          else if (!reg_pending)
-            fail("reg_ack with no transfer pending");
-          else
-            complete_transfer();
-        end else if (reg_req === 1'b1 && !reg_pending) begin
-          reg_pending = 1;
-          reg_start = reg_cycle;
-          reg_start_write = reg_we === 1'b1;
-          reg_core_disturbed = core_state != CORE_RUNNING || rst_core_n !== 1'b1;
-        end
-      end
+      if (reg_checking)
+        reg_port_edge(1);
     end
     reg_ack_previous = reg_ack === 1'b1;
   end
+
+  function automatic void reg_port_edge(bit starting);
+    if (reg_ack !== 1'b0 && reg_ack !== 1'b1)
+      fail($sformatf("reg_ack is %b", reg_ack));
+    if (reg_ack === 1'b1) begin
+      if (reg_ack_previous)
+        fail("reg_ack high for two cycles");
+      else if (!reg_pending)
+        fail("reg_ack with no transfer pending");
+      else
+        complete_transfer();
+    end else if (starting && reg_req === 1'b1 && !reg_pending) begin
+      reg_pending = 1;
+      reg_start = reg_cycle;
+      reg_start_write = reg_we === 1'b1;
+      reg_core_disturbed = core_state != CORE_RUNNING || rst_core_n !== 1'b1;
+    end
+  endfunction
 
   function automatic void complete_transfer();
     reg_pending = 0;
@@ -938,6 +984,11 @@ module agg_cluster_tb;
   task automatic core_reset(int edges, real fraction, int watermark);
     @(posedge clk_core);
     #(period_ns * (fraction > 0.0 ? fraction : 0.1));
+    hold_core_reset(edges, watermark);
+  endtask
+
+  // Asserts the core reset now, between edges, and holds it for the given edges
+  task automatic hold_core_reset(int edges, int watermark);
     rst_core_n = 1'b0;
     ingest_enabled = 0;
     ingest_queue.delete();
@@ -1835,6 +1886,15 @@ module agg_cluster_tb;
     register_reset_sweep();
     core_reset_sweep();
 
+    // resets that fall between edges while a transfer waits at the port
+    core_reset_meets_beats(0.437);
+    core_reset_meets_beats(0.05);
+    core_reset_meets_beats(0.93);
+    reg_reset_meets_acknowledge(3.7, 0);
+    reg_reset_meets_acknowledge(0.3, 1);
+    reg_reset_meets_acknowledge(9.6, 0);
+    reg_reset_meets_acknowledge(6.2, 1);
+
     start_traffic(30);
     flush_all();
     check_all_counters("resets");
@@ -1971,6 +2031,7 @@ module agg_cluster_tb;
   task automatic dropped_request(int offset);
     longint acks_before;
     bit acked;
+    bit ack_at_reset;
     @(posedge clk_reg);
     reg_req <= 1'b1;
     reg_we <= 1'b0;
@@ -1981,10 +2042,20 @@ module agg_cluster_tb;
         reg_req <= 1'b0;
     end
     #(2.0);
+    ack_at_reset = reg_ack === 1'b1;
     rst_reg_n = 1'b0;
     reg_req = 1'b0;
     acks_before = reg_acks;
     repeat (4) @(posedge clk_reg);
+
+    // an acknowledge high when the reset fell answers the read at the first edge
+    if (reg_acks != acks_before + (ack_at_reset ? 1 : 0))
+      fail($sformatf("register reset %0d cycles into a dropped read: %0d acknowledges during the reset, reg_ack %b when it fell",
+                     offset, reg_acks - acks_before, ack_at_reset));
+    else if (ack_at_reset && reg_last_data !== ID_VALUE)
+      fail($sformatf("register reset %0d cycles into a dropped read: the acknowledge at its first edge gave %h",
+                     offset, reg_last_data));
+    acks_before = reg_acks;
     set_reg_reset(1'b1);
     reg_req = 1'b1;
     reg_addr = ADDRESS_STATUS;
@@ -2037,6 +2108,115 @@ module agg_cluster_tb;
     end
     ready_mode = READY_ON;
     check_counters("after core reset sweep", values);
+  endtask
+
+  // transfers at the first edge of a reset
+
+  // The core reset falls between edges while a beat waits on each stream. At
+  // the first edge the egress beat is taken and checked, and the ingest beat is
+  // accepted and then cleared with the cluster, so it never leaves and counts
+  // nowhere.
+  task automatic core_reset_meets_beats(real fraction);
+    logic [31:0] values[8];
+    longint taken_before;
+    longint accepted_before;
+    string where;
+    int offsets[$];
+    bit found;
+
+    where = $sformatf("core reset %.3f of a period after an edge", fraction);
+    ready_mode = READY_ON;
+    offsets = '{3, 3, 0, -1};
+    push_offsets(offsets, 40);
+    found = 0;
+    for (int waited = 0; waited < 2000 && !found; waited++) begin
+      @(posedge clk_core);
+      #(period_ns * fraction);
+      found = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && s_axis_tvalid === 1'b1 &&
+              s_axis_tready === 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("%s: no cycle with a beat waiting on both streams", where));
+      return;
+    end
+
+    taken_before = egress_beats;
+    accepted_before = beats_accepted;
+    rst_core_n = 1'b0;
+    ingest_enabled = 0;
+    ingest_queue.delete();
+    idle_left = 0;
+    wm_bucket <= 12'(stimulus.below(4096));
+    @(posedge clk_core);
+    @(negedge clk_core);
+    s_axis_tvalid = 1'b0;
+    if (egress_beats != taken_before + 1)
+      fail($sformatf("%s: the egress beat offered when it fell was not taken at its first edge", where));
+    if (beats_accepted != accepted_before + 1)
+      fail($sformatf("%s: the ingest beat offered when it fell was not accepted at its first edge", where));
+    repeat (7) @(posedge clk_core);
+    set_core_reset(1'b1);
+    wait_open();
+    ready_mode = READY_ON;
+    check_counters($sformatf("after a %s that met a beat on each stream", where), values);
+    start_traffic(10);
+    flush_all();
+    check_all_counters($sformatf("traffic after a %s that met a beat on each stream", where));
+  endtask
+
+  // The register reset falls between clk_reg edges while reg_ack is high. The
+  // acknowledge still answers its transfer at the first edge, with its data,
+  // and a clear is done once.
+  task automatic reg_reset_meets_acknowledge(real offset_ns, bit write);
+    logic [31:0] value;
+    bit acked;
+    bit found;
+    longint acks_before;
+    string where;
+
+    where = $sformatf("register reset %.1f ns after the edge of the acknowledge of a %s", offset_ns,
+                      write ? "CONTROL clear" : "read of ID");
+    if (write) begin
+      start_traffic(4);
+      drain();
+    end
+    found = 0;
+    fork
+      reg_transfer(write, write ? ADDRESS_CONTROL : ADDRESS_ID, 32'h0000_0001, value, acked);
+      begin
+        for (int waited = 0; waited < 40 && !found; waited++) begin
+          @(posedge clk_reg);
+          #(offset_ns);
+          found = reg_ack === 1'b1;
+        end
+        if (found) begin
+          acks_before = reg_acks;
+          rst_reg_n = 1'b0;
+          @(posedge clk_reg);
+          #(1.0);
+          if (reg_acks != acks_before + 1)
+            fail($sformatf("%s: the acknowledge did not answer the transfer at the first edge", where));
+          repeat (3) @(posedge clk_reg);
+          set_reg_reset(1'b1);
+        end
+      end
+    join
+    if (!found) begin
+      fail($sformatf("%s: no acknowledge to meet", where));
+      return;
+    end
+    if (!write && value !== ID_VALUE)
+      fail($sformatf("%s: the read gave %h", where, value));
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before + 1)
+      fail($sformatf("%s: %0d acknowledges", where, reg_acks - acks_before));
+    if (write) begin
+      for (int index = 0; index < 7; index++)
+        counter_base[index] = counter_image(index);
+      counter_base[7] = model.full_least;
+      for (int index = 0; index < 8; index++)
+        reg_expect(ADDRESS_SAMPLE + 12'(4 * index), 32'd0, $sformatf("%s, %s", where, counter_names[index]));
+    end
   endtask
 
   // random traffic, moves, backpressure and register reads
@@ -2189,6 +2369,9 @@ module agg_cluster_tb;
     reg_last_data = '0;
     reg_last_latency = 0;
     reg_last_ack_cycle = 0;
+    core_edge_time = 0.0;
+    reg_edge_time = 0.0;
+    egress_beats = 0;
     for (int i = 0; i < 8; i++)
       counter_base[i] = 0;
     counter_names = '{"SAMPLE_COUNT", "LATE_COUNT", "BACKSTEP_COUNT", "PARTIAL_COUNT",
