@@ -1518,6 +1518,136 @@ module agg_cluster_tb;
       check_all_counters("first watermark after reset");
     end
     flush_all();
+
+    // two moves of 1,500 buckets, and the same across the wrap
+    waiting_moves(100, '{1500, 3000}, 1);
+    waiting_moves(4000, '{1500, 3000}, 1);
+
+    // backward steps while a move waits, and the same changes with room
+    waiting_moves(stimulus.below(4096), '{2, 0}, 1);
+    waiting_moves(stimulus.below(4096), '{2, 0}, 0);
+    waiting_moves(stimulus.below(4096), '{2, 1}, 1);
+    waiting_moves(stimulus.below(4096), '{1000, 500, 2500}, 1);
+
+    // merged moves of up to 2,047 buckets, one of them also with room
+    waiting_moves(stimulus.below(4096), '{1, 3}, 1);
+    waiting_moves(stimulus.below(4096), '{1, 3}, 0);
+    waiting_moves(stimulus.below(4096), '{1024, 2047}, 1);
+
+    // merged moves just over 2,047 buckets, and over a whole turn
+    waiting_moves(stimulus.below(4096), '{1024, 2048}, 1);
+    waiting_moves(stimulus.below(4096), '{2047, 4094, 4097}, 1);
+    waiting_moves(stimulus.below(4096), '{2047, 4094, 4096}, 1);
+  endtask
+
+  // From a core reset to W = start, with one sample in each live bucket, the
+  // watermark changes to start plus each offset in turn, three cycles apart.
+  // When full is set, egress is held until ingest has stalled for 100 cycles, so
+  // every change meets a full ingest queue and waits; egress resumes 106 cycles
+  // after the first change. The fill beats go out one at a time, each only
+  // while s_axis_tready is high, so no beat waits on the port during the moves.
+  task automatic waiting_moves(int start, int offsets[$], bit full);
+    string where;
+    logic [63:0] records[$];
+    logic [31:0] value;
+    logic [31:0] values[8];
+    int low_cycles;
+    int fill_beats;
+    longint ends;
+    int closing;
+    int waited;
+
+    where = $sformatf("moves from %0d by", start);
+    foreach (offsets[i])
+      where = {where, $sformatf(" %0d", offsets[i])};
+    where = {where, full ? " with the ingest queue full" : " with room"};
+
+    core_reset(8, 0.0, start);
+    wait_open();
+    ready_mode = READY_ON;
+    records.push_back(record(1, start, 32'd5));
+    records.push_back(record(2, (start + 1) & 4095, 32'd6));
+    push_records(records);
+    wait_ingest_idle();
+    wait_cycles(20);
+
+    // fill the cluster behind the held egress
+    if (full) begin
+      ready_mode = READY_OFF;
+      low_cycles = 0;
+      fill_beats = 0;
+      while (low_cycles < 100 && fill_beats < 1000) begin
+        @(negedge clk_core);
+        if (s_axis_tready === 1'b1)
+          low_cycles = 0;
+        else
+          low_cycles++;
+        if (s_axis_tready === 1'b1 && s_axis_tvalid !== 1'b1 && ingest_queue.size() == 0 && idle_left == 0) begin
+          records.delete();
+          for (int slot = 0; slot < 4; slot++)
+            records.push_back(record(stimulus.below(4096), (start + 5 + slot % 3) & 4095, random_value()));
+          push_records(records);
+          fill_beats++;
+        end
+      end
+      if (low_cycles < 100)
+        fail($sformatf("%s: ingest never stalled behind the held egress, %0d beats taken", where, fill_beats));
+      model.hold_moves();
+    end
+
+    // the changes, made between edges
+    ends = model.ends_seen;
+    foreach (offsets[i]) begin
+      @(negedge clk_core);
+      wm_bucket = 12'((start + offsets[i]) & 4095);
+      if (i + 1 < offsets.size())
+        repeat (2) @(negedge clk_core);
+    end
+    @(negedge clk_core);
+    closing = model.ends_seen - ends + model.expected.size();
+    repeat (105 - 3 * (offsets.size() - 1)) @(negedge clk_core);
+    ready_mode = READY_ON;
+
+    // the buckets that the model closed, and no more
+    waited = 0;
+    while (model.ends_seen < ends + closing && waited < 3000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    wait_cycles(300);
+    if (model.ends_seen != ends + closing)
+      fail($sformatf("%s: %0d end-of-bucket beats, expected %0d", where, model.ends_seen - ends, closing));
+    model.release_moves();
+    drain(3000);
+
+    reg_read(ADDRESS_STATUS, value);
+    if (value[11:0] !== 12'(model.w) || value[16] !== 1'b1)
+      fail($sformatf("%s: STATUS reads W %0d, ingest open %b; expected W %0d, open", where, value[11:0], value[16],
+                     model.w));
+    reg_read(ADDRESS_SAMPLE + 12'h008, value);
+    if (value !== 32'(model.backsteps))
+      fail($sformatf("%s: BACKSTEP_COUNT reads %0d, expected %0d", where, value, model.backsteps));
+
+    // samples for the new live buckets
+    records.delete();
+    records.push_back(record(9, model.w, 32'd1));
+    records.push_back(record(9, model.w, 32'd2));
+    records.push_back(record(10, bucket_at(1), 32'd3));
+    push_records(records);
+    wait_ingest_idle();
+    wait_cycles(20);
+    reg_read(ADDRESS_SAMPLE + 12'h004, value);
+    if (value !== 32'(model.late_counted))
+      fail($sformatf("%s: LATE_COUNT reads %0d after samples for W and W+1, expected %0d", where, value,
+                     model.late_counted));
+    check_status(where);
+
+    // close W and W+1
+    wait_ingest_idle();
+    advance(2);
+    drain(3000);
+    check_counters(where, values);
+    check_status(where);
   endtask
 
   // Drives the watermark at the next edge without waiting for the last move to settle
