@@ -20,6 +20,9 @@ module agg_cluster_tb;
   localparam int READY_OFF = 1;
   localparam int READY_RANDOM = 2;
 
+  localparam int CORE_EVENT_MOVE = 0;
+  localparam int CORE_EVENT_RESET = 1;
+
   // ports
   logic         clk_core;
   logic         rst_core_n;
@@ -175,6 +178,7 @@ module agg_cluster_tb;
 
   longint      counter_base[8];
   string       counter_names[8];
+  string       read_answers;
 
   function automatic void fail(string message);
     model.fail(message);
@@ -1834,6 +1838,10 @@ module agg_cluster_tb;
     advance(1);
     check_all_counters("after clear");
 
+    // a core reset about 15 cycles after the serve of a STATUS read at W = 0x207
+    // with ingest open, and of a CONTROL clear, and one before each serve
+    served_before_core_reset();
+
     // clear while samples and late records stream in
     clear_during_traffic();
     check_status("STATUS at end");
@@ -1854,6 +1862,21 @@ module agg_cluster_tb;
                                     record(4 * (other + 256 * (key - 4)) + bank, bucket_at(1),
                                            random_value()));
     push_records(records);
+  endtask
+
+  task automatic served_before_core_reset();
+    int serve;
+    int ack;
+    find_serve_edge(serve, ack);
+    if (serve < 0)
+      return;
+    core_reset(8, 0.0, 12'h207);
+    wait_open();
+    ready_mode = READY_ON;
+    reset_beside_transfer(0, serve + 15, serve, 8);
+    reset_beside_transfer(1, serve + 15, serve, 8);
+    reset_beside_transfer(0, serve - 3, serve, 8);
+    reset_beside_transfer(1, serve - 3, serve, 8);
   endtask
 
   task automatic clear_during_traffic();
@@ -2024,6 +2047,9 @@ module agg_cluster_tb;
     reg_reset_meets_acknowledge(0.3, 1);
     reg_reset_meets_acknowledge(9.6, 0);
     reg_reset_meets_acknowledge(6.2, 1);
+
+    // core resets before, at and after the serve of a register transfer
+    served_transfer_sweep();
 
     start_traffic(30);
     flush_all();
@@ -2347,6 +2373,213 @@ module agg_cluster_tb;
       for (int index = 0; index < 8; index++)
         reg_expect(ADDRESS_SAMPLE + 12'(4 * index), 32'd0, $sformatf("%s, %s", where, counter_names[index]));
     end
+  endtask
+
+  // core resets against the serve of a register transfer
+
+  // Starts a register transfer and, beside it, acts on the core a fraction of a
+  // period after a clk_core edge counted from the clk_reg edge that raises the
+  // request: a move of the watermark to the given value, or a core reset held
+  // for the given edges after which W restarts at that value.
+  task automatic transfer_beside_core(bit write, logic [11:0] address, int edges, real fraction, int kind,
+                                      int watermark, int hold, output logic [31:0] value, output bit acked,
+                                      output longint anchor);
+    fork
+      reg_transfer(write, address, 32'h0000_0001, value, acked);
+      begin
+        @(posedge clk_reg);
+        // count from the first clk_core edge after the request edge, also where the two coincide
+        #(0.001);
+        anchor = cycle;
+        repeat (edges) @(posedge clk_core);
+        #(period_ns * fraction);
+        if (kind == CORE_EVENT_MOVE)
+          wm_bucket = 12'(watermark);
+        else
+          hold_core_reset(hold, watermark);
+      end
+    join
+    // the monitor takes the acknowledge at the edge where the transfer returns
+    @(negedge clk_reg);
+  endtask
+
+  // The clocks keep their phase, so the core serves every transfer in the same
+  // clk_core cycle after its request edge. A forward move made before that
+  // cycle shows in a STATUS read and a later one does not. Returns the first
+  // edge whose move does not show, and the edge of the acknowledge; both hold
+  // only while the clk_reg period is a whole number of core periods, as in
+  // every listed run.
+  task automatic find_serve_edge(output int serve, output int ack);
+    logic [31:0] value;
+    bit acked;
+    longint anchor;
+    int previous;
+    serve = -1;
+    ack = -1;
+    ready_mode = READY_ON;
+    drain();
+    for (int edges = 1; edges <= 150 && serve < 0; edges++) begin
+      previous = model.w;
+      repeat (2) @(posedge clk_reg);
+      transfer_beside_core(0, ADDRESS_STATUS, edges, 0.5, CORE_EVENT_MOVE, (previous + 1) & 4095, 0, value,
+                           acked, anchor);
+      wait_settled();
+      if (value[11:0] === 12'(previous)) begin
+        serve = edges;
+        ack = int'(reg_last_ack_cycle - anchor);
+      end else if (value[11:0] !== 12'((previous + 1) & 4095)) begin
+        fail($sformatf("a STATUS read beside a move from %0d, %0d edges after its request edge, gave %h",
+                       previous, edges, value));
+      end
+    end
+    if (serve < 0)
+      fail("every STATUS read saw a move made up to 150 clk_core edges after its request edge");
+    else
+      $display("BENCH NOTE a move made %0d clk_core edges after the request edge misses a STATUS read, acknowledged at edge %0d",
+               serve, ack);
+    drain();
+  endtask
+
+  // One core reset beside a register transfer: a STATUS read, or a CONTROL clear
+  // while samples stream in from the moment ingest reopens. A transfer served
+  // before the reset is answered with that serve's values, and a clear does not
+  // act again after it. One served after the reset reads the cleared values and
+  // is answered after its release, and a clear then acts in some cycle before
+  // its acknowledge. A reset from one edge before the serve edge to three after
+  // it may give either, since the serve edge is known only to a move's delay.
+  task automatic reset_beside_transfer(bit write, int edges, int serve, int hold);
+    logic [63:0] records[$];
+    logic [31:0] reference;
+    logic [31:0] value;
+    logic [31:0] values[8];
+    logic [31:0] samples_read;
+    logic [31:0] late_read;
+    longint acks_before;
+    longint anchor;
+    string where;
+    bit acked;
+    bit before_serve;
+    bit after_serve;
+    bit cleared;
+    bit samples_matched;
+    bit late_matched;
+    int restart;
+
+    before_serve = edges <= serve - 2;
+    after_serve = edges >= serve + 4;
+    where = $sformatf("core reset %0d clk_core edges after the request edge of a %s (move missed from edge %0d), held %0d edges",
+                      edges, write ? "CONTROL clear" : "STATUS read", serve, hold);
+
+    // a late record, which sets the late-sample flag where there is one
+    ready_mode = READY_ON;
+    records.push_back(record(stimulus.below(4096), bucket_at(-1), random_value()));
+    push_records(records);
+    wait_ingest_idle();
+    drain();
+    reg_read(ADDRESS_STATUS, reference);
+    restart = (model.w + 1365) & 4095;
+    repeat (2) @(posedge clk_reg);
+    acks_before = reg_acks;
+    fork
+      transfer_beside_core(write, write ? ADDRESS_CONTROL : ADDRESS_STATUS, edges, 0.5, CORE_EVENT_RESET, restart,
+                           hold, value, acked, anchor);
+      if (write)
+        stream_after_reset();
+    join
+    wait_open();
+    ready_mode = READY_ON;
+    wait_ingest_idle();
+    drain();
+    history_on = 0;
+    repeat (20) @(posedge clk_reg);
+    if (reg_acks != acks_before + 1) begin
+      fail($sformatf("%s: %0d acknowledges", where, reg_acks - acks_before));
+      return;
+    end
+    if (before_serve && reg_last_ack_cycle <= core_release_cycle)
+      fail($sformatf("%s: answered before the reset ended", where));
+
+    // a read
+    if (!write) begin
+      cleared = value === 32'd0 || value === 32'(restart) || value === (32'h0001_0000 | 32'(restart));
+      if (after_serve && value !== reference)
+        fail($sformatf("%s: read %h, expected the served %h", where, value, reference));
+      else if (before_serve && !cleared)
+        fail($sformatf("%s: read %h, expected the cleared values with W 0 or %0d", where, value, restart));
+      else if (!cleared && value !== reference)
+        fail($sformatf("%s: read %h, neither the served %h nor the cleared values", where, value, reference));
+      if (after_serve && hold > 100 && reg_last_ack_cycle >= core_release_cycle)
+        fail($sformatf("%s: not answered during the reset", where));
+      read_answers = {read_answers, $sformatf(" %0d%s", edges, value === reference ? "s" : cleared ? "c" : "?")};
+      check_counters(where, values);
+      return;
+    end
+
+    // a clear: served before the reset it leaves every count since the release
+    reg_read(ADDRESS_SAMPLE, samples_read);
+    reg_read(ADDRESS_SAMPLE + 12'h004, late_read);
+    samples_matched = samples_read == 32'(model.samples_counted);
+    late_matched = late_read == 32'(model.late_counted);
+    if (after_serve && !(samples_matched && late_matched))
+      fail($sformatf("%s: SAMPLE_COUNT %0d and LATE_COUNT %0d, expected %0d and %0d, so the clear acted after the reset",
+                     where, samples_read, late_read, model.samples_counted, model.late_counted));
+    if (!after_serve) begin
+      foreach (history[i]) begin
+        if (history[i].cycle > reg_last_ack_cycle)
+          continue;
+        if (samples_read == 32'(model.samples_counted - history[i].samples))
+          samples_matched = 1;
+        if (late_read == 32'(model.late_counted - history[i].late))
+          late_matched = 1;
+      end
+      if (!samples_matched || !late_matched)
+        fail($sformatf("%s: SAMPLE_COUNT %0d and LATE_COUNT %0d fit no cycle of the clear up to its acknowledge",
+                       where, samples_read, late_read));
+    end
+    counter_base[0] = model.samples_counted - longint'(samples_read);
+    counter_base[1] = model.late_counted - longint'(late_read);
+    for (int index = 2; index < 7; index++)
+      counter_base[index] = counter_image(index);
+    counter_base[7] = model.full_least;
+    check_counters(where, values);
+  endtask
+
+  // Live and late records, one a beat, from the cycle ingest opens after the
+  // next core reset
+  task automatic stream_after_reset();
+    logic [63:0] records[$];
+    wait (core_state == CORE_RESET);
+    wait (core_state == CORE_RUNNING);
+    history.delete();
+    history.push_back('{cycle: cycle, samples: 0, late: 0});
+    history_on = 1;
+    ingest_enabled = 1;
+    for (int i = 0; i < 200; i++) begin
+      records.delete();
+      records.push_back(record(stimulus.below(4096), i % 3 == 0 ? bucket_at(-1) : bucket_at(i % 2),
+                               random_value()));
+      push_records(records);
+    end
+  endtask
+
+  // Core resets over register transfers, from before the serve to after the
+  // acknowledge: STATUS reads, two with a reset long enough to answer within
+  // it, and CONTROL clears
+  task automatic served_transfer_sweep();
+    int serve;
+    int ack;
+    find_serve_edge(serve, ack);
+    if (serve < 0)
+      return;
+    read_answers = "";
+    for (int edges = serve > 7 ? serve - 6 : 1; edges <= ack + 12; edges += edges < serve + 6 ? 1 : 4)
+      reset_beside_transfer(0, edges, serve, 8);
+    $display("BENCH NOTE STATUS reads met by a core reset at these edges read the served (s) or cleared (c) values:%s",
+             read_answers);
+    reset_beside_transfer(0, serve + 4, serve, 200);
+    reset_beside_transfer(0, serve + 12, serve, 200);
+    for (int edges = serve > 5 ? serve - 4 : 1; edges <= ack + 12; edges += edges < serve + 6 ? 2 : 6)
+      reset_beside_transfer(1, edges, serve, 8);
   endtask
 
   // random traffic, moves, backpressure and register reads
