@@ -24,9 +24,11 @@ module agg_cluster_tb;
   localparam int CORE_EVENT_RESET = 1;
 
   // ports
-  logic         clk_core;
+  // The clocks start low with no edge at time zero, so that the design's
+  // falling-edge assertions never judge a random start state.
+  logic         clk_core = 1'b0;
   logic         rst_core_n;
-  logic         clk_reg;
+  logic         clk_reg = 1'b0;
   logic         rst_reg_n;
   logic         s_axis_tvalid;
   wire          s_axis_tready;
