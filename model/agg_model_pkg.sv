@@ -136,12 +136,6 @@ package agg_model_pkg;
     bit            walk_pending;
     bit [1:0]      pending_parity;
 
-    // moves that wait for room in the ingest queue
-    bit            moves_held;
-    bit            held_taken;
-    int            held_from;
-    longint        held_distance;
-
     function new();
       walk_partials = 0;
       either_samples = 0;
@@ -187,10 +181,6 @@ package agg_model_pkg;
       last_close_ended = -1;
       walk_pending = 0;
       pending_parity = 2'b00;
-      moves_held = 0;
-      held_taken = 0;
-      held_from = 0;
-      held_distance = 0;
     endfunction
 
     function bit late(int bucket);
@@ -387,49 +377,13 @@ package agg_model_pkg;
 
     // watermark
 
-    // W and the backward steps follow every change in turn, also while a move
-    // waits; what a held move closes is decided by the distance of all of them
     function void watermark(int value);
       int step;
       step = (value - w) & (BUCKETS - 1);
-      if (step < 1 || step > 2047) begin
+      if (step < 1 || step > 2047)
         backsteps++;
-      end else if (moves_held && held_taken) begin
-        widen(value, step);
-      end else begin
-        if (moves_held) begin
-          held_taken = 1;
-          held_from = w;
-          held_distance = step;
-        end
+      else
         close(value & (BUCKETS - 1), step);
-      end
-    endfunction
-
-    // Changes from here on wait for room in the ingest queue and are taken as
-    // one move to the last of them, which closes only the buckets live before it
-    function void hold_moves();
-      moves_held = 1;
-      held_taken = 0;
-    endfunction
-
-    function void release_moves();
-      moves_held = 0;
-      held_taken = 0;
-    endfunction
-
-    // A later change joins the held move: it closes W+1 as well once the moves
-    // add up to two buckets or more, however far they go
-    function void widen(int value, int step);
-      int per_bank[4];
-      if (held_distance == 1 && latest != null) begin
-        per_bank = '{0, 0, 0, 0};
-        walk_bucket((held_from + 1) & (BUCKETS - 1), latest.index, per_bank);
-        latest.ends_left++;
-        pending_parity[(held_from + 1) & 1] = 1'b1;
-      end
-      held_distance += step;
-      w = value & (BUCKETS - 1);
     endfunction
 
     function void close(int value, int step);
@@ -451,8 +405,36 @@ package agg_model_pkg;
       if (step >= 2)
         walked.push_back((w + 1) & (BUCKETS - 1));
       per_bank = '{0, 0, 0, 0};
-      foreach (walked[i])
-        walk_bucket(walked[i], close_index, per_bank);
+
+      foreach (walked[i]) begin
+        closed_bucket closing;
+        int bucket;
+        bucket = walked[i];
+        closing = new;
+        closing.bucket = bucket;
+        closing.close = close_index;
+        closing.last_series = -1;
+        if (bucket_series.exists(bucket)) begin
+          closing.series = bucket_series[bucket];
+          closing.series.sort();
+          foreach (closing.series[j]) begin
+            int series;
+            int row;
+            int way;
+            series = closing.series[j];
+            row = row_of(series, bucket);
+            way = find_way(series, bucket);
+            if (way >= 0) begin
+              rows[row][way].freeing = 1;
+              freeing_rows.push_back(row);
+            end
+            if (has_definite(key_of(series, bucket)))
+              per_bank[series & 3]++;
+          end
+          bucket_series.delete(bucket);
+        end
+        expected.push_back(closing);
+      end
 
       record = new;
       record.index = close_index;
@@ -469,35 +451,6 @@ package agg_model_pkg;
         pending_parity[walked[i] & 1] = 1'b1;
       close_index++;
       w = value;
-    endfunction
-
-    // Queues the bucket for egress and frees its ways once its walk has ended
-    function void walk_bucket(int bucket, int index, ref int per_bank[4]);
-      closed_bucket closing;
-      closing = new;
-      closing.bucket = bucket;
-      closing.close = index;
-      closing.last_series = -1;
-      if (bucket_series.exists(bucket)) begin
-        closing.series = bucket_series[bucket];
-        closing.series.sort();
-        foreach (closing.series[j]) begin
-          int series;
-          int row;
-          int way;
-          series = closing.series[j];
-          row = row_of(series, bucket);
-          way = find_way(series, bucket);
-          if (way >= 0) begin
-            rows[row][way].freeing = 1;
-            freeing_rows.push_back(row);
-          end
-          if (has_definite(key_of(series, bucket)))
-            per_bank[series & 3]++;
-        end
-        bucket_series.delete(bucket);
-      end
-      expected.push_back(closing);
     endfunction
 
     function bit has_definite(int key);

@@ -1,5 +1,89 @@
 `timescale 1ns/1ps
 // Self-checking testbench of agg_cluster
+
+// Reference model with watermark moves that wait for room in the ingest queue.
+// W and the backward steps follow every change in turn, also while a move
+// waits; what a held move closes is decided by the distance of all of them.
+class agg_held_model extends agg_model_pkg::agg_model;
+  bit     moves_held;
+  bit     held_taken;
+  int     held_from;
+  longint held_distance;
+
+  function void reset(int watermark);
+    super.reset(watermark);
+    moves_held = 0;
+    held_taken = 0;
+    held_from = 0;
+    held_distance = 0;
+  endfunction
+
+  function void watermark(int value);
+    int step;
+    step = (value - w) & (agg_model_pkg::BUCKETS - 1);
+    if (step >= 1 && step <= 2047 && moves_held && held_taken) begin
+      widen(value, step);
+    end else begin
+      if (step >= 1 && step <= 2047 && moves_held) begin
+        held_taken = 1;
+        held_from = w;
+        held_distance = step;
+      end
+      super.watermark(value);
+    end
+  endfunction
+
+  // Changes from here on wait for room in the ingest queue and are taken as
+  // one move to the last of them, which closes only the buckets live before it
+  function void hold_moves();
+    moves_held = 1;
+    held_taken = 0;
+  endfunction
+
+  function void release_moves();
+    moves_held = 0;
+    held_taken = 0;
+  endfunction
+
+  // A later change joins the held move: it closes W+1 as well once the moves
+  // add up to two buckets or more, however far they go
+  function void widen(int value, int step);
+    if (held_distance == 1 && latest != null) begin
+      walk_bucket((held_from + 1) & (agg_model_pkg::BUCKETS - 1), latest.index);
+      latest.ends_left++;
+      pending_parity[(held_from + 1) & 1] = 1'b1;
+    end
+    held_distance += step;
+    w = value & (agg_model_pkg::BUCKETS - 1);
+  endfunction
+
+  // Queues the bucket for egress and frees its ways once its walk has ended,
+  // as a close does for each bucket that it walks
+  function void walk_bucket(int bucket, int index);
+    agg_model_pkg::closed_bucket closing;
+    closing = new;
+    closing.bucket = bucket;
+    closing.close = index;
+    closing.last_series = -1;
+    if (bucket_series.exists(bucket)) begin
+      closing.series = bucket_series[bucket];
+      closing.series.sort();
+      foreach (closing.series[j]) begin
+        int row;
+        int way;
+        row = agg_model_pkg::row_of(closing.series[j], bucket);
+        way = find_way(closing.series[j], bucket);
+        if (way >= 0) begin
+          rows[row][way].freeing = 1;
+          freeing_rows.push_back(row);
+        end
+      end
+      bucket_series.delete(bucket);
+    end
+    expected.push_back(closing);
+  endfunction
+endclass
+
 module agg_cluster_tb;
 
   import agg_model_pkg::*;
@@ -91,7 +175,8 @@ module agg_cluster_tb;
     longint late;
   } tally_t;
 
-  agg_model    model;
+
+  agg_held_model model;
   agg_random   stimulus;
   agg_random   readiness;
   agg_random   junk;
