@@ -19,7 +19,10 @@ bank's layout, but its LEF, pin order file and outline are those of release
 1.1, file for file, so an abstract of the bank held from 1.1 stays valid.
 Release 1.3 (commit 9290a4a) rebuilt the 1.0 GHz layouts again on the same
 outlines and pins; its clock, latency and power figures are in *1.0 GHz grade
-of release 1.3* below.
+of release 1.3* below. The top's RTL changed after release 1.3, so the
+cluster's netlist, layout and views of both grades are new at commit ad0d37c;
+their figures are in *Layouts of commit ad0d37c*, and the chip's tree should
+balance the cluster by the latencies given there.
 
 Views
 -----
@@ -406,8 +409,47 @@ slow corner. Power at the workload (typical corner) is 66.488 mW for a bank
 and 298.20 mW for the cluster with its banks; the static drop is 0.49% in a
 bank and 0.88% in the top.
 
+Layouts of commit ad0d37c
+-------------------------
+
+Commit 1c4e5c6 changed the top's RTL (interface specification, *Watermark*,
+*Register port* and *Resets*), and both grades' clusters were laid out again
+by the same flow on the same outlines, pins and floorplan scripts. The banks'
+layouts gave release 1.3's figures again. The figures below come from the
+steps of ``make signoff`` and ``make signoff-1100`` at commit f4bfe3a on the
+builds of clean checkouts; commit ad0d37c changes only the testbench, and its
+views are the same files. Read flat at the slow corner, ``clk_core`` reaches
+its sinks with 473.6 ps of insertion and 90.0 ps of skew at 1.0 GHz (380.9 and
+71.8 ps at typical, 332.6 and 64.9 ps at fast), and with 515.8 and 99.0 ps at
+1.1 GHz (417.7 and 82.8 ps, 366.8 and 74.7 ps). The cluster models' clock tree
+arcs at 20 ps of input slew on a rising edge:
+
+=========  =======================  =======================  =======================  =======================
+corner     1.0 GHz ``clk_core``     1.0 GHz ``clk_reg``      1.1 GHz ``clk_core``     1.1 GHz ``clk_reg``
+           max / min                max / min                max / min                max / min
+=========  =======================  =======================  =======================  =======================
+SS         441.3 / 345.3 ps         71.2 / 66.9 ps           476.7 / 372.6 ps         70.3 / 64.8 ps
+TT         357.5 / 281.8 ps         56.7 / 54.1 ps           389.8 / 303.1 ps         56.0 / 51.7 ps
+FF         313.6 / 245.6 ps         48.8 / 46.6 ps           344.4 / 266.5 ps         48.1 / 44.4 ps
+=========  =======================  =======================  =======================  =======================
+
+The bank models' arcs are those of release 1.3. The egress SRAMs run -0.1 to
+6.3 ps ahead of the top's mean arrival at 1.0 GHz and 12.1 to 17.3 ps at 1.1
+GHz, against the planned 10 ps. The hand-off SDC read back on the final layout
+times the 1.0 GHz cluster at +30.4 ps setup and +26.6 ps hold in func mode
+(+287.3 ps setup in scan mode), and the 1.1 GHz one at +30.9 and +27.1 ps
+(+239.4 ps). Power at the workload (typical corner) is 298.32 mW for the 1.0
+GHz cluster with its banks and 327.34 mW at 1.1 GHz, and the top's static drop
+is 0.91% and 0.98%. At 1.1 GHz the flat timing check misses hold by 0.7 ps at
+the fast corner on one shift path inside ``u_bank3``, which the cluster's
+sign-off, timing the banks by their views, does not see (see below).
+
 Estimates and open points
 -------------------------
+
+* At 1.1 GHz, read flat at the fast corner, the shift path into
+  ``u_bank3/u_valid.valid[680]`` (its scan input) misses hold by 0.7 ps; the
+  bank's own sign-off holds the bank at +5.8 ps. Both modes report it.
 
 * The SRAMs have typical Liberty only. Every corner reads the same view with a
   10% derate, so paths through the SRAMs, power and drop are estimates.

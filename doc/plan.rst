@@ -23,14 +23,15 @@ from the 54% partition utilization (see Floorplan). The cluster's outline was
 571.2 x 251.1 um (2.27:1) at the freeze and in release 1.0; release 1.1 takes it
 to 596.0 x 238.7 um (2.50:1, long side east-west) with the egress SRAMs in a
 column, with no change to the RTL. The last changes before the freeze each
-answered a failing run or test: the port ready, valid and acknowledge fall with
-the asynchronous reset (a beat was taken at the first edge of a core reset), the
+answered a failing run or test: the
 merge lets a bank with an empty head take part with a floor key (three bubbles
 at the start of each drain held eviction at 998 records a kilocycle), the
 register port loads its held fields a cycle after the request (gate-level reads
 took a stale address), and ``m_axis_tlast`` is qualified by the valid register
 (it was unknown after reset in the four-state simulation). After the freeze an
-RTL change needs such a reason. This page gives the units, their pipeline, the memories, clocks,
+RTL change needs such a reason. The top's RTL changed once after release 1.3, at
+commit 1c4e5c6, for three defects that the testbench had missed (run record
+*Watermark, register handshake and reset mends*); the bank's is as frozen. This page gives the units, their pipeline, the memories, clocks,
 resets, floorplan and the budgets derived from the targets.
 
 Targets
@@ -237,10 +238,14 @@ unit              work
 ingest            two-entry skid queue at the port. Lateness is judged against W when
                   a beat is accepted and travels with the beat, and a watermark move
                   in the same cycle rides in the same entry, behind the beat
-watermark         input register on ``wm_bucket``; forward moves by the half-range rule
-                  update W and queue one close; backward steps are counted. At reset
-                  release W is loaded from the port and an initialize command goes to
-                  every bank before ``s_axis_tready`` rises
+watermark         input register on ``wm_bucket``; each change is judged by the
+                  half-range rule against the target, the W that the moves so far
+                  set, and backward steps are counted. A move queues one close when
+                  the ingest queue has room; moves that waited go together, as a
+                  close of two buckets and an initialize when they reach 2,048
+                  buckets. At reset release W is loaded from the port and an
+                  initialize command goes to every bank before ``s_axis_tready``
+                  rises
 steer             takes the queue head, sends each record to its bank's command
                   register when that bank has a credit, one record a bank a cycle, in
                   slot order; then sends the entry's close to all four banks at once
@@ -256,7 +261,9 @@ partial lanes     four-entry FIFO per bank; a lane takes the egress beat only wh
 egress            64-entry buffer in four 64x64 two-port SRAMs, then the output
                   register at the east edge
 registers         request/acknowledge port on ``clk_reg``, a four-phase handshake
-                  with held data into ``clk_core``, counters and status in ``clk_core``
+                  with held data into ``clk_core``, counters and status in
+                  ``clk_core``. The ``clk_core`` side of the handshake keeps its state
+                  through a core reset and serves nothing in it
 ================  ===================================================================
 
 Clocks and resets
@@ -272,7 +279,12 @@ ahead of the bank's flip-flops, which covers most of their 50 ps hold.
 with two ``DFFASRHQNx1`` flip-flops (asynchronous assertion, synchronous release),
 and the logic uses the synchronized reset synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset. ``scan_mode`` holds the synchronized resets
-inactive. These twelve flip-flops are the only non-scan flip-flops.
+inactive. These twelve flip-flops are the only non-scan flip-flops. The port
+outputs ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are registers, so a
+reset asserted between edges moves them only at the next edge, and the ingest
+queue and the watermark take the core reset one edge after the rest of the top,
+so that a beat accepted at that edge lands in the queue before the reset clears
+it.
 
 Every SRAM, clock gate and synchronizer is instantiated through a wrapper:
 ``agg_sram_sp`` (table), ``agg_sram_bitmap``, ``agg_sram_egress``,
@@ -797,6 +809,6 @@ order*).
 
 The flow's constraints leave ``scan_en`` free, so that shift paths are timed and
 get hold repair, and hold ``scan_mode`` at 0 as func mode does. ``scan_mode`` only
-holds the resets off, and left free it joined ``clk_core``'s input timing to
-``clk_reg``'s ``reg_ack`` through the register port's reset gate, a path that
-neither mode has. The sign-off modes fix both pins by case analysis.
+holds the resets off, and left free it joins ``clk_core``'s input timing to the
+``clk_reg`` registers through the register port's reset, a path that neither mode
+has. The sign-off modes fix both pins by case analysis.

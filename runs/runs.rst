@@ -1119,3 +1119,103 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 18,778
      - ``grade_1100.rst``
+   * - trial build of 1c4e5c6 (new top RTL), recovery stage
+     - cluster
+     - recovery stage; 1.0 GHz, sign-off power 298.32 mW
+     - +30.4
+     - 0
+     - +10.4
+     -
+     -
+     - 18,550
+     - ``rtl_mends.rst``
+   * - trial build of 1c4e5c6, 1.1 GHz, recovery stage
+     - cluster
+     - recovery stage
+     - +30.9
+     - 0
+     - +11.1
+     -
+     -
+     - 18,643
+     - ``rtl_mends.rst``
+   * - make signoff steps at f4bfe3a, build of a clean checkout of 1c4e5c6
+     - bank
+     - sign-off, SIGNOFF PASS; every own check PASS
+     - +32.2
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``rtl_mends.rst``
+   * - make signoff steps at f4bfe3a, build of a clean checkout of 1c4e5c6
+     - cluster
+     - sign-off, SIGNOFF PASS; every own check PASS
+     - +30.6
+     - 0
+     - +10.3
+     -
+     - 0
+     - 18,958
+     - ``rtl_mends.rst``
+   * - make signoff steps at f4bfe3a, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +4.6
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``rtl_mends.rst``
+   * - make signoff steps at f4bfe3a, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS; every own check PASS
+     - +30.2
+     - 0
+     - +9.6
+     -
+     - 0
+     - 18,958
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at f4bfe3a, build of a clean checkout of 1c4e5c6
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.8
+     -
+     - 0
+     - 16,380
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at f4bfe3a, build of a clean checkout of 1c4e5c6
+     - cluster
+     - sign-off, SIGNOFF PASS; own flat timing FAIL (hold -0.7 ps inside bank 3), every other own check PASS
+     - +31.2
+     - 0
+     - +5.8
+     -
+     - 0
+     - 19,051
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at f4bfe3a, revision B
+     - bank
+     - sign-off, SIGNOFF PASS
+     - +28.8
+     - 0
+     - +5.6
+     -
+     - 0
+     - 16,380
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at f4bfe3a, revision B
+     - cluster
+     - sign-off, SIGNOFF PASS; own flat timing FAIL (hold -0.7 ps inside bank 3)
+     - +28.3
+     - 0
+     - +6.2
+     -
+     - 0
+     - 19,051
+     - ``rtl_mends.rst``

@@ -1,0 +1,186 @@
+Watermark, register handshake and reset mends
+=============================================
+
+Three defects of the top's RTL were mended after release 1.3, and both grades
+were laid out and signed off again in both revisions. The banks' RTL did not
+change. Each defect got a case in the existing runs of the testbench that fails
+on the RTL before the mend (commit 6095c12) and passes after it.
+
+Watermark moves behind a full ingest queue
+------------------------------------------
+
+The watermark unit judged each registered ``wm_bucket`` only against the
+committed W, and a forward move that found no room in the ingest queue was kept
+nowhere. With the queue full, 100 -> 1600 -> 3100 was read as one step of 3,000
+buckets from 100, a backward step: W stayed 100, BACKSTEP_COUNT read 1, buckets
+100 and 101 were never walked, and samples for 3100 were dropped as late. By the
+same cause W -> W+2 -> W with the queue full gave a backward step and no close.
+
+The unit now keeps a target, the W that the moves seen so far set, and judges
+every change against it, so W and BACKSTEP_COUNT are those of the changes taken
+one by one. A move is taken in the first cycle in which the queue has room, as
+before. Moves that wait are taken together, and a flag records when together they
+reach 2,048 buckets, since the distance is then no longer exact modulo 4,096 and
+the banks walk only a close of 1 to 2,048 buckets from their window. Such a merge
+goes to the banks as a close of two buckets, which walks both live buckets, and
+an initialize to the target, and ingest is held from the close to the
+initialize, so that no beat is judged against the window in between. The unit
+was first tried alone in a short simulation (100 -> 1600 -> 3100 with the queue
+full: close 102, initialize 3106 with the earlier W of 106, no backward step;
+W -> W+2 -> W and W -> W+2 -> W+1: one close, one backward step each).
+
+Register handshake across a core reset
+--------------------------------------
+
+The core reset cleared the request synchronizer and the acknowledge, while the
+``clk_reg`` side kept its request high until it saw an acknowledge. Once out of
+reset the core served the same request again and loaded ``read_data`` again,
+which could land next to the ``clk_reg`` side's capture edge, and a held write
+was done twice. The request synchronizer and the acknowledge now have no reset,
+and the core serves nothing while it is in reset. A transfer served before the
+reset keeps its acknowledge and read data until the request falls, and is
+answered with them, during the reset if it lasts long enough. One not yet served
+is served once after the reset. The crossing's reason in sign-off (read data held
+from before the acknowledge rises until the request falls) now holds in every
+case. At power-up the two flip-flops and the acknowledge settle within three
+``clk_core`` cycles of the register side's reset, which holds the request low.
+
+Revision B's ECO decodes the served address for its late flag from the
+synchronized request and the acknowledge. Its decode now takes the core reset
+too, from the reset net nearest to the status register, and its simulation of
+the patch expects the serve without the reset.
+
+Port outputs at a reset between edges
+-------------------------------------
+
+``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` were gated by the
+synchronized reset, which asserts through the second synchronizer stage's
+asynchronous pin, so each fell at the moment the reset pin fell, inside a cycle
+of the neighbour that samples it. They are now registers and change only at
+clock edges. At the first edge of a reset a transfer can still complete, and the
+interface specification says how: an egress beat taken there has left, and an
+acknowledge there answers its transfer. For ingest, the queue and the watermark
+unit go into reset one edge after the rest of the core (one more flip-flop), so
+that a beat accepted at the first edge lands in a queue that is not yet in reset,
+and is cleared at the next edge with every other sample in the cluster. Where the
+reset pin falls within a flip-flop's setup window, that flip-flop may take it one
+edge later than its neighbours, as for any reset asserted between edges.
+
+The other way out, a reset asserted synchronously and timed from its pin, was
+not taken: the raw core reset crosses the strip to the four banks, and the paths
+from the pin into the banks' reset trees would have had to meet the cycle.
+
+Testbench cases
+---------------
+
+The cases sit in the existing runs. ``watermark`` resets to a W with a sample in
+each live bucket, holds egress until ``s_axis_tready`` has been low for 100
+cycles, changes the watermark three cycles apart and lets egress go 106 cycles
+after the first change. It does so for 100 -> 1600 -> 3100 and the same from
+4000 across the wrap, W+2 then W and W+1 then W+3 with the queue full and with
+room, W+2 then W+1, three moves of 1,000, 500 and 2,500, W+1,024 then W+2,047 or
+W+2,048, and W+2,047, W+4,094 then W+4,096 or W+4,097. It checks the
+end-of-bucket beats, STATUS, BACKSTEP_COUNT, LATE_COUNT and the samples of the
+new window. The model merges waiting moves into one that closes the W and W+1
+that were live before them. ``registers``, ``resets`` and ``resets +seed=2``
+find the ``clk_core`` cycle of the serve from the ports (a watermark move beside
+a STATUS read, at growing offsets from the request edge) and put core resets
+from six edges before it to past the acknowledge, on STATUS reads and CONTROL
+clears, two of them 200 cycles long. A monitor in every run fails on any change
+of ``s_axis_tready`` or ``m_axis_tvalid`` other than at a ``clk_core`` rising
+edge, and of ``reg_ack`` other than at a ``clk_reg`` rising edge. The first edge
+of a reset is judged as the end of the cycle before it (a beat there is
+accepted and then cleared, an egress beat is checked as any other, an
+acknowledge answers its transfer), and from the second edge on the outputs must
+be low, as before. ``resets`` drops the core reset 0.437, 0.05 and 0.93 of a
+period after an edge with a beat waiting on both streams, and the register reset
+3.7, 0.3, 9.6 and 6.2 ns after an acknowledge's edge.
+
+The bench of commit bc758a1 on the RTL of commit 6095c12 (Verilator), a few of
+its lines::
+
+    moves from 100 by 1500 3000 with the ingest queue full: 0 end-of-bucket beats, expected 2
+    moves from 100 by 1500 3000 with the ingest queue full: STATUS reads W 100, ingest open 1; expected W 3100, open
+    moves from 100 by 1500 3000 with the ingest queue full: BACKSTEP_COUNT reads 1, expected 0
+    moves from 100 by 1500 3000 with the ingest queue full: LATE_COUNT reads 3 after samples for W and W+1, expected 0
+    moves from 2745 by 2 1 with the ingest queue full: BACKSTEP_COUNT reads 0, expected 1
+    s_axis_tready changed to 0 at 6194.600 ns, between clk_core edges (last edge 6194.500 ns)
+    reg_ack changed to 0 at 10414.460 ns, between clk_reg edges (last edge 10412.460 ns)
+
+Eight of the twelve watermark sequences fail there, as do the reads met by a
+core reset 4 to 14 edges after their serve, which returned the values of a
+second serve after the reset (``read 0000075c, expected the served 00010207`` in
+``registers``), and the long reset, which answered nothing during the reset. On the mended RTL every run passes; the answer
+turns from the values after the reset to the served ones between 22 and 23 edges after
+the request edge, with the serve found at 21. A reset from one edge before to
+three edges after the serve may give either answer, and the bench takes both.
+The CONTROL clear met by a core reset passes on the old RTL too: its second
+serve came before ingest reopened, when no counter had counted anything that it
+could clear, and the bench found no way to see it from the ports. The case stays
+in. The twelve runs simulate in 4.8 s against 2.4 s before, and revision B's
+patch of the bench still applies.
+
+Layout and sign-off
+-------------------
+
+The bank's RTL, scripts and constraints did not change, and its layouts came
+out with the figures of release 1.3 at both grades. The cluster was laid out
+again from its new netlist by the same flow. A first trial build of each grade
+(commit 1c4e5c6) gave +30.4 ps setup and +10.4 ps hold at 1.0 GHz and +30.9
+and +11.1 ps at 1.1 GHz after the recovery stage, and the 1.0 GHz cluster read
+298.32 mW at the workload in a sign-off run of that build, under the goal of
+298.4 mW. Revision B's cluster ECO mapped and simulated the patch on the new
+layouts (``eco: simulation of 512 patterns ... matches revision B at 21987
+endpoints``) with 116 spares.
+
+Two builds from clean checkouts of commit 1c4e5c6 made the layouts of both
+grades (``PNR_THREADS=4``), which were those of the trial builds byte for byte.
+The checkouts then took the bench commits. ``make signoff`` at commit bc758a1
+stopped at the bank: the gate-level runs from seed 3 and from all ones failed at
+time zero on the egress buffer's ``stored <= 64`` assertion, because the
+simulator took the bench's first clock assignment as a falling edge and judged
+the random start state before the reset. Commit f4bfe3a declares the clocks low,
+and every step of both grades' ``make signoff`` then ran at f4bfe3a on the same
+builds, revision A's steps and revision B's in two chains side by side
+(``SIGNOFF_CORES=4``, ``--record``), with CI beside them. Excerpts are in
+``runs/signoff/f4bfe3a/``.
+
+======================  ============  ===========  ==========  ===============
+level                   sign-off      setup (SS)   hold (FF)   power
+======================  ============  ===========  ==========  ===============
+bank, 1.0 GHz           PASS          +32.2 ps     +11.4 ps    66.488 mW
+cluster, 1.0 GHz        PASS          +30.6 ps     +10.3 ps    298.32 mW
+bank B, 1.0 GHz         PASS          +4.6 ps      +11.4 ps    66.484 mW
+cluster B, 1.0 GHz      PASS          +30.2 ps     +9.6 ps     298.33 mW
+bank, 1.1 GHz           PASS          +32.3 ps     +5.8 ps     72.950 mW
+cluster, 1.1 GHz        PASS          +31.2 ps     +5.8 ps     327.34 mW
+bank B, 1.1 GHz         PASS          +28.8 ps     +5.6 ps     72.947 mW
+cluster B, 1.1 GHz      PASS          +28.3 ps     +6.2 ps     327.35 mW
+======================  ============  ===========  ==========  ===============
+
+Every own check passed on both revisions of the 1.0 GHz grade: flat timing
++30.8 ps setup and +10.4 ps hold in func mode (revision B +4.1 ps setup), the
+clock check 473.6 ps of insertion and 90.0 ps of skew at the slow corner, 662
+hold buffers in the top, XOR through V0 equal on both levels. At 1.1 GHz every
+own check passed but flat timing, which in both revisions and both modes reads
+-0.7 ps of hold at the fast corner on one path::
+
+    flat timing func: fast setup WNS 234.1 ps, TNS 0.0 ps, hold WNS -0.7 ps, 1 failing endpoints
+    u_bank3/u_valid.valid[680]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)  341.25  340.52   -0.73 (VIOLATED)
+
+It is a shift path inside bank 3, which the bank's own sign-off holds at +5.8
+ps; read flat, the bank's tree sees the top's clock slew at its pin rather than
+the bank's own constraint, and the new top's tree moved that slew. The 1.1 GHz
+skew is 99.0 ps against the limit of 100 ps, with 515.8 ps of insertion. Neither
+was mended: a change to the 1.1 GHz cluster's layout would have needed both of
+its sign-off runs again.
+
+``signoff lock`` then failed at f4bfe3a: the bench commits had changed the
+reference model, which is locked. Commit ad0d37c restores the model file as
+locked and moves the waiting moves into a class of the bench that extends the
+model; a first version of the class inside the bench module made the bench's
+compile take seven and a half minutes instead of about one, so it stands at the
+file's top level. The twelve runs pass, and ``signoff lock`` gives LOCK PASS.
+Commit ad0d37c changes no input of a layout stage, so the layouts, the own
+checks and the hand-off views above are those of commit ad0d37c too. All eight
+sign-off runs were made again at ad0d37c on the same builds (below).
