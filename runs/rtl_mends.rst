@@ -182,5 +182,25 @@ model; a first version of the class inside the bench module made the bench's
 compile take seven and a half minutes instead of about one, so it stands at the
 file's top level. The twelve runs pass, and ``signoff lock`` gives LOCK PASS.
 Commit ad0d37c changes no input of a layout stage, so the layouts, the own
-checks and the hand-off views above are those of commit ad0d37c too. All eight
+checks and the hand-off views above are those of commit ad0d37c too. The
 sign-off runs were made again at ad0d37c on the same builds (below).
+
+Sign-off of commit ad0d37c
+--------------------------
+
+The sign-off steps ran again at ad0d37c on the same two builds, in the same two
+chains a grade (``SIGNOFF_CORES=4``, ``--record``). The four bank
+configurations gave SIGNOFF PASS with the figures of f4bfe3a (excerpts in
+``runs/signoff/ad0d37c/``), and their static drop reads 0.49% at 1.0 GHz and
+0.38% at 1.1 GHz. The cluster runs did not finish within the session. The two
+revision B cluster runs were stopped first, to give the machine to revision
+A's, then the 1.1 GHz one, and the 1.0 GHz one was still in its drc and
+mutants checks when the session ended. Before they stopped, the 1.0 GHz
+cluster's run had passed every check but drc, mutants, lock and the level and
+goal checks that follow them (its bench 16 of 16, gatesim 24 of 24, coverage,
+equivalence, crossings, slack, power); the 1.1 GHz cluster's had passed bench
+and coverage among 23 checks, revision B's 1.0 GHz cluster its bench among 16,
+and revision B's 1.1 GHz cluster 16 checks before its bench. So the clusters'
+SIGNOFF PASS stands at f4bfe3a, and at ad0d37c only for the banks.
+``runs/signoff.csv`` holds the figures of the last run of each configuration:
+the banks' of ad0d37c and the clusters' of f4bfe3a.

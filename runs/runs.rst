@@ -1219,3 +1219,23 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 19,051
      - ``rtl_mends.rst``
+   * - sign-off steps at ad0d37c (bench class over the locked model), same builds
+     - bank
+     - sign-off, SIGNOFF PASS at both grades in both revisions
+     - +32.2
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``rtl_mends.rst``
+   * - sign-off steps at ad0d37c, same builds
+     - cluster
+     - sign-off runs stopped or unfinished at the session's end; the 1.0 GHz run passed all but drc, mutants and the checks after them
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_mends.rst``

@@ -71,67 +71,67 @@ agg_cluster,bench_cycles,12184
 agg_cluster,bench_evict_records_per_kcycle,1000
 agg_cluster,bench_ingest_samples_per_kcycle,2014
 agg_cluster,bench_watermark_wait_cycles,0
-agg_cluster,cell_area_um2,3141.68
+agg_cluster,cell_area_um2,3161.88
 agg_cluster,core_area_um2,86268.8
 agg_cluster,die_area_um2,142266
 agg_cluster,excepted_endpoints,1320
 agg_cluster,exceptions,8
-agg_cluster,hold_slack_ns,0.010565
+agg_cluster,hold_slack_ns,0.010251
 agg_cluster,max_delays_ns,1
 agg_cluster,period_ns,1
-agg_cluster,power_mw,298.198
-agg_cluster,setup_slack_ns,0.033581
-agg_cluster,synth_cells,11486
-agg_cluster,timed_endpoints,22354
-agg_cluster,wire_length_um,440244
+agg_cluster,power_mw,298.324
+agg_cluster,setup_slack_ns,0.030626
+agg_cluster,synth_cells,11620
+agg_cluster,timed_endpoints,22416
+agg_cluster,wire_length_um,432540
 agg_cluster_1100,bench_cycles,12257
 agg_cluster_1100,bench_evict_records_per_kcycle,1000
 agg_cluster_1100,bench_ingest_samples_per_kcycle,2014
 agg_cluster_1100,bench_watermark_wait_cycles,0
-agg_cluster_1100,cell_area_um2,3109.9
+agg_cluster_1100,cell_area_um2,3160.91
 agg_cluster_1100,core_area_um2,86268.8
 agg_cluster_1100,die_area_um2,142266
 agg_cluster_1100,excepted_endpoints,1320
 agg_cluster_1100,exceptions,8
-agg_cluster_1100,hold_slack_ns,0.010681
+agg_cluster_1100,hold_slack_ns,0.0058
 agg_cluster_1100,max_delays_ns,0.909
 agg_cluster_1100,period_ns,0.909
-agg_cluster_1100,power_mw,327.084
-agg_cluster_1100,setup_slack_ns,0.032376
-agg_cluster_1100,synth_cells,11480
-agg_cluster_1100,timed_endpoints,22354
-agg_cluster_1100,wire_length_um,431114
+agg_cluster_1100,power_mw,327.336
+agg_cluster_1100,setup_slack_ns,0.031222
+agg_cluster_1100,synth_cells,11764
+agg_cluster_1100,timed_endpoints,22416
+agg_cluster_1100,wire_length_um,435060
 agg_cluster_1100_revb,bench_cycles,12257
 agg_cluster_1100_revb,bench_evict_records_per_kcycle,1000
 agg_cluster_1100_revb,bench_ingest_samples_per_kcycle,2014
 agg_cluster_1100_revb,bench_watermark_wait_cycles,0
-agg_cluster_1100_revb,cell_area_um2,3109.9
+agg_cluster_1100_revb,cell_area_um2,3160.91
 agg_cluster_1100_revb,core_area_um2,86268.8
 agg_cluster_1100_revb,die_area_um2,142266
 agg_cluster_1100_revb,excepted_endpoints,1324
 agg_cluster_1100_revb,exceptions,8
-agg_cluster_1100_revb,hold_slack_ns,0.010681
+agg_cluster_1100_revb,hold_slack_ns,0.006211
 agg_cluster_1100_revb,max_delays_ns,0.909
 agg_cluster_1100_revb,period_ns,0.909
-agg_cluster_1100_revb,power_mw,327.096
-agg_cluster_1100_revb,setup_slack_ns,0.02696
-agg_cluster_1100_revb,synth_cells,11512
-agg_cluster_1100_revb,timed_endpoints,22380
-agg_cluster_1100_revb,wire_length_um,432525
+agg_cluster_1100_revb,power_mw,327.352
+agg_cluster_1100_revb,setup_slack_ns,0.028306
+agg_cluster_1100_revb,synth_cells,11561
+agg_cluster_1100_revb,timed_endpoints,22442
+agg_cluster_1100_revb,wire_length_um,436408
 agg_cluster_revb,bench_cycles,12184
 agg_cluster_revb,bench_evict_records_per_kcycle,1000
 agg_cluster_revb,bench_ingest_samples_per_kcycle,2014
 agg_cluster_revb,bench_watermark_wait_cycles,0
-agg_cluster_revb,cell_area_um2,3141.68
+agg_cluster_revb,cell_area_um2,3161.88
 agg_cluster_revb,core_area_um2,86268.8
 agg_cluster_revb,die_area_um2,142266
 agg_cluster_revb,excepted_endpoints,1324
 agg_cluster_revb,exceptions,8
-agg_cluster_revb,hold_slack_ns,0.010574
+agg_cluster_revb,hold_slack_ns,0.009566
 agg_cluster_revb,max_delays_ns,1
 agg_cluster_revb,period_ns,1
-agg_cluster_revb,power_mw,298.205
-agg_cluster_revb,setup_slack_ns,0.032297
-agg_cluster_revb,synth_cells,11522
-agg_cluster_revb,timed_endpoints,22380
-agg_cluster_revb,wire_length_um,441625
+agg_cluster_revb,power_mw,298.334
+agg_cluster_revb,setup_slack_ns,0.030229
+agg_cluster_revb,synth_cells,11592
+agg_cluster_revb,timed_endpoints,22442
+agg_cluster_revb,wire_length_um,434130
