@@ -244,7 +244,9 @@ set flow(hold_margin) 5
 # counts their budgets from the mean arrival over the banks' flops too. On the
 # 2.5:1 outline the ingest registers met hold by 10.9 ps in the ECO and missed
 # it by 3.8 ps flat without it, and a 20 ps margin on every path took 2,249
-# more hold buffers.
+# more hold buffers. The scan inputs are input ports like the others: at 1.1
+# GHz, without that margin, the shift path from scan_in[13] into bank 3 met
+# hold by 5.8 ps in the cluster's sign-off and missed it by 0.7 ps flat.
 set flow(eco_hold_margin) 10
 set flow(eco_port_hold_margin) 10
 
@@ -255,10 +257,14 @@ set flow(eco_port_hold_margin) 10
 # The ECO repairs the counter with that much more in hand, and the recovery
 # stage leaves its cells as they are.
 set flow(eco_patch_paths) {u_reg_core.u_late_count.value* 65}
-set flow(eco_port_hold_ports) {
-  clk_core {s_axis_* wm_bucket* m_axis_tready}
-  clk_reg  {reg_*}
+# Chains 0 to 19 shift on clk_core and chain 20 on clk_reg.
+set core_scan_inputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
 }
+set flow(eco_port_hold_ports) [list \
+  clk_core [concat {s_axis_* wm_bucket* m_axis_tready} $core_scan_inputs] \
+  clk_reg  {reg_* scan_in[20]}]
 
 # Hold buffers of the top's own cells, at most (make check-hold-buffers)
 set flow(hold_buffer_limit) 1500
