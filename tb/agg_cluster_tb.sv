@@ -1966,6 +1966,35 @@ module agg_cluster_tb;
     reset_beside_transfer(1, serve - 3, serve, 8);
   endtask
 
+  // Whether SAMPLE_COUNT and LATE_COUNT read after a clear fit the counts since
+  // one entry of the history: the entries from the last one before from_cycle
+  // up to to_cycle, each a cycle in which the clear may have acted
+  function automatic void match_history(logic [31:0] samples_read, logic [31:0] late_read,
+                                        longint from_cycle, longint to_cycle,
+                                        output bit samples_matched, output bit late_matched);
+    samples_matched = 0;
+    late_matched = 0;
+    foreach (history[i]) begin
+      if (i + 1 < history.size() && history[i + 1].cycle < from_cycle)
+        continue;
+      if (history[i].cycle > to_cycle)
+        continue;
+      if (samples_read == 32'(model.samples_counted - history[i].samples))
+        samples_matched = 1;
+      if (late_read == 32'(model.late_counted - history[i].late))
+        late_matched = 1;
+    end
+  endfunction
+
+  // Counter bases after a clear, from the two counters read since it
+  function automatic void rebase_after_clear(logic [31:0] samples_read, logic [31:0] late_read);
+    counter_base[0] = model.samples_counted - longint'(samples_read);
+    counter_base[1] = model.late_counted - longint'(late_read);
+    for (int index = 2; index < 7; index++)
+      counter_base[index] = counter_image(index);
+    counter_base[7] = model.full_least;
+  endfunction
+
   task automatic clear_during_traffic();
     logic [63:0] records[$];
     longint start_cycle;
@@ -1997,29 +2026,14 @@ module agg_cluster_tb;
 
     // The clear took effect in some core cycle of the transfer, so each counter
     // holds the events after one acceptance inside that window.
-    samples_matched = 0;
-    late_matched = 0;
-    foreach (history[i]) begin
-      if (i + 1 < history.size() && history[i + 1].cycle < start_cycle - 16)
-        continue;
-      if (history[i].cycle > ack_cycle)
-        continue;
-      if (samples_read == 32'(model.samples_counted - history[i].samples))
-        samples_matched = 1;
-      if (late_read == 32'(model.late_counted - history[i].late))
-        late_matched = 1;
-    end
+    match_history(samples_read, late_read, start_cycle - 16, ack_cycle, samples_matched, late_matched);
     if (!samples_matched)
       fail($sformatf("SAMPLE_COUNT after a clear during traffic reads %0d, which fits no cycle of the transfer",
                      samples_read));
     if (!late_matched)
       fail($sformatf("LATE_COUNT after a clear during traffic reads %0d, which fits no cycle of the transfer",
                      late_read));
-    counter_base[0] = model.samples_counted - longint'(samples_read);
-    counter_base[1] = model.late_counted - longint'(late_read);
-    for (int index = 2; index < 7; index++)
-      counter_base[index] = counter_image(index);
-    counter_base[7] = model.full_least;
+    rebase_after_clear(samples_read, late_read);
     check_counters("after clear during traffic", values);
   endtask
 
@@ -2611,23 +2625,16 @@ module agg_cluster_tb;
       fail($sformatf("%s: SAMPLE_COUNT %0d and LATE_COUNT %0d, expected %0d and %0d, so the clear acted after the reset",
                      where, samples_read, late_read, model.samples_counted, model.late_counted));
     if (!after_serve) begin
-      foreach (history[i]) begin
-        if (history[i].cycle > reg_last_ack_cycle)
-          continue;
-        if (samples_read == 32'(model.samples_counted - history[i].samples))
-          samples_matched = 1;
-        if (late_read == 32'(model.late_counted - history[i].late))
-          late_matched = 1;
-      end
+      bit samples_fit;
+      bit late_fit;
+      match_history(samples_read, late_read, 0, reg_last_ack_cycle, samples_fit, late_fit);
+      samples_matched |= samples_fit;
+      late_matched |= late_fit;
       if (!samples_matched || !late_matched)
         fail($sformatf("%s: SAMPLE_COUNT %0d and LATE_COUNT %0d fit no cycle of the clear up to its acknowledge",
                        where, samples_read, late_read));
     end
-    counter_base[0] = model.samples_counted - longint'(samples_read);
-    counter_base[1] = model.late_counted - longint'(late_read);
-    for (int index = 2; index < 7; index++)
-      counter_base[index] = counter_image(index);
-    counter_base[7] = model.full_least;
+    rebase_after_clear(samples_read, late_read);
     check_counters(where, values);
   endtask
 
