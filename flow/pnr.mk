@@ -345,6 +345,26 @@ check-recover-bad: $(PNR_BUILD)/agg_bank/eco.odb $(PNR_COMMON) flow/lib/recover.
 	  { echo "recovery left its outputs under their own names"; exit 1; }
 	@echo "recovery failed on the level that lost its setup margin"
 
+# The recovery stage must fail on the bank when a pin is over a slew limit on
+# its extracted wires: the case sets a limit that the routed bank cannot meet
+# just before the stage's last check.
+RECOVER_SLEW_BAD := tests/cases/recover_slew_bad
+RECOVER_SLEW_BAD_DIR := $(PNR_BUILD)/agg_bank/recover_slew_bad
+
+.PHONY: check-recover-slew-bad
+check-recover-slew-bad: $(PNR_BUILD)/agg_bank/eco.odb $(PNR_COMMON) flow/lib/recover.tcl
+	$(pnr_check_tool)
+	@rm -rf $(RECOVER_SLEW_BAD_DIR)
+	@mkdir -p $(RECOVER_SLEW_BAD_DIR)
+	cp $(PNR_BUILD)/agg_bank/eco.odb $(PNR_BUILD)/agg_bank/eco.spef $(RECOVER_SLEW_BAD_DIR)/
+	$(call pnr_faulty_case,FLOW_LEVEL=agg_bank FLOW_OUT=$(RECOVER_SLEW_BAD_DIR) FLOW_NETLIST=$(BANK_NETLIST) FLOW_SDC=$(BANK_SDC) \
+	  FLOW_LIBS=$(PNR_LIBS) FLOW_BLOCKS=$(PNR_BUILD) FLOW_THREADS=$(PNR_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_MUTATE=$(RECOVER_SLEW_BAD)/mutate.tcl $(PNR) $(PNR_ARGS) -log $(RECOVER_SLEW_BAD_DIR)/recover.log flow/lib/recover.tcl, \
+	  $(RECOVER_SLEW_BAD_DIR)/recover.log,$(RECOVER_SLEW_BAD)/expected.txt,recovery,a pin over its slew limit,-qF)
+	@test ! -e $(RECOVER_SLEW_BAD_DIR)/recover.odb -a ! -e $(RECOVER_SLEW_BAD_DIR)/final.def || \
+	  { echo "recovery left its outputs under their own names"; exit 1; }
+	@echo "recovery failed on the level with a pin over its slew limit"
+
 # Static drop of the routed levels by analyze_power_grid, with vectorless
 # activity at the typical corner. The cluster takes each bank's total power
 # from the bank's own run.

@@ -455,6 +455,69 @@ if {$restored > 0} {
   save_stage recover
 }
 
+# Slew and load on the extracted wires, with scan_mode freed as for the repair.
+# The repair above reads the wires before legalization and routing, and cells
+# that the case analysis leaves untimed have no slack to keep their size: at
+# 1.0 GHz a buffer of scan_mode went from BUFx3 to BUFx2, and once its net was
+# routed anew the inverter behind it drove 322 ps against the 320 ps limit
+# (sign-off read 327 ps at the next load). Where a net is over a limit here,
+# a second repair with the same margins is legalized and routed like the first.
+proc electrical_violations {name} {
+  unset_case_analysis [get_ports scan_mode]
+  report_check_types -max_slew -max_capacitance -violators > $::out_dir/$name.electrical.rpt
+  set_case_analysis 0 [get_ports scan_mode]
+  set channel [open $::out_dir/$name.electrical.rpt]
+  set count [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+
+set over [electrical_violations recover_extracted]
+puts "recover: $over pins over a slew or load limit on extracted wires"
+if {$over > 0} {
+  set round_masters {}
+  set round_origins {}
+  foreach inst [$block getInsts] {
+    dict set round_masters [$inst getName] [[$inst getMaster] getName]
+    dict set round_origins [$inst getName] [$inst getOrigin]
+  }
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_mode]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_mode]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_masters $name] && [dict get $round_masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set touched {}
+  foreach inst $changed {
+    add_signal_nets touched $inst
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_origins $name] && [dict get $round_origins $name] ne [$inst getOrigin]} {
+      add_signal_nets touched $inst
+    }
+  }
+  puts "recover: second repair of slew and load, [llength $changed] new or resized cells, [dict size $touched] touched nets"
+  reroute_nets recover $touched
+  read_extraction recover $corners
+}
+
 report_recovery recover
 
 # The stage fails if setup by the constraints ends under the margin, or under
@@ -468,6 +531,14 @@ if {$setup_after < $check_goal} {
 set hold_after [worst_slack -min -corner fast]
 if {$hold_after < 0} {
   lappend faults [format "hold WNS %.1f ps at fast" $hold_after]
+}
+# A test case may plant a fault here (FLOW_MUTATE)
+if {[info exists ::env(FLOW_MUTATE)]} {
+  source $::env(FLOW_MUTATE)
+}
+set over [electrical_violations recover]
+if {$over > 0} {
+  lappend faults "$over pins over a slew or load limit on extracted wires"
 }
 finish_stage recover $faults
 file copy -force $out_dir/recover.def $out_dir/final.def
