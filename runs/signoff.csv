@@ -76,14 +76,14 @@ agg_cluster,core_area_um2,86268.8
 agg_cluster,die_area_um2,142266
 agg_cluster,excepted_endpoints,1320
 agg_cluster,exceptions,8
-agg_cluster,hold_slack_ns,0.010251
+agg_cluster,hold_slack_ns,0.010486
 agg_cluster,max_delays_ns,1
 agg_cluster,period_ns,1
-agg_cluster,power_mw,298.324
-agg_cluster,setup_slack_ns,0.030626
+agg_cluster,power_mw,298.323
+agg_cluster,setup_slack_ns,0.031645
 agg_cluster,synth_cells,11620
 agg_cluster,timed_endpoints,22416
-agg_cluster,wire_length_um,432540
+agg_cluster,wire_length_um,432488
 agg_cluster_1100,bench_cycles,12257
 agg_cluster_1100,bench_evict_records_per_kcycle,1000
 agg_cluster_1100,bench_ingest_samples_per_kcycle,2014
@@ -127,11 +127,11 @@ agg_cluster_revb,core_area_um2,86268.8
 agg_cluster_revb,die_area_um2,142266
 agg_cluster_revb,excepted_endpoints,1324
 agg_cluster_revb,exceptions,8
-agg_cluster_revb,hold_slack_ns,0.009566
+agg_cluster_revb,hold_slack_ns,0.010486
 agg_cluster_revb,max_delays_ns,1
 agg_cluster_revb,period_ns,1
 agg_cluster_revb,power_mw,298.334
-agg_cluster_revb,setup_slack_ns,0.030229
+agg_cluster_revb,setup_slack_ns,0.031527
 agg_cluster_revb,synth_cells,11592
 agg_cluster_revb,timed_endpoints,22442
-agg_cluster_revb,wire_length_um,434130
+agg_cluster_revb,wire_length_um,434082
