@@ -204,3 +204,106 @@ and revision B's 1.1 GHz cluster 16 checks before its bench. So the clusters'
 SIGNOFF PASS stands at f4bfe3a, and at ad0d37c only for the banks.
 ``runs/signoff.csv`` holds the figures of the last run of each configuration:
 the banks' of ad0d37c and the clusters' of f4bfe3a.
+
+Scan inputs' hold margin in the cluster's ECO
+---------------------------------------------
+
+The 1.1 GHz flat timing miss was a port path: the cluster's ``scan_in[13]``
+feeds bank 3's ``scan_in[1]``, which goes through one buffer to the scan input
+of ``u_valid.valid[680]``. The cluster's sign-off, which times the bank by its
+view, read the path at +5.8 ps (its worst hold), and flat timing at -0.7 ps.
+Flat timing counts an input port's budget from the mean clock arrival over the
+banks' flops too, which lies later than the mean over the top's flops alone, so
+the cluster's ECO gives input ports 10 ps more hold margin than other paths;
+its list of ports held only the functional inputs (``s_axis_*``, ``wm_bucket``,
+``m_axis_tready`` and ``reg_*``). Commit 705d7ce adds the scan inputs, chains 0
+to 19 under ``clk_core`` and chain 20 under ``clk_reg``. The level's settings
+are an input of every stage, so both grades' clusters were laid out again from
+the floorplan. A first try had named ``scan_in*`` under ``clk_core``, which
+also caught chain 20, a ``clk_reg`` input; it read +26.1 ps of setup and +9.2
+ps of hold at 1.1 GHz, and was not kept. Flat timing of the clusters of
+commit 705d7ce (slow-corner setup and fast-corner hold, ps):
+
+=========  ========================  ========================  =====================
+grade      func, commit f4bfe3a      func, commit 705d7ce      scan, commit 705d7ce
+=========  ========================  ========================  =====================
+1.0 GHz    +30.8 / +10.4             +30.6 / +10.5             +286.6 / +10.5
+1.1 GHz    +30.9 / -0.7              +30.3 / +10.9             +203.5 / +10.9
+=========  ========================  ========================  =====================
+
+The ECO inserted 68 hold buffers in the 1.0 GHz cluster and 47 in the 1.1 GHz
+one.
+
+Slew on the scan_mode tree after the recovery
+---------------------------------------------
+
+The sign-off runs of commit 15fb051 (the first two commits above and a bench
+commit that puts two repeated blocks of the bench into two functions) failed
+the 1.0 GHz cluster's electrical check in both revisions: four pins over the
+320 ps slew limit at the slow corner, worst ``load_slew7212/A`` at 327.3 ps.
+The net is driven by an inverter of ``scan_mode``. The flow holds
+``scan_mode`` at 0, so the timer gives that tree no slack; the recovery took
+its buffer ``load_slew6367`` from BUFx3 to BUFx2, and its slew repair, which
+frees ``scan_mode``, ran before the moved cells' nets were routed anew. On the
+new wires the inverter's input slew rose to 148 ps and its output to 322 ps.
+The flow read the same pins over the limit once ``scan_mode`` was freed (327.1
+ps against sign-off's 327.3 ps), but its stage checks read only setup and hold.
+
+Commit ffdab6f checks slew and load on the extracted wires at the end of the
+recovery, with ``scan_mode`` freed, and where a pin is over a limit repairs
+them a second time with the first repair's margins, legalized and routed in
+the same way; the stage fails if a pin is still over. On the 1.0 GHz cluster
+the second repair resized 3 cells and rerouted 6 nets, and the stage then read
+no pin over a limit, +30.6 ps setup, +10.5 ps hold and 17.838 mW of logic
+power. The banks of both grades and the 1.1 GHz cluster had no pin over a limit
+there, so their recovery wrote the same outputs and no later stage ran again. A
+faulty case, ``make check-recover-slew-bad``, plants a 20 ps slew limit on the
+bank before the stage's last check, and the stage failed as it should (61,968
+pins over).
+
+Sign-off of commit ffdab6f
+--------------------------
+
+Both builds took commits 705d7ce to ffdab6f. The steps of ``make signoff`` ran
+at 15fb051 first: the four bank configurations and the 1.1 GHz clusters gave
+SIGNOFF PASS, and the 1.0 GHz clusters failed the electrical check (above),
+whose runs were then stopped. At ffdab6f the 1.0 GHz build ran every step of
+``make signoff`` again, in four chains (cluster and own checks, revision B,
+bank, bank revision B). At 1.1 GHz the recovery of ffdab6f wrote the same
+outputs (its stage records equal those of 705d7ce, and no later stage ran), and
+every step of ``make signoff-1100`` ran again on it in the same four chains,
+since the records of the 15fb051 runs were not kept. All eight
+configurations gave SIGNOFF PASS (excerpts in ``runs/signoff/ffdab6f/``):
+
+======================  ============  ===========  ==========  ===============
+configuration           verdict       setup at SS  hold at FF  power, workload
+======================  ============  ===========  ==========  ===============
+bank, 1.0 GHz           PASS          +32.2 ps     +11.4 ps    66.488 mW
+cluster, 1.0 GHz        PASS          +31.6 ps     +10.5 ps    298.32 mW
+bank B, 1.0 GHz         PASS          +4.6 ps      +11.4 ps    66.484 mW
+cluster B, 1.0 GHz      PASS          +31.5 ps     +10.5 ps    298.33 mW
+bank, 1.1 GHz           PASS          +32.3 ps     +5.8 ps     72.950 mW
+cluster, 1.1 GHz        PASS          +30.4 ps     +10.9 ps    327.34 mW
+bank B, 1.1 GHz         PASS          +28.8 ps     +5.6 ps     72.947 mW
+cluster B, 1.1 GHz      PASS          +30.2 ps     +10.9 ps    327.36 mW
+======================  ============  ===========  ==========  ===============
+
+Every own check passed on both revisions at 1.0 GHz: flat timing +30.6 ps
+setup and +10.5 ps hold in func mode, the clock check 474.1 ps of insertion
+and 89.7 ps of skew at the slow corner, 662 hold buffers in the top, XOR
+through V0 equal on both levels, 59 of the bank's 588 spare cells and 116 of
+the cluster's 770 used by revision B. At 1.1 GHz every own check passed but
+the clock check at the slow corner, whose skew reads 102.5 ps in revision A and
+103.4 ps in revision B against 100 ps; on the layout of commit 1c4e5c6 it read
+99.0 ps. In revision A, whose chain stops the clock check at its first
+failure, the typical and fast corners were run by their own make targets:
+86.0 and 77.7 ps, both passing. The latest sink is ``u_bank2/spare_38_1`` at 519.0 ps and the earliest
+a bitmap SRAM of bank 0 at 416.6 ps. The trunk reaches the bank pins at 288.9,
+297.7, 318.0 and 304.7 ps (banks 0 to 3), 29.1 ps apart, where the tree
+builder's estimate had put them 15.3 ps apart against targets 24.9 ps apart
+(the head lags: bank 0 15 ps ahead of its heads, bank 2 10 ps after). Inside a
+bank the sinks spread 73.3 ps from the earliest SRAM to the latest flop. A
+trial on the layout that gave bank 2's two-buffer chain larger buffers moved
+its pin by 2.7 ps at best (BUFx6f); a chain of one buffer fewer, or smaller
+head lags at 1.1 GHz, would mend it at the cost of the plan's lags, and was not
+tried.

@@ -1239,3 +1239,93 @@ markers after detailed routing. Records give the report lines behind each row.
      -
      -
      - ``rtl_mends.rst``
+   * - cluster ECO with the scan inputs' port margin (705d7ce), 1.0 GHz
+     - cluster
+     - recovery stage; flat timing +30.6 / +10.5 ps
+     - +30.6
+     - 0
+     - +10.5
+     -
+     -
+     - 18,550
+     - ``rtl_mends.rst``
+   * - cluster ECO with the scan inputs' port margin (705d7ce), 1.1 GHz
+     - cluster
+     - recovery stage; flat timing +30.3 / +10.9 ps (-0.7 ps hold before)
+     - +30.3
+     - 0
+     - +10.9
+     -
+     -
+     - 18,649
+     - ``rtl_mends.rst``
+   * - make signoff steps at 15fb051, 1.0 GHz
+     - cluster
+     - sign-off electrical FAIL in both revisions (4 pins of the scan_mode tree over the 320 ps slew limit, worst 327.3 ps); runs stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at 15fb051
+     - bank, cluster
+     - SIGNOFF PASS in both revisions; own clock check FAIL (skew 102.5 and 103.4 ps against 100 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rtl_mends.rst``
+   * - recovery with the second slew repair (ffdab6f), 1.0 GHz
+     - cluster
+     - recovery stage; 0 pins over a slew or load limit, 3 cells resized
+     - +30.6
+     - 0
+     - +10.5
+     -
+     -
+     - 18,550
+     - ``rtl_mends.rst``
+   * - make signoff steps at ffdab6f
+     - bank
+     - sign-off, SIGNOFF PASS in both revisions
+     - +32.2
+     - 0
+     - +11.4
+     -
+     - 0
+     - 16,529
+     - ``rtl_mends.rst``
+   * - make signoff steps at ffdab6f
+     - cluster
+     - sign-off, SIGNOFF PASS in both revisions; every own check PASS
+     - +31.6
+     - 0
+     - +10.5
+     -
+     - 0
+     - 18,958
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at ffdab6f
+     - bank
+     - sign-off, SIGNOFF PASS in both revisions
+     - +32.3
+     - 0
+     - +5.8
+     -
+     - 0
+     - 16,380
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at ffdab6f
+     - cluster
+     - sign-off, SIGNOFF PASS in both revisions; own clock check FAIL (skew 102.5 and 103.4 ps against 100 ps), every other own check PASS
+     - +30.4
+     - 0
+     - +10.9
+     -
+     - 0
+     - 19,057
+     - ``rtl_mends.rst``
