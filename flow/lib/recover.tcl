@@ -362,6 +362,33 @@ foreach inst $kept {
   $inst setDoNotTouch 0
 }
 
+# Legalizes every cell but those in the list, which are locked for the run
+# and released after it, so that the routed wires still reach them
+proc legalize_around {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets of the given cells and of every cell that left its origin
+proc nets_to_reroute {cells origins} {
+  set touched {}
+  foreach inst $cells {
+    add_signal_nets touched $inst
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $origins $name] && [dict get $origins $name] ne [$inst getOrigin]} {
+      add_signal_nets touched $inst
+    }
+  }
+  return $touched
+}
+
 # Changes by kind. A swap between thresholds keeps the footprint and its
 # wires. A new size or a new cell is legalized with every other cell locked.
 set swaps {}
@@ -378,13 +405,11 @@ foreach inst [$block getInsts] {
   set before [dict get $masters $name]
   if {$before eq $master} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   } elseif {[cell_kind $before] eq [cell_kind $master]} {
     dict incr swaps "[cell_vt $before] to [cell_vt $master]"
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   } else {
@@ -397,22 +422,10 @@ dict for {kind count} $swaps {
 }
 puts "recover: [llength $resized] resized cells, [llength $added] new cells, $removed removed cells"
 
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_around $locked
 
 # Nets of the moved, resized and new cells are routed anew
-set touched {}
-foreach inst [concat $resized $added] {
-  add_signal_nets touched $inst
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $origins $name] && [dict get $origins $name] ne [$inst getOrigin]} {
-    add_signal_nets touched $inst
-  }
-}
+set touched [nets_to_reroute [concat $resized $added] $origins]
 puts "recover: [dict size $touched] touched nets"
 reroute_nets recover $touched
 
@@ -492,27 +505,14 @@ if {$over > 0} {
     set name [$inst getName]
     if {[dict exists $round_masters $name] && [dict get $round_masters $name] eq [[$inst getMaster] getName]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
     } else {
       lappend changed $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set touched {}
-  foreach inst $changed {
-    add_signal_nets touched $inst
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $round_origins $name] && [dict get $round_origins $name] ne [$inst getOrigin]} {
-      add_signal_nets touched $inst
-    }
-  }
+  legalize_around $locked
+  set touched [nets_to_reroute $changed $round_origins]
   puts "recover: second repair of slew and load, [llength $changed] new or resized cells, [dict size $touched] touched nets"
   reroute_nets recover $touched
   read_extraction recover $corners
