@@ -307,3 +307,10 @@ trial on the layout that gave bank 2's two-buffer chain larger buffers moved
 its pin by 2.7 ps at best (BUFx6f); a chain of one buffer fewer, or smaller
 head lags at 1.1 GHz, would mend it at the cost of the plan's lags, and was not
 tried.
+
+Commit 479a7ac then put the legalization around locked cells and the choice of
+nets to route anew into two procedures of the recovery stage, which its first
+and second repairs share. Rerun on both builds, the recovery of the banks and
+the clusters of both grades wrote the same outputs as at ffdab6f (equal stage
+records), the 1.0 GHz cluster's second repair again resizing 3 cells and
+rerouting 6 nets, and ``make check-recover-slew-bad`` failed the stage again.
