@@ -209,6 +209,15 @@ set flow(bank_clock_insertion) 188
 set flow(bank_head_lag) {u_bank0 -15 u_bank2 10}
 set flow(bank_head_pattern) {^u_merge\.g_bank\\?\[(\d+)\\?\]\.u_head\.}
 
+# Routed, the bank pins may stand at most 20 ps apart at the slow corner, or
+# the ECO stage slows the early banks' chains by threshold voltage. A bank's
+# own sinks, from its earliest SRAM clock pin to its latest flop, spread over
+# 74.9 ps (1.0 GHz) and 73.3 ps (1.1 GHz) in the flat clock check, which
+# leaves 25 ps of the 100 ps skew to the pins, and 5 ps of it is kept for the
+# recovery and for flat timing.
+set flow(bank_pin_spread) 20
+set flow(bank_pin_vts) {L R}
+
 # Egress SRAM clock pins run 10 ps ahead of the flops, from a tree net within
 # 100 um of the column, or within 200 or 300 um where every nearer net
 # arrives late (SRAMs 2 and 3 ran 2 to 5 ps after the flops' mean at release

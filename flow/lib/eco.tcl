@@ -156,6 +156,99 @@ foreach item $size_nets {
     [$net getName] $slew $slew_aim [$inst getName] $before [[$inst getMaster] getName] [net_slew $net]]
 }
 
+# Bank clock pins
+#
+# The tree stage aims each bank pin's delay chain on estimated wires, and
+# routing shifts the pins unequally. On the 1.1 GHz cluster they stood 15.3 ps
+# apart at the tree and 29.1 ps apart routed, and with a bank's own sinks 73.3
+# ps apart the flat skew read 102.5 ps. Where the routed pins spread over
+# flow(bank_pin_spread), each bank under that bound from the latest pin takes
+# a slower threshold voltage on the first one or more buffers of its chain.
+# The swap keeps the footprint and the pins, so the wires stay as routed. Of
+# the choices that keep the pin no later than the latest, the earliest that
+# reaches the bound is taken, or else the latest.
+proc bank_pin_arrivals {banks} {
+  return [lmap bank $banks {clock_arrival $bank/clk_core}]
+}
+
+proc chain_slew {pin insts} {
+  set slew [net_slew [$pin getNet]]
+  foreach inst $insts {
+    set slew [expr {max($slew, [net_slew [[$inst findITerm A] getNet]])}]
+  }
+  return $slew
+}
+
+if {[info exists flow(bank_pin_spread)]} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $flow(bank_master)} {
+      lappend banks [$inst getName]
+    }
+  }
+  set banks [lsort $banks]
+  set arrivals [bank_pin_arrivals $banks]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set spread [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}]
+  puts [format "eco: bank clock pins at %s ps, %.1f ps apart (bound %s ps)" \
+    [join [lmap arrival $arrivals {format %.1f $arrival}] " "] $spread $flow(bank_pin_spread)]
+  if {$spread > $flow(bank_pin_spread)} {
+    set bound [expr {$latest - $flow(bank_pin_spread)}]
+    foreach bank $banks arrival $arrivals {
+      if {$arrival >= $bound} {
+        continue
+      }
+      set pin [[$block findInst $bank] findITerm clk_core]
+      set chain [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[string match ${bank}_clock_delay_* [$inst getName]] ? [$inst getName] : [continue]}
+      }]]
+      set chain [lmap name $chain {$block findInst $name}]
+      if {[llength $chain] == 0} {
+        puts [format "eco: %s at %.1f ps has no delay chain to slow" $bank $arrival]
+        continue
+      }
+      set original [lmap inst $chain {[$inst getMaster] getName}]
+      foreach inst $chain {
+        $inst setDoNotTouch false
+      }
+      set candidates {}
+      foreach vt $flow(bank_pin_vts) {
+        for {set count 1} {$count <= [llength $chain]} {incr count} {
+          set trial {}
+          foreach inst $chain master $original {
+            if {[llength $trial] < $count} {
+              regsub {_ASAP7_75t_\w+$} $master _ASAP7_75t_$vt master
+            }
+            lappend trial $master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+          }
+          set trial_arrival [clock_arrival $bank/clk_core]
+          if {$trial_arrival > $arrival && $trial_arrival <= $latest && [chain_slew $pin $chain] <= $slew_aim} {
+            lappend candidates [list $trial_arrival $trial]
+          }
+        }
+      }
+      set candidates [lsort -real -index 0 $candidates]
+      set choice [list $arrival $original]
+      foreach candidate $candidates {
+        set choice $candidate
+        if {[lindex $candidate 0] >= $bound} {
+          break
+        }
+      }
+      foreach inst $chain master [lindex $choice 1] {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setDoNotTouch true
+      }
+      puts [format "eco: %s clock pin from %.1f to %.1f ps, chain %s" $bank $arrival \
+        [lindex $choice 0] [join [lindex $choice 1] " "]]
+    }
+    set arrivals [bank_pin_arrivals $banks]
+    puts [format "eco: bank clock pins at %s ps, %.1f ps apart" [join [lmap arrival $arrivals {format %.1f $arrival}] " "] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
