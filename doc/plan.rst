@@ -500,12 +500,12 @@ With the slew limit and the bank pin chains below, release 1.2's flat cluster
 had 511.7 ps of insertion at the slow corner with 82.0 ps of skew over every
 sink, SRAM clock pins included, 401.8 ps with 61.1 ps at the typical corner and
 343.9 ps with 51.0 ps at the fast corner (``make pnr-clock-check``, the same in
-func and scan mode). In release 1.3 (commit 9290a4a) the 1.0 GHz cluster has
-478.4 ps with 86.9 ps at the slow corner and the 1.1 GHz cluster 452.2 ps with
-80.1 ps. Release 1.1's tree had 491.6 ps with 84.9 ps at the slow
-corner. The bank pins see the clock at 290.2 to 315.6 ps at the slow corner.
-The skew is held under 90 ps, so that the ECO stages cannot use up the rest of
-the 100 ps.
+func and scan mode). At commit 1adde8e the 1.0 GHz cluster has 474.1 ps with
+89.7 ps at the slow corner and the 1.1 GHz cluster 514.7 ps with 90.0 ps, and
+the bank pins see the clock at 251.5 to 266.3 ps and 297.1 to 313.7 ps.
+Release 1.1's tree had 491.6 ps with 84.9 ps at the slow corner. The layout
+aims at about 90 ps, so that the ECO stages cannot use up the rest of the 100
+ps.
 
 Both levels' constraints limit the slew at every pin of the clock trees to 62
 ps (``set_max_transition -clock_path``). The tree builder aims at it, every edit
@@ -564,10 +564,21 @@ less the bank's mean flip-flop insertion from its pin (188 ps at the slow
 corner, as the clock check measured it), plus a lag per bank. Bank 2's record
 pins stand over its heads and its records take short wires, so it aims 10 ps
 after them; with it on their mean, 344 hold buffers stood behind it. Bank 0's
-records cross about 290 um of strip, so it aims 15 ps ahead. Routed, the
-banks' flip-flops run from 0.9 ps after their heads (bank 2) to 25.3 ps ahead
-of them (bank 0) at the slow corner (clock check). Release 1.1's bank output
-chains held 1,040 hold buffers (``make pnr-clock-hold``).
+records cross about 290 um of strip, so it aims 15 ps ahead. Release 1.1's
+bank output chains held 1,040 hold buffers (``make pnr-clock-hold``).
+
+The tree stage aims the chains on estimated wires, and routing moves the pins
+unequally. A bank's own sinks, from its earliest SRAM clock pin to its latest
+flip-flop, spread over about 75 ps at the slow corner, so the routed pins may
+stand at most 20 ps apart, which leaves 5 ps of the skew budget in hand. The
+ECO stage reads the pins on the routed extraction, and where they stand further
+apart, the chain of each bank more than 20 ps ahead of the latest pin takes a
+slower threshold voltage, which keeps its footprint and its wires. On the 1.1
+GHz cluster the routed pins stood 23.8 ps apart, and bank 0's BUFx4f went from
+SLVT to RVT, 8.7 ps later; the 1.0 GHz pins stood 15.5 ps apart and kept their
+chains. Routed, the banks' flip-flops run from 2.9 ps after their heads (bank
+3) to 10.1 ps ahead of them (bank 1) at 1.0 GHz, and from 9.6 ps (bank 2) to
+31.2 ps (bank 0) ahead of them at 1.1 GHz, at the slow corner (clock check).
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
 its own, tapped from the tree net whose arrival lands nearest 30 ps ahead of the

@@ -314,3 +314,89 @@ and second repairs share. Rerun on both builds, the recovery of the banks and
 the clusters of both grades wrote the same outputs as at ffdab6f (equal stage
 records), the 1.0 GHz cluster's second repair again resizing 3 cells and
 rerouting 6 nets, and ``make check-recover-slew-bad`` failed the stage again.
+
+Bank clock pins balanced in the ECO
+-----------------------------------
+
+The 1.1 GHz skew came from the bank pins: their chains are chosen at the tree
+stage on estimated wires, and routing moved the pins unequally (15.3 ps apart
+estimated, 29.1 ps flat on the final layout). A bank's own sinks spread 73.3
+ps (1.1 GHz) and 74.9 ps (1.0 GHz) from its earliest SRAM clock pin to its
+latest flop, so with the 100 ps limit the pins may stand about 25 ps apart. A
+probe on the routed 1.1 GHz cluster swapped each chain's buffers through the
+sizes and threshold voltages and read the bank pin on the extraction. Sizes
+change the footprint and moved a pin by 2 to 15 ps either way, with no order
+among them (BUFx4 is slower than BUFx4f and BUFx6f); threshold voltages keep
+the footprint, and bank 0's one BUFx4f read 289.4 ps in SLVT, 292.6 ps in LVT
+and 298.1 ps in RVT.
+
+Commit 1adde8e reads the pins in the ECO stage on the routed extraction. Where
+they stand more than 20 ps apart (``flow(bank_pin_spread)``, 5 ps under what
+the banks' own spread leaves), each bank more than 20 ps ahead of the latest
+pin takes LVT or RVT on the first one or more buffers of its chain, the
+smallest step that reaches the bound without passing the latest pin. The ECO's
+timing repair comes after it, on the new clock. The setting is an input of
+every cluster stage, so both grades' clusters were laid out again::
+
+    eco: bank clock pins at 291.1 301.0 314.9 302.7 ps, 23.8 ps apart (bound 20 ps)
+    eco: u_bank0 clock pin from 291.1 to 299.8 ps, chain BUFx4f_ASAP7_75t_R
+    eco: bank clock pins at 299.8 301.0 314.9 302.7 ps, 15.1 ps apart
+
+At 1.0 GHz the pins stood 15.5 ps apart and nothing changed: the rebuilt
+cluster's netlist and extraction equal those of commit ffdab6f (the hand-off
+copies of that build), and the banks' stages wrote the same databases. The
+1.1 GHz cluster's flat clock check (``make GRADE=1100 pnr-clock-check``, func
+and scan alike):
+
+==========  ==============================  ==============================
+corner      commit ffdab6f                  commit 1adde8e
+==========  ==============================  ==============================
+slow        519.0 ps, skew 102.5 ps (fail)  514.7 ps, skew 90.0 ps
+typical     skew 86.0 ps                    416.7 ps, skew 77.0 ps
+fast        skew 77.7 ps                    365.8 ps, skew 70.9 ps
+==========  ==============================  ==============================
+
+The bank pins now stand at 297.1 to 313.7 ps flat (16.5 ps apart), and bank
+0's flops 31.2 ps ahead of its heads where they were 41.0 ps ahead. The
+ECO's setup repair ended at +23.6 ps, under its 30 ps aim, and the recovery at
++25.4 ps setup and +11.1 ps hold on the flow's extraction.
+
+Sign-off of commit 1adde8e
+--------------------------
+
+Both builds took commit 1adde8e and ran every step of ``make signoff`` and
+``make signoff-1100`` in four chains a grade (cluster and own checks, revision
+B, bank, bank revision B; ``PNR_THREADS=4``, ``SIGNOFF_CORES=4``,
+``--record``). All eight configurations gave SIGNOFF PASS (excerpts in
+``runs/signoff/1adde8e/``):
+
+======================  ============  ===========  ==========  ===============
+configuration           verdict       setup at SS  hold at FF  power, workload
+======================  ============  ===========  ==========  ===============
+bank, 1.0 GHz           PASS          +32.2 ps     +11.4 ps    66.488 mW
+cluster, 1.0 GHz        PASS          +31.6 ps     +10.5 ps    298.32 mW
+bank B, 1.0 GHz         PASS          +4.6 ps      +11.4 ps    66.484 mW
+cluster B, 1.0 GHz      PASS          +31.5 ps     +10.5 ps    298.33 mW
+bank, 1.1 GHz           PASS          +32.3 ps     +5.8 ps     72.950 mW
+cluster, 1.1 GHz        PASS          +25.5 ps     +11.1 ps    327.33 mW
+bank B, 1.1 GHz         PASS          +28.8 ps     +5.6 ps     72.947 mW
+cluster B, 1.1 GHz      PASS          +27.3 ps     +11.1 ps    327.35 mW
+======================  ============  ===========  ==========  ===============
+
+The 1.0 GHz figures equal those of ffdab6f, as do the banks'. CI (``.ci/run``
+with an empty ``HOME``, clean clone of 1adde8e) passed 12 steps and failed
+none, in 26 minutes beside the bank runs. Every own check
+passed on both revisions of both grades. At 1.1 GHz flat timing reads +25.8
+ps setup and +11.0 ps hold in func mode (revision B +20.1 ps setup), the clock
+check 514.7 ps of insertion and 90.0 ps of skew at the slow corner (revision B
+515.0 and 90.3 ps), 637 hold buffers in the top, XOR through V0 equal on both
+levels, and revision B uses 64 of the bank's 588 spare cells and 116 of the
+cluster's 770. The hand-off SDC read back on the final layout times the 1.1
+GHz cluster at +25.4 ps setup and +27.6 ps hold.
+
+The 1.1 GHz cluster's sign-off setup, +25.5 ps from bank 2 to
+``u_steer.credits[10]``, is under the 30 ps that the ECO repairs to. The
+ECO's setup repair read that path at +36.4 ps on its estimated wires after
+three threshold swaps, and the extraction after the new routing read it at
++23.6 ps; the recovery kept that, as it should, and revision B reads +27.3 ps.
+It was not repaired further.

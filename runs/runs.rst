@@ -1329,3 +1329,43 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 19,057
      - ``rtl_mends.rst``
+   * - ECO with the bank pin bound (1adde8e), 1.1 GHz
+     - cluster
+     - recovery stage; bank 0's delay chain in RVT, bank pins 23.8 ps apart before the ECO and 15.1 ps after; flat skew 90.0 ps
+     - +25.4
+     - 0
+     - +11.1
+     -
+     -
+     - 18,648
+     - ``rtl_mends.rst``
+   * - make signoff steps at 1adde8e
+     - cluster
+     - sign-off, SIGNOFF PASS in both revisions; every own check PASS (the layout of ffdab6f)
+     - +31.6
+     - 0
+     - +10.5
+     -
+     - 0
+     - 18,958
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at 1adde8e
+     - cluster
+     - sign-off, SIGNOFF PASS in both revisions; every own check PASS (flat skew 90.0 and 90.3 ps)
+     - +25.5
+     - 0
+     - +11.1
+     -
+     - 0
+     - 19,056
+     - ``rtl_mends.rst``
+   * - make signoff and make signoff-1100 steps at 1adde8e
+     - bank
+     - sign-off, SIGNOFF PASS in both revisions at both grades (the layouts of 1c4e5c6)
+     - +32.2 / +32.3
+     - 0
+     - +11.4 / +5.8
+     -
+     - 0
+     - 16,529 / 16,380
+     - ``rtl_mends.rst``
