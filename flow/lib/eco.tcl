@@ -23,10 +23,12 @@ report_timing_summary eco_before $corners
 report_electrical eco_before
 
 # Cells and net pins before the edits
-set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
 }
 
 proc net_pins {net} {
@@ -37,13 +39,20 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set signal_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
+proc signal_net_pins {} {
+  set signal_pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set signal_pins [$net getName] [net_pins $net]
   }
-  dict set signal_pins [$net getName] [net_pins $net]
+  return $signal_pins
 }
+
+set block [ord::get_db_block]
+set masters [cell_masters]
+set signal_pins [signal_net_pins]
 
 # Tree nets over the slew aim on extracted wires. The nets are read once,
 # before any edit: read after a move, a net whose driver had moved kept the
@@ -249,98 +258,129 @@ if {[info exists flow(bank_pin_spread)]} {
   }
 }
 
+# Timing repair of a round, on the wires of the last extraction: setup to the
+# ECO's margin, then hold
+proc repair_round {} {
+  global flow
+  # Paths that revision B lengthens with spare gates take more setup margin,
+  # as uncertainty on their registers' clock pins for the repair
+  set setup_uncertainty [sdc_uncertainty setup]
+  set patch_clocks {}
+  if {[info exists flow(eco_patch_paths)]} {
+    foreach {pattern margin} $flow(eco_patch_paths) {
+      set clocks [get_pins $pattern/CLK]
+      set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] $clocks
+      lappend patch_clocks {*}$clocks
+      puts "eco: [llength $clocks] registers $pattern repaired to $margin ps of setup"
+    }
+  }
+  if {[info exists flow(eco_setup_margin)]} {
+    repair_timing -setup -setup_margin $flow(eco_setup_margin)
+  } else {
+    repair_timing -setup
+  }
+  if {[llength $patch_clocks] > 0} {
+    set_clock_uncertainty -setup $setup_uncertainty $patch_clocks
+  }
+
+  # Hold margin
+  #
+  # Paths from input ports take more, since flat timing counts their budgets
+  # from the mean arrival over the banks' flops too.
+  if {[info exists flow(eco_port_hold_margin)]} {
+    foreach {clock patterns} $flow(eco_port_hold_ports) {
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$flow(eco_port_hold_margin)}] \
+        [get_ports $patterns -filter "direction == input"]
+    }
+  }
+  # Hold cells may not take a path under the setup repair's margin: at 909 ps
+  # the hold margin at the ingest ports took s_axis_tvalid's paths from +88.7
+  # to +6.9 ps.
+  set hold_setup_margin [expr {[info exists flow(eco_setup_margin)] ? $flow(eco_setup_margin) : 0}]
+  repair_hold $flow(eco_hold_margin) $hold_setup_margin
+  if {[info exists flow(eco_port_hold_margin)]} {
+    foreach {clock patterns} $flow(eco_port_hold_ports) {
+      set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $patterns -filter "direction == input"]
+    }
+  }
+}
+
+# Legalize only the new, resized and moved cells. Every other placed cell is
+# locked for the run and released after it, so the routed wires still reach
+# it. The touched nets, on a changed cell or with other pins than before, are
+# routed again, and the result is extracted.
+proc route_round {masters signal_pins moved_insts corners} {
+  global out_dir
+  set block [ord::get_db_block]
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && ![dict exists $moved_insts $name]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $changed] new or resized cells"
+
+  set touched {}
+  foreach inst $changed {
+    add_signal_nets touched $inst
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signal_pins $name] || [dict get $signal_pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  puts "eco: [dict size $touched] touched nets"
+
+  reroute_nets eco $touched
+  file copy -force $out_dir/eco.def $out_dir/final.def
+  file copy -force $out_dir/eco.v $out_dir/final.v
+  read_extraction eco $corners
+}
+
 # Repair
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
-# Paths that revision B lengthens with spare gates take more setup margin,
-# as uncertainty on their registers' clock pins for the repair
-set setup_uncertainty [sdc_uncertainty setup]
-set patch_clocks {}
-if {[info exists flow(eco_patch_paths)]} {
-  foreach {pattern margin} $flow(eco_patch_paths) {
-    set clocks [get_pins $pattern/CLK]
-    set_clock_uncertainty -setup [expr {$setup_uncertainty + $margin}] $clocks
-    lappend patch_clocks {*}$clocks
-    puts "eco: [llength $clocks] registers $pattern repaired to $margin ps of setup"
-  }
-}
-if {[info exists flow(eco_setup_margin)]} {
-  repair_timing -setup -setup_margin $flow(eco_setup_margin)
-} else {
-  repair_timing -setup
-}
-if {[llength $patch_clocks] > 0} {
-  set_clock_uncertainty -setup $setup_uncertainty $patch_clocks
-}
+repair_round
+route_round $masters $signal_pins $moved_insts $corners
 
-# Hold margin
+# Setup on the extracted wires
 #
-# Paths from input ports take more, since flat timing counts their budgets
-# from the mean arrival over the banks' flops too.
-if {[info exists flow(eco_port_hold_margin)]} {
-  foreach {clock patterns} $flow(eco_port_hold_ports) {
-    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$flow(eco_port_hold_margin)}] \
-      [get_ports $patterns -filter "direction == input"]
-  }
+# The repair judges the wires that it touches by estimate. On the 1.1 GHz
+# cluster it left the worst path, from bank 2 into u_steer.credits[10], at
+# +36.4 ps, which read +23.6 ps once routed and extracted. Where the
+# extraction reads setup under the margin, a second round repairs on it.
+if {[info exists flow(eco_setup_margin)]
+    && [set wns [worst_slack -max -corner [lindex $corners 0]]] < $flow(eco_setup_margin)} {
+  puts [format "eco: setup WNS %.1f ps on the extraction, under the margin of %s ps: second round" \
+    $wns $flow(eco_setup_margin)]
+  report_timing_summary eco_first $corners
+  set masters [cell_masters]
+  set signal_pins [signal_net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_round
+  route_round $masters $signal_pins {} $corners
 }
-# Hold cells may not take a path under the setup repair's margin: at 909 ps
-# the hold margin at the ingest ports took s_axis_tvalid's paths from +88.7
-# to +6.9 ps.
-set hold_setup_margin [expr {[info exists flow(eco_setup_margin)] ? $flow(eco_setup_margin) : 0}]
-repair_hold $flow(eco_hold_margin) $hold_setup_margin
-if {[info exists flow(eco_port_hold_margin)]} {
-  foreach {clock patterns} $flow(eco_port_hold_ports) {
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $patterns -filter "direction == input"]
-  }
-}
-
-# Legalize only the new, resized and moved cells. Every other placed cell is locked
-# for the run and released after it, so the routed wires still reach it.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && ![dict exists $moved_insts $name]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $changed] new or resized cells"
-
-# Touched nets: on a changed cell, or with other pins than before
-set touched {}
-foreach inst $changed {
-  add_signal_nets touched $inst
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signal_pins $name] || [dict get $signal_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-puts "eco: [dict size $touched] touched nets"
-
-# Route and fill
-reroute_nets eco $touched
-file copy -force $out_dir/eco.def $out_dir/final.def
-file copy -force $out_dir/eco.v $out_dir/final.v
 
 # Timing on extracted wires
-read_extraction eco $corners
 report_timing_summary eco $corners
 report_electrical eco
