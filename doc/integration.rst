@@ -21,8 +21,8 @@ Release 1.3 (commit 9290a4a) rebuilt the 1.0 GHz layouts again on the same
 outlines and pins; its clock, latency and power figures are in *1.0 GHz grade
 of release 1.3* below. The top's RTL changed after release 1.3, so the
 cluster's netlist, layout and views of both grades are new since then (the
-1.0 GHz cluster's of commit ffdab6f, the 1.1 GHz cluster's of commit 1adde8e);
-their figures are in *Layouts of commit 1adde8e*, and the chip's tree should
+1.0 GHz cluster's of commit ffdab6f, the 1.1 GHz cluster's of commit 8d7b3bc);
+their figures are in *Layouts of commit 8d7b3bc*, and the chip's tree should
 balance the cluster by the latencies given there.
 
 Views
@@ -410,39 +410,41 @@ slow corner. Power at the workload (typical corner) is 66.488 mW for a bank
 and 298.20 mW for the cluster with its banks; the static drop is 0.49% in a
 bank and 0.88% in the top.
 
-Layouts of commit 1adde8e
+Layouts of commit 8d7b3bc
 -------------------------
 
 Commit 1c4e5c6 changed the top's RTL (interface specification, *Watermark*,
 *Register port* and *Resets*), and both grades' clusters were laid out again
 by the same flow on the same outlines, pins and floorplan scripts; commits
-705d7ce, ffdab6f and 1adde8e changed the cluster's ECO and recovery stages, and
-the clusters were laid out again. At 1adde8e the 1.0 GHz cluster came out as at
-ffdab6f (the same netlist and extraction), and the 1.1 GHz cluster's ECO slowed
-bank 0's clock pin by 8.7 ps (plan, *Clocks*). The banks' layouts gave release
+705d7ce, ffdab6f, 1adde8e and 8d7b3bc changed the cluster's ECO and recovery
+stages, and the clusters were laid out again. The 1.0 GHz cluster came out at
+the last two as at ffdab6f (the same netlist and extraction). The 1.1 GHz
+cluster's ECO slowed bank 0's clock pin by 8.7 ps (plan, *Clocks*) and
+repaired setup a second time on its extraction. The banks' layouts gave release
 1.3's figures again. The figures below come from the steps of ``make signoff``
-and ``make signoff-1100`` at commit 1adde8e on the builds of clean checkouts.
+and ``make signoff-1100`` at commit 1adde8e, and for the 1.1 GHz cluster at
+8d7b3bc, on the builds of clean checkouts.
 Read flat at the slow corner, ``clk_core`` reaches its sinks with 474.1 ps of
 insertion and 89.7 ps of skew at 1.0 GHz (381.2 and 71.5 ps at typical, 332.7
-and 64.6 ps at fast), and with 514.7 and 90.0 ps at 1.1 GHz (416.7 and 77.0
-ps, 365.8 and 70.9 ps). The cluster models' clock tree arcs at 20 ps of input
+and 64.6 ps at fast), and with 516.1 and 90.9 ps at 1.1 GHz (418.0 and 77.9
+ps, 367.0 and 71.5 ps). The cluster models' clock tree arcs at 20 ps of input
 slew on a rising edge:
 
 =========  =======================  =======================  =======================  =======================
 corner     1.0 GHz ``clk_core``     1.0 GHz ``clk_reg``      1.1 GHz ``clk_core``     1.1 GHz ``clk_reg``
            max / min                max / min                max / min                max / min
 =========  =======================  =======================  =======================  =======================
-SS         441.7 / 346.0 ps         71.2 / 66.9 ps           475.6 / 380.0 ps         70.3 / 64.8 ps
-TT         357.7 / 282.4 ps         56.7 / 54.1 ps           388.8 / 307.6 ps         56.0 / 51.7 ps
-FF         313.7 / 246.1 ps         48.8 / 46.6 ps           343.5 / 269.1 ps         48.1 / 44.4 ps
+SS         441.7 / 346.0 ps         71.2 / 66.9 ps           477.0 / 380.5 ps         70.3 / 64.8 ps
+TT         357.7 / 282.4 ps         56.7 / 54.1 ps           390.0 / 308.0 ps         56.0 / 51.7 ps
+FF         313.7 / 246.1 ps         48.8 / 46.6 ps           344.7 / 269.5 ps         48.1 / 44.4 ps
 =========  =======================  =======================  =======================  =======================
 
 The bank models' arcs are those of release 1.3. The egress SRAMs run 2.2 to
-7.3 ps ahead of the top's mean arrival at 1.0 GHz and 12.5 to 18.1 ps at 1.1
+7.3 ps ahead of the top's mean arrival at 1.0 GHz and 11.7 to 17.2 ps at 1.1
 GHz, against the planned 10 ps. The hand-off SDC read back on the final layout
 times the 1.0 GHz cluster at +30.6 ps setup and +26.6 ps hold in func mode
-(+286.6 ps setup in scan mode), and the 1.1 GHz one at +25.4 and +27.6 ps
-(+239.9 ps). Power at the workload (typical corner) is 298.32 mW for the 1.0
+(+286.6 ps setup in scan mode), and the 1.1 GHz one at +31.6 and +27.1 ps
+(+237.4 ps). Power at the workload (typical corner) is 298.32 mW for the 1.0
 GHz cluster with its banks and 327.33 mW at 1.1 GHz, and the top's static drop
 is 0.91% and 0.98%.
 
@@ -451,7 +453,7 @@ Estimates and open points
 
 * A bank's own sinks spread about 75 ps from its clock pin, so the cluster's
   flat skew follows the spread of the four bank pins, which the ECO holds
-  within 20 ps (16.5 ps flat at 1.1 GHz, 14.8 ps at 1.0 GHz). The spread lies
+  within 20 ps (17.3 ps flat at 1.1 GHz, 14.8 ps at 1.0 GHz). The spread lies
   inside the cluster, so the chip's tree cannot take it back.
 
 * The SRAMs have typical Liberty only. Every corner reads the same view with a

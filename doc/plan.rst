@@ -500,9 +500,9 @@ With the slew limit and the bank pin chains below, release 1.2's flat cluster
 had 511.7 ps of insertion at the slow corner with 82.0 ps of skew over every
 sink, SRAM clock pins included, 401.8 ps with 61.1 ps at the typical corner and
 343.9 ps with 51.0 ps at the fast corner (``make pnr-clock-check``, the same in
-func and scan mode). At commit 1adde8e the 1.0 GHz cluster has 474.1 ps with
-89.7 ps at the slow corner and the 1.1 GHz cluster 514.7 ps with 90.0 ps, and
-the bank pins see the clock at 251.5 to 266.3 ps and 297.1 to 313.7 ps.
+func and scan mode). At commit 8d7b3bc the 1.0 GHz cluster has 474.1 ps with
+89.7 ps at the slow corner and the 1.1 GHz cluster 516.1 ps with 90.9 ps, and
+the bank pins see the clock at 251.5 to 266.3 ps and 297.8 to 315.1 ps.
 Release 1.1's tree had 491.6 ps with 84.9 ps at the slow corner. The layout
 aims at about 90 ps, so that the ECO stages cannot use up the rest of the 100
 ps.
@@ -577,7 +577,7 @@ slower threshold voltage, which keeps its footprint and its wires. On the 1.1
 GHz cluster the routed pins stood 23.8 ps apart, and bank 0's BUFx4f went from
 SLVT to RVT, 8.7 ps later; the 1.0 GHz pins stood 15.5 ps apart and kept their
 chains. Routed, the banks' flip-flops run from 2.9 ps after their heads (bank
-3) to 10.1 ps ahead of them (bank 1) at 1.0 GHz, and from 9.6 ps (bank 2) to
+3) to 10.1 ps ahead of them (bank 1) at 1.0 GHz, and from 8.8 ps (bank 2) to
 31.2 ps (bank 0) ahead of them at 1.1 GHz, at the slow corner (clock check).
 
 The SRAMs need 50 ps of hold on every input. Each SRAM clock pin gets a buffer of
@@ -647,6 +647,11 @@ banks' flip-flops too; on the 2.5:1 outline the ingest registers missed hold by
 margin that the recovery keeps (see Recovery), and its hold repair may not take
 a path under that margin: at 909 ps the ingest ports' hold margin had put
 delay on ``s_axis_tvalid``'s net and taken its paths from +88.7 to +6.9 ps.
+The repair judges the wires that it changes by estimate. Where the extraction
+after its routing still reads setup under the margin, a second round repairs on
+that extraction and routes what it changed: on the 1.1 GHz cluster the worst
+path read +36.4 ps in the repair and +23.6 ps routed, and one resized cell took
+it over the margin.
 Release 1.2's ECO judged setup with its late derates 5% above the
 constraints', because the flow's extraction then read long nets lighter than
 sign-off's. Since release 1.3 every routed stage extracts with sign-off's own

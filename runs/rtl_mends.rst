@@ -399,4 +399,55 @@ The 1.1 GHz cluster's sign-off setup, +25.5 ps from bank 2 to
 ECO's setup repair read that path at +36.4 ps on its estimated wires after
 three threshold swaps, and the extraction after the new routing read it at
 +23.6 ps; the recovery kept that, as it should, and revision B reads +27.3 ps.
-It was not repaired further.
+Commit 8d7b3bc repairs it (below).
+
+A second setup round in the ECO
+-------------------------------
+
+The ECO repairs setup with the wires that it changes judged by estimate, then
+legalizes, routes and extracts. On the 1.1 GHz cluster of commit 1adde8e its
+repair brought the path from bank 2 into ``u_steer.credits[10]`` from -9.1 ps
+to +36.4 ps with three threshold swaps, and the extraction after routing read
++23.6 ps, under the 30 ps that the ECO aims at; the recovery keeps what the ECO
+leaves, and sign-off read +25.5 ps. Commit 8d7b3bc puts the ECO's timing repair
+and its legalization and routing into two procedures. Where the extraction
+reads setup under the ECO's margin, a second round repairs on that extraction
+and routes what it changed::
+
+    eco: setup WNS 23.6 ps on the extraction, under the margin of 30 ps: second round
+    eco: 1 new or resized cells
+    eco: 2 touched nets
+    eco: setup WNS 43.1 ps TNS 0.0 ps (slow), hold WNS 11.1 ps (fast), 0 failing endpoints, 18641 cells, 13.1% SLVT
+
+The recovery then ended at +31.6 ps setup and +11.0 ps hold, and the flat clock
+check read 516.1 ps of insertion and 90.9 ps of skew at the slow corner (77.9
+ps at typical, 71.5 ps at fast). The banks' ECO ends at +83.6 and +40.0 ps and
+the 1.0 GHz cluster's at +93.3 ps, so they take no second round: rerun, their
+ECO and recovery wrote the same databases, and the 1.0 GHz cluster the same
+netlist and extraction.
+
+Sign-off of commit 8d7b3bc
+--------------------------
+
+At 8d7b3bc the 1.1 GHz build ran the steps of ``make signoff-1100`` for the
+cluster and its own checks and for revision B again, in two chains (the same
+settings as above); the banks and the 1.0 GHz cluster kept their layouts, so
+their runs of 1adde8e stand. Both 1.1 GHz cluster configurations gave SIGNOFF
+PASS (excerpts in ``runs/signoff/8d7b3bc/``):
+
+======================  ============  ===========  ==========  ===============
+configuration           verdict       setup at SS  hold at FF  power, workload
+======================  ============  ===========  ==========  ===============
+cluster, 1.1 GHz        PASS          +31.9 ps     +11.0 ps    327.33 mW
+cluster B, 1.1 GHz      PASS          +30.1 ps     +11.0 ps    327.35 mW
+======================  ============  ===========  ==========  ===============
+
+Every own check passed on both revisions: flat timing +31.5 ps setup and +11.0
+ps hold in func mode (revision B +20.1 ps setup), the clock check 516.1 ps of
+insertion and 90.9 ps of skew at the slow corner (revision B 516.2 and 90.9
+ps), 637 hold buffers in the top, XOR through V0 equal on both levels, and
+revision B uses 64 of the bank's 588 spare cells and 116 of the cluster's 770.
+The chain found the clock check of revision A up to date, since ``make
+GRADE=1100 pnr-clock-check`` had run on the same build and inputs just before
+it; its lines in the excerpt come from that run. CI (``.ci/run`` with an empty
+``HOME``, clean clone of 8d7b3bc) passed 12 steps and failed none.

@@ -1369,3 +1369,23 @@ markers after detailed routing. Records give the report lines behind each row.
      - 0
      - 16,529 / 16,380
      - ``rtl_mends.rst``
+   * - ECO with a second setup round (8d7b3bc), 1.1 GHz
+     - cluster
+     - recovery stage; the second round resized 1 cell and rerouted 2 nets (ECO +23.6 to +43.1 ps); flat skew 90.9 ps
+     - +31.6
+     - 0
+     - +11.0
+     -
+     -
+     - 18,648
+     - ``rtl_mends.rst``
+   * - make signoff-1100 steps at 8d7b3bc
+     - cluster
+     - sign-off, SIGNOFF PASS in both revisions; every own check PASS
+     - +31.9
+     - 0
+     - +11.0
+     -
+     - 0
+     - 19,056
+     - ``rtl_mends.rst``

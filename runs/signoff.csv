@@ -88,36 +88,36 @@ agg_cluster_1100,bench_cycles,12257
 agg_cluster_1100,bench_evict_records_per_kcycle,1000
 agg_cluster_1100,bench_ingest_samples_per_kcycle,2014
 agg_cluster_1100,bench_watermark_wait_cycles,0
-agg_cluster_1100,cell_area_um2,3161.16
+agg_cluster_1100,cell_area_um2,3161.22
 agg_cluster_1100,core_area_um2,86268.8
 agg_cluster_1100,die_area_um2,142266
 agg_cluster_1100,excepted_endpoints,1320
 agg_cluster_1100,exceptions,8
-agg_cluster_1100,hold_slack_ns,0.011133
+agg_cluster_1100,hold_slack_ns,0.011038
 agg_cluster_1100,max_delays_ns,0.909
 agg_cluster_1100,period_ns,0.909
 agg_cluster_1100,power_mw,327.334
-agg_cluster_1100,setup_slack_ns,0.025472
+agg_cluster_1100,setup_slack_ns,0.031891
 agg_cluster_1100,synth_cells,11764
 agg_cluster_1100,timed_endpoints,22416
-agg_cluster_1100,wire_length_um,434950
+agg_cluster_1100,wire_length_um,435124
 agg_cluster_1100_revb,bench_cycles,12257
 agg_cluster_1100_revb,bench_evict_records_per_kcycle,1000
 agg_cluster_1100_revb,bench_ingest_samples_per_kcycle,2014
 agg_cluster_1100_revb,bench_watermark_wait_cycles,0
-agg_cluster_1100_revb,cell_area_um2,3161.16
+agg_cluster_1100_revb,cell_area_um2,3161.22
 agg_cluster_1100_revb,core_area_um2,86268.8
 agg_cluster_1100_revb,die_area_um2,142266
 agg_cluster_1100_revb,excepted_endpoints,1324
 agg_cluster_1100_revb,exceptions,8
-agg_cluster_1100_revb,hold_slack_ns,0.011133
+agg_cluster_1100_revb,hold_slack_ns,0.011038
 agg_cluster_1100_revb,max_delays_ns,0.909
 agg_cluster_1100_revb,period_ns,0.909
-agg_cluster_1100_revb,power_mw,327.35
-agg_cluster_1100_revb,setup_slack_ns,0.027254
+agg_cluster_1100_revb,power_mw,327.349
+agg_cluster_1100_revb,setup_slack_ns,0.030059
 agg_cluster_1100_revb,synth_cells,11561
 agg_cluster_1100_revb,timed_endpoints,22442
-agg_cluster_1100_revb,wire_length_um,436301
+agg_cluster_1100_revb,wire_length_um,436463
 agg_cluster_revb,bench_cycles,12184
 agg_cluster_revb,bench_evict_records_per_kcycle,1000
 agg_cluster_revb,bench_ingest_samples_per_kcycle,2014
